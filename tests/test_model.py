@@ -1,0 +1,532 @@
+# ============================================================================
+# test_model.py
+# Unit tests of the reference model
+# ============================================================================
+
+import filecmp
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import bch, gen_cases, history, mbist, output, packets, prototype
+from model.coefficients import (CoefficientGenerator, CoefficientLoader,
+                                RATIO_MAX, RATIO_MIN, RATIO_ONE,
+                                bank_image, coefficient_from_words, tap_plan,
+                                taps_array)
+from model.depacketizer import Depacketizer
+from model.lanes import accumulate, output as lane_output, round_output
+from model.packets import PacketAssembler, Subframe
+from model.rate import RateEstimator
+from model.scheduler import (FrameControl, recentre_distance, run_frame,
+                             slots_run, window_valid)
+
+HALF = prototype.design()
+GENERATOR = CoefficientGenerator(HALF)
+FULL = prototype.full(HALF)
+
+
+# ----------------------------------------------------------------------------
+# BCH
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("data_bits", [24, 56])
+def test_single_error_syndromes_distinct_and_nonzero(data_bits):
+    syndromes = bch.single_error_syndromes(data_bits)
+    assert len(syndromes) == data_bits + 8
+    assert 0 not in syndromes
+    assert len(set(syndromes)) == len(syndromes)
+
+
+@pytest.mark.parametrize("data_bits", [24, 56])
+def test_double_errors_never_alias(data_bits):
+    assert bch.double_error_aliases(data_bits) == []
+
+
+@pytest.mark.parametrize("data_bits", [24, 56])
+def test_every_single_error_is_corrected(data_bits):
+    rng = random.Random(data_bits)
+    data = rng.getrandbits(data_bits)
+    block = bch.encode(data, data_bits)
+    assert bch.syndrome(block, data_bits) == 0
+    for position in range(data_bits + 8):
+        fixed, status, _ = bch.correct(block ^ (1 << position), data_bits)
+        assert status == bch.STATUS_CORRECTED
+        assert fixed == block
+
+
+def test_double_errors_are_uncorrectable():
+    rng = random.Random(3)
+    for _ in range(500):
+        data = rng.getrandbits(56)
+        a, b = rng.sample(range(64), 2)
+        block = bch.encode(data, 56) ^ (1 << a) ^ (1 << b)
+        assert bch.correct(block, 56)[1] == bch.STATUS_UNCORRECTABLE
+
+
+# ----------------------------------------------------------------------------
+# Packets and depacketizer
+# ----------------------------------------------------------------------------
+
+def random_subframe(rng):
+    return Subframe(rng.getrandbits(24), rng.getrandbits(1), rng.getrandbits(1),
+                    rng.getrandbits(1))
+
+
+def expected_word(subframe, block_start=0):
+    return ((subframe.sample | subframe.v << 24 | subframe.u << 25 | subframe.c << 26
+             | subframe.parity_bit() << 27 | block_start << 28))
+
+
+def receive(packet_list, stream=None):
+    assembler = PacketAssembler()
+    depacketizer = Depacketizer()
+    if stream is None:
+        stream = packets.island_stream([packet_list[i:i + 3]
+                                        for i in range(0, len(packet_list), 3)])
+    for packet in assembler.run(stream):
+        depacketizer.packet(packet)
+    return assembler, depacketizer
+
+
+def test_character_mapping():
+    packet = packets.audio_sample_packet([(Subframe(1), Subframe(0))] + [None] * 3, 0)
+    header, subs = packet.blocks()
+    characters = packets.packet_characters(header, subs)
+    assert characters[0] == (header & 1) << 8 | (subs[0] & 1) | (subs[0] >> 1 & 1) << 4
+    assert packets.characters_to_blocks(characters) == (header, subs)
+
+
+def test_layout0_round_trip():
+    rng = random.Random(10)
+    frames = [(random_subframe(rng), random_subframe(rng)) for _ in range(10)]
+    starts = [n == 5 for n in range(10)]
+    assembler, depacketizer = receive(packets.layout0_packets(frames, starts))
+    assert len(depacketizer.frames) == 10
+    for n, (frame, sent) in enumerate(zip(depacketizer.frames, frames)):
+        assert frame.index == n
+        assert frame.channels == 2
+        assert frame.present == 0x3
+        assert frame.words == [expected_word(s, int(starts[n])) for s in sent]
+    assert assembler.corrected == assembler.uncorrectable == 0
+
+
+def test_layout1_round_trip_with_absent_pair():
+    rng = random.Random(11)
+    frame = [random_subframe(rng) for _ in range(8)]
+    frame[4] = frame[5] = None
+    _, depacketizer = receive([packets.layout1_packet(frame)])
+    received = depacketizer.frames[0]
+    assert received.channels == 8
+    assert received.present == 0b11001111
+    for channel in range(8):
+        expected = 0 if frame[channel] is None else expected_word(frame[channel])
+        assert received.words[channel] == expected
+    assert depacketizer.filled == 0
+
+
+@pytest.mark.parametrize("count", [1, 2, 3, 4])
+def test_3d_round_trip(count):
+    rng = random.Random(count)
+    frames = [[random_subframe(rng) for _ in range(8 * count)] for _ in range(4)]
+    sent = [p for frame in frames for p in packets.packets_3d(frame)]
+    _, depacketizer = receive(sent)
+    # The first frame closes at the next sample_start, which sets P, and the
+    # others close with their P-th packet.
+    assert [f.channels for f in depacketizer.frames] == [8 * count] * 4
+    for received, frame in zip(depacketizer.frames, frames):
+        assert received.words == [expected_word(s) for s in frame]
+        assert received.present == (1 << (8 * count)) - 1
+
+
+def test_3d_packet_count_change_flushes():
+    rng = random.Random(19)
+    sent = []
+    for count in (2, 2, 2, 3, 3, 3, 1, 1):
+        sent += packets.packets_3d([random_subframe(rng) for _ in range(8 * count)])
+    _, depacketizer = receive(sent)
+    # The first three-packet sample still closes at two packets, and the
+    # change is seen at the next sample_start.
+    assert depacketizer.flushes == 3
+    assert [f.channels for f in depacketizer.frames] == [16, 16, 16, 16, 24, 24, 8, 8]
+    assert depacketizer.frames_since_flush == 2
+
+
+def test_flat_subpacket_writes_zero_samples():
+    rng = random.Random(12)
+    pair = (random_subframe(rng), random_subframe(rng))
+    packet = packets.audio_sample_packet([pair, None, None, None], 0, flat=1)
+    _, depacketizer = receive([packet])
+    words = depacketizer.frames[0].words
+    assert [w & 0xFFFFFF for w in words] == [0, 0]
+    assert [w >> 24 for w in words] == [expected_word(s) >> 24 for s in pair]
+
+
+def corrupt(stream, packet_number, block, positions):
+    """Invert bits of one block (0 header, 1..4 subpackets) of a packet."""
+    stream = list(stream)
+    islands = [i for i, (island, _) in enumerate(stream) if island]
+    characters = islands[32 * packet_number:32 * packet_number + 32]
+    for position in positions:
+        if block == 0:
+            k, line = position, 8
+        else:
+            k, extra = divmod(position, 2)
+            line = (block - 1) + 4 * extra
+        index = characters[k]
+        island, data = stream[index]
+        stream[index] = (island, data ^ (1 << line))
+    return stream
+
+
+def test_uncorrectable_subpacket_fills_zero():
+    rng = random.Random(13)
+    frame = [random_subframe(rng) for _ in range(8)]
+    stream = packets.island_stream([[packets.layout1_packet(frame)]])
+    stream = corrupt(stream, 0, 2, [3, 40])
+    assembler, depacketizer = receive(None, stream)
+    received = depacketizer.frames[0]
+    assert received.words[2] == received.words[3] == 0
+    assert received.present == 0b11110011
+    assert depacketizer.filled == 2
+    assert assembler.uncorrectable == 1
+
+
+def test_single_error_in_every_block_is_corrected():
+    rng = random.Random(14)
+    frame = [random_subframe(rng) for _ in range(8)]
+    stream = packets.island_stream([[packets.layout1_packet(frame)]])
+    for block in range(5):
+        stream = corrupt(stream, 0, block, [rng.randrange(32 if block == 0 else 64)])
+    assembler, depacketizer = receive(None, stream)
+    assert depacketizer.frames[0].words == [expected_word(s) for s in frame]
+    assert assembler.corrected == 5
+
+
+def test_lost_3d_packet_fills_frame_and_waits_for_start():
+    rng = random.Random(15)
+    frames = [[random_subframe(rng) for _ in range(24)] for _ in range(4)]
+    sent = [p for frame in frames for p in packets.packets_3d(frame)]
+    stream = packets.island_stream([sent])
+    stream = corrupt(stream, 7, 0, [1, 9])
+    _, depacketizer = receive(None, stream)
+    # Frame 2 loses its second packet and closes, and its third is dropped.
+    assert len(depacketizer.frames) == 4
+    lost = depacketizer.frames[2]
+    assert lost.present == 0x0000FF
+    assert lost.words[:8] == [expected_word(s) for s in frames[2][:8]]
+    assert lost.words[8:] == [0] * 16
+    assert depacketizer.partial == 1
+    assert depacketizer.filled == 16
+    assert depacketizer.frames[3].words == [expected_word(s) for s in frames[3]]
+
+
+def test_format_change_flushes():
+    rng = random.Random(16)
+    two = [(random_subframe(rng), random_subframe(rng)) for _ in range(4)]
+    eight = [random_subframe(rng) for _ in range(8)]
+    sent = packets.layout0_packets(two) + [packets.layout1_packet(eight)]
+    _, depacketizer = receive(sent)
+    assert depacketizer.flushes == 2
+    assert depacketizer.frames_since_flush == 1
+    assert depacketizer.frames[-1].index == 4
+
+
+def test_partial_packet_is_counted():
+    rng = random.Random(17)
+    frame = [random_subframe(rng) for _ in range(8)]
+    stream = packets.island_stream([[packets.layout1_packet(frame)]])
+    stream = stream[:20] + [(0, 0)] + stream[20:]
+    assembler, depacketizer = receive(None, stream)
+    assert assembler.partial == 2
+    assert depacketizer.frames == []
+
+
+def test_channel_status_block():
+    rng = random.Random(18)
+    status = [rng.getrandbits(1) for _ in range(192)]
+    frames = [(Subframe(n, c=status[(n - 3) % 192]), Subframe(n, c=1 - status[(n - 3) % 192]))
+              for n in range(200)]
+    starts = [n == 3 for n in range(200)]
+    _, depacketizer = receive(packets.layout0_packets(frames, starts))
+    block = sum(bit << i for i, bit in enumerate(status))
+    assert depacketizer.status[0].block == block
+    assert depacketizer.status[1].block == block ^ ((1 << 192) - 1)
+    assert depacketizer.status[0].registers()[0] == block & 0xFFFFFFFF
+
+
+# ----------------------------------------------------------------------------
+# History rings
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("channels", range(1, 33))
+def test_rings_fit_banks_without_overlap(channels):
+    length = history.ring_length(channels)
+    assert length >= 256
+    used = set()
+    for channel in range(channels):
+        words = set()
+        for index in range(length):
+            bank, word, half = history.address(channel, index, channels)
+            assert bank == channel % 8
+            assert 0 <= word < 512
+            words.add((bank, word, half))
+        assert len(words) == length
+        assert not used & words
+        used |= words
+
+
+def test_ring_wraps_with_write_index():
+    for channels in (2, 8, 16, 32):
+        length = history.ring_length(channels)
+        assert history.address(5 % channels, 0xFFFF, channels) == \
+            history.address(5 % channels, length - 1, channels)
+
+
+# ----------------------------------------------------------------------------
+# Coefficients
+# ----------------------------------------------------------------------------
+
+def test_prototype_shape():
+    assert len(HALF) == 2048
+    assert max(HALF) < (1 << 17) and min(HALF) >= -(1 << 17)
+    assert max(HALF) / (1 << 17) < 0.96
+    assert all(s == 1 << 17 for s in prototype.phase_sums(HALF))
+    assert FULL == FULL[::-1]
+
+
+def test_tap_plan():
+    assert (tap_plan(RATIO_ONE).taps, tap_plan(RATIO_ONE).step) == (128, 1 << 18)
+    assert tap_plan(RATIO_ONE + 1).taps == 129
+    plan = tap_plan(0x2000_0000)
+    assert (plan.taps, plan.step, plan.gain) == (256, 1 << 17, 1 << 15)
+    assert tap_plan(RATIO_MAX).taps == 512
+    assert tap_plan(0).ratio == RATIO_MIN
+    assert tap_plan(0xFFFF_FFFF).ratio == RATIO_MAX
+
+
+def test_mirror_addressing():
+    words = GENERATOR.words
+    for index in range(2048, 4095):
+        assert coefficient_from_words(words, index, 0) == FULL[index]
+    rng = random.Random(20)
+    for _ in range(4000):
+        index = rng.randrange(2048, 4095)
+        fraction = rng.randrange(1, 256)
+        mirrored = coefficient_from_words(words, 4094 - index, 256 - fraction)
+        assert coefficient_from_words(words, index, fraction) == mirrored
+        direct = FULL[index] + (((FULL[index + 1] - FULL[index]) * fraction) >> 8)
+        assert coefficient_from_words(words, index, fraction) == direct
+    assert coefficient_from_words(words, 2047, 128) == FULL[2047]
+    assert coefficient_from_words(words, 4095, 0) == FULL[0]
+    assert coefficient_from_words(words, 4095, 255) == (FULL[0] * 1) >> 8
+    assert coefficient_from_words(words, 4096, 0) == 0
+
+
+def test_loader_matches_bank_image():
+    loader = CoefficientLoader()
+    loader.set_address(0)
+    for point in HALF:
+        loader.data(point & 0x3FFFF)
+    assert loader.banks() == bank_image(HALF)
+    assert bank_image(HALF)[3][511] >> 18 == 0
+    loader.data(0x12345, coef_valid=True)
+    assert loader.ignored and loader.banks() == bank_image(HALF)
+
+
+@pytest.mark.parametrize("ratio", [0x0800_0000, RATIO_ONE, 0x1234_5678, 0x2000_0000, RATIO_MAX])
+def test_vector_taps_match_scalar(ratio):
+    plan = tap_plan(ratio)
+    phases = [0, 1, 255, 4096, 8191, 5000]
+    table = taps_array(HALF, phases, plan)
+    for row, phase13 in zip(table, phases):
+        assert list(row) == GENERATOR.taps(phase13, plan)
+
+
+@pytest.mark.parametrize("ratio", [0x1000_0001, 0x1800_0000, 0x2000_0000, 0x3000_0000, RATIO_MAX])
+def test_gain_for_stretched_filter(ratio):
+    plan = tap_plan(ratio)
+    assert plan.gain == plan.step >> 2
+    assert plan.taps == -(-ratio * 128 // (1 << 28))
+    for phase13 in (0, 3000, 8191):
+        total = sum(GENERATOR.taps(phase13, plan))
+        assert abs(total - (1 << 17)) < 300
+
+
+# ----------------------------------------------------------------------------
+# MAC lanes
+# ----------------------------------------------------------------------------
+
+def test_saturation():
+    plan = tap_plan(0x0800_0000)
+    coefficients = GENERATOR.taps(1234, plan)
+    high = [(1 << 23) - 1 if c >= 0 else -(1 << 23) for c in coefficients]
+    low = [-(1 << 23) if c >= 0 else (1 << 23) - 1 for c in coefficients]
+    assert lane_output(high, coefficients) == (1 << 23) - 1
+    assert lane_output(low, coefficients) == -(1 << 23)
+
+
+def test_rounding_and_wrap():
+    assert round_output((1 << 16) - 1) == 0
+    assert round_output(1 << 16) == 1
+    assert round_output(-(1 << 16)) == 0
+    assert round_output(-(1 << 16) - 1) == -1
+    assert accumulate([-(1 << 23)] * 127, [-(1 << 17)] * 127) == 127 << 40
+    assert accumulate([-(1 << 23)] * 128, [-(1 << 17)] * 128) == -(1 << 47)
+    assert round_output((1 << 47) - 1) == (1 << 23) - 1
+
+
+def test_dc_passes_unchanged():
+    plan = tap_plan(0x0800_0000)
+    for phase13 in (0, 4096):
+        coefficients = GENERATOR.taps(phase13, plan)
+        assert lane_output([1000000] * 128, coefficients) == 1000000
+
+
+# ----------------------------------------------------------------------------
+# Scheduler
+# ----------------------------------------------------------------------------
+
+def test_window_limits():
+    ring, taps = 256, 128
+    assert recentre_distance(ring, taps) == 64
+    assert not window_valid(100, 93, ring, taps)
+    assert window_valid(100, 92, ring, taps)
+    assert window_valid(100, 100 - (ring - taps - 8), ring, taps)
+    assert not window_valid(100, 100 - (ring - taps - 7), ring, taps)
+    assert window_valid(3, (3 - 8) & 0xFFFF, ring, taps)
+
+
+def test_slot_budget():
+    assert slots_run(32, 128) == (8, 8)
+    assert slots_run(32, 256) == (4, 8)
+    assert slots_run(8, 512) == (2, 2)
+    assert slots_run(32, 128, period=1000) == (7, 8)
+
+
+def test_frame_from_history():
+    rng = random.Random(30)
+    memory = history.HistoryMemory()
+    channels = 8
+    for index in range(300):
+        for channel in range(channels):
+            memory.write(channel, index, channels, rng.getrandbits(24))
+    ratio = 0x0C00_0000
+    position = (200 << 28) | 0x0ABC_DEF
+    control = FrameControl(present=0b11110111)
+    result = run_frame(memory, GENERATOR, channels, ratio, position, 299, control)
+    plan = tap_plan(ratio)
+    coefficients = GENERATOR.taps((position >> 15) & 0x1FFF, plan)
+    for channel in range(channels):
+        samples = [history.sample_of(memory.read(channel, 200 - k, channels))
+                   for k in range(plan.taps)]
+        y = lane_output(samples, coefficients)
+        assert result.computed[channel] == y
+        assert result.entries[channel] == (0 if channel == 3 else y)
+    assert result.entries[8:] == [0] * 24
+
+    muted = run_frame(memory, GENERATOR, channels, ratio, position, 205, control)
+    assert not muted.window_ok and muted.entries == [0] * 32
+    forced = run_frame(memory, GENERATOR, channels, ratio, position, 205,
+                       FrameControl(coef_valid=True, mute_off=True, present=0))
+    assert forced.entries[:8] == result.computed[:8]
+
+
+# ----------------------------------------------------------------------------
+# Rate estimator
+# ----------------------------------------------------------------------------
+
+def track(lock_limit, ticks=12000, rate_in=48000 * 1.0001, rate_out=96000):
+    core = 115e6
+    estimator = RateEstimator(lock_limit=lock_limit)
+    estimator.flush()
+    arrival = 0.0
+    newest = -1
+    errors = []
+    for tick in range(ticks):
+        time = (tick + 1) / rate_out
+        while arrival + 1 / rate_in <= time:
+            arrival += 1 / rate_in
+            newest += 1
+            estimator.input_frame(int(arrival * core) & 0xFFFFFFFF)
+        estimator.tick(int(time * core) & 0xFFFFFFFF, newest & 0xFFFF, 64)
+        errors.append(abs(estimator.error) / (1 << 28))
+    return estimator, errors
+
+
+def test_rate_loop_locks_with_tight_lock_limit():
+    estimator, errors = track(1 << 22)
+    assert estimator.lock
+    assert max(errors[-4000:]) < 0.05
+    assert abs(estimator.ratio / (1 << 28) - 48000 * 1.0001 / 96000) < 2e-5
+
+
+def test_ratio_override():
+    estimator = RateEstimator(override=True, override_ratio=0x0800_0000,
+                              override_phase=0x0123_4567)
+    _, position = estimator.tick(0, 1000, 64)
+    assert position == (936 << 28) | 0x0123_4567
+    _, position = estimator.tick(0, 1001, 64)
+    assert position == ((936 << 28) | 0x0123_4567) + 0x0800_0000
+
+
+# ----------------------------------------------------------------------------
+# Output streams and MBIST
+# ----------------------------------------------------------------------------
+
+def test_tdm8_stream():
+    entries = [(c * 0x010203 + 0x800001) & 0xFFFFFF for c in range(32)]
+    stream = output.frame_bits(entries, output.MODE_TDM8)
+    assert len(stream) == 256
+    assert [clock for clock, (sync, _) in enumerate(stream) if sync] == [255]
+    for line in range(4):
+        for slot in range(8):
+            bits = [stream[32 * slot + b][1] >> line & 1 for b in range(32)]
+            value = int("".join(map(str, bits[:24])), 2)
+            assert value == entries[8 * line + slot]
+            assert bits[24:] == [0] * 8
+
+
+def test_i2s_stream():
+    entries = list(range(0x100000, 0x100020))
+    stream = output.frame_bits(entries, output.MODE_I2S)
+    assert len(stream) == 64
+    select = [sync for sync, _ in stream]
+    assert select == [0] * 31 + [1] * 32 + [0]
+    for line in range(4):
+        left = int("".join(str(stream[b][1] >> line & 1) for b in range(24)), 2)
+        right = int("".join(str(stream[32 + b][1] >> line & 1) for b in range(24)), 2)
+        assert (left, right) == (entries[2 * line], entries[2 * line + 1])
+    assert output.output_rate(24.576e6, output.MODE_TDM8, 0) == 96000
+    assert output.output_rate(24.576e6, output.MODE_I2S, 3) == 48000
+    assert output.bit_clock_levels(2) == [0, 0, 1, 1]
+
+
+def test_mbist_pattern():
+    assert mbist.pattern(0) == 0x0000_FFFF_0000_5A5A
+    x = 0x9E37
+    assert mbist.pattern(1) == (x << 48 | (~x & 0xFFFF) << 32 | 0x379E << 16 | (x ^ 0x5A5A))
+    assert mbist.pattern(5, address_dependent=False) == 0
+    distances = [bin(mbist.pattern(a) ^ mbist.pattern(a + 1)).count("1") for a in range(511)]
+    assert 24 <= sum(distances) / len(distances) <= 40
+    steps = mbist.operations()
+    assert len(steps) == 10 * 512
+    assert steps[512] == ("r", 0, mbist.pattern(0))
+
+
+# ----------------------------------------------------------------------------
+# Committed vectors
+# ----------------------------------------------------------------------------
+
+def test_committed_vectors_match_regeneration(tmp_path):
+    written = gen_cases.generate(tmp_path)
+    assert written
+    for path in written:
+        committed = gen_cases.CASES / path.name
+        assert committed.exists(), committed
+        assert filecmp.cmp(path, committed, shallow=False), path.name
+        assert committed.read_text().splitlines()[0].endswith(gen_cases.COMMAND)
+        assert committed.stat().st_size < 2_100_000
