@@ -1,0 +1,186 @@
+==========================
+Crowley-ASRC Design Review
+==========================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before design
+work began. Each finding below was shown with a concrete failing case, and the
+design was fixed before the RTL was written. Rows R1 to R13 come from the first
+review and rows S1 to S4 from a second review of the fixed design.
+Sections named in the table are those of the Specification unless the
+Interface is named. A covering run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 16 channels from 96 to 48 kHz, or 8 channels from 192 to 96 kHz, read
+       a 256-tap window from a 256-sample ring. A sample arriving during the
+       frame overwrote the oldest tap. At R = 4 each slot read the ring
+       twice.
+     - high
+     - Each ring is 8,192/N' samples, at most 1,024, which is at least twice
+       the window at all admitted operating points (sections 3.2 and 5.3).
+     - ``+test=stretch`` at 16 channels 96 to 48 kHz and 8 channels 192 to
+       48 kHz with bunched packets, against the model. The assertion
+       ``window_untouched`` in ``frame_scheduler``.
+   * - R2
+     - The frame length was fixed at 32/LANES slots. 8 channels from 192
+       to 96 kHz ran 8 slots of 256 taps, 2,048 cycles against 1,197.
+     - high
+     - The scheduler runs ceil(N/4) slots, with N and R latched at the tick
+       (section 5.1).
+     - ``+test=stretch`` frame length figures. The assertion
+       ``tick_in_frame_counted`` in ``frame_scheduler``.
+   * - R3
+     - A tick could find a frame running. A change from 8 channels at 192 kHz
+       to 32 channels at 48 kHz left R near 2 with N = 32 (2,048 cycles). An
+       output-path reset released with the tick toggle at 1 made a false tick.
+     - high
+     - Slots that do not fit the budget are muted and counted. A tick during
+       a frame is an overrun and the serializers repeat the last half. The
+       tick detector is reloaded at the release (sections 5.1, 5.2 and 8).
+     - ``+test=format`` for the format change. ``+test=resets`` for the
+       output-path reset with the toggle at 1.
+   * - R4
+     - With the source unplugged or the packet path in reset, the phase kept
+       advancing, and after 16 frames the lanes read samples 256 periods old,
+       a 187.5 Hz buzz on all channels.
+     - high
+     - Each frame the window is checked against the newest sample, and a
+       source silent for 8 input periods makes it invalid. An invalid window
+       mutes the frame, re-centres the phase and sets STATUS.RECENTRE
+       (section 6.2).
+     - ``+test=resets`` with ``pkt_clk`` stopped in mid-traffic.
+   * - R5
+     - After a switch from 8 to 2 channels, slots 2 to 7 alternated between
+       two stale values. After reset the outputs carried unloaded
+       coefficients and unwritten history, X in a four-state simulation.
+     - high
+     - A channel is output only with valid coefficients, the channel present
+       and enough history written, and all other entries are written as 0
+       (section 6.1). Both frame buffer halves reset to 0.
+     - ``+test=format`` for the switch to 2 channels. ``+test=nocoef`` and
+       the four-state reset check for the outputs after reset.
+   * - R6
+     - Mirrored taps interpolated the wrong way. Tap 100 at phase 5 with
+       fraction 0.5 needs h(889.5) but read h(890.5), and position 4,095 read
+       word -1.
+     - high
+     - The second half reads word 4094 - i with fraction 256 - f, position
+       4,095 gives (1 - f)h[0], and word 2047 holds a zero difference
+       (section 3.5).
+     - ``+test=mirror``, all 32 phases with fractions up to 31/32 at R = 0.5
+       and R = 2, each coefficient against the model.
+   * - R7
+     - Counting the bank wrappers, the rule of the cell count nearest 33,000
+       picked 3 lanes, which need 1,408 cycles for a 32-channel 96 kHz frame
+       and read all eight banks from each lane.
+     - high
+     - LANES is chosen within 4 to 6 with the wrappers counted, and any value
+       but 4 brings a bank crossbar and a new floorplan (section 2.1).
+     - The first-synthesis cell count record in ``runs/``, planned.
+       ``+test=workload`` frame cycles. The CI floorplan check
+       (``scripts/check_floorplan.py``) of lane and bank placement.
+   * - R8
+     - At R = 0.5 half the windows start on an odd sample and span 65 words
+       against 64 read slots. A lane stalls or a read meets a write.
+     - medium
+     - The first word is read in the last cycle of the previous slot, when
+       that bank is idle, and each cycle without a read is a write slot
+       (section 3.3).
+     - The assertion ``read_write_apart`` in ``sram_bank`` during
+       ``+test=workload`` and ``+test=virus``.
+   * - R9
+     - In shift mode a 1 shifted through CONTROL.OUT_RESET reset the audio
+       domain and cleared the chain contents passing through it.
+     - high
+     - In test mode each asynchronous reset is ``rst_n`` through a bypass in
+       ``reset_sync``, and the register-driven resets are gated off (section
+       9.1).
+     - The scan shift simulation with a repeating 1100 pattern over twice the
+       chain length through all six chains, planned.
+   * - R10
+     - A logic-driven ``A_BIST_CLK`` left the BIST inputs unclocked for timing.
+       Switching ``A_BIST_EN`` from a pin while lanes read broke the macro's
+       rule of no access in the cycle before or after.
+     - medium
+     - ``A_BIST_CLK`` is tied to the net of ``A_CLK``, and the controller
+       switches ``A_BIST_EN`` after a cycle with functional ``A_MEN`` low
+       (sections 3.1 and 15.2).
+     - Sign-off timing in mode mbist, planned. ``+test=mbist`` with
+       ``mbist_en`` raised in mid-frame.
+   * - R11
+     - Functional traffic reaches 3 of the 12 banks in a cycle, about 24 mW
+       against 103 mW for all twelve. IR would be signed off near 60% of
+       the virus power that the requirements define.
+     - high
+     - The virus runs in mbist mode, with March C- on all twelve banks while
+       the scheduler, lanes, serializers and packet input run at full rate
+       (section 16).
+     - The virus power script, planned. ``+test=virus``.
+   * - R12
+     - The kit has TopMetal1 vertical and TopMetal2 horizontal. The
+       planned north-south TopMetal2 straps would have been laid east-west,
+       with the north-south feed on the layer of 1.45 times the sheet
+       resistance.
+     - high
+     - TopMetal1 runs north to south and is the wider strap layer, TopMetal2
+       runs east to west, and the Metal5 bank straps connect up to TopMetal1
+       (section 13).
+     - The CI floorplan check of strap directions and of the Metal4, Metal5
+       and TopMetal1 vias at each bank. The IR maps, planned.
+   * - R13
+     - A 150 um lane strip (117,700 um2) had to hold the lane, 408 pin
+       registers and about 550 hold cells, 71,000 to 80,000 um2, which is
+       60 to 78% before halos.
+     - medium
+     - Strip heights are derived from their contents at 53%, 192.78 um for a
+       lane strip, with the hold cells in the budget (section 12.2).
+     - The CI floorplan check of placed density in each strip.
+   * - S1
+     - In the virus the March data are one word for 512 addresses. The
+       multipliers, accumulators and broadcast barely switched, and the mute
+       rules kept ``tdm_sd`` low. IR would miss most of the lane current.
+     - high
+     - The virus uses address-dependent BIST words (BIST_PATTERN = 1) with
+       MUTE_OFF = 1, and each lane must draw more in the virus than in the
+       workload (sections 15.1 and 16).
+     - ``+test=virus`` checks that ``tdm_sd`` toggles. The virus power
+       script for the per-lane comparison, planned.
+   * - S2
+     - Re-centring to L = 8 samples behind the newest sample left no margin.
+       At 48 to 96 kHz the next frame had a distance of 7.5, and a healthy
+       source with normal packet jitter kept muting frames.
+     - high
+     - The phase is re-centred to D = (S - T)/2, the middle of the valid
+       range, and audio returns after T + D written frames (sections 6.1
+       and 6.2).
+     - ``+test=stretch`` with bunched packets and ``+test=workload``, each
+       frame against the model.
+   * - S3
+     - An uncorrectable subpacket dropped two channels' samples, and those
+       rings fell one sample behind the others for good. A lost 3D packet
+       could shift later packets into the wrong channels.
+     - high
+     - One write index is shared by all channels and advances once per input
+       frame. Samples not carried are written as zero, and a lost 3D packet
+       completes its frame with zeros (Interface, section 2.7).
+     - ``+test=bch``, channel alignment after double errors.
+   * - S4
+     - MBIST overwrote the coefficients while COEF_VALID stayed 1. After 136
+       new samples the channels unmuted with zero coefficients, silent with no
+       error reported.
+     - medium
+     - The end of MBIST clears COEF_VALID, sets STATUS.COEF_LOST and flushes
+       the history, and audio returns only after the host reloads the
+       coefficients (section 15.3).
+     - ``+test=mbist``, audio after MBIST without a reset.

@@ -1,0 +1,631 @@
+======================
+Crowley-ASRC Interface
+======================
+
+1 Ports
+=======
+
+The part has 31 signal pins, listed below. Each pin passes through a pad cell
+instantiated in ``crowley``. Inputs use sg13g2_IOPadIn, the TDM outputs
+sg13g2_IOPadOut16mA and the SPI and status outputs sg13g2_IOPadOut4mA. The
+supply pads are listed in the Specification, section 11.
+
+================= ===== ===== ======================================= =================================
+Port              Dir   Side  Function                                Timing
+================= ===== ===== ======================================= =================================
+``clk_core``      in    S     core clock                              8.695 ns, 50 ns in shift
+``rst_n``         in    S     reset, active low                       asynchronous assert
+``test_mode``     in    S     test clocking and resets                static
+``scan_en``       in    S     scan shift enable                       static in each mode
+``mbist_en``      in    S     memory BIST run                         asynchronous, synchronized
+``pkt_clk``       in    W     forwarded packet clock                  10.0 ns
+``pkt_island``    in    W     data-island character strobe            1.0 to 6.5 ns after ``pkt_clk``
+``pkt_data[8:0]`` in    W     character, scan in on bits 5 to 0       as ``pkt_island``
+``aud_clk``       in    E     audio clock                             40.69 ns
+``tdm_bclk``      out   E     bit clock                               section 3.2
+``tdm_fs``        out   E     frame sync or word select, scan out 4   falling ``tdm_bclk``
+``tdm_sd[3:0]``   out   E     serial data, scan out 0 to 3            falling ``tdm_bclk``
+``spi_sck``       in    N     SPI clock                               asynchronous, oversampled
+``spi_cs_n``      in    N     SPI chip select, active low             asynchronous, oversampled
+``spi_mosi``      in    N     SPI data in                             asynchronous, oversampled
+``spi_miso``      out   N     SPI data out                            ``clk_core``, section 4.3
+``sts_irq``       out   N     interrupt, active high, scan out 5      ``clk_core``
+``sts_lock``      out   N     STATUS.LOCK                             ``clk_core``
+``sts_bist_done`` out   N     STATUS.BIST_DONE                        ``clk_core``
+``sts_bist_fail`` out   N     STATUS.BIST_FAIL                        ``clk_core``
+================= ===== ===== ======================================= =================================
+
+The timing column gives the clock of each pin. The packet inputs are given
+against ``pkt_clk`` at the pins. Outputs on ``clk_core`` are asynchronous to
+the host.
+
+
+2 Packet Input
+==============
+
+2.1 Character Timing
+--------------------
+
+Each rising edge of ``pkt_clk`` with ``pkt_island`` = 1 carries one
+data-island character. ``pkt_island`` and ``pkt_data`` change 1.0 to 6.5 ns
+after the rising edge of ``pkt_clk`` at the pins and are sampled on the next
+rising edge. A rising edge of ``pkt_island`` (0 on the previous edge) starts
+an island, and its first character is character 0 of a packet. An island holds
+1 to 18 packets of 32 characters, back to back.
+
+2.2 Character Bit Mapping
+-------------------------
+
+Character k (0 to 31) of a packet carries bit k of the header and two bits of
+each of the four subpackets, as listed below.
+
+============== ========================================
+Pin            Content of character k
+============== ========================================
+pkt_data[8]    header bit k
+pkt_data[n]    subpacket n bit 2k, for n = 0 to 3
+pkt_data[4+n]  subpacket n bit 2k + 1, for n = 0 to 3
+============== ========================================
+
+If ``pkt_island`` falls before the 32nd character of a packet, the partial
+packet is dropped and counted in ERR_COUNT.PARTIAL.
+
+2.3 Header and Subpacket Layout
+-------------------------------
+
+The header has 32 bits and each subpacket 64, in the layout below.
+
+============ ============== =================================================
+Block        Bits           Content
+============ ============== =================================================
+header       0 to 7         HB0, bit 0 is HB0 bit 0
+header       8 to 15        HB1
+header       16 to 23       HB2
+header       24 to 31       BCH parity
+subpacket    8j + i         SBj bit i, for j = 0 to 6
+subpacket    56 to 63       BCH parity
+============ ============== =================================================
+
+2.4 BCH Code and Correction
+---------------------------
+
+The parity is the HDMI BCH code with generator x^8 + x^7 + x^6 + 1, computed
+over the data bits in transmission order (bit 0 first), 24 for the header and
+56 for a subpacket::
+
+    ecc = 0
+    for b in data_bits:
+        fb  = (ecc ^ b) & 1
+        ecc = (ecc >> 1) ^ (0x83 if fb else 0)
+    parity bit i = (ecc >> i) & 1
+
+The syndrome is the parity recomputed over the received data bits, XOR the
+received parity. The outcome for each block is as below.
+
+- A zero syndrome means no error.
+- A syndrome equal to that of a single-bit error at one of the 32 (header) or
+  64 (subpacket) positions means that bit is inverted, and BCH_CORRECTED is
+  incremented.
+- Any other syndrome makes the block uncorrectable. BCH_UNCORRECTABLE is
+  incremented and STATUS.BCH_ERR is set.
+
+The single-error syndromes are distinct and non-zero. No double error has a
+zero syndrome or that of a single error, and double errors are therefore
+reported as uncorrectable. Three errors can be miscorrected.
+
+A packet with an uncorrectable header is dropped. An uncorrectable subpacket
+delivers no samples, and its channels are filled as in section 2.7.
+
+2.5 Packet Types
+----------------
+
+The corrected HB0 selects the packet type. 0x02 is Audio Sample and 0x0B is
+3D Audio Sample. Other packets are ignored without a count. The header fields
+of the two types are listed below.
+
+========= ===================== =========================================
+Field     Audio Sample          3D Audio Sample
+========= ===================== =========================================
+HB1[3:0]  sample_present sp0..3 sample_present sp0..3
+HB1[4]    layout                sample_start
+HB2[3:0]  sample_flat           sample_flat
+HB2[7:4]  B0..B3                B0..B3
+========= ===================== =========================================
+
+Subpacket n of both types carries two channels, the first and second of a
+pair, as below. A flat subpacket (its sample_flat bit set) carries zero
+samples, and its flags and presence are as received. Bn is the block-start
+flag of both channels of subpacket n.
+
+======== ==========================================================
+Byte     Content
+======== ==========================================================
+SB0..SB2 first channel's 24-bit sample, SB0 = bits 7:0
+SB3..SB5 second channel's 24-bit sample
+SB6      {P2, C2, U2, V2, P1, C1, U1, V1}, bit 0 = V1, bit 7 = P2
+======== ==========================================================
+
+2.6 History Word
+----------------
+
+Each sample is stored with its flags in the history word of the
+Specification, section 3.2.
+
+2.7 Input Frames and Channels
+-----------------------------
+
+An input frame is one sample instant of all channels. The stream's channel
+count N and the channels carried by each subpacket are as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Stream
+     - N
+     - Frames
+   * - Audio Sample, layout 0
+     - 2
+     - Each present subpacket (sp_n = 1) is one frame of channels 0 and 1,
+       in the order n = 0 to 3.
+   * - Audio Sample, layout 1
+     - 8
+     - One packet is one frame. Subpacket n carries channels 2n and 2n + 1
+       if sp_n = 1.
+   * - 3D Audio Sample
+     - 8 P
+     - P (1 to 4) is the number of packets in the previous complete 3D
+       sample. A frame starts with a packet whose sample_start is 1, and
+       packet j (0 to 3) of the frame carries channels 8j + 2n and 8j + 2n + 1
+       in subpacket n.
+
+A 3D frame completes when P packets have arrived or when the next
+sample_start packet arrives, whichever comes first. The first 3D frame after
+a format change completes on the next sample_start. A 3D packet after the
+fourth without sample_start is dropped and counted in ERR_COUNT.PARTIAL,
+and so are the following ones until the next sample_start.
+
+A completed frame writes N samples at the common write index w, a 16-bit
+index that advances by one each frame and wraps. A channel of the frame that
+was not carried is written as zero with zero flags. That is the case for an
+absent subpacket, an uncorrectable subpacket and a lost packet. In layout 0
+an uncorrectable subpacket that is present still makes a frame, of zeros.
+ERR_COUNT.FILLED counts the samples written as zero because it was not
+carried, absent subpackets included.
+
+chan_present[c] is 1 for a channel c below N if its sample was carried in
+this frame in a correctable subpacket. It is latched for each frame and can
+be read in PRESENT. After a lost 3D packet (uncorrectable header) the frame is
+completed zero-filled, and the depacketizer waits for the next sample_start.
+An Audio Sample packet with an uncorrectable header makes no frame, and all
+channels skip that sample instant together.
+
+2.8 Format Changes
+------------------
+
+The history is flushed on a format change. That is a change of packet type,
+of layout or of the 3D packet count P (the first audio packet after a reset
+included), the release of ``rst_n`` or of the packet-path reset, and the end
+of MBIST. A flush sets the count of written frames to zero, which mutes all
+channels until they are refilled (Specification, section 6.1). It also makes the rate loop
+re-acquire and sets STATUS.FORMAT. Two causes in the same cycle make one
+flush.
+
+2.9 Channel Status
+------------------
+
+The C bits of channels 0 and 1 are collected into two blocks of 192 bits.
+Bit 0 is the C bit of the frame with B = 1. When a block completes, registers
+CS0_0 to CS0_5 (channel 0) or CS1_0 to CS1_5 (channel 1) are updated, with
+bit i of the block in word i/32 at bit i mod 32. A B = 1 before the block is
+complete starts a new block, and the incomplete one is discarded.
+
+
+3 Audio Output
+==============
+
+3.1 Frame Buffer Halves
+-----------------------
+
+The frame buffer has two halves of 32 entries of 24 bits. The core writes the
+half that the audio side is not reading and toggles ``frame_ready`` when a
+frame completes. At each audio frame start the audio side selects the half
+completed most recently. If no frame completed since the previous audio frame
+start, it repeats the last half. After ``rst_n`` both halves are zero.
+
+3.2 Bit Clock and Rates
+-----------------------
+
+OUT_CFG.DIV divides ``aud_clk`` for the bit clock. Each bit period starts
+with a falling edge of ``tdm_bclk``, at which ``tdm_fs`` and ``tdm_sd``
+change, and the receiver samples them on the rising edge in the middle of the
+period. With DIV = 0, ``tdm_bclk`` is ``aud_clk`` inverted, so its falling
+edge is the rising edge of ``aud_clk``. With DIV above 0 it is a registered
+signal, low in the first half of each bit period and high in the second. The
+rates are listed below for the 24.576 MHz audio clock.
+
+===== ============== =========== =========== ================================
+DIV   Bit clock      TDM8 fout   I2S fout    Specified use
+===== ============== =========== =========== ================================
+0     24.576 MHz     96 kHz      384 kHz     TDM8 at 96 kHz
+1     12.288 MHz     48 kHz      192 kHz     TDM8 at 48 kHz
+2     6.144 MHz      24 kHz      96 kHz      I2S at 96 kHz
+3     3.072 MHz      12 kHz      48 kHz      I2S at 48 kHz
+===== ============== =========== =========== ================================
+
+fout is aud_clk / (256 x 2^DIV) in TDM8 and aud_clk / (64 x 2^DIV) in I2S.
+The other settings run, but lie outside the operating points of the
+Specification, section 5.3.
+
+3.3 TDM8
+--------
+
+With OUT_CFG.MODE = 0 a frame has 8 slots of 32 bit clocks. ``tdm_sd[j]``
+carries channels 8j to 8j + 7 in slots 0 to 7. Each slot sends its 24-bit
+sample MSB first in its first 24 bit clocks, then 8 zero bits. The content of
+bit clock n = 32s + b of a frame is listed below.
+
+======================= ================================== ==========
+Bit clock               tdm_sd[j]                          tdm_fs
+======================= ================================== ==========
+b = 0 to 23             bit 23 - b of channel 8j + s       0
+b = 24 to 31            0                                  0
+n = 255                 0                                  1
+======================= ================================== ==========
+
+Bit clock 255 is b = 31 of slot 7, and its row overrides the one above it.
+``tdm_fs`` is 1 only in that last bit clock of a frame, the one before the MSB
+of slot 0.
+
+3.4 I2S
+-------
+
+With OUT_CFG.MODE = 1 a frame has 2 slots of 32 bit clocks. ``tdm_sd[j]``
+carries channel 2j in the left slot and 2j + 1 in the right slot. Channels
+8 to 31 are not output. ``tdm_fs`` is the word select, 0 for the left slot and
+1 for the right, and it changes one bit clock before the slot's MSB. The
+content of bit clock n of a frame is listed below.
+
+========== ================================== ==========
+Bit clock  tdm_sd[j]                          tdm_fs
+========== ================================== ==========
+0 to 23    bit 23 - n of channel 2j           0
+24 to 30   0                                  0
+31         0                                  1
+32 to 55   bit 55 - n of channel 2j + 1       1
+56 to 62   0                                  1
+63         0                                  0
+========== ================================== ==========
+
+3.5 Frame Tick
+--------------
+
+The audio frame starts at bit clock 0 of the frame, when the serializers
+begin the new frame. At each frame start the audio domain toggles the frame
+tick, which starts the computation of the next frame in the core.
+
+
+4 SPI
+=====
+
+4.1 Transaction
+---------------
+
+The SPI port works in mode 0 (CPOL 0, CPHA 0), MSB first, with SCK up to
+20 MHz. A transaction is ``spi_cs_n`` low, 8 header bits {RW, A[6:0]}, 32 data
+bits and ``spi_cs_n`` high. RW = 1 is a read. A write takes effect when the
+32nd data bit is sampled. A read samples the register when the 8th header bit
+is taken. A transaction cut short by ``spi_cs_n`` going high early has no
+effect. SCK edges after the 40th are ignored until ``spi_cs_n`` goes high. ``spi_miso`` is 0 outside the data phase of a read.
+
+4.2 Bit Timing
+--------------
+
+The host drives ``spi_mosi`` after each falling SCK edge and samples
+``spi_miso`` on each rising edge. The bits on each rising edge are listed
+below.
+
+============== ============================ ============================
+Rising edge    spi_mosi, sampled            spi_miso, read only
+============== ============================ ============================
+1              RW                           0
+2 to 8         A6 to A0                     0
+9 to 40        D31 to D0 (write)            D31 to D0
+============== ============================ ============================
+
+``spi_miso`` shows D31 after the 8th rising edge has been detected, and
+D(39 - k) after edge k for k = 9 to 39. After the 40th edge it returns to 0.
+
+4.3 Host Timing
+---------------
+
+The timing below is measured at the pins. The derivation of the
+``spi_miso`` figures is in the Specification, section 14.3.
+
+=============================================== ========= =========
+Parameter                                       Min       Max
+=============================================== ========= =========
+SCK frequency                                             20 MHz
+SCK high time                                   20 ns
+SCK low time                                    20 ns
+``spi_cs_n`` fall to the first SCK rise         20 ns
+40th SCK rise to ``spi_cs_n`` rise              20 ns
+``spi_cs_n`` high between transactions          100 ns
+``spi_mosi`` setup to SCK rise                  5 ns
+``spi_mosi`` hold after SCK rise                10 ns
+SCK rise to ``spi_miso`` change                 15 ns     40 ns
+=============================================== ========= =========
+
+
+5 Registers
+===========
+
+5.1 Access Types
+----------------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes, and so
+do the unlisted addresses 0x1F to 0x7F. The access types are as below.
+
+====== =====================================================================
+Type   Behaviour
+====== =====================================================================
+RO     read only, writes are ignored
+RW     read and write
+WO     write only, reads return 0
+W1C    read, and writing 1 clears the bit, writing 0 has no effect
+CW     read only count, any write clears the whole register
+RC     read only, a read that runs to its last data bit clears it
+====== =====================================================================
+
+Counts saturate at 0xFFFF.
+
+5.2 Register Map
+----------------
+
+The registers are listed below.
+
+========= =================== ====== ============= ==================================================
+Address   Name                Access Reset         Content
+========= =================== ====== ============= ==================================================
+0x00      ID                  RO     0x4352_4F57   constant
+0x01      CONTROL             RW     0x0000_0000   section 5.3
+0x02      OUT_CFG             RW     0x0000_0000   section 5.4
+0x03      STATUS              mixed  0x0000_0000   section 5.5
+0x04      IRQ_EN              RW     0x0000_0000   [7:1] enable of STATUS bit i onto ``sts_irq``
+0x05      RATIO_OVR           RW     0x1000_0000   [31:0] ratio in Q4.28 for override
+0x06      PHASE_OVR           RW     0x0000_0000   [27:0] fraction of t for override
+0x07      RATIO               RO     0x1000_0000   [31:0] R of the last frame
+0x08      BCH_CORRECTED       CW     0x0000_0000   [15:0] corrected blocks
+0x09      BCH_UNCORRECTABLE   CW     0x0000_0000   [15:0] uncorrectable blocks
+0x0A      ERR_COUNT           CW     0x0000_0000   [15:0] PARTIAL, [31:16] FILLED
+0x0B      OVERRUN_COUNT       CW     0x0000_0000   [15:0] ticks during a running frame
+0x0C      MUTE_COUNT          CW     0x0000_0000   [15:0] frames with cut slots
+0x0D      COEF_ADDR           RW     0x0000_0000   [10:0] index of the next point
+0x0E      COEF_DATA           WO     none          [17:0] point h[COEF_ADDR]
+0x0F      FRAME_CYCLES        RC     0x0000_0000   [15:0] longest frame since the last read
+0x10-0x15 CS0_0 to CS0_5      RO     0x0000_0000   channel status block of channel 0
+0x16-0x1B CS1_0 to CS1_5      RO     0x0000_0000   channel status block of channel 1
+0x1C      PRESENT             RO     0x0000_0000   [31:0] chan_present of the last frame
+0x1D      FRAME_POS           RO     0x0000_0000   [15:0] n0 of the last frame started
+0x1E      FRAME_FRAC          RO     0x0000_0000   [27:0] fraction of t of the last frame started
+========= =================== ====== ============= ==================================================
+
+ERR_COUNT.PARTIAL counts dropped partial packets, dropped 3D packets and
+characters dropped at a full FIFO. Each field of ERR_COUNT saturates on its
+own. RATIO_OVR holds the value written, and the ratio used is clamped to 1/3
+to 4. FRAME_CYCLES holds the most ``clk_core`` cycles from the detection of a
+tick to the last frame buffer write of its frame, over the frames since the
+last read. A read returns the value sampled at the 8th header bit, and when
+it completes the register holds the largest update after that sample, or 0.
+A read cut short clears nothing. FRAME_POS and FRAME_FRAC let a test anchor
+the position of a frame and predict the following ones.
+
+5.3 CONTROL
+-----------
+
+The CONTROL fields are listed below.
+
+====== ============== =================================================================
+Bit    Field          Function
+====== ============== =================================================================
+0      PKT_RESET      1 holds the packet path in reset
+1      OUT_RESET      1 holds the output path in reset
+2      COEF_VALID     1 when the coefficients are loaded, cleared by hardware at the
+                      end of MBIST
+3      RATIO_OVR      1 takes R from RATIO_OVR and the phase from PHASE_OVR
+4      MUTE_OFF       1 overrides the mute rules, for test
+5      BIST_PATTERN   0 solid background, 1 address-dependent words
+====== ============== =================================================================
+
+5.4 OUT_CFG
+-----------
+
+OUT_CFG holds [0] MODE (0 TDM8, 1 I2S) and [2:1] DIV. The audio domain takes
+it only while CONTROL.OUT_RESET is 1 or ``rst_n`` is asserted. A write at
+other times is stored and read back, and takes effect at the next output-path
+reset.
+
+5.5 STATUS
+----------
+
+The STATUS fields are listed below with the event that sets each W1C bit.
+
+====== ============== ====== ================================================================
+Bit    Field          Access Set by
+====== ============== ====== ================================================================
+0      LOCK           RO     rate loop locked
+1      RECENTRE       W1C    a frame with an invalid window
+2      OVERRUN        W1C    a tick during a running frame
+3      MUTE_CUT       W1C    a frame with slots cut by the budget
+4      BCH_ERR        W1C    an uncorrectable header or subpacket
+5      COEF_LOST      W1C    the end of MBIST
+6      COEF_IGNORED   W1C    a COEF_DATA write while COEF_VALID = 1
+7      FORMAT         W1C    a flush
+13:8   N              RO     current channel count, 0 until the first input frame
+14     BIST_DONE      RO     end of the first complete March pass
+15     BIST_FAIL      RO     a miscompare, sticky
+====== ============== ====== ================================================================
+
+
+6 Coefficient Load
+==================
+
+The host loads the points h[0] to h[2047] of the prototype (Specification,
+section 3.4) as signed Q1.17 values, in this order:
+
+1. Clear CONTROL.COEF_VALID.
+2. Write COEF_ADDR = 0.
+3. Write COEF_DATA 2,048 times with h[0] to h[2047].
+4. Set CONTROL.COEF_VALID.
+
+Each COEF_DATA write stores the point at the index COEF_ADDR and increments
+COEF_ADDR, which wraps from 2047 to 0. The loader keeps the previous point. A
+write at index j of 1 or more writes word j - 1 = {h[j] - h[j-1], h[j-1]}, and
+the write at index 2047 also writes word 2047 = {0, h[2047]}. A write at index
+0 writes no word. The bank write completes within 4 ``clk_core`` cycles of the
+SPI write, well before the next transaction can end. A load must be made in
+ascending order from 0, and any other order leaves the words undefined.
+
+COEF_DATA writes while COEF_VALID = 1 are ignored, leave COEF_ADDR unchanged
+and set STATUS.COEF_IGNORED. While COEF_VALID = 0 the coefficient generator
+does not read the coefficient banks, and all coefficients are 0.
+
+A load takes 2,048 transactions of 40 SCK periods and 100 ns of
+``spi_cs_n`` high, 2.1 us each at 20 MHz, or 4.3 ms. Coefficients written
+during MBIST are lost, and the load must be repeated after it.
+
+
+7 Status and Interrupt
+======================
+
+``sts_irq`` is the OR over i = 1 to 7 of STATUS bit i AND IRQ_EN bit i. It is
+driven from a ``clk_core`` register and follows the STATUS and IRQ_EN bits
+within two ``clk_core`` cycles. It stays high until the host clears the bits
+that set it or disables them. ``sts_lock``, ``sts_bist_done`` and
+``sts_bist_fail`` show STATUS.LOCK, BIST_DONE and BIST_FAIL in the same way.
+
+A host that polls reads STATUS, clears the bits it has seen by
+writing them back as 1, and reads and clears the counters.
+
+
+8 Concurrent Requests
+=====================
+
+The cases in which requests can meet on one address or resource are listed
+below with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - History bank write slot and lane read, same bank, same cycle
+     - Cannot happen. A write is made only in a cycle with no scheduled read
+       of that bank, and waits in its queue until then.
+   * - History write of a sample inside a window being read
+     - Cannot happen at the operating points. The ring is at least twice the
+       window, and the window check keeps the window L samples inside the
+       ring.
+   * - Coefficient loader write and generator read, same bank
+     - Cannot happen. The loader writes only while COEF_VALID = 0, and the
+       generator does not read then.
+   * - COEF_DATA write while COEF_VALID = 1
+     - Ignored. COEF_ADDR is unchanged and STATUS.COEF_IGNORED is set.
+   * - SPI write setting COEF_VALID while a COEF_DATA bank write is pending
+     - Cannot happen. The bank write completes within 4 cycles, and a
+       transaction lasts at least 40 SCK periods.
+   * - SPI transaction when ``rst_n`` asserts
+     - The transaction is lost. The port accepts a transaction from the next
+       falling ``spi_cs_n`` after the release.
+   * - SPI transaction during the packet-path or output-path reset
+     - Accepted. The SPI port and the registers are not in those resets.
+   * - Hardware clear of COEF_VALID at the end of MBIST and a host write
+       setting it, same cycle
+     - The hardware clear wins, and COEF_VALID reads 0.
+   * - W1C write and a new event on the same STATUS bit, same cycle
+     - The event wins and the bit stays 1.
+   * - CW write and an increment of the same count, same cycle
+     - The count becomes 1. The write clears the old count and the coincident
+       increment is kept.
+   * - Increment of a count at 0xFFFF
+     - The count stays at 0xFFFF.
+   * - FRAME_CYCLES read and an update, same cycle
+     - The read returns the old maximum, and the register restarts from the
+       new value.
+   * - Frame tick while a frame is running
+     - Overrun. OVERRUN_COUNT is incremented and STATUS.OVERRUN set, the
+       running frame completes, no new frame starts, and the serializers
+       repeat the last complete half.
+   * - ``mbist_en`` rising while a frame is running
+     - The frame goes on. From the cycle in which functional bank accesses
+       stop, the lanes and the generator take BIST read data and history
+       writes are dropped. The frames carry test data until MBIST ends.
+   * - ``mbist_en`` falling during a March operation
+     - The operation completes, and the banks return to functional use as in
+       the Specification, section 15.2. The history is flushed, COEF_VALID is cleared and
+       STATUS.COEF_LOST is set.
+   * - COEF_DATA write during MBIST
+     - The bank write is lost. The load must be repeated after MBIST.
+   * - Output-path reset while a frame is running in the core
+     - The frame completes and toggles ``frame_ready``. After the release the
+       first audio frame sends the half completed most recently.
+   * - Output-path reset while the tick toggle is 1
+     - No tick is made at the release. The first tick is at the first audio
+       frame start after the release.
+   * - Packet-path reset while a packet is arriving
+     - The partial packet and the partial input frame are discarded without a
+       count. The release is a format change.
+   * - ``pkt_island`` falling before the 32nd character
+     - The partial packet is dropped and counted in ERR_COUNT.PARTIAL.
+   * - Two flush causes in the same cycle
+     - One flush.
+   * - RATIO_OVR or PHASE_OVR written while override is on
+     - The new ratio takes effect within two frames, and RATIO shows the R of
+       each frame. The new phase is used at the next re-centre.
+   * - OUT_CFG written while OUT_RESET = 0
+     - Stored, and taken at the next output-path reset.
+
+
+9 Ports in Reset
+================
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each port during each reset, and its first access after the
+release, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 33
+
+   * - Port
+     - ``rst_n`` low
+     - PKT_RESET
+     - OUT_RESET
+     - First access after release
+   * - packet input
+     - ignored
+     - ignored
+     - accepted
+     - the first rising ``pkt_clk`` edge after the ``pkt_clk`` domain leaves
+       reset, which is 2 ``pkt_clk`` edges after the release. A character with
+       ``pkt_island`` = 1 on that edge starts an island.
+   * - SPI
+     - ignored
+     - accepted
+     - accepted
+     - the next falling ``spi_cs_n`` after ``rst_n`` rises. If ``spi_cs_n`` is
+       low at the release, it must rise first.
+   * - TDM outputs
+     - 0
+     - running
+     - 0
+     - the first bit clock after the ``aud_clk`` domain leaves reset, 2
+       ``aud_clk`` edges after the release, is bit clock 0 of a frame. That
+       frame has no frame sync before it, and a receiver aligns on the frame
+       sync at its end.
+   * - status outputs
+     - 0
+     - running
+     - running
+     - the first ``clk_core`` cycle after the release

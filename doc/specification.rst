@@ -1,0 +1,1080 @@
+==========================
+Crowley-ASRC Specification
+==========================
+
+1 Design Overview
+=================
+
+Crowley-ASRC is a 32-channel HDMI audio depacketizer and asynchronous
+sample-rate converter on the IHP SG13G2 process. It sits between the HDMI
+receiver front end and the audio DSP of an AV receiver or soundbar. The front
+end delivers decoded data-island characters on a 9-bit bus with a forwarded
+clock. The part assembles them into packets, corrects single bit errors and
+writes the audio samples of each channel into a history memory. At each
+output frame it converts all channels to the output rate with a polyphase
+filter and sends them to the DSP as TDM8 or I2S.
+
+In normal operation the host loads the filter prototype over SPI once after
+reset and then leaves the part to run. The rate estimator measures the ratio
+of input to output sample rate from time stamps taken on the core clock and
+follows it with a second-order loop. No sample-rate information is needed from
+the host or from the channel status. Four multiply-accumulate lanes compute
+the 32 channels of a 96 kHz output frame in 1,024 of the 1,197.9 core cycles
+that the frame lasts.
+
+The design is implemented flat as one level, ``crowley``, with its pad ring,
+twelve SRAM macros and about 34,500 standard cells. Its main figures are
+listed in the table below. Figures marked as estimates are replaced by
+measured ones in ``runs/`` as the flow reaches them.
+
+======================== ==================================================
+Parameter                Value
+======================== ==================================================
+Channels                 up to 32
+Input                    HDMI Audio Sample and 3D Audio Sample packets,
+                         at most 1,536 ksamples/s over all channels
+Output                   four data lines, TDM8 (32 channels) or I2S
+                         (8 channels)
+Output sample rate       96 or 48 kHz, from a 24.576 MHz audio clock
+Ratio R = fin / fout     1/3 to 4
+Filter                   128 taps for R up to 1, ceil(128 R) taps above,
+                         32 stored phases with linear interpolation
+Core clock               115 MHz
+Host interface           SPI mode 0, up to 20 MHz
+Process                  IHP SG13G2, Metal1 to TopMetal2
+Cells                    about 34,500 before hold repair (estimate)
+Die                      2.60 x 2.66 mm, 64 pad positions (estimate,
+                         section 12)
+======================== ==================================================
+
+The ports, formats and registers are specified in the Crowley-ASRC Interface
+document. This document specifies the function behind them and the
+implementation targets.
+
+
+2 Units and Pipeline
+====================
+
+2.1 Units
+---------
+
+The core is built from the units below. Each unit is one module, and the
+cell counts are the estimates for the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 46 12
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells
+   * - ``pkt_capture``
+     - pkt_clk
+     - input registers beside the west pads, FIFO write side
+     - 300
+   * - ``pkt_fifo``
+     - both
+     - 8-entry asynchronous FIFO of 10-bit characters
+     - 400
+   * - ``pkt_assembler``
+     - clk_core
+     - packets, BCH correction, error counts
+     - 1,800
+   * - ``depacketizer``
+     - clk_core
+     - samples, input frames, channel status, write queues
+     - 3,000
+   * - ``rate_estimator``
+     - clk_core
+     - time stamps, second-order loop, ratio override
+     - 2,000
+   * - ``frame_scheduler``
+     - clk_core
+     - frame start, slot and tap loops, history addresses
+     - 800
+   * - ``coef_generator``
+     - clk_core
+     - phase stepping, mirror addressing, interpolation
+     - 3,000
+   * - ``mac_lane`` (x4)
+     - clk_core
+     - 24 x 18 multiply, 48-bit accumulate, round and saturate
+     - 12,000
+   * - ``frame_buffer``
+     - both
+     - two halves of 32 x 24 bits
+     - 4,000
+   * - ``tdm_serializer`` (x4), ``bclk_gen``
+     - aud_clk
+     - TDM8 or I2S, bit clock and frame sync
+     - 1,200
+   * - ``spi_slave``, ``reg_file``, ``coef_loader``
+     - clk_core
+     - oversampled SPI, registers, coefficient load
+     - 1,500
+   * - ``mbist_controller``
+     - clk_core
+     - March C- on all twelve banks
+     - 2,000
+   * - ``sram_bank`` (x12)
+     - clk_core
+     - read-data and input registers at the macro pins
+     - 2,000
+   * - ``clock_reset`` and wrappers
+     - all
+     - test clock muxes, reset synchronizers
+     - 500
+   * - Total
+     -
+     -
+     - 34,500
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), clock muxes, clock inverters and
+synchronizers are instantiated only inside the wrappers ``sram_bank``,
+``clock_gate``, ``clock_mux``, ``clock_inv``, ``sync_cell`` and
+``reset_sync``. The pad cells are instantiated in ``crowley``, and the core
+is the module ``crowley_core`` (instance ``u_core``).
+
+The lane count ``LANES`` is a parameter of ``crowley_core`` and is 4. A
+32-channel frame at 96 kHz needs at least four lanes, because three lanes
+take 11 slots of 128 taps (1,408 cycles) against the budget of 1,173 cycles
+of section 5.2. The parameter accepts 4 to 6. After the first synthesis the
+value that brings the cell count of the whole design, bank wrappers included,
+nearest to 33,000 is kept. Hold and clock-tree cells come later and are not
+counted. Any value other than 4 needs a bank read crossbar and a new
+floorplan.
+
+2.2 Data Flow
+-------------
+
+Characters are captured at the west pads on ``pkt_clk`` and cross into
+``clk_core`` through the character FIFO. The assembler forms 32-character
+packets and corrects them. The depacketizer turns Audio Sample and 3D Audio
+Sample packets into input frames, one sample of each channel, and queues
+each sample for its history bank. A frame of all channels shares one write
+index, so the channels stay aligned whatever is lost.
+
+Each output frame starts with a frame tick from the audio domain. The
+scheduler runs the channels in slots of four, one channel to each lane. The
+coefficient generator computes one coefficient a cycle and broadcasts it to
+all four lanes, which work on the same tap in the same cycle. Each lane reads
+its samples from its own two history banks. At the end of a channel the lane
+rounds and saturates the sum and writes it into the frame buffer. When the
+frame is complete the core toggles ``frame_ready`` to the audio domain, and
+the serializers send that half of the frame buffer in the next audio frame.
+
+2.3 Lane Pipeline
+-----------------
+
+The lane pipeline has the stages below. The coefficient generator runs ahead
+of it, so that coefficient k and sample k meet in the operand register.
+
+===== ================== ======================================================
+Stage Name               Content
+===== ================== ======================================================
+1     history read       bank read-data register at the macro pins
+2     operand            24-bit sample selected from the 64-bit word, and c'
+3     multiply 1         partial products
+4     multiply 2         42-bit product
+5     accumulate         48-bit sum, closed in one cycle
+===== ================== ======================================================
+
+The accumulate is a 48-bit adder closed in one cycle, because the next tap of
+the same channel issues in the next cycle. A parallel-prefix adder takes about
+4 ns at the slow corner (estimate). If placed timing shows otherwise, the
+accumulator moves to carry-save form with the final add after the last tap.
+At the end of each channel the sum is rounded and saturated (section 4.4) and
+written to the frame buffer. The fill from the frame start to the first
+accumulate and the drain after the last one must fit in the 16 cycles that
+the budget of section 5.2 allows.
+
+
+3 Memories
+==========
+
+3.1 Banks and Wrappers
+----------------------
+
+All twelve banks are RM_IHPSG13_1P_512x64_c2_bm_bist macros of 512 words of
+64 bits with a bit mask. Eight hold the sample history and four hold the
+filter prototype.
+
+The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, its output
+load limit is 0.064 pF, and its input hold time is up to 1.1 ns at the slow
+corner and 0.41 ns at the fast one. Each ``sram_bank`` wrapper therefore
+registers the read data in flip-flops placed at the macro pins, with no logic
+before them, and the macro clock and those registers share a clock-tree leaf.
+The inputs come from registers placed beside the pins. Input hold is repaired
+in the flow with about two delay cells on each of the 140 input pins of a
+bank, about 3,400 cells in all (estimate), and the strip areas of section 12
+include them. A macro clock taken slightly later than its input registers,
+within the skew target, can replace part of them. ``A_DLY`` is tied high and
+``A_BIST_CLK`` is tied to the net of the macro's ``A_CLK``.
+
+3.2 History Ring
+----------------
+
+Each history word holds two samples of 32 bits. A single sample is written
+with the bit mask. The sample word has the layout below.
+
+======== ===================================================
+Bits     Content
+======== ===================================================
+[23:0]   sample, two's complement
+[24]     V (validity)
+[25]     U (user data)
+[26]     C (channel status)
+[27]     P (parity)
+[28]     B (block start)
+[31:29]  0
+======== ===================================================
+
+The eight banks hold 8,192 samples. With N channels in the stream, N' is N
+rounded up to a power of two (1, 2, 4, 8, 16 or 32), and each channel has a
+ring of S samples::
+
+    S = min(1024, 8192 / N')
+    bank of channel c        = c mod 8
+    word base of channel c   = (c div 8) x (S / 2)
+    ring position of index w = q = w mod S
+    word                     = word base + (q >> 1)
+    half                     = bits [31:0] for even q, bits [63:32] for odd q
+
+The worked numbers for each N' are listed below. A ring never exceeds one
+bank, and for N' of 8 or fewer some banks hold no channel.
+
+====== ====== ================ ================ ===========================
+N'     S      words per ring   rings per bank   word bases
+====== ====== ================ ================ ===========================
+1      1,024  512              1                0 (bank 0 only)
+2      1,024  512              1                0 (banks 0 and 1)
+4      1,024  512              1                0 (banks 0 to 3)
+8      1,024  512              1                0 (banks 0 to 7)
+16     512    256              2                0, 256
+32     256    128              4                0, 128, 256, 384
+====== ====== ================ ================ ===========================
+
+For example, a 24-channel stream has N' = 32 and S = 256. Channel 21 lives in
+bank 5 at word base 2 x 128 = 256. Its sample of write index 1,000 has q = 232
+and lies in word 372, bits [31:0], and index 1,001 lies in the upper half of
+the same word.
+
+The history is flushed when the stream format changes (Interface, section
+2.8). A flush does not clear the memory. It sets the count of frames written
+since the flush to zero, which mutes all channels until the ring is refilled
+(section 6.1).
+
+3.3 Lane Access and Write Slots
+-------------------------------
+
+Channel ch of a frame is computed by lane ch mod 4 in slot ch div 4. Its bank
+is ch mod 8. Lane k therefore reads only banks k and k + 4, and its consecutive slots
+alternate between them. A lane takes one sample a cycle and a word holds two,
+so a lane reads its current bank in alternate cycles.
+
+A window of T samples that starts on an odd ring position spans T/2 + 1 words.
+The first word is read in the last cycle of the lane's previous slot, when
+that bank is idle. Each cycle in which the scheduler issues no read to a bank
+is a write slot for that bank's write queue. A read and a write therefore
+never meet on one bank in one cycle. Each queue holds at least four samples. The input
+delivers at most 1,536 ksamples/s, which is about 192 ksamples/s to each bank
+against more than 57 million write slots a second.
+
+3.4 Coefficient Words
+---------------------
+
+The prototype h[0] to h[4095] is symmetric, h[4095 - j] = h[j]. It is 128 taps
+at 32 phases, and the banks hold its first half, h[0] to h[2047], as signed
+Q1.17 values. Word j (0 to 2047) lies in coefficient bank j >> 9 at address
+j & 511 and has the layout below.
+
+======== ===========================================================
+Bits     Content
+======== ===========================================================
+[17:0]   h[j], signed Q1.17
+[36:18]  d[j] = h[j+1] - h[j], signed 19 bits, with d[2047] = 0
+[63:37]  0
+======== ===========================================================
+
+One read a cycle therefore gives a linearly interpolated coefficient. The host
+writes only the points, and the loader forms the differences (Interface,
+section 6).
+
+3.5 Mirror Addressing
+---------------------
+
+A prototype position is an index i and an 8-bit fraction f (section 4.2).
+Positions in the second half are read from the first half by the symmetry
+h(x) = h(4095 - x). The position i + f/256 mirrors to
+(4094 - i) + (256 - f)/256, which gives the rules below.
+
+==================== ============ ==================================
+Index                Word         Value
+==================== ============ ==================================
+i <= 2047            i            h[i] + ((d[i] * f) >>> 8)
+2048 <= i <= 4094    4094 - i     h[w] + ((d[w] * (256 - f)) >>> 8)
+i = 4095             0            (h[0] * (256 - f)) >>> 8
+i >= 4096            none         0
+==================== ============ ==================================
+
+Here w = 4094 - i, and >>> is an arithmetic shift (rounding toward minus
+infinity). Word 2047 holds a zero difference because h[2048] = h[2047]. The
+position 4095 + f lies between h[4095] = h[0] and the zero beyond the
+prototype. Indices of 4096 and above occur only on the last taps of a
+stretched filter.
+
+As an example, tap 100 at phase 5 with fraction 0.5 (phi13 = 1,408, R at most
+1) has p_100 = 26,259,456, so i = 3,205 and f = 128. It reads word 889 with
+the fraction 128 and gives h(889.5), which equals h(3205.5).
+
+
+4 Datapath Arithmetic
+=====================
+
+4.1 Number Formats
+------------------
+
+The formats of the datapath are listed below. Qm.n has m integer bits,
+sign included where the value is signed, and n fraction bits.
+
+============ ================ ========= =================================
+Quantity     Format           Signed    Meaning
+============ ================ ========= =================================
+R            Q4.28, 32 bits   no        ratio fin / fout
+t            Q16.28, 44 bits  no        output position in input samples
+s            Q6.13            no        prototype step per tap
+G            Q0.16, 17 bits   no        gain for R above 1
+h, c, c'     Q1.17, 18 bits   yes       prototype points, coefficients
+d            19 bits          yes       difference of adjacent points
+x            24 bits          yes       sample
+acc          48 bits          yes       accumulator, wrapping
+y            24 bits          yes       output sample
+============ ================ ========= =================================
+
+The position t holds a 16-bit sample index that wraps with the 16-bit write
+index, and a 28-bit fraction.
+
+4.2 Ratio, Position and Taps
+----------------------------
+
+R is clamped to the range 0x0555_5555 to 0x4000_0000 (1/3 to 4). Each frame
+uses the quantities below, computed from the R and t latched at its start::
+
+    T     = 128                            if R <= 0x1000_0000
+          = (R + 2^21 - 1) >> 21           otherwise (ceil(128 R), at most 512)
+    s     = 2^18                           if R <= 0x1000_0000 (32.0)
+          = floor(2^46 / R)                otherwise
+    G     = 65536                          if R <= 0x1000_0000
+          = s >> 2                         otherwise
+    phi13 = t[27:15]                       top 13 fraction bits
+    n0    = t[43:28]                       index of the newest tap
+    p_0   = (phi13 * s) >> 13              Q12.13
+    p_k   = p_0 + k * s                    k = 0 .. T-1, by exact accumulation
+    i     = p_k >> 13                      prototype index
+    f     = p_k[12:5]                      interpolation fraction, 0 .. 255
+
+For R above 1 the tap step through the prototype is 32/R points. The
+filter is stretched over ceil(128 R) taps and its cut-off follows the output
+rate. The gain G scales the result by 1/R.
+
+4.3 Coefficients
+----------------
+
+The coefficient c of tap k is read at (i, f) by the rules of section 3.5.
+It is then scaled::
+
+    c' = (c * G) >>> 16                    skipped (c' = c) when G = 65536
+
+c' is signed and 18 bits wide. While CONTROL.COEF_VALID is 0 the generator
+does not read the coefficient banks and all coefficients are 0. Section 15.3
+gives the source of the coefficients during MBIST.
+
+4.4 MAC Lanes
+-------------
+
+Each lane computes the channels of section 3.3, with slots run in order
+from 0. The sum and output of a channel are::
+
+    acc = sum over k = 0 .. T-1 of x[n0 - k] * c'_k
+    y   = saturate_24((acc + 2^16) >>> 17)
+
+x[j] is the channel's sample at write index j mod 2^16, read from the ring of
+section 3.2. Each product is 24 x 18 bits into 42 bits, and acc is a 48-bit
+sum that wraps. The rounding addition is at least 49 bits wide and does not
+wrap. saturate_24 limits the result to the range -2^23 to 2^23 - 1.
+
+4.5 Rate Estimator
+------------------
+
+A free-running 32-bit stamp counter runs on ``clk_core``. The estimator
+stamps each completed input frame and each frame tick, and sets the R and t
+that the next frame uses.
+
+At each completed input frame::
+
+    S_prev = S_in
+    S_in   = stamp
+    P      = (S_in - S_prev) << 8                        at the first frame after a flush
+    P      = P + ((((S_in - S_prev) << 8) - P) >>> 5)    at each later frame
+
+P is the input period in core cycles, Q24.8. S_prev is the stamp of the
+previous completed input frame, even when a flush came between, and S_in, P
+and S_prev are 0 after ``rst_n``.
+
+A frame started by a tick uses the t and R that the estimator holds when the
+tick is detected. At the same tick (stamp S_t) the estimator computes::
+
+    E = min(S_t - S_in, P >> 8)
+    u = min(floor(E * 2^16 / (P >> 8)), 2^16 - 1)   16 bits, sequential division,
+                                                     0 while P >> 8 is 0
+    q = (w_new << 28) + (u << 12)                    measured position, mod 2^44
+    e = (q - (D << 28)) - t                          signed, mod 2^44
+
+w_new is the index of the newest completed input frame, and D and t are those
+of the frame that the tick starts (section 6.2). The estimator then sets t and
+R for the next frame:
+
+- If it is not acquired (after reset, flush or re-centre, or when
+  abs(e) >= 8 samples), t = q - (D << 28) and R is unchanged. LOCK is 0, and
+  the estimator counts as acquired from the next tick.
+- Otherwise R = clamp(R + (e >>> Ki)) and then t = t + R + (e >>> Kp), with
+  the new R. (Kp, Ki) is (6, 14) while LOCK is 0 and (10, 22) while LOCK is 1.
+
+LOCK sets after 64 consecutive ticks with abs(e) < 2^26 (a quarter sample)
+and clears on a tick with abs(e) >= 2^28 (one sample).
+
+With CONTROL.RATIO_OVR = 1 the loop is off. All frames use R =
+clamp(RATIO_OVR), and each tick sets t = t + R for the next frame. At the
+first tick after RATIO_OVR is set, and at each re-centre,
+t = ((w_new - D) << 28) | PHASE_OVR[27:0] instead. LOCK is 0 in override. When RATIO_OVR is
+cleared the loop continues from the R and t that override left, and an error
+of 8 samples or more makes it re-acquire.
+
+The reset value of R is 0x1000_0000 (1.0), and t resets to 0. The R and the t
+of the last frame started can be read in the registers RATIO, FRAME_POS and
+FRAME_FRAC.
+
+At the ends of the range the clamp leaves no room to track. A 192 kHz source
+into a 48 kHz output that runs fast by 100 ppm drifts 0.0004 samples a frame
+at R = 4, reaches the window limit after about 13 s and is re-centred with one
+muted frame. The same holds for a 32 kHz source into 96 kHz that runs slow.
+
+
+5 Frame Timing and Throughput
+=============================
+
+5.1 Frame Start and Scheduling
+------------------------------
+
+A frame tick starts a frame if none is running. At the start the scheduler
+latches N, R, t, T and w_new and runs ceil(N/4) slots of T taps. A tick that
+finds a frame running is an overrun. OVERRUN_COUNT is incremented and
+STATUS.OVERRUN is set, the running frame completes, and nothing else starts.
+The serializers then repeat the last complete half (Interface, section 3.1).
+
+The frame ends with its last frame buffer write, and the core then toggles
+``frame_ready`` to the audio domain. All 32 entries are written in each frame,
+those of channels N and above with 0.
+
+5.2 Budget
+----------
+
+The output period is 115 MHz / 96 kHz = 1,197.9 core cycles at 96 kHz and
+2,395.8 at 48 kHz. The scheduler measures it in whole core cycles between the
+last two ticks and uses 1,197 until two ticks have been seen. The budget of a
+frame is::
+
+    B = measured output period - 24
+
+A frame has ceil(N/4) slots. The first m slots run, where m is the largest
+number with m x T + 16 <= B. The other slots are not run, their channels are
+muted, and MUTE_COUNT is incremented and STATUS.MUTE_CUT set once for the
+frame.
+
+The 24 cycles pay for the crossings at both ends of the frame. The tick is
+detected at most 3 core cycles after the audio frame starts (section 8). After
+the last write, ``frame_ready`` toggles in 1 cycle and reaches the audio domain
+within 3 audio clock periods (122.1 ns, 14.0 core cycles). It must arrive
+before the serializers select the next half, one audio clock period (4.7 core
+cycles) before the next frame starts. That adds up to 22.7 cycles, rounded up
+to 24.
+
+At 96 kHz the budget is 1,173 cycles. A 32-channel frame takes 8 slots x 128
+taps = 1,024 cycles plus at most 16 of fill, 1,040 in all, which leaves 133
+cycles (11%) of margin. FRAME_CYCLES and the testbench figure ``frame_cycles``
+count from the detection of the tick to the last frame buffer write of the
+frame. The sign-off limit on that figure is 1,197.
+
+5.3 Operating Points
+--------------------
+
+The input limit of 1,536 ksamples/s keeps N x max(1, R) at or below 16 for a
+96 kHz output and 32 for 48 kHz. A stretched frame is therefore never longer
+than the 32-channel one. The admitted operating points at the highest input rate for
+each channel count are listed below. Cycles are slots x T + 16.
+
+========= ====== ======= ===== ===== ====== ======= ======= ===== ===== ==========
+fout      N      fin     R     T     slots  cycles  B       S     D     valid
+========= ====== ======= ===== ===== ====== ======= ======= ===== ===== ==========
+96 kHz    32     48      0.5   128   8      1,040   1,173   256   64    8 to 120
+96 kHz    24     48      0.5   128   6      784     1,173   256   64    8 to 120
+96 kHz    16     96      1     128   4      528     1,173   512   192   8 to 376
+96 kHz    8      192     2     256   2      528     1,173   1,024 384   8 to 760
+96 kHz    2      192     2     256   1      272     1,173   1,024 384   8 to 760
+48 kHz    32     48      1     128   8      1,040   2,371   256   64    8 to 120
+48 kHz    16     96      2     256   4      1,040   2,371   512   128   8 to 248
+48 kHz    8      192     4     512   2      1,040   2,371   1,024 256   8 to 504
+48 kHz    2      192     4     512   1      528     2,371   1,024 256   8 to 504
+========= ====== ======= ===== ===== ====== ======= ======= ===== ===== ==========
+
+fin is in kHz. The stream formats give N of 2, 8, 16, 24 or 32. At all
+admitted points the ring is at least twice the window (S >= 2T).
+
+
+6 Mute Rules and Window Check
+=============================
+
+6.1 Output Conditions
+---------------------
+
+A channel's frame buffer entry is its computed y only if all of the
+conditions below hold. Otherwise the entry is written as 0.
+
+- The channel is below N.
+- CONTROL.COEF_VALID is 1.
+- chan_present[ch] is 1 (Interface, section 2.7).
+- At least T + D input frames have been written since the last flush.
+- The frame's window is valid (section 6.2).
+- The channel's slot fitted the budget (section 5.2).
+
+CONTROL.MUTE_OFF = 1 is for test and overrides all conditions except the
+first.
+
+6.2 Window Check and Re-centring
+--------------------------------
+
+At the start of each frame the scheduler checks the frame's window against
+the newest written sample. The window holds the samples n0 - T + 1 to n0. Its
+newest sample must lie at least L = 8 samples behind w_new, so that late
+packets do not reach it. Its oldest sample must lie at least L samples inside
+the ring, so that samples written during the frame do not overwrite it. With
+the distance taken as (w_new - n0) mod 2^16, the window is valid if::
+
+    L <= (w_new - n0) mod 2^16 <= S - T - L
+
+The window is also invalid when the source has stopped, that is when P has
+been set and the tick comes more than L input periods after the newest
+completed input frame::
+
+    S_t - S_in > L * (P >> 8)
+
+Without this rule a stopped source would not be muted, because the rate loop
+re-acquires and keeps the position D samples behind the last sample written.
+The limit of 8 input periods lies well beyond the gaps of HDMI blanking at
+all input rates.
+
+If the window is not valid the whole frame is muted, STATUS.RECENTRE is set and the
+estimator re-centres the position for the next frame::
+
+    t = ((w_new - D) << 28) | fraction
+
+The fraction is that of t in tracking mode and PHASE_OVR[27:0] in override. A
+re-centre replaces the estimator's update at that tick and clears the acquired
+state.
+
+The re-centre distance is the middle of the valid range::
+
+    D = (L + (S - T - L)) / 2 = (S - T) / 2
+
+so that the position can move D - L samples either way before the check fails
+again. As a worked example, 48 kHz to 96 kHz with 32 channels has S = 256 and
+T = 128, so D = 64 and the window is valid for distances of 8 to 120. The
+position may move 56 input samples (1.17 ms) either way. This is far more than
+the jitter of HDMI audio packets, which wait for blanking (about 13 us in a
+1080p60 line) while an output frame lasts 10.4 us. L is the mute threshold
+only, and re-centring on it would leave no margin.
+
+The window check covers a stopped source, a packet-path reset and a ratio out
+of range. Note that when T exceeds S - 2L no window is valid and all frames
+are muted. That is the case for a ratio carried over from an earlier stream
+whose ring was longer. R is not updated while each frame re-centres, and this
+state lasts until R is changed by the ratio override or by ``rst_n``. At all
+admitted operating points of section 5.3, T is at most S/2.
+
+
+7 Clocks
+========
+
+The design has three asynchronous input clocks and one generated clock,
+listed below. These names are used in the constraints and the sign-off
+limits.
+
+============ ============= ================================ ======================================
+Clock        Source        Period                           Domain
+============ ============= ================================ ======================================
+clk_core     pad, south    8.695 ns (115 MHz), 50 ns shift  all logic not listed below
+pkt_clk      pad, west     10.0 ns (100 MHz)                ``pkt_capture``, FIFO write side
+aud_clk      pad, east     40.69 ns (24.576 MHz)            serializers, bit clock, frame buffer
+                                                            read side
+tdm_bclk     port          40.69 ns, timed at divide by 1   TDM port timing
+============ ============= ================================ ======================================
+
+The bit rate inside the audio domain is an enable, and no internal clock is
+divided. With OUT_CFG.DIV = 0 the bit clock leaves as the inverted
+``aud_clk`` through ``clock_inv`` and ``clock_mux``. With DIV above 0 it is a
+registered divided signal. The constraints time the divide-by-1 setting, which
+is the tightest. In shift mode ``clk_core`` runs at 20 MHz, the test clock
+muxes feed the packet and audio domains from it, and ``tdm_bclk`` is held low.
+
+
+8 Crossings
+===========
+
+Signals that cross between clock domains do so by one of the schemes below. The data paths of each crossing are bounded to one core period in the
+constraints, with hold not checked.
+
+============================ ==================== ===============================================
+Crossing                     Direction            Scheme
+============================ ==================== ===============================================
+character FIFO               pkt_clk to clk_core  8 entries of 10 bits, Gray pointers, 2-flop
+                                                  pointer synchronizers in both directions
+frame tick                   aud_clk to clk_core  toggle at each audio frame start, 2-flop
+                                                  synchronizer and edge detect
+frame ready                  clk_core to aud_clk  toggle at each completed frame, 2-flop
+                                                  synchronizer, qualifies the frame buffer half
+frame buffer half            clk_core to aud_clk  read only after its ``frame_ready`` toggle
+                                                  has been synchronized
+OUT_CFG                      clk_core to aud_clk  static, taken only while the output path is
+                                                  in reset
+SPI inputs, ``mbist_en``     pin to clk_core      2-flop synchronizer, oversampled
+resets                       all                  asynchronous assert, release through a
+                                                  2-flop ``reset_sync`` in each domain
+============================ ==================== ===============================================
+
+The core reads one character a cycle at 115 MHz, which is faster than the
+100 MHz write rate. The write pointer reaches the reader within 3 core cycles,
+so the FIFO holds at most about four characters, and 8 entries cover the
+pessimism of the full flag. If the FIFO is full a character is dropped and
+counted in ERR_COUNT.PARTIAL, which cannot happen within the clock ranges of
+section 7.
+
+The tick is detected at most 3 core cycles after the toggle, one cycle for
+the sampling phase and two for the synchronizer. The core's tick edge detector
+is held while the output path is in reset and reloaded from the synchronized
+level at release. The release therefore makes no tick.
+
+The frame buffer half written by the core is stable from its ``frame_ready``
+toggle until it is written again, at least one output frame later. The audio
+side reads it only after the toggle has passed the synchronizer, and its
+data paths need no synchronizer.
+
+
+9 Resets
+========
+
+9.1 Reset Sources
+-----------------
+
+The reset pin ``rst_n`` asserts asynchronously everywhere and is released
+through a ``reset_sync`` in each domain. Two register bits reset one path
+each, and are held while they are 1. MBIST is not a reset. In test mode each
+asynchronous reset is the ``rst_n`` pin, through a bypass in ``reset_sync``,
+and the register-driven resets are gated off. No shifted value can reset a
+domain.
+
+No port accepts a transfer while the logic behind it is in reset. The port
+behaviour in each reset and the first access after it are given in the
+Interface document, section 9.
+
+9.2 Effect in Mid-traffic
+-------------------------
+
+What each reset does when it is asserted alone while audio is running is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Resets
+     - Effect while held
+     - At release
+   * - ``rst_n``
+     - all domains and registers, both frame buffer halves (to zero)
+     - all outputs are 0, characters and SPI transactions are ignored, a
+       frame in progress is abandoned
+     - registers hold their reset values, all channels are muted until T + D
+       input frames are written, the history contents are kept but unused
+   * - CONTROL.PKT_RESET
+     - ``pkt_clk`` domain, FIFO read side, ``pkt_assembler``,
+       ``depacketizer`` and its write queues
+     - no character enters the FIFO, a partial packet and a partial input
+       frame are discarded without a count, no new samples are written,
+       frames and outputs continue on the history already written and follow
+       section 6
+     - counts as a format change, so the history is flushed, STATUS.FORMAT is
+       set and the rate loop re-acquires
+   * - CONTROL.OUT_RESET
+     - ``aud_clk`` domain, serializers, bit clock, frame buffer read side
+     - ``tdm_bclk``, ``tdm_fs`` and ``tdm_sd`` are 0, no frame tick is made,
+       a frame running in the core completes, OUT_CFG is copied into the
+       audio domain
+     - no tick is made by the release, the first audio frame sends the half
+       completed most recently, the first tick starts the next frame
+
+The registers, the coefficient banks and the SPI port are not affected by the
+two register-driven resets, and the host can always clear them.
+
+
+10 Modes
+========
+
+The three modes are set by pins held static during each mode, as listed
+below.
+
+======== =========== ========= ========== =================================================
+Mode     test_mode   scan_en   mbist_en   Clocks and function
+======== =========== ========= ========== =================================================
+func     0           0         0          all clocks at the periods of section 7
+mbist    0           0         1          all clocks, banks on their BIST pins, the rest of
+                                          the core keeps running (section 15)
+shift    1           1         0          ``clk_core`` at 20 MHz only, test clock muxes feed
+                                          every domain from it
+======== =========== ========= ========== =================================================
+
+Scan uses six chains inserted by the flow, balanced to within one flip-flop
+and clocked from ``clk_core``. Chain j (0 to 5) shifts in on ``pkt_data[j]``.
+Chains 0 to 3 shift out on ``tdm_sd[0]`` to ``tdm_sd[3]``, chain 4 on
+``tdm_fs`` and chain 5 on ``sts_irq``, through muxes selected by ``scan_en``.
+No chain ends on the first stage of a synchronizer. ``mbist_en`` is
+synchronized on ``clk_core`` and may change at any time (section 15.2).
+
+
+11 Pins and Pads
+================
+
+The die has 16 pad positions on each side, 64 in all. The signal pins are
+grouped by interface, and the core supply enters only at six VDD and six VSS
+pads placed as on the previous board. The remaining positions hold I/O supply
+pads. The assignment by side is listed below.
+
+====== ========================================================== ======= ======= ======= =======
+Side   Signals                                                    VDD     VSS     IOVDD   IOVSS
+====== ========================================================== ======= ======= ======= =======
+West   pkt_clk, pkt_island, pkt_data[8:0]                         1       1       2       1
+East   aud_clk, tdm_bclk, tdm_fs, tdm_sd[3:0]                     1       1       4       3
+North  spi_sck, spi_cs_n, spi_mosi, spi_miso, sts_irq, sts_lock,  2       2       2       2
+       sts_bist_done, sts_bist_fail
+South  clk_core, rst_n, test_mode, scan_en, mbist_en              2       2       4       3
+====== ========================================================== ======= ======= ======= =======
+
+That makes 31 signal pads, 12 core supply pads and 21 I/O supply pads. The
+east side carries the most I/O supply because its five outputs switch 10 pF
+loads. The pad cells are sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for
+the TDM outputs and sg13g2_IOPadOut4mA for SPI and status outputs. The
+instance names are ``u_pad_<port>`` (``u_pad_<port>_<bit>`` for a bus bit) for
+signals and ``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``,
+``u_pad_iovdd_<side><n>`` and ``u_pad_iovss_<side><n>`` for supplies, with
+side one of n, s, e and w.
+
+
+12 Floorplan
+============
+
+12.1 Arrangement
+----------------
+
+The floorplan follows the data flow from west to east. The packet receiver and
+depacketizer form a column beside the west pads. The banks stand in two
+columns, west (lanes 0 and 1) and east (lanes 2 and 3). Each lane is a
+horizontal strip between its two history banks, whose pins face it. The
+coefficient strip with ``coef_generator``, ``rate_estimator`` and
+``frame_scheduler`` lies between the coefficient banks at mid-height, where it
+is nearest to all twelve banks. The frame buffer and serializers form a column
+beside the east pads. SPI and registers lie along the north edge, and MBIST,
+clock and reset logic along the south edge.
+
+The nine rows of the two bank columns are listed below from south to north.
+The macro pins lie on one long edge, and "pins up" means that edge faces
+north.
+
+===== =============================== ===============================
+Row   West column                     East column
+===== =============================== ===============================
+1     history bank 0, pins up         history bank 2, pins up
+2     lane 0                          lane 2
+3     history bank 4, pins down       history bank 6, pins down
+4     coefficient bank 0, pins up     coefficient bank 2, pins up
+5     coefficient strip               coefficient strip
+6     coefficient bank 1, pins down   coefficient bank 3, pins down
+7     history bank 1, pins up         history bank 3, pins up
+8     lane 1                          lane 3
+9     history bank 5, pins down       history bank 7, pins down
+===== =============================== ===============================
+
+Banks are placed with a halo, and the channels between banks get soft
+placement blockages at their mouths. Each lane is kept in its strip and the
+coefficient logic in the coefficient strip by placement regions.
+
+12.2 Strip Heights
+------------------
+
+A bank is 784.48 x 191.34 um. The strips are sized from their contents at 53%
+utilization. The cell areas used are the kit's scan flip-flop
+(sg13g2_sdfrbp_1, 68.9 um2), the delay cell used for hold repair
+(sg13g2_dlygate4sd3_1, 16.3 um2) and an average of 14 um2 for other logic
+cells. Each bank has 204 pin registers (64 read data, 9 address, 64 data, 64
+mask and 3 control) and 280 hold cells (two on each of its 140 inputs). These
+are estimates. The strip contents are listed below.
+
+============= ================================= ============= ============
+Strip         Item                              Count         Cell area
+============= ================================= ============= ============
+lane          lane logic                        3,000 cells   42,000 um2
+lane          pin registers of 2 banks          408           28,130 um2
+lane          hold cells of 2 banks             560           9,140 um2
+lane          total                                           79,280 um2
+coefficient   generator, estimator, scheduler   5,800 cells   81,200 um2
+coefficient   pin registers of 4 banks          816           56,260 um2
+coefficient   hold cells of 4 banks             1,120         18,290 um2
+coefficient   total                                           155,750 um2
+============= ================================= ============= ============
+
+A lane strip is one bank wide and needs 79,280 / 0.53 / 784.48 = 190.7 um,
+rounded up to 51 rows of 3.78 um, 192.78 um. The coefficient strip spans both
+columns and the channel between them, 1,588.96 um, and needs
+155,750 / 0.53 / 1,588.96 = 184.9 um, rounded up to 49 rows, 185.22 um.
+
+12.3 Core and Die
+-----------------
+
+The core outline follows from the bank stack, the strips and the edge columns.
+The figures are listed below. All are estimates.
+
+=================================== ====================================================== ===============
+Item                                Derivation                                             Result
+=================================== ====================================================== ===============
+bank with halo                      (784.48 + 2 x 10) x (191.34 + 2 x 10) um               170,019 um2
+twelve banks with halos                                                                    2.040 mm2
+bank stack height                   6 x 211.34 + 2 x 192.78 + 185.22 um                    1,838.8 um
+west column                         5,500 cells, 77,000 um2 / 0.53 / 1,838.8 um            79.0 um
+east column                         147,340 um2 / 0.53 / 1,838.8 um                        151.2 um
+core width                          79.0 + 2 x 804.48 + 151.2 um                           1,839.2 um
+north strip                         1,500 cells, 21,000 um2 / 0.53 / 1,839.2 um            21.5 um
+south strip                         2,500 cells, 35,000 um2 / 0.53 / 1,839.2 um            35.9 um
+core height                         1,838.8 + 21.5 + 35.9 um                               1,896.3 um
+core, rounded                                                                              1,840 x 1,900 um
+logic cell area                     sum of all strips and columns                          0.753 mm2
+utilization                         0.753 / (3.496 - 2.040) mm2                            51.7%
+=================================== ====================================================== ===============
+
+The east column holds the 1,536 storage flip-flops of the frame buffer as scan
+flip-flops (105,910 um2), 2,464 other frame buffer cells at 10 um2 and 1,200
+serializer cells. Because the core is rounded up, the utilization of the core left by banks
+and halos comes out slightly below 53%. Between the core and the die edge each
+side has the core supply ring with its clearance (60 um), the pad cells
+(180 um), the bond pads (70 um) and the seal ring with its offset (70 um), 380
+um in all. The die is then 1,840 + 760 = 2,600 um wide and 1,900 + 760 = 2,660
+um high, 6.92 mm2. Each side has 1,960 um (north and south) or 2,020 um (east
+and west) between the corner cells, against 16 x 80 = 1,280 um of pad cells.
+The rest is filled with I/O filler cells. The placed outline is recorded in
+``runs/`` and checked by the floorplan check in CI.
+
+
+13 Power Grid
+=============
+
+Core supply enters only at the six VDD and six VSS pads. Each supply pad is
+strapped on TopMetal1 and TopMetal2 to a core ring on both layers. The kit's
+preferred directions set the strap layers. TopMetal1 (0.021 ohm/sq) runs
+north to south, toward the four pairs on the north and south edges, and
+TopMetal2 (0.0145 ohm/sq) runs east to west. The north-south feed carries most
+of the current on the layer with 1.45 times the sheet resistance, which is why the
+TopMetal1 straps are the wider ones. Horizontal Metal5 straps cross the banks'
+vertical Metal4 supply pins and connect up to TopMetal1, and Metal1
+follow-pins feed the standard cell rows.
+
+The static drop is limited to 2% (24 mV) at 1.25 times the virus power. Static
+drop scales with current, so the limit is 2 / 1.25 = 1.6% (19.2 mV) at the
+virus power that sign-off simulates. The design is flat, and this budget
+belongs to the on-die grid from the supply pads in.
+
+The grid is sized from an estimate of the virus power. The twelve banks at
+115 MHz and about 75 pJ an access draw 103.5 mW, and the logic is estimated
+at 40 mW. That gives 143.5 mW, 120 mA per rail, or 34 mA/mm2 over the core. A
+TopMetal1 strap of width w at pitch p, fed from both ends over the core height
+H = 1.9 mm, drops at most J p H^2 R_sq / (8 w) = 0.32 mV x p/w. Half of the
+19.2 mV is given to these straps, and the rest to the rings, vias and lower
+layers, which needs p/w of 29 or less on average. The lane strips lie far
+from the east and west pairs, and the banks block Metal1 to Metal4 around
+them. The grid is therefore twice as dense over the lanes, with via stacks placed
+between the 64-bit bank buses. These figures are estimates. The IR maps of
+both rails, before and after the hot-spot work, decide.
+
+
+14 Timing Budgets
+=================
+
+14.1 Packet Bus
+---------------
+
+The packet bus arrives 1.0 to 6.5 ns after ``pkt_clk`` at the pins, in a
+10.0 ns period. That leaves 3.5 ns for the data pad, the capture setup and the
+0.3 ns setup uncertainty, beyond the clock pad and tree. For hold at the fast
+corner, the 1.0 ns must cover the ``pkt_clk`` insertion from its pad to the
+capture registers, plus their hold time and the 0.05 ns hold uncertainty. The
+capture registers are therefore placed at the west pads, and the ``pkt_clk``
+tree is kept under 1 ns of insertion, so that no delay cells are needed on the
+data.
+
+14.2 TDM Outputs
+----------------
+
+The TDM outputs change on the falling edge of the bit clock and the DSP
+samples them on the rising edge, half a bit period later. The data must be
+valid at the pins within 40% of the bit period after the falling edge, into
+10 pF, which leaves 50% - 40% = 10% of the period as setup at the DSP. The
+output delay in the constraints is therefore 10% of the period, 4.07 ns at
+the 40.69 ns bit period of DIV = 0. Data and ``tdm_bclk`` leave through the
+same type of output pad into the same load, and the pad delay largely cancels.
+With DIV above 0 the data and the bit clock are launched by the same
+``aud_clk`` edge from registers, and the bit period is at least 81.4 ns.
+
+14.3 SPI
+--------
+
+SPI inputs are synchronized and oversampled on ``clk_core``. The rising edge
+of SCK passes the input pad (about 1 ns), waits up to one core period to be
+sampled and passes the second synchronizer stage. The edge detector and the
+MISO register may take up to two more core periods. ``spi_miso`` therefore
+changes at most 1.0 + 4 x 8.695 + 0.5 + 3 = 39.3 ns after the SCK edge at the
+pin, counting 0.5 ns of clock-to-output and wire and about 3 ns for the output
+pad into 5 pF. That is about 40 ns against the 50 ns SCK period at 20 MHz,
+after which the host samples on the next rising edge. The earliest change is
+after two core periods and the pad delays, about 20 ns, which is the host's
+hold margin. A level on SCK must last two core periods (17.4 ns) to be seen
+for sure, which sets the minimum high and low time of SCK at 20 ns. The delay figures
+are estimates.
+
+14.4 Core Clock
+---------------
+
+The ``clk_core`` tree has a skew target of 0.6 ns and an insertion delay
+target of 3.5 ns from the pad. The tightest core paths are the bank reads. At
+the slow corner the macro's clock-to-output is at most 6.6 ns, or 6.93 ns with
+the 5% late derate. With the 0.261 ns setup uncertainty and about 0.15 ns of
+register setup, 1.35 ns of the 8.695 ns period remain for the wire to the
+read-data register (estimate). The bank clock and its read-data registers
+share a leaf, which keeps the skew between them small.
+
+14.5 Uncertainty and Derates
+----------------------------
+
+The uncertainty of each clock is listed below. Each mode is timed at the
+slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for
+hold, with 5% on-chip variation on cells and nets.
+
+============ ================== ===============
+Clock        Setup uncertainty  Hold
+============ ================== ===============
+clk_core     0.261 ns (3%)      0.05 ns
+clk_core     1.5 ns (shift)     0.05 ns
+pkt_clk      0.3 ns (3%)        0.05 ns
+aud_clk      1.221 ns (3%)      0.05 ns
+tdm_bclk     1.221 ns (3%)      0.05 ns
+============ ================== ===============
+
+
+15 Memory BIST
+==============
+
+15.1 Algorithm
+--------------
+
+``mbist_controller`` runs March C- on all twelve banks in parallel at the core
+clock. The elements are::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A pass is 10 operations on each of the 512 addresses, 5,120 cycles or
+44.5 us. With CONTROL.BIST_PATTERN = 0 the "0" word is all zeros. With
+BIST_PATTERN = 1 it is an address-dependent word, so that consecutive words
+differ in about half their bits::
+
+    x    = (a * 16'h9E37) mod 2^16             a = 9-bit word address
+    P(a) = {x, ~x, {x[7:0], x[15:8]}, x ^ 16'h5A5A}
+
+The concatenation puts x in bits [63:48]. For example, P(1) is
+0x9E37_61C8_379E_C46D. The "1" word is the complement of the "0" word. Read
+data of address a is compared with the expected word in the cycle after the
+read-data register. The March repeats while ``mbist_en`` stays high.
+BIST_DONE sets at the end of the first complete pass. BIST_FAIL is sticky on
+any miscompare. Both clear at the next rising ``mbist_en`` and at ``rst_n``.
+
+15.2 Switching the Banks
+------------------------
+
+The macro allows no functional access in the cycle before or after a change
+of ``A_BIST_EN``. When the synchronized ``mbist_en`` rises, the controller
+stops functional bank accesses (the wrappers hold the functional ``A_MEN``
+low), waits one cycle, and then sets ``A_BIST_EN`` on all twelve banks. When
+``mbist_en`` falls, the controller finishes the current operation, clears
+``A_BIST_EN`` after a cycle in which the BIST ``A_MEN`` is low, and releases
+the banks to functional use one cycle later.
+
+15.3 The Core during MBIST
+--------------------------
+
+While MBIST runs, the lanes, scheduler, coefficient generator, serializers and
+packet input keep running. Functional bank accesses are suppressed, and
+functional history writes are dropped. Each bank's read-data register
+captures ``A_DOUT`` in each cycle and delivers the BIST read data to whatever
+consumes it. The lanes take it as history samples and the coefficient
+generator as coefficient words.
+
+The coefficient source in all modes is as follows. With COEF_VALID = 1 the
+generator reads the coefficient banks. With COEF_VALID = 0 and MUTE_OFF = 1 it
+issues no read and uses the read-data registers as they are, which hold BIST
+data during MBIST. With both at 0 all coefficients are 0.
+
+Frames computed during MBIST carry test data, and the mute rules of section
+6.1 decide whether it reaches the pins. A product holds the output path in
+reset during MBIST for that reason.
+
+At the end of MBIST the coefficient banks hold test data. The hardware clears
+CONTROL.COEF_VALID, sets STATUS.COEF_LOST and flushes the history as a format
+change. The output stays muted until the host has reloaded the coefficients
+and set COEF_VALID again.
+
+
+16 Power Virus
+==============
+
+The power virus is the testbench run ``+test=virus``, which keeps all lanes,
+banks and I/O at full rate. Its activity is the workload of the power and IR
+sign-off. Functional traffic reaches only three of the twelve banks in a cycle
+(two history reads and a coefficient read). The virus therefore runs in mbist
+mode.
+The configuration is listed below.
+
+======================== ===================================================
+Setting                  Value
+======================== ===================================================
+``mbist_en``             1, March C- on all twelve banks every cycle
+CONTROL.BIST_PATTERN     1, address-dependent words
+CONTROL.MUTE_OFF         1
+Coefficients             loaded or not
+Input                    32-channel 3D Audio Sample stream at full rate
+Output                   TDM8 at 96 kHz (OUT_CFG = 0)
+======================== ===================================================
+
+With the address-dependent pattern the lanes multiply words that change in
+about half their bits from one address to the next, and the coefficient
+generator broadcasts them. The multipliers, accumulators and broadcast then
+switch as they do with real audio. MUTE_OFF keeps the outputs toggling. At
+75 pJ an access, twelve active banks draw about 103.5 mW against about 26 mW
+for the three of functional traffic (estimate). The virus must draw more than
+the workload run and more than MBIST alone, and the power of each lane must
+exceed its power in the workload run.

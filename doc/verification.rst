@@ -1,0 +1,271 @@
+=========================
+Crowley-ASRC Verification
+=========================
+
+1 Reference Model
+=================
+
+The reference model in ``model/`` is a bit-exact Python description of the
+Specification and the Interface. It uses plain integers, and each shift,
+floor and wrap matches the hardware. The units it covers are listed below.
+
+================== ================================================================
+Unit               Bit-exact content
+================== ================================================================
+BCH                parity, syndrome and single-error correction (Interface 2.4)
+packets            Audio Sample and 3D Audio Sample packets as 9-bit characters
+depacketizer       input frames, common write index, zero fill, present bits,
+                   format changes, channel status (Interface 2.7 to 2.9)
+history            ring length, bank and word of each sample (Specification 3.2)
+coefficients       T, s, G, p_k, mirror addressing, interpolation, gain, the
+                   coefficient words and the loader's writes (Specification 3.4
+                   to 4.3)
+lanes              48-bit accumulate, rounding and saturation (Specification 4.4)
+scheduler          budget, window check and mute rules (Specification 5 and 6)
+rate               rate estimator and ratio override arithmetic (Specification 4.5)
+output             TDM8 and I2S bits for each bit clock (Interface 3)
+mbist              March C- sequence and the background P(a) (Specification 15.1)
+================== ================================================================
+
+The model also designs the 128-tap, 32-phase prototype and reports the
+converter's quality figures, which are given with their command in
+``model/README.rst``. It writes the vectors below into ``tests/cases/`` with
+``python3 -m model.gen_cases``. The generation uses fixed seeds, and the files
+are reproducible.
+
+=================== ===================================================================
+File                Content
+=================== ===================================================================
+prototype.hex       h[0] to h[2047] as 18-bit hex, loaded over SPI by the testbench
+coef_sweep.txt      each broadcast coefficient for all 32 phases and fractions up
+                    to 31/32 at R = 0.5 and R = 2
+frame_cases.txt     about 200 single-channel frames with random samples, ratio and
+                    phase, and the expected acc and y
+bch_cases.txt       header and subpacket blocks with 0, 1 and 2 errors, and the
+                    expected correction and status
+packet_stream.txt   a character stream and the input frames it must write
+=================== ===================================================================
+
+The unit tests in ``tests/test_model.py`` run under pytest. They check the
+BCH properties (single-error syndromes distinct and non-zero, double
+errors reported as uncorrectable), packet round trips, mirror symmetry,
+the gain above R = 1, saturation, and that no two channels' rings overlap for
+any N from 1 to 32. They also regenerate the vectors and compare them with
+the committed files.
+
+
+2 Testbench
+===========
+
+2.1 Structure
+-------------
+
+The self-checking testbench ``tb/crowley_tb.sv`` (top ``crowley_tb``) is
+written from the Specification and the Interface, independently of the RTL.
+The design stands once, as ``dut``, and the testbench works at its ports
+only. It acts as the HDMI front end, with ``pkt_data`` changing 1.0 to 6.5 ns
+after ``pkt_clk``, as the SPI host at 20 MHz, and as a TDM8 and I2S receiver
+that samples on the rising edge of ``tdm_bclk``. It loads
+``tests/cases/prototype.hex`` as coefficients where a run needs audio.
+
+The testbench carries its own SystemVerilog copy of the arithmetic of the
+Specification, sections 4.2 to 4.4. At the start of each run that uses it,
+that copy is checked against ``frame_cases.txt`` and ``coef_sweep.txt``, and
+the run fails on any difference. Frames under rate tracking are anchored by
+reading FRAME_POS and FRAME_FRAC, and frames under ratio override are
+predicted from the override values.
+
+Each run is selected by a plusarg, is deterministic for a given ``+seed``,
+has a watchdog, and prints ``BENCH PASS`` as its last line only when all
+checks passed. A failed check prints ``BENCH FAIL`` with the reason. The runs
+take under 40 s together in Verilator, which the sign-off command uses.
+
+2.2 Runs
+--------
+
+The eleven runs and their checks are listed below. Each run also fails on
+any assertion in the RTL (section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - 32 channels of 3D Audio Sample at 48 kHz into TDM8 at 96 kHz, with rate
+       tracking, sustained. Each output frame's 32 slots are compared with
+       the testbench arithmetic. Prints ``FIGURE frame_cycles N``, the most
+       core cycles from a tick to the last frame buffer write, which must be
+       at most 1,197, with no overrun. Gives the workload activity for power.
+   * - ``+test=virus``
+     - The power virus of the Specification, section 16. BIST_FAIL stays 0,
+       BIST_DONE sets, and all four ``tdm_sd`` lines keep toggling. Gives the
+       activity for power and IR sign-off.
+   * - ``+test=bch``
+     - Layout 0 and layout 1 Audio Sample packets with single and double bit
+       errors in headers and subpackets. BCH_CORRECTED and BCH_UNCORRECTABLE
+       counts, corrected audio, and channels kept aligned by zero-filled
+       samples.
+   * - ``+test=stretch``
+     - 8 channels from 192 to 96 kHz (R = 2), 16 channels from 96 to 48 kHz
+       and 8 channels from 192 to 48 kHz (R = 4), with packets bunched as at
+       HDMI blanking, bit-exact under ratio override. Prints each frame
+       length under its own figure name, and each frame ends before the
+       next tick.
+   * - ``+test=mirror``
+     - Ratio-override sweep of all 32 phases with fractions up to 31/32 at
+       R = 0.5 and R = 2, output samples bit-exact.
+   * - ``+test=tracking``
+     - Acquisition and LOCK at fin = fout, then the input stepped by 100 ppm
+       and by 1%. LOCK clears and sets again, and RATIO comes within the
+       run's stated tolerance of fin/fout.
+   * - ``+test=format``
+     - I2S output with a divided bit clock, a change from 8 channels at
+       192 kHz to 32 channels at 48 kHz (muted and counted, never overrun),
+       and a switch from 8 to 2 channels in which slots 2 to 7 read zero from
+       the second frame.
+   * - ``+test=spi``
+     - Reset value and access type of each register, read-write fields,
+       cut transactions, COEF_ADDR stepping, COEF_IGNORED, W1C bits and the
+       interrupt, counters from packets, and slots cut by the budget.
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic with an access in the first cycle
+       after it (an SPI transaction, a character on the first ``pkt_clk``
+       edge, an output frame). The output-path reset released with the tick
+       toggle at 1 makes no false tick. With ``pkt_clk`` stopped in
+       mid-traffic the outputs reach zero and STATUS.RECENTRE sets.
+   * - ``+test=mbist``
+     - MBIST passes on all banks with ``mbist_en`` raised in mid-frame, the
+       BIST status pins follow, and after MBIST without a reset COEF_VALID
+       reads 0, COEF_LOST is set and the output stays muted until the host
+       reloads the coefficients.
+   * - ``+test=nocoef``
+     - No coefficient load at all. ``tdm_sd`` is 0 from reset on. The same run
+       is repeated in the four-state simulator, where no output may be X.
+
+
+3 Assertions in the RTL
+=======================
+
+The RTL carries the assertions below. They are active in all testbench runs
+on the RTL.
+
+====================== ========================= =================================================
+Module                 Assertion                 Property
+====================== ========================= =================================================
+``sram_bank``          ``read_write_apart``      a functional read and a functional write never
+                                                 meet in one cycle
+``frame_scheduler``    ``window_untouched``      no history write lands inside a window being
+                                                 read, that is within n0 - T + 1 to n0 of a
+                                                 channel of the running frame
+``frame_scheduler``    ``tick_in_frame_counted`` every frame ends before the next tick is
+                                                 detected, unless that tick is counted as an
+                                                 overrun
+``depacketizer``       queue assertions          no write queue overflows, and a write is
+                                                 acknowledged only when pending
+====================== ========================= =================================================
+
+
+4 Project Scripts
+=================
+
+The targets that the sign-off command does not measure are checked by short
+scripts of the project's own, listed below. A script that cannot run fails.
+The floorplan check runs in CI. The others run in ``make signoff``, and those
+marked planned are not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Script
+     - Check
+     - State
+   * - floorplan check (``scripts/check_floorplan.py``)
+     - On the placed DEF and the flow settings: utilization of the core left
+       by banks and halos near 53%, halos and blockages, pin sides, bank
+       columns and orientation, placed density of each lane and coefficient
+       strip, six chains balanced within one flip-flop, routing layers,
+       strap directions, and Metal4, Metal5 and TopMetal1 vias at each bank.
+       It fails on a deliberately broken copy of the DEF.
+     - in CI
+   * - scan shift simulation
+     - A repeating 1100 pattern over twice the chain length through all six
+       chains of the final netlist in shift mode, compared at the scan
+       outputs.
+     - planned
+   * - four-state reset check
+     - A short four-state simulation in which no control output and no
+       ``tdm_sd`` line is unknown after reset.
+     - planned
+   * - MBIST on the final netlist
+     - The MBIST run on the final netlist passes, and fails with a stuck bit
+       injected into one bank.
+     - planned
+   * - clock skew and insertion
+     - ``clk_core`` skew at most 0.6 ns and insertion at most 3.5 ns from the
+       pad, from the routed timing.
+     - planned
+   * - virus power
+     - Virus power above the workload power and above MBIST alone, each
+       lane's virus power above its workload power, and each bank enabled
+       in nearly all cycles of the virus activity.
+     - planned
+
+
+5 Sign-off
+==========
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/crowley.toml`` with the locked limits of
+``signoff/crowley.limits.toml``. It runs the testbench on the RTL and on the
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup and
+hold in each mode at the slow and fast corners with extracted parasitics and
+5% OCV, port budgets and skew at the port registers, slew, capacitance and
+fanout, placement, routing, antennas, the power grid and static IR drop, and
+DRC and LVS with no waiver. The limits that the design adds are listed below.
+
+======================== =========================================================
+Limit                    Value
+======================== =========================================================
+cells                    at most 66,000, twice the estimate
+static IR drop           1.6% at the virus power (Specification, section 13)
+power workload           ``+test=virus``
+routing                  up to TopMetal2
+corners                  slow (1.08 V, 125 C), typical, fast (1.32 V, -40 C)
+frame cycles             ``bench_frame_cycles`` at most 1,197
+======================== =========================================================
+
+Every landing runs ``signoff run signoff/crowley.toml --only lock,design,bench``
+in CI, with mutants from the first landing whose testbench passes and coverage
+from RTL freeze. CI also runs the flow through global placement, which fails
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply, proves the netlist of that flow equal to the
+RTL, and runs ``signoff run --early`` on the placed DEF. ``make signoff``
+rebuilds the design from a clean checkout to GDS, runs the whole command and
+the scripts of section 4, and runs outside CI. The design is signed off when
+one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss
+stands in ``signoff/pending`` with its figure.
+
+
+6 What Is Not Verified
+======================
+
+The points below are not covered by the runs above.
+
+- The rate loop in tracking mode is checked against tolerances on LOCK and
+  RATIO, not bit-exactly, because its stamps depend on the cycle timing of
+  the crossings.
+- Operating points outside the Specification, section 5.3, among them the
+  DIV settings outside the specified uses of the Interface, section 3.2, and
+  ratios held at the clamp.
+- Triple and higher bit errors in a BCH block, which can be miscorrected.
+- Metastability at the crossings. The crossing check confirms the structure
+  of each scheme, and the simulation treats synchronizers as ideal.
+- Scan capture, which is not timed as a mode, and the fault coverage of the
+  chains. No test patterns are generated.
+- The filter's audio quality on the RTL. The model's figures apply because
+  the RTL is bit-exact to the model.
+- Power at operating points other than the workload and the virus.
+- SPI hosts that break the timing of the Interface, section 4.3.
