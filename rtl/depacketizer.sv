@@ -1,0 +1,566 @@
+// ============================================================================
+// depacketizer.sv
+// Audio sample extraction and history write queues
+// ============================================================================
+
+module depacketizer (
+    input  logic           clk,
+    input  logic           rx_rst_n,
+    input  logic           fifo_valid,
+    input  logic [9:0]     fifo_char,
+    output logic           fifo_pop,
+    input  logic           capture_partial,
+    output logic [7:0]     wq_valid,
+    output logic [8:0]     wq_addr [8],
+    output logic [7:0]     wq_upper,
+    output logic [31:0]    wq_data [8],
+    input  logic [7:0]     wq_ack,
+    output logic           frame_done,
+    output logic [15:0]    w_new,
+    output logic [5:0]     chan_count,
+    output logic [31:0]    chan_present,
+    output logic           flush,
+    input  logic           flush_req,
+    output logic [191:0]   cs0_block,
+    output logic [191:0]   cs1_block,
+    output logic           bch_corrected_inc,
+    output logic           bch_uncorrectable_inc,
+    output logic           partial_inc,
+    output logic           filled_inc
+);
+
+    // ------------------------------------------------------------------------
+    // Packet assembly
+    // ------------------------------------------------------------------------
+
+    logic        packet_valid;
+    logic        packet_release;
+    logic [23:0] header;
+    logic        header_ok;
+    logic [1:0]  sub_select;
+    logic [55:0] sub_data;
+    logic        sub_ok;
+    logic        assembler_overflow;
+
+    pkt_assembler u_assembler (
+        .clk               (clk),
+        .rst_n             (rx_rst_n),
+        .fifo_valid        (fifo_valid),
+        .fifo_char         (fifo_char),
+        .fifo_pop          (fifo_pop),
+        .packet_valid      (packet_valid),
+        .packet_release    (packet_release),
+        .header            (header),
+        .header_ok         (header_ok),
+        .sub_select        (sub_select),
+        .sub_data          (sub_data),
+        .sub_ok            (sub_ok),
+        .corrected_inc     (bch_corrected_inc),
+        .uncorrectable_inc (bch_uncorrectable_inc),
+        .overflow          (assembler_overflow)
+    );
+
+    // ------------------------------------------------------------------------
+    // Header fields
+    // ------------------------------------------------------------------------
+
+    localparam logic [7:0] TYPE_AUDIO    = 8'h02;
+    localparam logic [7:0] TYPE_AUDIO_3D = 8'h0B;
+
+    typedef enum logic [1:0] {
+        FORMAT_NONE,
+        FORMAT_LAYOUT0,
+        FORMAT_LAYOUT1,
+        FORMAT_3D
+    } format_t;
+
+    logic [7:0] header_type;
+    logic [3:0] header_present;
+    logic       header_layout;
+    logic [3:0] header_flat;
+    logic [3:0] header_block;
+    format_t    audio_format;
+
+    assign header_type    = header[7:0];
+    assign header_present = header[11:8];
+    assign header_layout  = header[12];
+    assign header_flat    = header[19:16];
+    assign header_block   = header[23:20];
+    assign audio_format   = header_layout ? FORMAT_LAYOUT1 : FORMAT_LAYOUT0;
+
+    // ------------------------------------------------------------------------
+    // Write queues
+    // ------------------------------------------------------------------------
+
+    // Every sample of one cycle shares its group and frame index, so one
+    // address serves all eight banks. The ring is 1,024 samples up to 8
+    // channels, 512 up to 16 and 256 above.
+    logic [1:0]  write_group;
+    logic [1:0]  address_group;
+    logic [15:0] write_index;
+    logic [8:0]  write_addr;
+    logic [7:0]  enqueue;
+    logic [28:0] enqueue_word [8];
+    logic [7:0]  queue_full;
+    logic        queues_empty;
+
+    always_comb begin
+        if (chan_count <= 6'd8) begin
+            write_addr = write_index[9:1];
+        end else if (chan_count <= 6'd16) begin
+            write_addr = {address_group[0], write_index[8:1]};
+        end else begin
+            write_addr = {address_group, write_index[7:1]};
+        end
+    end
+
+    logic [2:0]  queue_count [8];
+    logic [1:0]  queue_head [8];
+    logic [1:0]  queue_tail [8];
+    logic [38:0] queue_entry [8][4];
+
+    for (genvar k = 0; k < 8; k++) begin : g_queue
+        always_ff @(posedge clk or negedge rx_rst_n) begin
+            if (!rx_rst_n) begin
+                queue_count[k] <= 3'd0;
+                queue_head[k]  <= 2'd0;
+                queue_tail[k]  <= 2'd0;
+            end else begin
+                if (enqueue[k]) begin
+                    queue_tail[k] <= queue_tail[k] + 2'd1;
+                end
+                if (wq_ack[k]) begin
+                    queue_head[k] <= queue_head[k] + 2'd1;
+                end
+                queue_count[k] <= queue_count[k] + {2'd0, enqueue[k]} - {2'd0, wq_ack[k]};
+                assert (!(enqueue[k] && queue_full[k]));
+                assert (!(wq_ack[k] && !wq_valid[k]));
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (enqueue[k]) begin
+                queue_entry[k][queue_tail[k]] <= {write_addr, write_index[0], enqueue_word[k]};
+            end
+        end
+
+        assign queue_full[k] = queue_count[k][2];
+        assign wq_valid[k]   = queue_count[k] != 3'd0;
+        assign wq_addr[k]    = queue_entry[k][queue_head[k]][38:30];
+        assign wq_upper[k]   = queue_entry[k][queue_head[k]][29];
+        assign wq_data[k]    = {3'b000, queue_entry[k][queue_head[k]][28:0]};
+    end
+
+    assign queues_empty = !(|wq_valid);
+
+    // ------------------------------------------------------------------------
+    // Sample words
+    // ------------------------------------------------------------------------
+
+    // Word: [23:0] sample, [24] V, [25] U, [26] C, [27] P, [28] B. A flat
+    // subpacket keeps only B, and a channel not carried is all zero.
+    logic [1:0]  sub_index;
+    logic [3:0]  beat_present;
+    logic [3:0]  beat_flat;
+    logic [3:0]  beat_block;
+    logic        beat_carried;
+    logic [28:0] first_word;
+    logic [28:0] second_word;
+
+    assign sub_select   = sub_index;
+    assign beat_carried = beat_present[sub_index] && sub_ok;
+
+    always_comb begin
+        first_word  = 29'd0;
+        second_word = 29'd0;
+        if (beat_carried) begin
+            first_word[28]  = beat_block[sub_index];
+            second_word[28] = beat_block[sub_index];
+            if (!beat_flat[sub_index]) begin
+                first_word[27:0]  = {sub_data[51:48], sub_data[23:0]};
+                second_word[27:0] = {sub_data[55:52], sub_data[47:24]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Packet sequencer
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        STATE_IDLE,
+        STATE_SUB,
+        STATE_FINISH,
+        STATE_FILL
+    } state_t;
+
+    state_t      state;
+    format_t     format;
+    logic        beat_layout0;
+    logic        complete_after;
+    logic [2:0]  frame_packets;
+    logic [2:0]  packet_count;
+    logic        count_valid;
+    logic        frame_open;
+    logic        settling;
+    logic        waiting_start;
+    logic [1:0]  fill_group;
+    logic        fill_release;
+    logic [31:0] present_work;
+    logic        flush_now;
+    logic        extra_packet;
+    logic [3:0]  fill_add;
+    logic        fill_ready;
+    logic        beat_ready;
+    logic [7:0]  beat_banks;
+    logic        start_settling;
+
+    // A start packet measures the packet count of the sample before it. A
+    // new count is a format change, and the frame it opens then closes only
+    // at the next start.
+    assign start_settling = count_valid ? packet_count != frame_packets : settling;
+
+    // The two channels of subpacket n fall in banks 2n and 2n+1, or in
+    // banks 0 and 1 for layout 0
+    logic [1:0] beat_pair;
+
+    assign beat_pair = beat_layout0 ? 2'd0 : sub_index;
+
+    always_comb begin
+        beat_banks = 8'd0;
+        beat_banks[{beat_pair, 1'b0}] = 1'b1;
+        beat_banks[{beat_pair, 1'b1}] = 1'b1;
+    end
+
+    assign beat_ready = !(|(beat_banks & queue_full));
+    assign fill_ready = !(|queue_full);
+
+    always_comb begin
+        enqueue = 8'd0;
+        for (int k = 0; k < 8; k++) begin
+            enqueue_word[k] = 29'd0;
+        end
+        if (state == STATE_SUB && beat_ready) begin
+            if (!beat_layout0 || beat_present[sub_index]) begin
+                enqueue = beat_banks;
+            end
+            enqueue_word[{beat_pair, 1'b0}] = first_word;
+            enqueue_word[{beat_pair, 1'b1}] = second_word;
+        end else if (state == STATE_FILL && fill_ready) begin
+            enqueue = 8'hFF;
+        end
+    end
+
+    always_comb begin
+        fill_add = 4'd0;
+        if (|enqueue && state == STATE_FILL) begin
+            fill_add = 4'd8;
+        end else if (|enqueue && !beat_carried) begin
+            fill_add = 4'd2;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            state          <= STATE_IDLE;
+            format         <= FORMAT_NONE;
+            chan_count     <= 6'd0;
+            beat_layout0   <= 1'b0;
+            beat_present   <= 4'd0;
+            beat_flat      <= 4'd0;
+            beat_block     <= 4'd0;
+            complete_after <= 1'b0;
+            sub_index      <= 2'd0;
+            write_group    <= 2'd0;
+            write_index    <= 16'd0;
+            frame_packets  <= 3'd4;
+            packet_count   <= 3'd0;
+            count_valid    <= 1'b0;
+            frame_open     <= 1'b0;
+            settling       <= 1'b0;
+            waiting_start  <= 1'b1;
+            fill_group     <= 2'd0;
+            fill_release   <= 1'b0;
+            present_work   <= 32'd0;
+            chan_present   <= 32'd0;
+            packet_release <= 1'b0;
+            flush_now      <= 1'b0;
+            extra_packet   <= 1'b0;
+        end else begin
+            packet_release <= 1'b0;
+            flush_now      <= 1'b0;
+            extra_packet   <= 1'b0;
+
+            case (state)
+
+                // Header decision
+                STATE_IDLE: begin
+                    if (packet_valid && !packet_release) begin
+                        beat_present <= header_present;
+                        beat_flat    <= header_flat;
+                        beat_block   <= header_block;
+                        sub_index    <= 2'd0;
+
+                        if (!header_ok) begin
+                            // Lost packet: a running 3D frame is closed
+                            // with zeros and the stream waits for a start.
+                            if (format == FORMAT_3D) begin
+                                waiting_start <= 1'b1;
+                                count_valid   <= 1'b0;
+                            end
+                            if (format == FORMAT_3D && frame_open && packet_count < frame_packets) begin
+                                frame_open   <= 1'b0;
+                                fill_group   <= packet_count[1:0];
+                                fill_release <= 1'b1;
+                                state        <= STATE_FILL;
+                            end else begin
+                                if (format == FORMAT_3D && frame_open) begin
+                                    frame_open   <= 1'b0;
+                                    write_index  <= write_index + 16'd1;
+                                    chan_present <= present_work;
+                                    present_work <= 32'd0;
+                                end
+                                packet_release <= 1'b1;
+                            end
+
+                        end else if (header_type == TYPE_AUDIO) begin
+                            if (format != audio_format) begin
+                                format       <= audio_format;
+                                chan_count   <= header_layout ? 6'd8 : 6'd2;
+                                flush_now    <= 1'b1;
+                                frame_open   <= 1'b0;
+                                present_work <= 32'd0;
+                            end
+                            beat_layout0   <= !header_layout;
+                            complete_after <= header_layout;
+                            write_group    <= 2'd0;
+                            state          <= STATE_SUB;
+
+                        end else if (header_type == TYPE_AUDIO_3D) begin
+                            beat_layout0 <= 1'b0;
+                            if (format != FORMAT_3D) begin
+                                // Enter 3D with the last packet count and
+                                // decide this packet again next cycle
+                                format        <= FORMAT_3D;
+                                chan_count    <= {frame_packets, 3'b000};
+                                flush_now     <= 1'b1;
+                                settling      <= 1'b1;
+                                count_valid   <= 1'b0;
+                                frame_open    <= 1'b0;
+                                waiting_start <= 1'b1;
+                                present_work  <= 32'd0;
+
+                            end else if (header_layout) begin
+                                if (frame_open && packet_count < frame_packets) begin
+                                    // Close the running frame first, then
+                                    // decide this packet again
+                                    frame_open   <= 1'b0;
+                                    fill_group   <= packet_count[1:0];
+                                    fill_release <= 1'b0;
+                                    state        <= STATE_FILL;
+                                end else begin
+                                    if (frame_open) begin
+                                        write_index  <= write_index + 16'd1;
+                                        chan_present <= present_work;
+                                    end
+                                    present_work <= 32'd0;
+                                    settling <= start_settling;
+                                    if (count_valid && packet_count != frame_packets) begin
+                                        frame_packets <= packet_count;
+                                        chan_count    <= {packet_count, 3'b000};
+                                        flush_now     <= 1'b1;
+                                    end
+                                    frame_open     <= 1'b1;
+                                    waiting_start  <= 1'b0;
+                                    packet_count   <= 3'd1;
+                                    count_valid    <= 1'b1;
+                                    write_group    <= 2'd0;
+                                    complete_after <= !start_settling && frame_packets == 3'd1;
+                                    state          <= STATE_SUB;
+                                end
+
+                            end else if (waiting_start) begin
+                                packet_release <= 1'b1;
+
+                            end else if (packet_count == 3'd4) begin
+                                extra_packet   <= 1'b1;
+                                packet_release <= 1'b1;
+
+                            end else begin
+                                packet_count   <= packet_count + 3'd1;
+                                write_group    <= packet_count[1:0];
+                                complete_after <= frame_open && !settling && packet_count + 3'd1 == frame_packets;
+                                if (frame_open && packet_count < frame_packets) begin
+                                    state <= STATE_SUB;
+                                end else begin
+                                    packet_release <= 1'b1;
+                                end
+                            end
+
+                        end else begin
+                            packet_release <= 1'b1;
+                        end
+                    end
+                end
+
+                // One subpacket a cycle, held while either bank is full
+                STATE_SUB: begin
+                    if (beat_ready) begin
+                        if (beat_layout0) begin
+                            if (beat_present[sub_index]) begin
+                                write_index  <= write_index + 16'd1;
+                                chan_present <= {30'd0, beat_carried, beat_carried};
+                            end
+                        end else begin
+                            present_work[{write_group, sub_index, 1'b0}] <= beat_carried;
+                            present_work[{write_group, sub_index, 1'b1}] <= beat_carried;
+                        end
+                        sub_index <= sub_index + 2'd1;
+                        if (sub_index == 2'd3) begin
+                            state <= STATE_FINISH;
+                        end
+                    end
+                end
+
+                STATE_FINISH: begin
+                    if (complete_after) begin
+                        frame_open   <= 1'b0;
+                        write_index  <= write_index + 16'd1;
+                        chan_present <= present_work;
+                        present_work <= 32'd0;
+                    end
+                    packet_release <= 1'b1;
+                    state          <= STATE_IDLE;
+                end
+
+                // Zero groups of a frame whose packets never came, one group
+                // of eight channels a cycle
+                default: begin
+                    if (fill_ready) begin
+                        fill_group <= fill_group + 2'd1;
+                        if ({1'b0, fill_group} + 3'd1 == frame_packets) begin
+                            write_index    <= write_index + 16'd1;
+                            chan_present   <= present_work;
+                            present_work   <= 32'd0;
+                            packet_release <= fill_release;
+                            state          <= STATE_IDLE;
+                        end
+                    end
+                end
+
+            endcase
+        end
+    end
+
+    // Fill groups are addressed by their own counter
+    assign address_group = state == STATE_FILL ? fill_group : write_group;
+
+    // ------------------------------------------------------------------------
+    // Frame completion
+    // ------------------------------------------------------------------------
+
+    // A frame is reported once every queue has drained behind it. Queues
+    // empty within a few cycles of each packet, so frames that complete
+    // together are reported on consecutive cycles.
+    logic frame_pending;
+
+    assign frame_pending = w_new + 16'd1 != write_index;
+
+    always_ff @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            w_new      <= 16'hFFFF;
+            frame_done <= 1'b0;
+        end else begin
+            frame_done <= queues_empty && frame_pending;
+            if (queues_empty && frame_pending) begin
+                w_new <= w_new + 16'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flush
+    // ------------------------------------------------------------------------
+
+    // The first cycle after reset flushes too, which covers the release of
+    // the packet-path reset.
+    logic started;
+
+    always_ff @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            started <= 1'b0;
+            flush   <= 1'b0;
+        end else begin
+            started <= 1'b1;
+            flush   <= flush_now || flush_req || !started;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Channel status
+    // ------------------------------------------------------------------------
+
+    // Channels 0 and 1 are written in banks 0 and 1 with group 0. Each
+    // written word shifts its C bit in, and B restarts the block.
+    for (genvar x = 0; x < 2; x++) begin : g_status
+        logic         status_write;
+        logic         status_c;
+        logic         status_b;
+        logic         collecting;
+        logic [7:0]   status_count;
+        logic [190:0] status_shift;
+        logic [191:0] status_block;
+
+        assign status_write = enqueue[x] && address_group == 2'd0;
+        assign status_c     = enqueue_word[x][26];
+        assign status_b     = enqueue_word[x][28];
+
+        always_ff @(posedge clk or negedge rx_rst_n) begin
+            if (!rx_rst_n) begin
+                collecting   <= 1'b0;
+                status_count <= 8'd0;
+                status_shift <= 191'd0;
+                status_block <= 192'd0;
+            end else if (status_write && (status_b || collecting)) begin
+                status_shift <= {status_c, status_shift[190:1]};
+                if (status_b) begin
+                    collecting   <= 1'b1;
+                    status_count <= 8'd1;
+                end else if (status_count == 8'd191) begin
+                    collecting   <= 1'b0;
+                    status_block <= {status_c, status_shift};
+                end else begin
+                    status_count <= status_count + 8'd1;
+                end
+            end
+        end
+    end
+
+    assign cs0_block = g_status[0].status_block;
+    assign cs1_block = g_status[1].status_block;
+
+    // ------------------------------------------------------------------------
+    // Count pulses
+    // ------------------------------------------------------------------------
+
+    // Several events can land in one cycle, so they wait in small counters
+    // and leave one a cycle.
+    logic [7:0] filled_pending;
+    logic [2:0] partial_pending;
+    logic [2:0] partial_add;
+
+    assign partial_add = {2'd0, capture_partial} + {2'd0, assembler_overflow} + {2'd0, extra_packet};
+    assign filled_inc  = filled_pending != 8'd0;
+    assign partial_inc = partial_pending != 3'd0;
+
+    always_ff @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            filled_pending  <= 8'd0;
+            partial_pending <= 3'd0;
+        end else begin
+            filled_pending  <= filled_pending + {4'd0, fill_add} - {7'd0, filled_inc};
+            partial_pending <= partial_pending + partial_add - {2'd0, partial_inc};
+        end
+    end
+
+endmodule

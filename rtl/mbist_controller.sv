@@ -1,0 +1,282 @@
+// ============================================================================
+// mbist_controller.sv
+// March C- on every bank in parallel
+// ============================================================================
+
+module mbist_controller #(
+    parameter int BANKS = 12
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   mbist_en,
+    input  logic                   pattern_select,
+    input  logic [BANKS-1:0][63:0] rd_data,
+
+    // Bank BIST ports
+    output logic                   hold,
+    output logic                   bist_en,
+    output logic                   bist_men,
+    output logic                   bist_wen,
+    output logic                   bist_ren,
+    output logic [8:0]             bist_addr,
+    output logic [15:0]            bist_seed,
+    output logic                   bist_pattern,
+    output logic                   bist_invert,
+
+    // Status
+    output logic                   done,
+    output logic                   fail,
+    output logic                   finished
+);
+
+    localparam logic [15:0] SEED_STEP = 16'h9E37;
+    localparam logic [15:0] SEED_TOP  = 16'(511 * 32'h9E37);
+
+    // ------------------------------------------------------------------------
+    // Request
+    // ------------------------------------------------------------------------
+
+    logic requested;
+    logic requested_q;
+
+    sync_cell #(
+        .WIDTH (1)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (mbist_en),
+        .q     (requested)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            requested_q <= 1'b0;
+        end else begin
+            requested_q <= requested;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [2:0] {
+        OFF,
+        STOP,
+        ENABLE,
+        MARCH,
+        QUIET,
+        DISABLE
+    } state_t;
+
+    state_t state;
+
+    logic [2:0] element;
+    logic       op_index;
+    logic [8:0] address;
+    logic [15:0] seed;
+    logic       element_down;
+    logic       element_two_ops;
+    logic       op_read;
+    logic       op_invert;
+    logic       last_op;
+    logic       last_address;
+    logic       pass_end;
+
+    assign element_down    = (element == 3'd3) || (element == 3'd4);
+    assign element_two_ops = (element != 3'd0) && (element != 3'd5);
+    assign op_read         = (element != 3'd0) && !op_index;
+    assign op_invert       = ((element == 3'd2) || (element == 3'd4)) ^ op_index;
+    assign last_op         = !element_two_ops || op_index;
+    assign last_address    = element_down ? (address == 9'd0) : (address == 9'd511);
+    assign pass_end        = (element == 3'd5) && last_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state    <= OFF;
+            element  <= '0;
+            op_index <= 1'b0;
+            address  <= '0;
+            seed     <= '0;
+        end else begin
+            case (state)
+                OFF: begin
+                    if (requested) begin
+                        state <= STOP;
+                    end
+                end
+                STOP: begin
+                    state <= ENABLE;
+                end
+                ENABLE: begin
+                    state    <= MARCH;
+                    element  <= '0;
+                    op_index <= 1'b0;
+                    address  <= '0;
+                    seed     <= '0;
+                end
+                MARCH: begin
+                    if (!requested) begin
+                        state <= QUIET;
+                    end
+                    if (!last_op) begin
+                        op_index <= 1'b1;
+                    end else begin
+                        op_index <= 1'b0;
+                        if (!last_address) begin
+                            if (element_down) begin
+                                address <= address - 9'd1;
+                                seed    <= seed - SEED_STEP;
+                            end else begin
+                                address <= address + 9'd1;
+                                seed    <= seed + SEED_STEP;
+                            end
+                        end else if (pass_end) begin
+                            element <= '0;
+                            address <= '0;
+                            seed    <= '0;
+                        end else if (element == 3'd2) begin
+                            element <= element + 3'd1;
+                            address <= 9'd511;
+                            seed    <= SEED_TOP;
+                        end else if (element == 3'd4) begin
+                            element <= element + 3'd1;
+                            address <= '0;
+                            seed    <= '0;
+                        end else begin
+                            element <= element + 3'd1;
+                            address <= element_down ? 9'd511 : '0;
+                            seed    <= element_down ? SEED_TOP : '0;
+                        end
+                    end
+                end
+                QUIET: begin
+                    state <= DISABLE;
+                end
+                DISABLE: begin
+                    state <= OFF;
+                end
+                default: begin
+                    state <= OFF;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
+
+    logic marching;
+    logic bist_last;
+
+    assign marching = (state == MARCH);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold         <= 1'b0;
+            bist_en      <= 1'b0;
+            bist_men     <= 1'b0;
+            bist_wen     <= 1'b0;
+            bist_ren     <= 1'b0;
+            bist_addr    <= '0;
+            bist_seed    <= '0;
+            bist_pattern <= 1'b0;
+            bist_invert  <= 1'b0;
+            bist_last    <= 1'b0;
+            finished     <= 1'b0;
+        end else begin
+            hold         <= (state != OFF) || requested;
+            bist_en      <= (state == ENABLE) || marching || (state == QUIET);
+            bist_men     <= marching;
+            bist_wen     <= marching && !op_read;
+            bist_ren     <= marching && op_read;
+            bist_addr    <= address;
+            bist_seed    <= seed;
+            bist_pattern <= pattern_select;
+            bist_invert  <= op_invert;
+            bist_last    <= marching && pass_end;
+            finished     <= (state == DISABLE);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Compare, three cycles after the port registers
+    // ------------------------------------------------------------------------
+
+    logic [2:0]       expect_valid;
+    logic [2:0][15:0] expect_seed;
+    logic [2:0]       expect_pattern;
+    logic [2:0]       expect_invert;
+    logic [2:0]       expect_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expect_valid   <= '0;
+            expect_seed    <= '0;
+            expect_pattern <= '0;
+            expect_invert  <= '0;
+            expect_last    <= '0;
+        end else begin
+            expect_valid   <= {expect_valid[1:0], bist_ren};
+            expect_seed    <= {expect_seed[1:0], bist_seed};
+            expect_pattern <= {expect_pattern[1:0], bist_pattern};
+            expect_invert  <= {expect_invert[1:0], bist_invert};
+            expect_last    <= {expect_last[1:0], bist_last};
+        end
+    end
+
+    logic [63:0] expected;
+
+    assign expected = (expect_pattern[2]
+                       ? {expect_seed[2],
+                          ~expect_seed[2],
+                          expect_seed[2][7:0],
+                          expect_seed[2][15:8],
+                          expect_seed[2] ^ 16'h5A5A}
+                       : 64'd0)
+                    ^ {64{expect_invert[2]}};
+
+    logic [BANKS-1:0] mismatch;
+    logic             compare_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mismatch     <= '0;
+            compare_last <= 1'b0;
+        end else begin
+            compare_last <= expect_last[2];
+            for (int b = 0; b < BANKS; b++) begin
+                mismatch[b] <= expect_valid[2] && (rd_data[b] != expected);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------------
+
+    logic restart;
+
+    assign restart = requested && !requested_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 1'b0;
+            fail <= 1'b0;
+        end else begin
+            if (restart) begin
+                done <= 1'b0;
+                fail <= 1'b0;
+            end else begin
+                if (mismatch != '0) begin
+                    fail <= 1'b1;
+                end
+                if (compare_last) begin
+                    done <= 1'b1;
+                end
+            end
+        end
+    end
+
+endmodule

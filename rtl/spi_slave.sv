@@ -1,0 +1,126 @@
+// ============================================================================
+// spi_slave.sv
+// Oversampled SPI mode 0 register port
+// ============================================================================
+
+module spi_slave (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        spi_sck,
+    input  logic        spi_cs_n,
+    input  logic        spi_mosi,
+    output logic        spi_miso,
+    output logic        reg_rd,
+    output logic        reg_rd_done,
+    output logic        reg_wr,
+    output logic [6:0]  reg_addr,
+    output logic [31:0] wr_data,
+    input  logic [31:0] rd_data
+);
+
+    // ------------------------------------------------------------------------
+    // Input synchronizers
+    // ------------------------------------------------------------------------
+
+    logic sck;
+    logic cs_n;
+    logic mosi;
+    logic sck_last;
+
+    sync_cell #(.WIDTH(3)) u_pin_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     ({spi_sck, spi_cs_n, spi_mosi}),
+        .q     ({sck, cs_n, mosi})
+    );
+
+    // The synchronized chip select reads 0 from reset, so a transaction
+    // needs a high chip select first and starts only at a real falling edge.
+    logic armed;
+    logic selected;
+    logic sck_rise;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sck_last <= 1'b0;
+            armed    <= 1'b0;
+        end else begin
+            sck_last <= sck;
+            if (cs_n) begin
+                armed <= 1'b1;
+            end
+        end
+    end
+
+    assign selected = armed && !cs_n;
+    assign sck_rise = sck && !sck_last;
+
+    // ------------------------------------------------------------------------
+    // Transaction
+    // ------------------------------------------------------------------------
+
+    // 8 header bits {RW, A[6:0]} then 32 data bits, MSB first
+    logic [5:0]  bit_count;
+    logic        take;
+    logic [6:0]  header_shift;
+    logic [30:0] data_shift;
+    logic        is_read;
+
+    assign take = selected && sck_rise && bit_count < 6'd40;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_count    <= 6'd0;
+            header_shift <= 7'd0;
+            data_shift   <= 31'd0;
+            is_read      <= 1'b0;
+        end else if (!selected) begin
+            bit_count <= 6'd0;
+            is_read   <= 1'b0;
+        end else if (take) begin
+            bit_count <= bit_count + 6'd1;
+            if (bit_count < 6'd8) begin
+                header_shift <= {header_shift[5:0], mosi};
+            end else begin
+                data_shift <= {data_shift[29:0], mosi};
+            end
+            if (bit_count == 6'd7) begin
+                is_read <= header_shift[6];
+            end
+        end
+    end
+
+    // The read is issued as the eighth header bit is taken, before it has
+    // reached header_shift, to leave MISO its time to the next SCK edge.
+    assign reg_addr    = bit_count == 6'd7 ? {header_shift[5:0], mosi} : header_shift;
+    assign reg_rd      = take && bit_count == 6'd7 && header_shift[6];
+    assign reg_wr      = take && bit_count == 6'd39 && !is_read;
+    assign reg_rd_done = take && bit_count == 6'd39 && is_read;
+    assign wr_data     = {data_shift, mosi};
+
+    // ------------------------------------------------------------------------
+    // MISO
+    // ------------------------------------------------------------------------
+
+    logic        load_pending;
+    logic [31:0] miso_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_pending <= 1'b0;
+            miso_shift   <= 32'd0;
+        end else begin
+            load_pending <= reg_rd;
+            if (!selected) begin
+                miso_shift <= 32'd0;
+            end else if (load_pending) begin
+                miso_shift <= rd_data;
+            end else if (take && is_read) begin
+                miso_shift <= {miso_shift[30:0], 1'b0};
+            end
+        end
+    end
+
+    assign spi_miso = miso_shift[31];
+
+endmodule
