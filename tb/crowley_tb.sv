@@ -1,0 +1,2335 @@
+// ============================================================================
+// crowley_tb.sv
+// Self-checking top-level testbench of Crowley-ASRC
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module crowley_tb;
+
+  import crowley_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  core_period;
+  real  pkt_period;
+  real  aud_period;
+  logic clk_core;
+  logic pkt_clk;
+  logic aud_clk;
+  bit   pkt_clock_on = 1'b1;
+
+  initial begin
+    core_period = 8.695;
+    pkt_period  = 10.0;
+    aud_period  = 40.69;
+    void'($value$plusargs("period_ns=%f", core_period));
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // A stopped packet clock is held low
+  initial begin
+    pkt_clk = 1'b0;
+    #1.3;
+    forever begin
+      #(pkt_period / 2.0);
+      if (pkt_clock_on || pkt_clk)
+        pkt_clk = ~pkt_clk;
+    end
+  end
+
+  bit aud_clock_on = 1'b1;
+
+  initial begin
+    aud_clk = 1'b0;
+    #2.9;
+    forever begin
+      #(aud_period / 2.0);
+      if (aud_clock_on || aud_clk)
+        aud_clk = ~aud_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic       rst_n;
+  logic       test_mode;
+  logic       scan_en;
+  logic       mbist_en;
+  logic       pkt_island;
+  logic [8:0] pkt_data;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        tdm_bclk;
+  wire        tdm_fs;
+  wire  [3:0] tdm_sd;
+  wire        spi_miso;
+  wire        sts_irq;
+  wire        sts_lock;
+  wire        sts_bist_done;
+  wire        sts_bist_fail;
+
+  crowley dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .mbist_en      (mbist_en),
+    .pkt_clk       (pkt_clk),
+    .pkt_island    (pkt_island),
+    .pkt_data      (pkt_data),
+    .aud_clk       (aud_clk),
+    .tdm_bclk      (tdm_bclk),
+    .tdm_fs        (tdm_fs),
+    .tdm_sd        (tdm_sd),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .sts_irq       (sts_irq),
+    .sts_lock      (sts_lock),
+    .sts_bist_done (sts_bist_done),
+    .sts_bist_fail (sts_bist_fail)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  string test_name;
+  int    seed;
+  int    error_count;
+  string first_error;
+  int    note_count;
+
+  function automatic void fail(input string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = text;
+    if (error_count <= 25)
+      $display("[%0t] ERROR %s", $time, text);
+  endfunction
+
+  function automatic void expect_equal(input string what, input logic [31:0] seen,
+                                       input logic [31:0] wanted);
+    if (seen !== wanted)
+      fail($sformatf("%s is 0x%08x, expected 0x%08x", what, seen, wanted));
+  endfunction
+
+  function automatic void note(input string text);
+    note_count++;
+    $display("[%0t] %s", $time, text);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s, first: %s", error_count, test_name, first_error);
+    $finish;
+  endtask
+
+  // Watchdog, moved on by each test
+  realtime watchdog_limit;
+
+  initial begin
+    watchdog_limit = 2.0e6;
+    forever begin
+      #10000;
+      if ($realtime > watchdog_limit) begin
+        fail($sformatf("watchdog at %0.0f ns", watchdog_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // Bench random numbers, independent of the simulator's own
+  logic [31:0] random_state;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // SPI host
+  // ==========================================================================
+
+  bit          spi_busy;
+  realtime     spi_sample_time;
+  logic [1:0]  spi_sample_lock;
+  logic [31:0] control_shadow;
+
+  // Mode 0 at 20 MHz. A cut transaction raises spi_cs_n after the given bit count.
+  task automatic spi_transfer(input bit read, input int address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, input int bits = 40);
+    logic [39:0] word;
+    while (spi_busy)
+      @(posedge clk_core);
+    spi_busy = 1'b1;
+    word = {read, 7'(address), read ? 32'h0 : write_data};
+    read_data = '0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = word[39 - i];
+      #25;
+      spi_sck = 1'b1;
+      if (i == 7)
+        spi_sample_time = $realtime;
+      if (i == 7 || i == 8)
+        spi_sample_lock[i - 7] = sts_lock;
+      if (read && i >= 8)
+        read_data[39 - i] = spi_miso;
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b outside a read data phase (address 0x%02x, bit %0d)",
+                       spi_miso, address, i));
+      #25;
+      spi_sck = 1'b0;
+    end
+    #25;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after the transaction", spi_miso));
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_transfer(1'b0, address, data, unused);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    spi_transfer(1'b1, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    expect_equal(what, data, wanted);
+  endtask
+
+  task automatic control_write(input logic [31:0] value);
+    control_shadow = value;
+    reg_write(REG_CONTROL, value);
+  endtask
+
+  task automatic control_set(input int bit_index, input bit value);
+    logic [31:0] next;
+    next = control_shadow;
+    next[bit_index] = value;
+    control_write(next);
+  endtask
+
+  // Coefficient load as the host does it
+  bit coef_valid_shadow;
+
+  task automatic load_coefficients();
+    control_set(CTL_COEF_VALID, 1'b0);
+    coef_valid_shadow = 1'b0;
+    reg_write(REG_COEF_ADDR, 32'h0);
+    for (int j = 0; j < 2048; j++)
+      reg_write(REG_COEF_DATA, 32'($unsigned(proto[j])));
+    control_set(CTL_COEF_VALID, 1'b1);
+    coef_valid_shadow = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Packet front end
+  // ==========================================================================
+
+  // Character entries: [8:0] pins, [9] last of island. A tag names the write
+  // index whose frame the character completes, else -1.
+  logic [9:0] char_queue[$];
+  int         char_tag[$];
+  logic [9:0] stage_queue[$];
+  int         stage_tag[$];
+  realtime    frame_sent [0:65535];
+  int         island_gap;
+  bit         pkt_sender_on;
+  int         chars_sent;
+
+  initial begin
+    pkt_island = 1'b0;
+    pkt_data = '0;
+    island_gap = 0;
+    chars_sent = 0;
+    forever begin
+      real        delay;
+      logic [9:0] entry;
+      int         tag;
+      @(posedge pkt_clk);
+      delay = 1.0 + real'(random_next() % 551) / 100.0;
+      #(delay);
+      if (pkt_sender_on && char_queue.size() > 0 && island_gap == 0) begin
+        entry = char_queue.pop_front();
+        tag = char_tag.pop_front();
+        pkt_island = 1'b1;
+        pkt_data = entry[8:0];
+        chars_sent++;
+        if (tag >= 0)
+          frame_sent[tag] = $realtime + pkt_period;
+        if (entry[9])
+          island_gap = 3;
+      end else begin
+        pkt_island = 1'b0;
+        pkt_data = 9'(random_next());
+        if (island_gap > 0)
+          island_gap--;
+      end
+    end
+  end
+
+  // Character k of a packet from its header and subpacket blocks
+  function automatic void stage_packet(input logic [31:0] header, input logic [3:0][63:0] subs,
+                                       input int tag);
+    for (int k = 0; k < 32; k++) begin
+      logic [8:0] pins;
+      pins[8] = header[k];
+      for (int n = 0; n < 4; n++) begin
+        pins[n]     = subs[n][2 * k];
+        pins[4 + n] = subs[n][2 * k + 1];
+      end
+      stage_queue.push_back({1'b0, pins});
+      stage_tag.push_back(k == 31 ? tag : -1);
+    end
+  endfunction
+
+  function automatic void commit_island();
+    if (stage_queue.size() == 0)
+      return;
+    stage_queue[stage_queue.size() - 1][9] = 1'b1;
+    foreach (stage_queue[i]) begin
+      char_queue.push_back(stage_queue[i]);
+      char_tag.push_back(stage_tag[i]);
+    end
+    stage_queue.delete();
+    stage_tag.delete();
+  endfunction
+
+  function automatic void drop_pending_characters();
+    char_queue.delete();
+    char_tag.delete();
+    stage_queue.delete();
+    stage_tag.delete();
+  endfunction
+
+  task automatic wait_sender_idle();
+    while (char_queue.size() > 0 || island_gap > 0)
+      @(posedge pkt_clk);
+    @(posedge pkt_clk);
+  endtask
+
+  // ==========================================================================
+  // Stream model and history
+  // ==========================================================================
+
+  // Stream kinds
+  localparam int KIND_NONE    = 0;
+  localparam int KIND_LAYOUT0 = 1;
+  localparam int KIND_LAYOUT1 = 2;
+  localparam int KIND_3D      = 3;
+
+  int          stream_kind;
+  int          stream_channels;
+  real         stream_period;
+  int          stream_bunch;
+  bit          stream_hold;
+  int          stream_frame;
+  int          write_index;
+  int          flush_index;
+  realtime     flush_time;
+  logic [31:0] present_mask [0:65535];
+  int          bch_expect_corrected;
+  int          bch_expect_uncorrectable;
+  int          filled_expected;
+  int          partial_expected;
+  int          frames_committed;
+
+  // Error plan of the next stream frame: 0 none, 1 header single, 2 header
+  // double, 3 subpacket single, 4 subpacket double
+  int error_kind;
+  int error_packet;
+  int error_subpacket;
+  bit error_cycle_on;
+  int error_cycle_count;
+
+  function automatic int ring_length(input int channels);
+    int rounded;
+    rounded = 1;
+    while (rounded < channels)
+      rounded = rounded * 2;
+    return (8192 / rounded > 1024) ? 1024 : 8192 / rounded;
+  endfunction
+
+  function automatic bit cs_bit(input int channel, input int index);
+    logic [23:0] value;
+    value = stimulus_sample(seed + 77, channel, index);
+    return value[5];
+  endfunction
+
+  function automatic logic [63:0] error_mask(input int bits, input bit two);
+    logic [63:0] mask;
+    int          first;
+    int          second;
+    mask = '0;
+    first = random_range(0, bits - 1);
+    mask[first] = 1'b1;
+    if (two) begin
+      do
+        second = random_range(0, bits - 1);
+      while (second == first || !double_detected(bits, first, second));
+      mask[second] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic void flush_history();
+    flush_index = write_index;
+    flush_time = $realtime;
+  endfunction
+
+  // Packets of one input frame, with its history entries
+  function automatic void stage_frame();
+    logic [23:0]      samples [0:31];
+    logic [31:0]      carried;
+    int               packets;
+    int               index;
+    logic [3:0][63:0] subs;
+    logic [3:0][63:0] sub_errors;
+    logic [63:0]      header_error;
+    logic [31:0]      header;
+    bit               header_lost;
+    bit               block_start;
+    int               error_here;
+    int               frame;
+    frame = stream_frame;
+    stream_frame++;
+    if (error_cycle_on && frame % 4 == 1) begin
+      error_kind = 1 + error_cycle_count % 4;
+      error_cycle_count++;
+      error_packet = random_range(0, ((stream_kind == KIND_3D) ? stream_channels / 8 : 1) - 1);
+      error_subpacket = (stream_kind == KIND_LAYOUT0) ? 0 : random_range(0, 3);
+    end
+    for (int ch = 0; ch < 32; ch++)
+      samples[ch] = stimulus_sample(seed, ch, frame);
+    block_start = (frame % 192) == 0;
+    packets = (stream_kind == KIND_3D) ? stream_channels / 8 : 1;
+    carried = '0;
+    header_lost = 1'b0;
+    index = write_index & 16'hFFFF;
+    for (int j = 0; j < packets; j++) begin
+      logic [7:0] hb0;
+      logic [7:0] hb1;
+      logic [7:0] hb2;
+      int         pairs;
+      pairs = (stream_kind == KIND_LAYOUT0) ? 1 : 4;
+      hb0 = (stream_kind == KIND_3D) ? 8'h0B : 8'h02;
+      if (stream_kind == KIND_3D)
+        hb1 = {3'b000, j == 0, 4'hF};
+      else if (stream_kind == KIND_LAYOUT1)
+        hb1 = 8'h1F;
+      else
+        hb1 = 8'h01;
+      hb2 = {3'b000, block_start && j == 0, 4'h0};
+      subs = '0;
+      sub_errors = '0;
+      header_error = '0;
+      error_here = (error_packet == j) ? error_kind : 0;
+      for (int n = 0; n < 4; n++) begin
+        int          first;
+        logic [55:0] data;
+        logic [7:0]  flags;
+        first = 8 * j + 2 * n;
+        if (n < pairs) begin
+          flags = '0;
+          if (first < 2) begin
+            flags[2] = cs_bit(0, frame % 192);
+            flags[6] = cs_bit(1, frame % 192);
+          end
+          flags[1] = samples[first][3];
+          flags[5] = samples[first + 1][7];
+          data = {flags, samples[first + 1], samples[first]};
+          subs[n] = subpacket_block(data);
+        end
+      end
+      case (error_here)
+        1: header_error = error_mask(32, 1'b0);
+        2: header_error = error_mask(32, 1'b1);
+        3: sub_errors[error_subpacket] = error_mask(64, 1'b0);
+        4: sub_errors[error_subpacket] = error_mask(64, 1'b1);
+        default: ;
+      endcase
+      header = header_block(hb0, hb1, hb2) ^ header_error[31:0];
+      for (int n = 0; n < 4; n++)
+        subs[n] = subs[n] ^ sub_errors[n];
+      if (error_here == 1 || error_here == 3)
+        bch_expect_corrected++;
+      if (error_here == 2 || error_here == 4)
+        bch_expect_uncorrectable++;
+      if (error_here == 2)
+        header_lost = 1'b1;
+      for (int n = 0; n < pairs; n++) begin
+        if (!(error_here == 4 && error_subpacket == n) && !(error_here == 2)) begin
+          carried[8 * j + 2 * n] = 1'b1;
+          carried[8 * j + 2 * n + 1] = 1'b1;
+        end
+      end
+      stage_packet(header, subs, (j == packets - 1 && !header_lost) ? index : -1);
+    end
+    error_kind = 0;
+    error_packet = -1;
+
+    // A lost Audio Sample packet writes no frame; others write every channel
+    if (header_lost && stream_kind != KIND_3D)
+      return;
+    for (int ch = 0; ch < 32; ch++)
+      history[ch][index] = (ch < stream_channels && carried[ch]) ? samples[ch] : 24'h0;
+    present_mask[index] = carried;
+    frame_sent[index] = 1.0e18;
+    if (stream_channels > 0)
+      for (int ch = 0; ch < stream_channels; ch++)
+        if (!carried[ch])
+          filled_expected++;
+    write_index = (write_index + 1) & 16'hFFFF;
+    frames_committed++;
+  endfunction
+
+  // Frames are released at their due times, bunched when stream_bunch > 1
+  realtime stream_due;
+
+  initial begin
+    stream_kind = KIND_NONE;
+    forever begin
+      while (stream_kind == KIND_NONE || stream_hold)
+        #100;
+      stream_due = $realtime;
+      while (stream_kind != KIND_NONE && !stream_hold) begin
+        realtime last_due;
+        last_due = stream_due + real'(stream_bunch - 1) * stream_period;
+        if ($realtime < last_due)
+          #(last_due - $realtime);
+        if (stream_kind == KIND_NONE || stream_hold)
+          break;
+        for (int b = 0; b < stream_bunch; b++)
+          stage_frame();
+        commit_island();
+        stream_due = stream_due + real'(stream_bunch) * stream_period;
+      end
+    end
+  end
+
+  task automatic stream_start(input int kind, input int channels, input real rate_hz,
+                              input int bunch);
+    bit changed;
+    changed = (kind != stream_kind) || (channels != stream_channels);
+    stream_period = 1.0e9 / rate_hz;
+    stream_bunch = bunch;
+    stream_channels = channels;
+    if (changed)
+      flush_history();
+    stream_kind = kind;
+  endtask
+
+  // ==========================================================================
+  // Output receiver
+  // ==========================================================================
+
+  int          rx_mode;
+  bit          rx_on;
+  bit          rx_synced;
+  int          rx_bit;
+  int          rx_count;
+  logic [23:0] rx_work [0:31];
+  logic [23:0] rx_data [0:4095][0:31];
+  realtime     rx_start [0:4095];
+  realtime     bclk_fall;
+  realtime     out_change;
+  event        rx_started;
+  event        rx_done;
+  int          rx_done_index;
+  int          rx_frames_done;
+  longint      sd_toggles [0:3];
+  bit          format_check_on;
+  logic        word_select_last;
+
+  always @(negedge tdm_bclk)
+    bclk_fall = $realtime;
+
+  always @(tdm_fs or tdm_sd)
+    out_change = $realtime;
+
+  for (genvar j = 0; j < 4; j++) begin : g_toggle
+    always @(tdm_sd[j])
+      sd_toggles[j] = sd_toggles[j] + 1;
+  end
+
+  // Serializer outputs change only with the falling bit clock
+  always @(posedge tdm_bclk) begin
+    #0.001;
+    if (format_check_on && out_change > bclk_fall)
+      fail($sformatf("tdm_fs/tdm_sd changed at %0.3f ns, not on a falling tdm_bclk (%0.3f ns)",
+                     out_change, bclk_fall));
+  end
+
+  always @(posedge tdm_bclk) begin
+    logic       fs;
+    logic [3:0] sd;
+    int         frame_bits;
+    int         slot;
+    int         bit_in_slot;
+    fs = tdm_fs;
+    sd = tdm_sd;
+    frame_bits = (rx_mode == 0) ? 256 : 64;
+    if (!rx_on) begin
+      rx_synced = 1'b0;
+      word_select_last = 1'b0;
+    end else if (rx_synced) begin
+      slot = rx_bit / 32;
+      bit_in_slot = rx_bit % 32;
+      if (rx_bit == 0) begin
+        rx_count++;
+        rx_start[rx_count % 4096] = bclk_fall;
+        -> rx_started;
+      end
+      for (int j = 0; j < 4; j++) begin
+        int channel;
+        channel = (rx_mode == 0) ? 8 * j + slot : 2 * j + slot;
+        if (bit_in_slot < 24)
+          rx_work[channel][23 - bit_in_slot] = sd[j];
+        else if (sd[j] !== 1'b0)
+          fail($sformatf("tdm_sd[%0d] is %b in pad bit %0d of slot %0d", j, sd[j], bit_in_slot,
+                         slot));
+      end
+      if (rx_mode == 0) begin
+        if (fs !== (rx_bit == 255))
+          fail($sformatf("tdm_fs is %b at bit %0d of the TDM frame", fs, rx_bit));
+      end else begin
+        if (fs !== (rx_bit >= 31 && rx_bit <= 62))
+          fail($sformatf("word select is %b at bit %0d of the I2S frame", fs, rx_bit));
+      end
+      if (rx_bit == frame_bits - 1) begin
+        for (int ch = 0; ch < 32; ch++)
+          rx_data[rx_count % 4096][ch] = (rx_mode == 0 || ch < 8) ? rx_work[ch] : 24'h0;
+        rx_done_index = rx_count;
+        rx_frames_done++;
+        -> rx_done;
+      end
+      rx_bit = (rx_bit + 1) % frame_bits;
+    end else if (rx_mode == 0 ? (fs === 1'b1) : (word_select_last === 1'b1 && fs === 1'b0)) begin
+      rx_synced = 1'b1;
+      rx_bit = 0;
+    end
+    if (rx_on)
+      word_select_last = fs;
+  end
+
+  function automatic void rx_stop();
+    rx_on = 1'b0;
+    rx_synced = 1'b0;
+    word_select_last = 1'b0;
+  endfunction
+
+  // Debug listing of the serializer pins from +trace_from=NS for +trace_edges=N rising bit clocks
+  initial begin
+    real trace_from;
+    int  trace_edges;
+    if ($value$plusargs("trace_from=%f", trace_from)) begin
+      if (!$value$plusargs("trace_edges=%d", trace_edges))
+        trace_edges = 300;
+      #(trace_from);
+      repeat (trace_edges) begin
+        @(posedge tdm_bclk);
+        $display("[%0t] bclk rise: fs %b sd %b (receiver %s bit %0d)", $realtime, tdm_fs, tdm_sd,
+                 rx_synced ? "at" : "before", rx_bit);
+      end
+    end
+  end
+
+  task automatic rx_restart(input int mode);
+    rx_stop();
+    rx_mode = mode;
+    @(posedge tdm_bclk);
+    rx_on = 1'b1;
+  endtask
+
+  task automatic wait_frames(input int count);
+    repeat (count)
+      @(rx_done);
+  endtask
+
+  // ==========================================================================
+  // Frame anchors and checker
+  // ==========================================================================
+
+  // An anchor holds the position and ratio that the core used for the frame
+  // begun at a receiver frame start, read back over SPI, and the bench state
+  // at that tick.
+  bit          anchor_on;
+  bit          anchor_ratio_read;
+  bit          predict_on;
+  bit          anchor_ok [0:4095];
+  logic [15:0] anchor_pos [0:4095];
+  logic [27:0] anchor_frac [0:4095];
+  logic [31:0] anchor_ratio [0:4095];
+  int          anchor_channels [0:4095];
+  bit          anchor_coef [0:4095];
+  bit          anchor_mute_off [0:4095];
+  int          anchor_flush [0:4095];
+  int          anchor_low [0:4095];
+  int          anchor_high [0:4095];
+  int          anchor_budget [0:4095];
+  logic [31:0] ratio_override;
+  bit          check_on;
+  int          frames_checked;
+  int          frames_skipped;
+  int          frames_audible;
+  int          frames_silent;
+  int          mismatch_count;
+  real         latency_max;
+
+  // Newest write index whose frame had fully arrived by a time
+  function automatic int newest_before(input realtime limit);
+    int index;
+    index = (write_index - 1) & 16'hFFFF;
+    for (int back = 0; back < 4096; back++) begin
+      if (frame_sent[index] <= limit)
+        return index;
+      index = (index - 1) & 16'hFFFF;
+    end
+    return -1;
+  endfunction
+
+  function automatic void anchor_context(input int k);
+    realtime tick;
+    realtime period;
+    int      cycles;
+    int      slot;
+    tick = rx_start[k % 4096];
+    anchor_channels[k % 4096] = stream_channels;
+    anchor_coef[k % 4096] = coef_valid_shadow;
+    anchor_mute_off[k % 4096] = control_shadow[CTL_MUTE_OFF];
+    anchor_flush[k % 4096] = flush_index;
+    anchor_low[k % 4096] = newest_before(tick - latency_max);
+    anchor_high[k % 4096] = newest_before(tick);
+    period = tick - rx_start[(k - 1) % 4096];
+    cycles = int'(period / core_period);
+    anchor_budget[k % 4096] = (k > 2 && cycles > 100) ? cycles - 24 : 1197 - 24;
+  endfunction
+
+  task automatic take_anchor(input int k);
+    logic [31:0] position;
+    logic [31:0] fraction;
+    logic [31:0] ratio;
+    realtime     tick;
+    realtime     first;
+    realtime     last;
+    tick = rx_start[k % 4096];
+    anchor_ok[k % 4096] = 1'b0;
+    #300;
+    reg_read(REG_FRAME_POS, position);
+    first = spi_sample_time;
+    reg_read(REG_FRAME_FRAC, fraction);
+    last = spi_sample_time;
+    if (anchor_ratio_read) begin
+      reg_read(REG_RATIO, ratio);
+      last = spi_sample_time;
+    end else begin
+      ratio = ratio_override;
+    end
+    anchor_pos[k % 4096] = position[15:0];
+    anchor_frac[k % 4096] = fraction[27:0];
+    anchor_ratio[k % 4096] = ratio;
+    anchor_ok[k % 4096] = (first > tick + 200.0) && (rx_count == k)
+                          && (last + 400.0 < tick + (tick - rx_start[(k - 1) % 4096]));
+    if (predict_on && anchor_ok[k % 4096] && ratio_override != ratio)
+      fail($sformatf("RATIO reads 0x%08x under override 0x%08x", ratio, ratio_override));
+  endtask
+
+  // In override mode the position of later frames follows by adding R
+  function automatic void predict_anchor(input int k);
+    logic [43:0] position;
+    int          previous;
+    previous = (k - 1) % 4096;
+    if (!anchor_ok[previous]) begin
+      anchor_ok[k % 4096] = 1'b0;
+      return;
+    end
+    position = {anchor_pos[previous], anchor_frac[previous]} + 44'(ratio_override);
+    anchor_pos[k % 4096] = position[43:28];
+    anchor_frac[k % 4096] = position[27:0];
+    anchor_ratio[k % 4096] = ratio_override;
+    anchor_ok[k % 4096] = 1'b1;
+  endfunction
+
+  always @(rx_started) begin
+    automatic int k = rx_count;
+    anchor_ok[k % 4096] = 1'b0;
+    anchor_context(k);
+    if (anchor_on)
+      fork
+        take_anchor(k);
+      join_none
+    else if (predict_on)
+      predict_anchor(k);
+  end
+
+  // Mute decision for a channel over the possible newest indices:
+  // 0 muted, 1 audible, 2 either
+  function automatic int channel_audible(input int a, input int ch, input int taps);
+    int ring;
+    int distance;
+    int count;
+    int fits;
+    int audible;
+    int muted;
+    ring = ring_length(anchor_channels[a]);
+    audible = 0;
+    muted = 0;
+    if (anchor_low[a] < 0 || anchor_high[a] < 0)
+      return 2;
+    for (int w = anchor_low[a]; ; w = (w + 1) & 16'hFFFF) begin
+      bit ok;
+      distance = (w - int'(anchor_pos[a])) & 16'hFFFF;
+      count = ((w - anchor_flush[a]) & 16'hFFFF) + 1;
+      ok = (distance >= GUARD) && (distance <= ring - taps - GUARD)
+           && (count >= taps + (ring - taps) / 2) && present_mask[w][ch];
+      if (ok)
+        audible++;
+      else
+        muted++;
+      if (w == anchor_high[a])
+        break;
+    end
+
+    // Counts next to the threshold and slots next to the budget are not exact
+    count = ((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1;
+    if (count >= taps + (ring - taps) / 2 - 2 && count <= taps + (ring - taps) / 2 + 2)
+      return 2;
+    fits = (ch / 4 + 1) * taps + 16;
+    if (fits > anchor_budget[a] + 2)
+      return 0;
+    if (fits > anchor_budget[a] - 2)
+      return 2;
+    if (muted == 0)
+      return 1;
+    if (audible == 0)
+      return 0;
+    return 2;
+  endfunction
+
+  function automatic void check_frame(input int k);
+    int          a;
+    int          taps;
+    int          phase;
+    int          index;
+    int          fraction;
+    int          channels;
+    int          visible;
+    bit          any_audible;
+    bit          silent;
+    logic signed [17:0] coefs [0:511];
+    a = (k - 1) % 4096;
+    silent = !anchor_coef[a] && !anchor_mute_off[a];
+    if (!anchor_ok[a] && !anchor_mute_off[a] && anchor_high[a] >= 0
+        && (((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1
+            < (ring_length(anchor_channels[a]) + 128) / 2 - 2))
+      silent = 1'b1;
+    if (!anchor_ok[a] && !silent) begin
+      frames_skipped++;
+      return;
+    end
+    taps = frame_taps(anchor_ratio[a]);
+    phase = int'(anchor_frac[a][27:15]);
+    if (!silent)
+      for (int t = 0; t < taps; t++)
+        coefs[t] = coef_tap(anchor_ratio[a], phase, t, index, fraction);
+    channels = anchor_channels[a];
+    visible = (rx_mode == 0) ? 32 : 8;
+    any_audible = 1'b0;
+    for (int ch = 0; ch < visible; ch++) begin
+      int                 mode;
+      logic [23:0]        seen;
+      logic signed [23:0] computed;
+      logic [47:0]        acc;
+      seen = rx_data[k % 4096][ch];
+      if (ch >= channels || silent)
+        mode = 0;
+      else if (!anchor_coef[a])
+        mode = 3;
+      else begin
+        mode = channel_audible(a, ch, taps);
+        if (anchor_mute_off[a] && mode != 1)
+          mode = 3;
+      end
+      if (mode == 3)
+        continue;
+      computed = '0;
+      if (mode != 0) begin
+        acc = '0;
+        for (int t = 0; t < taps; t++) begin
+          logic [15:0] address;
+          address = anchor_pos[a] - 16'(t);
+          acc = acc + 48'(longint'($signed(history[ch][address][23:0])) * longint'(coefs[t]));
+        end
+        computed = lane_round(acc);
+      end
+      if ((mode == 0 && seen !== 24'h0) || (mode == 1 && seen !== computed)
+          || (mode == 2 && seen !== 24'h0 && seen !== computed)) begin
+        mismatch_count++;
+        fail($sformatf("frame %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)",
+                       k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
+                       anchor_pos[a], phase, anchor_ratio[a], anchor_low[a], anchor_high[a]));
+      end
+      if (seen !== 24'h0)
+        any_audible = 1'b1;
+    end
+    frames_checked++;
+    if (any_audible)
+      frames_audible++;
+    else
+      frames_silent++;
+  endfunction
+
+  always @(rx_done) begin
+    if (check_on)
+      check_frame(rx_done_index);
+  end
+
+  function automatic void checker_reset();
+    frames_checked = 0;
+    frames_skipped = 0;
+    frames_audible = 0;
+    frames_silent = 0;
+  endfunction
+
+  // ==========================================================================
+  // Reference self-check against the model's vectors
+  // ==========================================================================
+
+  logic [63:0] words[$];
+  string       word_texts[$];
+
+  function automatic int hex_digit(input byte character);
+    if (character >= "0" && character <= "9")
+      return character - "0";
+    if (character >= "a" && character <= "f")
+      return character - "a" + 10;
+    if (character >= "A" && character <= "F")
+      return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Splits a line at blanks into its hex words, keeping the text of each
+  function automatic void split_hex(input string text);
+    logic [63:0] value;
+    int          start;
+    bit          hex;
+    words.delete();
+    word_texts.delete();
+    start = -1;
+    hex = 1'b1;
+    value = '0;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte character;
+      character = (i < text.len()) ? text.getc(i) : 8'h20;
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (start >= 0 && hex) begin
+          words.push_back(value);
+          word_texts.push_back(text.substr(start, i - 1));
+        end
+        start = -1;
+        hex = 1'b1;
+        value = '0;
+      end else begin
+        if (start < 0)
+          start = i;
+        if (hex_digit(character) < 0)
+          hex = 1'b0;
+        else
+          value = (value << 4) | 64'(hex_digit(character));
+      end
+    end
+  endfunction
+
+  function automatic int signed18(input logic [63:0] value);
+    return int'($signed(value[17:0]));
+  endfunction
+
+  task automatic check_reference();
+    check_coef_sweep();
+    check_frame_cases();
+  endtask
+
+  // A 'ratio' line, then per phase: phi13, p0 and 5 hex digits per tap
+  task automatic check_coef_sweep();
+    int          file;
+    int          lines;
+    int          taps_checked;
+    int          bad;
+    string       text;
+    logic [31:0] ratio;
+    int          taps;
+    file = $fopen("tests/cases/coef_sweep.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/coef_sweep.txt cannot be read");
+      return;
+    end
+    lines = 0;
+    taps_checked = 0;
+    bad = 0;
+    ratio = RATIO_ONE;
+    taps = 0;
+    while ($fgets(text, file)) begin
+      if (text.len() == 0 || text.getc(0) == "#")
+        continue;
+      if (text.substr(0, 4) == "ratio") begin
+        split_hex(text.substr(5, text.len() - 1));
+        if (words.size() < 4) begin
+          fail("coef_sweep.txt has a short ratio line");
+          break;
+        end
+        ratio = words[0][31:0];
+        taps = int'(words[1]);
+        if (taps != frame_taps(ratio) || words[2] != 64'(frame_step(ratio))
+            || words[3] != 64'(frame_gain(ratio))) begin
+          bad++;
+          fail($sformatf("reference taps, step or gain for R 0x%08x: %0d 0x%0x 0x%0x", ratio,
+                         frame_taps(ratio), frame_step(ratio), frame_gain(ratio)));
+        end
+        continue;
+      end
+      split_hex(text);
+      if (words.size() < 3)
+        continue;
+      begin
+        int    phase;
+        string coefs;
+        phase = int'(words[0]);
+        coefs = word_texts[2];
+        if (coefs.len() != 5 * taps) begin
+          bad++;
+          fail($sformatf("coef_sweep.txt line for phi13 0x%04x has %0d digits", phase, coefs.len()));
+          continue;
+        end
+        for (int k = 0; k < taps; k++) begin
+          int index;
+          int fraction;
+          int wanted;
+          int got;
+          wanted = 0;
+          for (int d = 0; d < 5; d++)
+            wanted = (wanted << 4) | hex_digit(coefs.getc(5 * k + d));
+          wanted = signed18(64'(wanted));
+          got = int'(coef_tap(ratio, phase, k, index, fraction));
+          if (k == 0 && words[1] != 64'(((longint'(phase) * longint'(frame_step(ratio))) >> 13)))
+            bad++;
+          if (got != wanted) begin
+            bad++;
+            if (bad <= 5)
+              fail($sformatf("reference coefficient R 0x%08x phi13 0x%04x tap %0d: %0d, file %0d",
+                             ratio, phase, k, got, wanted));
+          end
+          taps_checked++;
+        end
+        lines++;
+      end
+    end
+    $fclose(file);
+    if (lines < 2048)
+      fail($sformatf("coef_sweep.txt gave only %0d phases", lines));
+    if (bad != 0)
+      fail($sformatf("reference disagrees with coef_sweep.txt in %0d places", bad));
+    note($sformatf("reference: %0d phases, %0d coefficients, %0d mismatches", lines, taps_checked,
+                   bad));
+  endtask
+
+  // Pairs of lines: "ratio phi13 taps acc y", then the window newest first
+  task automatic check_frame_cases();
+    int          file;
+    int          cases;
+    int          bad;
+    string       text;
+    logic [31:0] ratio;
+    int          phase;
+    int          taps;
+    logic [47:0] acc_wanted;
+    int          y_wanted;
+    bit          header_next;
+    file = $fopen("tests/cases/frame_cases.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/frame_cases.txt cannot be read");
+      return;
+    end
+    cases = 0;
+    bad = 0;
+    header_next = 1'b1;
+    while ($fgets(text, file)) begin
+      if (text.len() == 0 || text.getc(0) == "#")
+        continue;
+      split_hex(text);
+      if (words.size() == 0)
+        continue;
+      if (header_next) begin
+        ratio = words[0][31:0];
+        phase = int'(words[1]);
+        taps = int'(words[2]);
+        acc_wanted = words[3][47:0];
+        y_wanted = int'($signed(words[4][23:0]));
+        header_next = 1'b0;
+      end else begin
+        logic [47:0]        acc;
+        logic signed [23:0] result;
+        int                 index;
+        int                 fraction;
+        acc = '0;
+        for (int t = 0; t < frame_taps(ratio) && t < words.size(); t++)
+          acc = acc + 48'(longint'($signed(words[t][23:0]))
+                          * longint'(coef_tap(ratio, phase, t, index, fraction)));
+        result = lane_round(acc);
+        if (words.size() != frame_taps(ratio) || taps != frame_taps(ratio) || acc != acc_wanted
+            || int'(result) != y_wanted) begin
+          bad++;
+          if (bad <= 5)
+            fail($sformatf("reference frame case %0d (R 0x%08x): acc 0x%012x y %0d, file 0x%012x %0d",
+                           cases, ratio, acc, result, acc_wanted, y_wanted));
+        end
+        cases++;
+        header_next = 1'b1;
+      end
+    end
+    $fclose(file);
+    if (cases < 100)
+      fail($sformatf("frame_cases.txt gave only %0d cases", cases));
+    note($sformatf("reference: %0d frame cases, %0d mismatches", cases, bad));
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  task automatic pins_idle();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    mbist_en = 1'b0;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
+  task automatic bench_state_reset();
+    control_shadow = '0;
+    coef_valid_shadow = 1'b0;
+    ratio_override = RATIO_ONE;
+    write_index = 0;
+    flush_index = 0;
+    stream_frame = 0;
+    error_kind = 0;
+    error_packet = -1;
+    error_subpacket = 0;
+    bch_expect_corrected = 0;
+    bch_expect_uncorrectable = 0;
+    filled_expected = 0;
+    partial_expected = 0;
+  endtask
+
+  task automatic power_on(input bit clear_history);
+    pins_idle();
+    rst_n = 1'b0;
+    pkt_sender_on = 1'b1;
+    rx_mode = 0;
+    rx_stop();
+    format_check_on = 1'b0;
+    latency_max = 1500.0;
+    bench_state_reset();
+    for (int i = 0; i < 65536; i++) begin
+      frame_sent[i] = 1.0e18;
+      present_mask[i] = '0;
+    end
+    for (int i = 0; i < 4096; i++)
+      anchor_ok[i] = 1'b0;
+    if (clear_history)
+      for (int ch = 0; ch < 32; ch++)
+        for (int i = 0; i < 65536; i++)
+          history[ch][i] = '0;
+    for (int j = 0; j < 4; j++)
+      sd_toggles[j] = 0;
+    $readmemh("tests/cases/prototype.hex", proto);
+    #200;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    #100;
+  endtask
+
+  // OUT_CFG is taken only while the output path is in reset
+  task automatic output_config(input int mode, input int divide);
+    format_check_on = 1'b0;
+    rx_stop();
+    control_set(CTL_OUT_RESET, 1'b1);
+    reg_write(REG_OUT_CFG, 32'(mode) | (32'(divide) << 1));
+    control_set(CTL_OUT_RESET, 1'b0);
+    rx_restart(mode);
+    wait_frames(2);
+    format_check_on = 1'b1;
+  endtask
+
+  task automatic ratio_override_set(input logic [31:0] ratio, input logic [27:0] phase);
+    ratio_override = ratio;
+    reg_write(REG_RATIO_OVR, ratio);
+    reg_write(REG_PHASE_OVR, 32'(phase));
+    control_set(CTL_RATIO_OVR, 1'b1);
+  endtask
+
+  function automatic real output_rate(input int mode, input int divide);
+    return 1.0e9 / (aud_period * real'((mode == 0) ? 256 : 64) * real'(1 << divide));
+  endfunction
+
+  // Frames checked against the reference while running
+  task automatic check_frames(input int count, input int minimum_audible, input string what);
+    int audible_before;
+    int checked_before;
+    int skipped_before;
+    audible_before = frames_audible;
+    checked_before = frames_checked;
+    skipped_before = frames_skipped;
+    check_on = 1'b1;
+    wait_frames(count);
+    #1;
+    check_on = 1'b0;
+    note($sformatf("%s: %0d frames checked, %0d audible, %0d skipped", what,
+                   frames_checked - checked_before, frames_audible - audible_before,
+                   frames_skipped - skipped_before));
+    if (frames_audible - audible_before < minimum_audible)
+      fail($sformatf("%s: only %0d audible frames, expected at least %0d", what,
+                     frames_audible - audible_before, minimum_audible));
+    if (frames_checked - checked_before < count / 2)
+      fail($sformatf("%s: only %0d of %0d frames could be checked", what,
+                     frames_checked - checked_before, count));
+  endtask
+
+  task automatic status_expect_clear(input string what);
+    logic [31:0] value;
+    reg_read(REG_OVERRUN_COUNT, value);
+    expect_equal({what, " OVERRUN_COUNT"}, value, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Anchors in override mode
+  // ==========================================================================
+
+  // Frame whose tick came last before a register sample, or -1 when the
+  // sample falls too close to a tick to tell
+  function automatic int frame_at(input realtime sample);
+    for (int k = rx_count; k > rx_count - 8 && k > 0; k--) begin
+      if (rx_start[k % 4096] <= sample) begin
+        if (sample < rx_start[k % 4096] + 150.0)
+          return -1;
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Position and fraction may come from different frames, because R is known
+  task automatic anchor_split();
+    logic [31:0] position;
+    logic [31:0] fraction;
+    int          first;
+    int          second;
+    logic [27:0] earlier;
+    logic [43:0] value;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      reg_read(REG_FRAME_POS, position);
+      first = frame_at(spi_sample_time);
+      reg_read(REG_FRAME_FRAC, fraction);
+      second = frame_at(spi_sample_time);
+      if (first > 0 && second >= first && second - first < 4) begin
+        earlier = fraction[27:0] - 28'(32'(second - first) * ratio_override);
+        value = {position[15:0], earlier} + 44'(longint'(second - first) * longint'(ratio_override));
+        anchor_pos[second % 4096] = value[43:28];
+        anchor_frac[second % 4096] = value[27:0];
+        anchor_ratio[second % 4096] = ratio_override;
+        anchor_ok[second % 4096] = 1'b1;
+        for (int k = second + 1; k <= rx_count; k++)
+          predict_anchor(k);
+        predict_on = 1'b1;
+        return;
+      end
+    end
+    fail("no frame position could be read between ticks");
+  endtask
+
+  // Returns once a fresh tick has passed, with the override phase applied
+  task automatic phase_restart(input logic [27:0] phase);
+    predict_on = 1'b0;
+    control_set(CTL_RATIO_OVR, 1'b0);
+    @(rx_started);
+    @(rx_started);
+    reg_write(REG_PHASE_OVR, 32'(phase));
+    control_set(CTL_RATIO_OVR, 1'b1);
+    @(rx_started);
+    @(rx_started);
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [31:0] value;
+    int          frames;
+    frames = 40;
+    void'($value$plusargs("frames=%d", frames));
+    watchdog_limit = 8.0e6;
+    power_on(1'b1);
+    check_reference();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    rx_restart(0);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    ratio_override_set(32'h0800_0000, 28'h0);
+    wait_frames(2);
+    format_check_on = 1'b1;
+    load_coefficients();
+
+    // Sustained tracking with every frame anchored
+    control_set(CTL_RATIO_OVR, 1'b0);
+    wait_frames(4);
+    reg_read(REG_FRAME_CYCLES, value);
+    reg_write(REG_OVERRUN_COUNT, 32'h0);
+    anchor_ratio_read = 1'b1;
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(frames, frames - 4, "workload");
+    anchor_on = 1'b0;
+    wait_frames(2);
+
+    reg_read(REG_FRAME_CYCLES, value);
+    $display("FIGURE frame_cycles %0d", value[15:0]);
+    if (value[15:0] == 0 || value[15:0] > 1197)
+      fail($sformatf("FRAME_CYCLES %0d is outside 1..1197", value[15:0]));
+    if (value[31:16] != 0)
+      fail($sformatf("FRAME_CYCLES upper half is 0x%04x", value[31:16]));
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
+    reg_expect(REG_MUTE_COUNT, 32'h0, "MUTE_COUNT");
+    reg_read(REG_STATUS, value);
+    if (value[ST_OVERRUN] || value[ST_MUTE_CUT] || value[ST_BCH_ERR])
+      fail($sformatf("STATUS 0x%08x shows an overrun, cut slot or BCH error", value));
+    expect_equal("STATUS.N", 32'(value[13:8]), 32'd32);
+    reg_expect(REG_PRESENT, 32'hFFFF_FFFF, "PRESENT");
+    reg_expect(REG_BCH_CORR, 32'h0, "BCH_CORRECTED");
+    reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE");
+    reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT");
+    check_channel_status();
+  endtask
+
+  // Blocks start at stream frames 0, 192, ...; one has completed after 192 frames
+  task automatic check_channel_status();
+    logic [31:0] value;
+    logic [31:0] wanted;
+    if (stream_frame < 200) begin
+      note("channel status skipped: no complete block yet");
+      return;
+    end
+    for (int ch = 0; ch < 2; ch++)
+      for (int word = 0; word < 6; word++) begin
+        for (int b = 0; b < 32; b++)
+          wanted[b] = cs_bit(ch, 32 * word + b);
+        reg_read((ch == 0 ? REG_CS0 : REG_CS1) + word, value);
+        expect_equal($sformatf("CS%0d_%0d", ch, word), value, wanted);
+      end
+  endtask
+
+  // ==========================================================================
+  // Test: power virus
+  // ==========================================================================
+
+  bit virus_watch;
+  int virus_frames;
+  int virus_changed;
+
+  always @(rx_done) begin
+    if (virus_watch) begin
+      bit changed;
+      changed = 1'b0;
+      for (int ch = 0; ch < 32; ch++)
+        if (rx_data[rx_done_index % 4096][ch] !== rx_data[(rx_done_index - 1) % 4096][ch])
+          changed = 1'b1;
+      virus_frames++;
+      if (changed)
+        virus_changed++;
+    end
+  end
+
+  task automatic test_virus();
+    logic [31:0] value;
+    longint      toggles [0:3];
+    realtime     start;
+    bit          fail_seen;
+    watchdog_limit = 1.0e6;
+    power_on(1'b0);
+    control_write((32'd1 << CTL_MUTE_OFF) | (32'd1 << CTL_BIST_PATTERN));
+    rx_restart(0);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    #50000;
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.N before MBIST", 32'(value[13:8]), 32'd32);
+    format_check_on = 1'b1;
+    for (int j = 0; j < 4; j++)
+      toggles[j] = sd_toggles[j];
+    mbist_en = 1'b1;
+    start = $realtime;
+    $display("FIGURE virus_start_ns %0d", longint'(start));
+    fail_seen = 1'b0;
+    virus_frames = 0;
+    virus_changed = 0;
+    @(rx_done);
+    virus_watch = 1'b1;
+    while ($realtime < start + 100000.0) begin
+      @(posedge clk_core);
+      if (sts_bist_fail !== 1'b0)
+        fail_seen = 1'b1;
+    end
+    virus_watch = 1'b0;
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    if (fail_seen)
+      fail("sts_bist_fail rose during the virus run");
+    if (sts_bist_done !== 1'b1)
+      fail("sts_bist_done is not set after 100 us of MBIST");
+    for (int j = 0; j < 4; j++) begin
+      note($sformatf("virus: tdm_sd[%0d] toggled %0d times", j, sd_toggles[j] - toggles[j]));
+      if (sd_toggles[j] - toggles[j] < 2 * longint'(virus_frames))
+        fail($sformatf("tdm_sd[%0d] toggled only %0d times in %0d frames of MBIST", j,
+                       sd_toggles[j] - toggles[j], virus_frames));
+    end
+    note($sformatf("virus: %0d of %0d output frames differ from the one before", virus_changed,
+                   virus_frames));
+    if (virus_changed * 2 < virus_frames)
+      fail($sformatf("only %0d of %0d output frames changed during MBIST", virus_changed, virus_frames));
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BIST_DONE] || value[ST_BIST_FAIL])
+      fail($sformatf("STATUS 0x%08x after the virus run: BIST_DONE 0 or BIST_FAIL 1", value));
+  endtask
+
+  // ==========================================================================
+  // Test: BCH errors
+  // ==========================================================================
+
+  task automatic counters_clear();
+    reg_write(REG_BCH_CORR, 32'h0);
+    reg_write(REG_BCH_UNCORR, 32'h0);
+    reg_write(REG_ERR_COUNT, 32'h0);
+    bch_expect_corrected = 0;
+    bch_expect_uncorrectable = 0;
+    filled_expected = 0;
+  endtask
+
+  task automatic counters_expect(input string what);
+    reg_expect(REG_BCH_CORR, 32'(bch_expect_corrected), {what, " BCH_CORRECTED"});
+    reg_expect(REG_BCH_UNCORR, 32'(bch_expect_uncorrectable), {what, " BCH_UNCORRECTABLE"});
+    reg_expect(REG_ERR_COUNT, 32'(filled_expected) << 16, {what, " ERR_COUNT"});
+  endtask
+
+  task automatic test_bch();
+    logic [31:0] value;
+    watchdog_limit = 7.0e6;
+    power_on(1'b1);
+    check_reference();
+    rx_restart(0);
+
+    // Layout 1 at 192 kHz into 96 kHz under override, audio checked
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 2);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    wait_frames(2);
+    format_check_on = 1'b1;
+    load_coefficients();
+    counters_clear();
+    anchor_ratio_read = 1'b0;
+    anchor_on = 1'b1;
+    error_cycle_on = 1'b1;
+    wait_frames(2);
+    check_frames(24, 20, "bch layout 1");
+    error_cycle_on = 1'b0;
+    anchor_on = 1'b0;
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    #2000;
+    note($sformatf("bch layout 1: %0d corrected, %0d uncorrectable, %0d filled", bch_expect_corrected,
+                   bch_expect_uncorrectable, filled_expected));
+    counters_expect("layout 1");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BCH_ERR])
+      fail("STATUS.BCH_ERR is not set after uncorrectable blocks");
+    reg_write(REG_STATUS, 32'd1 << ST_BCH_ERR);
+    reg_read(REG_STATUS, value);
+    if (value[ST_BCH_ERR])
+      fail("STATUS.BCH_ERR did not clear on writing 1");
+    reg_expect(REG_PRESENT, 32'h0000_00FF, "PRESENT after layout 1");
+
+    // Layout 0, counters only
+    counters_clear();
+    stream_hold = 1'b0;
+    stream_start(KIND_LAYOUT0, 2, 192000.0, 3);
+    error_cycle_on = 1'b1;
+    wait_frames(12);
+    error_cycle_on = 1'b0;
+    wait_frames(2);
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    #2000;
+    note($sformatf("bch layout 0: %0d corrected, %0d uncorrectable, %0d filled", bch_expect_corrected,
+                   bch_expect_uncorrectable, filled_expected));
+    counters_expect("layout 0");
+    reg_expect(REG_PRESENT, 32'h0000_0003, "PRESENT after layout 0");
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.N for layout 0", 32'(value[13:8]), 32'd2);
+
+    // A frame with an uncorrectable subpacket is written, but not present
+    error_kind = 4;
+    error_packet = 0;
+    error_subpacket = 0;
+    stage_frame();
+    commit_island();
+    wait_sender_idle();
+    #2000;
+    reg_expect(REG_PRESENT, 32'h0, "PRESENT after an uncorrectable subpacket");
+    counters_expect("layout 0 filled frame");
+  endtask
+
+  // ==========================================================================
+  // Test: stretched filters
+  // ==========================================================================
+
+  task automatic frame_length_figure(input string name, input int limit);
+    logic [31:0] value;
+    reg_read(REG_FRAME_CYCLES, value);
+    $display("FIGURE %s %0d", name, value[15:0]);
+    if (value[15:0] == 0 || value[15:0] >= limit)
+      fail($sformatf("%s: FRAME_CYCLES %0d, the frame must end before the next tick (%0d)", name,
+                     value[15:0], limit));
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, {name, " OVERRUN_COUNT"});
+  endtask
+
+  // 8 channels at 192 kHz into 96 kHz (R = 2), then into 48 kHz (R = 4)
+  task automatic test_stretch();
+    logic [31:0] value;
+    watchdog_limit = 7.0e6;
+    power_on(1'b1);
+    check_reference();
+    rx_restart(0);
+    anchor_ratio_read = 1'b0;
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 4);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    wait_frames(2);
+    format_check_on = 1'b1;
+    load_coefficients();
+    reg_read(REG_FRAME_CYCLES, value);
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(16, 12, "stretch 8 ch R 2");
+    anchor_on = 1'b0;
+    wait_frames(1);
+    frame_length_figure("stretch_cycles_r2", 1197);
+
+    output_config(0, 1);
+    ratio_override_set(32'h4000_0000, 28'h0);
+    wait_frames(2);
+    reg_read(REG_FRAME_CYCLES, value);
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(10, 7, "stretch 8 ch R 4");
+    anchor_on = 1'b0;
+    wait_frames(1);
+    frame_length_figure("stretch_cycles_r4", 2395);
+  endtask
+
+  // 16 channels at 96 kHz into 48 kHz (R = 2)
+  task automatic test_stretch16();
+    logic [31:0] value;
+    watchdog_limit = 7.0e6;
+    power_on(1'b1);
+    check_reference();
+    output_config(0, 1);
+    anchor_ratio_read = 1'b0;
+    stream_start(KIND_3D, 16, 96000.0, 3);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    load_coefficients();
+    reg_read(REG_FRAME_CYCLES, value);
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(10, 7, "stretch 16 ch R 2");
+    anchor_on = 1'b0;
+    wait_frames(1);
+    frame_length_figure("stretch_cycles_r2_16ch", 2395);
+  endtask
+
+  // ==========================================================================
+  // Test: mirrored taps
+  // ==========================================================================
+
+  task automatic mirror_step(input int phase, input int fraction, input int frames, input string what);
+    phase_restart(28'((phase * 256 + fraction * 8) << 15));
+    anchor_split();
+    check_frames(frames, frames - 1, $sformatf("%s phase %0d fraction %0d/32", what, phase, fraction));
+    predict_on = 1'b0;
+  endtask
+
+  // 2 channels into 384 kHz I2S: 192 kHz in for R = 0.5, 768 kHz for R = 2
+  task automatic test_mirror();
+    int steps;
+    steps = 32;
+    void'($value$plusargs("steps=%d", steps));
+    watchdog_limit = 8.0e6;
+    power_on(1'b1);
+    check_reference();
+    output_config(1, 0);
+    stream_start(KIND_LAYOUT0, 2, 192000.0, 2);
+    ratio_override_set(32'h0800_0000, 28'h0);
+    load_coefficients();
+
+    // At R = 0.5 t alternates between the phase and the phase + 16
+    for (int step = 0; step < 16 && step < steps; step++)
+      mirror_step(step, (step * 7 + 3) % 32, 4, "mirror R 0.5");
+
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 2);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    for (int step = 0; step < 32 && step < steps; step++)
+      mirror_step(step, (step * 13 + 5) % 32, 3, "mirror R 2");
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
+  endtask
+
+  // ==========================================================================
+  // Test: rate tracking
+  // ==========================================================================
+
+  realtime lock_rise_time;
+  realtime lock_fall_time;
+  realtime lock_step_time;
+  bit      lock_fell;
+  bit      lock_regained;
+
+  always @(sts_lock) begin
+    if (sts_lock === 1'b1) begin
+      lock_rise_time = $realtime;
+      if (lock_fell)
+        lock_regained = 1'b1;
+    end else begin
+      lock_fall_time = $realtime;
+      if (lock_step_time > 0.0 && $realtime > lock_step_time)
+        lock_fell = 1'b1;
+    end
+  end
+
+  // Reads RATIO and LOCK for a span of time and checks the ratio while locked
+  task automatic track_span(input real span, input real rate_in, input real rate_out,
+                            input real tolerance, input string what, output int locked_reads,
+                            output real last_error);
+    logic [31:0] ratio;
+    logic [31:0] status;
+    real         wanted;
+    real         error;
+    realtime     stop;
+    wanted = rate_in / rate_out;
+    stop = $realtime + span;
+    locked_reads = 0;
+    last_error = 1.0;
+    while ($realtime < stop) begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_LOCK] !== spi_sample_lock[0] && status[ST_LOCK] !== spi_sample_lock[1])
+        fail($sformatf("STATUS.LOCK %b differs from sts_lock %b", status[ST_LOCK], spi_sample_lock[0]));
+      reg_read(REG_RATIO, ratio);
+      error = (real'(ratio) / 268435456.0) / wanted - 1.0;
+      if (status[ST_LOCK]) begin
+        locked_reads++;
+        last_error = error;
+        if (error > tolerance || error < -tolerance)
+          fail($sformatf("%s: locked with RATIO 0x%08x, %0.4f%% from fin/fout", what, ratio,
+                         error * 100.0));
+      end
+      #25000;
+    end
+    note($sformatf("%s: RATIO %0.6f against %0.6f, %0d locked reads", what,
+                   real'(ratio) / 268435456.0, wanted, locked_reads));
+  endtask
+
+  // Tolerances: the loop may declare lock with R up to 1% off, and must be
+  // within 0.5% of a 1% step once locked again
+  task automatic test_tracking();
+    real     rate_out;
+    real     rate_in;
+    int      locked;
+    real     error;
+    watchdog_limit = 4.0e6;
+    power_on(1'b0);
+    output_config(1, 0);
+    rate_out = output_rate(1, 0);
+    rate_in = rate_out;
+    stream_start(KIND_LAYOUT0, 2, rate_in, 1);
+
+    track_span(0.7e6, rate_in, rate_out, 0.01, "tracking fin = fout", locked, error);
+    if (locked == 0)
+      fail("LOCK never set within 0.7 ms at fin = fout");
+
+    rate_in = rate_out * 1.0001;
+    stream_period = 1.0e9 / rate_in;
+    track_span(0.3e6, rate_in, rate_out, 0.01, "tracking +100 ppm", locked, error);
+
+    rate_in = rate_out * 1.01;
+    stream_period = 1.0e9 / rate_in;
+    lock_fell = 1'b0;
+    lock_regained = 1'b0;
+    lock_step_time = $realtime;
+    track_span(1.4e6, rate_in, rate_out, 0.01, "tracking +1%", locked, error);
+    if (!lock_fell)
+      fail("LOCK did not clear after the 1% step");
+    else if (!lock_regained)
+      fail("LOCK did not set again within 1.4 ms of the 1% step");
+    else if (error > 0.005 || error < -0.005)
+      fail($sformatf("RATIO is %0.4f%% from fin/fout at the last locked read after the 1%% step",
+                     error * 100.0));
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
+  endtask
+
+  // ==========================================================================
+  // Test: formats
+  // ==========================================================================
+
+  // One MBIST pass leaves BIST read data in the coefficient read registers,
+  // which the generator uses with COEF_VALID = 0 and MUTE_OFF = 1.
+  task automatic test_format();
+    logic [31:0] value;
+    bit          upper_seen;
+    bit          lower_seen;
+    int          first_check;
+    int          audible_before;
+    watchdog_limit = 2.0e6;
+    power_on(1'b0);
+    output_config(1, 2);
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 1);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    control_set(CTL_BIST_PATTERN, 1'b1);
+    mbist_en = 1'b1;
+    #60000;
+    mbist_en = 1'b0;
+    #2000;
+    control_set(CTL_MUTE_OFF, 1'b1);
+    wait_frames(4);
+
+    // 8 to 2 channels: slots 2..7 read zero from the second frame
+    upper_seen = 1'b0;
+    for (int f = 0; f < 3; f++) begin
+      @(rx_done);
+      for (int ch = 2; ch < 8; ch++)
+        if (rx_data[rx_done_index % 4096][ch] !== 24'h0)
+          upper_seen = 1'b1;
+    end
+    if (!upper_seen)
+      fail("8 channels with MUTE_OFF: slots 2..7 are zero before the switch");
+    stream_start(KIND_LAYOUT0, 2, 192000.0, 1);
+    while (write_index == flush_index || newest_before($realtime) != ((write_index - 1) & 16'hFFFF))
+      #500;
+    @(rx_started);
+    first_check = rx_count + 1;
+    lower_seen = 1'b0;
+    for (int f = 0; f < 8; f++) begin
+      @(rx_done);
+      if (rx_done_index >= first_check) begin
+        for (int ch = 2; ch < 8; ch++)
+          if (rx_data[rx_done_index % 4096][ch] !== 24'h0)
+            fail($sformatf("slot %0d is 0x%06x in frame %0d after the switch to 2 channels", ch,
+                           rx_data[rx_done_index % 4096][ch], rx_done_index - first_check + 2));
+        if (rx_data[rx_done_index % 4096][0] !== 24'h0 || rx_data[rx_done_index % 4096][1] !== 24'h0)
+          lower_seen = 1'b1;
+      end
+    end
+    if (!lower_seen)
+      fail("2 channels with MUTE_OFF: slots 0 and 1 read zero");
+    control_set(CTL_MUTE_OFF, 1'b0);
+    note("format: 8 to 2 channels done");
+
+    // 8 channels at 192 kHz to 32 at 48 kHz with R held at 2: no overrun
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 1);
+    wait_frames(20);
+    reg_write(REG_OVERRUN_COUNT, 32'h0);
+    reg_write(REG_MUTE_COUNT, 32'h0);
+    reg_write(REG_STATUS, 32'hFF);
+    reg_read(REG_FRAME_CYCLES, value);
+    audible_before = frames_audible;
+    note("format: to 32 channels at 48 kHz");
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    check_on = 1'b1;
+    wait_frames(24);
+    check_on = 1'b0;
+    frame_length_figure("format_change_cycles", 1197);
+    reg_read(REG_MUTE_COUNT, value);
+    if (value == 0)
+      fail("MUTE_COUNT stays 0 with 32 channels at R = 2");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_FORMAT] || !value[ST_MUTE_CUT])
+      fail($sformatf("STATUS 0x%08x: FORMAT and MUTE_CUT expected after the change", value));
+    expect_equal("STATUS.N after the change", 32'(value[13:8]), 32'd32);
+  endtask
+
+  // ==========================================================================
+  // Test: register port
+  // ==========================================================================
+
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] unused;
+    watchdog_limit = 2.0e6;
+
+    // Reset values, with the audio clock held so that no frame runs
+    aud_clock_on = 1'b0;
+    power_on(1'b0);
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+    reg_expect(REG_OUT_CFG, 32'h0, "OUT_CFG");
+    reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN");
+    reg_expect(REG_RATIO_OVR, RATIO_ONE, "RATIO_OVR");
+    reg_expect(REG_PHASE_OVR, 32'h0, "PHASE_OVR");
+    reg_expect(REG_RATIO, RATIO_ONE, "RATIO");
+    for (int address = REG_BCH_CORR; address <= REG_FRAME_FRAC; address++)
+      if (address != REG_COEF_DATA)
+        reg_expect(address, 32'h0, $sformatf("register 0x%02x", address));
+    reg_expect(REG_COEF_DATA, 32'h0, "COEF_DATA (write only)");
+    for (int address = 'h1F; address < 'h80; address += 'h0F)
+      reg_expect(address, 32'h0, $sformatf("unlisted register 0x%02x", address));
+    if (sts_irq !== 1'b0 || sts_lock !== 1'b0 || sts_bist_done !== 1'b0 || sts_bist_fail !== 1'b0)
+      fail("status pins are not 0 after reset");
+    aud_clock_on = 1'b1;
+    #20000;
+
+    // Read-write fields
+    reg_write(REG_OUT_CFG, 32'hFFFF_FFFF);
+    reg_expect(REG_OUT_CFG, 32'h0000_0007, "OUT_CFG after writing ones");
+    reg_write(REG_OUT_CFG, 32'h0);
+    reg_write(REG_RATIO_OVR, 32'h1234_5678);
+    reg_expect(REG_RATIO_OVR, 32'h1234_5678, "RATIO_OVR");
+    reg_write(REG_PHASE_OVR, 32'hFFFF_FFFF);
+    reg_expect(REG_PHASE_OVR, 32'h0FFF_FFFF, "PHASE_OVR after writing ones");
+    reg_write(REG_COEF_ADDR, 32'hFFFF_FFFF);
+    reg_expect(REG_COEF_ADDR, 32'h0000_07FF, "COEF_ADDR after writing ones");
+    reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    reg_read(REG_IRQ_EN, value);
+    if (value[7:1] != 7'h7F || value[31:8] != 0)
+      fail($sformatf("IRQ_EN reads 0x%08x after writing ones", value));
+    reg_write(REG_IRQ_EN, 32'h0);
+    control_write(32'h0000_0030);
+    reg_expect(REG_CONTROL, 32'h0000_0030, "CONTROL");
+    control_write(32'hFFFF_FFC0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after writing unused bits");
+    control_write(32'h0);
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_PRESENT, 32'hFFFF_FFFF);
+    reg_expect(REG_PRESENT, 32'h0, "PRESENT after a write");
+    reg_write(REG_CS0, 32'hFFFF_FFFF);
+    reg_expect(REG_CS0, 32'h0, "CS0_0 after a write");
+    reg_write('h40, 32'hFFFF_FFFF);
+    reg_expect('h40, 32'h0, "unlisted register after a write");
+
+    // Cut transactions
+    reg_write(REG_RATIO_OVR, 32'h0ABC_DEF0);
+    spi_transfer(1'b0, REG_RATIO_OVR, 32'h0555_5555, unused, 39);
+    reg_expect(REG_RATIO_OVR, 32'h0ABC_DEF0, "RATIO_OVR after a write cut at bit 39");
+    spi_transfer(1'b0, REG_RATIO_OVR, 32'h0555_5555, unused, 20);
+    reg_expect(REG_RATIO_OVR, 32'h0ABC_DEF0, "RATIO_OVR after a write cut at bit 20");
+    spi_transfer(1'b1, REG_ID, 32'h0, unused, 12);
+    reg_expect(REG_ID, ID_VALUE, "ID after a cut read");
+    reg_write(REG_COEF_ADDR, 32'd5);
+    spi_transfer(1'b0, REG_COEF_DATA, 32'h1_2345, unused, 30);
+    reg_expect(REG_COEF_ADDR, 32'd5, "COEF_ADDR after a cut COEF_DATA write");
+
+    // Coefficient address steps with each point
+    reg_write(REG_COEF_ADDR, 32'd0);
+    for (int j = 0; j < 6; j++)
+      reg_write(REG_COEF_DATA, 32'($unsigned(proto[j])));
+    reg_expect(REG_COEF_ADDR, 32'd6, "COEF_ADDR after six points");
+
+    // COEF_IGNORED, W1C and the interrupt
+    control_set(CTL_COEF_VALID, 1'b1);
+    reg_write(REG_COEF_DATA, 32'h0_0001);
+    reg_expect(REG_COEF_ADDR, 32'd6, "COEF_ADDR after an ignored point");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_COEF_IGNORED])
+      fail("STATUS.COEF_IGNORED is not set by COEF_DATA with COEF_VALID = 1");
+    if (sts_irq !== 1'b0)
+      fail("sts_irq is set with IRQ_EN = 0");
+    reg_write(REG_IRQ_EN, 32'd1 << ST_COEF_IGNORED);
+    #200;
+    if (sts_irq !== 1'b1)
+      fail("sts_irq is not set with COEF_IGNORED enabled");
+    reg_write(REG_STATUS, ~(32'd1 << ST_COEF_IGNORED));
+    reg_read(REG_STATUS, value);
+    if (!value[ST_COEF_IGNORED])
+      fail("STATUS.COEF_IGNORED cleared by writing 0 to it");
+    reg_write(REG_STATUS, 32'd1 << ST_COEF_IGNORED);
+    reg_read(REG_STATUS, value);
+    if (value[ST_COEF_IGNORED])
+      fail("STATUS.COEF_IGNORED did not clear on writing 1");
+    #200;
+    if (sts_irq !== 1'b0)
+      fail("sts_irq stays set after the status bit cleared");
+    reg_write(REG_IRQ_EN, 32'h0);
+    control_set(CTL_COEF_VALID, 1'b0);
+
+    // Counters from packets: a single error, a double error, a cut packet
+    rx_restart(0);
+    bench_counters_from_packets();
+    reg_read(REG_FRAME_CYCLES, value);
+    if (value == 0)
+      fail("FRAME_CYCLES is 0 while frames run");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS, value);
+    if (value[ST_FORMAT] || value[ST_COEF_LOST] || value[ST_COEF_IGNORED] || value[ST_BCH_ERR])
+      fail($sformatf("STATUS 0x%08x after writing ones", value));
+
+    // Slots cut by the budget: 32 channels at R = 4
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    ratio_override_set(32'h4000_0000, 28'h0);
+    #150000;
+    reg_read(REG_MUTE_COUNT, value);
+    if (value == 0)
+      fail("MUTE_COUNT stays 0 with 32 channels at R = 4");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_MUTE_CUT] || !value[ST_FORMAT])
+      fail($sformatf("STATUS 0x%08x: MUTE_CUT and FORMAT expected", value));
+    expect_equal("STATUS.N", 32'(value[13:8]), 32'd32);
+    reg_expect(REG_RATIO, 32'h4000_0000, "RATIO under override");
+    stream_kind = KIND_NONE;
+    ratio_override_set(32'h1000_0000, 28'h0);
+    #30000;
+    reg_write(REG_MUTE_COUNT, 32'h1);
+    reg_read(REG_MUTE_COUNT, value);
+    if (value > 1)
+      fail($sformatf("MUTE_COUNT is %0d after a clearing write", value));
+  endtask
+
+  task automatic bench_counters_from_packets();
+    logic [31:0] value;
+    stream_channels = 8;
+    stream_kind = KIND_LAYOUT1;
+    stream_hold = 1'b1;
+    flush_history();
+    error_kind = 3;
+    error_packet = 0;
+    error_subpacket = 1;
+    stage_frame();
+    commit_island();
+    error_kind = 4;
+    error_packet = 0;
+    error_subpacket = 2;
+    stage_frame();
+    commit_island();
+    error_kind = 1;
+    error_packet = 0;
+    stage_frame();
+    commit_island();
+    wait_sender_idle();
+    #1000;
+    counters_expect("packets");
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS.N after layout 1", 32'(value[13:8]), 32'd8);
+    if (!value[ST_BCH_ERR])
+      fail("STATUS.BCH_ERR is not set by an uncorrectable subpacket");
+
+    // An island that ends after 20 characters
+    stage_frame();
+    repeat (12)
+      void'(stage_queue.pop_back());
+    repeat (12)
+      void'(stage_tag.pop_back());
+    write_index = (write_index - 1) & 16'hFFFF;
+    commit_island();
+    wait_sender_idle();
+    #1000;
+    reg_read(REG_ERR_COUNT, value);
+    expect_equal("ERR_COUNT.PARTIAL after a cut packet", 32'(value[15:0]), 32'd1);
+
+    // Clear on write
+    reg_write(REG_BCH_CORR, 32'h0);
+    reg_write(REG_BCH_UNCORR, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_COUNT, 32'h0);
+    reg_expect(REG_BCH_CORR, 32'h0, "BCH_CORRECTED after a write");
+    reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE after a write");
+    reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT after a write");
+    stream_kind = KIND_NONE;
+    stream_hold = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  realtime spi_last_edge;
+
+  always @(posedge spi_sck)
+    spi_last_edge = $realtime;
+
+  // Characters resume on the first packet clock edge after the reset ends,
+  // two edges after its source falls
+  task automatic packets_at_release(input realtime source_low);
+    if ($realtime < source_low)
+      #(source_low - $realtime);
+    @(posedge pkt_clk);
+    @(posedge pkt_clk);
+    pkt_sender_on = 1'b1;
+  endtask
+
+  // Rising bit clocks from the end of an output-path reset to the last bit of
+  // the first frame, which the frame sync marks
+  task automatic first_frame_after_output_reset(input string what);
+    realtime release_time;
+    int      edges;
+    logic    last;
+    release_time = spi_last_edge;
+    edges = 0;
+    last = 1'b0;
+    forever begin
+      @(posedge tdm_bclk);
+      edges++;
+      if (edges == 1 && $realtime - release_time > 8 * core_period + 4 * aud_period)
+        fail($sformatf("%s: the bit clock restarts %0.1f ns after the reset ends", what,
+                       $realtime - release_time));
+      if (edges > 600 || (rx_mode == 0 && tdm_fs === 1'b1) || (rx_mode == 1 && last === 1'b1 && tdm_fs === 1'b0))
+        break;
+      last = tdm_fs;
+    end
+    if (edges != ((rx_mode == 0) ? 256 : 64))
+      fail($sformatf("%s: the first frame has %0d bit clocks", what, edges));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    realtime     release_time;
+    int          silent_before;
+    watchdog_limit = 7.5e6;
+    power_on(1'b1);
+    rx_restart(0);
+    format_check_on = 1'b1;
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
+    #30000;
+
+    // rst_n in mid-island; an SPI read and the packets start in the first cycle after it
+    while (island_gap != 0 || char_queue.size() < 12)
+      #1;
+    format_check_on = 1'b0;
+    rst_n = 1'b0;
+    rx_stop();
+    stream_hold = 1'b1;
+    pkt_sender_on = 1'b0;
+    drop_pending_characters();
+    #500;
+    bench_state_reset();
+    for (int i = 0; i < 65536; i++)
+      frame_sent[i] = 1.0e18;
+    stream_kind = KIND_LAYOUT0;
+    stream_channels = 2;
+    stage_frame();
+    commit_island();
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    fork
+      reg_expect(REG_ID, ID_VALUE, "ID read at rst_n release");
+      packets_at_release(release_time);
+    join
+    reg_expect(REG_PRESENT, 32'h3, "PRESENT after the first packet at rst_n release");
+    reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT after rst_n release");
+    reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE after rst_n release");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after rst_n in traffic");
+    reg_expect(REG_RATIO_OVR, RATIO_ONE, "RATIO_OVR after rst_n in traffic");
+    stream_hold = 1'b0;
+
+    // Audio at 384 kHz I2S, R = 2
+    output_config(1, 0);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    load_coefficients();
+    anchor_split();
+    check_frames(8, 6, "audio before the resets");
+    predict_on = 1'b0;
+
+    // Output-path reset twice, so that one release meets the tick toggle at 1
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_OVERRUN_COUNT, 32'h0);
+      wait_frames(1 + round);
+      format_check_on = 1'b0;
+      rx_stop();
+      control_set(CTL_OUT_RESET, 1'b1);
+      #300;
+      if (tdm_bclk !== 1'b0 || tdm_fs !== 1'b0 || tdm_sd !== 4'h0)
+        fail("serializer pins are not 0 during the output-path reset");
+      control_set(CTL_OUT_RESET, 1'b0);
+      note($sformatf("output-path reset %0d released at %0.1f ns", round, spi_last_edge));
+      rx_on = 1'b1;
+      first_frame_after_output_reset($sformatf("output-path reset %0d", round));
+      format_check_on = 1'b1;
+      wait_frames(2);
+      reg_expect(REG_OVERRUN_COUNT, 32'h0, $sformatf("OVERRUN_COUNT after output-path reset %0d", round));
+      reg_read(REG_STATUS, value);
+      if (value[ST_OVERRUN])
+        fail("STATUS.OVERRUN after the output-path reset: a false tick");
+      anchor_split();
+      check_frames(4, 3, "audio after the output-path reset");
+      predict_on = 1'b0;
+    end
+
+    // Packet clock stopped in mid-island: zero and RECENTRE within one window
+    reg_write(REG_STATUS, 32'd1 << ST_RECENTRE);
+    anchor_split();
+    while (island_gap != 0 || char_queue.size() < 12)
+      #1;
+    pkt_clock_on = 1'b0;
+    stream_hold = 1'b1;
+    note("packet clock stopped");
+    silent_before = frames_silent;
+    check_on = 1'b1;
+    for (int f = 0; f < 220 && frames_silent == silent_before; f++) begin
+      @(rx_done);
+      #1;
+    end
+    check_on = 1'b0;
+    predict_on = 1'b0;
+    reg_read(REG_STATUS, value);
+    if (frames_silent == silent_before)
+      fail("outputs never reached zero with the packet clock stopped");
+    if (!value[ST_RECENTRE])
+      fail("STATUS.RECENTRE is not set with the packet clock stopped");
+    pkt_clock_on = 1'b1;
+    stream_hold = 1'b0;
+    note("packet clock running again");
+    wait_frames(4);
+
+    // Packet-path reset in mid-island, traffic resuming on the first edge
+    while (island_gap != 0 || char_queue.size() < 12)
+      #1;
+    stream_hold = 1'b1;
+    note("packet-path reset");
+    control_set(CTL_PKT_RESET, 1'b1);
+    pkt_sender_on = 1'b0;
+    drop_pending_characters();
+    #1000;
+    for (int i = 0; i < 65536; i++)
+      frame_sent[i] = 1.0e18;
+    write_index = 0;
+    flush_history();
+    stage_frame();
+    commit_island();
+    fork
+      control_set(CTL_PKT_RESET, 1'b0);
+      begin
+        repeat (40)
+          @(posedge spi_sck);
+        packets_at_release($realtime + 5 * core_period);
+      end
+    join
+    #3000;
+    reg_expect(REG_PRESENT, 32'h3, "PRESENT after the first packet at the packet-path reset release");
+    reg_write(REG_BCH_CORR, 32'h0);
+    reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE after the packet-path reset");
+    reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT after the packet-path reset");
+    stream_hold = 1'b0;
+    reg_read(REG_STATUS, value);
+    if (!value[ST_FORMAT])
+      fail("STATUS.FORMAT is not set by the packet-path reset");
+    check_frames(12, 0, "muted after the packet-path reset");
+  endtask
+
+  // ==========================================================================
+  // Test: MBIST
+  // ==========================================================================
+
+  task automatic mbist_pass(input bit pattern, input string what);
+    realtime start;
+    bit      fail_seen;
+    control_set(CTL_BIST_PATTERN, pattern);
+    @(rx_started);
+    #4000;
+    mbist_en = 1'b1;
+    #200;
+    if (sts_bist_done !== 1'b0)
+      fail({what, ": sts_bist_done is not cleared by the rising mbist_en"});
+    start = $realtime;
+    fail_seen = 1'b0;
+    while (sts_bist_done !== 1'b1 && $realtime < start + 80000.0) begin
+      @(posedge clk_core);
+      if (sts_bist_fail !== 1'b0)
+        fail_seen = 1'b1;
+    end
+    note($sformatf("%s: BIST_DONE after %0.1f us", what, ($realtime - start) / 1000.0));
+    if (sts_bist_done !== 1'b1)
+      fail({what, ": BIST_DONE not set within 80 us"});
+    if (fail_seen || sts_bist_fail !== 1'b0)
+      fail({what, ": sts_bist_fail set on good memories"});
+  endtask
+
+  // COEF_VALID is set without a load first: only the state after MBIST is judged
+  task automatic test_mbist();
+    logic [31:0] value;
+    int          silent_before;
+    int          checked_before;
+    watchdog_limit = 6.5e6;
+    power_on(1'b1);
+    rx_restart(0);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    ratio_override_set(32'h0800_0000, 28'h0);
+    control_set(CTL_COEF_VALID, 1'b1);
+    coef_valid_shadow = 1'b1;
+    wait_frames(2);
+    format_check_on = 1'b1;
+
+    mbist_pass(1'b0, "MBIST solid");
+    #20000;
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BIST_DONE] || value[ST_BIST_FAIL])
+      fail($sformatf("STATUS 0x%08x during MBIST", value));
+    @(rx_started);
+    #3000;
+    mbist_en = 1'b0;
+    #3000;
+    mbist_pass(1'b1, "MBIST address pattern");
+    @(rx_started);
+    #5000;
+    mbist_en = 1'b0;
+    coef_valid_shadow = 1'b0;
+    control_shadow[CTL_COEF_VALID] = 1'b0;
+    flush_history();
+    #2000;
+    if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0)
+      fail("BIST_DONE and BIST_FAIL pins do not hold their result after mbist_en falls");
+
+    // Coefficients are lost: muted until the host reloads
+    reg_read(REG_CONTROL, value);
+    if (value[CTL_COEF_VALID])
+      fail("CONTROL.COEF_VALID still reads 1 after MBIST");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_COEF_LOST])
+      fail("STATUS.COEF_LOST is not set after MBIST");
+    if (!value[ST_FORMAT])
+      fail("STATUS.FORMAT is not set after MBIST");
+    silent_before = frames_silent;
+    checked_before = frames_checked;
+    check_on = 1'b1;
+    load_coefficients();
+    check_on = 1'b0;
+    note($sformatf("after MBIST: %0d of %0d frames muted during the reload",
+                   frames_silent - silent_before, frames_checked - checked_before));
+    if (frames_checked - checked_before < 300)
+      fail("too few frames checked during the reload");
+    anchor_ratio_read = 1'b0;
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(6, 5, "audio after the reload");
+    anchor_on = 1'b0;
+    reg_read(REG_STATUS, value);
+    if (!value[ST_COEF_LOST])
+      fail("STATUS.COEF_LOST cleared without a write");
+  endtask
+
+  // ==========================================================================
+  // Test: no coefficients
+  // ==========================================================================
+
+  bit sd_watch;
+
+  always @(tdm_sd or posedge tdm_bclk) begin
+    if (sd_watch && tdm_sd !== 4'h0)
+      fail($sformatf("tdm_sd is %b without coefficients", tdm_sd));
+  end
+
+  task automatic test_nocoef();
+    watchdog_limit = 1.0e6;
+    sd_watch = 1'b0;
+    rst_n = 1'b0;
+    #1;
+    sd_watch = 1'b1;
+    power_on(1'b0);
+    if (tdm_bclk === 1'bx || tdm_fs === 1'bx || sts_irq === 1'bx || sts_lock === 1'bx
+        || sts_bist_done === 1'bx || sts_bist_fail === 1'bx || spi_miso === 1'bx)
+      fail("an output is unknown after reset");
+    rx_restart(0);
+    format_check_on = 1'b1;
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    wait_frames(30);
+    if (rx_frames_done < 30)
+      fail("fewer than 30 output frames without coefficients");
+    sd_watch = 1'b0;
+  endtask
+
+  initial begin
+    error_count = 0;
+    note_count = 0;
+    spi_busy = 1'b0;
+    anchor_on = 1'b0;
+    predict_on = 1'b0;
+    check_on = 1'b0;
+    anchor_ratio_read = 1'b1;
+    rx_count = 0;
+    rx_frames_done = 0;
+    mismatch_count = 0;
+    stream_hold = 1'b0;
+    stream_bunch = 1;
+    stream_channels = 0;
+    checker_reset();
+    virus_watch = 1'b0;
+    error_cycle_on = 1'b0;
+    error_cycle_count = 0;
+    sd_watch = 1'b0;
+    lock_rise_time = 0.0;
+    lock_fall_time = 0.0;
+    lock_step_time = 0.0;
+    lock_fell = 1'b0;
+    lock_regained = 1'b0;
+    spi_last_edge = 0.0;
+    rx_synced = 1'b0;
+    rx_bit = 0;
+    word_select_last = 1'b0;
+    bclk_fall = 0.0;
+    out_change = 0.0;
+    rst_n = 1'b0;
+    pins_idle();
+    pkt_island = 1'b0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $timeformat(-9, 1, " ns", 0);
+    $display("crowley_tb: test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "virus":    test_virus();
+      "bch":      test_bch();
+      "stretch":  test_stretch();
+      "stretch16": test_stretch16();
+      "mirror":   test_mirror();
+      "tracking": test_tracking();
+      "format":   test_format();
+      "spi":      test_spi();
+      "resets":   test_resets();
+      "mbist":    test_mbist();
+      "nocoef":   test_nocoef();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
