@@ -8,7 +8,7 @@ import numpy as np
 from . import prototype
 from .coefficients import tap_plan, taps_array
 from .lanes import output_array
-from .rate import LOCK_LIMIT, RateEstimator
+from .rate import RateEstimator
 
 LENGTH = 16384
 SETTLE = 1024
@@ -116,61 +116,107 @@ def passband(half, rate_in, rate_out, ratio, points=40):
 # ----------------------------------------------------------------------------
 
 CORE_HZ = 115e6
-LINE_SECONDS = 1 / 67500
-LOOP_TICKS = 60000
+LINE_HZ = {"even": None, "1080p60 lines": 67500.0, "720p60 lines": 45000.0}
+LOOP_CONVERSIONS = [
+    ("48 to 96 kHz +100 ppm", 48004.8, 96000),
+    ("44.1 to 48 kHz",        44100,   48000),
+]
+LOOP_SECONDS = 1.5
+STEP_AT = 0.5
+STEP_SECONDS = 2.0
+STEP = 0.01
 
 
-def track(rate_in, rate_out, lock_limit, bunched, ticks=LOOP_TICKS, distance=64):
-    """Figures of the rate loop for a steady source.
+def loop_events(rate_in, rate_out, seconds, line_hz=None, step_at=None, step=STEP):
+    """Input frames and ticks in clk_core order, with the ideal position.
 
-    With bunched input every sample is stamped at the end of the 1080p60 video
-    line in which it falls, as packets wait for blanking. The position jitter
-    is the deviation of t from the ideal line over the second half of the run.
+    A source bunched by video line reports each sample at the end of the line
+    in which it falls, because its packet waits for blanking. A step changes
+    the input rate by the factor 1 + step from time step_at on. The first
+    sample is placed a quarter period after time 0, so that no sample falls
+    exactly on a line end at the commensurate rates.
     """
-    estimator = RateEstimator(lock_limit=lock_limit)
+    knots = [(0.25 / rate_in, 0, 1 / rate_in)]
+    if step_at is not None:
+        first = int(step_at * rate_in) + 1
+        knots.append(((first + 0.25) / rate_in, first, 1 / (rate_in * (1 + step))))
+
+    events = []
+    for (begin, index, period), following in zip(knots, knots[1:] + [(seconds, None, None)]):
+        count = int(np.ceil((following[0] - begin) / period))
+        arrival = begin + np.arange(count) * period
+        if line_hz:
+            arrival = np.ceil(arrival * line_hz) / line_hz
+        cycles = (arrival * CORE_HZ).astype(np.int64)
+        events += [(int(c), 0, index + k) for k, c in enumerate(cycles)]
+    ticks = int(seconds * rate_out)
+    events += [(int((m + 1) / rate_out * CORE_HZ), 1, m) for m in range(ticks)]
+    events.sort()
+
+    def ideal(time):
+        begin, index, period = [knot for knot in knots if knot[0] <= time][-1]
+        return index + (time - begin) / period
+
+    return events, ideal
+
+
+def track(rate_in, rate_out, line_hz=None, seconds=LOOP_SECONDS, step_at=None, distance=64):
+    """Per-tick time, deviation of t from the ideal position, R, e and LOCK."""
+    estimator = RateEstimator()
     estimator.flush()
-    arrival = 0.0
-    newest = -1
-    first_lock = None
-    changes = 0
-    previous = False
-    deviations = []
-    worst_ratio = 0.0
-    for tick in range(ticks):
-        time = (tick + 1) / rate_out
-        while arrival + 1 / rate_in <= time:
-            arrival += 1 / rate_in
-            newest += 1
-            stamp_time = arrival
-            if bunched:
-                stamp_time = np.ceil(arrival / LINE_SECONDS) * LINE_SECONDS
-            estimator.input_frame(int(stamp_time * CORE_HZ) & 0xFFFFFFFF)
-        ratio, position = estimator.tick(int(time * CORE_HZ) & 0xFFFFFFFF,
-                                         newest & 0xFFFF, distance)
-        if estimator.lock != previous:
-            changes += 1
-            previous = estimator.lock
-            if first_lock is None:
-                first_lock = tick
-        if tick >= ticks // 2:
-            ideal = time * rate_in - 1 - distance
-            actual = position / (1 << 28)
-            actual += round((ideal - actual) / 65536) * 65536
-            deviations.append(actual - ideal)
-            worst_ratio = max(worst_ratio, abs(ratio / (1 << 28) - rate_in / rate_out))
-    return first_lock, changes, float(np.std(deviations)), worst_ratio
+    events, ideal = loop_events(rate_in, rate_out, seconds, line_hz, step_at)
+    rows = []
+    newest = None
+    for cycles, kind, number in events:
+        stamp = cycles & 0xFFFF_FFFF
+        if kind == 0:
+            newest = number & 0xFFFF
+            estimator.input_frame(stamp, newest)
+            continue
+        if newest is None:
+            continue
+        time = (number + 1) / rate_out
+        ratio, position = estimator.tick(stamp, newest, distance)
+        target = ideal(time) - distance
+        actual = position / (1 << 28)
+        actual += round((target - actual) / 65536) * 65536
+        rows.append((time, actual - target, ratio / (1 << 28),
+                     estimator.error / (1 << 28), estimator.lock))
+    time, deviation, ratio, error, lock = (np.array(column) for column in zip(*rows))
+    return time, deviation, ratio, error, lock
+
+
+def steady_figures(rate_in, rate_out, line_hz):
+    time, deviation, ratio, error, lock = track(rate_in, rate_out, line_hz)
+    changes = np.flatnonzero(np.diff(lock.astype(int)))
+    first = time[changes[0] + 1] if len(changes) and lock[changes[0] + 1] else None
+    late = time >= time[-1] / 2
+    return (first, len(changes), float(np.std(deviation[late])),
+            float(np.max(np.abs(ratio[late] - rate_in / rate_out))))
+
+
+def step_figures(rate_in, rate_out, line_hz):
+    time, deviation, ratio, error, lock = track(rate_in, rate_out, line_hz,
+                                                seconds=STEP_SECONDS, step_at=STEP_AT)
+    after = time >= STEP_AT
+    unlocked = np.flatnonzero(after & ~lock)
+    relock = None
+    if lock[-1]:
+        relock = time[unlocked[-1] + 1] - STEP_AT if len(unlocked) else 0.0
+    return float(np.max(np.abs(error[after]))), relock
 
 
 def loop_report():
-    lines = [f"{'rate loop, 48 to 96 kHz +100 ppm':<34}{'lock':>8}{'first lock':>11}"
-             f"{'changes':>9}{'jitter':>9}{'R error':>10}"]
-    for bunched in (False, True):
-        for limit in (LOCK_LIMIT, LOCK_LIMIT >> 4):
-            first, changes, jitter, ratio = track(48004.8, 96000, limit, bunched)
-            source = "bunched by video line" if bunched else "even"
-            first = "never" if first is None else first
-            lines.append(f"{source:<34}{limit / (1 << 28):>8.4f}{first:>11}"
-                         f"{changes:>9}{jitter:>9.4f}{ratio:>10.1e}")
+    lines = [f"{'rate loop':<24}{'source':<16}{'first lock':>11}{'changes':>8}"
+             f"{'jitter':>9}{'R error':>9}{'step |e|':>9}{'relock':>8}"]
+    for name, rate_in, rate_out in LOOP_CONVERSIONS:
+        for source, line_hz in LINE_HZ.items():
+            first, changes, jitter, ratio = steady_figures(rate_in, rate_out, line_hz)
+            peak, relock = step_figures(rate_in, rate_out, line_hz)
+            first = "never" if first is None else f"{first:.3f} s"
+            relock = "never" if relock is None else f"{relock:.3f} s"
+            lines.append(f"{name:<24}{source:<16}{first:>11}{changes:>8}"
+                         f"{jitter:>9.1e}{ratio:>9.1e}{peak:>9.2f}{relock:>8}")
     return "\n".join(lines)
 
 

@@ -43,7 +43,7 @@ module rate_estimator (
     localparam logic [3:0]  GEAR_LOCK  = 4'd8;
     localparam logic [3:0]  GEAR_LAST  = 4'd9;
     localparam logic [6:0]  LOCK_TICKS = 7'd64;
-    localparam logic [15:0] TICK_RESET = 16'd1197;
+    localparam logic [19:0] SPAN_RESET = 20'd19152;
 
     // ------------------------------------------------------------------------
     // Stamp counter
@@ -60,27 +60,35 @@ module rate_estimator (
     end
 
     // ------------------------------------------------------------------------
-    // Output period
+    // Output period, measured over blocks of 16 ticks
     // ------------------------------------------------------------------------
 
-    logic [15:0] tick_count;
-    logic [15:0] tick_period;
+    logic [19:0] block_count;
+    logic [3:0]  block_ticks;
+    logic [19:0] tick_span;
     logic        tick_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tick_count  <= '0;
-            tick_period <= TICK_RESET;
+            block_count <= '0;
+            block_ticks <= '0;
+            tick_span   <= SPAN_RESET;
             tick_seen   <= 1'b0;
         end else begin
-            if (tick) begin
-                tick_count <= 16'd1;
-                tick_seen  <= 1'b1;
+            if (tick && (!tick_seen || block_ticks == 4'd15)) begin
+                block_count <= 20'd1;
+                block_ticks <= '0;
+                tick_seen   <= 1'b1;
                 if (tick_seen) begin
-                    tick_period <= tick_count;
+                    tick_span <= block_count;
                 end
-            end else if (tick_count != 16'hFFFF) begin
-                tick_count <= tick_count + 16'd1;
+            end else begin
+                if (tick) begin
+                    block_ticks <= block_ticks + 4'd1;
+                end
+                if (block_count != 20'hF_FFFF) begin
+                    block_count <= block_count + 20'd1;
+                end
             end
         end
     end
@@ -103,6 +111,7 @@ module rate_estimator (
     logic [3:0]         gear;
     logic [13:0]        dwell;
     logic signed [35:0] input_filtered;
+    logic [35:0]        jitter;
 
     // ------------------------------------------------------------------------
     // Frame intake
@@ -158,27 +167,39 @@ module rate_estimator (
     logic [47:0]        difference_magnitude;
     logic [35:0]        filtered_magnitude;
     logic signed [47:0] filter_gap;
+    logic signed [47:0] jitter_gap;
+    logic               clean;
 
     assign difference_magnitude = difference[47] ? 48'(-difference) : 48'(difference);
     assign filtered_magnitude   = input_filtered[35] ? 36'(-input_filtered) : 36'(input_filtered);
     assign filter_gap           = difference - 48'(input_filtered);
+    assign jitter_gap           = $signed(difference_magnitude) - $signed({12'd0, jitter});
+    assign clean                = jitter < {9'd0, period[39:13]};
 
     logic               restart_q;
     logic               slip_q;
+    logic               noisy_q;
     logic               span_wide_q;
     logic signed [35:0] filter_step;
+    logic signed [35:0] jitter_step;
 
+    // Only stamp jitter needs the narrow gears. A clean source keeps its
+    // gear, and so does a biased error, which is a rate change to follow.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_q   <= 1'b0;
             slip_q      <= 1'b0;
+            noisy_q     <= 1'b0;
             span_wide_q <= 1'b0;
             filter_step <= '0;
+            jitter_step <= '0;
         end else if (step_valid[1]) begin
             restart_q   <= difference_magnitude >= {14'd0, period[39:6]};
             slip_q      <= gear >= GEAR_LOCK && filtered_magnitude >= {6'd0, period[39:10]};
+            noisy_q     <= !clean && filtered_magnitude < {1'b0, jitter[35:1]};
             span_wide_q <= difference[47:38] != 10'd0;
             filter_step <= 36'(filter_gap >>> 6);
+            jitter_step <= 36'(jitter_gap >>> 6);
         end
     end
 
@@ -225,6 +246,7 @@ module rate_estimator (
             gear           <= '0;
             dwell          <= '0;
             input_filtered <= '0;
+            jitter         <= '0;
         end else if (flush) begin
             stage <= EMPTY;
         end else if (step_valid[2]) begin
@@ -246,6 +268,7 @@ module rate_estimator (
                             gear           <= '0;
                             dwell          <= '0;
                             input_filtered <= '0;
+                            jitter         <= {7'd0, difference[37:16], 7'd0};
                             stage          <= RUN;
                         end
                     end
@@ -260,12 +283,13 @@ module rate_estimator (
                     end else begin
                         period         <= period_next;
                         input_filtered <= input_filtered + filter_step;
+                        jitter         <= 36'($signed(jitter) + jitter_step);
                         if (slip_q) begin
                             gear  <= '0;
                             dwell <= '0;
                         end else if (gear != GEAR_LAST) begin
                             if (dwell == dwell_last) begin
-                                gear  <= gear + 4'd1;
+                                gear  <= gear + {3'd0, noisy_q};
                                 dwell <= '0;
                             end else begin
                                 dwell <= dwell + 14'd1;
@@ -350,7 +374,7 @@ module rate_estimator (
     assign elapsed_full = {stamp, 16'd0} - line;
 
     // One divider by P8 gives the measured fraction |E8| * 2^16 / P8 (the
-    // quotient's top 19 bits) and, at acquisition, R = P_out * 2^36 / P8.
+    // quotient's top 19 bits) and, at acquisition, R = span * 2^32 / P8.
     logic        ratio_pass;
     logic        divide_start;
     logic        divide_done;
@@ -360,7 +384,7 @@ module rate_estimator (
 
     assign ratio_pass   = (sequence_state == RATIO_START);
     assign divide_start = (sequence_state == LIMIT) || ratio_pass;
-    assign divide_head  = ratio_pass ? {3'd0, tick_period, 5'd0} : elapsed[26:3];
+    assign divide_head  = ratio_pass ? {3'd0, tick_span, 1'b0} : elapsed[26:3];
     assign divide_tail  = ratio_pass ? 31'd0 : {elapsed[2:0], 28'd0};
 
     seq_divider #(
@@ -391,7 +415,7 @@ module rate_estimator (
         end
     end
 
-    // Loop arithmetic, gains chosen by LOCK before the tick
+    // Loop arithmetic, Kp = 2^-6 and Ki = 2^-14
     logic [15:0]        offset_index;
     logic               tracking;
     logic [18:0]        fraction;
@@ -409,8 +433,8 @@ module rate_estimator (
     assign fraction_offset = {13'd0, fraction, 12'd0};
     assign tracking_free   = acquired && !override_active;
     assign error_far       = !magnitude_below(error, 31);
-    assign ratio_change    = lock ? 46'(error >>> 6) : 46'(error) <<< 2;
-    assign position_offset = lock ? (error >>> 10) : (error >>> 6);
+    assign ratio_change    = 46'(error) <<< 2;
+    assign position_offset = error >>> 6;
     assign filter_gap_tick = 34'($signed(error[32:0])) - 34'(filtered);
 
     always_comb begin
@@ -465,7 +489,7 @@ module rate_estimator (
                         snap_index     <= index;
                         snap_newest    <= w_new;
                         snap_running   <= stage == RUN;
-                        snap_geared    <= gear >= GEAR_LOCK;
+                        snap_geared    <= gear >= GEAR_LOCK || clean;
                         snap_override  <= ratio_ovr_en;
                         sequence_state <= MAGNITUDE;
                     end
@@ -512,7 +536,7 @@ module rate_estimator (
                     if (tracking || !snap_running || snap_override) begin
                         sequence_state <= WAIT_TICK;
                     end else begin
-                        ratio_wide     <= {3'd0, tick_period, 5'd0} >= snap_period;
+                        ratio_wide     <= {3'd0, tick_span, 1'b0} >= snap_period;
                         sequence_state <= RATIO_START;
                     end
                 end

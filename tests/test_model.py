@@ -8,11 +8,13 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import bch, gen_cases, history, mbist, output, packets, prototype
+from model import (bch, gen_cases, history, mbist, output, packets, prototype,
+                   quality, rate)
 from model.coefficients import (CoefficientGenerator, CoefficientLoader,
                                 RATIO_MAX, RATIO_MIN, RATIO_ONE,
                                 bank_image, coefficient_from_words, tap_plan,
@@ -439,29 +441,107 @@ def test_frame_from_history():
 # Rate estimator
 # ----------------------------------------------------------------------------
 
-def track(lock_limit, ticks=12000, rate_in=48000 * 1.0001, rate_out=96000):
-    core = 115e6
-    estimator = RateEstimator(lock_limit=lock_limit)
+def even_frames(estimator, count, period=2396, first=1000):
+    for k in range(count):
+        estimator.input_frame(first + k * period, k)
+    return first + (count - 1) * period
+
+
+def test_timeline_measures_period_over_64_frames():
+    estimator = RateEstimator()
+    last = even_frames(estimator, 65)
+    estimator.tick(last + rate.SEEN_AFTER, 0, 64)
+    assert estimator.stage == rate.RUN
+    assert estimator.period == 2396 << 24
+    assert estimator.line == last << 16
+    assert estimator.line_index == 64
+
+
+def test_close_frames_are_taken_three_cycles_apart():
+    estimator = RateEstimator()
+    for stamp in (100, 101, 102):
+        estimator.input_frame(stamp)
+    assert [take for take, _ in estimator.pending] == [100, 103, 106]
+    estimator.tick(106, 0, 64)
+    assert [take for take, _ in estimator.pending] == [106]
+    assert estimator.line_index == 1
+
+
+def test_gears_step_down_on_schedule_for_a_jittered_source():
+    estimator = RateEstimator()
+    running = 1 + (1 << rate.MEASURE_FRAMES_LOG2)
+    to_lock = sum(1 << (gear + rate.DWELL_BASE) for gear in range(rate.GEAR_LOCK))
+    stamps = [1000 + k * 2396 + (600 if k % 2 else 0) for k in range(running + to_lock)]
+    for k, stamp in enumerate(stamps[:-1]):
+        estimator.input_frame(stamp, k)
+    estimator.tick(stamps[-2] + rate.SEEN_AFTER, 0, 64)
+    assert estimator.gear == rate.GEAR_LOCK - 1
+    estimator.input_frame(stamps[-1])
+    estimator.tick(stamps[-1] + rate.SEEN_AFTER, 0, 64)
+    assert estimator.gear == rate.GEAR_LOCK
+
+
+def test_clean_source_keeps_a_wide_gear():
+    estimator = RateEstimator()
+    last = even_frames(estimator, 20000)
+    estimator.tick(last + rate.SEEN_AFTER, 0, 64)
+    assert estimator.gear <= 1 and estimator.clean()
+
+
+def test_timeline_restarts_on_large_input_error():
+    estimator = RateEstimator()
+    last = even_frames(estimator, 70)
+    estimator.input_frame(last + 5 * 2396)
+    estimator.tick(last + 5 * 2396 + rate.SEEN_AFTER, 0, 64)
+    assert estimator.stage == rate.MEASURE
+    assert not estimator.lock
+
+
+@pytest.mark.parametrize("line_hz", [67500.0, 45000.0])
+def test_rate_loop_on_line_bunched_source(line_hz):
+    rate_in = 48004.8
+    time, deviation, ratio, _, lock = quality.track(rate_in, 96000, line_hz, 0.9)
+    changes = np.flatnonzero(np.diff(lock.astype(int)))
+    assert len(changes) == 1 and time[changes[0] + 1] < 0.5
+    late = time >= 0.6
+    assert np.std(deviation[late]) < 0.01
+    assert np.max(np.abs(ratio[late] - rate_in / 96000)) < 2e-5
+
+
+def test_rate_loop_rides_through_one_percent_step():
+    step_at = 0.3
+    time, _, _, error, lock = quality.track(44100, 48000, 67500.0, 1.2, step_at)
+    after = time >= step_at
+    assert np.max(np.abs(error[after])) < 8
+    unlocked = np.flatnonzero(after & ~lock)
+    assert time[unlocked[-1] + 1] - step_at < 1.0
+    assert lock[-1]
+
+
+def test_acquisition_takes_ratio_from_periods():
+    estimator = RateEstimator(ratio=0x2000_0000, ratio_ext=0x2000_0000 << rate.RATIO_EXTRA)
     estimator.flush()
-    arrival = 0.0
-    newest = -1
-    errors = []
-    for tick in range(ticks):
-        time = (tick + 1) / rate_out
-        while arrival + 1 / rate_in <= time:
-            arrival += 1 / rate_in
-            newest += 1
-            estimator.input_frame(int(arrival * core) & 0xFFFFFFFF)
-        estimator.tick(int(time * core) & 0xFFFFFFFF, newest & 0xFFFF, 64)
-        errors.append(abs(estimator.error) / (1 << 28))
-    return estimator, errors
+    frame = tick = 0
+    for cycle in range(0, 200_000):
+        if cycle % 2396 == 0:
+            estimator.input_frame(cycle, frame)
+            frame += 1
+        if cycle % 1198 == 600:
+            estimator.tick(cycle, frame - 1, 64)
+            tick += 1
+            if estimator.acquired:
+                break
+    assert estimator.tick_span == 16 * 1198
+    assert estimator.ratio == 0x0800_0000
 
 
-def test_rate_loop_locks_with_tight_lock_limit():
-    estimator, errors = track(1 << 22)
-    assert estimator.lock
-    assert max(errors[-4000:]) < 0.05
-    assert abs(estimator.ratio / (1 << 28) - 48000 * 1.0001 / 96000) < 2e-5
+def test_stopped_source_is_flagged_after_eight_periods():
+    estimator = RateEstimator()
+    last = even_frames(estimator, 70)
+    estimator.tick(last + 8 * 2396 - 1, 0, 64)
+    assert not estimator.stopped
+    estimator.tick(last + 8 * 2396, 0, 64)
+    assert estimator.stopped
 
 
 def test_ratio_override():
@@ -471,6 +551,15 @@ def test_ratio_override():
     assert position == (936 << 28) | 0x0123_4567
     _, position = estimator.tick(0, 1001, 64)
     assert position == ((936 << 28) | 0x0123_4567) + 0x0800_0000
+    assert estimator.ratio_ext == 0x0800_0000 << rate.RATIO_EXTRA
+
+
+def test_recentre_keeps_fraction_of_frame_position():
+    estimator = RateEstimator(position=(500 << 28) | 0x0ABC_DEF0)
+    estimator.tick(0, 700, 64)
+    estimator.recentre(700, 64)
+    assert estimator.position == (636 << 28) | 0x0ABC_DEF0
+    assert not estimator.acquired
 
 
 # ----------------------------------------------------------------------------
