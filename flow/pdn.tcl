@@ -1,0 +1,139 @@
+# ============================================================================
+# pdn.tcl
+# Core ring, pad feeds, straps and bank grids
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+
+# Ring in the space between pads and core. TopMetal2 carries the north and
+# south sides, TopMetal1 the east and west sides.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spacings {4.0 4.0} \
+    -core_offsets {8.0}
+
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# TopMetal1 runs north to south toward the four supply pairs on the north and
+# south edges, and is the wider strap because of its higher sheet resistance.
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
+
+# The lane strips draw most of the current and lie far from the east and
+# west pads, so each gets an extra TopMetal2 pair between the base straps.
+foreach strip $strips {
+    lassign $strip name x1 y1 x2 y2
+    if {![string match lane_* $name]} continue
+    set middle [expr {($y1 + $y2) / 2 - $core_y}]
+    add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 8.0 -pitch 1000.0 \
+        -offset [expr {$middle - 10.0}] -number_of_straps 1 -extend_to_core_ring
+}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Bank grids
+# ----------------------------------------------------------------------------
+
+# The banks' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
+# straps cross them and rise to the TopMetal1 straps above.
+define_pdn_grid -name banks -macro -cells $bank_cell -grid_over_boundary
+add_pdn_stripe -grid banks -layer Metal5 -width 3.0 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid banks -layers {Metal4 Metal5}
+add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# Pad feeds
+# ----------------------------------------------------------------------------
+
+# Every pad cell carries the core rails, so the stock pad connection straps
+# all 64 of them. Feeds are drawn here in front of the twelve core supply
+# pads alone. Each crosses both rings on the layer that runs away from its
+# edge (TopMetal1 north and south, TopMetal2 east and west), and the grid
+# below puts vias where it meets its own net. In the pad, VSS is the inner
+# TopMetal1 rail and VDD a TopMetal2 pin behind it, so a feed on the other
+# layer starts from a patch over the pin that ends just outside the pad.
+proc pad_side {inst} {
+    set box [$inst getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        west  [expr {$cx - [$die xMin]}] east  [expr {[$die xMax] - $cx}] \
+        south [expr {$cy - [$die yMin]}] north [expr {[$die yMax] - $cy}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+
+# A box in pad terms, depth from the pad's outer edge and offset along it,
+# drawn in microns on the die.
+proc pad_box {swire layer pad side depths offsets} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$pad getBBox]
+    lassign [lmap value $depths { expr {round($value * $dbu)} }] near far
+    lassign [lmap value $offsets { expr {round($value * $dbu)} }] low high
+    switch $side {
+        north { set rect [list [expr {[$box xMin] + $low}] [expr {[$box yMax] - $far}] [expr {[$box xMin] + $high}] [expr {[$box yMax] - $near}]] }
+        south { set rect [list [expr {[$box xMin] + $low}] [expr {[$box yMin] + $near}] [expr {[$box xMin] + $high}] [expr {[$box yMin] + $far}]] }
+        west  { set rect [list [expr {[$box xMin] + $near}] [expr {[$box yMin] + $low}] [expr {[$box xMin] + $far}] [expr {[$box yMin] + $high}]] }
+        east  { set rect [list [expr {[$box xMax] - $far}] [expr {[$box yMin] + $low}] [expr {[$box xMax] - $near}] [expr {[$box yMin] + $high}]] }
+    }
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$rect STRIPE
+}
+
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+set pins   {VDD {TopMetal2 141.5} VSS {TopMetal1 160.0}}
+set feeds  0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $supply $master]} continue
+    set net  [dict get $supply $master]
+    set side [pad_side $inst]
+    set box  [$inst getBBox]
+    set feed_layer [expr {$side in {north south} ? "TopMetal1" : "TopMetal2"}]
+    lassign [dict get $pins $net] pin_layer pin_depth
+
+    # Feeds stop 4 um short of the core edge, past both rings.
+    switch $side {
+        north { set gap [expr {[$box yMax] - [$core yMax]}] }
+        south { set gap [expr {[$core yMin] - [$box yMin]}] }
+        west  { set gap [expr {[$core xMin] - [$box xMin]}] }
+        east  { set gap [expr {[$box xMax] - [$core xMax]}] }
+    }
+    set reach [expr {$gap / double($dbu) - 4.0}]
+
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach offsets {{8.0 33.0} {47.0 72.0}} {
+        if {$pin_layer eq $feed_layer} {
+            pad_box $swire $feed_layer $inst $side [list $pin_depth $reach] $offsets
+        } else {
+            pad_box $swire $pin_layer  $inst $side [list $pin_depth 186.0] $offsets
+            pad_box $swire $feed_layer $inst $side [list 180.0 $reach] $offsets
+        }
+    }
+    incr feeds
+}
+utl::report "pdn: feeds drawn for $feeds core supply pads"
+
+define_pdn_grid -name feeds -existing
+add_pdn_connect -grid feeds -layers {TopMetal1 TopMetal2}
+
+pdngen

@@ -1,0 +1,81 @@
+# ============================================================================
+# setup.tcl
+# Libraries, corners and paths shared by every stage
+# ============================================================================
+
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build     [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set bank_cell RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $platform/lef/$bank_cell.lef
+
+# A stage that repairs hold sets corners to {slow fast} before sourcing this.
+if {![info exists corners]} { set corners {slow} }
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cells pads banks
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty {*}$scope $kit/sg13g2_io/lib/$pads.lib
+    read_liberty {*}$scope $kit/sg13g2_sram/lib/${bank_cell}_$banks.lib
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set hold_cell      sg13g2_dlygate4sd3_1
+set site           CoreSite
+set row_height     3.78
+set site_width     0.48
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# Flat instance names of the floorplan's units, as regular expressions. The
+# number of a lane or bank takes the place of %d. The database keeps the
+# backslash that escapes a bracket in a flat name.
+set unit_pattern {
+    lane        {^u_core\.g_lane\\?\[%d\\?\]\.}
+    history     {^u_core\.g_history\\?\[%d\\?\]\.}
+    coefficient {^u_core\.g_coefficient\\?\[%d\\?\]\.}
+    generator   {^u_core\.u_coef_generator\.}
+    estimator   {^u_core\.u_rate_estimator\.}
+}
+
+proc unit_regexp {unit {index ""}} {
+    set pattern [dict get $::unit_pattern $unit]
+    if {$index eq ""} { return [string map {%d {\d+}} $pattern] }
+    format $pattern $index
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers Metal2-TopMetal2
+set clock_layers  Metal2-TopMetal2
+
+proc load_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
