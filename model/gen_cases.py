@@ -103,9 +103,12 @@ def frame_lines(half, seed=1):
         if kind == "random":
             samples = [rng.randrange(-(1 << 23), 1 << 23) for _ in range(plan.taps)]
         else:
-            sign = 1 if kind == "positive" else -1
-            samples = [sign * ((1 << 23) - 1 if c >= 0 else -(1 << 23))
-                       for c in generator.taps(phase13, plan)]
+            # Full-scale samples of the coefficient's sign, or of the opposite
+            # sign, drive the accumulator to either saturation limit.
+            high, low = (1 << 23) - 1, -(1 << 23)
+            if kind == "negative":
+                high, low = low, high
+            samples = [high if c >= 0 else low for c in generator.taps(phase13, plan)]
         plan, accumulator, y = _frame_case(generator, ratio, phase13, samples)
         lines.append(f"{ratio:08x} {phase13:04x} {plan.taps:03x} "
                      f"{_hex(accumulator, 48)} {_hex(y, 24)}")
