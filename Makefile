@@ -96,3 +96,4 @@ check-broken: $(BUILD)/place/crowley.def
 	@mkdir -p $(BUILD)/check
 	sed -E '/g_history\\\[0\\\]\.u_bank\.u_sram /s/ FS ;/ N ;/' $< > $(BUILD)/check/broken.def
 	! python3 scripts/check_floorplan.py $(BUILD)/check/broken.def
+include tests/tests.mk

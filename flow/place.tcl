@@ -40,6 +40,9 @@ foreach length $chain_lengths {
 }
 close $report
 
+# The output muxes that stitching adds take their supplies from the rules.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
