@@ -19,3 +19,6 @@ run_synth  = THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) > $(
 
 # run_layout: stage script, log
 run_layout = THREADS=$(THREADS) $(LAYOUT_EXE) -exit $(1) > $(2) 2>&1
+
+# run_equiv: file list, netlist, output folder
+run_equiv  = THREADS=$(THREADS) bash tools/equiv.sh $(1) $(2) $(3)
