@@ -8,9 +8,10 @@ Crowley-ASRC Design Review
 The architecture was reviewed against the requirements before design
 work began. Each finding below was shown with a concrete failing case, and the
 design was fixed before the RTL was written. Rows R1 to R13 come from the first
-review and rows S1 to S4 from a second review of the fixed design.
-Sections named in the table are those of the Specification unless the
-Interface is named. A covering run marked planned does not exist yet.
+review and rows S1 to S4 from a second review of the fixed design. Sections
+named in the table are those of the Specification unless the Interface is
+named. Testbench runs are named by their plusarg (Verification, section 2.2).
+A covering check marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +30,19 @@ Interface is named. A covering run marked planned does not exist yet.
      - high
      - Each ring is 8,192/N' samples, at most 1,024, which is at least twice
        the window at all admitted operating points (sections 3.2 and 5.3).
-     - ``+test=stretch`` at 16 channels 96 to 48 kHz and 8 channels 192 to
-       48 kHz with bunched packets, against the model. The assertion
-       ``window_untouched`` in ``frame_scheduler``.
+     - ``+test=stretch`` (8 channels from 192 kHz into 96 and 48 kHz) and
+       ``+test=stretch16`` (16 channels from 96 to 48 kHz), both with bunched
+       packets and each frame bit-exact. The assertion ``window_untouched`` in
+       ``frame_scheduler``.
    * - R2
      - The frame length was fixed at 32/LANES slots. 8 channels from 192
        to 96 kHz ran 8 slots of 256 taps, 2,048 cycles against 1,197.
      - high
      - The scheduler runs ceil(N/4) slots, with N and R latched at the tick
        (section 5.1).
-     - ``+test=stretch`` frame length figures. The assertion
-       ``tick_in_frame_counted`` in ``frame_scheduler``.
+     - The frame length figures of ``+test=stretch`` and
+       ``+test=stretch16``. The assertion ``frame_ends_before_tick`` in
+       ``frame_scheduler``.
    * - R3
      - A tick could find a frame running. A change from 8 channels at 192 kHz
        to 32 channels at 48 kHz left R near 2 with N = 32 (2,048 cycles). An
@@ -68,8 +71,8 @@ Interface is named. A covering run marked planned does not exist yet.
      - A channel is output only with valid coefficients, the channel present
        and enough history written, and all other entries are written as 0
        (section 6.1). Both frame buffer halves reset to 0.
-     - ``+test=format`` for the switch to 2 channels. ``+test=nocoef`` and
-       the four-state reset check for the outputs after reset.
+     - ``+test=format`` for the switch to 2 channels. ``+test=nocoef`` for
+       the outputs after reset. The four-state reset check, planned.
    * - R6
      - Mirrored taps interpolated the wrong way. Tap 100 at phase 5 with
        fraction 0.5 needs h(889.5) but read h(890.5), and position 4,095 read
@@ -87,9 +90,10 @@ Interface is named. A covering run marked planned does not exist yet.
      - high
      - LANES is chosen within 4 to 6 with the wrappers counted, and any value
        but 4 brings a bank crossbar and a new floorplan (section 2.1).
-     - The first-synthesis cell count record in ``runs/``, planned.
-       ``+test=workload`` frame cycles. The CI floorplan check
-       (``scripts/check_floorplan.py``) of lane and bank placement.
+     - ``+test=workload`` frame cycles. The CI floorplan check
+       (``scripts/check_floorplan.py``) of lane and bank placement, and the
+       placement check ``flow/checks.tcl`` of the twelve banks. The
+       first-synthesis cell count record in ``runs/``, planned.
    * - R8
      - At R = 0.5 half the windows start on an odd sample and span 65 words
        against 64 read slots. A lane stalls or a read meets a write.
@@ -116,8 +120,8 @@ Interface is named. A covering run marked planned does not exist yet.
      - ``A_BIST_CLK`` is tied to the net of ``A_CLK``, and the controller
        switches ``A_BIST_EN`` after a cycle with functional ``A_MEN`` low
        (sections 3.1 and 15.2).
-     - Sign-off timing in mode mbist, planned. ``+test=mbist`` with
-       ``mbist_en`` raised in mid-frame.
+     - ``+test=mbist`` with ``mbist_en`` raised in mid-frame. Sign-off timing
+       in mode mbist, planned.
    * - R11
      - Functional traffic reaches 3 of the 12 banks in a cycle, about 24 mW
        against 103 mW for all twelve. IR would be signed off near 60% of
@@ -126,7 +130,7 @@ Interface is named. A covering run marked planned does not exist yet.
      - The virus runs in mbist mode, with March C- on all twelve banks while
        the scheduler, lanes, serializers and packet input run at full rate
        (section 16).
-     - The virus power script, planned. ``+test=virus``.
+     - ``+test=virus``. The virus power script, planned.
    * - R12
      - The kit has TopMetal1 vertical and TopMetal2 horizontal. The
        planned north-south TopMetal2 straps would have been laid east-west,
@@ -137,7 +141,8 @@ Interface is named. A covering run marked planned does not exist yet.
        runs east to west, and the Metal5 bank straps connect up to TopMetal1
        (section 13).
      - The CI floorplan check of strap directions and of the Metal4, Metal5
-       and TopMetal1 vias at each bank. The IR maps, planned.
+       and TopMetal1 vias at each bank. The supply connection check of
+       ``flow/checks.tcl``. The IR maps of both rails, planned.
    * - R13
      - A 150 um lane strip (117,700 um2) had to hold the lane, 408 pin
        registers and about 550 hold cells, 71,000 to 80,000 um2, which is
@@ -154,8 +159,8 @@ Interface is named. A covering run marked planned does not exist yet.
      - The virus uses address-dependent BIST words (BIST_PATTERN = 1) with
        MUTE_OFF = 1, and each lane must draw more in the virus than in the
        workload (sections 15.1 and 16).
-     - ``+test=virus`` checks that ``tdm_sd`` toggles. The virus power
-       script for the per-lane comparison, planned.
+     - ``+test=virus``, which checks that all four ``tdm_sd`` lines toggle.
+       The virus power script for the per-lane comparison, planned.
    * - S2
      - Re-centring to L = 8 samples behind the newest sample left no margin.
        At 48 to 96 kHz the next frame had a distance of 7.5, and a healthy
@@ -164,8 +169,8 @@ Interface is named. A covering run marked planned does not exist yet.
      - The phase is re-centred to D = (S - T)/2, the middle of the valid
        range, and audio returns after T + D written frames (sections 6.1
        and 6.2).
-     - ``+test=stretch`` with bunched packets and ``+test=workload``, each
-       frame against the model.
+     - ``+test=stretch`` and ``+test=stretch16`` with bunched packets, and
+       ``+test=workload``, each frame bit-exact.
    * - S3
      - An uncorrectable subpacket dropped two channels' samples, and those
        rings fell one sample behind the others for good. A lost 3D packet

@@ -14,16 +14,16 @@ Supply      Pad cell               Count   Placement
 =========== ====================== ======= ===============================================
 VDD, core   sg13g2_IOPadVdd        6       2 north, 2 south, 1 east, 1 west
 VSS, core   sg13g2_IOPadVss        6       2 north, 2 south, 1 east, 1 west
-IOVDD       sg13g2_IOPadIOVdd      12      2 west, 4 east, 2 north, 4 south
-IOVSS       sg13g2_IOPadIOVss      9       1 west, 3 east, 2 north, 3 south
+IOVDD       sg13g2_IOPadIOVdd      10      2 west, 3 east, 2 north, 3 south
+IOVSS       sg13g2_IOPadIOVss      11      1 west, 4 east, 2 north, 4 south
 =========== ====================== ======= ===============================================
 
 The core supply enters only at the twelve core pads, which are placed as on
 the previous board. All twelve core supply pads must be bonded, because the IR drop
 budget (Specification, section 13) assumes current in all of them. The east
-side carries most of the I/O supply pads because the five TDM outputs switch
-10 pF each. The signal pins by side are in the Specification, section 11, and
-the bond pads are 70 x 70 um.
+side, whose six TDM outputs switch 10 pF each, has seven I/O supply pads, and
+so has the south side. The signal pins by side are in the Specification,
+section 11, and the bond pads are 70 x 70 um.
 
 
 2 Clocks
@@ -55,7 +55,7 @@ Each domain leaves reset two edges of its own clock after ``rst_n`` rises, so
 ``clk_core`` must run at the release, and the packet and audio domains leave
 reset when their clocks run. Hold ``rst_n`` low for at least 100 ns. The
 history memory is not cleared by a reset, but no channel is output until it
-has been refilled.
+has been refilled. STATUS reads 0 after the reset.
 
 The packet-path and output-path resets are register bits, set and cleared by
 the host over SPI (Interface, section 5.3). They let the host restart the
@@ -80,11 +80,16 @@ After power-up the host brings the part into operation with the steps below.
 7. Write CONTROL = 0x0000_0004 (COEF_VALID), which releases the output path.
 8. Write IRQ_EN with the events the host wants to see, for example 0x0000_00FE.
 
-Audio reaches the pins once the rate loop has acquired and T + D input frames
-have been written (Specification, section 6.1), 192 input frames (4 ms) for
-32 channels at 48 kHz. LOCK and ``sts_lock`` follow after 64 output frames
-with a small error. A change of source format needs no host action, because
-the part flushes its history and re-acquires by itself.
+Audio reaches the pins once T + D input frames have been written
+(Specification, section 6.1) and the rate loop has acquired. The loop's input
+timeline needs one frame plus 64 frame periods before its first measurement.
+For 32 channels at 48 kHz that is 192 input frames (4 ms) and 1.3 ms. LOCK and
+``sts_lock`` follow when the filtered error is small and the timeline is clean
+or, with packets bunched by video lines, has narrowed to gear 8. In the
+reference model LOCK sets 0.004 s after the start for an evenly timed 48 kHz
+source into 96 kHz and 0.172 s with 1080p60 line bunching (Specification,
+section 4.5.7). A change of source format needs no host action, because the
+part flushes its history and re-acquires by itself.
 
 
 5 Test Modes and Pins
@@ -112,9 +117,9 @@ For MBIST, raise ``mbist_en``, wait for ``sts_bist_done`` (one pass of 5,120
 cycles, 44.5 us at 115 MHz) and read ``sts_bist_fail``. Lowering
 ``mbist_en`` ends the test. MBIST destroys the coefficients and the history,
 so COEF_VALID is cleared and STATUS.COEF_LOST is set, and the host must
-reload the coefficients before audio returns. The outputs carry test data
-during MBIST unless the output path is held in reset. A product sets
-CONTROL.OUT_RESET before raising ``mbist_en``.
+reload the coefficients before audio returns. While MBIST runs, every frame
+buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
+carry test data only when a test sets MUTE_OFF.
 
 
 6 Hand-off Views

@@ -51,7 +51,9 @@ data-island character. ``pkt_island`` and ``pkt_data`` change 1.0 to 6.5 ns
 after the rising edge of ``pkt_clk`` at the pins and are sampled on the next
 rising edge. A rising edge of ``pkt_island`` (0 on the previous edge) starts
 an island, and its first character is character 0 of a packet. An island holds
-1 to 18 packets of 32 characters, back to back.
+1 to 18 packets of 32 characters, back to back. The input registers sample the
+pins during a reset too. An island that is already running when the packet
+path leaves reset is therefore ignored until ``pkt_island`` next rises.
 
 2.2 Character Bit Mapping
 -------------------------
@@ -67,8 +69,19 @@ pkt_data[n]    subpacket n bit 2k, for n = 0 to 3
 pkt_data[4+n]  subpacket n bit 2k + 1, for n = 0 to 3
 ============== ========================================
 
-If ``pkt_island`` falls before the 32nd character of a packet, the partial
-packet is dropped and counted in ERR_COUNT.PARTIAL.
+A packet that does not arrive whole is dropped and counted once in
+ERR_COUNT.PARTIAL, in the cases below.
+
+- ``pkt_island`` falls before the 32nd character. The count is made as the
+  fall is seen at the capture registers.
+- A character meets a full FIFO. The rest of that island is refused, and the
+  count is made at once.
+- A packet completes while the previous one is still being decoded or waits
+  for the depacketizer. The new packet is dropped.
+- The characters of a packet stop for 16 ``clk_core`` cycles, which happens
+  when ``pkt_clk`` stops. The packet is dropped and counted when ``pkt_clk``
+  runs again, and characters that follow without an island start are
+  ignored.
 
 2.3 Header and Subpacket Layout
 -------------------------------
@@ -113,6 +126,12 @@ The single-error syndromes are distinct and non-zero. No double error has a
 zero syndrome or that of a single error, and double errors are therefore
 reported as uncorrectable. Three errors can be miscorrected.
 
+A single error in a header parity bit counts as corrected. The decoder
+takes one block a cycle, header first, through one syndrome table. A packet
+is offered to the depacketizer about 6 ``clk_core`` cycles after its 32nd
+character, and the counters count every block of a packet, including those of
+a packet whose header is uncorrectable.
+
 A packet with an uncorrectable header is dropped. An uncorrectable subpacket
 delivers no samples, and its channels are filled as in section 2.7.
 
@@ -133,9 +152,9 @@ HB2[7:4]  B0..B3                B0..B3
 ========= ===================== =========================================
 
 Subpacket n of both types carries two channels, the first and second of a
-pair, as below. A flat subpacket (its sample_flat bit set) carries zero
-samples, and its flags and presence are as received. Bn is the block-start
-flag of both channels of subpacket n.
+pair, as below. A flat subpacket (its sample_flat bit set) writes samples of 0
+with V, U, C and P at 0 and B from HB2, and its channels count as present. Bn
+is the block-start flag of both channels of subpacket n.
 
 ======== ==========================================================
 Byte     Content
@@ -174,51 +193,78 @@ count N and the channels carried by each subpacket are as below.
        if sp_n = 1.
    * - 3D Audio Sample
      - 8 P
-     - P (1 to 4) is the number of packets in the previous complete 3D
-       sample. A frame starts with a packet whose sample_start is 1, and
-       packet j (0 to 3) of the frame carries channels 8j + 2n and 8j + 2n + 1
-       in subpacket n.
+     - P (1 to 4) is the packet count of a 3D sample. A frame starts with a
+       packet whose sample_start is 1, and packet j (0 to 3) of the frame
+       carries channels 8j + 2n and 8j + 2n + 1 in subpacket n.
 
-A 3D frame completes when P packets have arrived or when the next
-sample_start packet arrives, whichever comes first. The first 3D frame after
-a format change completes on the next sample_start. A 3D packet after the
-fourth without sample_start is dropped and counted in ERR_COUNT.PARTIAL,
-and so are the following ones until the next sample_start.
+P is measured at each sample_start packet as the number of packets since the
+previous sample_start, counted up to 4. When the stream enters 3D, the last P
+is kept as a provisional value (4 after reset), and N = 8P at once. A
+sample_start packet at which the measured count differs from P is a format
+change, and P and N then take the measured count.
+
+The first frame after the stream enters 3D, and the first after a change of
+P, closes only at the next sample_start. Any other frame closes after its
+P-th packet, or at the next sample_start if fewer packets came. The groups of
+a closing frame whose packets did not arrive are written as zero. Packets
+after the P-th of a frame, up to the fourth since the sample_start, are
+ignored without a count. A 3D packet after the fourth without sample_start is
+dropped and counted in ERR_COUNT.PARTIAL, and so are the following ones until
+the next sample_start.
+
+A lost 3D packet (uncorrectable header) closes the open frame at once, with
+zeros for the lost packet and the packets after it. The depacketizer then
+waits for the next sample_start, and 3D packets before it are dropped without
+a count. That sample_start is not used to measure P. A 3D frame still open
+when the stream changes to Audio Sample packets is abandoned, and the change
+flushes the history.
 
 A completed frame writes N samples at the common write index w, a 16-bit
 index that advances by one each frame and wraps. A channel of the frame that
 was not carried is written as zero with zero flags. That is the case for an
 absent subpacket, an uncorrectable subpacket and a lost packet. In layout 0
-an uncorrectable subpacket that is present still makes a frame, of zeros.
-ERR_COUNT.FILLED counts the samples written as zero because it was not
-carried, absent subpackets included.
+an uncorrectable subpacket that is present still makes a frame, of zeros,
+while an absent one makes no frame. ERR_COUNT.FILLED counts one for each
+sample written as zero because it was not carried, absent subpackets of
+layout 1 and 3D frames included. Samples of a flat subpacket are carried and
+are not counted.
 
 chan_present[c] is 1 for a channel c below N if its sample was carried in
 this frame in a correctable subpacket. It is latched for each frame and can
 be read in PRESENT. After a lost 3D packet (uncorrectable header) the frame is
 completed zero-filled, and the depacketizer waits for the next sample_start.
 An Audio Sample packet with an uncorrectable header makes no frame, and all
-channels skip that sample instant together.
+channels skip that sample instant together. A frame counts as completed for
+the rate estimator once all of its samples have left the write queues
+(Specification, section 4.5.2).
 
 2.8 Format Changes
 ------------------
 
 The history is flushed on a format change. That is a change of packet type,
-of layout or of the 3D packet count P (the first audio packet after a reset
-included), the release of ``rst_n`` or of the packet-path reset, and the end
-of MBIST. A flush sets the count of written frames to zero, which mutes all
-channels until they are refilled (Specification, section 6.1). It also makes the rate loop
-re-acquire and sets STATUS.FORMAT. Two causes in the same cycle make one
-flush.
+of layout or of the 3D packet count P (section 2.7), the first audio packet
+after a reset, the release of ``rst_n`` or of the packet-path reset, and the
+end of MBIST. A flush sets the count of written frames to zero, which mutes
+all channels until they are refilled (Specification, section 6.1). It also
+makes the rate loop re-acquire and sets STATUS.FORMAT. The flush at the
+release of ``rst_n`` is the exception and leaves STATUS at 0. Two causes in
+the same cycle make one flush.
+
+STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until
+the first audio packet after it, and every channel is muted meanwhile.
 
 2.9 Channel Status
 ------------------
 
 The C bits of channels 0 and 1 are collected into two blocks of 192 bits.
-Bit 0 is the C bit of the frame with B = 1. When a block completes, registers
-CS0_0 to CS0_5 (channel 0) or CS1_0 to CS1_5 (channel 1) are updated, with
-bit i of the block in word i/32 at bit i mod 32. A B = 1 before the block is
-complete starts a new block, and the incomplete one is discarded.
+Every word written for channel 0 or 1 adds one bit, zero-filled words
+included. Bit 0 is the C bit of the frame with B = 1. When a block completes,
+registers CS0_0 to CS0_5 (channel 0) or CS1_0 to CS1_5 (channel 1) are
+updated, with bit i of the block in word i/32 at bit i mod 32. A B = 1 before
+the block is complete starts a new block, and the incomplete one is
+discarded. A flush does not restart the collection. A reset of the packet
+path clears the CS registers, and the collection then waits for the next
+B = 1.
 
 
 3 Audio Output
@@ -255,7 +301,9 @@ DIV   Bit clock      TDM8 fout   I2S fout    Specified use
 
 fout is aud_clk / (256 x 2^DIV) in TDM8 and aud_clk / (64 x 2^DIV) in I2S.
 The other settings run, but lie outside the operating points of the
-Specification, section 5.3.
+Specification, section 5.3. A change between DIV = 0 and a divided bit clock
+switches ``tdm_bclk`` on a rising edge of ``aud_clk``, so it makes no
+glitch.
 
 3.3 TDM8
 --------
@@ -301,8 +349,9 @@ Bit clock  tdm_sd[j]                          tdm_fs
 --------------
 
 The audio frame starts at bit clock 0 of the frame, when the serializers
-begin the new frame. At each frame start the audio domain toggles the frame
-tick, which starts the computation of the next frame in the core.
+begin the new frame. The audio domain toggles the frame tick as bit 0 of slot
+0 is launched, and the tick starts the computation of the next frame in the
+core.
 
 
 4 SPI
@@ -313,9 +362,9 @@ tick, which starts the computation of the next frame in the core.
 
 The SPI port works in mode 0 (CPOL 0, CPHA 0), MSB first, with SCK up to
 20 MHz. A transaction is ``spi_cs_n`` low, 8 header bits {RW, A[6:0]}, 32 data
-bits and ``spi_cs_n`` high. RW = 1 is a read. A write takes effect when the
-32nd data bit is sampled. A read samples the register when the 8th header bit
-is taken. A transaction cut short by ``spi_cs_n`` going high early has no
+bits and ``spi_cs_n`` high. RW = 1 is a read. A write takes effect in the
+``clk_core`` cycle after the 40th SCK rising edge is detected. A read samples
+the register in the cycle in which the 8th header bit is detected. A transaction cut short by ``spi_cs_n`` going high early has no
 effect. SCK edges after the 40th are ignored until ``spi_cs_n`` goes high. ``spi_miso`` is 0 outside the data phase of a read.
 
 4.2 Bit Timing
@@ -418,7 +467,9 @@ tick to the last frame buffer write of its frame, over the frames since the
 last read. A read returns the value sampled at the 8th header bit, and when
 it completes the register holds the largest update after that sample, or 0.
 A read cut short clears nothing. FRAME_POS and FRAME_FRAC let a test anchor
-the position of a frame and predict the following ones.
+the position of a frame and predict the following ones. RATIO, FRAME_POS and
+FRAME_FRAC show the values that the frame latched, which the estimator formed
+at the tick before (Specification, section 4.5.4).
 
 5.3 CONTROL
 -----------
@@ -440,10 +491,10 @@ Bit    Field          Function
 5.4 OUT_CFG
 -----------
 
-OUT_CFG holds [0] MODE (0 TDM8, 1 I2S) and [2:1] DIV. The audio domain takes
-it only while CONTROL.OUT_RESET is 1 or ``rst_n`` is asserted. A write at
-other times is stored and read back, and takes effect at the next output-path
-reset.
+OUT_CFG holds [0] MODE (0 TDM8, 1 I2S) and [2:1] DIV. The audio domain loads
+it on every ``aud_clk`` edge while the output path is in reset, and on the
+first edge after the release. A write at other times is stored and read back,
+and takes effect at the next output-path reset.
 
 5.5 STATUS
 ----------
@@ -460,9 +511,10 @@ Bit    Field          Access Set by
 4      BCH_ERR        W1C    an uncorrectable header or subpacket
 5      COEF_LOST      W1C    the end of MBIST
 6      COEF_IGNORED   W1C    a COEF_DATA write while COEF_VALID = 1
-7      FORMAT         W1C    a flush
-13:8   N              RO     current channel count, 0 until the first input frame
-14     BIST_DONE      RO     end of the first complete March pass
+7      FORMAT         W1C    a flush, except the one at the release of ``rst_n``
+13:8   N              RO     current channel count, 0 from a packet-path reset until
+                             the first audio packet (section 2.8)
+14     BIST_DONE      RO     the last compare of the first complete March pass
 15     BIST_FAIL      RO     a miscompare, sticky
 ====== ============== ====== ================================================================
 
@@ -480,10 +532,10 @@ section 3.4) as signed Q1.17 values, in this order:
 
 Each COEF_DATA write stores the point at the index COEF_ADDR and increments
 COEF_ADDR, which wraps from 2047 to 0. The loader keeps the previous point. A
-write at index j of 1 or more writes word j - 1 = {h[j] - h[j-1], h[j-1]}, and
-the write at index 2047 also writes word 2047 = {0, h[2047]}. A write at index
-0 writes no word. The bank write completes within 4 ``clk_core`` cycles of the
-SPI write, well before the next transaction can end. A load must be made in
+write at index j of 1 or more writes word j - 1 = {h[j] - h[j-1], h[j-1]} one
+cycle after the write takes effect. The write at index 2047 also writes word
+2047 = {0, h[2047]} in the cycle after that. A write at index 0 writes no
+word. Both bank writes are done well before the next transaction can end. A load must be made in
 ascending order from 0, and any other order leaves the words undefined.
 
 COEF_DATA writes while COEF_VALID = 1 are ignored, leave COEF_ADDR unchanged
@@ -493,6 +545,10 @@ does not read the coefficient banks, and all coefficients are 0.
 A load takes 2,048 transactions of 40 SCK periods and 100 ns of
 ``spi_cs_n`` high, 2.1 us each at 20 MHz, or 4.3 ms. Coefficients written
 during MBIST are lost, and the load must be repeated after it.
+
+CONTROL.COEF_VALID is taken by each frame at its start. If it is cleared in
+mid-frame, the generator stops reading at once, and every entry written after
+that is muted (Specification, section 6.1).
 
 
 7 Status and Interrupt
@@ -533,11 +589,14 @@ below with their outcome.
    * - COEF_DATA write while COEF_VALID = 1
      - Ignored. COEF_ADDR is unchanged and STATUS.COEF_IGNORED is set.
    * - SPI write setting COEF_VALID while a COEF_DATA bank write is pending
-     - Cannot happen. The bank write completes within 4 cycles, and a
-       transaction lasts at least 40 SCK periods.
+     - Cannot happen. The bank writes complete within 2 cycles of the
+       COEF_DATA write, and a transaction lasts at least 40 SCK periods.
+   * - CONTROL write clearing COEF_VALID while a frame is running
+     - The generator stops reading the coefficient banks at once, and every
+       entry of the frame written after that is muted.
    * - SPI transaction when ``rst_n`` asserts
-     - The transaction is lost. The port accepts a transaction from the next
-       falling ``spi_cs_n`` after the release.
+     - The transaction is lost, and its remaining bits after the release have
+       no effect (section 9).
    * - SPI transaction during the packet-path or output-path reset
      - Accepted. The SPI port and the registers are not in those resets.
    * - Hardware clear of COEF_VALID at the end of MBIST and a host write
@@ -553,6 +612,10 @@ below with their outcome.
    * - FRAME_CYCLES read and an update, same cycle
      - The read returns the old maximum, and the register restarts from the
        new value.
+   * - FRAME_CYCLES updates during a read of it
+     - Kept. When the read reaches its last data bit, the register holds the
+       largest update since the read sampled it. A read cut short clears
+       nothing.
    * - Frame tick while a frame is running
      - Overrun. OVERRUN_COUNT is incremented and STATUS.OVERRUN set, the
        running frame completes, no new frame starts, and the serializers
@@ -560,7 +623,8 @@ below with their outcome.
    * - ``mbist_en`` rising while a frame is running
      - The frame goes on. From the cycle in which functional bank accesses
        stop, the lanes and the generator take BIST read data and history
-       writes are dropped. The frames carry test data until MBIST ends.
+       writes are dropped. Every frame buffer entry is written as 0 until
+       MBIST ends, unless MUTE_OFF is 1.
    * - ``mbist_en`` falling during a March operation
      - The operation completes, and the banks return to functional use as in
        the Specification, section 15.2. The history is flushed, COEF_VALID is cleared and
@@ -578,11 +642,24 @@ below with their outcome.
        count. The release is a format change.
    * - ``pkt_island`` falling before the 32nd character
      - The partial packet is dropped and counted in ERR_COUNT.PARTIAL.
+   * - A packet completing while the previous one is still held
+     - The new packet is dropped and counted in ERR_COUNT.PARTIAL.
+   * - A character meeting a full FIFO
+     - The packet is dropped and counted once in ERR_COUNT.PARTIAL, and the
+       rest of the island is refused.
+   * - Full history write queue
+     - The depacketizer waits. The packet input keeps running, and the FIFO
+       and the packet rules above apply.
    * - Two flush causes in the same cycle
      - One flush.
+   * - Flush during the update of a tick
+     - The flush acts on the rate loop after that tick's update
+       (Specification, section 4.5.5).
    * - RATIO_OVR or PHASE_OVR written while override is on
-     - The new ratio takes effect within two frames, and RATIO shows the R of
-       each frame. The new phase is used at the next re-centre.
+     - The registers are read in cycle k + 39 of each tick k. A new ratio is
+       used in the position update of the next tick that reads it and by
+       every frame that starts 40 or more cycles after the write. RATIO shows
+       the R of each frame. A new phase is used at the next re-centre.
    * - OUT_CFG written while OUT_RESET = 0
      - Stored, and taken at the next output-path reset.
 
@@ -607,15 +684,20 @@ release, are listed below.
      - ignored
      - ignored
      - accepted
-     - the first rising ``pkt_clk`` edge after the ``pkt_clk`` domain leaves
-       reset, which is 2 ``pkt_clk`` edges after the release. A character with
-       ``pkt_island`` = 1 on that edge starts an island.
+     - the ``pkt_clk`` domain leaves reset 2 ``pkt_clk`` edges after the
+       release. The first character that can be accepted is the one sampled
+       on the first edge after that. It starts an island only if
+       ``pkt_island`` was 0 on the edge before, which the input registers
+       sample during reset too. An island already running is ignored until
+       ``pkt_island`` rises again.
    * - SPI
      - ignored
      - accepted
      - accepted
-     - the next falling ``spi_cs_n`` after ``rst_n`` rises. If ``spi_cs_n`` is
-       low at the release, it must rise first.
+     - a transaction whose first SCK rising edge is detected after the
+       release. A ``spi_cs_n`` that is already low at the release is taken as
+       the start of a transaction. A transaction that had SCK edges before the
+       release cannot reach its 40th bit and has no effect.
    * - TDM outputs
      - 0
      - running

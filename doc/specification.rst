@@ -16,9 +16,10 @@ filter and sends them to the DSP as TDM8 or I2S.
 
 In normal operation the host loads the filter prototype over SPI once after
 reset and then leaves the part to run. The rate estimator measures the ratio
-of input to output sample rate from time stamps taken on the core clock and
-follows it with a second-order loop. No sample-rate information is needed from
-the host or from the channel status. Four multiply-accumulate lanes compute
+of input to output sample rate from time stamps taken on the core clock. It
+smooths the input stamps in one second-order loop and follows the ratio in a
+second. No sample-rate information is needed from the host or from the channel
+status. Four multiply-accumulate lanes compute
 the 32 channels of a 96 kHz output frame in 1,024 of the 1,197.9 core cycles
 that the frame lasts.
 
@@ -87,7 +88,7 @@ cell counts are the estimates for the first synthesis.
      - 3,000
    * - ``rate_estimator``
      - clk_core
-     - time stamps, second-order loop, ratio override
+     - time stamps, input timeline, ratio loop, ratio override
      - 2,000
    * - ``frame_scheduler``
      - clk_core
@@ -180,14 +181,22 @@ Stage Name               Content
 5     accumulate         48-bit sum, closed in one cycle
 ===== ================== ======================================================
 
+A tap issued in cycle i requests its history word in cycle i + 7. The bank
+read data is registered in cycle i + 10, and the lane's operand register takes
+the sample in cycle i + 11. The result of a channel is presented to the frame
+buffer 16 cycles after its last tap was issued.
+
 The accumulate is a 48-bit adder closed in one cycle, because the next tap of
 the same channel issues in the next cycle. A parallel-prefix adder takes about
 4 ns at the slow corner (estimate). If placed timing shows otherwise, the
 accumulator moves to carry-save form with the final add after the last tap.
 At the end of each channel the sum is rounded and saturated (section 4.4) and
-written to the frame buffer. The fill from the frame start to the first
-accumulate and the drain after the last one must fit in the 16 cycles that
-the budget of section 5.2 allows.
+written to the frame buffer. The rounding constant 2^16 is added with the
+first tap's product. The result stage detects the one case in which that
+addition wraps the 48-bit sum and saturates it high, which gives the result of
+the 49-bit rounding add of section 4.4. The fill before the first accumulate
+and the drain after the last make up the 16 cycles of the budget in section
+5.2.
 
 
 3 Memories
@@ -211,6 +220,12 @@ bank, about 3,400 cells in all (estimate), and the strip areas of section 12
 include them. A macro clock taken slightly later than its input registers,
 within the skew target, can replace part of them. ``A_DLY`` is tied high and
 ``A_BIST_CLK`` is tied to the net of the macro's ``A_CLK``.
+
+The wrapper's parameter ``DATA_BITS`` sets the width of its write data. A
+history bank takes 32-bit sample words (``DATA_BITS`` = 32), which are placed
+in both halves of the word and written to one of them by the bit mask. A
+coefficient bank takes 37-bit words (``DATA_BITS`` = 37), written from bit 0
+with the upper bits at 0.
 
 3.2 History Ring
 ----------------
@@ -269,17 +284,23 @@ since the flush to zero, which mutes all channels until the ring is refilled
 -------------------------------
 
 Channel ch of a frame is computed by lane ch mod 4 in slot ch div 4. Its bank
-is ch mod 8. Lane k therefore reads only banks k and k + 4, and its consecutive slots
-alternate between them. A lane takes one sample a cycle and a word holds two,
-so a lane reads its current bank in alternate cycles.
+is ch mod 8. Lane k therefore reads only banks k and k + 4, and its consecutive
+slots alternate between them. A lane takes one sample a cycle, walking back
+from ring position n0, and a word holds two samples.
 
-A window of T samples that starts on an odd ring position spans T/2 + 1 words.
-The first word is read in the last cycle of the lane's previous slot, when
-that bank is idle. Each cycle in which the scheduler issues no read to a bank
-is a write slot for that bank's write queue. A read and a write therefore
-never meet on one bank in one cycle. Each queue holds at least four samples. The input
+A tap reads a word when it is the first tap of its slot or when its ring
+position is odd. Other taps take the second sample of the word read for the
+tap before. A window that starts on an odd position therefore reads T/2 words
+in alternate cycles. A window that starts on an even position reads T/2 + 1
+words, the first two back to back at the start of the slot.
+
+Each cycle in which the scheduler issues no read to a bank is a write slot for
+that bank's write queue, so a read and a write never meet on one bank in one
+cycle. Each bank has a queue of four samples. A full queue stalls the
+depacketizer, and the packet input keeps running behind it. The input
 delivers at most 1,536 ksamples/s, which is about 192 ksamples/s to each bank
-against more than 57 million write slots a second.
+against more than 57 million write slots a second. During MBIST the queues
+are emptied as usual, and the writes are dropped at the banks.
 
 3.4 Coefficient Words
 ---------------------
@@ -407,58 +428,457 @@ wrap. saturate_24 limits the result to the range -2^23 to 2^23 - 1.
 4.5 Rate Estimator
 ------------------
 
-A free-running 32-bit stamp counter runs on ``clk_core``. The estimator
-stamps each completed input frame and each frame tick, and sets the R and t
-that the next frame uses.
+The estimator time-stamps input frames on a free-running 32-bit ``clk_core``
+counter (``stamp``), which advances by one every cycle and wraps. An input
+timeline, a second-order loop run once per input frame, turns the stamps into
+a smoothed predicted stamp ``line`` of the newest frame and an input period P.
+At each tick the output position is measured on that timeline by one
+sequential division, and a second-order loop on t and R follows the
+measurement. Both loops are critically damped. The timeline narrows in up to
+ten gears while it sees stamp jitter, and LOCK is decided on the filtered
+output error once the timeline is clean or has reached gear 8. At every
+acquisition R is taken from the measured input and output periods.
 
-At each completed input frame::
+The timeline is needed because an HDMI source sends its audio packets in
+blanking. A sample is therefore stamped up to one video line after its true
+time, 0.71 sample at 48 kHz with 1080p60 lines and 1.07 sample with 720p60
+lines. The delay pattern beats slowly against the sample rate (72 Hz for
+48.0048 kHz against 45 kHz lines). A position measured from the newest raw
+stamp would also depend on where the tick falls between two stamps. That
+dependence beats at the difference between the tick rate and a multiple of
+the input rate (9.6 Hz for 48.0048 to 96 kHz), inside the bandwidth of the
+loop. Extrapolating from the smoothed timeline removes the dependence, and the
+narrow gears remove the line beats. A source without jitter needs no narrow
+gear. It keeps a wide one, locks within a few milliseconds and follows a rate
+step quickly.
 
-    S_prev = S_in
-    S_in   = stamp
-    P      = (S_in - S_prev) << 8                        at the first frame after a flush
-    P      = P + ((((S_in - S_prev) << 8) - P) >>> 5)    at each later frame
+4.5.1 Registers
+~~~~~~~~~~~~~~~
 
-P is the input period in core cycles, Q24.8. S_prev is the stamp of the
-previous completed input frame, even when a flush came between, and S_in, P
-and S_prev are 0 after ``rst_n``.
+The estimator state is listed below. Signed values are two's complement. The
+state changes only at the events of sections 4.5.2 to 4.5.5.
 
-A frame started by a tick uses the t and R that the estimator holds when the
-tick is detected. At the same tick (stamp S_t) the estimator computes::
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 24 18 38
 
-    E = min(S_t - S_in, P >> 8)
-    u = min(floor(E * 2^16 / (P >> 8)), 2^16 - 1)   16 bits, sequential division,
-                                                     0 while P >> 8 is 0
-    q = (w_new << 28) + (u << 12)                    measured position, mod 2^44
-    e = (q - (D << 28)) - t                          signed, mod 2^44
+   * - Register
+     - Bits
+     - Format
+     - Reset
+     - Content
+   * - ``stamp``
+     - 32
+     - cycles
+     - 0
+     - free-running counter
+   * - ``pending``
+     - 3
+     - count
+     - 0
+     - frames reported and not yet taken
+   * - d
+     - 48
+     - signed Q32.16 cycles
+     - 0
+     - timeline error of the frame being taken
+   * - ``stage``
+     - 2
+     - EMPTY, MEASURE, RUN
+     - EMPTY
+     - timeline state
+   * - ``line``
+     - 48
+     - Q32.16 cycles, wrapping
+     - 0
+     - predicted stamp of the newest taken frame
+   * - P
+     - 40
+     - Q16.24 cycles
+     - 2^24 (1 cycle)
+     - input frame period
+   * - n
+     - 16
+     - write index, wrapping
+     - 0
+     - index of the newest taken frame
+   * - ``count``
+     - 6
+     - frames
+     - 0
+     - frames taken since MEASURE began
+   * - g
+     - 4
+     - 0 to 9
+     - 0
+     - timeline gear
+   * - ``dwell``
+     - 14
+     - frames
+     - 0
+     - frames taken in the current gear
+   * - df
+     - 36
+     - signed Q.16 cycles
+     - 0
+     - filtered timeline error
+   * - ``jitter``
+     - 36
+     - Q.16 cycles
+     - 0
+     - filtered magnitude of the timeline error
+   * - t
+     - 44
+     - Q16.28 samples
+     - 0
+     - output position
+   * - R_ext
+     - 48
+     - Q4.44
+     - 0x1000_0000 << 16
+     - ratio with 16 extra fraction bits
+   * - R
+     - 32
+     - Q4.28
+     - 0x1000_0000
+     - R_ext >> 16
+   * - ef
+     - 33
+     - signed Q16.28
+     - 0
+     - filtered output error. Its magnitude stays below 2^31, because it
+       averages only errors below 8 samples.
+   * - ``quiet``
+     - 7
+     - ticks
+     - 0
+     - consecutive quiet ticks, saturating at 64
+   * - ``acquired``
+     - 1
+     -
+     - 0
+     -
+   * - LOCK
+     - 1
+     -
+     - 0
+     - STATUS.LOCK and ``sts_lock``
+   * - ``ovr_active``
+     - 1
+     -
+     - 0
+     - override was in force at the last tick
+   * - ``block_count``
+     - 20
+     - cycles, saturating at 2^20 - 1
+     - 0
+     - cycles since the current block of 16 ticks began
+   * - ``block_ticks``
+     - 4
+     - ticks
+     - 0
+     - ticks in the current block
+   * - ``span``
+     - 20
+     - cycles
+     - 19,152 (16 x 1,197)
+     - length of the last complete block of 16 tick periods
+   * - ``stopped``
+     - 1
+     -
+     - 0
+     - source stopped, to the window check (``source_stopped``)
 
-w_new is the index of the newest completed input frame, and D and t are those
-of the frame that the tick starts (section 6.2). The estimator then sets t and
-R for the next frame:
+In the rules below, ``x >>> k`` is an arithmetic shift right (floor), \|x\| is
+the magnitude of a signed value, and clamp(x, a, b) limits x to the range a to
+b. A source is clean when jitter < P >> 13, that is 1/32 of a frame period.
 
-- If it is not acquired (after reset, flush or re-centre, or when
-  abs(e) >= 8 samples), t = q - (D << 28) and R is unchanged. LOCK is 0, and
-  the estimator counts as acquired from the next tick.
-- Otherwise R = clamp(R + (e >>> Ki)) and then t = t + R + (e >>> Kp), with
-  the new R. (Kp, Ki) is (6, 14) while LOCK is 0 and (10, 22) while LOCK is 1.
+4.5.2 Taking Input Frames
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-LOCK sets after 64 consecutive ticks with abs(e) < 2^26 (a quarter sample)
-and clears on a tick with abs(e) >= 2^28 (one sample).
+The depacketizer reports a completed input frame with ``frame_done`` once all
+its write queues are empty (section 3.3). The timeline takes at most one frame
+every 3 cycles. Frame i, reported in cycle c_i, is taken in cycle
+p_i = max(c_i, p_(i-1) + 3), and reported frames wait in ``pending`` until
+then. The depacketizer can report the four frames of a layout 0 packet on
+consecutive cycles. It reports at most four frames per packet of 32
+characters, so ``pending`` stays below 4.
 
-With CONTROL.RATIO_OVR = 1 the loop is off. All frames use R =
-clamp(RATIO_OVR), and each tick sets t = t + R for the next frame. At the
-first tick after RATIO_OVR is set, and at each re-centre,
-t = ((w_new - D) << 28) | PHASE_OVR[27:0] instead. LOCK is 0 in override. When RATIO_OVR is
-cleared the loop continues from the R and t that override left, and an error
-of 8 samples or more makes it re-acquire.
+The stamp S of a frame is the value of ``stamp`` in its take cycle. The update
+of section 4.5.3 is computed in cycles p to p + 2. A frame taken in cycle p is
+seen by a tick detected in cycle k if and only if k - p >= 3. Frames are
+applied to the timeline in order.
 
-The reset value of R is 0x1000_0000 (1.0), and t resets to 0. The R and the t
-of the last frame started can be read in the registers RATIO, FRAME_POS and
-FRAME_FRAC.
+At a flush, ``pending`` becomes 0, updates in flight are dropped and ``stage``
+becomes EMPTY, all in the flush cycle. A ``frame_done`` in the flush cycle is
+ignored. The part of a flush that acts on the output loop is given in section
+4.5.5.
 
-At the ends of the range the clamp leaves no room to track. A 192 kHz source
-into a 48 kHz output that runs fast by 100 ppm drifts 0.0004 samples a frame
-at R = 4, reaches the window limit after about 13 s and is re-centred with one
-muted frame. The same holds for a 32 kHz source into 96 kHz that runs slow.
+4.5.3 Timeline Update
+~~~~~~~~~~~~~~~~~~~~~
+
+Each taken frame updates the timeline according to ``stage``. Below, w is the
+value of ``w_new`` in the take cycle.
+
+In EMPTY the frame starts the measurement::
+
+    line  = S << 16
+    n     = w
+    count = 0
+    g     = 0
+    stage = MEASURE
+
+In MEASURE, n = n + 1 and count = count + 1. When count reaches 64, the length
+of 64 frame periods is::
+
+    span64 = (S - line[47:16]) mod 2^32
+
+If span64 >= 2^22, the measurement restarts from this frame with
+line = S << 16 and count = 0. Otherwise the timeline starts to run::
+
+    P      = span64 << 18
+    line   = S << 16
+    g      = 0
+    dwell  = 0
+    df     = 0
+    jitter = P >> 11
+    stage  = RUN
+
+The starting jitter of 1/8 of a frame period means that a source must show
+that it is clean before it counts as clean.
+
+In RUN, n = n + 1, and the predicted stamp and the error of the frame are
+formed in the take cycle::
+
+    pred = (line + (P >> 8)) mod 2^48
+    d    = ((S << 16) - pred) mod 2^48                  signed 48 bits
+
+pred is in Q32.16. If \|d\| >= P >> 6 (four frame periods), the timeline
+restarts with line = S << 16, count = 0, g = 0 and stage = MEASURE. Otherwise,
+with A = g + 3, the timeline is updated as below. The flags slip and noisy use
+df, jitter and P as they were before this frame::
+
+    slip   = (g >= 8) and (|df| >= P >> 10)
+    noisy  = (source not clean) and (|df| < jitter >> 1)
+    line   = (pred + (d >>> A)) mod 2^48
+    P      = clamp(P + (d >>> 2g), 2^24, 2^40 - 1)
+    df     = df + ((d - df) >>> 6)
+    jitter = jitter + ((|d| - jitter) >>> 6)
+
+slip marks a biased error of a quarter frame period, and noisy marks jitter
+that is not a bias. On a slip, g = 0 and dwell = 0. Otherwise, while g < 9,
+dwell = dwell + 1. When dwell reaches 2^(g + 5) it returns to 0, and g
+advances by one if noisy is set.
+
+The gears are listed below. The phase gain is 2^-A and the period gain
+2^-(2A + 2) per frame, which is critical damping, with a natural frequency of
+2^-(A + 1) radians per frame. A jittered source reaches gear 8 after 8,160
+frames of RUN, 170 ms at 48 kHz and 185 ms at 44.1 kHz. A clean source stays
+in gear 0 or 1.
+
+===== ============ ============== =============== =====================
+g     A (line      Period shift   Frames in gear  Natural frequency
+      shift)       (d >>> 2g)                     at 48 kHz
+===== ============ ============== =============== =====================
+0     3            0              32              477 Hz
+1     4            2              64              239 Hz
+2     5            4              128             119 Hz
+3     6            6              256             60 Hz
+4     7            8              512             30 Hz
+5     8            10             1,024           15 Hz
+6     9            12             2,048           7.5 Hz
+7     10           14             4,096           3.7 Hz
+8     11           16             8,192           1.9 Hz
+9     12           18             until a slip    0.93 Hz
+===== ============ ============== =============== =====================
+
+A slip is a frequency change that the narrow gears cannot follow. A 1% step
+slips about 70 frames after it. The slip drops the timeline back to gear 0
+without a restart, so t and R stay continuous and the output loop does not
+re-acquire. In the wide gears a rate step is followed directly, and its biased
+error keeps the gear.
+
+4.5.4 Tick
+~~~~~~~~~~
+
+A tick detected in cycle k takes, in cycle k, the values S_t = ``stamp``, n,
+``line``, P, ``stage``, g, the clean flag, ``w_new``, t (as t_frame) and
+CONTROL.RATIO_OVR.
+
+The output period is measured in the same cycle. The first tick after reset
+only starts a block, so that ``block_count`` reads 1 in cycle k + 1 and
+``block_ticks`` is 0. At a later tick, if ``block_ticks`` is 15, then
+span = ``block_count`` and a new block starts in the same way. Otherwise
+``block_ticks`` is incremented.
+
+The tick then updates the loop in the steps below, in their order. The cycles
+in which the results appear are listed below. D is the re-centre distance of
+the frame started by this tick (section 6.2).
+
+================================================ ==========================
+Event                                            Cycle
+================================================ ==========================
+``stopped`` takes its new value                  k + 2
+D formed by the scheduler                        by k + 2
+D read by the estimator                          k + 35 and k + 39
+RATIO_OVR and PHASE_OVR registers read           k + 39
+R_ext and ef take their new values               k + 39
+t, ``acquired``, LOCK and ``quiet`` take theirs  k + 40
+R_ext takes the ratio of step 6 (acquisition)    k + 73
+================================================ ==========================
+
+0. Stopped source. ``stopped`` = 1 if ``stage`` is RUN and E8 >= 8 P8, with
+   E8 and P8 as in step 4, else 0. The window check of the frame started by
+   this tick treats ``stopped`` = 1 as an invalid window.
+
+1. Override. If CONTROL.RATIO_OVR is set, then
+   R = clamp(RATIO_OVR, 0x0555_5555, 0x4000_0000), R_ext = R << 16, LOCK = 0
+   and quiet = 0. If ``ovr_active`` is 0, the position is anchored::
+
+       t = ((w_new - D) mod 2^16) << 28 | PHASE_OVR[27:0]
+
+   else t = (t + R) mod 2^44. Then ``ovr_active`` = 1, and the tick ends.
+
+2. Leaving override. If ``ovr_active`` is 1, then ``ovr_active`` = 0 and
+   ``acquired`` = 0.
+
+3. Timeline not running. If ``stage`` is not RUN, then t = (t + R) mod 2^44,
+   LOCK = 0 and quiet = 0, and the tick ends.
+
+4. Measured position. The time since the predicted stamp is divided by the
+   period::
+
+       E  = ((S_t << 16) - line) mod 2^48              signed 48 bits
+       E8 = E >>> 8
+       P8 = P >> 16                                    Q16.8, 24 bits
+       u  = floor(|E8| 2^16 / P8)                      19 bits
+       u  = 2^19 - 1                                   if |E8| >= 8 P8
+       q  = ((n << 28) + (u << 12)) mod 2^44           if E8 >= 0
+       q  = ((n << 28) - (u << 12)) mod 2^44           if E8 < 0
+
+   The saturated u marks a source that has stopped. The division is the top
+   19 bits of a restoring division of \|E8\| 2^28 by P8 in 31 steps.
+
+5. Error. e is taken as a signed 44-bit value::
+
+       e = (q - ((D mod 2^16) << 28) - t) mod 2^44
+
+6. Acquisition. If ``acquired`` is 0 or \|e\| >= 2^31 (8 samples), then::
+
+       t = (q - ((D mod 2^16) << 28)) mod 2^44
+
+   and ``acquired`` = 1, LOCK = 0, quiet = 0 and ef = 0. R is then taken from
+   the periods. R = 0x4000_0000 if (span << 1) >= P8. Otherwise
+   R = clamp(floor(span 2^32 / P8), 0x0555_5555, 0x4000_0000), by the same
+   31-step division. R_ext = R << 16, and the tick ends. This keeps a format
+   change from leaving R at the old stream's value. For example, after a
+   change from 8 channels at 192 kHz to 32 channels at 48 kHz, R = 2 would
+   give T = S, and no window would be valid.
+
+7. Tracking. The ratio, the position and the filtered error are updated::
+
+       R_ext = clamp(R_ext + (e << 2), 0x0555_5555 << 16, 0x4000_0000 << 16)
+       R     = R_ext >> 16
+       t     = (t + R + (e >>> 6)) mod 2^44          with the new R
+       ef    = ef + ((e - ef) >>> 6)
+
+8. Lock, on the new ef. If \|ef\| >= 2^27 (1/2 sample), or if g < 8 and the
+   source is not clean, then LOCK = 0 and quiet = 0. Else, if
+   \|ef\| < 2^24 (1/16 sample), quiet = min(quiet + 1, 64), and LOCK = 1 when
+   quiet reaches 64. Else quiet = 0.
+
+In Q16.28 terms the gains are (Kp, Ki) = (6, 14) at every tick. The gains do
+not narrow after LOCK. The timeline removes the stamp jitter before the
+measurement, and narrower gains made LOCK toggle when it set while R was still
+off by more than 1/16 sample per 1,024 ticks. R_ext keeps the integral path
+exact down to 2^-44. With a 32-bit R, a narrow integral term such as e >>> 22
+is zero for every 0 <= e < 2^22, which can leave R up to 1.5e-5 off while t
+still tracks.
+
+The frame started by a tick latches R and t as they were before that tick's
+update (``param_ratio`` and ``param_pos`` hold them), and the update is used
+by the next frame. While CONTROL.RATIO_OVR is 1, ``param_ratio`` is
+clamp(RATIO_OVR) within 40 cycles of the setting, and LOCK is held at 0.
+Ticks closer than 80 cycles are not supported.
+
+4.5.5 Re-centre, Flush and Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A re-centre from the window check of the frame started by tick k is applied
+after that tick's update::
+
+    t = ((w_new - D) mod 2^16) << 28 | f
+
+w_new and D are those latched by that frame. f is PHASE_OVR[27:0] in override
+and t_frame[27:0] otherwise, the fraction that the frame used. Outside
+override the re-centre also sets ``acquired`` = 0, LOCK = 0 and quiet = 0. It
+does not affect the timeline.
+
+A flush clears the timeline at once (section 4.5.2). Its output-loop part sets
+``acquired`` = 0, LOCK = 0 and quiet = 0. A flush in cycles k to k + 39 of a
+tick acts after that tick's update, and any other flush at once. R and t keep
+their values until the first tick after the timeline runs again, which
+acquires t and takes R from the periods. The registers that a flush leaves
+(``line``, P, n, g, ``dwell``, df and ``jitter``) are written again before they
+are used, because EMPTY sets ``line`` and n, and the start of RUN sets P, g,
+``dwell``, df and ``jitter``.
+
+After ``rst_n`` every register holds the reset value of section 4.5.1. The
+timeline needs one frame plus 64 frame periods before its first measurement,
+1.3 ms at 48 kHz. Until then every tick takes step 3 of section 4.5.4.
+
+The R and the t of the last frame started can be read in the registers RATIO,
+FRAME_POS and FRAME_FRAC.
+
+4.5.6 Ends of the Range
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the ends of the ratio range R_ext is held by its clamp, and the
+proportional term alone follows the remaining drift. It does so with a static
+error of 64 times the drift per tick. A 192 kHz source into a 48 kHz output
+that runs 100 ppm fast drifts 0.0004 samples a frame at R = 4, which leaves e
+at about 0.026 sample. LOCK clears when the drift beyond the clamp exceeds
+1/128 sample a tick, and the loop re-acquires when it exceeds 1/8 sample a
+tick. A 32 kHz source into 96 kHz that runs slow behaves in the same way at
+R = 0x0555_5555. These figures follow from the loop equations and were not
+simulated.
+
+4.5.7 Figures
+~~~~~~~~~~~~~
+
+The figures below are printed by ``python3 -m model.quality``. Each sample of
+a source bunched by video lines is reported at the end of its line. Jitter is
+the standard deviation of t from the ideal position over the second half of a
+1.5 s run, in input samples, and R error is the largest deviation of R from
+fin/fout over the same half. The step run changes the input rate by +1% at
+0.5 s and runs to 2.0 s. The last two columns give the largest \|e\| after the
+step, in samples, and the time from the step until LOCK sets again. In every
+case LOCK set once and never cleared in the steady run, and no step run
+re-acquired.
+
+===================== ============== ========== ======== ======== =========== ===========
+Conversion            Source         First LOCK Jitter   R error  Step \|e\|   LOCK again
+===================== ============== ========== ======== ======== =========== ===========
+48 to 96 kHz +100 ppm even           0.004 s    6.3e-6   7.7e-8   0.26        0.006 s
+48 to 96 kHz +100 ppm 1080p60 lines  0.172 s    7.6e-5   4.7e-7   0.61        0.171 s
+48 to 96 kHz +100 ppm 720p60 lines   0.172 s    4.8e-4   2.7e-6   0.67        0.171 s
+44.1 to 48 kHz        even           0.006 s    6.6e-6   7.9e-8   0.47        0.015 s
+44.1 to 48 kHz        1080p60 lines  0.188 s    3.2e-5   8.1e-8   0.80        0.187 s
+44.1 to 48 kHz        720p60 lines   0.188 s    4.4e-4   4.6e-7   0.89        0.187 s
+===================== ============== ========== ======== ======== =========== ===========
+
+Note that a line beat below the timeline bandwidth cannot be told apart from a
+drifting source, and it reaches t. With 720p60 lines the beat is 0.72 Hz per
+ppm of offset from 48 kHz. An exactly locked source has no beat. In the model,
+``model.quality.track`` over 1.5 s from 48 kHz times (1 + offset) into 96 kHz
+with 720p60 lines gives the wander of t below, as the standard deviation over
+the second half of the run.
+
+========================= ======= ======= ======= =======
+Offset from 48 kHz        1 ppm   2 ppm   5 ppm   10 ppm
+========================= ======= ======= ======= =======
+Wander of t, samples rms  0.024   0.015   0.008   0.004
+========================= ======= ======= ======= =======
 
 
 5 Frame Timing and Throughput
@@ -467,15 +887,21 @@ muted frame. The same holds for a 32 kHz source into 96 kHz that runs slow.
 5.1 Frame Start and Scheduling
 ------------------------------
 
-A frame tick starts a frame if none is running. At the start the scheduler
-latches N, R, t, T and w_new and runs ceil(N/4) slots of T taps. A tick that
-finds a frame running is an overrun. OVERRUN_COUNT is incremented and
+A frame tick starts a frame if none is running. In the cycle in which the tick
+is detected the scheduler latches N, chan_present, w_new, the count of frames
+written since the last flush and CONTROL.MUTE_OFF. It also latches the R, t,
+T, s, G and p_0 that the estimator published after the previous tick (section
+4.5.4). The frame then runs ceil(N/4) slots of T taps, and the taps of slot 0
+issue from the first cycle after the tick. A tick that finds a frame running
+is an overrun. OVERRUN_COUNT is incremented and
 STATUS.OVERRUN is set, the running frame completes, and nothing else starts.
 The serializers then repeat the last complete half (Interface, section 3.1).
 
 The frame ends with its last frame buffer write, and the core then toggles
-``frame_ready`` to the audio domain. All 32 entries are written in each frame,
-those of channels N and above with 0.
+``frame_ready`` to the audio domain. All 32 entries are written in each frame.
+Channels of N and above in a slot that runs are computed and written as 0. The
+entries of slots that do not run are written as 0 in frame cycles 3 to 10,
+counting the tick detection cycle as 0.
 
 5.2 Budget
 ----------
@@ -500,11 +926,16 @@ before the serializers select the next half, one audio clock period (4.7 core
 cycles) before the next frame starts. That adds up to 22.7 cycles, rounded up
 to 24.
 
-At 96 kHz the budget is 1,173 cycles. A 32-channel frame takes 8 slots x 128
-taps = 1,024 cycles plus at most 16 of fill, 1,040 in all, which leaves 133
-cycles (11%) of margin. FRAME_CYCLES and the testbench figure ``frame_cycles``
-count from the detection of the tick to the last frame buffer write of the
-frame. The sign-off limit on that figure is 1,197.
+FRAME_CYCLES and the testbench figure ``frame_cycles`` count the tick
+detection cycle as 0 and end at the cycle in which the last frame buffer write
+is presented. A frame of m running slots gives exactly::
+
+    frame cycles = m x T + 16
+
+and a frame in which no slot runs gives 11. At 96 kHz the budget is 1,173
+cycles. A 32-channel frame takes 8 slots x 128 taps = 1,024 cycles plus 16,
+1,040 in all, which leaves 133 cycles (11%) of margin. The sign-off limit on
+the figure is 1,197.
 
 5.3 Operating Points
 --------------------
@@ -542,14 +973,18 @@ A channel's frame buffer entry is its computed y only if all of the
 conditions below hold. Otherwise the entry is written as 0.
 
 - The channel is below N.
-- CONTROL.COEF_VALID is 1.
+- CONTROL.COEF_VALID was 1 at the start of the frame and is still 1 when the
+  entry is written.
+- MBIST is not running (section 15.3).
 - chan_present[ch] is 1 (Interface, section 2.7).
 - At least T + D input frames have been written since the last flush.
 - The frame's window is valid (section 6.2).
 - The channel's slot fitted the budget (section 5.2).
 
-CONTROL.MUTE_OFF = 1 is for test and overrides all conditions except the
-first.
+CONTROL.MUTE_OFF = 1, as latched at the start of the frame, is for test and
+overrides all conditions except the first. If COEF_VALID falls in mid-frame,
+every entry written after that is muted, while the generator's reads and its
+coefficient source follow the bit at once (section 15.3).
 
 6.2 Window Check and Re-centring
 --------------------------------
@@ -563,29 +998,26 @@ the distance taken as (w_new - n0) mod 2^16, the window is valid if::
 
     L <= (w_new - n0) mod 2^16 <= S - T - L
 
-The window is also invalid when the source has stopped, that is when P has
-been set and the tick comes more than L input periods after the newest
-completed input frame::
+The window is also invalid when the estimator reports a stopped source,
+that is when its timeline runs and the tick comes 8 or more input periods
+after the predicted stamp of the newest frame (section 4.5.4, step 0). This
+holds in tracking and in override. Without this rule a stopped source would
+not be muted, because the rate loop re-acquires and keeps the position D
+samples behind the last sample written. The limit of 8 input periods lies well
+beyond the gaps of HDMI blanking at all input rates.
 
-    S_t - S_in > L * (P >> 8)
-
-Without this rule a stopped source would not be muted, because the rate loop
-re-acquires and keeps the position D samples behind the last sample written.
-The limit of 8 input periods lies well beyond the gaps of HDMI blanking at
-all input rates.
-
-If the window is not valid the whole frame is muted, STATUS.RECENTRE is set and the
-estimator re-centres the position for the next frame::
-
-    t = ((w_new - D) << 28) | fraction
-
-The fraction is that of t in tracking mode and PHASE_OVR[27:0] in override. A
-re-centre replaces the estimator's update at that tick and clears the acquired
-state.
+If the window is not valid the whole frame is muted, STATUS.RECENTRE is set
+and the estimator re-centres the position after its update at that tick, as
+given in section 4.5.5. Outside override the re-centre also clears the
+acquired state.
 
 The re-centre distance is the middle of the valid range::
 
-    D = (L + (S - T - L)) / 2 = (S - T) / 2
+    D = floor((L + (S - T - L)) / 2) = floor((S - T) / 2)
+
+The scheduler forms D from the N and T latched at the frame start, and it is
+negative when T exceeds S. The check and the count of written frames use the
+same D.
 
 so that the position can move D - L samples either way before the check fails
 again. As a worked example, 48 kHz to 96 kHz with 32 channels has S = 256 and
@@ -597,10 +1029,12 @@ only, and re-centring on it would leave no margin.
 
 The window check covers a stopped source, a packet-path reset and a ratio out
 of range. Note that when T exceeds S - 2L no window is valid and all frames
-are muted. That is the case for a ratio carried over from an earlier stream
-whose ring was longer. R is not updated while each frame re-centres, and this
-state lasts until R is changed by the ratio override or by ``rst_n``. At all
-admitted operating points of section 5.3, T is at most S/2.
+are muted. That would be the case for a ratio carried over from an earlier
+stream whose ring was longer. A format change flushes the history, and the
+first tick after the timeline runs again takes R from the measured periods
+(section 4.5.4, step 6), which ends the case in tracking mode. Under ratio
+override it lasts until RATIO_OVR is changed. At all admitted operating points
+of section 5.3, T is at most S/2.
 
 
 7 Clocks
@@ -639,14 +1073,15 @@ Crossing                     Direction            Scheme
 ============================ ==================== ===============================================
 character FIFO               pkt_clk to clk_core  8 entries of 10 bits, Gray pointers, 2-flop
                                                   pointer synchronizers in both directions
-frame tick                   aud_clk to clk_core  toggle at each audio frame start, 2-flop
+frame tick                   aud_clk to clk_core  toggle as bit 0 of slot 0 is launched, 2-flop
                                                   synchronizer and edge detect
-frame ready                  clk_core to aud_clk  toggle at each completed frame, 2-flop
-                                                  synchronizer, qualifies the frame buffer half
-frame buffer half            clk_core to aud_clk  read only after its ``frame_ready`` toggle
-                                                  has been synchronized
-OUT_CFG                      clk_core to aud_clk  static, taken only while the output path is
-                                                  in reset
+frame ready                  clk_core to aud_clk  the core's write half, which toggles at each
+                                                  completed frame, 2-flop synchronizer
+frame buffer half            clk_core to aud_clk  the complement of the synchronized write
+                                                  half, taken at each audio frame start
+OUT_CFG                      clk_core to aud_clk  static, loaded on every ``aud_clk`` edge
+                                                  while the output path is in reset and on
+                                                  the first edge after the release
 SPI inputs, ``mbist_en``     pin to clk_core      2-flop synchronizer, oversampled
 resets                       all                  asynchronous assert, release through a
                                                   2-flop ``reset_sync`` in each domain
@@ -667,7 +1102,9 @@ level at release. The release therefore makes no tick.
 The frame buffer half written by the core is stable from its ``frame_ready``
 toggle until it is written again, at least one output frame later. The audio
 side reads it only after the toggle has passed the synchronizer, and its
-data paths need no synchronizer.
+data paths need no synchronizer. Each of the 64 entries has its own clock
+gate. Read port j serves entries 8j to 8j + 7 in TDM8 and entries 2j and
+2j + 1 in I2S.
 
 
 9 Resets
@@ -679,9 +1116,12 @@ data paths need no synchronizer.
 The reset pin ``rst_n`` asserts asynchronously everywhere and is released
 through a ``reset_sync`` in each domain. Two register bits reset one path
 each, and are held while they are 1. MBIST is not a reset. In test mode each
-asynchronous reset is the ``rst_n`` pin, through a bypass in ``reset_sync``,
-and the register-driven resets are gated off. No shifted value can reset a
-domain.
+asynchronous reset is the ``rst_n`` pin, through a bypass in ``reset_sync``
+made of one ``sg13g2_mux2_1`` cell. CONTROL.PKT_RESET and CONTROL.OUT_RESET
+are gated off by ``test_mode`` before their ``reset_sync``, so no shifted value
+can reset a domain. The core's registered copy of the output-path reset
+resets to 1, which holds the tick edge detector through the release of
+``rst_n``.
 
 No port accepts a transfer while the logic behind it is in reset. The port
 behaviour in each reset and the first access after it are given in the
@@ -705,17 +1145,20 @@ listed below.
      - all domains and registers, both frame buffer halves (to zero)
      - all outputs are 0, characters and SPI transactions are ignored, a
        frame in progress is abandoned
-     - registers hold their reset values, all channels are muted until T + D
-       input frames are written, the history contents are kept but unused
+     - registers hold their reset values and STATUS reads 0, the receiver
+       flushes without setting STATUS.FORMAT, N reads 0 until the first audio
+       packet, all channels are muted until T + D input frames are written,
+       the history contents are kept but unused
    * - CONTROL.PKT_RESET
      - ``pkt_clk`` domain, FIFO read side, ``pkt_assembler``,
        ``depacketizer`` and its write queues
      - no character enters the FIFO, a partial packet and a partial input
-       frame are discarded without a count, no new samples are written,
-       frames and outputs continue on the history already written and follow
-       section 6
+       frame are discarded without a count, no new samples are written, N
+       reads 0, so frames continue and every entry is written as 0
      - counts as a format change, so the history is flushed, STATUS.FORMAT is
-       set and the rate loop re-acquires
+       set and the rate loop re-acquires. N reads 0 until the first audio
+       packet after the release. An island already running at the release is
+       ignored until ``pkt_island`` rises again.
    * - CONTROL.OUT_RESET
      - ``aud_clk`` domain, serializers, bit clock, frame buffer read side
      - ``tdm_bclk``, ``tdm_fs`` and ``tdm_sd`` are 0, no frame tick is made,
@@ -725,7 +1168,9 @@ listed below.
        completed most recently, the first tick starts the next frame
 
 The registers, the coefficient banks and the SPI port are not affected by the
-two register-driven resets, and the host can always clear them.
+two register-driven resets, and the host can always clear them. The packet
+input registers have no reset and sample the pins during every reset, so that
+an island already running at a release is recognized as running.
 
 
 10 Modes
@@ -764,15 +1209,15 @@ pads. The assignment by side is listed below.
 Side   Signals                                                    VDD     VSS     IOVDD   IOVSS
 ====== ========================================================== ======= ======= ======= =======
 West   pkt_clk, pkt_island, pkt_data[8:0]                         1       1       2       1
-East   aud_clk, tdm_bclk, tdm_fs, tdm_sd[3:0]                     1       1       4       3
+East   aud_clk, tdm_bclk, tdm_fs, tdm_sd[3:0]                     1       1       3       4
 North  spi_sck, spi_cs_n, spi_mosi, spi_miso, sts_irq, sts_lock,  2       2       2       2
        sts_bist_done, sts_bist_fail
-South  clk_core, rst_n, test_mode, scan_en, mbist_en              2       2       4       3
+South  clk_core, rst_n, test_mode, scan_en, mbist_en              2       2       3       4
 ====== ========================================================== ======= ======= ======= =======
 
-That makes 31 signal pads, 12 core supply pads and 21 I/O supply pads. The
-east side carries the most I/O supply because its five outputs switch 10 pF
-loads. The pad cells are sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for
+That makes 31 signal pads, 12 core supply pads and 21 I/O supply pads, 10
+IOVDD and 11 IOVSS. The east side, whose six TDM outputs switch 10 pF loads,
+has seven I/O supply pads, as has the south side. The pad cells are sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for
 the TDM outputs and sg13g2_IOPadOut4mA for SPI and status outputs. The
 instance names are ``u_pad_<port>`` (``u_pad_<port>_<bit>`` for a bus bit) for
 signals and ``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``,
@@ -955,8 +1400,10 @@ pad into 5 pF. That is about 40 ns against the 50 ns SCK period at 20 MHz,
 after which the host samples on the next rising edge. The earliest change is
 after two core periods and the pad delays, about 20 ns, which is the host's
 hold margin. A level on SCK must last two core periods (17.4 ns) to be seen
-for sure, which sets the minimum high and low time of SCK at 20 ns. The delay figures
-are estimates.
+for sure, which sets the minimum high and low time of SCK at 20 ns. A read
+is issued in the cycle in which the 8th header bit is detected, so D31 follows
+the same timing and appears about 35 ns plus the pad delays after the 8th SCK
+edge. The delay figures are estimates.
 
 14.4 Core Clock
 ---------------
@@ -1010,8 +1457,8 @@ The concatenation puts x in bits [63:48]. For example, P(1) is
 0x9E37_61C8_379E_C46D. The "1" word is the complement of the "0" word. Read
 data of address a is compared with the expected word in the cycle after the
 read-data register. The March repeats while ``mbist_en`` stays high.
-BIST_DONE sets at the end of the first complete pass. BIST_FAIL is sticky on
-any miscompare. Both clear at the next rising ``mbist_en`` and at ``rst_n``.
+BIST_DONE sets after the last compare of the first complete pass. BIST_FAIL
+is sticky on any miscompare. Both clear at the next rising ``mbist_en`` and at ``rst_n``.
 
 15.2 Switching the Banks
 ------------------------
@@ -1019,17 +1466,18 @@ any miscompare. Both clear at the next rising ``mbist_en`` and at ``rst_n``.
 The macro allows no functional access in the cycle before or after a change
 of ``A_BIST_EN``. When the synchronized ``mbist_en`` rises, the controller
 stops functional bank accesses (the wrappers hold the functional ``A_MEN``
-low), waits one cycle, and then sets ``A_BIST_EN`` on all twelve banks. When
-``mbist_en`` falls, the controller finishes the current operation, clears
-``A_BIST_EN`` after a cycle in which the BIST ``A_MEN`` is low, and releases
-the banks to functional use one cycle later.
+low). At the macro pins the functional ``A_MEN`` is low for at least one full
+cycle before ``A_BIST_EN`` rises on all twelve banks. When ``mbist_en`` falls,
+the controller finishes the current operation. After a cycle in which the
+BIST ``A_MEN`` is low, ``A_BIST_EN`` falls, and functional access resumes one
+cycle later.
 
 15.3 The Core during MBIST
 --------------------------
 
 While MBIST runs, the lanes, scheduler, coefficient generator, serializers and
-packet input keep running. Functional bank accesses are suppressed, and
-functional history writes are dropped. Each bank's read-data register
+packet input keep running. Functional bank accesses are suppressed. History
+writes are taken from their queues as usual and dropped at the banks. Each bank's read-data register
 captures ``A_DOUT`` in each cycle and delivers the BIST read data to whatever
 consumes it. The lanes take it as history samples and the coefficient
 generator as coefficient words.
@@ -1039,13 +1487,15 @@ generator reads the coefficient banks. With COEF_VALID = 0 and MUTE_OFF = 1 it
 issues no read and uses the read-data registers as they are, which hold BIST
 data during MBIST. With both at 0 all coefficients are 0.
 
-Frames computed during MBIST carry test data, and the mute rules of section
-6.1 decide whether it reaches the pins. A product holds the output path in
-reset during MBIST for that reason.
+Frames computed during MBIST carry test data. From the rise of the
+synchronized ``mbist_en`` until the banks are released, every frame buffer
+entry is written as 0 unless MUTE_OFF is 1, so that BIST data reach the pins
+only in test.
 
-At the end of MBIST the coefficient banks hold test data. The hardware clears
-CONTROL.COEF_VALID, sets STATUS.COEF_LOST and flushes the history as a format
-change. The output stays muted until the host has reloaded the coefficients
+At the end of MBIST the coefficient banks hold test data. One pulse at the
+end clears CONTROL.COEF_VALID, sets STATUS.COEF_LOST and flushes the history
+as a format change. A host write that sets COEF_VALID in the same cycle
+loses. The output stays muted until the host has reloaded the coefficients
 and set COEF_VALID again.
 
 

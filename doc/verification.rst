@@ -22,7 +22,8 @@ coefficients       T, s, G, p_k, mirror addressing, interpolation, gain, the
                    to 4.3)
 lanes              48-bit accumulate, rounding and saturation (Specification 4.4)
 scheduler          budget, window check and mute rules (Specification 5 and 6)
-rate               rate estimator and ratio override arithmetic (Specification 4.5)
+rate               input timeline, output loop and ratio override of the rate
+                   estimator (Specification 4.5)
 output             TDM8 and I2S bits for each bit clock (Interface 3)
 mbist              March C- sequence and the background P(a) (Specification 15.1)
 ================== ================================================================
@@ -78,12 +79,13 @@ predicted from the override values.
 Each run is selected by a plusarg, is deterministic for a given ``+seed``,
 has a watchdog, and prints ``BENCH PASS`` as its last line only when all
 checks passed. A failed check prints ``BENCH FAIL`` with the reason. The runs
-take under 40 s together in Verilator, which the sign-off command uses.
+are meant to take under 40 s together in Verilator, which the sign-off command
+uses.
 
 2.2 Runs
 --------
 
-The eleven runs and their checks are listed below. Each run also fails on
+The twelve runs and their checks are listed below. Each run also fails on
 any assertion in the RTL (section 3).
 
 .. list-table::
@@ -108,18 +110,26 @@ any assertion in the RTL (section 3).
        counts, corrected audio, and channels kept aligned by zero-filled
        samples.
    * - ``+test=stretch``
-     - 8 channels from 192 to 96 kHz (R = 2), 16 channels from 96 to 48 kHz
-       and 8 channels from 192 to 48 kHz (R = 4), with packets bunched as at
-       HDMI blanking, bit-exact under ratio override. Prints each frame
-       length under its own figure name, and each frame ends before the
-       next tick.
+     - 8 channels of layout 1 from 192 to 96 kHz (R = 2) and from 192 to
+       48 kHz (R = 4), with packets bunched as at HDMI blanking, bit-exact
+       under ratio override. Prints each frame length under its own figure
+       name (``stretch_cycles_r2``, ``stretch_cycles_r4``), and each frame
+       ends before the next tick.
+   * - ``+test=stretch16``
+     - 16 channels of 3D Audio Sample from 96 to 48 kHz (R = 2), bunched and
+       bit-exact under ratio override. Prints ``stretch_cycles_r2_16ch``, and
+       each frame ends before the next tick.
    * - ``+test=mirror``
      - Ratio-override sweep of all 32 phases with fractions up to 31/32 at
        R = 0.5 and R = 2, output samples bit-exact.
    * - ``+test=tracking``
-     - Acquisition and LOCK at fin = fout, then the input stepped by 100 ppm
-       and by 1%. LOCK clears and sets again, and RATIO comes within the
-       run's stated tolerance of fin/fout.
+     - 2 channels into I2S at 384 kHz with rate tracking. Acquisition and
+       LOCK at fin = fout, then the input stepped by 100 ppm and by 1%. LOCK
+       must clear after the 1% step and set again. While LOCK is 1, RATIO
+       must lie within 1% of fin/fout, and within 0.5% at the last locked
+       read after the step. The windows must cover the expected times. LOCK
+       sets about 0.79 ms after the start, and again about 1.5 ms (model) to
+       1.8 ms (unit run of the RTL estimator) after the 1% step.
    * - ``+test=format``
      - I2S output with a divided bit clock, a change from 8 channels at
        192 kHz to 32 channels at 48 kHz (muted and counted, never overrun),
@@ -141,8 +151,9 @@ any assertion in the RTL (section 3).
        reads 0, COEF_LOST is set and the output stays muted until the host
        reloads the coefficients.
    * - ``+test=nocoef``
-     - No coefficient load at all. ``tdm_sd`` is 0 from reset on. The same run
-       is repeated in the four-state simulator, where no output may be X.
+     - No coefficient load at all. ``tdm_sd`` is 0 from reset on. A repeat of
+       the run in the four-state simulator, where no output may be X, is
+       planned (section 4).
 
 
 3 Assertions in the RTL
@@ -151,20 +162,22 @@ any assertion in the RTL (section 3).
 The RTL carries the assertions below. They are active in all testbench runs
 on the RTL.
 
-====================== ========================= =================================================
-Module                 Assertion                 Property
-====================== ========================= =================================================
-``sram_bank``          ``read_write_apart``      a functional read and a functional write never
-                                                 meet in one cycle
-``frame_scheduler``    ``window_untouched``      no history write lands inside a window being
-                                                 read, that is within n0 - T + 1 to n0 of a
-                                                 channel of the running frame
-``frame_scheduler``    ``tick_in_frame_counted`` every frame ends before the next tick is
-                                                 detected, unless that tick is counted as an
-                                                 overrun
-``depacketizer``       queue assertions          no write queue overflows, and a write is
-                                                 acknowledged only when pending
-====================== ========================= =================================================
+====================== ========================== =================================================
+Module                 Assertion                  Property
+====================== ========================== =================================================
+``sram_bank``          ``read_write_apart``       a functional read and a functional write never
+                                                  meet in one cycle
+``frame_scheduler``    ``window_untouched``       no history write lands inside a window being
+                                                  read, that is within n0 - T + 1 to n0 of a
+                                                  channel of a running frame whose window
+                                                  passed the check, unless the history was
+                                                  flushed during the frame
+``frame_scheduler``    ``frame_ends_before_tick`` every frame ends before the next tick is
+                                                  detected, unless that tick is counted as an
+                                                  overrun
+``depacketizer``       queue assertions           no write queue overflows, and a write is
+                                                  acknowledged only when pending
+====================== ========================== =================================================
 
 
 4 Project Scripts
@@ -172,8 +185,8 @@ Module                 Assertion                 Property
 
 The targets that the sign-off command does not measure are checked by short
 scripts of the project's own, listed below. A script that cannot run fails.
-The floorplan check runs in CI. The others run in ``make signoff``, and those
-marked planned are not written yet.
+The floorplan check and the placement check run in CI. The others run in
+``make signoff``, and those marked planned are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +203,11 @@ marked planned are not written yet.
        strap directions, and Metal4, Metal5 and TopMetal1 vias at each bank.
        It fails on a deliberately broken copy of the DEF.
      - in CI
+   * - placement check (``flow/checks.tcl``)
+     - On the placed database: legal cell placement, twelve banks fixed
+       inside the core, on the manufacturing grid and apart, and no
+       unconnected supply pin.
+     - in CI
    * - scan shift simulation
      - A repeating 1100 pattern over twice the chain length through all six
        chains of the final netlist in shift mode, compared at the scan
@@ -203,7 +221,7 @@ marked planned are not written yet.
      - The MBIST run on the final netlist passes, and fails with a stuck bit
        injected into one bank.
      - planned
-   * - clock skew and insertion
+   * - clock report
      - ``clk_core`` skew at most 0.6 ns and insertion at most 3.5 ns from the
        pad, from the routed timing.
      - planned
@@ -211,6 +229,10 @@ marked planned are not written yet.
      - Virus power above the workload power and above MBIST alone, each
        lane's virus power above its workload power, and each bank enabled
        in nearly all cycles of the virus activity.
+     - planned
+   * - IR maps
+     - Maps of the static drop on both rails, before and after the hot-spot
+       work, from the virus activity.
      - planned
 
 
@@ -256,7 +278,9 @@ The points below are not covered by the runs above.
 
 - The rate loop in tracking mode is checked against tolerances on LOCK and
   RATIO, not bit-exactly, because its stamps depend on the cycle timing of
-  the crossings.
+  the crossings. The estimator was compared with the model tick by tick in a
+  unit run of 59,820 ticks while it was designed, and that run is not kept
+  as a test.
 - Operating points outside the Specification, section 5.3, among them the
   DIV settings outside the specified uses of the Interface, section 3.2, and
   ratios held at the clamp.
