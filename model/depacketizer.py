@@ -10,6 +10,11 @@ from .packets import TYPE_AUDIO_SAMPLE, TYPE_3D_AUDIO, split_subpacket
 
 CHANNEL_STATUS_BITS = 192
 MAX_3D_PACKETS = 4
+CHANNELS_PER_PACKET = 8
+
+FORMAT_LAYOUT0 = "layout 0"
+FORMAT_LAYOUT1 = "layout 1"
+FORMAT_3D = "3D"
 
 
 def history_word(subframe, block_start):
@@ -58,18 +63,19 @@ class Depacketizer:
     partial: int = 0
     filled: int = 0
     present: int = 0
-    packet_type: int = None
-    layout: int = None
-    packets_3d: int = None
+    format: str = None
+    packets_3d: int = MAX_3D_PACKETS
     frames: list = field(default_factory=list)
     status: list = field(default_factory=lambda: [ChannelStatus(), ChannelStatus()])
 
-    # 3D sample assembly
-    group_open: bool = False
-    group_lost: bool = False
-    group_count: int = 0
+    # 3D frame state
+    packet_count: int = 0
+    count_valid: bool = False
+    settling: bool = False
+    waiting_start: bool = True
     frame_open: bool = False
-    pending: dict = field(default_factory=dict)
+    open_words: list = field(default_factory=list)
+    open_present: int = 0
 
     # ------------------------------------------------------------------------
     # Flush and frame writes
@@ -78,44 +84,32 @@ class Depacketizer:
     def flush(self):
         self.frames_since_flush = 0
         self.flushes += 1
-        for status in self.status:
-            status.position = -1
 
-    def _write_frame(self, words, present, carried_lost):
+    def _write_frame(self, words, present):
         frame = InputFrame(self.write_index, self.channels, words, present)
         self.frames.append(frame)
         self.present = present
-        self.filled += carried_lost
-        for channel in (0, 1):
-            if channel < self.channels:
-                self.status[channel].take(words[channel])
         self.write_index = (self.write_index + 1) & 0xFFFF
         self.frames_since_flush += 1
         return frame
 
-    def _pair_words(self, packet, n):
-        """Words of subpacket n's two channels, or None when not carried."""
-        if not packet.hb1 >> n & 1:
-            return None, False
-        if packet.subpacket_status[n] == bch.STATUS_UNCORRECTABLE:
-            return None, True
-        first, second = split_subpacket(packet.subpacket_data[n])
-        if packet.hb2 >> n & 1:
-            first.sample = 0
-            second.sample = 0
+    def _subpacket_words(self, packet, n):
+        """Words of subpacket n's two channels and whether they were carried."""
+        carried = (packet.hb1 >> n & 1
+                   and packet.subpacket_status[n] != bch.STATUS_UNCORRECTABLE)
+        if not carried:
+            self.filled += 2
+            return 0, 0, False
         block_start = packet.hb2 >> (4 + n) & 1
+        if packet.hb2 >> n & 1:
+            return block_start << 28, block_start << 28, True
+        first, second = split_subpacket(packet.subpacket_data[n])
         return (history_word(first, block_start),
-                history_word(second, block_start)), False
+                history_word(second, block_start), True)
 
-    def _set_format(self, packet_type, layout, count):
-        changed = (packet_type != self.packet_type or layout != self.layout
-                   or count != self.packets_3d)
-        self.packet_type = packet_type
-        self.layout = layout
-        self.packets_3d = count
-        if changed:
-            self.flush()
-        return changed
+    def _take_status(self, first, second):
+        self.status[0].take(first)
+        self.status[1].take(second)
 
     # ------------------------------------------------------------------------
     # Packet entry
@@ -123,7 +117,7 @@ class Depacketizer:
 
     def packet(self, packet):
         if packet.header_status == bch.STATUS_UNCORRECTABLE:
-            if self.packet_type == TYPE_3D_AUDIO:
+            if self.format == FORMAT_3D:
                 self._lose_3d()
             return
         if packet.hb0 == TYPE_AUDIO_SAMPLE:
@@ -133,97 +127,106 @@ class Depacketizer:
 
     def _audio_sample(self, packet):
         layout = packet.hb1 >> 4 & 1
-        self._set_format(TYPE_AUDIO_SAMPLE, layout, None)
-        self.group_open = False
-        self.frame_open = False
+        audio_format = FORMAT_LAYOUT1 if layout else FORMAT_LAYOUT0
+        if self.format != audio_format:
+            self.format = audio_format
+            self.channels = 8 if layout else 2
+            self.flush()
+            self.frame_open = False
+
         if layout == 0:
-            self.channels = 2
             for n in range(4):
                 if not packet.hb1 >> n & 1:
                     continue
-                pair, lost = self._pair_words(packet, n)
-                if pair is None:
-                    self._write_frame([0, 0], 0, 2)
-                else:
-                    self._write_frame(list(pair), 0x3, 0)
+                first, second, carried = self._subpacket_words(packet, n)
+                self._take_status(first, second)
+                self._write_frame([first, second], 0x3 if carried else 0)
             return
-        self.channels = 8
+
         words = [0] * 8
         present = 0
-        lost_samples = 0
         for n in range(4):
-            pair, lost = self._pair_words(packet, n)
-            if pair is not None:
-                words[2 * n], words[2 * n + 1] = pair
+            first, second, carried = self._subpacket_words(packet, n)
+            words[2 * n], words[2 * n + 1] = first, second
+            if n == 0:
+                self._take_status(first, second)
+            if carried:
                 present |= 0x3 << (2 * n)
-            elif lost:
-                lost_samples += 2
-        self._write_frame(words, present, lost_samples)
+        self._write_frame(words, present)
 
     # ------------------------------------------------------------------------
     # 3D Audio Sample packets
     # ------------------------------------------------------------------------
 
     def _audio_3d(self, packet):
-        sample_start = packet.hb1 >> 4 & 1
-        if self.packet_type != TYPE_3D_AUDIO:
-            self._set_format(TYPE_3D_AUDIO, None, None)
-            self.group_open = False
+        if self.format != FORMAT_3D:
+            # Enter with the last packet count as a provisional P
+            self.format = FORMAT_3D
+            self.channels = CHANNELS_PER_PACKET * self.packets_3d
+            self.flush()
+            self.settling = True
+            self.count_valid = False
             self.frame_open = False
-            self.pending = {}
+            self.waiting_start = True
 
-        if sample_start:
-            if self.group_open and not self.group_lost:
-                if self.packets_3d is None:
-                    self.packets_3d = self.group_count
-                elif self.group_count != self.packets_3d:
-                    self._set_format(TYPE_3D_AUDIO, None, self.group_count)
-                self.channels = 8 * self.packets_3d
-            if self.frame_open:
-                self._complete_3d()
-            self.group_open = True
-            self.group_lost = False
-            self.group_count = 0
-            self.frame_open = True
-            self.pending = {}
-        elif not self.group_open or self.group_lost or self.group_count >= MAX_3D_PACKETS:
-            self.partial += 1
+        if packet.hb1 >> 4 & 1:
+            self._sample_start(packet)
+        elif self.waiting_start:
             return
+        elif self.packet_count == MAX_3D_PACKETS:
+            self.partial += 1
+        else:
+            group = self.packet_count
+            self.packet_count += 1
+            if self.frame_open and group < self.packets_3d:
+                self._write_group(packet, group)
+                if not self.settling and self.packet_count == self.packets_3d:
+                    self._close_3d()
 
-        j = self.group_count
-        self.group_count += 1
+    def _sample_start(self, packet):
         if self.frame_open:
-            self.pending[j] = packet
-            if self.packets_3d is not None and self.group_count == self.packets_3d:
-                self._complete_3d()
+            self._close_3d()
+
+        # The count of the sample before this one is measured here
+        changed = self.count_valid and self.packet_count != self.packets_3d
+        if self.count_valid:
+            self.settling = changed
+        if changed:
+            self.packets_3d = self.packet_count
+            self.channels = CHANNELS_PER_PACKET * self.packets_3d
+            self.flush()
+
+        self.frame_open = True
+        self.waiting_start = False
+        self.count_valid = True
+        self.packet_count = 1
+        self.open_words = [0] * (CHANNELS_PER_PACKET * MAX_3D_PACKETS)
+        self.open_present = 0
+        self._write_group(packet, 0)
+        if not self.settling and self.packets_3d == 1:
+            self._close_3d()
 
     def _lose_3d(self):
+        self.waiting_start = True
+        self.count_valid = False
         if self.frame_open:
-            self._complete_3d()
-        if self.group_open:
-            self.group_lost = True
+            self._close_3d()
 
-    def _complete_3d(self):
+    def _write_group(self, packet, group):
+        for n in range(4):
+            first, second, carried = self._subpacket_words(packet, n)
+            channel = CHANNELS_PER_PACKET * group + 2 * n
+            self.open_words[channel] = first
+            self.open_words[channel + 1] = second
+            if group == 0 and n == 0:
+                self._take_status(first, second)
+            if carried:
+                self.open_present |= 0x3 << channel
+
+    def _close_3d(self):
+        # Groups whose packets never came are written as zeros
+        missing = max(self.packets_3d - self.packet_count, 0)
+        self.filled += CHANNELS_PER_PACKET * missing
         self.frame_open = False
-        if self.packets_3d is None:
-            return
-        count = self.packets_3d
-        self.channels = 8 * count
-        words = [0] * self.channels
-        present = 0
-        lost_samples = 0
-        for j in range(count):
-            packet = self.pending.get(j)
-            if packet is None:
-                lost_samples += 8
-                continue
-            for n in range(4):
-                pair, lost = self._pair_words(packet, n)
-                base = 8 * j + 2 * n
-                if pair is not None:
-                    words[base], words[base + 1] = pair
-                    present |= 0x3 << base
-                elif lost:
-                    lost_samples += 2
-        self._write_frame(words, present, lost_samples)
-        self.pending = {}
+        count = CHANNELS_PER_PACKET * self.packets_3d
+        self._write_frame(self.open_words[:count], self.open_present)

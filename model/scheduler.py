@@ -44,6 +44,8 @@ class FrameControl:
     frames_since_flush: int = 1 << 20
     present: int = 0xFFFFFFFF
     period: int = DEFAULT_PERIOD
+    mbist: bool = False
+    source_stopped: bool = False
 
 
 @dataclass
@@ -60,7 +62,7 @@ def run_frame(memory, generator, channels, ratio, position, newest, control):
     plan = tap_plan(ratio)
     ring = history.ring_length(max(channels, 1))
     n0 = newest_of(position)
-    valid = window_valid(newest, n0, ring, plan.taps)
+    valid = window_valid(newest, n0, ring, plan.taps) and not control.source_stopped
     fitted, needed = slots_run(channels, plan.taps, control.period)
     filled = control.frames_since_flush >= plan.taps + recentre_distance(ring, plan.taps)
 
@@ -78,8 +80,8 @@ def run_frame(memory, generator, channels, ratio, position, newest, control):
                    for k in range(plan.taps)]
         y = output(samples, coefficients)
         computed[channel] = y
-        allowed = (control.coef_valid and control.present >> channel & 1
-                   and filled and valid)
+        allowed = (control.coef_valid and not control.mbist
+                   and control.present >> channel & 1 and filled and valid)
         if allowed or control.mute_off:
             entries[channel] = y
     return FrameResult(entries, valid, fitted, needed, computed)

@@ -127,7 +127,7 @@ def test_layout1_round_trip_with_absent_pair():
     for channel in range(8):
         expected = 0 if frame[channel] is None else expected_word(frame[channel])
         assert received.words[channel] == expected
-    assert depacketizer.filled == 0
+    assert depacketizer.filled == 2
 
 
 @pytest.mark.parametrize("count", [1, 2, 3, 4])
@@ -136,12 +136,17 @@ def test_3d_round_trip(count):
     frames = [[random_subframe(rng) for _ in range(8 * count)] for _ in range(4)]
     sent = [p for frame in frames for p in packets.packets_3d(frame)]
     _, depacketizer = receive(sent)
-    # The first frame closes at the next sample_start, which sets P, and the
-    # others close with their P-th packet.
-    assert [f.channels for f in depacketizer.frames] == [8 * count] * 4
-    for received, frame in zip(depacketizer.frames, frames):
-        assert received.words == [expected_word(s) for s in frame]
-        assert received.present == (1 << (8 * count)) - 1
+    # The first frame is written at the provisional P = 4. A different count
+    # flushes and opens a frame that closes only at the next sample_start.
+    received = depacketizer.frames
+    assert [f.channels for f in received] == [32] + [8 * count] * 3
+    assert received[0].words == [expected_word(s) for s in frames[0]] + [0] * (32 - 8 * count)
+    assert received[0].present == (1 << (8 * count)) - 1
+    assert depacketizer.filled == 32 - 8 * count
+    assert depacketizer.flushes == (1 if count == 4 else 2)
+    for frame, sent_frame in zip(received[1:], frames[1:]):
+        assert frame.words == [expected_word(s) for s in sent_frame]
+        assert frame.present == (1 << (8 * count)) - 1
 
 
 def test_3d_packet_count_change_flushes():
@@ -150,21 +155,105 @@ def test_3d_packet_count_change_flushes():
     for count in (2, 2, 2, 3, 3, 3, 1, 1):
         sent += packets.packets_3d([random_subframe(rng) for _ in range(8 * count)])
     _, depacketizer = receive(sent)
-    # The first three-packet sample still closes at two packets, and the
-    # change is seen at the next sample_start.
-    assert depacketizer.flushes == 3
-    assert [f.channels for f in depacketizer.frames] == [16, 16, 16, 16, 24, 24, 8, 8]
-    assert depacketizer.frames_since_flush == 2
+    # The first three-packet sample still closes at two packets, and a
+    # one-packet sample closes a three-packet frame with two zero groups.
+    assert depacketizer.flushes == 4
+    assert [f.channels for f in depacketizer.frames] == [32, 16, 16, 16, 24, 24, 24]
+    assert depacketizer.frames_since_flush == 0
+    assert depacketizer.frame_open and depacketizer.packets_3d == 1
 
 
-def test_flat_subpacket_writes_zero_samples():
+def test_flat_subpacket_keeps_only_block_start():
     rng = random.Random(12)
-    pair = (random_subframe(rng), random_subframe(rng))
-    packet = packets.audio_sample_packet([pair, None, None, None], 0, flat=1)
+    pairs = [(random_subframe(rng), random_subframe(rng)) for _ in range(4)]
+    for pair in pairs:
+        pair[0].v = pair[0].c = pair[1].u = 1
+    packet = packets.audio_sample_packet(pairs, 1, flat=0b0101, block_start=0b0011)
     _, depacketizer = receive([packet])
-    words = depacketizer.frames[0].words
-    assert [w & 0xFFFFFF for w in words] == [0, 0]
-    assert [w >> 24 for w in words] == [expected_word(s) >> 24 for s in pair]
+    frame = depacketizer.frames[0]
+    assert frame.words[0:2] == [1 << 28, 1 << 28]
+    assert frame.words[4:6] == [0, 0]
+    assert frame.words[2:4] == [expected_word(s, 1) for s in pairs[1]]
+    assert frame.words[6:8] == [expected_word(s) for s in pairs[3]]
+    assert frame.present == 0xFF
+    assert depacketizer.filled == 0
+
+
+def test_filled_counts_absent_subpackets():
+    rng = random.Random(21)
+    frames = [[random_subframe(rng) for _ in range(16)] for _ in range(3)]
+    frames[2][10] = frames[2][11] = None
+    sent = packets.layout0_packets([(random_subframe(rng), random_subframe(rng))])
+    sent += [p for frame in frames for p in packets.packets_3d(frame)]
+    _, depacketizer = receive(sent)
+    # Layout 0 sends one pair and leaves three subpackets out, which fills
+    # nothing. The 3D frames fill 16 at the provisional P and 2 for the pair.
+    assert depacketizer.frames[0].channels == 2
+    assert depacketizer.filled == 16 + 2
+    last = depacketizer.frames[-1]
+    assert last.words[10:12] == [0, 0]
+    assert last.present == 0xFFFF ^ 0x0C00
+
+
+def test_entering_3d_keeps_last_packet_count():
+    rng = random.Random(22)
+    sent = []
+    for _ in range(3):
+        sent += packets.packets_3d([random_subframe(rng) for _ in range(16)])
+    sent.append(packets.layout1_packet([random_subframe(rng) for _ in range(8)]))
+    again = [[random_subframe(rng) for _ in range(16)] for _ in range(3)]
+    for frame in again:
+        sent += packets.packets_3d(frame)
+    _, depacketizer = receive(sent)
+    # The return to 3D flushes once and runs at P = 2 at once. Its first frame
+    # closes at the next sample_start, and the last closes with its own packet.
+    assert depacketizer.flushes == 4
+    assert [f.channels for f in depacketizer.frames] == [32, 16, 16, 8, 16, 16, 16]
+    assert [f.words for f in depacketizer.frames[-3:]] == \
+        [[expected_word(s) for s in frame] for frame in again]
+    assert depacketizer.frames_since_flush == 3
+
+
+def test_entering_3d_below_measured_count():
+    rng = random.Random(23)
+    sent = []
+    for _ in range(2):
+        sent += packets.packets_3d([random_subframe(rng) for _ in range(8)])
+    frames = [[random_subframe(rng) for _ in range(24)] for _ in range(3)]
+    stray = packets.audio_3d_packet([(random_subframe(rng), random_subframe(rng))] * 4, 0)
+    sent += [packets.layout1_packet([random_subframe(rng) for _ in range(8)]), stray]
+    for frame in frames:
+        sent += packets.packets_3d(frame)
+    _, depacketizer = receive(sent)
+    # The second one-packet frame is still open at the change to layout 1 and
+    # is abandoned. Back in 3D, a packet before the first sample_start is
+    # dropped, and packets past the provisional P = 1 are ignored, uncounted.
+    assert depacketizer.partial == 0
+    assert [f.channels for f in depacketizer.frames] == [32, 8, 8, 24, 24]
+    assert depacketizer.frames[2].words == [expected_word(s) for s in frames[0][:8]]
+    assert depacketizer.frames[3].words == [expected_word(s) for s in frames[1]]
+    assert depacketizer.flushes == 5 and depacketizer.frames_since_flush == 2
+
+
+def test_channel_status_carries_on_through_a_flush():
+    rng = random.Random(24)
+    status = [rng.getrandbits(1) for _ in range(192)]
+    stereo = [(Subframe(n, c=status[n]), Subframe(n, c=status[n])) for n in range(100)]
+    _, depacketizer = receive(packets.layout0_packets(stereo, [n == 0 for n in range(100)]))
+    assert depacketizer.status[0].position == 100
+    eight = []
+    for n in range(100, 192):
+        frame = [random_subframe(rng) for _ in range(8)]
+        frame[0].c = frame[1].c = status[n]
+        eight.append(packets.layout1_packet(frame))
+    assembler = PacketAssembler()
+    stream = packets.island_stream([eight[i:i + 3] for i in range(0, len(eight), 3)])
+    for packet in assembler.run(stream):
+        depacketizer.packet(packet)
+    block = sum(bit << i for i, bit in enumerate(status))
+    assert depacketizer.flushes == 2
+    assert depacketizer.status[0].block == depacketizer.status[1].block == block
+    assert depacketizer.status[0].position == -1
 
 
 def corrupt(stream, packet_number, block, positions):
@@ -215,14 +304,15 @@ def test_lost_3d_packet_fills_frame_and_waits_for_start():
     stream = packets.island_stream([sent])
     stream = corrupt(stream, 7, 0, [1, 9])
     _, depacketizer = receive(None, stream)
-    # Frame 2 loses its second packet and closes, and its third is dropped.
+    # Frame 2 loses its second packet and closes, and its third is dropped
+    # without a count. Frame 0 was written at the provisional P = 4.
     assert len(depacketizer.frames) == 4
     lost = depacketizer.frames[2]
     assert lost.present == 0x0000FF
     assert lost.words[:8] == [expected_word(s) for s in frames[2][:8]]
     assert lost.words[8:] == [0] * 16
-    assert depacketizer.partial == 1
-    assert depacketizer.filled == 16
+    assert depacketizer.partial == 0
+    assert depacketizer.filled == 8 + 16
     assert depacketizer.frames[3].words == [expected_word(s) for s in frames[3]]
 
 
@@ -435,6 +525,16 @@ def test_frame_from_history():
     forced = run_frame(memory, GENERATOR, channels, ratio, position, 205,
                        FrameControl(coef_valid=True, mute_off=True, present=0))
     assert forced.entries[:8] == result.computed[:8]
+
+    testing = run_frame(memory, GENERATOR, channels, ratio, position, 299,
+                        FrameControl(present=0xFF, mbist=True))
+    assert testing.window_ok and testing.entries == [0] * 32
+    testing = run_frame(memory, GENERATOR, channels, ratio, position, 299,
+                        FrameControl(present=0xFF, mbist=True, mute_off=True))
+    assert testing.entries[:8] == result.computed[:8]
+    stopped = run_frame(memory, GENERATOR, channels, ratio, position, 299,
+                        FrameControl(present=0xFF, source_stopped=True))
+    assert not stopped.window_ok and stopped.entries == [0] * 32
 
 
 # ----------------------------------------------------------------------------
