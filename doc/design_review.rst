@@ -189,3 +189,128 @@ A covering check marked planned does not exist yet.
        the history, and audio returns only after the host reloads the
        coefficients (section 15.3).
      - ``+test=mbist``, audio after MBIST without a reset.
+
+1.1 Rate Estimator Change
+-------------------------
+
+The rate estimator of section 4.5 was later rebuilt around a smoothed input
+timeline with gears, a ratio with 16 extra fraction bits, a ratio taken from
+the measured periods at each acquisition, a lock rule on the filtered error
+and a stopped-source rule. Each frame uses the t and R formed at the tick
+before. The change was reviewed under the same rules. Cases that need many
+ticks were worked by evaluating the equations of section 4.5 tick by tick,
+with each sample of a bunched source stamped at the end of its video line as
+in section 4.5.7. Register widths, the ranges of both divisions, the ends of
+the ratio range, the format change between 8 channels at 192 kHz and 32
+channels at 48 kHz, a packet-path reset and an MBIST run in mid-stream, the
+override and a 1% step in gear 8 or 9 gave no fault beyond those listed
+below. None of the fixes is made yet, and the covering checks are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A source stops with 32 channels at 48 kHz into 96 kHz (S = 256,
+       T = 128, D = 64). E is a stamp difference modulo 2^32 cycles, so
+       2^31 cycles (18.67 s) after the last predicted stamp it turns
+       negative and ``stopped`` clears. u stays saturated, q = n - 8, and
+       the loop re-acquires every 20 ticks at distances of 64 to 72, all
+       valid. Evaluated over 20 s, every frame from 18.77 s on is unmuted,
+       a 4.8 kHz buzz from stale history for 18.7 s in every 37.3 s.
+     - high
+     - Proposed. ``stopped`` is formed from a count of cycles since the last
+       taken frame, which saturates and is compared with 8 P8. It then
+       stays set until a frame is taken.
+     - A 40 s stop in the model, and ``+test=stop`` with ``stamp`` forced
+       to 2^31 cycles after the last frame, planned.
+   * - E2
+     - The same stream pauses for 10 ms, sends 20 frames and stops. The
+       first frame after the pause has \|d\| >= 4 periods and restarts the
+       timeline, which then holds 20 of the 64 frames it needs and stays in
+       MEASURE, where ``stopped`` is never formed. No flush occurs, and more
+       than T + D frames have been written. t advances by R = 0.5 a tick,
+       the distance falls from 64 to 8 and the frame is re-centred.
+       8,516 of the next 8,590 frames are unmuted, an 835 Hz buzz from 57
+       stale samples for as long as the source is silent.
+     - high
+     - Proposed. The count of E1 is applied in MEASURE as well as in RUN,
+       with the P of the last run, which a restart keeps. After a flush the
+       count of written frames mutes these frames anyway.
+     - ``+test=stop`` with a burst of 20 frames between two stops, planned.
+   * - E3
+     - 2 channels at 192 kHz into 48 kHz over 1080p24, whose line of
+       37.04 us (4,259 cycles) holds 7.1 input periods. RUN starts from
+       the stamp of one frame. If that frame is the last of its line, the
+       next one is stamped a line later and d = +5.7 periods. If it is the
+       first, the rest of the line follows about 37 cycles apart and d
+       reaches -4.2 periods at the sixth frame. Both exceed the restart
+       limit of 4 periods. In 20 of 40 start phases the timeline restarts
+       about 2,840 times a second, LOCK never sets, and the timeline runs
+       at 5% of ticks, which leaves E2 open. With 720p50 lines (5.1
+       periods) 8 of 40 phases restart once.
+     - high
+     - Proposed. The restart limit is raised to 16 periods
+       (\|d\| >= P >> 4). Evaluated with it, no start phase restarts at
+       720p50 or 1080p24 with 192 kHz, and the 1% step at 720p60 still
+       slips with the same largest error of 0.63 sample.
+     - The model's quality run with 192 kHz sources on 720p50 and 1080p24
+       lines, and ``+test=workload`` with 192 kHz bunched at 1080p24,
+       planned.
+   * - E4
+     - The loop target is the D of each frame, which follows the parity of
+       T. At exactly 2:1 (16 channels from 96 to 48 kHz, or 8 channels
+       from 192 to 96 kHz) R sits on 0x2000_0000, and T toggles between 256
+       and 257 with the last bits of the integrator. D toggles by one
+       sample, e steps by one sample, and t slews over about 128 ticks.
+       With 1080p60 lines at 0 ppm, over the second half of a 1 s run, T
+       changes 2 and 21 times and t jitters by 0.47 and 0.51 sample rms,
+       against 0.012 with a fixed target. An acquisition also uses the D
+       of the frame that ran the old R. Leaving override with
+       RATIO_OVR = 2 on 8 channels from 192 to 48 kHz sets t = q - 384,
+       the next frame runs T = 512 with D = 256, and the next tick sees
+       e = 132 and re-acquires. The unmuted output skips 128 input
+       samples one frame after the leaving jump.
+     - medium
+     - Proposed. The estimator forms its own target
+       floor((S - T(R)) / 2) from the R set at each acquisition and keeps
+       it while tracking. The window check keeps the D of each frame.
+     - The model's quality run at 0 ppm for both 2:1 conversions, and
+       ``+test=override`` leaving at a ratio other than the measured one,
+       planned.
+   * - E5
+     - The t formed at tick k is used by the frame of tick k + 1, but an
+       acquisition sets t = q - D, the target of the frame of tick k. The
+       first tracking tick therefore sees e = R, which is 4 samples at
+       R = 4. First LOCK with an even source comes at 9.5 ms for 8
+       channels from 192 to 48 kHz and at 17.8 ms for 16 channels from 96
+       to 48 kHz, against 2.1 ms and 2.9 ms with the step added.
+     - low
+     - Proposed. The acquisition sets t = q - D + R with the new R.
+     - The first-LOCK figures of the model's quality run at R = 2 and
+       R = 4, planned.
+   * - E6
+     - ``count`` is 6 bits wide and holds 0 to 63, so it never reaches the
+       64 that ends MEASURE. Built as tabulated, the timeline never runs.
+     - low
+     - Proposed. ``count`` is 7 bits wide.
+     - A check that STATUS.LOCK sets in ``+test=workload``, planned.
+   * - E7
+     - 8 channels at 48 kHz, with the output changed from 96 to 48 kHz by
+       OUT_CFG.DIV under a 10 us output-path reset. ``span`` still holds
+       16 periods at 96 kHz, and the block that contains the reset mixes
+       both rates. e grows by 0.5 sample a tick, the loop re-acquires 18
+       ticks after the release with a span of 29,899 (R = 0.78), and only
+       71 ticks after it with 38,333 (R = 1.000). For 1.5 ms the unmuted
+       output runs at a wrong ratio with two position jumps.
+     - low
+     - Proposed. The release of the output-path reset starts a new block
+       and clears ``acquired``. Frames stay muted and the loop does not
+       acquire until that block is complete, 16 ticks later.
+     - ``+test=resets`` with a change of OUT_CFG.DIV under the output-path
+       reset, planned.
