@@ -131,6 +131,7 @@ module crowley_core #(
     depacketizer u_depacketizer (
         .clk                   (clk_core),
         .rx_rst_n              (rst_rx_n),
+        .test_mode             (test_mode),
         .fifo_valid            (fifo_valid),
         .fifo_char             (fifo_char),
         .fifo_pop              (fifo_pop),
@@ -176,6 +177,7 @@ module crowley_core #(
     spi_slave u_spi_slave (
         .clk         (clk_core),
         .rst_n       (rst_core_n),
+        .test_mode   (test_mode),
         .spi_sck     (spi_sck),
         .spi_cs_n    (spi_cs_n),
         .spi_mosi    (spi_mosi),
@@ -213,6 +215,7 @@ module crowley_core #(
     reg_file u_reg_file (
         .clk                   (clk_core),
         .rst_n                 (rst_core_n),
+        .test_mode             (test_mode),
         .reg_rd                (reg_rd),
         .reg_rd_done           (reg_rd_done),
         .reg_wr                (reg_wr),
@@ -356,6 +359,7 @@ module crowley_core #(
     ) u_frame_scheduler (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
+        .test_mode        (test_mode),
         .tick             (tick),
         .chan_count       (chan_count),
         .chan_present     (chan_present),
@@ -364,6 +368,7 @@ module crowley_core #(
         .flush            (flush),
         .coef_valid       (ctrl_coef_valid),
         .mute_off         (ctrl_mute_off),
+        .bist_active      (bist_hold),
         .param_pos        (param_pos),
         .param_ratio      (param_ratio),
         .param_step       (param_step),
@@ -425,6 +430,7 @@ module crowley_core #(
     ) u_mbist_controller (
         .clk            (clk_core),
         .rst_n          (rst_core_n),
+        .test_mode      (test_mode),
         .mbist_en       (mbist_en),
         .pattern_select (ctrl_bist_pattern),
         .rd_data        (bank_rd_data),
@@ -482,6 +488,7 @@ module crowley_core #(
     coef_loader u_coef_loader (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .test_mode  (test_mode),
         .coef_wr    (coef_wr),
         .coef_index (coef_index),
         .coef_point (coef_point),
@@ -536,6 +543,7 @@ module crowley_core #(
     coef_generator u_coef_generator (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .test_mode  (test_mode),
         .start      (start_pos),
         .step       (step),
         .gain       (gain),
@@ -566,6 +574,7 @@ module crowley_core #(
         mac_lane u_lane (
             .clk        (clk_core),
             .rst_n      (rst_core_n),
+            .test_mode  (test_mode),
             .samples    (lane_samples),
             .upper      (lane_upper),
             .coef       (coef),
@@ -632,6 +641,7 @@ module crowley_core #(
         ) u_serializer (
             .clk       (clk_aud),
             .rst_n     (rst_aud_n),
+            .test_mode (test_mode),
             .bit_en    (bit_en),
             .mode_i2s  (mode_i2s),
             .frame_bit (frame_bit),

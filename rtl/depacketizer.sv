@@ -6,6 +6,7 @@
 module depacketizer (
     input  logic           clk,
     input  logic           rx_rst_n,
+    input  logic           test_mode,
     input  logic           fifo_valid,
     input  logic [9:0]     fifo_char,
     output logic           fifo_pop,
@@ -41,10 +42,12 @@ module depacketizer (
     logic [55:0] sub_data;
     logic        sub_ok;
     logic        assembler_overflow;
+    logic        assembler_stray;
 
     pkt_assembler u_assembler (
         .clk               (clk),
         .rst_n             (rx_rst_n),
+        .test_mode         (test_mode),
         .fifo_valid        (fifo_valid),
         .fifo_char         (fifo_char),
         .fifo_pop          (fifo_pop),
@@ -57,7 +60,8 @@ module depacketizer (
         .sub_ok            (sub_ok),
         .corrected_inc     (bch_corrected_inc),
         .uncorrectable_inc (bch_uncorrectable_inc),
-        .overflow          (assembler_overflow)
+        .overflow          (assembler_overflow),
+        .stray_inc         (assembler_stray)
     );
 
     // ------------------------------------------------------------------------
@@ -138,10 +142,25 @@ module depacketizer (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (enqueue[k]) begin
-                queue_entry[k][queue_tail[k]] <= {write_addr, write_index[0], enqueue_word[k]};
+        for (genvar slot = 0; slot < 4; slot++) begin : g_entry
+            logic        load;
+            logic        entry_clk;
+            logic [38:0] stored;
+
+            assign load = enqueue[k] && (queue_tail[k] == 2'(slot));
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                stored <= {write_addr, write_index[0], enqueue_word[k]};
             end
+
+            assign queue_entry[k][slot] = stored;
         end
 
         assign queue_full[k] = queue_count[k][2];
@@ -272,7 +291,6 @@ module depacketizer (
             complete_after <= 1'b0;
             sub_index      <= 2'd0;
             write_group    <= 2'd0;
-            write_index    <= 16'd0;
             frame_packets  <= 3'd4;
             packet_count   <= 3'd0;
             count_valid    <= 1'b0;
@@ -282,7 +300,6 @@ module depacketizer (
             fill_group     <= 2'd0;
             fill_release   <= 1'b0;
             present_work   <= 32'd0;
-            chan_present   <= 32'd0;
             packet_release <= 1'b0;
             flush_now      <= 1'b0;
             extra_packet   <= 1'b0;
@@ -316,8 +333,6 @@ module depacketizer (
                             end else begin
                                 if (format == FORMAT_3D && frame_open) begin
                                     frame_open   <= 1'b0;
-                                    write_index  <= write_index + 16'd1;
-                                    chan_present <= present_work;
                                     present_work <= 32'd0;
                                 end
                                 packet_release <= 1'b1;
@@ -359,10 +374,6 @@ module depacketizer (
                                     fill_release <= 1'b0;
                                     state        <= STATE_FILL;
                                 end else begin
-                                    if (frame_open) begin
-                                        write_index  <= write_index + 16'd1;
-                                        chan_present <= present_work;
-                                    end
                                     present_work <= 32'd0;
                                     settling <= start_settling;
                                     if (count_valid && packet_count != frame_packets) begin
@@ -406,12 +417,7 @@ module depacketizer (
                 // One subpacket a cycle, held while either bank is full
                 STATE_SUB: begin
                     if (beat_ready) begin
-                        if (beat_layout0) begin
-                            if (beat_present[sub_index]) begin
-                                write_index  <= write_index + 16'd1;
-                                chan_present <= {30'd0, beat_carried, beat_carried};
-                            end
-                        end else begin
+                        if (!beat_layout0) begin
                             present_work[{write_group, sub_index, 1'b0}] <= beat_carried;
                             present_work[{write_group, sub_index, 1'b1}] <= beat_carried;
                         end
@@ -425,8 +431,6 @@ module depacketizer (
                 STATE_FINISH: begin
                     if (complete_after) begin
                         frame_open   <= 1'b0;
-                        write_index  <= write_index + 16'd1;
-                        chan_present <= present_work;
                         present_work <= 32'd0;
                     end
                     packet_release <= 1'b1;
@@ -439,8 +443,6 @@ module depacketizer (
                     if (fill_ready) begin
                         fill_group <= fill_group + 2'd1;
                         if ({1'b0, fill_group} + 3'd1 == frame_packets) begin
-                            write_index    <= write_index + 16'd1;
-                            chan_present   <= present_work;
                             present_work   <= 32'd0;
                             packet_release <= fill_release;
                             state          <= STATE_IDLE;
@@ -456,6 +458,55 @@ module depacketizer (
     assign address_group = state == STATE_FILL ? fill_group : write_group;
 
     // ------------------------------------------------------------------------
+    // Write index
+    // ------------------------------------------------------------------------
+
+    // The index advances by one as each frame closes, in the cases below
+    logic index_advance;
+    logic index_clk;
+
+    always_comb begin
+        case (state)
+            STATE_IDLE: begin
+                index_advance = packet_valid && !packet_release
+                             && format == FORMAT_3D && frame_open && !(packet_count < frame_packets)
+                             && (!header_ok || (header_type == TYPE_AUDIO_3D && header_layout));
+            end
+            STATE_SUB: begin
+                index_advance = beat_ready && beat_layout0 && beat_present[sub_index];
+            end
+            STATE_FINISH: begin
+                index_advance = complete_after;
+            end
+            default: begin
+                index_advance = fill_ready && ({1'b0, fill_group} + 3'd1 == frame_packets);
+            end
+        endcase
+    end
+
+    clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (index_advance || !rx_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (index_clk)
+    );
+
+    // chan_present is latched as each frame closes, with the index
+    always_ff @(posedge index_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            write_index  <= 16'd0;
+            chan_present <= 32'd0;
+        end else begin
+            write_index <= write_index + 16'd1;
+            if (state == STATE_SUB) begin
+                chan_present <= {30'd0, beat_carried, beat_carried};
+            end else begin
+                chan_present <= present_work;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Frame completion
     // ------------------------------------------------------------------------
 
@@ -466,15 +517,28 @@ module depacketizer (
 
     assign frame_pending = w_new + 16'd1 != write_index;
 
+    logic newest_clk;
+
     always_ff @(posedge clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            w_new      <= 16'hFFFF;
             frame_done <= 1'b0;
         end else begin
             frame_done <= queues_empty && frame_pending;
-            if (queues_empty && frame_pending) begin
-                w_new <= w_new + 16'd1;
-            end
+        end
+    end
+
+    clock_gate u_newest_gate (
+        .clk         (clk),
+        .enable      ((queues_empty && frame_pending) || !rx_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (newest_clk)
+    );
+
+    always_ff @(posedge newest_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            w_new <= 16'hFFFF;
+        end else begin
+            w_new <= w_new + 16'd1;
         end
     end
 
@@ -506,6 +570,10 @@ module depacketizer (
         logic         status_write;
         logic         status_c;
         logic         status_b;
+        logic         shift_load;
+        logic         block_load;
+        logic         shift_clk;
+        logic         block_clk;
         logic         collecting;
         logic [7:0]   status_count;
         logic [190:0] status_shift;
@@ -514,24 +582,48 @@ module depacketizer (
         assign status_write = enqueue[x] && address_group == 2'd0;
         assign status_c     = enqueue_word[x][26];
         assign status_b     = enqueue_word[x][28];
+        assign shift_load   = status_write && (status_b || collecting);
+        assign block_load   = shift_load && !status_b && status_count == 8'd191;
 
-        always_ff @(posedge clk or negedge rx_rst_n) begin
+        // Clock gates also open while the reset is asserted, so that a simulator
+        // applies the reset values behind them even when the reset starts low.
+        clock_gate u_shift_gate (
+            .clk         (clk),
+            .enable      (shift_load || !rx_rst_n),
+            .test_enable (test_mode),
+            .gated_clk   (shift_clk)
+        );
+
+        clock_gate u_block_gate (
+            .clk         (clk),
+            .enable      (block_load || !rx_rst_n),
+            .test_enable (test_mode),
+            .gated_clk   (block_clk)
+        );
+
+        always_ff @(posedge shift_clk or negedge rx_rst_n) begin
             if (!rx_rst_n) begin
                 collecting   <= 1'b0;
                 status_count <= 8'd0;
                 status_shift <= 191'd0;
-                status_block <= 192'd0;
-            end else if (status_write && (status_b || collecting)) begin
+            end else begin
                 status_shift <= {status_c, status_shift[190:1]};
                 if (status_b) begin
                     collecting   <= 1'b1;
                     status_count <= 8'd1;
                 end else if (status_count == 8'd191) begin
-                    collecting   <= 1'b0;
-                    status_block <= {status_c, status_shift};
+                    collecting <= 1'b0;
                 end else begin
                     status_count <= status_count + 8'd1;
                 end
+            end
+        end
+
+        always_ff @(posedge block_clk or negedge rx_rst_n) begin
+            if (!rx_rst_n) begin
+                status_block <= 192'd0;
+            end else begin
+                status_block <= {status_c, status_shift};
             end
         end
     end
@@ -546,20 +638,27 @@ module depacketizer (
     // Several events can land in one cycle, so they wait in small counters
     // and leave one a cycle.
     logic [7:0] filled_pending;
-    logic [2:0] partial_pending;
-    logic [2:0] partial_add;
+    logic [3:0] partial_pending;
+    logic [3:0] partial_add;
 
-    assign partial_add = {2'd0, capture_partial} + {2'd0, assembler_overflow} + {2'd0, extra_packet};
+    assign partial_add = {3'd0, capture_partial} + {3'd0, assembler_overflow} + {3'd0, assembler_stray}
+                       + {3'd0, extra_packet};
     assign filled_inc  = filled_pending != 8'd0;
-    assign partial_inc = partial_pending != 3'd0;
+    assign partial_inc = partial_pending != 4'd0;
+
+    // Filled samples are counted a cycle late, which keeps the subpacket
+    // decode off the counter's carry chain.
+    logic [3:0] fill_add_q;
 
     always_ff @(posedge clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
+            fill_add_q      <= 4'd0;
             filled_pending  <= 8'd0;
-            partial_pending <= 3'd0;
+            partial_pending <= 4'd0;
         end else begin
-            filled_pending  <= filled_pending + {4'd0, fill_add} - {7'd0, filled_inc};
-            partial_pending <= partial_pending + partial_add - {2'd0, partial_inc};
+            fill_add_q      <= fill_add;
+            filled_pending  <= filled_pending + {4'd0, fill_add_q} - {7'd0, filled_inc};
+            partial_pending <= partial_pending + partial_add - {3'd0, partial_inc};
         end
     end
 

@@ -53,9 +53,11 @@ module frame_buffer #(
                         && (wr_entry[e % LANES] == 5'(e))
                         && (write_half == 1'(h));
 
+            // Clock gates also open while the reset is asserted, so that a simulator
+            // applies the reset values behind them even when the reset starts low.
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (write),
+                .enable      (write || !rst_n),
                 .test_enable (test_mode),
                 .gated_clk   (entry_clk)
             );

@@ -8,6 +8,7 @@ module frame_scheduler #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_mode,
 
     // Frame tick
     input  logic                  tick,
@@ -22,6 +23,7 @@ module frame_scheduler #(
     // Control
     input  logic                  coef_valid,
     input  logic                  mute_off,
+    input  logic                  bist_active,
 
     // Frame parameters from the rate estimator
     input  logic [43:0]           param_pos,
@@ -109,17 +111,32 @@ module frame_scheduler #(
     logic        tick_seen;
     logic [10:0] written;
 
+    logic period_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            tick_seen <= 1'b0;
+        end else if (tick) begin
+            tick_seen <= 1'b1;
+        end
+    end
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_period_gate (
+        .clk         (clk),
+        .enable      (tick || period_clock != 16'hFFFF || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (period_clk)
+    );
+
+    always_ff @(posedge period_clk or negedge rst_n) begin
+        if (!rst_n) begin
             period_clock <= '0;
-            tick_seen    <= 1'b0;
+        end else if (tick) begin
+            period_clock <= 16'd1;
         end else begin
-            if (tick) begin
-                period_clock <= 16'd1;
-                tick_seen    <= 1'b1;
-            end else if (period_clock != 16'hFFFF) begin
-                period_clock <= period_clock + 16'd1;
-            end
+            period_clock <= period_clock + 16'd1;
         end
     end
 
@@ -160,7 +177,16 @@ module frame_scheduler #(
     logic [9:0]         taps_q;
     logic signed [17:0] budget_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic start_clk;
+
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_q     <= '0;
             present_q   <= '0;
@@ -174,7 +200,7 @@ module frame_scheduler #(
             start_pos   <= '0;
             step        <= 19'h40000;
             gain        <= 17'h10000;
-        end else if (start) begin
+        end else begin
             count_q     <= chan_count;
             present_q   <= chan_present;
             newest_q    <= w_new;
@@ -244,7 +270,16 @@ module frame_scheduler #(
     logic [SLOTS-1:0]   fits_q;
     logic [SLOTS-1:0]   needed_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic size_clk;
+
+    clock_gate u_size_gate (
+        .clk         (clk),
+        .enable      (setup_size || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (size_clk)
+    );
+
+    always_ff @(posedge size_clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_mask   <= '0;
             ring_shift  <= '0;
@@ -255,7 +290,7 @@ module frame_scheduler #(
             fill_need   <= '0;
             fits_q      <= '0;
             needed_q    <= '0;
-        end else if (setup_size) begin
+        end else begin
             ring_mask   <= 10'(ring_size - 11'd1);
             ring_shift  <= ring_size[10] ? 2'd2 : (ring_size[9] ? 2'd1 : 2'd0);
             start_ring  <= newest_tap[9:0] & 10'(ring_size - 11'd1);
@@ -299,14 +334,33 @@ module frame_scheduler #(
     logic             window_ok_q;
     logic             window_checked;
 
+    logic check_clk;
+
+    clock_gate u_check_gate (
+        .clk         (clk),
+        .enable      (setup_check || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (check_clk)
+    );
+
+    always_ff @(posedge check_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_q        <= '0;
+            channel_on_q <= '0;
+            window_ok_q  <= 1'b0;
+            recentre_pos <= '0;
+        end else begin
+            run_q        <= slot_run;
+            channel_on_q <= channel_on;
+            window_ok_q  <= window_ok;
+            recentre_pos <= newest_q - 16'(centre_gap);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            run_q          <= '0;
-            channel_on_q   <= '0;
-            window_ok_q    <= 1'b0;
             window_checked <= 1'b0;
             recentre       <= 1'b0;
-            recentre_pos   <= '0;
             mute_cut_inc   <= 1'b0;
         end else begin
             recentre     <= 1'b0;
@@ -315,12 +369,8 @@ module frame_scheduler #(
                 window_checked <= 1'b0;
             end
             if (setup_check) begin
-                run_q          <= slot_run;
-                channel_on_q   <= channel_on;
-                window_ok_q    <= window_ok;
                 window_checked <= 1'b1;
                 recentre       <= !window_ok;
-                recentre_pos   <= newest_q - 16'(centre_gap);
                 mute_cut_inc   <= (needed_q & ~fits_q) != '0;
             end
         end
@@ -435,25 +485,54 @@ module frame_scheduler #(
 
     logic [15:0] frame_clock;
 
+    logic frame_end;
+    logic end_clk;
+
+    assign frame_end = (state == DRAIN) && (drain == '0);
+
+    logic count_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_complete   <= 1'b0;
-            frame_clock      <= '0;
-            frame_cycles     <= '0;
             frame_cycles_upd <= 1'b0;
             overrun_inc      <= 1'b0;
         end else begin
-            frame_complete   <= (state == DRAIN) && (drain == '0);
-            frame_cycles_upd <= (state == DRAIN) && (drain == '0);
+            frame_complete   <= frame_end;
+            frame_cycles_upd <= frame_end;
             overrun_inc      <= overrun;
-            if (start) begin
-                frame_clock <= 16'd1;
-            end else if (frame_clock != 16'hFFFF) begin
-                frame_clock <= frame_clock + 16'd1;
-            end
-            if ((state == DRAIN) && (drain == '0)) begin
-                frame_cycles <= frame_clock + 16'd1;
-            end
+        end
+    end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (start || frame_clock != 16'hFFFF || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_clock <= '0;
+        end else if (start) begin
+            frame_clock <= 16'd1;
+        end else begin
+            frame_clock <= frame_clock + 16'd1;
+        end
+    end
+
+    clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (frame_end || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge end_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_cycles <= '0;
+        end else begin
+            frame_cycles <= frame_clock + 16'd1;
         end
     end
 
@@ -594,7 +673,7 @@ module frame_scheduler #(
             lane_bank[l]   = 3'((LANES * 32'(data_info.slot) + l) % 8);
             lane_entry[l]  = 5'(LANES * 32'(data_info.slot) + l);
             lane_valid[l]  = data_info.valid && (LANES * 32'(data_info.slot) + l < 32);
-            lane_enable[l] = channel_on_q[lane_entry[l]] && (mute_off_q || coef_ok);
+            lane_enable[l] = channel_on_q[lane_entry[l]] && (mute_off_q || (coef_ok && !bist_active));
         end
     end
 

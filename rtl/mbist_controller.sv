@@ -8,6 +8,7 @@ module mbist_controller #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_mode,
     input  logic                   mbist_en,
     input  logic                   pattern_select,
     input  logic [BANKS-1:0][63:0] rd_data,
@@ -96,8 +97,6 @@ module mbist_controller #(
             state    <= OFF;
             element  <= '0;
             op_index <= 1'b0;
-            address  <= '0;
-            seed     <= '0;
         end else begin
             case (state)
                 OFF: begin
@@ -112,8 +111,6 @@ module mbist_controller #(
                     state    <= MARCH;
                     element  <= '0;
                     op_index <= 1'b0;
-                    address  <= '0;
-                    seed     <= '0;
                 end
                 MARCH: begin
                     if (!requested) begin
@@ -123,30 +120,10 @@ module mbist_controller #(
                         op_index <= 1'b1;
                     end else begin
                         op_index <= 1'b0;
-                        if (!last_address) begin
-                            if (element_down) begin
-                                address <= address - 9'd1;
-                                seed    <= seed - SEED_STEP;
-                            end else begin
-                                address <= address + 9'd1;
-                                seed    <= seed + SEED_STEP;
-                            end
-                        end else if (pass_end) begin
+                        if (pass_end) begin
                             element <= '0;
-                            address <= '0;
-                            seed    <= '0;
-                        end else if (element == 3'd2) begin
+                        end else if (last_address) begin
                             element <= element + 3'd1;
-                            address <= 9'd511;
-                            seed    <= SEED_TOP;
-                        end else if (element == 3'd4) begin
-                            element <= element + 3'd1;
-                            address <= '0;
-                            seed    <= '0;
-                        end else begin
-                            element <= element + 3'd1;
-                            address <= element_down ? 9'd511 : '0;
-                            seed    <= element_down ? SEED_TOP : '0;
                         end
                     end
                 end
@@ -160,6 +137,48 @@ module mbist_controller #(
                     state <= OFF;
                 end
             endcase
+        end
+    end
+
+    // Address and seed step together once per address
+    logic step_load;
+    logic step_clk;
+
+    assign step_load = (state == ENABLE) || ((state == MARCH) && last_op);
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_load || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address <= '0;
+            seed    <= '0;
+        end else if (state != MARCH) begin
+            address <= '0;
+            seed    <= '0;
+        end else if (!last_address) begin
+            if (element_down) begin
+                address <= address - 9'd1;
+                seed    <= seed - SEED_STEP;
+            end else begin
+                address <= address + 9'd1;
+                seed    <= seed + SEED_STEP;
+            end
+        end else if (pass_end || element == 3'd4) begin
+            address <= '0;
+            seed    <= '0;
+        end else if (element == 3'd2) begin
+            address <= 9'd511;
+            seed    <= SEED_TOP;
+        end else begin
+            address <= element_down ? 9'd511 : '0;
+            seed    <= element_down ? SEED_TOP : '0;
         end
     end
 

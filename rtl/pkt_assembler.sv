@@ -6,6 +6,7 @@
 module pkt_assembler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        fifo_valid,
     input  logic [9:0]  fifo_char,
     output logic        fifo_pop,
@@ -18,7 +19,8 @@ module pkt_assembler (
     output logic        sub_ok,
     output logic        corrected_inc,
     output logic        uncorrectable_inc,
-    output logic        overflow
+    output logic        overflow,
+    output logic        stray_inc
 );
 
     // ------------------------------------------------------------------------
@@ -97,6 +99,39 @@ module pkt_assembler (
     assign char_index = char_data[9] ? 5'd0 : next_index;
     assign char_used  = char_valid && (char_data[9] || in_packet);
 
+    // A gap of 16 core cycles inside a packet means that pkt_clk stopped, so
+    // the partial packet is dropped and the receiver waits for an island
+    // start. The drop is counted at the first orphaned character, because a
+    // new island would have been counted by the capture side already.
+    logic [3:0] char_gap;
+    logic       gap_expired;
+    logic       orphan_pending;
+    logic       orphan;
+
+    assign gap_expired = in_packet && next_index != 5'd0 && char_gap == 4'hF && !char_valid;
+    assign orphan      = char_valid && !char_data[9] && !in_packet;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            char_gap       <= 4'd0;
+            orphan_pending <= 1'b0;
+            stray_inc      <= 1'b0;
+        end else begin
+            if (char_valid || !in_packet || next_index == 5'd0) begin
+                char_gap <= 4'd0;
+            end else begin
+                char_gap <= char_gap + 4'd1;
+            end
+
+            stray_inc <= orphan && orphan_pending;
+            if (gap_expired) begin
+                orphan_pending <= 1'b1;
+            end else if (char_valid) begin
+                orphan_pending <= 1'b0;
+            end
+        end
+    end
+
     assign header_word = {char_data[8], header_shift};
 
     always_comb begin
@@ -118,13 +153,33 @@ module pkt_assembler (
         if (!rst_n) begin
             in_packet  <= 1'b0;
             next_index <= 5'd0;
+        end else if (gap_expired) begin
+            in_packet  <= 1'b0;
+            next_index <= 5'd0;
+        end else if (char_used) begin
+            in_packet  <= 1'b1;
+            next_index <= char_index + 5'd1;
+        end
+    end
+
+    logic char_clk;
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_char_gate (
+        .clk         (clk),
+        .enable      (char_used || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (char_clk)
+    );
+
+    always_ff @(posedge char_clk or negedge rst_n) begin
+        if (!rst_n) begin
             header_ecc <= 8'h00;
             for (int n = 0; n < 4; n++) begin
                 sub_ecc[n] <= 8'h00;
             end
-        end else if (char_used) begin
-            in_packet  <= 1'b1;
-            next_index <= char_index + 5'd1;
+        end else begin
             header_ecc <= header_ecc_next;
             for (int n = 0; n < 4; n++) begin
                 sub_ecc[n] <= sub_ecc_next[n];
@@ -132,12 +187,10 @@ module pkt_assembler (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (char_used) begin
-            header_shift <= header_word[31:1];
-            for (int n = 0; n < 4; n++) begin
-                sub_shift[n] <= sub_word[n][63:2];
-            end
+    always_ff @(posedge char_clk) begin
+        header_shift <= header_word[31:1];
+        for (int n = 0; n < 4; n++) begin
+            sub_shift[n] <= sub_word[n][63:2];
         end
     end
 
@@ -193,14 +246,21 @@ module pkt_assembler (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (packet_done && buffer_free) begin
-            header_raw  <= header_word[23:0];
-            syndrome[0] <= header_ecc_next ^ header_word[31:24];
-            for (int n = 0; n < 4; n++) begin
-                sub_raw[n]    <= sub_word[n][55:0];
-                syndrome[n+1] <= sub_ecc_next[n] ^ sub_word[n][63:56];
-            end
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (packet_done && buffer_free),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        header_raw  <= header_word[23:0];
+        syndrome[0] <= header_ecc_next ^ header_word[31:24];
+        for (int n = 0; n < 4; n++) begin
+            sub_raw[n]    <= sub_word[n][55:0];
+            syndrome[n+1] <= sub_ecc_next[n] ^ sub_word[n][63:56];
         end
     end
 
@@ -277,10 +337,19 @@ module pkt_assembler (
     assign header_mask = error_flip[0] ? 24'd1 << error_position[0] : 24'd0;
     assign header_ok   = !error_bad[0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic header_clk;
+
+    clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      ((decode_active && decode_block == 3'd4) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             header <= 24'd0;
-        end else if (decode_active && decode_block == 3'd4) begin
+        end else begin
             header <= header_raw ^ header_mask;
         end
     end

@@ -6,6 +6,7 @@
 module reg_file (
     input  logic           clk,
     input  logic           rst_n,
+    input  logic           test_mode,
 
     input  logic           reg_rd,
     input  logic           reg_rd_done,
@@ -88,17 +89,32 @@ module reg_file (
     logic [6:0]  write_addr;
     logic [31:0] write_value;
 
+    logic request_clk;
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (reg_wr || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_strobe <= 1'b0;
-            write_addr   <= 7'd0;
-            write_value  <= 32'd0;
         end else begin
             write_strobe <= reg_wr;
-            if (reg_wr) begin
-                write_addr  <= reg_addr;
-                write_value <= wr_data;
-            end
+        end
+    end
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_addr  <= 7'd0;
+            write_value <= 32'd0;
+        end else begin
+            write_addr  <= reg_addr;
+            write_value <= wr_data;
         end
     end
 
@@ -119,8 +135,10 @@ module reg_file (
     logic [6:0]  irq_enable;
     logic [10:0] coef_addr;
     logic        coef_ignored;
+    logic        coef_accept;
 
     assign coef_ignored = write_coef_data && ctrl_coef_valid;
+    assign coef_accept  = write_coef_data && !ctrl_coef_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,12 +150,8 @@ module reg_file (
             ctrl_bist_pattern <= 1'b0;
             out_cfg           <= 3'd0;
             irq_enable        <= 7'd0;
-            ratio_ovr         <= 32'h1000_0000;
-            phase_ovr         <= 28'd0;
             coef_addr         <= 11'd0;
             coef_wr           <= 1'b0;
-            coef_index        <= 11'd0;
-            coef_point        <= 18'd0;
         end else begin
             coef_wr <= 1'b0;
 
@@ -160,21 +174,64 @@ module reg_file (
             if (write_strobe && write_addr == ADDR_IRQ_EN) begin
                 irq_enable <= write_value[7:1];
             end
-            if (write_strobe && write_addr == ADDR_RATIO_OVR) begin
-                ratio_ovr <= write_value;
-            end
-            if (write_strobe && write_addr == ADDR_PHASE_OVR) begin
-                phase_ovr <= write_value[27:0];
-            end
-
-            if (write_coef_data && !ctrl_coef_valid) begin
-                coef_wr    <= 1'b1;
-                coef_index <= coef_addr;
-                coef_point <= write_value[17:0];
-                coef_addr  <= coef_addr + 11'd1;
+            if (coef_accept) begin
+                coef_wr   <= 1'b1;
+                coef_addr <= coef_addr + 11'd1;
             end else if (write_strobe && write_addr == ADDR_COEF_ADDR) begin
                 coef_addr <= write_value[10:0];
             end
+        end
+    end
+
+    // Wide registers on gated clocks
+    logic ratio_clk;
+    logic phase_clk;
+    logic point_clk;
+
+    clock_gate u_ratio_gate (
+        .clk         (clk),
+        .enable      ((write_strobe && write_addr == ADDR_RATIO_OVR) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (ratio_clk)
+    );
+
+    clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      ((write_strobe && write_addr == ADDR_PHASE_OVR) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (phase_clk)
+    );
+
+    clock_gate u_point_gate (
+        .clk         (clk),
+        .enable      (coef_accept || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (point_clk)
+    );
+
+    always_ff @(posedge ratio_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ratio_ovr <= 32'h1000_0000;
+        end else begin
+            ratio_ovr <= write_value;
+        end
+    end
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_ovr <= 28'd0;
+        end else begin
+            phase_ovr <= write_value[27:0];
+        end
+    end
+
+    always_ff @(posedge point_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_index <= 11'd0;
+            coef_point <= 18'd0;
+        end else begin
+            coef_index <= coef_addr;
+            coef_point <= write_value[17:0];
         end
     end
 
@@ -188,7 +245,19 @@ module reg_file (
     logic [6:0] status_sticky;
     logic [31:0] status_word;
 
-    assign status_events = {format_set, coef_ignored, coef_lost_set, bch_uncorrectable_inc,
+    // The receiver flushes once as it leaves rst_n. That flush is not a
+    // format change for the host, so FORMAT reads 0 after reset.
+    logic format_armed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            format_armed <= 1'b0;
+        end else if (format_set) begin
+            format_armed <= 1'b1;
+        end
+    end
+
+    assign status_events = {format_set && format_armed, coef_ignored, coef_lost_set, bch_uncorrectable_inc,
                             mute_cut_inc, overrun_inc, recentre_set};
     assign status_word   = {16'd0, bist_fail, bist_done, chan_count, status_sticky, lock};
 
@@ -211,15 +280,53 @@ module reg_file (
     // ------------------------------------------------------------------------
 
     // Saturating at 0xFFFF. A clearing write takes the count to 0, or to 1
-    // when an event arrives in the same cycle.
-    function automatic logic [15:0] count_next(input logic [15:0] count, input logic clear, input logic increment);
-        logic [15:0] base;
-        base = clear ? 16'd0 : count;
-        if (increment && base != 16'hFFFF) begin
-            return base + 16'd1;
+    // when an event arrives in the same cycle. Each count sits behind its own
+    // clock gate, which opens for a clearing write or a counted event.
+    localparam int COUNTS = 6;
+
+    logic [COUNTS-1:0]       count_clear;
+    logic [COUNTS-1:0]       count_increment;
+    logic [15:0]             count_value [COUNTS];
+
+    assign count_clear = {write_strobe && write_addr == ADDR_MUTE_COUNT,
+                          write_strobe && write_addr == ADDR_OVERRUN_COUNT,
+                          write_strobe && write_addr == ADDR_ERR_COUNT,
+                          write_strobe && write_addr == ADDR_ERR_COUNT,
+                          write_strobe && write_addr == ADDR_BCH_UNCORRECTABLE,
+                          write_strobe && write_addr == ADDR_BCH_CORRECTED};
+
+    assign count_increment = {mute_cut_inc, overrun_inc, filled_inc, partial_inc,
+                              bch_uncorrectable_inc, bch_corrected_inc};
+
+    for (genvar i = 0; i < COUNTS; i++) begin : g_count
+        logic        load;
+        logic        count_clk;
+        logic [15:0] value;
+
+        assign load = count_clear[i] || (count_increment[i] && value != 16'hFFFF);
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load || !rst_n),
+            .test_enable (test_mode),
+            .gated_clk   (count_clk)
+        );
+
+        // The increment starts from the register and the clearing write
+        // selects only at the end, which keeps the address decode off the
+        // carry chain.
+        always_ff @(posedge count_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= 16'd0;
+            end else if (count_clear[i]) begin
+                value <= {15'd0, count_increment[i]};
+            end else begin
+                value <= value + 16'd1;
+            end
         end
-        return base;
-    endfunction
+
+        assign count_value[i] = value;
+    end
 
     logic [15:0] bch_corrected;
     logic [15:0] bch_uncorrectable;
@@ -228,23 +335,12 @@ module reg_file (
     logic [15:0] overrun_count;
     logic [15:0] mute_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bch_corrected     <= 16'd0;
-            bch_uncorrectable <= 16'd0;
-            partial_count     <= 16'd0;
-            filled_count      <= 16'd0;
-            overrun_count     <= 16'd0;
-            mute_count        <= 16'd0;
-        end else begin
-            bch_corrected     <= count_next(bch_corrected, write_strobe && write_addr == ADDR_BCH_CORRECTED, bch_corrected_inc);
-            bch_uncorrectable <= count_next(bch_uncorrectable, write_strobe && write_addr == ADDR_BCH_UNCORRECTABLE, bch_uncorrectable_inc);
-            partial_count     <= count_next(partial_count, write_strobe && write_addr == ADDR_ERR_COUNT, partial_inc);
-            filled_count      <= count_next(filled_count, write_strobe && write_addr == ADDR_ERR_COUNT, filled_inc);
-            overrun_count     <= count_next(overrun_count, write_strobe && write_addr == ADDR_OVERRUN_COUNT, overrun_inc);
-            mute_count        <= count_next(mute_count, write_strobe && write_addr == ADDR_MUTE_COUNT, mute_cut_inc);
-        end
-    end
+    assign bch_corrected     = count_value[0];
+    assign bch_uncorrectable = count_value[1];
+    assign partial_count     = count_value[2];
+    assign filled_count      = count_value[3];
+    assign overrun_count     = count_value[4];
+    assign mute_count        = count_value[5];
 
     // ------------------------------------------------------------------------
     // Frame cycles
@@ -328,10 +424,19 @@ module reg_file (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (reg_rd || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_data <= 32'd0;
-        end else if (reg_rd) begin
+        end else begin
             rd_data <= read_value;
         end
     end

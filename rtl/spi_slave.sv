@@ -6,6 +6,7 @@
 module spi_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        spi_sck,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
@@ -27,32 +28,32 @@ module spi_slave (
     logic mosi;
     logic sck_last;
 
-    sync_cell #(.WIDTH(3)) u_pin_sync (
+    // The synchronizers reset to the idle levels (chip select high, SCK low),
+    // so a chip select that falls as rst_n rises is still seen as the start
+    // of a transaction. A transaction that rst_n cuts after its first SCK
+    // edge cannot reach its 40th bit afterwards, so its tail has no effect.
+    sync_cell #(
+        .WIDTH       (3),
+        .RESET_VALUE (3'b010)
+    ) u_pin_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     ({spi_sck, spi_cs_n, spi_mosi}),
         .q     ({sck, cs_n, mosi})
     );
 
-    // The synchronized chip select reads 0 from reset, so a transaction
-    // needs a high chip select first and starts only at a real falling edge.
-    logic armed;
     logic selected;
     logic sck_rise;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sck_last <= 1'b0;
-            armed    <= 1'b0;
         end else begin
             sck_last <= sck;
-            if (cs_n) begin
-                armed <= 1'b1;
-            end
         end
     end
 
-    assign selected = armed && !cs_n;
+    assign selected = !cs_n;
     assign sck_rise = sck && !sck_last;
 
     // ------------------------------------------------------------------------
@@ -72,7 +73,6 @@ module spi_slave (
         if (!rst_n) begin
             bit_count    <= 6'd0;
             header_shift <= 7'd0;
-            data_shift   <= 31'd0;
             is_read      <= 1'b0;
         end else if (!selected) begin
             bit_count <= 6'd0;
@@ -81,12 +81,29 @@ module spi_slave (
             bit_count <= bit_count + 6'd1;
             if (bit_count < 6'd8) begin
                 header_shift <= {header_shift[5:0], mosi};
-            end else begin
-                data_shift <= {data_shift[29:0], mosi};
             end
             if (bit_count == 6'd7) begin
                 is_read <= header_shift[6];
             end
+        end
+    end
+
+    logic data_clk;
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      ((selected && take && bit_count >= 6'd8) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_shift <= 31'd0;
+        end else begin
+            data_shift <= {data_shift[29:0], mosi};
         end
     end
 
@@ -105,19 +122,32 @@ module spi_slave (
     logic        load_pending;
     logic [31:0] miso_shift;
 
+    logic miso_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_pending <= 1'b0;
-            miso_shift   <= 32'd0;
         end else begin
             load_pending <= reg_rd;
-            if (!selected) begin
-                miso_shift <= 32'd0;
-            end else if (load_pending) begin
-                miso_shift <= rd_data;
-            end else if (take && is_read) begin
-                miso_shift <= {miso_shift[30:0], 1'b0};
-            end
+        end
+    end
+
+    clock_gate u_miso_gate (
+        .clk         (clk),
+        .enable      ((!selected || load_pending || (take && is_read)) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (miso_clk)
+    );
+
+    always_ff @(posedge miso_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            miso_shift <= 32'd0;
+        end else if (!selected) begin
+            miso_shift <= 32'd0;
+        end else if (load_pending) begin
+            miso_shift <= rd_data;
+        end else begin
+            miso_shift <= {miso_shift[30:0], 1'b0};
         end
     end
 

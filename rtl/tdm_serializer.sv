@@ -8,6 +8,7 @@ module tdm_serializer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        bit_en,
     input  logic        mode_i2s,
     input  logic [7:0]  frame_bit,
@@ -22,19 +23,37 @@ module tdm_serializer #(
     // A slot loads its sample at the MSB and shifts zeros in behind it, so
     // bits 24 to 31 of the slot leave as 0.
     logic [22:0] shift;
+    logic        slot_start;
+    logic        shift_clk;
 
+    assign slot_start = frame_bit[4:0] == 5'd0;
+
+    // The pin register stays on the ungated clock, so the gate adds no delay
+    // to the data at the port.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sd    <= 1'b0;
-            shift <= 23'd0;
+            sd <= 1'b0;
         end else if (bit_en) begin
-            if (frame_bit[4:0] == 5'd0) begin
-                sd    <= rd_data[23];
-                shift <= rd_data[22:0];
-            end else begin
-                sd    <= shift[22];
-                shift <= {shift[21:0], 1'b0};
-            end
+            sd <= slot_start ? rd_data[23] : shift[22];
+        end
+    end
+
+    // Clock gates also open while the reset is asserted, so that a simulator
+    // applies the reset values behind them even when the reset starts low.
+    clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (bit_en || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift <= 23'd0;
+        end else if (slot_start) begin
+            shift <= rd_data[22:0];
+        end else begin
+            shift <= {shift[21:0], 1'b0};
         end
     end
 
