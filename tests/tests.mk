@@ -3,6 +3,8 @@
 # Checks run on every landing, and the test command that runs them all
 # ============================================================================
 
+include tests/checks.mk
+
 .PHONY: test test-model test-function test-flow test-place-checks test-floorplan \
         test-floorplan-fails test-equiv test-early
 
@@ -10,7 +12,8 @@ SIGNOFF_CONFIG := signoff/crowley.toml
 
 test:
 	bash tests/run_tests.sh test-model test-function test-flow test-place-checks \
-	    test-floorplan test-floorplan-fails test-equiv test-early
+	    test-floorplan test-floorplan-fails test-equiv test-early \
+	    scan-shift scan-shift-fails reset-x reset-x-fails mbist-netlist mbist-netlist-fails
 
 # ----------------------------------------------------------------------------
 # Model and bench

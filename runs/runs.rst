@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+The table below lists every run that decided something, newest last. WNS and
+TNS are the slow corner's setup figures in ns, hold is the worst hold slack
+in ns where a clock tree exists, and area is the placed standard-cell area.
+Each name links a record in this folder.
+
+=====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
+Run                    Stage       WNS       TNS        Hold    Overflow  DRC    Cell area um2  Decided
+=====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
+place-d9e794d          placement   -1.317    -435.6     n/a     n/a       n/a    1,176,216      LANES = 4; reset tree sets WNS; scan mux supplies
+=====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
+
+Earlier bring-up runs of the flow on intermediate RTL, before it was
+committed, moved placed WNS from -2.508 ns (reset and scan_en built by the
+placer as buffer chains) through -0.290 ns (repair left to repair_design)
+and -0.131 ns (scan chains start on packet-domain flops) to +0.576 ns, and a
+first clock-tree run reached setup +0.032 ns and hold +0.099 ns with
+clk_core skew of 0.72 ns. Those netlists are not in the history, so the
+figures are not repeatable from a commit.
