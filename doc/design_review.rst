@@ -204,7 +204,10 @@ in section 4.5.7. Register widths, the ranges of both divisions, the ends of
 the ratio range, the format change between 8 channels at 192 kHz and 32
 channels at 48 kHz, a packet-path reset and an MBIST run in mid-stream, the
 override and a 1% step in gear 8 or 9 gave no fault beyond those listed
-below. None of the fixes is made yet, and the covering checks are planned.
+below. The fixes are made in the model, the specification and the RTL. Each
+failing case is a model test that failed before its fix, and the estimator
+RTL matched the model tick by tick in a unit testbench on the cases of E2 to
+E7 and a normal line-bunched run.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +227,13 @@ below. None of the fixes is made yet, and the covering checks are planned.
        valid. Evaluated over 20 s, every frame from 18.77 s on is unmuted,
        a 4.8 kHz buzz from stale history for 18.7 s in every 37.3 s.
      - high
-     - Proposed. ``stopped`` is formed from a count of cycles since the last
-       taken frame, which saturates and is compared with 8 P8. It then
-       stays set until a frame is taken.
-     - A 40 s stop in the model, and ``+test=stop`` with ``stamp`` forced
-       to 2^31 cycles after the last frame, planned.
+     - ``stopped`` is formed from ``idle``, a count of cycles since the last
+       take that saturates at 2^20 - 1, above the largest limit of 8 P8
+       (section 4.5.4, step 0). It stays set until a frame is taken. The
+       RTL needs no 2^31-cycle run, because the stamp no longer enters the
+       rule and the count cannot wrap.
+     - ``test_forty_second_stop_stays_stopped``. ``+test=stop`` with
+       ``stamp`` forced to 2^31 cycles after the last frame, planned.
    * - E2
      - The same stream pauses for 10 ms, sends 20 frames and stops. The
        first frame after the pause has \|d\| >= 4 periods and restarts the
@@ -239,10 +244,11 @@ below. None of the fixes is made yet, and the covering checks are planned.
        8,516 of the next 8,590 frames are unmuted, an 835 Hz buzz from 57
        stale samples for as long as the source is silent.
      - high
-     - Proposed. The count of E1 is applied in MEASURE as well as in RUN,
-       with the P of the last run, which a restart keeps. After a flush the
-       count of written frames mutes these frames anyway.
-     - ``+test=stop`` with a burst of 20 frames between two stops, planned.
+     - The rule of E1 applies in every stage but EMPTY, with the P of the
+       last run, which a restart keeps. After a flush the count of written
+       frames mutes these frames.
+     - ``test_burst_after_pause_is_muted_when_source_stops``. ``+test=stop``
+       with a burst of 20 frames between two stops, planned.
    * - E3
      - 2 channels at 192 kHz into 48 kHz over 1080p24, whose line of
        37.04 us (4,259 cycles) holds 7.1 input periods. RUN starts from
@@ -255,13 +261,12 @@ below. None of the fixes is made yet, and the covering checks are planned.
        at 5% of ticks, which leaves E2 open. With 720p50 lines (5.1
        periods) 8 of 40 phases restart once.
      - high
-     - Proposed. The restart limit is raised to 16 periods
-       (\|d\| >= P >> 4). Evaluated with it, no start phase restarts at
-       720p50 or 1080p24 with 192 kHz, and the 1% step at 720p60 still
-       slips with the same largest error of 0.63 sample.
-     - The model's quality run with 192 kHz sources on 720p50 and 1080p24
-       lines, and ``+test=workload`` with 192 kHz bunched at 1080p24,
-       planned.
+     - The restart limit is 16 periods (\|d\| >= P >> 4, section 4.5.3).
+       No start phase restarts at 720p50 or 1080p24 with 192 kHz, and the
+       figures of section 4.5.7 are unchanged.
+     - ``test_192k_source_on_long_lines_keeps_its_timeline`` (10 start
+       phases each). The 192 to 48 kHz rows of the model's quality run.
+       ``+test=workload`` with 192 kHz bunched at 1080p24, planned.
    * - E4
      - The loop target is the D of each frame, which follows the parity of
        T. At exactly 2:1 (16 channels from 96 to 48 kHz, or 8 channels
@@ -277,12 +282,14 @@ below. None of the fixes is made yet, and the covering checks are planned.
        e = 132 and re-acquires. The unmuted output skips 128 input
        samples one frame after the leaving jump.
      - medium
-     - Proposed. The estimator forms its own target
-       floor((S - T(R)) / 2) from the R set at each acquisition and keeps
-       it while tracking. The window check keeps the D of each frame.
-     - The model's quality run at 0 ppm for both 2:1 conversions, and
-       ``+test=override`` leaving at a ratio other than the measured one,
-       planned.
+     - The estimator holds its own target DL = floor((S - T(R)) / 2),
+       formed from the channel count and the R of each acquisition (section
+       4.5.4, step 6). The window check keeps the D of each frame. The
+       estimator takes ``chan_count`` for S.
+     - ``test_exact_two_to_one_keeps_its_distance`` (t within 0.02 sample
+       rms) and ``test_acquisition_takes_distance_from_new_ratio``. The
+       96 to 48 kHz rows of the model's quality run. ``+test=override``
+       leaving at a ratio other than the measured one, planned.
    * - E5
      - The t formed at tick k is used by the frame of tick k + 1, but an
        acquisition sets t = q - D, the target of the frame of tick k. The
@@ -291,15 +298,21 @@ below. None of the fixes is made yet, and the covering checks are planned.
        channels from 192 to 48 kHz and at 17.8 ms for 16 channels from 96
        to 48 kHz, against 2.1 ms and 2.9 ms with the step added.
      - low
-     - Proposed. The acquisition sets t = q - D + R with the new R.
-     - The first-LOCK figures of the model's quality run at R = 2 and
-       R = 4, planned.
+     - The acquisition sets t = q - DL + R with the new R. First LOCK with
+       an even source is now at 2.1 ms for R = 4 and 2.9 ms for R = 2.
+     - ``test_first_lock_at_large_ratio``. The first-LOCK figures of the
+       model's quality run at R = 2 and R = 4.
    * - E6
      - ``count`` is 6 bits wide and holds 0 to 63, so it never reaches the
        64 that ends MEASURE. Built as tabulated, the timeline never runs.
      - low
-     - Proposed. ``count`` is 7 bits wide.
-     - A check that STATUS.LOCK sets in ``+test=workload``, planned.
+     - An error of the table only. The RTL keeps ``count`` in 6 bits and
+       ends MEASURE at the frame that finds 63, so it counts 64 frames. The
+       rule is now stated modulo 64 (section 4.5.3), and the model keeps the
+       count in 6 bits.
+     - ``test_frame_count_fits_six_bits`` and
+       ``test_timeline_measures_period_over_64_frames``. A check that
+       STATUS.LOCK sets in ``+test=workload``, planned.
    * - E7
      - 8 channels at 48 kHz, with the output changed from 96 to 48 kHz by
        OUT_CFG.DIV under a 10 us output-path reset. ``span`` still holds
@@ -309,8 +322,11 @@ below. None of the fixes is made yet, and the covering checks are planned.
        71 ticks after it with 38,333 (R = 1.000). For 1.5 ms the unmuted
        output runs at a wrong ratio with two position jumps.
      - low
-     - Proposed. The release of the output-path reset starts a new block
-       and clears ``acquired``. Frames stay muted and the loop does not
-       acquire until that block is complete, 16 ticks later.
-     - ``+test=resets`` with a change of OUT_CFG.DIV under the output-path
-       reset, planned.
+     - The output-path reset clears ``span_valid``, and the first tick
+       after the release only starts a block. Until the block is complete
+       ``stopped`` mutes the frames and the loop does not acquire. The 17th
+       tick takes R from the new span, and the 18th frame is the first at
+       the new ratio (section 4.5.5). The estimator takes the output-path
+       reset.
+     - ``test_output_rate_change_under_output_reset``. ``+test=resets``
+       with a change of OUT_CFG.DIV under the output-path reset, planned.

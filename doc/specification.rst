@@ -504,9 +504,14 @@ state changes only at the events of sections 4.5.2 to 4.5.5.
      - index of the newest taken frame
    * - ``count``
      - 6
-     - frames
+     - frames, wrapping
      - 0
-     - frames taken since MEASURE began
+     - frames taken since MEASURE began, modulo 64
+   * - ``idle``
+     - 20
+     - cycles, saturating at 2^20 - 1
+     - 0
+     - cycles since the last take cycle
    * - g
      - 4
      - 0 to 9
@@ -563,6 +568,11 @@ state changes only at the events of sections 4.5.2 to 4.5.5.
      -
      - 0
      - STATUS.LOCK and ``sts_lock``
+   * - DL
+     - 11
+     - signed samples
+     - 0
+     - re-centre distance that the loop aims at, set at each acquisition
    * - ``ovr_active``
      - 1
      -
@@ -583,6 +593,11 @@ state changes only at the events of sections 4.5.2 to 4.5.5.
      - cycles
      - 19,152 (16 x 1,197)
      - length of the last complete block of 16 tick periods
+   * - ``span_valid``
+     - 1
+     -
+     - 0
+     - ``span`` was measured after the last reset of either kind
    * - ``stopped``
      - 1
      -
@@ -607,7 +622,10 @@ characters, so ``pending`` stays below 4.
 The stamp S of a frame is the value of ``stamp`` in its take cycle. The update
 of section 4.5.3 is computed in cycles p to p + 2. A frame taken in cycle p is
 seen by a tick detected in cycle k if and only if k - p >= 3. Frames are
-applied to the timeline in order.
+applied to the timeline in order. ``idle`` is 1 in the cycle after a take
+cycle and counts up by one in every other cycle until it saturates, so in
+cycle k it holds k - p for the last take cycle p before k. A flush does not
+change it.
 
 At a flush, ``pending`` becomes 0, updates in flight are dropped and ``stage``
 becomes EMPTY, all in the flush cycle. A ``frame_done`` in the flush cycle is
@@ -628,8 +646,8 @@ In EMPTY the frame starts the measurement::
     g     = 0
     stage = MEASURE
 
-In MEASURE, n = n + 1 and count = count + 1. When count reaches 64, the length
-of 64 frame periods is::
+In MEASURE, n = n + 1 and count = (count + 1) mod 64. When count returns to 0,
+which happens at the 64th frame, the length of 64 frame periods is::
 
     span64 = (S - line[47:16]) mod 2^32
 
@@ -653,10 +671,13 @@ formed in the take cycle::
     pred = (line + (P >> 8)) mod 2^48
     d    = ((S << 16) - pred) mod 2^48                  signed 48 bits
 
-pred is in Q32.16. If \|d\| >= P >> 6 (four frame periods), the timeline
+pred is in Q32.16. If \|d\| >= P >> 4 (16 frame periods), the timeline
 restarts with line = S << 16, count = 0, g = 0 and stage = MEASURE. Otherwise,
 with A = g + 3, the timeline is updated as below. The flags slip and noisy use
-df, jitter and P as they were before this frame::
+df, jitter and P as they were before this frame. The restart limit leaves
+room for a 192 kHz source on 1080p24 lines, whose 37 us lines carry about
+seven frames each, so that a frame can lie six periods from the prediction of
+a timeline in gear 0::
 
     slip   = (g >= 8) and (|df| >= P >> 10)
     noisy  = (source not clean) and (|df| < jitter >> 1)
@@ -702,14 +723,17 @@ error keeps the gear.
 ~~~~~~~~~~
 
 A tick detected in cycle k takes, in cycle k, the values S_t = ``stamp``, n,
-``line``, P, ``stage``, g, the clean flag, ``w_new``, t (as t_frame) and
-CONTROL.RATIO_OVR.
+``line``, P, ``stage``, g, the clean flag, ``idle``, ``w_new``, N, t (as
+t_frame) and CONTROL.RATIO_OVR. S below is the ring length of that N
+(section 3.2).
 
-The output period is measured in the same cycle. The first tick after reset
-only starts a block, so that ``block_count`` reads 1 in cycle k + 1 and
-``block_ticks`` is 0. At a later tick, if ``block_ticks`` is 15, then
-span = ``block_count`` and a new block starts in the same way. Otherwise
-``block_ticks`` is incremented.
+The output period is measured in the same cycle. The first tick after a reset
+of either kind only starts a block, so that ``block_count`` reads 1 in cycle
+k + 1 and ``block_ticks`` is 0. At a later tick, if ``block_ticks`` is 15,
+then span = ``block_count``, ``span_valid`` = 1 and a new block starts in the
+same way. Otherwise ``block_ticks`` is incremented. While the output-path
+reset is asserted, ``block_ticks`` = 0 and ``span_valid`` = 0, and the next
+tick only starts a block, because the output rate may have changed.
 
 The tick then updates the loop in the steps below, in their order. The cycles
 in which the results appear are listed below. D is the re-centre distance of
@@ -720,16 +744,25 @@ Event                                            Cycle
 ================================================ ==========================
 ``stopped`` takes its new value                  k + 2
 D formed by the scheduler                        by k + 2
-D read by the estimator                          k + 35 and k + 39
+D read by the estimator (step 1)                 k + 39
 RATIO_OVR and PHASE_OVR registers read           k + 39
 R_ext and ef take their new values               k + 39
 t, ``acquired``, LOCK and ``quiet`` take theirs  k + 40
 R_ext takes the ratio of step 6 (acquisition)    k + 73
+DL takes its new value (acquisition)             k + 75
+t takes its new value (acquisition)              k + 76
 ================================================ ==========================
 
-0. Stopped source. ``stopped`` = 1 if ``stage`` is RUN and E8 >= 8 P8, with
-   E8 and P8 as in step 4, else 0. The window check of the frame started by
-   this tick treats ``stopped`` = 1 as an invalid window.
+0. Stopped source. ``stopped`` = 1 if ``stage`` is not EMPTY and
+   32 ``idle`` >= P8 (8 input periods, with P8 as in step 4), or if
+   ``span_valid`` was 0 before this tick and RATIO_OVR is 0, else 0. The
+   window check of the frame started by this tick treats ``stopped`` = 1 as
+   an invalid window. ``idle`` saturates above the largest limit, so
+   ``stopped`` stays 1 until a frame is taken. It is used in place of E,
+   which turns negative 2^31 cycles (18.7 s) after the last frame. The rule
+   also holds in MEASURE, with the P of the last run, which a restart of the
+   timeline keeps, so that a source that pauses, sends a few frames and
+   stops is muted as well.
 
 1. Override. If CONTROL.RATIO_OVR is set, then
    R = clamp(RATIO_OVR, 0x0555_5555, 0x4000_0000), R_ext = R << 16, LOCK = 0
@@ -742,8 +775,9 @@ R_ext takes the ratio of step 6 (acquisition)    k + 73
 2. Leaving override. If ``ovr_active`` is 1, then ``ovr_active`` = 0 and
    ``acquired`` = 0.
 
-3. Timeline not running. If ``stage`` is not RUN, then t = (t + R) mod 2^44,
-   LOCK = 0 and quiet = 0, and the tick ends.
+3. Loop not running. If ``stage`` is not RUN or ``span_valid`` is 0, then
+   t = (t + R) mod 2^44, LOCK = 0 and quiet = 0, ``acquired`` = 0 if
+   ``span_valid`` is 0, and the tick ends.
 
 4. Measured position. The time since the predicted stamp is divided by the
    period::
@@ -761,19 +795,25 @@ R_ext takes the ratio of step 6 (acquisition)    k + 73
 
 5. Error. e is taken as a signed 44-bit value::
 
-       e = (q - ((D mod 2^16) << 28) - t) mod 2^44
+       e = (q - ((DL mod 2^16) << 28) - t) mod 2^44
 
-6. Acquisition. If ``acquired`` is 0 or \|e\| >= 2^31 (8 samples), then::
-
-       t = (q - ((D mod 2^16) << 28)) mod 2^44
-
-   and ``acquired`` = 1, LOCK = 0, quiet = 0 and ef = 0. R is then taken from
-   the periods. R = 0x4000_0000 if (span << 1) >= P8. Otherwise
+6. Acquisition. If ``acquired`` is 0 or \|e\| >= 2^31 (8 samples), then
+   ``acquired`` = 1, LOCK = 0, quiet = 0 and ef = 0. R is taken from the
+   periods. R = 0x4000_0000 if (span << 1) >= P8. Otherwise
    R = clamp(floor(span 2^32 / P8), 0x0555_5555, 0x4000_0000), by the same
-   31-step division. R_ext = R << 16, and the tick ends. This keeps a format
-   change from leaving R at the old stream's value. For example, after a
-   change from 8 channels at 192 kHz to 32 channels at 48 kHz, R = 2 would
-   give T = S, and no window would be valid.
+   31-step division. Then, with T the tap count of this R (section 4.2)::
+
+       R_ext = R << 16
+       DL    = floor((S - T) / 2)
+       t     = (q - ((DL mod 2^16) << 28) + R) mod 2^44
+
+   and the tick ends. Taking R from the periods keeps a format change from
+   leaving R at the old stream's value. For example, after a change from 8
+   channels at 192 kHz to 32 channels at 48 kHz, R = 2 would give T = S, and
+   no window would be valid. DL is the D of the frames that run this R, and
+   it is held while the loop tracks, so that a T that moves by one around
+   R = 2 does not move the target. The R added to t places it at the
+   position of the next frame, which uses it.
 
 7. Tracking. The ratio, the position and the filtered error are updated::
 
@@ -799,7 +839,7 @@ The frame started by a tick latches R and t as they were before that tick's
 update (``param_ratio`` and ``param_pos`` hold them), and the update is used
 by the next frame. While CONTROL.RATIO_OVR is 1, ``param_ratio`` is
 clamp(RATIO_OVR) within 40 cycles of the setting, and LOCK is held at 0.
-Ticks closer than 80 cycles are not supported.
+Ticks closer than 130 cycles are not supported.
 
 4.5.5 Re-centre, Flush and Reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -816,9 +856,11 @@ does not affect the timeline.
 
 A flush clears the timeline at once (section 4.5.2). Its output-loop part sets
 ``acquired`` = 0, LOCK = 0 and quiet = 0. A flush in cycles k to k + 39 of a
-tick acts after that tick's update, and any other flush at once. R and t keep
-their values until the first tick after the timeline runs again, which
-acquires t and takes R from the periods. The registers that a flush leaves
+tick, or k to k + 75 of a tick that acquires, acts after that tick's update,
+and any other flush at once. A re-centre of an acquiring tick also follows
+its update. R and t keep their values until the first tick after the
+timeline runs again, which acquires t and takes R from the periods. The
+registers that a flush leaves
 (``line``, P, n, g, ``dwell``, df and ``jitter``) are written again before they
 are used, because EMPTY sets ``line`` and n, and the start of RUN sets P, g,
 ``dwell``, df and ``jitter``.
@@ -826,6 +868,14 @@ are used, because EMPTY sets ``line`` and n, and the start of RUN sets P, g,
 After ``rst_n`` every register holds the reset value of section 4.5.1. The
 timeline needs one frame plus 64 frame periods before its first measurement,
 1.3 ms at 48 kHz. Until then every tick takes step 3 of section 4.5.4.
+
+After the release of the output-path reset the output period is measured
+again (section 4.5.4). Outside ratio override the frames of the first 17
+ticks are muted as stopped and re-centred. The 17th tick completes the block
+and takes R from the new span. Its own frame is still muted, and its
+re-centre makes the 18th tick acquire again with that R, so the 18th frame is
+the first at the new ratio. This keeps a change of OUT_CFG.DIV from leaving
+the loop on a span of the old rate, or on a block that mixes both rates.
 
 The R and the t of the last frame started can be read in the registers RATIO,
 FRAME_POS and FRAME_FRAC.
@@ -850,11 +900,14 @@ The figures below are printed by ``python3 -m model.quality``. Each sample of
 a source bunched by video lines is reported at the end of its line. Jitter is
 the standard deviation of t from the ideal position over the second half of a
 1.5 s run, in input samples, and R error is the largest deviation of R from
-fin/fout over the same half. The step run changes the input rate by +1% at
-0.5 s and runs to 2.0 s. The last two columns give the largest \|e\| after the
-step, in samples, and the time from the step until LOCK sets again. In every
-case LOCK set once and never cleared in the steady run, and no step run
-re-acquired.
+fin/fout over the same half. The step run changes the input rate by 1% at
+0.5 s and runs to 2.0 s. The step is upward except from 192 kHz, where it is
+downward because R would otherwise leave the range. The last two columns
+give the largest \|e\| after the step, in samples, and the time from the step
+until LOCK sets again. The conversions from 48 and 44.1 kHz run 32 channels,
+96 kHz runs 16 and 192 kHz runs 8. In every case LOCK set once and never
+cleared in the steady run, the loop acquired once in each run, and the
+timeline never restarted.
 
 ===================== ============== ========== ======== ======== =========== ===========
 Conversion            Source         First LOCK Jitter   R error  Step \|e\|   LOCK again
@@ -862,9 +915,13 @@ Conversion            Source         First LOCK Jitter   R error  Step \|e\|   L
 48 to 96 kHz +100 ppm even           0.004 s    6.3e-6   7.7e-8   0.26        0.006 s
 48 to 96 kHz +100 ppm 1080p60 lines  0.172 s    7.6e-5   4.7e-7   0.61        0.171 s
 48 to 96 kHz +100 ppm 720p60 lines   0.172 s    4.8e-4   2.7e-6   0.67        0.171 s
-44.1 to 48 kHz        even           0.006 s    6.6e-6   7.9e-8   0.47        0.015 s
+44.1 to 48 kHz        even           0.005 s    6.6e-6   7.9e-8   0.47        0.015 s
 44.1 to 48 kHz        1080p60 lines  0.188 s    3.2e-5   8.1e-8   0.80        0.187 s
 44.1 to 48 kHz        720p60 lines   0.188 s    4.4e-4   4.6e-7   0.89        0.187 s
+96 to 48 kHz          even           0.003 s    1.3e-5   1.5e-7   0.97        0.017 s
+96 to 48 kHz          1080p60 lines  0.087 s    1.5e-5   1.5e-7   1.05        0.086 s
+192 to 48 kHz         even           0.002 s    2.7e-5   3.2e-7   1.90        0.020 s
+192 to 48 kHz         1080p24 lines  0.044 s    3.3e-5   5.2e-7   2.09        0.044 s
 ===================== ============== ========== ======== ======== =========== ===========
 
 Note that a line beat below the timeline bandwidth cannot be told apart from a
@@ -999,8 +1056,10 @@ the distance taken as (w_new - n0) mod 2^16, the window is valid if::
     L <= (w_new - n0) mod 2^16 <= S - T - L
 
 The window is also invalid when the estimator reports a stopped source,
-that is when its timeline runs and the tick comes 8 or more input periods
-after the predicted stamp of the newest frame (section 4.5.4, step 0). This
+that is when its timeline has taken a frame since the last flush and the tick
+comes 8 or more input periods after the last frame taken, or outside ratio
+override when the output period has not yet been measured after a reset
+(section 4.5.4, step 0). This
 holds in tracking and in override. Without this rule a stopped source would
 not be muted, because the rate loop re-acquires and keeps the position D
 samples behind the last sample written. The limit of 8 input periods lies well
@@ -1017,7 +1076,8 @@ The re-centre distance is the middle of the valid range::
 
 The scheduler forms D from the N and T latched at the frame start, and it is
 negative when T exceeds S. The check and the count of written frames use the
-same D.
+same D. The rate loop aims at its own DL, the D of the ratio set at its last
+acquisition (section 4.5.4, step 6).
 
 so that the position can move D - L samples either way before the check fails
 again. As a worked example, 48 kHz to 96 kHz with 32 channels has S = 256 and
@@ -1165,7 +1225,9 @@ listed below.
        a frame running in the core completes, OUT_CFG is copied into the
        audio domain
      - no tick is made by the release, the first audio frame sends the half
-       completed most recently, the first tick starts the next frame
+       completed most recently, the first tick starts the next frame. The
+       rate loop measures the output period again, and outside ratio
+       override the frames of the first 17 ticks are muted (section 4.5.5).
 
 The registers, the coefficient banks and the SPI port are not affected by the
 two register-driven resets, and the host can always clear them. The packet

@@ -116,30 +116,37 @@ def passband(half, rate_in, rate_out, ratio, points=40):
 # ----------------------------------------------------------------------------
 
 CORE_HZ = 115e6
-LINE_HZ = {"even": None, "1080p60 lines": 67500.0, "720p60 lines": 45000.0}
-LOOP_CONVERSIONS = [
-    ("48 to 96 kHz +100 ppm", 48004.8, 96000),
-    ("44.1 to 48 kHz",        44100,   48000),
-]
+LINE_HZ = {"even": None, "1080p60 lines": 67500.0, "720p60 lines": 45000.0,
+           "1080p24 lines": 27000.0}
+ALL_SOURCES = ("even", "1080p60 lines", "720p60 lines")
 LOOP_SECONDS = 1.5
 STEP_AT = 0.5
 STEP_SECONDS = 2.0
 STEP = 0.01
 
+# A step up at R = 4 would leave the ratio range, so that step goes down
+LOOP_CONVERSIONS = [
+    ("48 to 96 kHz +100 ppm", 48004.8, 96000, 32, ALL_SOURCES,                 STEP),
+    ("44.1 to 48 kHz",        44100,   48000, 32, ALL_SOURCES,                 STEP),
+    ("96 to 48 kHz",          96000,   48000, 16, ("even", "1080p60 lines"),   STEP),
+    ("192 to 48 kHz",         192000,  48000, 8,  ("even", "1080p24 lines"),  -STEP),
+]
 
-def loop_events(rate_in, rate_out, seconds, line_hz=None, step_at=None, step=STEP):
+
+def loop_events(rate_in, rate_out, seconds, line_hz=None, step_at=None, step=STEP,
+                start=0.25):
     """Input frames and ticks in clk_core order, with the ideal position.
 
     A source bunched by video line reports each sample at the end of the line
     in which it falls, because its packet waits for blanking. A step changes
     the input rate by the factor 1 + step from time step_at on. The first
-    sample is placed a quarter period after time 0, so that no sample falls
-    exactly on a line end at the commensurate rates.
+    sample is placed start periods after time 0. The default of a quarter
+    period keeps samples off the line ends at the commensurate rates.
     """
-    knots = [(0.25 / rate_in, 0, 1 / rate_in)]
+    knots = [(start / rate_in, 0, 1 / rate_in)]
     if step_at is not None:
         first = int(step_at * rate_in) + 1
-        knots.append(((first + 0.25) / rate_in, first, 1 / (rate_in * (1 + step))))
+        knots.append(((first + start) / rate_in, first, 1 / (rate_in * (1 + step))))
 
     events = []
     for (begin, index, period), following in zip(knots, knots[1:] + [(seconds, None, None)]):
@@ -160,13 +167,20 @@ def loop_events(rate_in, rate_out, seconds, line_hz=None, step_at=None, step=STE
     return events, ideal
 
 
-def track(rate_in, rate_out, line_hz=None, seconds=LOOP_SECONDS, step_at=None, distance=64):
-    """Per-tick time, deviation of t from the ideal position, R, e and LOCK."""
-    estimator = RateEstimator()
-    estimator.flush()
-    events, ideal = loop_events(rate_in, rate_out, seconds, line_hz, step_at)
+def track(rate_in, rate_out, line_hz=None, seconds=LOOP_SECONDS, step_at=None,
+          channels=32, start=0.25, estimator=None, step=STEP):
+    """Per-tick time, deviation of t from the ideal position, R, e and LOCK.
+
+    Each frame uses the R of the tick before, with its own re-centre
+    distance, and the deviation is taken against the loop's own distance.
+    """
+    if estimator is None:
+        estimator = RateEstimator()
+        estimator.flush()
+    events, ideal = loop_events(rate_in, rate_out, seconds, line_hz, step_at, step, start)
     rows = []
     newest = None
+    ratio = estimator.ratio
     for cycles, kind, number in events:
         stamp = cycles & 0xFFFF_FFFF
         if kind == 0:
@@ -176,8 +190,9 @@ def track(rate_in, rate_out, line_hz=None, seconds=LOOP_SECONDS, step_at=None, d
         if newest is None:
             continue
         time = (number + 1) / rate_out
-        ratio, position = estimator.tick(stamp, newest, distance)
-        target = ideal(time) - distance
+        distance = RateEstimator.distance_of(ratio, channels)
+        ratio, position = estimator.tick(stamp, newest, distance, channels)
+        target = ideal(time) - estimator.loop_distance
         actual = position / (1 << 28)
         actual += round((target - actual) / 65536) * 65536
         rows.append((time, actual - target, ratio / (1 << 28),
@@ -186,8 +201,8 @@ def track(rate_in, rate_out, line_hz=None, seconds=LOOP_SECONDS, step_at=None, d
     return time, deviation, ratio, error, lock
 
 
-def steady_figures(rate_in, rate_out, line_hz):
-    time, deviation, ratio, error, lock = track(rate_in, rate_out, line_hz)
+def steady_figures(rate_in, rate_out, line_hz, channels=32):
+    time, deviation, ratio, error, lock = track(rate_in, rate_out, line_hz, channels=channels)
     changes = np.flatnonzero(np.diff(lock.astype(int)))
     first = time[changes[0] + 1] if len(changes) and lock[changes[0] + 1] else None
     late = time >= time[-1] / 2
@@ -195,9 +210,10 @@ def steady_figures(rate_in, rate_out, line_hz):
             float(np.max(np.abs(ratio[late] - rate_in / rate_out))))
 
 
-def step_figures(rate_in, rate_out, line_hz):
+def step_figures(rate_in, rate_out, line_hz, channels=32, step=STEP):
     time, deviation, ratio, error, lock = track(rate_in, rate_out, line_hz,
-                                                seconds=STEP_SECONDS, step_at=STEP_AT)
+                                                seconds=STEP_SECONDS, step_at=STEP_AT,
+                                                channels=channels, step=step)
     after = time >= STEP_AT
     unlocked = np.flatnonzero(after & ~lock)
     relock = None
@@ -209,10 +225,11 @@ def step_figures(rate_in, rate_out, line_hz):
 def loop_report():
     lines = [f"{'rate loop':<24}{'source':<16}{'first lock':>11}{'changes':>8}"
              f"{'jitter':>9}{'R error':>9}{'step |e|':>9}{'relock':>8}"]
-    for name, rate_in, rate_out in LOOP_CONVERSIONS:
-        for source, line_hz in LINE_HZ.items():
-            first, changes, jitter, ratio = steady_figures(rate_in, rate_out, line_hz)
-            peak, relock = step_figures(rate_in, rate_out, line_hz)
+    for name, rate_in, rate_out, channels, sources, step in LOOP_CONVERSIONS:
+        for source in sources:
+            line_hz = LINE_HZ[source]
+            first, changes, jitter, ratio = steady_figures(rate_in, rate_out, line_hz, channels)
+            peak, relock = step_figures(rate_in, rate_out, line_hz, channels, step)
             first = "never" if first is None else f"{first:.3f} s"
             relock = "never" if relock is None else f"{relock:.3f} s"
             lines.append(f"{name:<24}{source:<16}{first:>11}{changes:>8}"

@@ -5,7 +5,9 @@
 
 from dataclasses import dataclass, field
 
-from .coefficients import RATIO_MAX, RATIO_MIN, RATIO_ONE, clamp_ratio
+from .coefficients import RATIO_MAX, RATIO_MIN, RATIO_ONE, clamp_ratio, tap_plan
+from .history import ring_length
+from .scheduler import recentre_distance
 
 STAMP_MASK = 0xFFFF_FFFF
 INDEX_MASK = 0xFFFF
@@ -18,6 +20,7 @@ LINE_MASK = (1 << LINE_BITS) - 1
 TAKE_SPACING = 3
 SEEN_AFTER = 3
 MEASURE_FRAMES_LOG2 = 6
+MEASURE_MASK = (1 << MEASURE_FRAMES_LOG2) - 1
 SPAN_LIMIT = 1 << 22
 PERIOD_MIN = 1 << 24
 PERIOD_MAX = (1 << 40) - 1
@@ -26,11 +29,13 @@ GEAR_LOCK = 8
 PHASE_SHIFT_BASE = 3
 DWELL_BASE = 5
 INPUT_FILTER_SHIFT = 6
-RESTART_SHIFT = 6
+RESTART_SHIFT = 4
 SLIP_SHIFT = 10
 JITTER_START_SHIFT = 11
 CLEAN_SHIFT = 13
 ELAPSED_SAMPLES = 8
+IDLE_MAX = (1 << 20) - 1
+STOPPED_SHIFT = 5
 
 # Output loop
 TICK_BLOCK = 16
@@ -63,6 +68,7 @@ class RateEstimator:
     position: int = 0
     frame_position: int = 0
     acquired: bool = False
+    acquisitions: int = 0
     lock: bool = False
     quiet_ticks: int = 0
     error: int = 0
@@ -75,7 +81,9 @@ class RateEstimator:
     block_cycles: int = 0
     block_ticks: int = 0
     last_tick: int = None
+    span_valid: bool = False
     stopped: bool = False
+    loop_distance: int = 0
 
     # Input timeline, Q32.16 line stamp and Q16.24 period
     stage: int = EMPTY
@@ -90,6 +98,7 @@ class RateEstimator:
     jitter: int = 0
     last_index: int = INDEX_MASK
     last_take: int = None
+    last_taken: int = None
     pending: list = field(default_factory=list)
 
     # ------------------------------------------------------------------------
@@ -123,7 +132,18 @@ class RateEstimator:
     def _take_seen(self, stamp):
         while self.pending and signed(stamp - self.pending[0][0], 32) >= SEEN_AFTER:
             take, index = self.pending.pop(0)
+            self.last_taken = take
             self._timeline(take, index)
+
+    def idle(self, stamp):
+        """Cycles since the last frame taken before stamp, saturating."""
+        last = self.last_taken
+        for take, _ in self.pending:
+            if signed(stamp - take, 32) > 0:
+                last = take
+        if last is None:
+            return min(stamp, IDLE_MAX)
+        return min((stamp - last) & STAMP_MASK, IDLE_MAX)
 
     def _timeline(self, stamp, index):
         stamp16 = stamp << 16
@@ -134,8 +154,8 @@ class RateEstimator:
 
         self.line_index = (self.line_index + 1) & INDEX_MASK
         if self.stage == MEASURE:
-            self.frame_count += 1
-            if self.frame_count < 1 << MEASURE_FRAMES_LOG2:
+            self.frame_count = (self.frame_count + 1) & MEASURE_MASK
+            if self.frame_count:
                 return
             span = (stamp - (self.line >> 16)) & STAMP_MASK
             if span >= SPAN_LIMIT:
@@ -215,21 +235,29 @@ class RateEstimator:
             return RATIO_MAX
         return clamp_ratio((self.tick_span << 32) // period8)
 
-    def tick(self, stamp, newest, distance):
+    def tick(self, stamp, newest, distance, channels):
         """Update R and t at a tick and return them for the next frame."""
         stamp &= STAMP_MASK
         self._take_seen(stamp)
+
+        # A saturating count cannot wrap back below the limit as a stamp
+        # difference does after 2^31 cycles. Outside override the frame of
+        # the tick that completes the first block is still muted.
+        self.stopped = ((self.stage != EMPTY
+                         and self.idle(stamp) << STOPPED_SHIFT >= self.period >> 16)
+                        or not (self.span_valid or self.override))
+
         if self.last_tick is not None:
             interval = (stamp - self.last_tick) & STAMP_MASK
             self.block_cycles = min(self.block_cycles + interval, TICK_SPAN_MAX)
             self.block_ticks += 1
             if self.block_ticks == TICK_BLOCK:
                 self.tick_span = self.block_cycles
+                self.span_valid = True
                 self.block_cycles = 0
                 self.block_ticks = 0
         self.last_tick = stamp
-        self.stopped = (self.stage == RUN
-                        and self.elapsed(stamp) >= ELAPSED_SAMPLES * (self.period >> 16))
+
         self.frame_position = self.position
         if self.override:
             return self._tick_override(newest, distance)
@@ -237,20 +265,28 @@ class RateEstimator:
             self.override_started = False
             self.acquired = False
 
-        if self.stage != RUN:
+        if self.stage != RUN or not self.span_valid:
             self.error = 0
             self.lock = False
             self.quiet_ticks = 0
+            if not self.span_valid:
+                self.acquired = False
             self.position = (self.position + self.ratio) & POSITION_MASK
             return self.ratio, self.position
 
-        target = (self.measured(stamp) - (distance << 28)) & POSITION_MASK
+        measured = self.measured(stamp)
+        target = (measured - (self.loop_distance << 28)) & POSITION_MASK
         error = signed_position(target - self.position)
         self.error = error
         if not self.acquired or abs(error) >= ACQUIRE_LIMIT:
+            # The frame of the next tick uses this t, so it is placed one
+            # step ahead, and the distance comes from the new R.
             self.ratio = self.measured_ratio()
             self.ratio_ext = self.ratio << RATIO_EXTRA
-            self.position = target
+            self.loop_distance = self.distance_of(self.ratio, channels)
+            target = (measured - (self.loop_distance << 28)) & POSITION_MASK
+            self.position = (target + self.ratio) & POSITION_MASK
+            self.acquisitions += 1
             self.acquired = True
             self.lock = False
             self.quiet_ticks = 0
@@ -276,6 +312,10 @@ class RateEstimator:
             self.quiet_ticks = 0
         return self.ratio, self.position
 
+    @staticmethod
+    def distance_of(ratio, channels):
+        return recentre_distance(ring_length(max(channels, 1)), tap_plan(ratio).taps)
+
     def _tick_override(self, newest, distance):
         self.ratio = clamp_ratio(self.override_ratio)
         self.ratio_ext = self.ratio << RATIO_EXTRA
@@ -287,6 +327,17 @@ class RateEstimator:
         else:
             self.position = (self.position + self.ratio) & POSITION_MASK
         return self.ratio, self.position
+
+    # ------------------------------------------------------------------------
+    # Output-path reset
+    # ------------------------------------------------------------------------
+
+    def output_reset(self):
+        """The output rate may change, so the tick period is measured again."""
+        self.last_tick = None
+        self.block_cycles = 0
+        self.block_ticks = 0
+        self.span_valid = False
 
     # ------------------------------------------------------------------------
     # Re-centre after a failed window check

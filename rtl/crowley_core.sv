@@ -313,6 +313,8 @@ module crowley_core #(
         .frame_done     (frame_done),
         .w_new          (w_new),
         .flush          (flush),
+        .chan_count     (chan_count),
+        .out_reset      (out_reset_core),
         .tick           (tick),
         .recentre       (recentre),
         .recentre_pos   (recentre_pos),

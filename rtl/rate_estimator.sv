@@ -11,8 +11,10 @@ module rate_estimator (
     input  logic               frame_done,
     input  logic [15:0]        w_new,
     input  logic               flush,
+    input  logic [5:0]         chan_count,
 
     // Output frames
+    input  logic               out_reset,
     input  logic               tick,
     input  logic               recentre,
     input  logic [15:0]        recentre_pos,
@@ -67,20 +69,32 @@ module rate_estimator (
     logic [3:0]  block_ticks;
     logic [19:0] tick_span;
     logic        tick_seen;
+    logic        span_valid;
+    logic        block_last;
 
+    assign block_last = tick_seen && block_ticks == 4'd15;
+
+    // The output rate can change under the output-path reset, so the period
+    // is measured again from the first tick after it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             block_count <= '0;
             block_ticks <= '0;
             tick_span   <= SPAN_RESET;
             tick_seen   <= 1'b0;
+            span_valid  <= 1'b0;
+        end else if (out_reset) begin
+            block_ticks <= '0;
+            tick_seen   <= 1'b0;
+            span_valid  <= 1'b0;
         end else begin
             if (tick && (!tick_seen || block_ticks == 4'd15)) begin
                 block_count <= 20'd1;
                 block_ticks <= '0;
                 tick_seen   <= 1'b1;
                 if (tick_seen) begin
-                    tick_span <= block_count;
+                    tick_span  <= block_count;
+                    span_valid <= 1'b1;
                 end
             end else begin
                 if (tick) begin
@@ -145,6 +159,20 @@ module rate_estimator (
         end
     end
 
+    // Cycles since the last take, saturating above eight of the longest
+    // periods so that a stopped source stays stopped.
+    logic [19:0] idle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= '0;
+        end else if (take) begin
+            idle <= 20'd1;
+        end else if (idle != 20'hF_FFFF) begin
+            idle <= idle + 20'd1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Timeline error and decisions
     // ------------------------------------------------------------------------
@@ -194,7 +222,7 @@ module rate_estimator (
             filter_step <= '0;
             jitter_step <= '0;
         end else if (step_valid[1]) begin
-            restart_q   <= difference_magnitude >= {14'd0, period[39:6]};
+            restart_q   <= difference_magnitude >= {12'd0, period[39:4]};
             slip_q      <= gear >= GEAR_LOCK && filtered_magnitude >= {6'd0, period[39:10]};
             noisy_q     <= !clean && filtered_magnitude < {1'b0, jitter[35:1]};
             span_wide_q <= difference[47:38] != 10'd0;
@@ -315,6 +343,7 @@ module rate_estimator (
     logic               recentre_pending;
     logic [15:0]        recentre_index;
     logic               flush_pending;
+    logic signed [10:0] loop_distance;
 
     assign ratio = ratio_ext[47:16];
 
@@ -327,6 +356,19 @@ module rate_estimator (
             override_ratio = RATIO_MAX;
         end else begin
             override_ratio = ratio_ovr;
+        end
+    end
+
+    // Ring length of the channel count, as the scheduler forms it
+    logic [10:0] ring_size;
+
+    always_comb begin
+        if (chan_count > 6'd16) begin
+            ring_size = 11'd256;
+        end else if (chan_count > 6'd8) begin
+            ring_size = 11'd512;
+        end else begin
+            ring_size = 11'd1024;
         end
     end
 
@@ -345,7 +387,10 @@ module rate_estimator (
         FILTER,
         APPLY,
         RATIO_START,
-        RATIO_DIVIDE
+        RATIO_DIVIDE,
+        TAPS,
+        DISTANCE,
+        PLACE
     } step_t;
 
     step_t sequence_state;
@@ -353,7 +398,11 @@ module rate_estimator (
     logic [23:0]        snap_period;
     logic [15:0]        snap_index;
     logic [15:0]        snap_newest;
+    logic [10:0]        snap_ring;
     logic               snap_running;
+    logic               snap_span;
+    logic               snap_unmeasured;
+    logic               snap_idle;
     logic               snap_geared;
     logic               snap_override;
     logic [39:0]        elapsed;
@@ -365,6 +414,7 @@ module rate_estimator (
     logic [43:0]        tracked_partial;
     logic signed [48:0] ratio_sum;
     logic signed [27:0] filter_delta;
+    logic [9:0]         acquired_taps;
 
     // Low difference bits only borrow into the kept ones
     /* verilator lint_off UNUSEDSIGNAL */
@@ -417,6 +467,8 @@ module rate_estimator (
 
     // Loop arithmetic, Kp = 2^-6 and Ki = 2^-14
     logic [15:0]        offset_index;
+    logic [15:0]        distance_index;
+    logic               loop_open;
     logic               tracking;
     logic [18:0]        fraction;
     logic [43:0]        fraction_offset;
@@ -426,16 +478,22 @@ module rate_estimator (
     logic signed [43:0] position_offset;
     logic [47:0]        ratio_next;
     logic signed [33:0] filter_gap_tick;
+    logic signed [11:0] acquired_gap;
+    logic signed [10:0] acquired_distance;
 
-    assign offset_index    = 16'(frame_offset);
-    assign tracking        = snap_running && !snap_override && !acquire;
-    assign fraction        = elapsed_far ? 19'h7_FFFF : divide_quotient[30:12];
-    assign fraction_offset = {13'd0, fraction, 12'd0};
-    assign tracking_free   = acquired && !override_active;
-    assign error_far       = !magnitude_below(error, 31);
-    assign ratio_change    = 46'(error) <<< 2;
-    assign position_offset = error >>> 6;
-    assign filter_gap_tick = 34'($signed(error[32:0])) - 34'(filtered);
+    assign offset_index      = 16'(frame_offset);
+    assign distance_index    = 16'(loop_distance);
+    assign loop_open         = snap_running && snap_span && !snap_override;
+    assign tracking          = loop_open && !acquire;
+    assign fraction          = elapsed_far ? 19'h7_FFFF : divide_quotient[30:12];
+    assign fraction_offset   = {13'd0, fraction, 12'd0};
+    assign tracking_free     = acquired && !override_active;
+    assign error_far         = !magnitude_below(error, 31);
+    assign ratio_change      = 46'(error) <<< 2;
+    assign position_offset   = error >>> 6;
+    assign filter_gap_tick   = 34'($signed(error[32:0])) - 34'(filtered);
+    assign acquired_gap      = $signed({1'b0, snap_ring}) - $signed({2'b00, acquired_taps});
+    assign acquired_distance = 11'(acquired_gap >>> 1);
 
     always_comb begin
         if (ratio_sum < $signed({1'b0, RATIO_MIN, 16'd0})) begin
@@ -466,7 +524,11 @@ module rate_estimator (
             snap_period      <= '0;
             snap_index       <= '0;
             snap_newest      <= '0;
+            snap_ring        <= '0;
             snap_running     <= 1'b0;
+            snap_span        <= 1'b0;
+            snap_unmeasured  <= 1'b0;
+            snap_idle        <= 1'b0;
             snap_geared      <= 1'b0;
             snap_override    <= 1'b0;
             source_stopped   <= 1'b0;
@@ -480,23 +542,27 @@ module rate_estimator (
             tracked_partial  <= '0;
             ratio_sum        <= '0;
             filter_delta     <= '0;
+            acquired_taps    <= 10'd128;
         end else begin
             case (sequence_state)
                 WAIT_TICK: begin
                     if (tick) begin
-                        elapsed        <= elapsed_full[47:8];
-                        snap_period    <= period[39:16];
-                        snap_index     <= index;
-                        snap_newest    <= w_new;
-                        snap_running   <= stage == RUN;
-                        snap_geared    <= gear >= GEAR_LOCK || clean;
-                        snap_override  <= ratio_ovr_en;
-                        sequence_state <= MAGNITUDE;
+                        elapsed         <= elapsed_full[47:8];
+                        snap_period     <= period[39:16];
+                        snap_index      <= index;
+                        snap_newest     <= w_new;
+                        snap_ring       <= ring_size;
+                        snap_running    <= stage == RUN;
+                        snap_span       <= span_valid || block_last;
+                        snap_unmeasured <= !span_valid;
+                        snap_idle       <= stage != EMPTY && {idle, 5'd0} >= {1'b0, period[39:16]};
+                        snap_geared     <= gear >= GEAR_LOCK || clean;
+                        snap_override   <= ratio_ovr_en;
+                        sequence_state  <= MAGNITUDE;
                     end
                 end
                 MAGNITUDE: begin
-                    source_stopped   <= snap_running && !elapsed[39]
-                                     && elapsed >= {13'd0, snap_period, 3'd0};
+                    source_stopped   <= snap_idle || (snap_unmeasured && !snap_override);
                     elapsed_negative <= elapsed[39];
                     elapsed          <= elapsed[39] ? 40'(-elapsed) : elapsed;
                     sequence_state   <= LIMIT;
@@ -511,7 +577,7 @@ module rate_estimator (
                     end
                 end
                 TARGET: begin
-                    base_gap       <= {snap_index - offset_index, 28'd0} - position;
+                    base_gap       <= {snap_index - distance_index, 28'd0} - position;
                     sequence_state <= ERROR;
                 end
                 ERROR: begin
@@ -533,11 +599,11 @@ module rate_estimator (
                     sequence_state <= APPLY;
                 end
                 APPLY: begin
-                    if (tracking || !snap_running || snap_override) begin
-                        sequence_state <= WAIT_TICK;
-                    end else begin
+                    if (loop_open && acquire) begin
                         ratio_wide     <= {3'd0, tick_span, 1'b0} >= snap_period;
                         sequence_state <= RATIO_START;
+                    end else begin
+                        sequence_state <= WAIT_TICK;
                     end
                 end
                 RATIO_START: begin
@@ -545,8 +611,24 @@ module rate_estimator (
                 end
                 RATIO_DIVIDE: begin
                     if (divide_done) begin
-                        sequence_state <= WAIT_TICK;
+                        sequence_state <= TAPS;
                     end
+                end
+                TAPS: begin
+                    if (ratio > RATIO_ONE) begin
+                        acquired_taps <= 10'((ratio + 32'h001F_FFFF) >> 21);
+                    end else begin
+                        acquired_taps <= 10'd128;
+                    end
+                    sequence_state <= DISTANCE;
+                end
+                DISTANCE: begin
+                    tracked_partial[43:28] <= tracked_partial[43:28] + distance_index
+                                            - 16'(acquired_distance);
+                    sequence_state         <= PLACE;
+                end
+                PLACE: begin
+                    sequence_state <= WAIT_TICK;
                 end
                 default: begin
                     sequence_state <= WAIT_TICK;
@@ -560,14 +642,17 @@ module rate_estimator (
     // ------------------------------------------------------------------------
 
     logic        update_open;
+    logic        update_last;
     logic        filtered_unlock;
     logic        filtered_quiet;
     logic [43:0] override_anchor;
     logic [27:0] recentre_fraction;
 
-    assign update_open       = sequence_state != WAIT_TICK
-                            && sequence_state != RATIO_START
-                            && sequence_state != RATIO_DIVIDE;
+    // An acquisition places t after the ratio division, and a re-centre or
+    // flush of the same tick waits for it.
+    assign update_open       = sequence_state != WAIT_TICK;
+    assign update_last       = (sequence_state == APPLY && !(loop_open && acquire))
+                            || sequence_state == PLACE;
     assign filtered_unlock   = !magnitude_below(44'(filtered), 27);
     assign filtered_quiet    = magnitude_below(44'(filtered), 24);
     assign override_anchor   = {snap_newest - offset_index, phase_ovr};
@@ -585,6 +670,7 @@ module rate_estimator (
             recentre_pending <= 1'b0;
             recentre_index   <= '0;
             flush_pending    <= 1'b0;
+            loop_distance    <= '0;
         end else begin
             if (recentre) begin
                 recentre_pending <= 1'b1;
@@ -606,9 +692,16 @@ module rate_estimator (
                 filtered  <= filtered + 33'(filter_delta);
             end
 
-            // Ratio of an acquisition, after the position
+            // Acquisition. The distance comes from the new ratio, and t is
+            // placed one ratio ahead for the frame of the next tick.
             if (sequence_state == RATIO_DIVIDE && divide_done) begin
                 ratio_ext <= {measured_ratio, 16'd0};
+            end
+            if (sequence_state == DISTANCE) begin
+                loop_distance <= acquired_distance;
+            end
+            if (sequence_state == PLACE) begin
+                position <= tracked_partial + {12'd0, ratio};
             end
 
             if (sequence_state == APPLY) begin
@@ -624,13 +717,12 @@ module rate_estimator (
                     end
                 end else begin
                     override_active <= 1'b0;
-                    if (!snap_running) begin
+                    if (!loop_open) begin
                         position   <= position + {12'd0, ratio};
-                        acquired   <= tracking_free;
+                        acquired   <= tracking_free && snap_span;
                         lock       <= 1'b0;
                         lock_count <= '0;
                     end else if (acquire) begin
-                        position   <= tracked_partial;
                         acquired   <= 1'b1;
                         lock       <= 1'b0;
                         lock_count <= '0;
@@ -652,8 +744,10 @@ module rate_estimator (
                         end
                     end
                 end
+            end
 
-                // Re-centre and flush requested during this tick come last
+            // Re-centre and flush requested during this tick come last
+            if (update_last) begin
                 if (recentre_pending) begin
                     recentre_pending <= 1'b0;
                     position         <= {recentre_index, recentre_fraction};

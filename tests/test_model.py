@@ -547,14 +547,77 @@ def even_frames(estimator, count, period=2396, first=1000):
     return first + (count - 1) * period
 
 
+def loop_run(events, channels, estimator=None):
+    """Run frames on the loop with the window check and re-centre.
+
+    events holds (cycle, kind, number) in cycle order, with kind 0 an input
+    frame, 1 a tick and 2 an output-path reset. Each row gives the cycle,
+    whether the frame was unmuted, its R and whether the tick acquired.
+    """
+    if estimator is None:
+        estimator = RateEstimator()
+        estimator.flush()
+    ring = history.ring_length(channels)
+    newest = None
+    rows = []
+    for cycle, kind, number in events:
+        stamp = cycle & 0xFFFF_FFFF
+        if kind == 0:
+            newest = number & 0xFFFF
+            estimator.input_frame(stamp, newest)
+            continue
+        if kind == 2:
+            estimator.output_reset()
+            continue
+        if newest is None:
+            continue
+        ratio, position = estimator.ratio, estimator.position
+        plan = tap_plan(ratio)
+        distance = recentre_distance(ring, plan.taps)
+        acquisitions = estimator.acquisitions
+        estimator.tick(stamp, newest, distance, channels)
+        acquiring = estimator.acquisitions > acquisitions
+        valid = (window_valid(newest, position >> 28, ring, plan.taps)
+                 and not estimator.stopped)
+        if not valid:
+            estimator.recentre(newest, distance)
+        filled = newest + 1 >= plan.taps + distance
+        rows.append((cycle, valid and filled, ratio, acquiring))
+    return rows
+
+
+def cycles_of(seconds):
+    return int(seconds * quality.CORE_HZ)
+
+
+def source(rate_in, begin, end, first_index=0):
+    count = int((end - begin) * rate_in)
+    return [(cycles_of(begin + (k + 0.25) / rate_in), 0, first_index + k) for k in range(count)]
+
+
+def ticks(rate_out, begin, end):
+    first = int(begin * rate_out) + 1
+    last = int(end * rate_out)
+    return [(cycles_of(m / rate_out), 1, m) for m in range(first, last + 1)]
+
+
 def test_timeline_measures_period_over_64_frames():
     estimator = RateEstimator()
     last = even_frames(estimator, 65)
-    estimator.tick(last + rate.SEEN_AFTER, 0, 64)
+    estimator.tick(last + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.stage == rate.RUN
     assert estimator.period == 2396 << 24
     assert estimator.line == last << 16
     assert estimator.line_index == 64
+
+
+def test_frame_count_fits_six_bits():
+    estimator = RateEstimator()
+    for k in range(70):
+        estimator.input_frame(1000 + k * 2396, k)
+        estimator.tick(1000 + k * 2396 + rate.SEEN_AFTER, k, 64, 32)
+        assert 0 <= estimator.frame_count < 64
+    assert estimator.stage == rate.RUN
 
 
 def test_close_frames_are_taken_three_cycles_apart():
@@ -562,7 +625,7 @@ def test_close_frames_are_taken_three_cycles_apart():
     for stamp in (100, 101, 102):
         estimator.input_frame(stamp)
     assert [take for take, _ in estimator.pending] == [100, 103, 106]
-    estimator.tick(106, 0, 64)
+    estimator.tick(106, 0, 64, 32)
     assert [take for take, _ in estimator.pending] == [106]
     assert estimator.line_index == 1
 
@@ -574,27 +637,46 @@ def test_gears_step_down_on_schedule_for_a_jittered_source():
     stamps = [1000 + k * 2396 + (600 if k % 2 else 0) for k in range(running + to_lock)]
     for k, stamp in enumerate(stamps[:-1]):
         estimator.input_frame(stamp, k)
-    estimator.tick(stamps[-2] + rate.SEEN_AFTER, 0, 64)
+    estimator.tick(stamps[-2] + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.gear == rate.GEAR_LOCK - 1
     estimator.input_frame(stamps[-1])
-    estimator.tick(stamps[-1] + rate.SEEN_AFTER, 0, 64)
+    estimator.tick(stamps[-1] + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.gear == rate.GEAR_LOCK
 
 
 def test_clean_source_keeps_a_wide_gear():
     estimator = RateEstimator()
     last = even_frames(estimator, 20000)
-    estimator.tick(last + rate.SEEN_AFTER, 0, 64)
+    estimator.tick(last + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.gear <= 1 and estimator.clean()
 
 
 def test_timeline_restarts_on_large_input_error():
     estimator = RateEstimator()
     last = even_frames(estimator, 70)
-    estimator.input_frame(last + 5 * 2396)
-    estimator.tick(last + 5 * 2396 + rate.SEEN_AFTER, 0, 64)
+    estimator.input_frame(last + 17 * 2396)
+    estimator.tick(last + 17 * 2396 + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.stage == rate.MEASURE
     assert not estimator.lock
+
+
+class CountingEstimator(RateEstimator):
+    def _measure_from(self, stamp16):
+        self.restarts = getattr(self, "restarts", 0) + (self.stage == rate.RUN)
+        super()._measure_from(stamp16)
+
+
+@pytest.mark.parametrize("line_hz", [27000.0, 37500.0])
+def test_192k_source_on_long_lines_keeps_its_timeline(line_hz):
+    # 1080p24 lines hold 7.1 periods at 192 kHz and 720p50 lines 5.1
+    restarts = []
+    for phase in range(10):
+        estimator = CountingEstimator()
+        estimator.flush()
+        quality.track(192000, 48000, line_hz, 0.05, channels=2,
+                      start=0.25 + phase * 192000 / line_hz / 10, estimator=estimator)
+        restarts.append(getattr(estimator, "restarts", 0))
+    assert restarts == [0] * 10
 
 
 @pytest.mark.parametrize("line_hz", [67500.0, 45000.0])
@@ -606,6 +688,23 @@ def test_rate_loop_on_line_bunched_source(line_hz):
     late = time >= 0.6
     assert np.std(deviation[late]) < 0.01
     assert np.max(np.abs(ratio[late] - rate_in / 96000)) < 2e-5
+
+
+@pytest.mark.parametrize("rate_in,channels", [(96000, 16), (192000, 8)])
+def test_exact_two_to_one_keeps_its_distance(rate_in, channels):
+    # T toggles between 256 and 257 around R = 2
+    time, deviation, ratio, _, lock = quality.track(rate_in, rate_in // 2, 67500.0, 0.6,
+                                                    channels=channels)
+    late = time >= 0.3
+    assert lock[late].all()
+    assert np.std(deviation[late]) < 0.02
+
+
+@pytest.mark.parametrize("rate_in,rate_out,channels", [(96000, 48000, 16),
+                                                       (192000, 48000, 8)])
+def test_first_lock_at_large_ratio(rate_in, rate_out, channels):
+    time, _, _, _, lock = quality.track(rate_in, rate_out, None, 0.03, channels=channels)
+    assert lock.any() and time[np.argmax(lock)] < 0.005
 
 
 def test_rate_loop_rides_through_one_percent_step():
@@ -627,36 +726,91 @@ def test_acquisition_takes_ratio_from_periods():
             estimator.input_frame(cycle, frame)
             frame += 1
         if cycle % 1198 == 600:
-            estimator.tick(cycle, frame - 1, 64)
+            estimator.tick(cycle, frame - 1, 64, 32)
             tick += 1
             if estimator.acquired:
                 break
     assert estimator.tick_span == 16 * 1198
     assert estimator.ratio == 0x0800_0000
+    assert estimator.loop_distance == 64
+
+
+def test_acquisition_takes_distance_from_new_ratio():
+    # Leaving an override of R = 2 on 8 channels that run at R = 4
+    events = sorted(source(192000, 0, 0.03) + ticks(48000, 0, 0.03))
+    estimator = RateEstimator(override=True, override_ratio=0x2000_0000)
+    estimator.flush()
+    split = next(k for k, event in enumerate(events) if event[0] >= cycles_of(0.02))
+    loop_run(events[:split], 8, estimator)
+    estimator.override = False
+    rows = loop_run(events[split:], 8, estimator)
+    assert sum(acquiring for *_, acquiring in rows) == 1
+    assert estimator.loop_distance == 256
 
 
 def test_stopped_source_is_flagged_after_eight_periods():
     estimator = RateEstimator()
     last = even_frames(estimator, 70)
-    estimator.tick(last + 8 * 2396 - 1, 0, 64)
+    for k in range(rate.TICK_BLOCK + 1):
+        estimator.tick(last - 1000 + k, 0, 64, 32)
+    estimator.tick(last + 8 * 2396 - 1, 0, 64, 32)
     assert not estimator.stopped
-    estimator.tick(last + 8 * 2396, 0, 64)
+    estimator.tick(last + 8 * 2396, 0, 64, 32)
     assert estimator.stopped
+
+
+def test_forty_second_stop_stays_stopped():
+    # A stamp difference turns negative 2^31 cycles (18.67 s) after the stop
+    events = source(48000, 0, 0.1) + ticks(96000, 0, 0.2)
+    events += [(cycles_of(0.2 + 0.01 * k), 1, 0) for k in range(1, 4000)]
+    rows = loop_run(sorted(events), 32)
+    after = [row for row in rows if row[0] > cycles_of(0.1 + 8 / 48000)]
+    assert not any(unmuted for _, unmuted, _, _ in after)
+    estimator = RateEstimator()
+    last = even_frames(estimator, 70)
+    for k in range(rate.TICK_BLOCK + 1):
+        estimator.tick(last - 1000 + k, 0, 64, 32)
+    for seconds in (1, 18.6, 18.7, 30, 37.3, 40):
+        estimator.tick(last + cycles_of(seconds), 0, 64, 32)
+        assert estimator.stopped
+
+
+def test_burst_after_pause_is_muted_when_source_stops():
+    events = source(48000, 0, 0.1) + source(48000, 0.11, 0.11 + 20 / 48000, 4800)
+    events += ticks(96000, 0, 0.4)
+    rows = loop_run(sorted(events), 32)
+    stop = cycles_of(0.11 + 28 / 48000)
+    assert any(unmuted for cycle, unmuted, _, _ in rows if cycle < cycles_of(0.1))
+    assert not any(unmuted for cycle, unmuted, _, _ in rows if cycle > stop)
+
+
+def test_output_rate_change_under_output_reset():
+    # OUT_CFG.DIV takes the output from 96 to 48 kHz under a 10 us reset
+    change = 0.1
+    events = source(48000, 0, 0.2) + ticks(96000, 0, change)
+    events.append((cycles_of(change + 5e-6), 2, 0))
+    events += [(cycles_of(change + 10e-6 + m / 48000), 1, 0) for m in range(1, 4800)]
+    rows = loop_run(sorted(events), 8)
+    after = [row for row in rows if row[0] > cycles_of(change)]
+    assert not any(unmuted for _, unmuted, _, _ in after[:rate.TICK_BLOCK + 1])
+    assert not any(acquiring for *_, acquiring in after[rate.TICK_BLOCK + 3:])
+    assert all(abs(ratio - rate.RATIO_ONE) < rate.RATIO_ONE // 1000
+               for _, unmuted, ratio, _ in after if unmuted)
 
 
 def test_ratio_override():
     estimator = RateEstimator(override=True, override_ratio=0x0800_0000,
                               override_phase=0x0123_4567)
-    _, position = estimator.tick(0, 1000, 64)
+    _, position = estimator.tick(0, 1000, 64, 32)
     assert position == (936 << 28) | 0x0123_4567
-    _, position = estimator.tick(0, 1001, 64)
+    _, position = estimator.tick(0, 1001, 64, 32)
     assert position == ((936 << 28) | 0x0123_4567) + 0x0800_0000
     assert estimator.ratio_ext == 0x0800_0000 << rate.RATIO_EXTRA
 
 
 def test_recentre_keeps_fraction_of_frame_position():
     estimator = RateEstimator(position=(500 << 28) | 0x0ABC_DEF0)
-    estimator.tick(0, 700, 64)
+    estimator.tick(0, 700, 64, 32)
     estimator.recentre(700, 64)
     assert estimator.position == (636 << 28) | 0x0ABC_DEF0
     assert not estimator.acquired
