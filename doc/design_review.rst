@@ -72,7 +72,8 @@ A covering check marked planned does not exist yet.
        and enough history written, and all other entries are written as 0
        (section 6.1). Both frame buffer halves reset to 0.
      - ``+test=format`` for the switch to 2 channels. ``+test=nocoef`` for
-       the outputs after reset. The four-state reset check, planned.
+       the outputs after reset. The four-state reset check on the RTL and the
+       placed netlist (``make reset-x``, Verification, section 4).
    * - R6
      - Mirrored taps interpolated the wrong way. Tap 100 at phase 5 with
        fraction 0.5 needs h(889.5) but read h(890.5), and position 4,095 read
@@ -92,8 +93,9 @@ A covering check marked planned does not exist yet.
        but 4 brings a bank crossbar and a new floorplan (section 2.1).
      - ``+test=workload`` frame cycles. The CI floorplan check
        (``scripts/check_floorplan.py``) of lane and bank placement, and the
-       placement check ``flow/checks.tcl`` of the twelve banks. The
-       first-synthesis cell count record in ``runs/``, planned.
+       placement check ``flow/checks.tcl`` of the twelve banks. The cell
+       counts of run place-d9e794d in ``runs/``, all above 33,000 at 4
+       lanes.
    * - R8
      - At R = 0.5 half the windows start on an odd sample and span 65 words
        against 64 read slots. A lane stalls or a read meets a write.
@@ -110,8 +112,11 @@ A covering check marked planned does not exist yet.
      - In test mode each asynchronous reset is ``rst_n`` through a bypass in
        ``reset_sync``, and the register-driven resets are gated off (section
        9.1).
-     - The scan shift simulation with a repeating 1100 pattern over twice the
-       chain length through all six chains, planned.
+     - The scan shift simulation (``make scan-shift``), a repeating 1100
+       pattern through all six chains for twice the chain length. It passes
+       on the placed netlist and fails on a copy with one chain cut
+       (``make scan-shift-fails``). The same run on the final netlist,
+       planned.
    * - R10
      - A logic-driven ``A_BIST_CLK`` left the BIST inputs unclocked for timing.
        Switching ``A_BIST_EN`` from a pin while lanes read broke the macro's
@@ -120,8 +125,13 @@ A covering check marked planned does not exist yet.
      - ``A_BIST_CLK`` is tied to the net of ``A_CLK``, and the controller
        switches ``A_BIST_EN`` after a cycle with functional ``A_MEN`` low
        (sections 3.1 and 15.2).
-     - ``+test=mbist`` with ``mbist_en`` raised in mid-frame. Sign-off timing
-       in mode mbist, planned.
+     - ``+test=mbist`` with ``mbist_en`` raised in mid-frame. The MBIST
+       check on the placed netlist (``make mbist-netlist``), with
+       ``mbist_en`` raised while lane 0 reads history bank 0. It also fails
+       on a functional access of that bank in the cycle before, the cycle of
+       or the cycle after a change of ``A_BIST_EN``. Its failing form has a
+       stuck bit in history bank 3 (``make mbist-netlist-fails``). The run
+       on the final netlist and sign-off timing in mode mbist, planned.
    * - R11
      - Functional traffic reaches 3 of the 12 banks in a cycle, about 24 mW
        against 103 mW for all twelve. IR would be signed off near 60% of
@@ -130,7 +140,10 @@ A covering check marked planned does not exist yet.
      - The virus runs in mbist mode, with March C- on all twelve banks while
        the scheduler, lanes, serializers and packet input run at full rate
        (section 16).
-     - ``+test=virus``. The virus power script, planned.
+     - ``+test=virus``. The virus power script
+       (``scripts/virus_power.py``), written and shown to fail on made-up
+       reports in which the virus draws less than the workload. Its run on a
+       routed layout, planned.
    * - R12
      - The kit has TopMetal1 vertical and TopMetal2 horizontal. The
        planned north-south TopMetal2 straps would have been laid east-west,
@@ -160,7 +173,8 @@ A covering check marked planned does not exist yet.
        MUTE_OFF = 1, and each lane must draw more in the virus than in the
        workload (sections 15.1 and 16).
      - ``+test=virus``, which checks that all four ``tdm_sd`` lines toggle.
-       The virus power script for the per-lane comparison, planned.
+       The per-lane comparison of the virus power script, written and not
+       yet run on a routed layout.
    * - S2
      - Re-centring to L = 8 samples behind the newest sample left no margin.
        At 48 to 96 kHz the next frame had a distance of 7.5, and a healthy

@@ -480,7 +480,7 @@ The CONTROL fields are listed below.
 Bit    Field          Function
 ====== ============== =================================================================
 0      PKT_RESET      1 holds the packet path in reset
-1      OUT_RESET      1 holds the output path in reset
+1      OUT_RESET      1 holds the output path in reset, release in section 5.4
 2      COEF_VALID     1 when the coefficients are loaded, cleared by hardware at the
                       end of MBIST
 3      RATIO_OVR      1 takes R from RATIO_OVR and the phase from PHASE_OVR
@@ -495,6 +495,16 @@ OUT_CFG holds [0] MODE (0 TDM8, 1 I2S) and [2:1] DIV. The audio domain loads
 it on every ``aud_clk`` edge while the output path is in reset, and on the
 first edge after the release. A write at other times is stored and read back,
 and takes effect at the next output-path reset.
+
+Because the output rate can change under the output-path reset, the release
+restarts the rate loop's measurement of the output period (Specification,
+section 4.5.4). Outside ratio override the frames started by the first 17
+ticks after the release are muted as for a stopped source. Every entry of
+those frames is written as 0, and each of them sets STATUS.RECENTRE.
+STATUS.LOCK reads 0 from the first tick until the loop locks again. The 17th tick completes the
+measurement block, and the frame of the 18th tick is the first computed at
+the new ratio. Under ratio override the measurement restarts in the same way
+but mutes no frame.
 
 5.5 STATUS
 ----------
@@ -633,7 +643,9 @@ below with their outcome.
      - The bank write is lost. The load must be repeated after MBIST.
    * - Output-path reset while a frame is running in the core
      - The frame completes and toggles ``frame_ready``. After the release the
-       first audio frame sends the half completed most recently.
+       first audio frame sends the half completed most recently. The frames
+       of the first ticks after the release are muted outside ratio
+       override, as given in section 5.4.
    * - Output-path reset while the tick toggle is 1
      - No tick is made at the release. The first tick is at the first audio
        frame start after the release.
@@ -705,7 +717,8 @@ release, are listed below.
      - the first bit clock after the ``aud_clk`` domain leaves reset, 2
        ``aud_clk`` edges after the release, is bit clock 0 of a frame. That
        frame has no frame sync before it, and a receiver aligns on the frame
-       sync at its end.
+       sync at its end. After OUT_RESET the first frames computed are muted
+       outside ratio override, as given in section 5.4.
    * - status outputs
      - 0
      - running

@@ -24,7 +24,7 @@ the 32 channels of a 96 kHz output frame in 1,024 of the 1,197.9 core cycles
 that the frame lasts.
 
 The design is implemented flat as one level, ``crowley``, with its pad ring,
-twelve SRAM macros and about 34,500 standard cells. Its main figures are
+twelve SRAM macros and about 44,000 standard cells. Its main figures are
 listed in the table below. Figures marked as estimates are replaced by
 measured ones in ``runs/`` as the flow reaches them.
 
@@ -43,7 +43,8 @@ Filter                   128 taps for R up to 1, ceil(128 R) taps above,
 Core clock               115 MHz
 Host interface           SPI mode 0, up to 20 MHz
 Process                  IHP SG13G2, Metal1 to TopMetal2
-Cells                    about 34,500 before hold repair (estimate)
+Cells                    43,939 after synthesis, buffers and ties aside,
+                         before hold repair (measured, section 2.1)
 Die                      2.60 x 2.66 mm, 64 pad positions (estimate,
                          section 12)
 ======================== ==================================================
@@ -59,8 +60,9 @@ implementation targets.
 2.1 Units
 ---------
 
-The core is built from the units below. Each unit is one module, and the
-cell counts are the estimates for the first synthesis.
+The core is built from the units below. Each unit is one module. The cell
+counts were estimated before the first synthesis, except those marked as
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +91,7 @@ cell counts are the estimates for the first synthesis.
    * - ``rate_estimator``
      - clk_core
      - time stamps, input timeline, ratio loop, ratio override
-     - 2,000
+     - 10,900 (measured)
    * - ``frame_scheduler``
      - clk_core
      - frame start, slot and tap loops, history addresses
@@ -126,10 +128,27 @@ cell counts are the estimates for the first synthesis.
      - all
      - test clock muxes, reset synchronizers
      - 500
-   * - Total
+   * - Whole design
      -
-     -
-     - 34,500
+     - buffers and ties aside
+     - 43,939 (measured)
+
+The measured counts are listed below. The whole design was synthesized at
+commit 9fd4639 with the synthesis script (``tools/synth.tcl``), and the rate
+estimator was synthesized on its own. The other units have not been measured
+one by one, so their counts remain estimates. Before synthesis the units
+were estimated at 34,500 cells in all, 2,000 of them for the rate estimator.
+The estimator's input timeline accounts for most of the difference.
+
+=================================== ============
+Item                                Count
+=================================== ============
+Cells, buffers and ties aside       43,939
+All cells                           46,336
+Registers                           10,998
+Clock gates                         144
+Rate estimator alone                about 10,900
+=================================== ============
 
 SRAMs, clock gates (``sg13g2_slgcp_1``), clock muxes, clock inverters and
 synchronizers are instantiated only inside the wrappers ``sram_bank``,
@@ -140,11 +159,12 @@ is the module ``crowley_core`` (instance ``u_core``).
 The lane count ``LANES`` is a parameter of ``crowley_core`` and is 4. A
 32-channel frame at 96 kHz needs at least four lanes, because three lanes
 take 11 slots of 128 taps (1,408 cycles) against the budget of 1,173 cycles
-of section 5.2. The parameter accepts 4 to 6. After the first synthesis the
-value that brings the cell count of the whole design, bank wrappers included,
-nearest to 33,000 is kept. Hold and clock-tree cells come later and are not
-counted. Any value other than 4 needs a bank read crossbar and a new
-floorplan.
+of section 5.2. The parameter accepts 4 to 6. The rule is to keep the value
+that brings the cell count of the whole design, bank wrappers included,
+nearest to 33,000. Hold and clock-tree cells come later and are not counted.
+Every synthesis of the full design has counted more than 33,000 cells at 4
+lanes, and more lanes only add cells, so the value is 4. Any value other than 4 needs a bank
+read crossbar and a new floorplan.
 
 2.2 Data Flow
 -------------
@@ -168,35 +188,61 @@ the serializers send that half of the frame buffer in the next audio frame.
 2.3 Lane Pipeline
 -----------------
 
-The lane pipeline has the stages below. The coefficient generator runs ahead
-of it, so that coefficient k and sample k meet in the operand register.
+A tap issued by the scheduler in cycle i reaches the frame buffer through the
+stages below. The coefficient path and the sample path start from the same
+issue, and coefficient k and sample k meet in the lane's operand register in
+cycle i + 11. The cycle given for a stage is the one in which its register
+holds the tap.
 
-===== ================== ======================================================
-Stage Name               Content
-===== ================== ======================================================
-1     history read       bank read-data register at the macro pins
-2     operand            24-bit sample selected from the 64-bit word, and c'
-3     multiply 1         partial products
-4     multiply 2         42-bit product
-5     accumulate         48-bit sum, closed in one cycle
-===== ================== ======================================================
+====== ============================================= ==============================================
+Cycle  Coefficient generator                         History read and lane
+====== ============================================= ==============================================
+i + 1  position p_k, two 14-bit halves
+i + 2  mirrored word and weight, bank read
+i + 3  bank input register
+i + 4  macro access
+i + 5  bank read-data register
+i + 6  point h and difference d selected
+i + 7  d x weight as a carry-save pair               history read requested
+i + 8  c = h + (d x weight) >>> 8, resolved          bank input register
+i + 9  c x G as a carry-save pair                    macro access
+i + 10 c' resolved and broadcast                     bank read-data register
+i + 11                                               operand: sample selected, c' in Booth digits
+i + 12                                               product as a carry-save pair
+i + 13                                               accumulate, kept in carry-save form
+i + 14                                               resolve, 16-bit parts
+i + 15                                               carry select, round
+i + 16                                               saturate, frame buffer write
+====== ============================================= ==============================================
 
-A tap issued in cycle i requests its history word in cycle i + 7. The bank
-read data is registered in cycle i + 10, and the lane's operand register takes
-the sample in cycle i + 11. The result of a channel is presented to the frame
-buffer 16 cycles after its last tap was issued.
+The generator keeps the position in two 14-bit halves. The carry out of the
+lower half reaches the upper half one tap later, and the carry still pending
+is added in when the index is formed, so no carry runs through all 28 bits in
+one cycle. Both of its multiplies end in a carry-save pair, which the next
+stage resolves. The interpolation multiplies d by the 9-bit weight in nine
+rows. The gain multiply uses radix-4 Booth digits of G, recoded one cycle
+ahead because G is constant through a frame, and keeps bits 33 to 16 of the
+product. With G = 65536 it passes c unchanged.
 
-The accumulate is a 48-bit adder closed in one cycle, because the next tap of
-the same channel issues in the next cycle. A parallel-prefix adder takes about
-4 ns at the slow corner (estimate). If placed timing shows otherwise, the
-accumulator moves to carry-save form with the final add after the last tap.
-At the end of each channel the sum is rounded and saturated (section 4.4) and
-written to the frame buffer. The rounding constant 2^16 is added with the
-first tap's product. The result stage detects the one case in which that
-addition wraps the 48-bit sum and saturates it high, which gives the result of
-the 49-bit rounding add of section 4.4. The fill before the first accumulate
-and the drain after the last make up the 16 cycles of the budget in section
-5.2.
+In the lane, c' is recoded into nine radix-4 Booth digits before the operand
+register, and the operand register also takes the 24-bit sample from its half
+of the history word. The multiply stage reduces the nine Booth rows, a row
+of their negation bits and a constant row that carries the sign extension of
+all rows to a 48-bit sum and carry pair. The accumulator is kept as a sum
+and carry pair as well, and adding the product takes two levels of full
+adders, so the accumulate closes in one cycle although the next tap of the
+same channel issues in the next cycle. The first tap of a channel starts the accumulator from 2^16 in place
+of zero, which is the rounding constant of section 4.4.
+
+After the last tap the sum is resolved over two stages in 16-bit parts. The
+first adds the low part and adds the middle and upper parts for both values
+of their carry in. The second selects the middle and upper sums by the carries
+and registers bits 47 to 17, the rounded result, with bit 16. The last stage
+saturates it to 24 bits and writes it to the frame buffer. It also detects
+the one case in which the rounding constant wraps the 48-bit sum and
+saturates that case high, which gives the result of the 49-bit rounding add
+of section 4.4. The fill before the first accumulate and the drain after the
+last make up the 16 cycles of the budget in section 5.2.
 
 
 3 Memories
@@ -405,7 +451,7 @@ rate. The gain G scales the result by 1/R.
 The coefficient c of tap k is read at (i, f) by the rules of section 3.5.
 It is then scaled::
 
-    c' = (c * G) >>> 16                    skipped (c' = c) when G = 65536
+    c' = (c * G) >>> 16                    c' = c when G = 65536
 
 c' is signed and 18 bits wide. While CONTROL.COEF_VALID is 0 the generator
 does not read the coefficient banks and all coefficients are 0. Section 15.3

@@ -151,9 +151,9 @@ any assertion in the RTL (section 3).
        reads 0, COEF_LOST is set and the output stays muted until the host
        reloads the coefficients.
    * - ``+test=nocoef``
-     - No coefficient load at all. ``tdm_sd`` is 0 from reset on. A repeat of
-       the run in the four-state simulator, where no output may be X, is
-       planned (section 4).
+     - No coefficient load at all. ``tdm_sd`` is 0 from reset on. The
+       four-state reset check of section 4 covers the same case on the RTL
+       and the netlist, where no output may be unknown.
 
 
 3 Assertions in the RTL
@@ -184,13 +184,19 @@ Module                 Assertion                  Property
 =================
 
 The targets that the sign-off command does not measure are checked by short
-scripts of the project's own, listed below. A script that cannot run fails.
-The floorplan check and the placement check run in CI. The others run in
-``make signoff``, and those marked planned are not written yet.
+scripts of the project's own, listed below with their make targets. The
+floorplan, scan, reset, MBIST and virus power checks each have a failing form
+as well, a target that runs the check on a deliberately broken input and
+passes only when the check fails there. The simulations and the virus power
+script exit with a code of their own when they cannot run, so that a broken
+setup never passes as the expected failure. The checks marked in CI run in
+``make test`` on every landing, on the placed database and netlist of the
+flow. The netlist checks take another netlist through ``NETLIST``, and none
+has run on a routed netlist yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 22 58 20
 
    * - Script
      - Check
@@ -201,35 +207,61 @@ The floorplan check and the placement check run in CI. The others run in
        columns and orientation, placed density of each lane and coefficient
        strip, six chains balanced within one flip-flop, routing layers,
        strap directions, and Metal4, Metal5 and TopMetal1 vias at each bank.
-       It fails on a deliberately broken copy of the DEF.
-     - in CI
+       It fails on a copy of the DEF with history bank 0 turned away from its
+       lane strip.
+     - in CI (``test-floorplan``, ``test-floorplan-fails``)
    * - placement check (``flow/checks.tcl``)
      - On the placed database: legal cell placement, twelve banks fixed
        inside the core, on the manufacturing grid and apart, and no
        unconnected supply pin.
-     - in CI
-   * - scan shift simulation
-     - A repeating 1100 pattern over twice the chain length through all six
-       chains of the final netlist in shift mode, compared at the scan
-       outputs.
-     - planned
-   * - four-state reset check
-     - A short four-state simulation in which no control output and no
-       ``tdm_sd`` line is unknown after reset.
-     - planned
-   * - MBIST on the final netlist
-     - The MBIST run on the final netlist passes, and fails with a stuck bit
-       injected into one bank.
-     - planned
+     - in CI (``test-place-checks``)
+   * - equivalence (``tools/equiv.sh``)
+     - The placed netlist is proved equal to the RTL. The pad cells are read
+       as buffers in both designs, because the checker takes them as black
+       boxes with free outputs, and the held ``scan_en`` would then not reach
+       the scan muxes.
+     - in CI (``test-equiv``)
+   * - scan shift simulation (``tests/scan``)
+     - In shift mode at 20 MHz, a repeating 1100 pattern is shifted in on all
+       six chains for twice the length of the longest chain, and each scan
+       output is compared with its input delayed by the length of its chain.
+       Each chain gets the pattern one cycle later than the chain before, so
+       that two chains swapped at their ends fail. The chains are taken from
+       the list that scan insertion writes. The check passes on the placed
+       netlist and fails on a copy in which the scan data pin of one
+       flip-flop is tied low, which cuts one chain.
+     - in CI (``scan-shift``, ``scan-shift-fails``)
+   * - four-state reset check (``tests/reset_x``)
+     - The RTL and the netlist are simulated in four states with idle inputs
+       and no coefficient load. All eleven outputs (``tdm_bclk``, ``tdm_fs``,
+       ``tdm_sd``, ``spi_miso`` and the four status pins) must be known from
+       100 ns into the reset until 1,024 ``aud_clk`` cycles after its
+       release. It fails on copies of the RTL and the netlist in which the
+       BIST_FAIL register has no reset.
+     - in CI (``reset-x``, ``reset-x-fails``)
+   * - MBIST on the final netlist (``tests/mbist_gate``)
+     - With the packet stream of ``tests/cases`` at the input, ``mbist_en``
+       is raised in the third output frame while lane 0 reads history bank 0.
+       ``sts_bist_done`` must rise and ``sts_bist_fail`` stay 0, and history
+       bank 0 must have no functional access in the cycle before, the cycle
+       of or the cycle after either change of ``A_BIST_EN``. The failing form
+       uses a bank model that reads bit 17 of word 300 of history bank 3 as
+       1, and ``sts_bist_fail`` must rise.
+     - in CI on the placed netlist (``mbist-netlist``,
+       ``mbist-netlist-fails``). On the final netlist, planned.
    * - clock report
      - ``clk_core`` skew at most 0.6 ns and insertion at most 3.5 ns from the
        pad, from the routed timing.
      - planned
-   * - virus power
-     - Virus power above the workload power and above MBIST alone, each
-       lane's virus power above its workload power, and each bank enabled
-       in nearly all cycles of the virus activity.
-     - planned
+   * - virus power (``scripts/virus_power.py``)
+     - From the power reports of the sign-off command: virus power above the
+       workload power and above MBIST alone, and each lane's virus power
+       above its workload power, with the lanes taken from the lane regions
+       of the final DEF. It fails on made-up reports in which the virus draws
+       less than the workload. A check that each bank is enabled in nearly
+       all cycles of the virus activity is not written yet.
+     - written (``virus-power``, ``virus-power-fails``), not yet run on a
+       routed layout
    * - IR maps
      - Maps of the static drop on both rails, before and after the hot-spot
        work, from the virus activity.
@@ -264,11 +296,12 @@ in CI, with mutants from the first landing whose testbench passes and coverage
 from RTL freeze. CI also runs the flow through global placement, which fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, proves the netlist of that flow equal to the
-RTL, and runs ``signoff run --early`` on the placed DEF. ``make signoff``
-rebuilds the design from a clean checkout to GDS, runs the whole command and
-the scripts of section 4, and runs outside CI. The design is signed off when
-one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss
-stands in ``signoff/pending`` with its figure.
+RTL, runs ``signoff run --early`` on the placed DEF and runs the checks of
+section 4 marked in CI. ``make signoff`` rebuilds the design from a clean
+checkout to GDS, runs the whole command and the scripts of section 4, and
+runs outside CI. The design is signed off when one such run gives
+``SIGNOFF PASS`` and the scripts pass. Until then each miss stands in
+``signoff/pending`` with its figure.
 
 
 6 What Is Not Verified
