@@ -106,7 +106,6 @@ module crowley_tb;
   int    seed;
   int    error_count;
   string first_error;
-  int    note_count;
 
   function automatic void fail(input string text);
     error_count++;
@@ -123,7 +122,6 @@ module crowley_tb;
   endfunction
 
   function automatic void note(input string text);
-    note_count++;
     $display("[%0t] %s", $time, text);
   endfunction
 
@@ -237,14 +235,26 @@ module crowley_tb;
   // Coefficient load as the host does it
   bit coef_valid_shadow;
 
-  task automatic load_coefficients();
+  task automatic load_coefficients(input int points = 2048);
     control_set(CTL_COEF_VALID, 1'b0);
     coef_valid_shadow = 1'b0;
     reg_write(REG_COEF_ADDR, 32'h0);
-    for (int j = 0; j < 2048; j++)
+    for (int j = 0; j < points; j++)
       reg_write(REG_COEF_DATA, 32'($unsigned(proto[j])));
     control_set(CTL_COEF_VALID, 1'b1);
     coef_valid_shadow = 1'b1;
+  endtask
+
+  // A full load takes 4.4 ms of SPI traffic. Runs that do not need the real
+  // prototype load only its first points, with random values, after a solid
+  // MBIST pass has left every coefficient word at zero (see mbist_clear).
+  localparam int SHORT_POINTS = 256;
+
+  task automatic load_short_prototype();
+    for (int j = 0; j < 2048; j++)
+      proto[j] = (j < SHORT_POINTS - 1) ? 18'($signed(stimulus_sample(seed + 5, 0, j)) >>> 9)
+                                        : 18'sd0;
+    load_coefficients(SHORT_POINTS);
   endtask
 
   // ==========================================================================
@@ -261,6 +271,7 @@ module crowley_tb;
   int         island_gap;
   bit         pkt_sender_on;
   int         chars_sent;
+  bit         chars_queued;
 
   initial begin
     pkt_island = 1'b0;
@@ -271,6 +282,11 @@ module crowley_tb;
       real        delay;
       logic [9:0] entry;
       int         tag;
+      // Idle bus: sleep until an island is queued, to save simulation time
+      if (char_queue.size() == 0 && island_gap == 0 && pkt_island == 1'b0) begin
+        chars_queued = 1'b0;
+        wait (chars_queued);
+      end
       @(posedge pkt_clk);
       delay = 1.0 + real'(random_next() % 551) / 100.0;
       #(delay);
@@ -318,6 +334,7 @@ module crowley_tb;
     end
     stage_queue.delete();
     stage_tag.delete();
+    chars_queued = 1'b1;
   endfunction
 
   function automatic void drop_pending_characters();
@@ -356,7 +373,6 @@ module crowley_tb;
   int          bch_expect_corrected;
   int          bch_expect_uncorrectable;
   int          filled_expected;
-  int          partial_expected;
   int          frames_committed;
 
   // Error plan of the next stream frame: 0 none, 1 header single, 2 header
@@ -493,7 +509,7 @@ module crowley_tb;
     error_kind = 0;
     error_packet = -1;
 
-    // A lost Audio Sample packet writes no frame; others write every channel
+    // A lost Audio Sample packet writes no frame, any other frame writes every channel
     if (header_lost && stream_kind != KIND_3D)
       return;
     for (int ch = 0; ch < 32; ch++)
@@ -692,6 +708,7 @@ module crowley_tb;
   int          anchor_low [0:4095];
   int          anchor_high [0:4095];
   int          anchor_budget [0:4095];
+  int          anchor_stopped [0:4095];
   logic [31:0] ratio_override;
   bit          check_on;
   int          frames_checked;
@@ -713,6 +730,25 @@ module crowley_tb;
     return -1;
   endfunction
 
+  // Stopped source: a tick more than 8 input periods after the newest frame
+  // makes the window invalid. 0 running, 1 stopped, 2 too close to tell. The
+  // margin covers the path from the pins to the frame's stamp.
+  function automatic int source_stopped(input realtime tick);
+    int      newest;
+    realtime gap;
+    realtime limit;
+    newest = newest_before(tick);
+    if (newest < 0)
+      return 0;
+    gap = tick - frame_sent[newest];
+    limit = 8.0 * stream_period;
+    if (gap < limit - 1000.0)
+      return 0;
+    if (gap > limit + 1000.0)
+      return 1;
+    return 2;
+  endfunction
+
   function automatic void anchor_context(input int k);
     realtime tick;
     realtime period;
@@ -725,6 +761,7 @@ module crowley_tb;
     anchor_flush[k % 4096] = flush_index;
     anchor_low[k % 4096] = newest_before(tick - latency_max);
     anchor_high[k % 4096] = newest_before(tick);
+    anchor_stopped[k % 4096] = source_stopped(tick);
     period = tick - rx_start[(k - 1) % 4096];
     cycles = int'(period / core_period);
     anchor_budget[k % 4096] = (k > 2 && cycles > 100) ? cycles - 24 : 1197 - 24;
@@ -806,7 +843,7 @@ module crowley_tb;
       distance = (w - int'(anchor_pos[a])) & 16'hFFFF;
       count = ((w - anchor_flush[a]) & 16'hFFFF) + 1;
       ok = (distance >= GUARD) && (distance <= ring - taps - GUARD)
-           && (count >= taps + (ring - taps) / 2) && present_mask[w][ch];
+           && (anchor_mute_off[a] || (count >= taps + (ring - taps) / 2 && present_mask[w][ch]));
       if (ok)
         audible++;
       else
@@ -817,7 +854,8 @@ module crowley_tb;
 
     // Counts next to the threshold and slots next to the budget are not exact
     count = ((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1;
-    if (count >= taps + (ring - taps) / 2 - 2 && count <= taps + (ring - taps) / 2 + 2)
+    if (!anchor_mute_off[a] && count >= taps + (ring - taps) / 2 - 2
+        && count <= taps + (ring - taps) / 2 + 2)
       return 2;
     fits = (ch / 4 + 1) * taps + 16;
     if (fits > anchor_budget[a] + 2)
@@ -830,6 +868,9 @@ module crowley_tb;
       return 0;
     return 2;
   endfunction
+
+  // Listing of every checked frame with +debug_frames
+  bit debug_frames;
 
   function automatic void check_frame(input int k);
     int          a;
@@ -872,6 +913,10 @@ module crowley_tb;
         mode = 3;
       else begin
         mode = channel_audible(a, ch, taps);
+        if (anchor_stopped[a] != 0 && mode == 1)
+          mode = 2;
+        if (anchor_stopped[a] == 1)
+          mode = 0;
         if (anchor_mute_off[a] && mode != 1)
           mode = 3;
       end
@@ -897,6 +942,10 @@ module crowley_tb;
       if (seen !== 24'h0)
         any_audible = 1'b1;
     end
+    if (debug_frames)
+      note($sformatf("frame %0d: n0 %0d, R 0x%08x, newest %0d..%0d, flush %0d, stopped %0d, budget %0d, ch0 0x%06x",
+                     k, anchor_pos[a], anchor_ratio[a], anchor_low[a], anchor_high[a], anchor_flush[a],
+                     anchor_stopped[a], anchor_budget[a], rx_data[k % 4096][0]));
     frames_checked++;
     if (any_audible)
       frames_audible++;
@@ -1143,7 +1192,6 @@ module crowley_tb;
     bch_expect_corrected = 0;
     bch_expect_uncorrectable = 0;
     filled_expected = 0;
-    partial_expected = 0;
   endtask
 
   task automatic power_on(input bit clear_history);
@@ -1197,6 +1245,19 @@ module crowley_tb;
     return 1.0e9 / (aud_period * real'((mode == 0) ? 256 : 64) * real'(1 << divide));
   endfunction
 
+  // LOCK needs 64 ticks in a row with the filtered error under 1/16 sample.
+  // Over those ticks t moves by the sum of R and e/64 while the measured
+  // position moves by fin/fout, so R is within (1/16 + 1/16 + 1/16) / 64 =
+  // 0.0029 of fin/fout (in samples per tick) while locked.
+  localparam real RATIO_TOLERANCE = 0.003;
+
+  function automatic bit ratio_near(input logic [31:0] ratio, input real wanted,
+                                    input real tolerance);
+    real error;
+    error = real'(ratio) / 268435456.0 - wanted;
+    return error <= tolerance && error >= -tolerance;
+  endfunction
+
   // Frames checked against the reference while running
   task automatic check_frames(input int count, input int minimum_audible, input string what);
     int audible_before;
@@ -1218,6 +1279,47 @@ module crowley_tb;
     if (frames_checked - checked_before < count / 2)
       fail($sformatf("%s: only %0d of %0d frames could be checked", what,
                      frames_checked - checked_before, count));
+  endtask
+
+  // A solid MBIST pass ends with every word of the twelve banks at zero, and
+  // the next pass starts by writing zeros. mbist_en falls as soon as BIST_DONE
+  // is seen, well inside that first element, so history and coefficient banks
+  // are all zero afterwards. The stream must be held meanwhile, because
+  // functional history writes are dropped during MBIST.
+  task automatic mbist_clear();
+    realtime start;
+    control_set(CTL_BIST_PATTERN, 1'b0);
+    mbist_en = 1'b1;
+    #200;
+    start = $realtime;
+    while (sts_bist_done !== 1'b1 && $realtime < start + 80000.0)
+      @(posedge clk_core);
+    mbist_en = 1'b0;
+    if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0)
+      fail("MBIST before the test did not pass");
+    banks_cleared();
+    #1000;
+  endtask
+
+  // MBIST end clears COEF_VALID and flushes the history
+  function automatic void banks_cleared();
+    coef_valid_shadow = 1'b0;
+    control_shadow[CTL_COEF_VALID] = 1'b0;
+    flush_history();
+    for (int ch = 0; ch < 32; ch++)
+      for (int i = 0; i < 65536; i++)
+        history[ch][i] = '0;
+  endfunction
+
+  // Frames written since the last flush lift the mute. With MUTE_OFF the
+  // newest taps, one re-centre distance back, must have been written.
+  task automatic wait_filled(input int taps);
+    int ring;
+    int needed;
+    ring = ring_length(stream_channels);
+    needed = control_shadow[CTL_MUTE_OFF] ? (ring - taps) / 2 + 16 : taps + (ring - taps) / 2 + 8;
+    while (((write_index - flush_index) & 16'hFFFF) < needed)
+      @(rx_started);
   endtask
 
   task automatic status_expect_clear(input string what);
@@ -1290,7 +1392,9 @@ module crowley_tb;
 
   task automatic test_workload();
     logic [31:0] value;
+    logic [31:0] ratio;
     int          frames;
+    realtime     start;
     frames = 40;
     void'($value$plusargs("frames=%d", frames));
     watchdog_limit = 8.0e6;
@@ -1298,15 +1402,32 @@ module crowley_tb;
     check_reference();
     reg_expect(REG_ID, ID_VALUE, "ID");
     rx_restart(0);
-    stream_start(KIND_3D, 32, 48000.0, 1);
-    ratio_override_set(32'h0800_0000, 28'h0);
     wait_frames(2);
     format_check_on = 1'b1;
+
+    // Tracking through a change from 8 channels at 192 kHz (R = 2) to 32 at
+    // 48 kHz, where R = 2 would give T = S and no valid window
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 1);
+    start = $realtime;
+    do begin
+      #20000;
+      reg_read(REG_RATIO, value);
+    end while (!ratio_near(value, 2.0, 0.02) && $realtime < start + 600000.0);
+    if (!ratio_near(value, 2.0, 0.02))
+      fail($sformatf("RATIO 0x%08x is not near 2 with 8 channels at 192 kHz", value));
+    note($sformatf("workload: RATIO %0.6f with 8 channels at 192 kHz", real'(value) / 268435456.0));
+    stream_start(KIND_3D, 32, 48000.0, 1);
     load_coefficients();
+    wait_filled(128);
+    // Not yet locked here, so only the acquired value is judged
+    reg_read(REG_RATIO, value);
+    if (!ratio_near(value, 48000.0 / output_rate(0, 0), 0.005))
+      fail($sformatf("RATIO 0x%08x after the change to 32 channels at 48 kHz", value));
+    note($sformatf("workload: RATIO %0.6f with 32 channels at 48 kHz", real'(value) / 268435456.0));
+    reg_write(REG_MUTE_COUNT, 32'h0);
+    reg_write(REG_STATUS, 32'hFE);
 
     // Sustained tracking with every frame anchored
-    control_set(CTL_RATIO_OVR, 1'b0);
-    wait_frames(4);
     reg_read(REG_FRAME_CYCLES, value);
     reg_write(REG_OVERRUN_COUNT, 32'h0);
     anchor_ratio_read = 1'b1;
@@ -1325,9 +1446,14 @@ module crowley_tb;
     reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
     reg_expect(REG_MUTE_COUNT, 32'h0, "MUTE_COUNT");
     reg_read(REG_STATUS, value);
-    if (value[ST_OVERRUN] || value[ST_MUTE_CUT] || value[ST_BCH_ERR])
-      fail($sformatf("STATUS 0x%08x shows an overrun, cut slot or BCH error", value));
+    if (value[ST_OVERRUN] || value[ST_MUTE_CUT] || value[ST_BCH_ERR] || value[ST_RECENTRE])
+      fail($sformatf("STATUS 0x%08x shows an overrun, cut slot, BCH error or re-centre", value));
     expect_equal("STATUS.N", 32'(value[13:8]), 32'd32);
+    reg_read(REG_RATIO, ratio);
+    note($sformatf("workload: RATIO %0.6f, LOCK %b at the end", real'(ratio) / 268435456.0,
+                   value[ST_LOCK]));
+    if (value[ST_LOCK] && !ratio_near(ratio, 48000.0 / output_rate(0, 0), RATIO_TOLERANCE))
+      fail($sformatf("workload: locked with RATIO 0x%08x", ratio));
     reg_expect(REG_PRESENT, 32'hFFFF_FFFF, "PRESENT");
     reg_expect(REG_BCH_CORR, 32'h0, "BCH_CORRECTED");
     reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE");
@@ -1335,7 +1461,7 @@ module crowley_tb;
     check_channel_status();
   endtask
 
-  // Blocks start at stream frames 0, 192, ...; one has completed after 192 frames
+  // Blocks start at every 192nd stream frame, so one has completed after 200
   task automatic check_channel_status();
     logic [31:0] value;
     logic [31:0] wanted;
@@ -1444,48 +1570,22 @@ module crowley_tb;
 
   task automatic test_bch();
     logic [31:0] value;
-    watchdog_limit = 7.0e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
-    check_reference();
-    rx_restart(0);
+    mbist_clear();
+    output_config(1, 0);
 
-    // Layout 1 at 192 kHz into 96 kHz under override, audio checked
-    stream_start(KIND_LAYOUT1, 8, 192000.0, 2);
+    // Layout 0 at 768 kHz into 384 kHz (R = 2), with the mute rules
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
     ratio_override_set(32'h2000_0000, 28'h0);
-    wait_frames(2);
-    format_check_on = 1'b1;
-    load_coefficients();
+    load_short_prototype();
+    wait_filled(256);
     counters_clear();
-    anchor_ratio_read = 1'b0;
-    anchor_on = 1'b1;
+    anchor_split();
     error_cycle_on = 1'b1;
-    wait_frames(2);
-    check_frames(24, 20, "bch layout 1");
+    check_frames(24, 16, "bch layout 0");
     error_cycle_on = 1'b0;
-    anchor_on = 1'b0;
-    stream_hold = 1'b1;
-    wait_sender_idle();
-    #2000;
-    note($sformatf("bch layout 1: %0d corrected, %0d uncorrectable, %0d filled", bch_expect_corrected,
-                   bch_expect_uncorrectable, filled_expected));
-    counters_expect("layout 1");
-    reg_read(REG_STATUS, value);
-    if (!value[ST_BCH_ERR])
-      fail("STATUS.BCH_ERR is not set after uncorrectable blocks");
-    reg_write(REG_STATUS, 32'd1 << ST_BCH_ERR);
-    reg_read(REG_STATUS, value);
-    if (value[ST_BCH_ERR])
-      fail("STATUS.BCH_ERR did not clear on writing 1");
-    reg_expect(REG_PRESENT, 32'h0000_00FF, "PRESENT after layout 1");
-
-    // Layout 0, counters only
-    counters_clear();
-    stream_hold = 1'b0;
-    stream_start(KIND_LAYOUT0, 2, 192000.0, 3);
-    error_cycle_on = 1'b1;
-    wait_frames(12);
-    error_cycle_on = 1'b0;
-    wait_frames(2);
+    predict_on = 1'b0;
     stream_hold = 1'b1;
     wait_sender_idle();
     #2000;
@@ -1495,6 +1595,28 @@ module crowley_tb;
     reg_expect(REG_PRESENT, 32'h0000_0003, "PRESENT after layout 0");
     reg_read(REG_STATUS, value);
     expect_equal("STATUS.N for layout 0", 32'(value[13:8]), 32'd2);
+    if (!value[ST_BCH_ERR])
+      fail("STATUS.BCH_ERR is not set after uncorrectable blocks");
+    reg_write(REG_STATUS, 32'd1 << ST_BCH_ERR);
+    reg_read(REG_STATUS, value);
+    if (value[ST_BCH_ERR])
+      fail("STATUS.BCH_ERR did not clear on writing 1");
+
+    // Layout 1, counters only. The stretch run checks its errors at the outputs.
+    counters_clear();
+    stream_hold = 1'b0;
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 2);
+    error_cycle_on = 1'b1;
+    wait_frames(60);
+    error_cycle_on = 1'b0;
+    wait_frames(10);
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    #2000;
+    note($sformatf("bch layout 1: %0d corrected, %0d uncorrectable, %0d filled", bch_expect_corrected,
+                   bch_expect_uncorrectable, filled_expected));
+    counters_expect("layout 1");
+    reg_expect(REG_PRESENT, 32'h0000_00FF, "PRESENT after layout 1");
 
     // A frame with an uncorrectable subpacket is written, but not present
     error_kind = 4;
@@ -1504,8 +1626,8 @@ module crowley_tb;
     commit_island();
     wait_sender_idle();
     #2000;
-    reg_expect(REG_PRESENT, 32'h0, "PRESENT after an uncorrectable subpacket");
-    counters_expect("layout 0 filled frame");
+    reg_expect(REG_PRESENT, 32'h0000_00FC, "PRESENT after an uncorrectable subpacket");
+    counters_expect("layout 1 filled frame");
   endtask
 
   // ==========================================================================
@@ -1522,50 +1644,67 @@ module crowley_tb;
     reg_expect(REG_OVERRUN_COUNT, 32'h0, {name, " OVERRUN_COUNT"});
   endtask
 
-  // 8 channels at 192 kHz into 96 kHz (R = 2), then into 48 kHz (R = 4)
+  // 8 channels at 192 kHz into 48 kHz (R = 4), then into 96 kHz (R = 2). R = 4
+  // goes first because its re-centre distance is the shorter one to fill.
   task automatic test_stretch();
     logic [31:0] value;
-    watchdog_limit = 7.0e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
-    check_reference();
-    rx_restart(0);
+    mbist_clear();
+    output_config(0, 1);
     anchor_ratio_read = 1'b0;
     stream_start(KIND_LAYOUT1, 8, 192000.0, 4);
-    ratio_override_set(32'h2000_0000, 28'h0);
-    wait_frames(2);
-    format_check_on = 1'b1;
-    load_coefficients();
-    reg_read(REG_FRAME_CYCLES, value);
-    anchor_on = 1'b1;
-    wait_frames(2);
-    check_frames(16, 12, "stretch 8 ch R 2");
-    anchor_on = 1'b0;
-    wait_frames(1);
-    frame_length_figure("stretch_cycles_r2", 1197);
-
-    output_config(0, 1);
     ratio_override_set(32'h4000_0000, 28'h0);
-    wait_frames(2);
+
+    // MUTE_OFF: frames are exact once the newest taps hold written samples,
+    // and zero-filled samples of subpacket errors reach the outputs
+    control_set(CTL_MUTE_OFF, 1'b1);
+    load_short_prototype();
+    wait_filled(512);
     reg_read(REG_FRAME_CYCLES, value);
     anchor_on = 1'b1;
+    error_cycle_on = 1'b1;
     wait_frames(2);
     check_frames(10, 7, "stretch 8 ch R 4");
+    error_cycle_on = 1'b0;
     anchor_on = 1'b0;
     wait_frames(1);
     frame_length_figure("stretch_cycles_r4", 2395);
+
+    output_config(0, 0);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    wait_frames(2);
+    reg_read(REG_FRAME_CYCLES, value);
+    anchor_on = 1'b1;
+    error_cycle_on = 1'b1;
+    wait_frames(2);
+    check_frames(16, 12, "stretch 8 ch R 2");
+    error_cycle_on = 1'b0;
+    anchor_on = 1'b0;
+    wait_frames(1);
+    frame_length_figure("stretch_cycles_r2", 1197);
   endtask
 
   // 16 channels at 96 kHz into 48 kHz (R = 2)
   task automatic test_stretch16();
     logic [31:0] value;
-    watchdog_limit = 7.0e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
-    check_reference();
     output_config(0, 1);
     anchor_ratio_read = 1'b0;
+
+    // The first 3D frame after reset is written as 32 channels (P = 4 until
+    // measured), in another ring layout, so it goes before the MBIST pass
     stream_start(KIND_3D, 16, 96000.0, 3);
+    #60000;
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    mbist_clear();
+    stream_hold = 1'b0;
     ratio_override_set(32'h2000_0000, 28'h0);
-    load_coefficients();
+    control_set(CTL_MUTE_OFF, 1'b1);
+    load_short_prototype();
+    wait_filled(256);
     reg_read(REG_FRAME_CYCLES, value);
     anchor_on = 1'b1;
     wait_frames(2);
@@ -1586,27 +1725,29 @@ module crowley_tb;
     predict_on = 1'b0;
   endtask
 
-  // 2 channels into 384 kHz I2S: 192 kHz in for R = 0.5, 768 kHz for R = 2
+  // 2 channels at 768 kHz into 384 kHz I2S, at R = 0.5 and R = 2
   task automatic test_mirror();
     int steps;
     steps = 32;
     void'($value$plusargs("steps=%d", steps));
-    watchdog_limit = 8.0e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
-    check_reference();
+    mbist_clear();
     output_config(1, 0);
-    stream_start(KIND_LAYOUT0, 2, 192000.0, 2);
-    ratio_override_set(32'h0800_0000, 28'h0);
-    load_coefficients();
-
-    // At R = 0.5 t alternates between the phase and the phase + 16
-    for (int step = 0; step < 16 && step < steps; step++)
-      mirror_step(step, (step * 7 + 3) % 32, 4, "mirror R 0.5");
-
     stream_start(KIND_LAYOUT0, 2, 768000.0, 2);
+    ratio_override_set(32'h0800_0000, 28'h0);
+    load_short_prototype();
+    wait_filled(256);
+
+    // At R = 0.5 t alternates between the phase and the phase + 16. The input
+    // runs at 768 kHz throughout, so the window drifts by 1.5 samples a tick,
+    // and each step re-centres it.
+    for (int step = 0; step < 16 && step < steps; step++)
+      mirror_step(step, (step * 7 + 3) % 32, 2, "mirror R 0.5");
+
     ratio_override_set(32'h2000_0000, 28'h0);
     for (int step = 0; step < 32 && step < steps; step++)
-      mirror_step(step, (step * 13 + 5) % 32, 3, "mirror R 2");
+      mirror_step(step, (step * 13 + 5) % 32, 2, "mirror R 2");
     reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
   endtask
 
@@ -1615,14 +1756,19 @@ module crowley_tb;
   // ==========================================================================
 
   realtime lock_rise_time;
+  realtime lock_first_time;
   realtime lock_fall_time;
   realtime lock_step_time;
   bit      lock_fell;
   bit      lock_regained;
 
   always @(sts_lock) begin
+    if (sts_lock === 1'b1 || lock_rise_time > 0.0)
+      note($sformatf("sts_lock %b", sts_lock));
     if (sts_lock === 1'b1) begin
       lock_rise_time = $realtime;
+      if (lock_first_time == 0.0)
+        lock_first_time = $realtime;
       if (lock_fell)
         lock_regained = 1'b1;
     end else begin
@@ -1632,31 +1778,39 @@ module crowley_tb;
     end
   end
 
-  // Reads RATIO and LOCK for a span of time and checks the ratio while locked
+  // Every read is listed with +verbose
+  bit track_verbose;
+
+  // Reads STATUS and RATIO every 25 us and checks the ratio while locked. With
+  // after_fall set (a rate step) the ratio is judged only once LOCK has fallen
+  // and set again, and the span ends after a run of locked reads from then.
   task automatic track_span(input real span, input real rate_in, input real rate_out,
-                            input real tolerance, input string what, output int locked_reads,
-                            output real last_error);
+                            input string what, input int enough, input bit after_fall,
+                            output int locked_reads);
     logic [31:0] ratio;
     logic [31:0] status;
     real         wanted;
-    real         error;
     realtime     stop;
+    int          run;
     wanted = rate_in / rate_out;
     stop = $realtime + span;
     locked_reads = 0;
-    last_error = 1.0;
-    while ($realtime < stop) begin
+    run = 0;
+    while ($realtime < stop && !(enough > 0 && run >= enough && (lock_fell || !after_fall))) begin
       reg_read(REG_STATUS, status);
       if (status[ST_LOCK] !== spi_sample_lock[0] && status[ST_LOCK] !== spi_sample_lock[1])
         fail($sformatf("STATUS.LOCK %b differs from sts_lock %b", status[ST_LOCK], spi_sample_lock[0]));
       reg_read(REG_RATIO, ratio);
-      error = (real'(ratio) / 268435456.0) / wanted - 1.0;
+      if (track_verbose)
+        note($sformatf("%s: STATUS 0x%08x RATIO %0.6f", what, status, real'(ratio) / 268435456.0));
       if (status[ST_LOCK]) begin
         locked_reads++;
-        last_error = error;
-        if (error > tolerance || error < -tolerance)
-          fail($sformatf("%s: locked with RATIO 0x%08x, %0.4f%% from fin/fout", what, ratio,
-                         error * 100.0));
+        run++;
+        if (!ratio_near(ratio, wanted, RATIO_TOLERANCE) && (lock_fell || !after_fall))
+          fail($sformatf("%s: locked with RATIO 0x%08x (%0.6f), fin/fout %0.6f", what, ratio,
+                         real'(ratio) / 268435456.0, wanted));
+      end else begin
+        run = 0;
       end
       #25000;
     end
@@ -1664,41 +1818,51 @@ module crowley_tb;
                    real'(ratio) / 268435456.0, wanted, locked_reads));
   endtask
 
-  // Tolerances: the loop may declare lock with R up to 1% off, and must be
-  // within 0.5% of a 1% step once locked again
+  // 2 channels at fin = fout = 384 kHz. The timeline needs 65 input frames
+  // before its first measurement and LOCK 64 quiet ticks after it, so LOCK
+  // cannot set within 0.3 ms. It is expected at about 0.8 ms, and again about
+  // 1.8 ms after a 1% step, which clears it because the source is no longer
+  // clean.
   task automatic test_tracking();
     real     rate_out;
     real     rate_in;
+    realtime start;
     int      locked;
-    real     error;
-    watchdog_limit = 4.0e6;
+    watchdog_limit = 6.0e6;
     power_on(1'b0);
     output_config(1, 0);
     rate_out = output_rate(1, 0);
     rate_in = rate_out;
     stream_start(KIND_LAYOUT0, 2, rate_in, 1);
+    start = $realtime;
+    track_verbose = $test$plusargs("verbose");
 
-    track_span(0.7e6, rate_in, rate_out, 0.01, "tracking fin = fout", locked, error);
-    if (locked == 0)
-      fail("LOCK never set within 0.7 ms at fin = fout");
+    track_span(1.5e6, rate_in, rate_out, "tracking fin = fout", 4, 1'b0, locked);
+    if (locked == 0) begin
+      fail("LOCK never set within 1.5 ms at fin = fout");
+      track_span(3.0e6, rate_in, rate_out, "tracking fin = fout, late", 4, 1'b0, locked);
+    end else if (lock_first_time - start < 0.3e6)
+      fail($sformatf("LOCK set %0.3f ms after the stream started", (lock_first_time - start) / 1.0e6));
+    else
+      note($sformatf("LOCK set %0.3f ms after the stream started", (lock_first_time - start) / 1.0e6));
 
     rate_in = rate_out * 1.0001;
     stream_period = 1.0e9 / rate_in;
-    track_span(0.3e6, rate_in, rate_out, 0.01, "tracking +100 ppm", locked, error);
+    track_span(0.2e6, rate_in, rate_out, "tracking +100 ppm", 0, 1'b0, locked);
 
     rate_in = rate_out * 1.01;
     stream_period = 1.0e9 / rate_in;
     lock_fell = 1'b0;
     lock_regained = 1'b0;
     lock_step_time = $realtime;
-    track_span(1.4e6, rate_in, rate_out, 0.01, "tracking +1%", locked, error);
+    track_span(3.0e6, rate_in, rate_out, "tracking +1%", 4, 1'b1, locked);
     if (!lock_fell)
       fail("LOCK did not clear after the 1% step");
     else if (!lock_regained)
-      fail("LOCK did not set again within 1.4 ms of the 1% step");
-    else if (error > 0.005 || error < -0.005)
-      fail($sformatf("RATIO is %0.4f%% from fin/fout at the last locked read after the 1%% step",
-                     error * 100.0));
+      fail("LOCK did not set again within 3 ms of the 1% step");
+    else
+      note($sformatf("LOCK set again %0.3f ms after the 1%% step",
+                     (lock_rise_time - lock_step_time) / 1.0e6));
     reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
   endtask
 
@@ -2018,15 +2182,18 @@ module crowley_tb;
   task automatic test_resets();
     logic [31:0] value;
     realtime     release_time;
+    realtime     stop_time;
+    real         output_period;
     int          silent_before;
-    watchdog_limit = 7.5e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
+    mbist_clear();
     rx_restart(0);
     format_check_on = 1'b1;
     stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
     #30000;
 
-    // rst_n in mid-island; an SPI read and the packets start in the first cycle after it
+    // rst_n in mid-island, then an SPI read and the packets in the first cycle after it
     while (island_gap != 0 || char_queue.size() < 12)
       #1;
     format_check_on = 1'b0;
@@ -2050,6 +2217,12 @@ module crowley_tb;
       reg_expect(REG_ID, ID_VALUE, "ID read at rst_n release");
       packets_at_release(release_time);
     join
+
+    // No sticky event from before rst_n. RECENTRE and FORMAT are left out,
+    // because the first frame tick and the first packet may already set them.
+    reg_read(REG_STATUS, value);
+    if (value[6:4] != 0 || value[2] != 0 || value[15:14] != 0)
+      fail($sformatf("STATUS 0x%08x after rst_n release", value));
     reg_expect(REG_PRESENT, 32'h3, "PRESENT after the first packet at rst_n release");
     reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT after rst_n release");
     reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE after rst_n release");
@@ -2059,8 +2232,10 @@ module crowley_tb;
 
     // Audio at 384 kHz I2S, R = 2
     output_config(1, 0);
+    output_period = 1.0e9 / output_rate(1, 0);
     ratio_override_set(32'h2000_0000, 28'h0);
-    load_coefficients();
+    load_short_prototype();
+    wait_filled(256);
     anchor_split();
     check_frames(8, 6, "audio before the resets");
     predict_on = 1'b0;
@@ -2090,17 +2265,19 @@ module crowley_tb;
       predict_on = 1'b0;
     end
 
-    // Packet clock stopped in mid-island: zero and RECENTRE within one window
+    // Packet clock stopped in mid-island. Frames stay bit-exact until a tick
+    // comes 8 input periods after the newest frame, and are muted from there.
     reg_write(REG_STATUS, 32'd1 << ST_RECENTRE);
     anchor_split();
     while (island_gap != 0 || char_queue.size() < 12)
       #1;
     pkt_clock_on = 1'b0;
     stream_hold = 1'b1;
+    stop_time = frame_sent[newest_before($realtime)];
     note("packet clock stopped");
     silent_before = frames_silent;
     check_on = 1'b1;
-    for (int f = 0; f < 220 && frames_silent == silent_before; f++) begin
+    while ($realtime < stop_time + 8.0 * stream_period + 1000.0 + 3.0 * output_period) begin
       @(rx_done);
       #1;
     end
@@ -2108,7 +2285,7 @@ module crowley_tb;
     predict_on = 1'b0;
     reg_read(REG_STATUS, value);
     if (frames_silent == silent_before)
-      fail("outputs never reached zero with the packet clock stopped");
+      fail("outputs not muted within 8 input periods and a frame of the packet clock stopping");
     if (!value[ST_RECENTRE])
       fail("STATUS.RECENTRE is not set with the packet clock stopped");
     pkt_clock_on = 1'b1;
@@ -2179,22 +2356,23 @@ module crowley_tb;
       fail({what, ": sts_bist_fail set on good memories"});
   endtask
 
-  // COEF_VALID is set without a load first: only the state after MBIST is judged
+  // COEF_VALID is set without a load first: only the state after MBIST is
+  // judged. The solid pass runs last and is stopped at BIST_DONE, so that the
+  // short reload meets zero words everywhere else.
   task automatic test_mbist();
     logic [31:0] value;
     int          silent_before;
     int          checked_before;
-    watchdog_limit = 6.5e6;
+    watchdog_limit = 3.0e6;
     power_on(1'b1);
-    rx_restart(0);
-    stream_start(KIND_3D, 32, 48000.0, 1);
-    ratio_override_set(32'h0800_0000, 28'h0);
+    output_config(1, 0);
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
+    ratio_override_set(32'h2000_0000, 28'h0);
     control_set(CTL_COEF_VALID, 1'b1);
     coef_valid_shadow = 1'b1;
     wait_frames(2);
-    format_check_on = 1'b1;
 
-    mbist_pass(1'b0, "MBIST solid");
+    mbist_pass(1'b1, "MBIST address pattern");
     #20000;
     reg_read(REG_STATUS, value);
     if (!value[ST_BIST_DONE] || value[ST_BIST_FAIL])
@@ -2203,13 +2381,14 @@ module crowley_tb;
     #3000;
     mbist_en = 1'b0;
     #3000;
-    mbist_pass(1'b1, "MBIST address pattern");
-    @(rx_started);
-    #5000;
+
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    #2000;
+    mbist_pass(1'b0, "MBIST solid");
     mbist_en = 1'b0;
-    coef_valid_shadow = 1'b0;
-    control_shadow[CTL_COEF_VALID] = 1'b0;
-    flush_history();
+    banks_cleared();
+    stream_hold = 1'b0;
     #2000;
     if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0)
       fail("BIST_DONE and BIST_FAIL pins do not hold their result after mbist_en falls");
@@ -2226,17 +2405,16 @@ module crowley_tb;
     silent_before = frames_silent;
     checked_before = frames_checked;
     check_on = 1'b1;
-    load_coefficients();
+    load_short_prototype();
     check_on = 1'b0;
     note($sformatf("after MBIST: %0d of %0d frames muted during the reload",
                    frames_silent - silent_before, frames_checked - checked_before));
-    if (frames_checked - checked_before < 300)
+    if (frames_checked - checked_before < 150)
       fail("too few frames checked during the reload");
-    anchor_ratio_read = 1'b0;
-    anchor_on = 1'b1;
-    wait_frames(2);
+    wait_filled(256);
+    anchor_split();
     check_frames(6, 5, "audio after the reload");
-    anchor_on = 1'b0;
+    predict_on = 1'b0;
     reg_read(REG_STATUS, value);
     if (!value[ST_COEF_LOST])
       fail("STATUS.COEF_LOST cleared without a write");
@@ -2274,7 +2452,6 @@ module crowley_tb;
 
   initial begin
     error_count = 0;
-    note_count = 0;
     spi_busy = 1'b0;
     anchor_on = 1'b0;
     predict_on = 1'b0;
@@ -2292,6 +2469,7 @@ module crowley_tb;
     error_cycle_count = 0;
     sd_watch = 1'b0;
     lock_rise_time = 0.0;
+    lock_first_time = 0.0;
     lock_fall_time = 0.0;
     lock_step_time = 0.0;
     lock_fell = 1'b0;
@@ -2305,6 +2483,7 @@ module crowley_tb;
     rst_n = 1'b0;
     pins_idle();
     pkt_island = 1'b0;
+    debug_frames = $test$plusargs("debug_frames");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
