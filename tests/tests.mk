@@ -23,7 +23,7 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Flow through placement
