@@ -11,6 +11,8 @@ Each name links a record in this folder.
 Run                    Stage       WNS       TNS        Hold    Overflow  DRC    Cell area um2  Decided
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 place-d9e794d          placement   -1.317    -435.6     n/a     n/a       n/a    1,176,216      LANES = 4; reset tree sets WNS; scan mux supplies
+function-e0e2667       bench       n/a       n/a        n/a     n/a       n/a    n/a            12 of 12 runs pass; coverage 98.1%/96.6%; mutants 21/30
+place-5cfdc14          placement   +0.392    0.0        n/a     n/a       n/a    1,129,776      clock gates: 44,388 cells, recovery met
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
