@@ -711,6 +711,7 @@ module crowley_tb;
   int          anchor_stopped [0:4095];
   logic [31:0] ratio_override;
   bit          check_on;
+  bit          ring_model_on;
   int          frames_checked;
   int          frames_skipped;
   int          frames_audible;
@@ -869,6 +870,16 @@ module crowley_tb;
     return 2;
   endfunction
 
+  // With the stream held, ring position q holds the newest index written
+  // there. A window may then reach past the newest sample or the oldest one.
+  function automatic logic [15:0] ring_address(input int a, input logic [15:0] address);
+    int newest;
+    int back;
+    newest = anchor_high[a];
+    back = ((newest - int'(address)) & 16'hFFFF) % ring_length(anchor_channels[a]);
+    return 16'(newest - back);
+  endfunction
+
   // Listing of every checked frame with +debug_frames
   bit debug_frames;
 
@@ -919,6 +930,8 @@ module crowley_tb;
           mode = 0;
         if (anchor_mute_off[a] && mode != 1)
           mode = 3;
+        if (ring_model_on && anchor_mute_off[a])
+          mode = 1;
       end
       if (mode == 3)
         continue;
@@ -928,6 +941,8 @@ module crowley_tb;
         for (int t = 0; t < taps; t++) begin
           logic [15:0] address;
           address = anchor_pos[a] - 16'(t);
+          if (ring_model_on)
+            address = ring_address(a, address);
           acc = acc + 48'(longint'($signed(history[ch][address][23:0])) * longint'(coefs[t]));
         end
         computed = lane_round(acc);
@@ -1441,6 +1456,8 @@ module crowley_tb;
     $display("FIGURE frame_cycles %0d", value[15:0]);
     if (value[15:0] == 0 || value[15:0] > 1197)
       fail($sformatf("FRAME_CYCLES %0d is outside 1..1197", value[15:0]));
+    if (value[15:0] != 16'd1040)
+      fail($sformatf("FRAME_CYCLES %0d, expected 8 slots x 128 taps + 16 = 1040", value[15:0]));
     if (value[31:16] != 0)
       fail($sformatf("FRAME_CYCLES upper half is 0x%04x", value[31:16]));
     reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT");
@@ -1459,6 +1476,32 @@ module crowley_tb;
     reg_expect(REG_BCH_UNCORR, 32'h0, "BCH_UNCORRECTABLE");
     reg_expect(REG_ERR_COUNT, 32'h0, "ERR_COUNT");
     check_channel_status();
+    window_limits();
+  endtask
+
+  // Under override the 32-channel ring (S = 256) gains 0.5 sample a tick and
+  // the position advances by R. At R = 1.625 (T = 208) the valid distances are
+  // 8 to 40, and the distance falls 1.125 a tick from the re-centre distance of
+  // 24 to the lower limit. At R = 2 (T = 256 = S) no window is valid and every
+  // frame is muted, although the first ones start at distances that would fit
+  // a shorter filter.
+  task automatic window_limits();
+    logic [31:0] value;
+    ratio_override_set(32'h1A00_0000, 28'h0);
+    wait_filled(208);
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(16, 12, "window limits at T = 208");
+    anchor_on = 1'b0;
+    wait_filled(256);
+    reg_write(REG_STATUS, 32'd1 << ST_RECENTRE);
+    ratio_override_set(32'h2000_0000, 28'h0);
+    anchor_on = 1'b1;
+    check_frames(8, 0, "no valid window at T = S");
+    anchor_on = 1'b0;
+    reg_read(REG_STATUS, value);
+    if (!value[ST_RECENTRE])
+      fail("STATUS.RECENTRE is not set with T = S");
   endtask
 
   // Blocks start at every 192nd stream frame, so one has completed after 200
@@ -1634,24 +1677,30 @@ module crowley_tb;
   // Test: stretched filters
   // ==========================================================================
 
-  task automatic frame_length_figure(input string name, input int limit);
+  // Every frame since the last read ran the given slots of T taps
+  task automatic frame_length_figure(input string name, input int limit, input int slots,
+                                     input int taps);
     logic [31:0] value;
     reg_read(REG_FRAME_CYCLES, value);
     $display("FIGURE %s %0d", name, value[15:0]);
     if (value[15:0] == 0 || value[15:0] >= limit)
       fail($sformatf("%s: FRAME_CYCLES %0d, the frame must end before the next tick (%0d)", name,
                      value[15:0], limit));
+    if (value != 32'(slots * taps + 16))
+      fail($sformatf("%s: FRAME_CYCLES %0d, expected %0d slots x %0d taps + 16", name, value,
+                     slots, taps));
     reg_expect(REG_OVERRUN_COUNT, 32'h0, {name, " OVERRUN_COUNT"});
   endtask
 
   // 8 channels at 192 kHz into 48 kHz (R = 4), then into 96 kHz (R = 2). R = 4
-  // goes first because its re-centre distance is the shorter one to fill.
+  // goes first because its re-centre distance is the shorter one to fill. I2S
+  // at DIV 3 puts two checked channels on every data line with a divided bit clock.
   task automatic test_stretch();
     logic [31:0] value;
     watchdog_limit = 3.0e6;
     power_on(1'b1);
     mbist_clear();
-    output_config(0, 1);
+    output_config(1, 3);
     anchor_ratio_read = 1'b0;
     stream_start(KIND_LAYOUT1, 8, 192000.0, 4);
     ratio_override_set(32'h4000_0000, 28'h0);
@@ -1669,7 +1718,7 @@ module crowley_tb;
     error_cycle_on = 1'b0;
     anchor_on = 1'b0;
     wait_frames(1);
-    frame_length_figure("stretch_cycles_r4", 2395);
+    frame_length_figure("stretch_cycles_r4", 2395, 2, 512);
 
     output_config(0, 0);
     ratio_override_set(32'h2000_0000, 28'h0);
@@ -1682,7 +1731,7 @@ module crowley_tb;
     error_cycle_on = 1'b0;
     anchor_on = 1'b0;
     wait_frames(1);
-    frame_length_figure("stretch_cycles_r2", 1197);
+    frame_length_figure("stretch_cycles_r2", 1197, 2, 256);
   endtask
 
   // 16 channels at 96 kHz into 48 kHz (R = 2)
@@ -1711,7 +1760,31 @@ module crowley_tb;
     check_frames(10, 7, "stretch 16 ch R 2");
     anchor_on = 1'b0;
     wait_frames(1);
-    frame_length_figure("stretch_cycles_r2_16ch", 2395);
+    frame_length_figure("stretch_cycles_r2_16ch", 2395, 4, 256);
+    ring_with_full_window();
+  endtask
+
+  // At R = 4 a 16-channel window has T = S = 512 taps and covers every ring
+  // position. The stream is held with an even newest index, so that the upper
+  // half of its word still holds the sample of the previous lap (zero after
+  // MBIST). MUTE_OFF computes every frame from that static ring.
+  task automatic ring_with_full_window();
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    if (write_index % 2 == 0) begin
+      stage_frame();
+      commit_island();
+      wait_sender_idle();
+    end
+    #3000;
+    ratio_override_set(32'h4000_0000, 28'h0);
+    wait_frames(2);
+    ring_model_on = 1'b1;
+    anchor_on = 1'b1;
+    wait_frames(2);
+    check_frames(6, 5, "held 16-channel ring, T = S");
+    anchor_on = 1'b0;
+    ring_model_on = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1936,7 +2009,7 @@ module crowley_tb;
     check_on = 1'b1;
     wait_frames(24);
     check_on = 1'b0;
-    frame_length_figure("format_change_cycles", 1197);
+    frame_length_figure("format_change_cycles", 1197, 4, 256);
     reg_read(REG_MUTE_COUNT, value);
     if (value == 0)
       fail("MUTE_COUNT stays 0 with 32 channels at R = 2");
@@ -2456,6 +2529,7 @@ module crowley_tb;
     anchor_on = 1'b0;
     predict_on = 1'b0;
     check_on = 1'b0;
+    ring_model_on = 1'b0;
     anchor_ratio_read = 1'b1;
     rx_count = 0;
     rx_frames_done = 0;
