@@ -61,3 +61,16 @@ No.    Survivor
 
 Mutant 14 changes only test mode, which no functional run enters. The
 mutant row stands in ``tb/pending`` until the survivors are caught.
+
+4 Follow-up at commit 2db17d1
+============================
+
+Four checks were added to the bench for the survivors: FRAME_CYCLES must
+equal slots x T + 16 exactly (17), the stretch run plays I2S with a divided
+bit clock on every line (18), a held 16-channel ring with T = S is computed
+from its static contents (13), and the workload probes both window limits
+of the 32-channel ring (2, and 94 of the control draw). The mutant check on
+commit 2db17d1 then caught 25 of 30 in the general draw and 19 of 20 in the
+control draw, in 21 minutes. The bench runs took 70 s of CPU. The five
+survivors left are given with their reasons in ``tb/pending``; none of them
+changes what the ports show in a mode that the specification defines.

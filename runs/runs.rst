@@ -13,6 +13,7 @@ Run                    Stage       WNS       TNS        Hold    Overflow  DRC   
 place-d9e794d          placement   -1.317    -435.6     n/a     n/a       n/a    1,176,216      LANES = 4; reset tree sets WNS; scan mux supplies
 function-e0e2667       bench       n/a       n/a        n/a     n/a       n/a    n/a            12 of 12 runs pass; coverage 98.1%/96.6%; mutants 21/30
 place-5cfdc14          placement   +0.392    0.0        n/a     n/a       n/a    1,129,776      clock gates: 44,388 cells, recovery met
+mutants-2db17d1        bench       n/a       n/a        n/a     n/a       n/a    n/a            mutants 25/30 general, 19/20 control
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
