@@ -6,7 +6,8 @@
 include tools/sim.mk
 
 .PHONY: checks checks-fail scan-shift scan-shift-fails reset-x reset-x-fails \
-        mbist-netlist mbist-netlist-fails virus-power virus-power-fails virus-power-runs
+        mbist-netlist mbist-netlist-fails virus-activity virus-activity-fails \
+        virus-power virus-power-fails virus-power-runs
 
 NETLIST ?= build/flow/place/crowley.v
 CHAINS  ?= $(dir $(NETLIST))scan_chains.txt
@@ -17,9 +18,10 @@ MODELS  := $(CHECKS)/models/models.f
 # Results of each netlist go under the name of its stage folder
 RUN     := $(CHECKS)/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 
-checks: scan-shift reset-x mbist-netlist virus-power
+checks: scan-shift reset-x mbist-netlist virus-activity virus-power
 
-checks-fail: scan-shift-fails reset-x-fails mbist-netlist-fails virus-power-fails
+checks-fail: scan-shift-fails reset-x-fails mbist-netlist-fails virus-activity-fails \
+             virus-power-fails
 
 # A demonstration passes when its check fails on the bad input (exit 1),
 # and not when the check cannot run (exit 2).
@@ -88,6 +90,22 @@ mbist-netlist: $(MODELS)
 mbist-netlist-fails: $(MODELS)
 	$(call expect_failure,python3 tests/mbist_gate/run_mbist.py $(NETLIST) --models $(MODELS) \
 	    --work $(RUN)/mbist_fault --fault-bank 'g_history[3]')
+
+# ----------------------------------------------------------------------------
+# Bank activity under the virus
+# ----------------------------------------------------------------------------
+
+virus-activity: $(MODELS)
+	python3 tests/mbist_gate/run_virus_activity.py $(NETLIST) --models $(MODELS) \
+	    --work $(RUN)/virus_activity
+
+# A copy with the BIST enable of one history bank tied low must fail, and so
+# must the netlist left in functional mode with mbist_en low.
+virus-activity-fails: $(MODELS)
+	$(call expect_failure,python3 tests/mbist_gate/run_virus_activity.py $(NETLIST) \
+	    --models $(MODELS) --work $(RUN)/virus_activity_tied --tie-bank 'g_history[3]')
+	$(call expect_failure,python3 tests/mbist_gate/run_virus_activity.py $(NETLIST) \
+	    --models $(MODELS) --work $(RUN)/virus_activity_functional --hold-mbist-low)
 
 # ----------------------------------------------------------------------------
 # Virus power

@@ -13,7 +13,8 @@ SIGNOFF_CONFIG := signoff/crowley.toml
 test:
 	bash tests/run_tests.sh test-model test-function test-flow test-place-checks \
 	    test-floorplan test-floorplan-fails test-equiv test-early \
-	    scan-shift scan-shift-fails reset-x reset-x-fails mbist-netlist mbist-netlist-fails
+	    scan-shift scan-shift-fails reset-x reset-x-fails mbist-netlist mbist-netlist-fails \
+	    virus-activity virus-activity-fails
 
 # ----------------------------------------------------------------------------
 # Model and bench
