@@ -140,10 +140,11 @@ A covering check marked planned does not exist yet.
      - The virus runs in mbist mode, with March C- on all twelve banks while
        the scheduler, lanes, serializers and packet input run at full rate
        (section 16).
-     - ``+test=virus``. The virus power script
-       (``scripts/virus_power.py``), written and shown to fail on made-up
-       reports in which the virus draws less than the workload. Its run on a
-       routed layout, planned.
+     - ``+test=virus``. The virus bank-activity check on the netlist
+       (``virus-activity``), in which every bank is enabled in at least 95%
+       of the cycles. The virus power script (``scripts/virus_power.py``),
+       written and shown to fail on made-up reports in which the virus draws
+       less than the workload. Its run on a routed layout, planned.
    * - R12
      - The kit has TopMetal1 vertical and TopMetal2 horizontal. The
        planned north-south TopMetal2 straps would have been laid east-west,

@@ -258,10 +258,17 @@ has run on a routed netlist yet.
        workload power and above MBIST alone, and each lane's virus power
        above its workload power, with the lanes taken from the lane regions
        of the final DEF. It fails on made-up reports in which the virus draws
-       less than the workload. A check that each bank is enabled in nearly
-       all cycles of the virus activity is not written yet.
+       less than the workload.
      - written (``virus-power``, ``virus-power-fails``), not yet run on a
        routed layout
+   * - virus bank activity (``tests/mbist_gate``)
+     - The virus configuration on a netlist: MUTE_OFF and BIST_PATTERN set,
+       the 32-channel stream at full rate and ``mbist_en`` high. Each of the
+       twelve banks must be enabled in at least 95% of the ``clk_core``
+       cycles of a 25 us window, counted at its own clock pin. The failing
+       forms tie one bank's BIST enable low or hold ``mbist_en`` low.
+     - in CI on the placed netlist (``virus-activity``,
+       ``virus-activity-fails``)
    * - IR maps
      - Maps of the static drop on both rails, before and after the hot-spot
        work, from the virus activity.
