@@ -36,9 +36,19 @@ FLOOR_INPUTS   = $(BUILD)/synth/crowley.v $(FLOW_COMMON) flow/floorplan.tcl flow
                  flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS   = $(BUILD)/floorplan/crowley.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl \
                  constraints/crowley_shift.sdc
-CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl
+CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl \
+                 flow/modes.tcl $(MODE_SDC)
+ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl $(MODE_SDC)
+ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/modes.tcl \
+                 flow/clocks.tcl $(MODE_SDC)
+FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl \
+                 flow/clocks.tcl $(MODE_SDC)
+GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/activ_fill.py
+MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
+                 constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
+                 constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds signoff check check-broken FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -50,6 +60,14 @@ $(BUILD)/place.key: $(BUILD)/floorplan/crowley.def FORCE
 	$(call content_key,$(PLACE_INPUTS))
 $(BUILD)/cts.key: $(BUILD)/place/crowley.def FORCE
 	$(call content_key,$(CTS_INPUTS))
+$(BUILD)/route.key: $(BUILD)/cts/crowley.def FORCE
+	$(call content_key,$(ROUTE_INPUTS))
+$(BUILD)/eco.key: $(BUILD)/route/crowley.def FORCE
+	$(call content_key,$(ECO_INPUTS))
+$(BUILD)/finish.key: $(BUILD)/eco/crowley.def FORCE
+	$(call content_key,$(FINISH_INPUTS))
+$(BUILD)/gds.key: $(BUILD)/final/crowley.def FORCE
+	$(call content_key,$(GDS_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -82,6 +100,51 @@ cts: $(BUILD)/cts/crowley.def
 $(BUILD)/cts/crowley.def: $(BUILD)/cts.key
 	@mkdir -p $(dir $@)
 	$(call run_layout,flow/cts.tcl,$(dir $@)cts.log)
+
+route: $(BUILD)/route/crowley.def
+
+$(BUILD)/route/crowley.def: $(BUILD)/route.key
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/route.tcl,$(dir $@)route.log)
+
+eco: $(BUILD)/eco/crowley.def
+
+$(BUILD)/eco/crowley.def: $(BUILD)/eco.key
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/eco.tcl,$(dir $@)eco.log)
+
+finish: $(BUILD)/final/crowley.def
+
+$(BUILD)/final/crowley.def: $(BUILD)/finish.key
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/finish.tcl,$(dir $@)finish.log)
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+gds: $(BUILD)/final/crowley.gds
+
+$(BUILD)/final/crowley.gds: $(BUILD)/gds.key
+	$(call run_seal_ring,$(BUILD)/final/crowley.def,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/seal_ring.log)
+	$(call run_stream,$(BUILD)/final/crowley.odb,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/stream.gds,$(BUILD)/final/gds.log)
+	python3 flow/activ_fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_RUN := build/signoff/crowley
+
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: $(BUILD)/final/crowley.gds
+	@status=0; \
+	signoff run signoff/crowley.toml > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff.log; \
+	python3 scripts/clock_report.py $(BUILD)/final/clock_arrivals.txt \
+	    --out $(BUILD)/final/clock_report.txt || status=1; \
+	python3 scripts/ir_maps.py $(SIGNOFF_RUN)/ir $(BUILD)/final/ir || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -16,11 +16,11 @@ scan_swap
 # Sizes
 # ----------------------------------------------------------------------------
 
-set utilization   0.53
+set utilization   0.47
 set bank_width    784.48
 set bank_height   191.34
 set halo          10.0
-set channel       60.0
+set channel       120.0
 set band_minimum  40.0
 set pad_depth     180.0
 set io_offset     140.0
@@ -55,9 +55,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set lane_area [expr {max($lane_area, $area)}]
 }
 
-# Coefficient strip: generator, rate estimator and the coefficient bank
-# registers, shared by the strips of both columns.
-set coef_area [expr {([cell_area [unit_regexp generator]] + [cell_area [unit_regexp estimator]] \
+# Flat synthesis names only the registers, so the figure above leaves out
+# the multipliers and adders of the lane. The strip is sized from the lane's
+# content estimate instead: the lane, 408 pin registers and their hold cells.
+set lane_content 75000.0
+set lane_area [expr {max($lane_area, $lane_content)}]
+
+# Coefficient strip: generator and the coefficient bank registers, shared by
+# the strips of both columns. The rate estimator stays out of it, because its
+# buses run to the depacketizer and scheduler in the west band, and through
+# the strip's ends they overflowed the global route.
+set coef_area [expr {([cell_area [unit_regexp generator]] \
                       + [cell_area [unit_regexp coefficient]] + 4 * $hold_area) / 2.0}]
 
 proc rows_for {area} {
@@ -65,7 +73,10 @@ proc rows_for {area} {
     expr {max(4, int(ceil($area / $utilization / $bank_width / $row_height))) * $row_height}
 }
 set lane_strip [rows_for $lane_area]
-set coef_strip [rows_for $coef_area]
+
+# Two bank pin rows face the coefficient strip as they face a lane strip, so
+# it is never lower than a lane strip.
+set coef_strip [expr {max([rows_for $coef_area], $lane_strip)}]
 
 # Column from south to north: bank, lane strip, bank, bank, coefficient strip,
 # bank, bank, lane strip, bank, with a halo on each side of every bank. Banks

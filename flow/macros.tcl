@@ -90,8 +90,8 @@ foreach {bottom top} $open_rows {
 # ----------------------------------------------------------------------------
 
 # Each lane stays between its two history banks together with their pin
-# registers. The coefficient row holds the generator, the rate estimator and
-# the coefficient bank registers across both columns and the channel.
+# registers. The coefficient row holds the generator and the coefficient
+# bank registers across both columns and the channel.
 proc strip_group {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -127,4 +127,59 @@ foreach strip $strips {
 set west_coef [lrange [lsearch -inline -index 0 $strips coef_west] 1 end]
 set east_coef [lrange [lsearch -inline -index 0 $strips coef_east] 1 end]
 strip_group coef [list [list [lindex $west_coef 0] [lindex $west_coef 1] [lindex $east_coef 2] [lindex $east_coef 3]]] \
-    [list [unit_regexp generator] [unit_regexp estimator] [unit_regexp coefficient]]
+    [list [unit_regexp generator] [unit_regexp coefficient]]
+
+# ----------------------------------------------------------------------------
+# Logic cones of the strips
+# ----------------------------------------------------------------------------
+
+# Flat synthesis names only the registers, so the groups above hold no logic.
+# The multipliers of a lane then spread into the band beyond its history bank,
+# and every net between them crossed the bank. Each group therefore takes the
+# logic that feeds its registers alone, traced back to the first register,
+# bank, pad or constant. Logic that feeds several groups stays free.
+proc stops_cone {inst} {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master isSequential]} { return 1 }
+    string match sg13g2_tie* [$master getName]
+}
+
+proc claim_cones {} {
+    set block [ord::get_db_block]
+    set skipped_pins {CLK RESET_B SET_B SCD SCE}
+    set owners [dict create]
+    foreach group [$block getGroups] {
+        set group_name [$group getName]
+        set stack {}
+        foreach inst [$group getInsts] { lappend stack $inst }
+        set seen [dict create]
+        while {[llength $stack]} {
+            set inst [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] in $skipped_pins} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set source [$driver getInst]
+                if {[stops_cone $source] || [dict exists $seen [$source getName]]} continue
+                dict set seen [$source getName] 1
+                dict lappend owners [$source getName] $group_name
+                lappend stack $source
+            }
+        }
+    }
+    set claimed [dict create]
+    dict for {inst_name groups} $owners {
+        if {[llength [lsort -unique $groups]] != 1} continue
+        set inst [$block findInst $inst_name]
+        if {[$inst getGroup] ne "NULL"} continue
+        [$block findGroup [lindex $groups 0]] addInst $inst
+        dict incr claimed [lindex $groups 0]
+    }
+    dict for {group_name count} $claimed { utl::report "floorplan: region $group_name takes $count logic cells" }
+}
+
+claim_cones

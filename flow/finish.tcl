@@ -1,0 +1,65 @@
+# ============================================================================
+# finish.tcl
+# Fill, final checks, parasitics and final views
+# ============================================================================
+
+source flow/setup.tcl
+source flow/modes.tcl
+source flow/clocks.tcl
+
+read_db $build/eco/crowley.odb
+read_modes
+load_parasitics
+
+set out $build/final
+file mkdir $out
+set report $out/final.rpt
+file delete -force $report
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only. The kit's decap cells break rule M1.b next to the rails.
+# The wider fill cells carry Activ and GatPoly, which count toward the
+# density rules.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# Metal fill up to the kit's density rules, over the core
+density_fill -rules $platform/fill.json
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $out/antenna.rpt
+detailed_route -check_only -output_drc $out/drc.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db  $out/crowley.odb
+write_def $out/crowley.def
+write_verilog $out/crowley.v
+write_verilog -include_pwr_gnd $out/crowley_pg.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/crowley.spef
+
+report_scenes $report
+foreach corner {slow fast} {
+    set handle [open $report a]
+    puts $handle "\n==== clocks func_$corner"
+    close $handle
+    report_clock_latency -scenes func_$corner -digits 3 >> $report
+    report_clock_skew -scenes func_$corner -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_clock_arrivals $out/clock_arrivals.txt {func_slow func_fast}
+report_design_area >> $report

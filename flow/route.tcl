@@ -1,0 +1,77 @@
+# ============================================================================
+# route.tcl
+# Global route, repair, antennas and detailed route
+# ============================================================================
+
+source flow/setup.tcl
+source flow/modes.tcl
+
+read_db $build/cts/crowley.odb
+read_modes
+load_parasitics
+set_dont_use $dont_use_cells
+
+set out $build/route
+file mkdir $out
+set report $out/route.rpt
+file delete -force $report
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal2 carries most pin access and Metal3 the short hops between rows, so
+# both lose more capacity than the upper layers, which keeps the detailed
+# router out of crowded Metal2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+
+global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide
+estimate_parasitics -global_routing
+report_scenes $out/global_route_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Only hold is repaired here, with 0.1 ns in hand for the banks' inputs. On
+# global routes the crowded gcells give detours that the detailed router does
+# not keep: a setup repair on them rerouted every net and ended worse than it
+# began, and slew repair added 3,700 buffers and left 10,000 gcell edges short
+# of tracks. Both are left to the repair on extracted parasitics.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# The repair's buffers leave a few dozen gcell edges short of free tracks,
+# which the detailed router can spread. A stop here would end the stage.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scenes $out/global_route_after.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_diode sg13g2_antennanp
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin 20
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+check_antennas -report_file $out/antenna_global.rpt
+
+write_db $out/global.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 3600
+check_antennas -report_file $out/antenna.rpt
+
+write_db  $out/crowley.odb
+write_def $out/crowley.def
