@@ -70,7 +70,7 @@ Activ / GatPoly, global                   34.8% / 14.0% (limits 35% / 15%)
 
 The Activ and GatPoly densities were measured on the streamed GDS with the
 fill of this run. ``flow/activ_fill.py`` now fills inside the seal ring and
-packs the GatPoly bars at 0.8 um, which the next stream takes.
+packs both fills closer, and route2's stream reached 35.5% and 16.7%.
 
 3 Clock trees
 =============
@@ -91,8 +91,56 @@ Between the first and 99th percentile the slow arrivals span 2.763 to
 leaf of the packet clock tree (1.87 and 2.3 ns), which the crossing check
 also found, and one lane 2 leaf at 3.85 ns.
 
-4 Not checked here
+4 Sign-off
+==========
+
+The whole ``signoff run signoff/crowley.toml`` ran on this layout
+(``build/flow/signoff_route1.log``, ``build/signoff/crowley/``). Its timing,
+per mode and corner from ``timing/MODE/CORNER/sta.tsv``, is given below.
+
+=====================  ===========  ===========  =========  ==============
+Mode / corner          Setup (ns)   Hold (ns)    Recovery   Failing ends
+=====================  ===========  ===========  =========  ==============
+func, mbist / slow     -0.683       -0.121       -3.382     17 / 4 / 624
+func, mbist / typ      +1.378       -0.093       +1.191     0 / 5 / 0
+func, mbist / fast     +2.024       -0.085       +3.727     0 / 7 / 0
+shift / slow           +1.630       -0.121       +24.598    0 / 5 / 0
+shift / typ, fast      +3.827       -0.093       +30.034    0 / 5 to 7 / 0
+=====================  ===========  ===========  =========  ==============
+
+The worst setup path runs from the MBIST controller's address register to
+history bank 3's BIST address register across the die. Recovery fails at
+624 registers, with 447.8 ns in all: the core reset leaves its synchronizer
+through a chain of 70 cells, because repair cut the long upper wires
+of the reset tree into chains of its own.
+
+The failing checks and their causes:
+
+* crossings, gatesim and power: four bank read registers (coefficient bank
+  0 bits 1 and 3, history bank 5 bits 4 and 19) were clocked by pkt_clk.
+  When the banks were hung on their read-data leaves, the leaf had to hand
+  registers to the nearest leaf with room, and that was a leaf of the
+  packet clock tree. The final netlist then read wrong bits: the workload
+  gave 1,216 output errors, MBIST set sts_bist_fail on good memories, and
+  the virus run that power and IR take failed, so neither power nor IR drop
+  was measured. ``flow/clocks.tcl`` now moves registers only between leaves
+  of one tree, and ``flow/eco.tcl`` moves the four back on this database.
+* slack: the recovery and setup misses above.
+* clocks: clock pin slew at the typical corner up to 397.6 ps against 150 ps
+  (215 of 10,502 pins).
+* electrical: slew over its limit at 379 pins and capacitance at 98 in the
+  slow corner. Apart from the status and MISO pads into 5 pF (7.224 ns against
+  1.2 ns), the rest follow from routing without a slew repair afterwards.
+
+The synthesized netlist also failed the tracking run in gatesim: it is the
+netlist of 06:52, older than the bench of the current commit.
+
+5 Not checked here
 ==================
 
-The run used the netlist of 06:52. The RTL in the working tree changed
-afterwards, so a ``make`` from that tree synthesizes again.
+The DRC, LVS and mutant checks of the sign-off were still running when this
+record was written, so their counts and the verdict are not in it. Power and
+static IR drop were not measured, because the virus run failed on the final
+netlist, and no IR map was drawn. The run used the netlist of 06:52. The RTL
+of the current commit is newer, which the rtl check also shows (1,382 RTL
+registers without a partner), so ``make`` synthesizes again.

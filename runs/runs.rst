@@ -14,6 +14,10 @@ place-d9e794d          placement   -1.317    -435.6     n/a     n/a       n/a   
 function-e0e2667       bench       n/a       n/a        n/a     n/a       n/a    n/a            12 of 12 runs pass; coverage 98.1%/96.6%; mutants 21/30
 place-5cfdc14          placement   +0.392    0.0        n/a     n/a       n/a    1,129,776      clock gates: 44,388 cells, recovery met
 mutants-2db17d1        bench       n/a       n/a        n/a     n/a       n/a    n/a            mutants 25/30 general, 19/20 control
+route0                 global rt   n/a       n/a        n/a     29% over  n/a    n/a            previous floorplan does not route
+exp3                   detailed    n/a       n/a        n/a     34,221    561k+  n/a            47% target; repairs on global routes crowd it
+route1                 sign-off    -3.382    -447.8     -0.121  18,661    0      1,164,502      strip groups take logic cones; banks' stray leaf
+route2                 detailed    -2.824    n/a        +0.026  20,956    0      1,164,502      held reset trees meet recovery; one clock domain
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
