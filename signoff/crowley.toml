@@ -82,6 +82,12 @@ output_ns = [0.0, 10.0]
 name   = ["u_pad_tdm_*/pad"]
 reason = "10 pF board load of the TDM lines, held to the pad's delay tables"
 
+# SPI and status pads drive the 5 pF board load of the port entries above,
+# beyond their pad pin's slew limit but inside its delay tables.
+[[timing.macro_pin]]
+name   = ["u_pad_spi_miso/pad", "u_pad_sts_*/pad"]
+reason = "5 pF board load of the SPI and status lines, held to the pad's delay tables"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
