@@ -60,7 +60,7 @@ No.    Survivor
 =====  ==============================================================
 
 Mutant 14 changes only test mode, which no functional run enters. The
-mutant row stands in ``tb/pending`` until the survivors are caught.
+mutant row stands in ``signoff/pending`` until the survivors are caught.
 
 4 Follow-up at commit 2db17d1
 ============================
@@ -72,5 +72,5 @@ from its static contents (13), and the workload probes both window limits
 of the 32-channel ring (2, and 94 of the control draw). The mutant check on
 commit 2db17d1 then caught 25 of 30 in the general draw and 19 of 20 in the
 control draw, in 21 minutes. The bench runs took 70 s of CPU. The five
-survivors left are given with their reasons in ``tb/pending``; none of them
+survivors left are given with their reasons in ``signoff/pending``; none of them
 changes what the ports show in a mode that the specification defines.
