@@ -38,6 +38,7 @@ BANK_CELL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CHAINS = 6
 STRAP_DIRECTION = {"Metal1": "h", "Metal5": "h", "TopMetal1": "v", "TopMetal2": "h"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+UTILIZATION_TARGET = 0.53
 UTILIZATION_BAND = 0.05
 STRIP_DENSITY_MAX = 0.70
 HALO_MIN_UM = 5.0
@@ -213,7 +214,10 @@ def main():
     die = layout.die
     core = layout.core()
     floorplan = os.path.join(arguments.root, "flow", "floorplan.tcl")
-    target = float(flow_setting(floorplan, "utilization"))
+    # The placed figure is held to the specification's target, not to the
+    # floorplan's own setting, which is lower to leave the bands routable.
+    target = UTILIZATION_TARGET
+    setting = float(flow_setting(floorplan, "utilization"))
     halo = float(flow_setting(floorplan, "halo"))
 
     # Banks
@@ -262,7 +266,8 @@ def main():
     utilization = cell_area / (core_area - blocked)
     report.check(abs(utilization - target) <= UTILIZATION_BAND,
                  f"utilization of the core left by banks and halos within {UTILIZATION_BAND * 100:.0f} points of {target * 100:.0f}%",
-                 f"{utilization * 100:.1f}% ({cell_area:.0f} um2 over {core_area - blocked:.0f} um2)")
+                 f"{utilization * 100:.1f}% ({cell_area:.0f} um2 over {core_area - blocked:.0f} um2), "
+                 f"floorplan setting {setting * 100:.0f}%")
     print(f"INFO  die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um")
 
     # Pin sides
