@@ -18,6 +18,7 @@ route0                 global rt   n/a       n/a        n/a     29% over  n/a   
 exp3                   detailed    n/a       n/a        n/a     34,221    561k+  n/a            47% target; repairs on global routes crowd it
 route1                 sign-off    -3.382    -447.8     -0.121  18,661    0      1,164,502      strip groups take logic cones; banks' stray leaf
 route2                 detailed    -2.824    n/a        +0.026  20,956    0      1,164,502      held reset trees meet recovery; one clock domain
+place-640b422          placement   +0.849    0.0        n/a     n/a       n/a    1,123,620      routable floorplan at 49.2%; CI 16 of 16 pass
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
