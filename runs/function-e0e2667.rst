@@ -63,7 +63,7 @@ Mutant 14 changes only test mode, which no functional run enters. The
 mutant row stands in ``signoff/pending`` until the survivors are caught.
 
 4 Follow-up at commit 2db17d1
-============================
+=============================
 
 Four checks were added to the bench for the survivors: FRAME_CYCLES must
 equal slots x T + 16 exactly (17), the stretch run plays I2S with a divided

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run place-640b422: routable floorplan, placed in CI
-=================================================
+===================================================
 
 CI ran on commit 640b422 in a clean clone (``bash .ci/run``, 23 minutes, 16
 checks passed, none failed). The commit carries the floorplan that first

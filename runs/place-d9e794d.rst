@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run place-d9e794d: first committed netlist
-=========================================
+==========================================
 
 The run took the RTL of commit d9e794d through synthesis, floorplan and
 placement with ``make synth floorplan place THREADS=8`` in a clean checkout,
