@@ -1436,6 +1436,28 @@ The rest is filled with I/O filler cells. The placed outline is recorded in
 ``runs/`` and checked by the floorplan check in CI.
 
 
+12.4 Floorplan as Built
+-----------------------
+
+The routed layouts depart from the estimates above in three ways, each
+forced by a failed global route (records route0 to route1 in ``runs/``).
+The rate estimator, measured at about 10,900 cells, sits in the west band
+beside the depacketizer and scheduler, outside the coefficient strip,
+because its buses overflowed the strip's ends. The lane strips are sized
+from the lane content of 75,000 um2 and take the logic that feeds only their
+registers, since flat synthesis names only registers. The floorplan aims at
+47% utilization of the core left by banks and halos, because at 53% the
+bands around the bank columns overflowed. The measured outcome is listed
+below.
+
+=============================================  ==============================  ===============
+Figure                                         Value                           Run
+=============================================  ==============================  ===============
+Die                                            2,730 x 2,900 um (7.92 mm2)     place-640b422
+Core                                           1,993.9 x 2,169.7 um            place-640b422
+Utilization of the core left by banks, halos   49.2%, against 53%              place-640b422
+=============================================  ==============================  ===============
+
 13 Power Grid
 =============
 
