@@ -7,7 +7,7 @@ include tools/sim.mk
 
 .PHONY: checks checks-fail scan-shift scan-shift-fails reset-x reset-x-fails \
         mbist-netlist mbist-netlist-fails virus-activity virus-activity-fails \
-        virus-power virus-power-fails virus-power-runs
+        virus-power virus-power-fails virus-power-runs coef-unit coef-unit-fails
 
 NETLIST ?= build/flow/place/crowley.v
 CHAINS  ?= $(dir $(NETLIST))scan_chains.txt
@@ -106,6 +106,30 @@ virus-activity-fails: $(MODELS)
 	    --models $(MODELS) --work $(RUN)/virus_activity_tied --tie-bank 'g_history[3]')
 	$(call expect_failure,python3 tests/mbist_gate/run_virus_activity.py $(NETLIST) \
 	    --models $(MODELS) --work $(RUN)/virus_activity_functional --hold-mbist-low)
+
+# ----------------------------------------------------------------------------
+# Coefficient generator unit
+# ----------------------------------------------------------------------------
+
+COEF_UNIT := build/coefunit
+
+coef-unit: $(MODELS)
+	bash tests/coef_unit/run_coef_unit.sh tests/cases/coef_sweep.txt $(MODELS) $(COEF_UNIT)/sweep
+
+# A copy of the sweep with the last digit of one coefficient changed (tap 100
+# of the first R = 2 frame) must fail.
+$(COEF_UNIT)/coef_sweep_changed.txt: tests/cases/coef_sweep.txt
+	@mkdir -p $(dir $@)
+	awk '/^ratio/ { ratio++ } \
+	     ratio == 2 && !/^ratio/ && !changed { \
+	         digit = substr($$3, 505, 1); \
+	         $$3 = substr($$3, 1, 504) (digit == "0" ? "1" : "0") substr($$3, 506); \
+	         changed = 1 } \
+	     { print }' $< > $@
+
+coef-unit-fails: $(MODELS) $(COEF_UNIT)/coef_sweep_changed.txt
+	$(call expect_failure,bash tests/coef_unit/run_coef_unit.sh \
+	    $(COEF_UNIT)/coef_sweep_changed.txt $(MODELS) $(COEF_UNIT)/changed)
 
 # ----------------------------------------------------------------------------
 # Virus power

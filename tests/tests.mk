@@ -14,7 +14,7 @@ test:
 	bash tests/run_tests.sh test-model test-function test-flow test-place-checks \
 	    test-floorplan test-floorplan-fails test-equiv test-early \
 	    scan-shift scan-shift-fails reset-x reset-x-fails mbist-netlist mbist-netlist-fails \
-	    virus-activity virus-activity-fails
+	    virus-activity virus-activity-fails coef-unit coef-unit-fails
 
 # ----------------------------------------------------------------------------
 # Model and bench
