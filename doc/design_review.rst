@@ -83,7 +83,9 @@ A covering check marked planned does not exist yet.
        4,095 gives (1 - f)h[0], and word 2047 holds a zero difference
        (section 3.5).
      - ``+test=mirror``, all 32 phases with fractions up to 31/32 at R = 0.5
-       and R = 2, each coefficient against the model.
+       and R = 2, output samples against the reference. The unit test of
+       ``coef_generator`` (``coef-unit``), every broadcast coefficient of the
+       same sweep, 393,216 in all, against the model's vectors.
    * - R7
      - Counting the bank wrappers, the rule of the cell count nearest 33,000
        picked 3 lanes, which need 1,408 cycles for a 32-channel 96 kHz frame

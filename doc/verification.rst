@@ -261,6 +261,13 @@ has run on a routed netlist yet.
        less than the workload.
      - written (``virus-power``, ``virus-power-fails``), not yet run on a
        routed layout
+   * - coefficient generator unit (``tests/coef_unit``)
+     - ``coef_generator`` alone, with behavioural coefficient banks loaded
+       from the prototype and driven as the scheduler drives it. Every
+       broadcast coefficient of the mirror-addressing sweep (all 32 phases
+       and fractions at R = 0.5 and R = 2, 393,216 coefficients) must equal
+       the model's. The failing form changes one coefficient of the sweep.
+     - in CI (``coef-unit``, ``coef-unit-fails``)
    * - virus bank activity (``tests/mbist_gate``)
      - The virus configuration on a netlist: MUTE_OFF and BIST_PATTERN set,
        the 32-channel stream at full rate and ``mbist_en`` high. Each of the
