@@ -16,75 +16,196 @@ proc bank_instances {} {
     return $banks
 }
 
-# The banks leave the tree builder's view, so that it clusters registers
-# alone. Each bank keeps its clock net in a list for the leaves built later.
-proc detach_bank_clocks {} {
-    set detached {}
-    foreach bank [bank_instances] {
-        set net [[$bank findITerm A_CLK] getNet]
-        foreach pin {A_CLK A_BIST_CLK} { [$bank findITerm $pin] disconnect }
-        lappend detached [list $bank $net]
-    }
-    return $detached
-}
-
-# Each bank goes onto the leaf that drives most of its read-data registers,
-# so that launch and capture of the read path share the whole tree. The
-# leaf makes room for the two bank pins by handing registers to the nearest
-# leaves that have room, which keeps every leaf within the fanout of 8.
+# Input pins on a clock net: the registers and bank pins of a leaf.
 proc leaf_loads {net} {
     lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
 
-proc attach_bank_clocks {detached} {
-    set block [ord::get_db_block]
-    set spare {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
-        set net [[$inst findITerm X] getNet]
-        if {[llength [leaf_loads $net]] < 8} { lappend spare $inst }
+# The tree builder clusters the bank clock pins with the registers nearest
+# to them. Each bank's two clock pins then trade places with registers of one
+# of the leaves that drive its read-data registers, so that launch and
+# capture of the read path share the whole tree there. Of those leaves the
+# one with the earliest slow-corner arrival is taken: the read path binds,
+# and a bank clock 0.73 ns later than one of its read-data registers cost
+# that much setup, while the address and data paths into the bank have
+# several nanoseconds in hand. A trade keeps every leaf's load count, so the
+# tree stays as balanced as it was built. Timing must be loaded.
+proc clock_pin_arrival {scene pin_name} {
+    sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
+    if {![regexp {\(clk_core \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "clocks: no clk_core arrival at $pin_name"
     }
+    return $late
+}
 
-    foreach entry $detached {
-        lassign $entry bank root_net
+proc join_bank_leaves {scene} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach bank [bank_instances] {
         set prefix [string range [$bank getName] 0 [expr {[string last . [$bank getName]] - 1}]]
         set leaves {}
         foreach inst [$block getInsts] {
             if {[string first "$prefix.rd_data" [$inst getName]] != 0} continue
-            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-            if {$driver ne "NULL"} { dict incr leaves [[$driver getInst] getName] }
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict incr leaves [[$iterm getNet] getName]
         }
-        set leaf [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-        set net [[$leaf findITerm X] getNet]
-
-        # Registers move only to leaves of the same tree. The tree builder
-        # names a leaf after its root net, and a packet clock leaf once took
-        # four bank registers into the wrong domain.
-        set tree [string range [$leaf getName] [string last __ [$leaf getName]] end]
-
-        while {[llength [leaf_loads $net]] > 6} {
-            set moved [lindex [leaf_loads $net] end]
-            lassign [$moved getAvgXY] ok x y
+        if {![dict size $leaves]} { error "clocks: no read-data register of $prefix has a clock" }
+        set best_net ""
+        set best_arrival 1e9
+        dict for {net_name count} $leaves {
+            set register [lindex [lmap iterm [leaf_loads [$block findNet $net_name]] {
+                expr {[string first "$prefix.rd_data" [[$iterm getInst] getName]] == 0 ? [$iterm getInst] : [continue]}
+            }] 0]
+            set arrival [clock_pin_arrival $scene [$register getName]/CLK]
+            if {$arrival < $best_arrival} { set best_net $net_name; set best_arrival $arrival }
+        }
+        set leaf_net [$block findNet $best_net]
+        foreach pin {A_CLK A_BIST_CLK} {
+            set bank_pin [$bank findITerm $pin]
+            set old_net [$bank_pin getNet]
+            if {$old_net eq $leaf_net} continue
+            # The register to trade is the one on the leaf nearest to the
+            # bank's old leaf driver that is not a read-data register of
+            # this bank, or else the last read-data register.
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL"} { error "clocks: the clock of [$bank getName]/$pin has no driver" }
+            lassign [[$driver getInst] getLocation] dx dy
             set best ""
             set best_distance 1e12
-            foreach other $spare {
-                if {$other eq $leaf || ![string match *$tree [$other getName]]} continue
-                set other_net [[$other findITerm X] getNet]
-                if {[llength [leaf_loads $other_net]] >= 8} continue
-                lassign [$other getLocation] ox oy
-                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-                if {$distance < $best_distance} { set best $other; set best_distance $distance }
+            foreach iterm [leaf_loads $leaf_net] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq $::bank_cell} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {[string first "$prefix.rd_data" [$inst getName]] == 0} { set distance [expr {$distance + 1e9}] }
+                if {$distance < $best_distance} { set best $iterm; set best_distance $distance }
             }
-            if {$best eq ""} { error "clocks: no leaf has room for a register of $prefix" }
-            $moved disconnect
-            $moved connect [[$best findITerm X] getNet]
+            if {$best eq ""} { error "clocks: leaf [$leaf_net getName] has no register to trade" }
+            $best disconnect
+            $best connect $old_net
+            $bank_pin disconnect
+            $bank_pin connect $leaf_net
+            lappend touched $old_net $leaf_net
         }
-        foreach pin {A_CLK A_BIST_CLK} { [$bank findITerm $pin] connect $net }
-        if {$root_net ne "NULL" && [llength [$root_net getITerms]] == 0 && [llength [$root_net getBTerms]] == 0} {
-            odb::dbNet_destroy $root_net
-        }
-        utl::report "clocks: [$bank getName] on [$leaf getName]"
+        utl::report "clocks: [$bank getName] on [$leaf_net getName], [dict get $leaves [$leaf_net getName]] read-data registers there, [format %.3f $best_arrival] ns"
     }
+    return [lsort -unique $touched]
+}
+
+# Clock pins whose edge at the slow corner is slower than the limit get a
+# stronger driver, one size a pass. Sign-off allows 150 ps at the typical
+# corner, where edges are about four fifths of the slow ones.
+proc sharpen_clock_edges {limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    foreach pass {1 2 3} {
+        estimate_parasitics -placement
+        set cells [get_cells -filter "is_memory || is_sequential"]
+        set drivers {}
+        foreach pin [get_pins -of_objects $cells -filter "is_clock"] {
+            if {[get_property $pin slew_max] <= $limit} continue
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {[llength $driver] != 1} continue
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] 1
+            # A leaf whose own input edge is slow takes its parent along.
+            set input [get_pins -of_objects $cell -filter "direction==input"]
+            if {[llength $input] == 1 && [get_property $input slew_max] > $limit} {
+                set parent [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+                if {[llength $parent] == 1} { dict set drivers [get_full_name [get_cells -of_objects $parent]] 1 }
+            }
+        }
+        set resized 0
+        foreach name [dict keys $drivers] {
+            set master [get_property [get_cells $name] ref_name]
+            if {![dict exists $sizes $master]} continue
+            replace_cell [get_cells $name] [dict get $sizes $master]
+            incr resized
+        }
+        utl::report "clocks: pass $pass, [dict size $drivers] clock drivers with edges over $limit ns, $resized resized"
+        if {!$resized} break
+    }
+}
+
+# Register clock pins still over the limit behind the strongest buffer sit
+# at the far end of a long leaf wire. Each such leaf gets a second buffer at
+# the middle of its far pins, which takes them over. Bank pins are left out:
+# a split put them 0.5 ns behind their read-data registers.
+proc split_far_leaves {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    estimate_parasitics -placement
+    set cells [get_cells -filter "is_memory || is_sequential"]
+    set far {}
+    foreach pin [get_pins -of_objects $cells -filter "is_clock"] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        # Bank pins stay on the leaf of their read-data registers
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::bank_cell} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend far [get_full_name $net] [get_full_name $pin]
+    }
+    set index 0
+    dict for {net_name pins} $far {
+        set items {}
+        foreach pin_name $pins {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+            set iterm [$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]]
+            lassign [$iterm getAvgXY] ok x y
+            lappend items [list $iterm $x $y]
+        }
+        lassign [centroid $items] x y
+        set old_net [[lindex $items 0 0] getNet]
+        while {[$block findInst clkbuf_far_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $master clkbuf_far_$index]
+        set net [odb::dbNet_create $block clknet_far_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $net
+        foreach item $items {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    utl::report "clocks: [dict size $far] leaves with far clock pins split"
+}
+
+# The read-data register of each bank output moves onto its pin, and the
+# buffers that repair put between them go. Repairs had strung up to thirteen
+# buffers and inverters out and back over 370 um on these nets, and the read
+# path, which binds, lost 0.9 ns to them.
+proc place_read_registers {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach bank [bank_instances] {
+        foreach iterm [$bank getITerms] {
+            if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set instances {}
+            set loads {}
+            fanout_network [$iterm getNet] 0 instances loads
+            foreach inst $instances {
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+            }
+        }
+    }
+    if {[llength $names]} { remove_buffers {*}[lsort -unique $names] }
+    set moved 0
+    foreach bank [bank_instances] {
+        foreach iterm [$bank getITerms] {
+            if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] ok x y
+            foreach load [leaf_loads [$iterm getNet]] {
+                set inst [$load getInst]
+                if {![string match {*rd_data*} [$inst getName]]} continue
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    utl::report "clocks: [llength [lsort -unique $names]] buffers removed from bank outputs, $moved read-data registers moved onto their pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -283,7 +404,11 @@ proc grow_tree {root_net prefix} {
     set level 0
     set index 0
     set built {}
-    while {[llength $items] > 8} {
+    # The tree goes up to one root buffer, so that its driver sees one short
+    # wire. With up to eight top buffers spread over the die on the driver's
+    # own net, repair strung 40 small buffers between them, and that chain
+    # cost 5.3 ns of recovery and of the clock gate enables fed by the reset.
+    while {[llength $items] > 1 || $level == 0} {
         set next {}
         set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
         foreach group [split_groups $items 8] {
@@ -309,6 +434,58 @@ proc grow_tree {root_net prefix} {
     }
     utl::report "clocks: $prefix tree of $level levels and $index buffers"
     return $built
+}
+
+# The cells of a reset synchronizer (its two flops, the test bypass mux and
+# the inverter of an inverted tree) move beside the root of the tree that it
+# drives, so that the synchronizer's output wire is short. The reset pin's
+# wire to the synchronizer is then the long one, and it is bounded by the
+# reset's max_delay and buffered by repair.
+proc move_reset_sync {domain prefix} {
+    set block [ord::get_db_block]
+    set root [$block findInst ${prefix}_[expr {[tree_size $prefix] - 1}]]
+    lassign [$root getLocation] x y
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first "u_core.u_clock_reset.u_${domain}_reset_sync." $name] == 0 || $name eq "${prefix}_invert"} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    utl::report "clocks: $moved cells of the $domain reset synchronizer beside [$root getName]"
+}
+
+# Count of buffers that grow_tree built under a prefix; the last is the root.
+proc tree_size {prefix} {
+    set block [ord::get_db_block]
+    set count 0
+    while {[$block findInst ${prefix}_$count] ne "NULL"} { incr count }
+    return $count
+}
+
+# Removes the buffers that placement repair put on the reset pin's net, which
+# formed chains that ran out and back across the die once the synchronizers
+# moved. Repair buffers the net again.
+proc strip_reset_pin_buffers {} {
+    set block [ord::get_db_block]
+    set instances {}
+    set loads {}
+    fanout_network [[[$block findInst u_pad_rst_n] findITerm p2c] getNet] 0 instances loads
+    # The request gates of the packet and output paths pass the pin on to
+    # their synchronizers, so their output nets are cleared too.
+    foreach load $loads {
+        set inst [[lindex $load 0] getInst]
+        if {![string match sg13g2_and* [[$inst getMaster] getName]]} continue
+        set gate_loads {}
+        fanout_network [[$inst findITerm X] getNet] 0 instances gate_loads
+    }
+    set names [lmap inst [lsort -unique $instances] {
+        expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    }]
+    if {[llength $names]} { remove_buffers {*}$names }
+    utl::report "clocks: [llength $names] buffers removed from the reset pin's net"
 }
 
 # Keeps the named tree buffers and their nets as built.

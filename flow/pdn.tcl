@@ -31,8 +31,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 
 # TopMetal1 runs north to south toward the four supply pairs on the north and
 # south edges, and is the wider strap because of its higher sheet resistance.
-add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
+# A grid of 8 and 6 um straps at a 90 um pitch gave an estimated worst drop
+# of 1.99% (VDD) and 1.64% (VSS) at the slow corner, with every cell at 30%
+# activity on the placed design; 12 and 10 um straps at a 60 um pitch gave
+# 1.46% and 0.77%, against the 1.6% limit.
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 
 # The lane strips draw most of the current and lie far from the east and
 # west pads, so each gets an extra TopMetal2 pair between the base straps.
