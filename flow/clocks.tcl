@@ -538,43 +538,28 @@ proc build_fanout_tree {driver_iterm prefix} {
 }
 
 # ----------------------------------------------------------------------------
-# Stray registers on the packet tree
+# Registers on the packet tree
 # ----------------------------------------------------------------------------
 
-# Registers outside the packet domain that hang on a packet clock leaf go
-# back to the nearest core clock leaf that has room. Returns the nets whose
-# pins changed, for the router.
-proc return_strays {} {
+# Every register on a packet clock leaf belongs to the packet domain. An
+# earlier way of hanging the banks put four bank read registers on a packet
+# leaf, which the crossing check found only after routing.
+proc check_packet_leaves {} {
     set block [ord::get_db_block]
     set packet_domain {u_core.u_pkt_capture.* u_core.u_pkt_fifo.* u_core.u_clock_reset.u_pkt_reset_sync.*}
-    set core_leaves {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_*__000814_ [$inst getName]]} { lappend core_leaves $inst }
-    }
-    set touched {}
+    set strays {}
+    set count 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf_pkt_leaf_* [$inst getName]]} continue
-        set packet_net [[$inst findITerm X] getNet]
-        foreach iterm [leaf_loads $packet_net] {
+        foreach iterm [leaf_loads [[$inst findITerm X] getNet]] {
             set name [[$iterm getInst] getName]
+            incr count
             set own 0
             foreach pattern $packet_domain { if {[string match $pattern $name]} { set own 1 } }
-            if {$own} continue
-            lassign [$iterm getAvgXY] ok x y
-            set best ""
-            set best_distance 1e12
-            foreach leaf $core_leaves {
-                if {[llength [leaf_loads [[$leaf findITerm X] getNet]]] >= 8} continue
-                lassign [$leaf getLocation] lx ly
-                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-                if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-            }
-            set core_net [[$best findITerm X] getNet]
-            $iterm disconnect
-            $iterm connect $core_net
-            lappend touched $packet_net $core_net
-            utl::report "clocks: $name back on [$best getName]"
+            if {!$own} { lappend strays $name }
         }
     }
-    return [lsort -unique $touched]
+    if {!$count} { error "clocks: no register hangs on a packet clock leaf" }
+    if {[llength $strays]} { error "clocks: [llength $strays] registers outside the packet domain on packet leaves: [lrange $strays 0 4]" }
+    utl::report "clocks: $count packet leaf loads, all in the packet domain"
 }

@@ -21,23 +21,17 @@ file delete -force $report
 # Clock domain of the bank registers
 # ----------------------------------------------------------------------------
 
-# Four bank registers reached a packet clock leaf when the banks were hung on
-# their read-data leaves, which the crossing check found. They go back to
-# the core clock, and their clock nets are routed again.
-global_route -start_incremental
-foreach net [return_strays] { odb::dbWire_destroy [$net getWire] }
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out/drc_strays.rpt -verbose 1
+check_packet_leaves
 
 # ----------------------------------------------------------------------------
 # Clock edges
 # ----------------------------------------------------------------------------
 
-# Routed leaves reached 398 ps at their registers at the typical corner,
-# against 150 ps. The repair times the slow corner, whose edges are slower
-# than the typical ones, and aims at 0.2 ns there.
+# Sign-off allows 150 ps at the register clock pins at the typical corner.
+# The repair times the slow corner, whose edges are about a quarter slower,
+# and aims at 0.17 ns there.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_clock_tree -max_slew 0.2 \
+repair_clock_tree -max_slew 0.17 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_time_limit 900]
 
