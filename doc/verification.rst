@@ -144,7 +144,13 @@ any assertion in the RTL (section 3).
        after it (an SPI transaction, a character on the first ``pkt_clk``
        edge, an output frame). The output-path reset released with the tick
        toggle at 1 makes no false tick. With ``pkt_clk`` stopped in
-       mid-traffic the outputs reach zero and STATUS.RECENTRE sets.
+       mid-traffic the outputs reach zero and STATUS.RECENTRE sets. The run
+       ends with the test clocks, which ``+test=testclock`` runs alone. With
+       ``aud_clk`` stopped in functional mode the TDM pins hold still. In scan
+       capture (``test_mode`` = 1, ``scan_en`` = 0) with ``aud_clk`` and
+       ``pkt_clk`` stopped, ``tdm_fs`` is high after every 256th rising
+       ``clk_core`` edge from the ``rst_n`` release and changes only on rising
+       edges. In scan shift ``tdm_bclk`` stays low.
    * - ``+test=mbist``
      - MBIST passes on all banks with ``mbist_en`` raised in mid-frame, the
        BIST status pins follow, and after MBIST without a reset COEF_VALID
@@ -336,6 +342,9 @@ The points below are not covered by the runs above.
   of each scheme, and the simulation treats synchronizers as ideal.
 - Scan capture, which is not timed as a mode, and the fault coverage of the
   chains. No test patterns are generated.
+- The packet domain on its test clock in scan capture. The function behind
+  the packet input is not specified in test mode, and no port shows it
+  except through the chains.
 - The filter's audio quality on the RTL. The model's figures apply because
   the RTL is bit-exact to the model.
 - Power at operating points other than the workload and the virus.

@@ -2523,6 +2523,95 @@ module crowley_tb;
     sd_watch = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Test: test clocks
+  // ==========================================================================
+
+  // In test mode the audio domain runs on clk_core, so the frame sync may
+  // change only just after a rising clk_core edge.
+  bit      fs_edge_check;
+  realtime core_rise_time;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  always @(tdm_fs) begin
+    if (fs_edge_check && $realtime - core_rise_time > core_period / 4.0)
+      fail($sformatf("tdm_fs changed %0.3f ns after a rising clk_core edge in test mode",
+                     $realtime - core_rise_time));
+  end
+
+  task automatic test_testclock();
+    realtime    start;
+    real        functional_period;
+    logic [5:0] east_pins;
+    watchdog_limit = $realtime + 1.0e5;
+
+    // Traffic of an earlier test stopped
+    stream_kind = KIND_NONE;
+    drop_pending_characters();
+    check_on = 1'b0;
+    anchor_on = 1'b0;
+    predict_on = 1'b0;
+    aud_clock_on = 1'b1;
+    pkt_clock_on = 1'b1;
+    power_on(1'b0);
+
+    // Functional mode: a frame sync from aud_clk, then nothing once it stops
+    start = $realtime;
+    while (tdm_fs !== 1'b1 && $realtime < start + 300.0 * aud_period)
+      @(posedge aud_clk);
+    if (tdm_fs !== 1'b1)
+      fail("no frame sync within 300 aud_clk periods of the rst_n release");
+    aud_clock_on = 1'b0;
+    wait (aud_clk === 1'b0);
+    #(aud_period);
+    east_pins = {tdm_bclk, tdm_fs, tdm_sd};
+    for (int cycle = 1; cycle <= 3 * 256; cycle++) begin
+      @(negedge clk_core);
+      if ({tdm_bclk, tdm_fs, tdm_sd} !== east_pins) begin
+        fail($sformatf("TDM pins changed from %b to %b with aud_clk stopped", east_pins,
+                       {tdm_bclk, tdm_fs, tdm_sd}));
+        break;
+      end
+    end
+
+    // Scan capture with aud_clk and pkt_clk stopped. The reset bypass makes
+    // the first rising clk_core edge after the release bit clock 0, so the
+    // frame sync is high after every 256th edge.
+    rst_n = 1'b0;
+    pkt_clock_on = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #200;
+    wait (pkt_clk === 1'b0);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    fs_edge_check = 1'b1;
+    for (int cycle = 1; cycle <= 4 * 256; cycle++) begin
+      @(negedge clk_core);
+      if (tdm_fs !== (cycle % 256 == 0)) begin
+        fail($sformatf("test mode: tdm_fs is %b after clk_core edge %0d of the release, expected %b",
+                       tdm_fs, cycle, cycle % 256 == 0));
+        break;
+      end
+    end
+    fs_edge_check = 1'b0;
+
+    // Scan shift at 20 MHz holds the bit clock low
+    functional_period = core_period;
+    scan_en = 1'b1;
+    core_period = 50.0;
+    repeat (40) begin
+      @(negedge clk_core);
+      if (tdm_bclk !== 1'b0) begin
+        fail($sformatf("tdm_bclk is %b in scan shift", tdm_bclk));
+        break;
+      end
+    end
+    core_period = functional_period;
+  endtask
+
   initial begin
     error_count = 0;
     spi_busy = 1'b0;
@@ -2542,6 +2631,8 @@ module crowley_tb;
     error_cycle_on = 1'b0;
     error_cycle_count = 0;
     sd_watch = 1'b0;
+    fs_edge_check = 1'b0;
+    core_rise_time = 0.0;
     lock_rise_time = 0.0;
     lock_first_time = 0.0;
     lock_fall_time = 0.0;
@@ -2577,9 +2668,13 @@ module crowley_tb;
       "tracking": test_tracking();
       "format":   test_format();
       "spi":      test_spi();
-      "resets":   test_resets();
+      "resets": begin
+        test_resets();
+        test_testclock();
+      end
       "mbist":    test_mbist();
       "nocoef":   test_nocoef();
+      "testclock": test_testclock();
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
