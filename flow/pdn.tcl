@@ -30,12 +30,15 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spaci
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # TopMetal1 runs north to south toward the four supply pairs on the north and
-# south edges, and is the wider strap because of its higher sheet resistance.
-# A grid of 8 and 6 um straps at a 90 um pitch gave an estimated worst drop
-# of 1.99% (VDD) and 1.64% (VSS) at the slow corner, with every cell at 30%
-# activity on the placed design; 12 and 10 um straps at a 60 um pitch gave
-# 1.46% and 0.77%, against the 1.6% limit.
-add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+# south edges. Its straps are narrow and close, because each crossing with a
+# Metal1 rail drops a via stack through Metal2 to Metal5: 4 um at a 45 um
+# pitch blocks no more of those layers than 8 um at 90 um, and halves the
+# rail length between stacks. Estimated worst drop at the slow corner, every
+# cell at 30% activity on the placed design (VDD / VSS): 8 um at 90 um with
+# 6 um TopMetal2 at 90 um, 1.99% / 1.64%; 12 um at 60 um with 10 um at 60 um,
+# 1.46% / 0.77%, which left global routing 27,000 gcell edges short; 4 um at
+# 45 um with 10 um at 60 um and the VDD feeds below, 0.74% / 0.59%.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 45.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 
 # The lane strips draw most of the current and lie far from the east and
@@ -71,8 +74,11 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 # pads alone. Each crosses both rings on the layer that runs away from its
 # edge (TopMetal1 north and south, TopMetal2 east and west), and the grid
 # below puts vias where it meets its own net. In the pad, VSS is the inner
-# TopMetal1 rail and VDD a TopMetal2 pin behind it, so a feed on the other
-# layer starts from a patch over the pin that ends just outside the pad.
+# TopMetal1 rail, and VDD has TopMetal1 and TopMetal2 pins side by side. A
+# feed on the other layer starts from a patch over the pin that ends just
+# outside the pad. VDD feeds start from the TopMetal1 pin: from the
+# TopMetal2 pin the north pads fed next to nothing, and the north half of
+# the core sat 11 mV down in the estimate.
 proc pad_side {inst} {
     set box [$inst getBBox]
     set die [[ord::get_db_block] getDieArea]
@@ -104,7 +110,7 @@ set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
-set pins   {VDD {TopMetal2 141.5} VSS {TopMetal1 160.0}}
+set pins   {VDD {TopMetal1 140.0} VSS {TopMetal1 160.0}}
 set feeds  0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
