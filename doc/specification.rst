@@ -1488,6 +1488,33 @@ them. The grid is therefore twice as dense over the lanes, with via stacks place
 between the 64-bit bank buses. These figures are estimates. The IR maps of
 both rails, before and after the hot-spot work, decide.
 
+The grid as built is listed below. Each crossing of a TopMetal1 strap with a
+Metal1 rail drops a via stack through Metal2 to Metal5, so the TopMetal1
+straps are narrow and close: at 12 um on a 60 um pitch the stacks left global
+routing 27,000 gcell edges short, while 4 um on a 45 um pitch blocks no more
+of the lower layers than 8 um on 90 um, which routed, and halves the rail
+length between stacks. The VDD feeds start from the pads' TopMetal1 pins.
+
+=====================  ==========================================
+Item                   As built
+=====================  ==========================================
+Core ring              TopMetal2 and TopMetal1, 12 um, 4 um apart
+TopMetal1 straps       4 um at a 45 um pitch, north to south
+TopMetal2 straps       10 um at a 60 um pitch, east to west, and
+                       one extra pair over each lane strip
+Bank grids             Metal5, 3 um at a 24 um pitch, to TopMetal1
+Pad feeds              two 25 um feeds a supply pad, TopMetal1 on
+                       the north and south edges, TopMetal2 on the
+                       east and west edges
+=====================  ==========================================
+
+An estimate of the static drop on the placed design at the slow corner, with
+every cell at 30% activity (179 mW), gave 0.74% on VDD and 0.59% on VSS for
+this grid, against 1.99% and 1.64% for 8 um TopMetal1 and 6 um TopMetal2
+straps at a 90 um pitch with feeds from the TopMetal2 pin. These are
+estimates; sign-off's figure on the virus activity of the routed design is
+recorded in ``runs/``.
+
 
 14 Timing Budgets
 =================

@@ -62,12 +62,10 @@ join_bank_leaves func_slow
 global_connect
 detailed_placement
 
-# The trades put each bank's clock pins on leaves built for registers, so the
-# tree is evened out again with the same bounds.
+# The tree is not evened out again after the trades: on one placement that
+# repair made the whole tree 0.55 ns later for 0.03 ns less skew.
 estimate_parasitics -placement
 write_clock_arrivals $out/clock_arrivals_built.txt {func_slow func_fast}
-repair_clock_tree -max_slew 0.16 -max_skew 0.05 -rounds 3
-detailed_placement
 
 # The tree left 1,180 clock pins over 150 ps at the slow corner, worst 373 ps
 # behind leaf buffers of size 4, so the slow leaves get stronger drivers, and
