@@ -1489,18 +1489,21 @@ between the 64-bit bank buses. These figures are estimates. The IR maps of
 both rails, before and after the hot-spot work, decide.
 
 The grid as built is listed below. Each crossing of a TopMetal1 strap with a
-Metal1 rail drops a via stack through Metal2 to Metal5, so the TopMetal1
-straps are narrow and close: at 12 um on a 60 um pitch the stacks left global
-routing 27,000 gcell edges short, while 4 um on a 45 um pitch blocks no more
-of the lower layers than 8 um on 90 um, which routed, and halves the rail
-length between stacks. The VDD feeds start from the pads' TopMetal1 pins.
+Metal1 rail drops a via stack through Metal2 to Metal5, so denser TopMetal1
+straps cost the lower layers' tracks: 12 um straps on a 60 um pitch left
+global routing 27,000 gcell edges short, and 4 um on 45 um nearly doubled
+the overflow of 8 um on 90 um. The VDD feeds start from the pads' TopMetal1
+pins, and the channel between the bank columns, where the estimated drop
+map had both rails' worst spot, gets an extra TopMetal1 pair.
 
 =====================  ==========================================
 Item                   As built
 =====================  ==========================================
 Core ring              TopMetal2 and TopMetal1, 12 um, 4 um apart
-TopMetal1 straps       4 um at a 45 um pitch, north to south
-TopMetal2 straps       10 um at a 60 um pitch, east to west, and
+TopMetal1 straps       8 um at a 90 um pitch, north to south, and
+                       one extra pair over the channel between
+                       the bank columns
+TopMetal2 straps       6 um at a 90 um pitch, east to west, and
                        one extra pair over each lane strip
 Bank grids             Metal5, 3 um at a 24 um pitch, to TopMetal1
 Pad feeds              two 25 um feeds a supply pad, TopMetal1 on
@@ -1509,11 +1512,11 @@ Pad feeds              two 25 um feeds a supply pad, TopMetal1 on
 =====================  ==========================================
 
 An estimate of the static drop on the placed design at the slow corner, with
-every cell at 30% activity (179 mW), gave 0.74% on VDD and 0.59% on VSS for
-this grid, against 1.99% and 1.64% for 8 um TopMetal1 and 6 um TopMetal2
-straps at a 90 um pitch with feeds from the TopMetal2 pin. These are
-estimates; sign-off's figure on the virus activity of the routed design is
-recorded in ``runs/``.
+every cell at 30% activity (179 mW), gave 1.99% on VDD and 1.64% on VSS with
+VDD fed from the pads' TopMetal2 pin, and 1.77% and 0.97% for the grid as
+built, whose VDD figure is one spot of tree buffers that all switch in that
+estimate. These are estimates; sign-off's figure on the virus activity of
+the routed design is recorded in ``runs/``.
 
 
 14 Timing Budgets

@@ -90,8 +90,13 @@ foreach {bottom top} $open_rows {
 # ----------------------------------------------------------------------------
 
 # Each lane stays between its two history banks together with their pin
-# registers. The coefficient row holds the generator and the coefficient
-# bank registers across both columns and the channel.
+# registers and the depacketizer's write queues of those two banks. Left
+# free, the 1,248 queue registers spread over the die, their nets were the
+# most frequent in the crowded gcells of the channels beside the bank
+# columns, and global routing left 1,000 to 2,600 gcell edges short; with
+# the queues in the strips 2 edges stayed short. The coefficient row
+# holds the generator and the coefficient bank registers across both
+# columns and the channel.
 proc strip_group {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -121,7 +126,9 @@ foreach strip $strips {
     lassign $strip name x1 y1 x2 y2
     if {[regexp {^lane_(\d)$} $name -> lane]} {
         strip_group $name [list [list $x1 $y1 $x2 $y2]] [list [unit_regexp lane $lane] \
-            [unit_regexp history $lane] [unit_regexp history [expr {$lane + 4}]]]
+            [unit_regexp history $lane] [unit_regexp history [expr {$lane + 4}]] \
+            [format {^u_core\.u_depacketizer\.g_queue\\?\[%d\\?\]\.} $lane] \
+            [format {^u_core\.u_depacketizer\.g_queue\\?\[%d\\?\]\.} [expr {$lane + 4}]]]
     }
 }
 set west_coef [lrange [lsearch -inline -index 0 $strips coef_west] 1 end]

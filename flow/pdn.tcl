@@ -30,16 +30,16 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spaci
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # TopMetal1 runs north to south toward the four supply pairs on the north and
-# south edges. Its straps are narrow and close, because each crossing with a
-# Metal1 rail drops a via stack through Metal2 to Metal5: 4 um at a 45 um
-# pitch blocks no more of those layers than 8 um at 90 um, and halves the
-# rail length between stacks. Estimated worst drop at the slow corner, every
-# cell at 30% activity on the placed design (VDD / VSS): 8 um at 90 um with
-# 6 um TopMetal2 at 90 um, 1.99% / 1.64%; 12 um at 60 um with 10 um at 60 um,
-# 1.46% / 0.77%, which left global routing 27,000 gcell edges short; 4 um at
-# 45 um with 10 um at 60 um and the VDD feeds below, 0.74% / 0.59%.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 45.0 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+# south edges, and is the wider strap because of its higher sheet resistance.
+# Each crossing with a Metal1 rail drops a via stack through Metal2 to
+# Metal5, so denser TopMetal1 straps cost routing: with 12 um at a 60 um
+# pitch global routing left 27,000 gcell edges short, with 4 um at 45 um
+# 7,900, and with these 8 um at 90 um 2,200 to 2,600. Estimated worst drop
+# at the slow corner, every cell at 30% activity on the placed design
+# (VDD / VSS): 1.27% / 1.79% with the VDD feeds below, against 1.99% / 1.64%
+# with VDD fed from the TopMetal2 pin, and 0.74% / 0.59% for 4 um at 45 um.
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
 
 # The lane strips draw most of the current and lie far from the east and
 # west pads, so each gets an extra TopMetal2 pair between the base straps.
@@ -50,6 +50,14 @@ foreach strip $strips {
     add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 8.0 -pitch 1000.0 \
         -offset [expr {$middle - 10.0}] -number_of_straps 1 -extend_to_core_ring
 }
+
+# The channel between the bank columns holds the coefficient logic at mid
+# height and gets one TopMetal1 strap every 90 um at most. The estimated
+# drop map put both rails' worst spot there (VSS 19.3 mV, VDD 12.4 mV, against
+# 5 to 8 mV around it), so the channel gets an extra TopMetal1 pair.
+set channel_middle [expr {($channel_left + $channel_right) / 2 - $core_x}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 8.0 -pitch 1000.0 \
+    -offset [expr {$channel_middle - 12.0}] -number_of_straps 1 -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

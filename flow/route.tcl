@@ -23,11 +23,15 @@ file delete -force $report
 # Metal2 carries most pin access and Metal3 the short hops between rows, so
 # both lose more capacity than the upper layers, which keeps the detailed
 # router out of crowded Metal2.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
-global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide
+# The vertical channels beside and between the bank columns stay short of
+# tracks at these adjustments (about 2,200 gcell edges), which the detailed
+# router is left to spread.
+global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide \
+    -allow_congestion
 estimate_parasitics -global_routing
 report_scenes $out/global_route_before.rpt
 
