@@ -24,6 +24,21 @@ file delete -force $report
 check_packet_leaves
 
 # ----------------------------------------------------------------------------
+# Router violations and antennas
+# ----------------------------------------------------------------------------
+
+# The route stage ended with 100 violations, most of them on TopMetal1 over a
+# coefficient bank, and with antenna faults on 1,018 nets whose detailed
+# wires differ from the global routes that the diodes were placed for. The
+# antennas are repaired on the detailed routes, and the router goes on from
+# its wires.
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -ratio_margin 20
+detailed_route -output_drc $out/drc_route.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 2400
+check_antennas -report_file $out/antenna_route.rpt
+
+# ----------------------------------------------------------------------------
 # Clock edges
 # ----------------------------------------------------------------------------
 
@@ -49,6 +64,11 @@ repair_routed_timing -rounds 3 -skip_design -hold_margin 0.05 \
     -route_args [list -droute_time_limit 1800]
 
 report_scenes $report
+
+# The repairs reroute nets, which can break antenna rules again
+repair_antennas $antenna_diode -ratio_margin 20
+detailed_route -output_drc $out/drc_final.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 2400
 check_antennas -report_file $out/antenna.rpt
 detailed_route -check_only -output_drc $out/drc.rpt
 

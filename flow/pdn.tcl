@@ -32,12 +32,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # TopMetal1 runs north to south toward the four supply pairs on the north and
 # south edges, and is the wider strap because of its higher sheet resistance.
 # Each crossing with a Metal1 rail drops a via stack through Metal2 to
-# Metal5, so denser TopMetal1 straps cost routing: with 12 um at a 60 um
-# pitch global routing left 27,000 gcell edges short, with 4 um at 45 um
-# 7,900, and with these 8 um at 90 um 2,200 to 2,600. Estimated worst drop
-# at the slow corner, every cell at 30% activity on the placed design
-# (VDD / VSS): 1.27% / 1.79% with the VDD feeds below, against 1.99% / 1.64%
-# with VDD fed from the TopMetal2 pin, and 0.74% / 0.59% for 4 um at 45 um.
+# Metal5, so denser TopMetal1 straps cost routing: 12 um at a 60 um pitch
+# left global routing 27,000 gcell edges short, and 4 um at 45 um nearly
+# doubled the overflow of these 8 um at 90 um. The estimated worst drop at
+# the slow corner with every cell at 30% activity on the placed design was
+# 1.99% on VDD and 1.64% on VSS.
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 90.0 -offset 20.0 -extend_to_core_ring
 
@@ -53,8 +52,9 @@ foreach strip $strips {
 
 # The channel between the bank columns holds the coefficient logic at mid
 # height and gets one TopMetal1 strap every 90 um at most. The estimated
-# drop map put both rails' worst spot there (VSS 19.3 mV, VDD 12.4 mV, against
-# 5 to 8 mV around it), so the channel gets an extra TopMetal1 pair.
+# drop map put the VSS rail's worst spot there (19.3 mV, against 5 to 8 mV
+# around it; 10.5 mV with this pair), so the channel gets an extra TopMetal1
+# pair.
 set channel_middle [expr {($channel_left + $channel_right) / 2 - $core_x}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 8.0 -pitch 1000.0 \
     -offset [expr {$channel_middle - 12.0}] -number_of_straps 1 -extend_to_core_ring
@@ -82,21 +82,10 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 # pads alone. Each crosses both rings on the layer that runs away from its
 # edge (TopMetal1 north and south, TopMetal2 east and west), and the grid
 # below puts vias where it meets its own net. In the pad, VSS is the inner
-# TopMetal1 rail, and VDD has TopMetal1 and TopMetal2 pins side by side. A
-# feed on the other layer starts from a patch over the pin that ends just
-# outside the pad. VDD feeds start from the TopMetal1 pin: from the
-# TopMetal2 pin the north pads fed next to nothing, and the north half of
-# the core sat 11 mV down in the estimate.
-proc pad_side {inst} {
-    set box [$inst getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list \
-        west  [expr {$cx - [$die xMin]}] east  [expr {[$die xMax] - $cx}] \
-        south [expr {$cy - [$die yMin]}] north [expr {[$die yMax] - $cy}]]
-    lindex [lsort -real -stride 2 -index 1 $distances] 0
-}
+# TopMetal1 rail and VDD a TopMetal2 pin behind it, so a feed on the other
+# layer starts from a patch over the pin that ends just outside the pad. The
+# pad's VDD rail on TopMetal1 lies behind the VSS rail: a feed from it shorts
+# VDD to VSS, which the router's check found after one trial.
 
 # A box in pad terms, depth from the pad's outer edge and offset along it,
 # drawn in microns on the die.
@@ -118,7 +107,7 @@ set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
-set pins   {VDD {TopMetal1 140.0} VSS {TopMetal1 160.0}}
+set pins   {VDD {TopMetal2 141.5} VSS {TopMetal1 160.0}}
 set feeds  0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/modes.tcl
+source flow/clocks.tcl
 
 read_db $build/cts/crowley.odb
 read_modes
@@ -15,6 +16,40 @@ set out $build/route
 file mkdir $out
 set report $out/route.rpt
 file delete -force $report
+
+# ----------------------------------------------------------------------------
+# Bank input diodes
+# ----------------------------------------------------------------------------
+
+# A bank input has 0.2 um2 of gate, and long wires to it broke the antenna
+# rule on 162 nets that repair on global or detailed routes could not mend,
+# since the halo keeps diodes away from the pins. Each driven bank input gets
+# a diode in the row nearest to its pin before routing.
+proc protect_bank_inputs {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach bank [bank_instances] {
+        foreach iterm [$bank getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL"} continue
+            if {[string match {A_CLK} [[$iterm getMTerm] getName]] || [string match {A_BIST_CLK} [[$iterm getMTerm] getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            set diode [odb::dbInst_create $block $master bank_diode_$count]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr count
+        }
+    }
+    utl::report "route: $count diodes at bank inputs"
+}
+
+protect_bank_inputs
+global_connect
+detailed_placement
+check_placement
 
 # ----------------------------------------------------------------------------
 # Global route
