@@ -86,6 +86,16 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 # layer starts from a patch over the pin that ends just outside the pad. The
 # pad's VDD rail on TopMetal1 lies behind the VSS rail: a feed from it shorts
 # VDD to VSS, which the router's check found after one trial.
+proc pad_side {inst} {
+    set box [$inst getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        west  [expr {$cx - [$die xMin]}] east  [expr {[$die xMax] - $cx}] \
+        south [expr {$cy - [$die yMin]}] north [expr {[$die yMax] - $cy}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
 
 # A box in pad terms, depth from the pad's outer edge and offset along it,
 # drawn in microns on the die.
