@@ -1369,7 +1369,10 @@ Row   West column                     East column
 
 Banks are placed with a halo, and the channels between banks get soft
 placement blockages at their mouths. Each lane is kept in its strip and the
-coefficient logic in the coefficient strip by placement regions.
+coefficient logic in the coefficient strip by placement regions. Each lane
+strip also holds the depacketizer's write queues of its two history banks;
+left free, the queue registers spread over the die and their nets overflowed
+the channels beside the bank columns (run route3).
 
 12.2 Strip Heights
 ------------------

@@ -4,7 +4,8 @@ Runs
 
 The table below lists every run that decided something, newest last. WNS and
 TNS are the slow corner's setup figures in ns, hold is the worst hold slack
-in ns where a clock tree exists, and area is the placed standard-cell area.
+in ns where a clock tree exists, DRC counts the router's violations, and
+area is the placed standard-cell area.
 Each name links a record in this folder.
 
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
@@ -19,6 +20,12 @@ exp3                   detailed    n/a       n/a        n/a     34,221    561k+ 
 route1                 sign-off    -3.382    -447.8     -0.121  18,661    0      1,164,502      strip groups take logic cones; banks' stray leaf
 route2                 detailed    -2.824    n/a        +0.026  20,956    0      1,164,502      held reset trees meet recovery; one clock domain
 place-640b422          placement   +0.849    0.0        n/a     n/a       n/a    1,123,620      routable floorplan at 49.2%; CI 16 of 16 pass
+cts trials             tree        -1.810    n/a        +0.003  n/a       n/a    n/a            banks in the tree's view, traded onto the
+                                                                                                earliest read leaf; registers on bank pins
+grid and route trials  global rt   n/a       n/a        n/a     27,482    n/a    n/a            dense TopMetal1 straps block Metal2 to 5;
+                                                                edges                           write queues into the lane strips
+route3                 sign-off    -2.126    -41.2      -0.061  0 short   0      1,334,537      first layout of this RTL through sign-off;
+                                                                                                IR 0.90% / 0.66%; see route3.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was

@@ -1,0 +1,210 @@
+==========================================================
+Run route3: first routed layout of the current RTL, signed
+==========================================================
+
+The run took this commit's RTL (last RTL change d857b05) through synthesis,
+floorplan, placement, clock trees, routing, ECO, fill and stream with
+``make gds``, in ``build/flow``, and then ran the whole
+``signoff run signoff/crowley.toml``. The stage scripts changed several
+times during the pass. Each change below was decided by a trial whose
+figures are given; the trials ran on copies of the stage databases with
+probe scripts that are not part of the flow.
+
+1 Clock trees
+=============
+
+Figures are the project's clock report (``scripts/clock_report.py``) on the
+tree-stage arrivals, slow corner, skew and latest insertion from the
+clk_core bond pin over every register and bank clock pin.
+
+=================================================  ==========  ==========  ============
+Tree stage trial                                   Skew ns     Latest ns   WNS ns
+=================================================  ==========  ==========  ============
+banks hung on leaves after the tree (route2 way)   2.290       4.421       n/a
+banks in the tree builder's view, bound 0.3 ns     1.406       3.884       n/a
+banks in view, bound 0.05 ns                       0.923       4.072       n/a
+bank pins traded onto their fullest read leaf      0.623       4.149       -1.510
+earliest read leaf, reset synchronizers moved      0.876       3.874       +0.066
+slow leaves upsized, far register pins split       0.759       3.738       -0.878
+read-data registers moved onto their bank pins     0.683       3.737       +0.464
+=================================================  ==========  ==========  ============
+
+The first three rows were measured before repair, the others after the
+tree stage's repairs. All ran on the first placement of this RTL; the
+grid and queue changes below placed the design anew, and the tree of the
+final layout is given in section 4.
+
+* The tree builder's skew bound limits skew spent on purpose. At 0.05 ns it
+  balanced hardest; the remaining spread comes from gated branches (it
+  reports clk_core reaching a clock gate 1.2 to 1.5 ns before its last
+  register).
+* Each bank's two clock pins trade places with two registers on the
+  earliest of the leaves that drive its read-data registers, so that every
+  leaf keeps its load count and the bank is never later than its read-data
+  registers.
+* 1,180 register clock pins were over 150 ps at the slow corner behind
+  size-4 leaf buffers; upsizing and splitting far leaves left a handful.
+* Repair had strung up to 13 buffers and inverters out and back over 370 um
+  between bank outputs and their read-data registers, and up to 40 between
+  the reset synchronizers and their trees (5.3 ns of recovery and of clock
+  gate enables fed by the reset). The read-data registers now sit on their
+  pins and the synchronizers beside the roots of their trees, which end in
+  one root buffer.
+* A clock-tree repair after the trades made the whole tree 0.55 ns later
+  for 0.03 ns less skew on one placement, and was dropped.
+
+2 Power grid
+============
+
+Static drop was estimated with the router's own grid analysis on the placed
+design at the slow corner, every cell at 30% activity (179 mW), before any
+sign-off figure existed. The grid decides routability as well, because
+every TopMetal1 crossing with a Metal1 rail drops a via stack through
+Metal2 to Metal5.
+
+=================================================  ======  ======  ===================
+Grid trial (TopMetal1 / TopMetal2, width / pitch)  VDD     VSS     Global route short
+=================================================  ======  ======  ===================
+8 um / 90 um, 6 / 90                               1.99%   1.64%   2,645 edges (1)
+8 / 90, 6 / 90, VDD from the TopMetal1 rail (2)    1.27%   1.79%   2,192 edges (1)(3)
+12 / 60, 10 / 60                                   1.46%   0.77%   27,482 edges
+4 / 45, 10 / 60, VDD from the TopMetal1 rail (2)   0.74%   0.59%   7,362 edges
+4 / 45, 6 / 90, VDD from the TopMetal1 rail (2)    0.75%   0.74%   7,908 edges (1)
+8 / 90, 6 / 90, VDD from the TopMetal1 rail (2),   n/a     n/a     2 edges (3)
+write queues in the lane strips
+the same with a TopMetal1 pair over the channel    1.77%   0.97%   n/a
+=================================================  ======  ======  ===================
+
+(1) Trial global route on one tree-stage database of the first placement.
+(2) The pad's TopMetal1 VDD rail lies behind its VSS rail, and a feed from
+it crossed the VSS rail: the routed trial showed twelve VDD-VSS shorts, so
+these VDD figures do not stand. (3) Global-route adjustments of 0.5 on
+Metal2 and 0.4 on Metal3, as the flow now uses.
+
+The grid as built keeps 8 um TopMetal1 and 6 um TopMetal2 straps at 90 um,
+VDD feeds from the TopMetal2 pin, and an extra TopMetal1 pair over the
+channel between the bank columns, where the VSS estimate had its worst spot
+(19.3 mV, 10.5 mV with the pair).
+
+3 Routing
+=========
+
+The first global routes of this RTL failed whatever the grid. The
+congestion report showed vertical overflow in the channels beside and
+between the bank columns, in the lane rows, and the depacketizer's
+write-queue nets (``g_queue[k].g_entry[].stored``) were the most frequent
+nets in those gcells: the 1,248 queue registers were free and spread over
+the die. With the queue of each history bank placed in that bank's lane
+strip, a trial global route left 2 gcell edges short where the same grid
+had left 1,019 to 2,645.
+
+Later runs in this pass added a diode at each driven bank input (3,384),
+since 162 nets into the banks kept antenna faults that repair could not mend
+behind the halo, and the ECO stage now repairs antennas on the detailed
+routes and lets the router continue from its wires.
+
+4 Layout
+========
+
+The final layout's figures are listed below, from the stage logs in
+``build/flow`` and the project's own checks.
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+Die / core                                  2,730 x 2,900 um / 1,994 x 2,170 um
+Utilization of the core left by banks,      49.2% placed against 53% (floorplan set to
+halos (``scripts/check_floorplan.py``)      47%), check passed
+Scan chains                                 1,843 / 1,843 / 1,842 x 4 flops
+Global route, first call                    3,980 tracks over 115%, 2 gcell edges short
+Global route, after hold and antenna        4,479 tracks over 115%, 0 edges short
+repair
+Hold buffers, global route / ECO            662 / 137
+Detailed route, route stage                 31,400 violations at the first iteration,
+                                            7 after 12 rounds
+ECO stage                                   4 violations; antenna nets 1,008 to 156
+Finish stage (nets of the last violations   0 router violations; 46 antenna nets
+routed again, jumpers added by the router)
+Wire length                                 9,116,257 um
+==========================================  ==========================================
+
+The project's clock report on the final extraction
+(``build/flow/final/clock_arrivals.txt``, ``runs/route3-clock.txt``):
+
+============  ==============  ========  =====================================
+Corner        Insertion (ns)  Skew      Verdict
+============  ==============  ========  =====================================
+slow          3.017 - 4.276   1.259     fails (0.6 ns skew, 3.5 ns insertion)
+fast          1.262 - 1.815   0.553     passes
+============  ==============  ========  =====================================
+
+The project's netlist checks on the final netlist
+(``make scan-shift reset-x mbist-netlist virus-activity`` and their
+``-fails`` targets with ``NETLIST=build/flow/final/crowley.v``) all
+passed, and each failed on its bad input:
+
+* scan shift: 6 chains, 3,686 shift cycles of the 1100 pattern, each output
+  equal to its input delayed by the chain length; one chain with its scan
+  data pin tied low fails.
+* four-state reset: all 11 control outputs known from reset on, in the RTL
+  and the netlist; a copy with the BIST_FAIL register left without reset
+  fails.
+* MBIST on the netlist at the 115 MHz period (functional models, no
+  back-annotated delays): twelve banks pass, sts_bist_done after 44.61 us;
+  a stuck bit in history bank 3 raises sts_bist_fail 9.77 us after
+  mbist_en.
+* virus bank activity: all twelve banks enabled in 2,900 of 2,900 cycles;
+  one bank's enable tied low, and the netlist left in functional mode,
+  fail.
+
+5 Sign-off
+==========
+
+The whole ``signoff run signoff/crowley.toml`` ran on this layout
+(``make signoff``, log ``build/flow/signoff.log``, reports in
+``build/signoff/crowley/``); ``runs/route3-signoff.txt`` holds an excerpt.
+
+Passed: lock, design, size, placement, structure, bench (12 runs), grid,
+crossings, macros, parasitics, coverage, equiv, corners, constrained, sdc,
+exceptions, power, IR drop, rtl, routing (no router violation, open or
+short), gate simulation (the twelve runs on the synthesized and the final
+netlist, 24 items) and mutants (26 of 30 general, 19 of 20 control).
+
+Failed, each with a row in ``signoff/pending``:
+
+* slack: setup -2.126 ns at the slow corner in func and mbist, 62 of
+  24,620 ends missing by 41.2 ns in all, worst from the frame scheduler's
+  data pipe to lane 3's operand enable; hold -0.061 ns at nine scan data
+  inputs of the register file at the slow corner (three at typical, one at
+  fast). The ECO stage ran one round of timing repair with its router
+  bounded to 10 minutes, because the router's calls on this database
+  stalled at about ten violations.
+* electrical: slew over its limit at 801 pins and capacitance at 87 at the
+  slow corner. The worst slews are at the bank mask inputs, where one
+  half-select register drives 32 mask pins (3.323 ns against 0.595 ns);
+  the worst loads are bank read outputs (224 fF against 64 fF at typical).
+  No slew repair runs after routing.
+* clocks: clock-pin slew at the typical corner up to 227.5 ps against
+  150 ps, at 52 of 11,054 pins; the registers on port paths are within the
+  limits.
+* antenna: 45 nets, most of them clock-tree nets on TopMetal1 (worst ratio
+  1,612 against 200).
+* drc: the front-end and well decks found nothing; the back-end deck found
+  18,549 markers: 17,145 of Seal.l (structures outside the seal ring
+  boundary), all between y = 2,730 and 2,830 um: the seal ring that
+  ``flow/seal_ring.py`` has the kit's script draw came out square, 2,730 um
+  high on a die 2,900 um high. 358 of TM2.bR (5 um spacing of wide
+  TopMetal2 lines over parallel runs above 50 um; the first marker is a
+  2.34 um gap over 365 um at y = 1,877 um), and the recommended pad exit
+  lengths Pad.fR (563 on Metal2, 112 on TopMetal2, 64 each on Metal3 to
+  TopMetal1), and 115 spacing and width markers (TM2.b 26, M1.b 15, and 8
+  or fewer of each of M1.i, M2.b, M2.e, M3.b, M3.i, M4.b, M4.i, M5.b, M5.i
+  and TM1.b), which were not traced to their shapes.
+
+Power on the virus run was 113 mW (figure of the power check), and the
+static drop 0.90% on VDD (10.7 mV, worst at the channel between the bank
+columns, north of the coefficient strip) and 0.66% on VSS (8.0 mV), against
+1.6%. The project's IR maps of both rails are ``runs/route3-ir-vdd.png``
+and ``runs/route3-ir-vss.png`` (``scripts/ir_maps.py``). They show the grid
+after the one hot-spot change made from the estimate (the channel pair);
+no sign-off map exists of the grid before it.
