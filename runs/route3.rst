@@ -201,10 +201,15 @@ Failed, each with a row in ``signoff/pending``:
   or fewer of each of M1.i, M2.b, M2.e, M3.b, M3.i, M4.b, M4.i, M5.b, M5.i
   and TM1.b), which were not traced to their shapes.
 
-Power on the virus run was 113 mW (figure of the power check), and the
-static drop 0.90% on VDD (10.7 mV, worst at the channel between the bank
-columns, north of the coefficient strip) and 0.66% on VSS (8.0 mV), against
-1.6%. The project's IR maps of both rails are ``runs/route3-ir-vdd.png``
-and ``runs/route3-ir-vss.png`` (``scripts/ir_maps.py``). They show the grid
+Power on the virus run was 116.6 mW, of which the IR analysis counts
+113 mW (it leaves the pads' 3.5 mW out), against 56.4 mW for the workload
+and 62.5 mW for MBIST alone; every lane draws 1.35 to 1.37 times its
+workload power under the virus (``runs/route3-virus-power.txt``,
+``scripts/virus_power.py`` on a separate ``--only power`` run of the same
+layout and on ``make virus-power-runs``). The static drop was 0.90% on VDD
+(10.7 mV, worst at the channel between the bank columns, north of the
+coefficient strip) and 0.66% on VSS (8.0 mV), against 1.6%. The project's
+IR maps of both rails are ``runs/route3-ir-vdd.png`` and
+``runs/route3-ir-vss.png`` (``scripts/ir_maps.py``). They show the grid
 after the one hot-spot change made from the estimate (the channel pair);
 no sign-off map exists of the grid before it.
