@@ -162,7 +162,10 @@ passed, and each failed on its bad input:
 
 The whole ``signoff run signoff/crowley.toml`` ran on this layout
 (``make signoff``, log ``build/flow/signoff.log``, reports in
-``build/signoff/crowley/``); ``runs/route3-signoff.txt`` holds an excerpt.
+``build/signoff/crowley/``); ``runs/route3-signoff.txt`` holds an excerpt. The verdict was SIGNOFF
+FAIL: 23 checks passed, and antenna, drc, lvs, slack, clocks, electrical
+and record failed. Sign-off counted 69,658 placed cells (1,341,649 um2,
+fill aside) and passed its size check.
 
 Passed: lock, design, size, placement, structure, bench (12 runs), grid,
 crossings, macros, parasitics, coverage, equiv, corners, constrained, sdc,
@@ -189,17 +192,23 @@ Failed, each with a row in ``signoff/pending``:
   limits.
 * antenna: 45 nets, most of them clock-tree nets on TopMetal1 (worst ratio
   1,612 against 200).
-* drc: the front-end and well decks found nothing; the back-end deck found
-  18,549 markers: 17,145 of Seal.l (structures outside the seal ring
-  boundary), all between y = 2,730 and 2,830 um: the seal ring that
-  ``flow/seal_ring.py`` has the kit's script draw came out square, 2,730 um
-  high on a die 2,900 um high. 358 of TM2.bR (5 um spacing of wide
-  TopMetal2 lines over parallel runs above 50 um; the first marker is a
-  2.34 um gap over 365 um at y = 1,877 um), and the recommended pad exit
-  lengths Pad.fR (563 on Metal2, 112 on TopMetal2, 64 each on Metal3 to
-  TopMetal1), and 115 spacing and width markers (TM2.b 26, M1.b 15, and 8
-  or fewer of each of M1.i, M2.b, M2.e, M3.b, M3.i, M4.b, M4.i, M5.b, M5.i
-  and TM1.b), which were not traced to their shapes.
+* drc: the front-end and well decks found nothing. The sign-off counted
+  12,012 Seal.l markers (structures outside the seal ring), metal spacing
+  markers on Metal1 to TopMetal2 along y = 2,693 to 2,699 um, global
+  Metal1 and Metal2 density under 35%, and 38 windows of 800 um under 25%
+  Metal1 or Metal2 coverage; it leaves the 931 recommended pad exit length
+  markers inside the pad cells out. The kit's seal ring script hands its
+  width to the ring's Y extent and its height to the X extent, so the
+  ring (``build/flow/final/seal_ring.gds``) came out 2,900 um wide and
+  2,730 um high on the 2,730 x 2,900 um die and cut through the north pad
+  row. ``flow/seal_ring.py`` now passes the sides swapped, and the ring it
+  draws measures 2,730 x 2,900 um; no DRC has run on it yet.
+* lvs: wires touching the inner Metal1 of the north pad and filler cells
+  along y = 2,694 um, two supply shorts (VDD with IOVDD, VSS with IOVSS)
+  and diffusion outside the cells at (1,365, 2,695.7) um, which the same
+  seal ring most likely causes; not run again.
+* record: the run was made without ``--record``, so ``runs/signoff.csv``
+  has no row.
 
 Power on the virus run was 116.6 mW, of which the IR analysis counts
 113 mW (it leaves the pads' 3.5 mW out), against 56.4 mW for the workload
