@@ -43,7 +43,7 @@ ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/mod
                  flow/clocks.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl \
                  flow/clocks.tcl $(MODE_SDC)
-GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/activ_fill.py
+GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py
 MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
@@ -128,7 +128,7 @@ gds: $(BUILD)/final/crowley.gds
 $(BUILD)/final/crowley.gds: $(BUILD)/gds.key
 	$(call run_seal_ring,$(BUILD)/final/crowley.def,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/seal_ring.log)
 	$(call run_stream,$(BUILD)/final/crowley.odb,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/stream.gds,$(BUILD)/final/gds.log)
-	python3 flow/activ_fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
+	THREADS=$(THREADS) python3 flow/fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Sign-off
