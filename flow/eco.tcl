@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/clocks.tcl
+source flow/eco_lib.tcl
 
 read_db $build/route/crowley.odb
 read_modes
@@ -54,6 +55,10 @@ report_scenes $report
 # its wires.
 set antenna_diode sg13g2_antennanp
 repair_antennas $antenna_diode -ratio_margin 15
+
+# Signal wires beside the wide TopMetal2 straps move away before the
+# router's last call here (keep_clear_of_wide_straps in flow/eco_lib.tcl).
+keep_clear_of_wide_straps TopMetal2 2.5 3.5
 detailed_route -output_drc $out/drc_antenna.rpt -droute_end_iter 64 -verbose 1 \
     -droute_time_limit 900
 check_antennas -report_file $out/antenna.rpt

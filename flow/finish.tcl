@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/clocks.tcl
+source flow/eco_lib.tcl
 set_dont_use $dont_use_cells
 
 read_db $build/eco/crowley.odb
@@ -23,31 +24,17 @@ file delete -force $report
 
 # The router's last calls stalled at a handful of violations, all on
 # TopMetal1 along one line over a coefficient bank. The nets named in the
-# ECO stage's report lose their wires and are routed again.
-proc violation_nets {file} {
-    set block [ord::get_db_block]
-    set handle [open $file r]
-    set names {}
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
-        }
-    }
-    close $handle
-    set nets {}
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-    }
-    return $nets
-}
-
+# ECO stage's report lose their wires and are routed again below TopMetal1
+# (violation_nets in flow/eco_lib.tcl).
 set nets [violation_nets $build/eco/drc.rpt]
 utl::report "finish: [llength $nets] nets in the ECO stage's router violations"
 if {[llength $nets]} {
     # The held reset and scan-enable trees are routed too, so their nets
     # are released first.
-    foreach net $nets { unset_dont_touch [get_nets [$net getName]] }
+    foreach net $nets {
+        unset_dont_touch [get_nets [$net getName]]
+        set_net_routing -layers Metal2-Metal5 [get_nets [$net getName]]
+    }
     global_route -start_incremental
     foreach net $nets { odb::dbWire_destroy [$net getWire] }
     global_route -end_incremental -allow_congestion

@@ -1,0 +1,66 @@
+# ============================================================================
+# eco_lib.tcl
+# Procedures of the repair on the routed design
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The kit asks 5 um between TopMetal2 lines where one is wider than 2.5 um
+# and they run side by side for more than 50 um (TM2.bR). The router knows
+# only the plain spacing, and route3 had 354 such faults, most of them
+# signal wires beside the 6 um straps. Each wide strap gets a routing
+# obstruction 3.5 um wider on both long sides, so that signal wires keep
+# their plain spacing to it and thereby 5 um to the strap; the detailed
+# router then moves the wires that come too near. Set before global
+# routing, the obstructions left 49 gcell edges short and the detailed
+# route 2,464 violations short of closing on one placement.
+proc keep_clear_of_wide_straps {layer_name min_width margin} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set dbu [$block getDbUnitsPerMicron]
+    set min_width [expr {round($min_width * $dbu)}]
+    set margin [expr {round($margin * $dbu)}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+                if {min($x2 - $x1, $y2 - $y1) <= $min_width} continue
+                if {$x2 - $x1 > $y2 - $y1} {
+                    odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $margin}] $x2 [expr {$y2 + $margin}]
+                } else {
+                    odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] $y2
+                }
+                incr count
+            }
+        }
+    }
+    utl::report "eco: $count wide $layer_name straps kept clear by [expr {double($margin) / $dbu}] um"
+}
+
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+
+# Signal nets named in a router violation report.
+proc violation_nets {file} {
+    set block [ord::get_db_block]
+    set handle [open $file r]
+    set names {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
+        }
+    }
+    close $handle
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    return $nets
+}
