@@ -22,10 +22,13 @@ file delete -force $report
 # Last router violations
 # ----------------------------------------------------------------------------
 
-# The router's last calls stalled at a handful of violations, all on
-# TopMetal1 along one line over a coefficient bank. The nets named in the
-# ECO stage's report lose their wires and are routed again below TopMetal1
-# (violation_nets in flow/eco_lib.tcl).
+# The router's last calls stalled at a handful of violations, mostly
+# TopMetal1 spacing and Metal5 shorts over the coefficient banks. The nets
+# named in the ECO stage's report lose their wires and are routed again
+# (violation_nets in flow/eco_lib.tcl), the signal nets below TopMetal1.
+# Clock nets keep every layer: on route4's first finish, five clock nets
+# held to Metal2-Metal5 left 115 clock pins over the 150 ps edge limit at
+# the typical corner (52 on route3) and hold misses at the fast corner.
 set nets [violation_nets $build/eco/drc.rpt]
 utl::report "finish: [llength $nets] nets in the ECO stage's router violations"
 if {[llength $nets]} {
@@ -33,7 +36,9 @@ if {[llength $nets]} {
     # are released first.
     foreach net $nets {
         unset_dont_touch [get_nets [$net getName]]
-        set_net_routing -layers Metal2-Metal5 [get_nets [$net getName]]
+        if {[$net getSigType] ne "CLOCK"} {
+            set_net_routing -layers Metal2-Metal5 [get_nets [$net getName]]
+        }
     }
     global_route -start_incremental
     foreach net $nets { odb::dbWire_destroy [$net getWire] }
@@ -41,6 +46,14 @@ if {[llength $nets]} {
     detailed_route -output_drc $out/drc_reroute.rpt -droute_end_iter 64 -verbose 1 \
         -droute_time_limit 600
 }
+
+# Antenna faults left after the reroute (3 reset-tree nets on TopMetal1 on
+# route4's first finish, ratios up to 208 against 200) get diodes, and the
+# router joins them.
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -ratio_margin 15
+detailed_route -output_drc $out/drc_antenna.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 600
 
 # ----------------------------------------------------------------------------
 # Fill
