@@ -26,6 +26,8 @@ grid and route trials  global rt   n/a       n/a        n/a     27,482    n/a   
                                                                 edges                           write queues into the lane strips
 route3                 sign-off    -2.126    -41.2      -0.061  0 short   0      1,334,537      first layout of this RTL through sign-off;
                                                                                                 IR 0.90% / 0.66%; see route3.rst
+route4                 sign-off    -2.181    -46.9      -0.091  0 short   0      1,341,889      seal ring and fill: LVS clean, density met;
+                                                                                                strap clearance; see route4.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
