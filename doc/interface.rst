@@ -569,6 +569,9 @@ driven from a ``clk_core`` register and follows the STATUS and IRQ_EN bits
 within two ``clk_core`` cycles. It stays high until the host clears the bits
 that set it or disables them. ``sts_lock``, ``sts_bist_done`` and
 ``sts_bist_fail`` show STATUS.LOCK, BIST_DONE and BIST_FAIL in the same way.
+BIST_FAIL sets 7 ``clk_core`` cycles after the MBIST controller issues the
+read that miscompares, and BIST_DONE 7 cycles after the last read of the
+first pass (Specification, section 15.1).
 
 A host that polls reads STATUS, clears the bits it has seen by
 writing them back as 1, and reads and clears the counters.

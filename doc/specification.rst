@@ -122,7 +122,7 @@ measured.
      - 2,000
    * - ``sram_bank`` (x12)
      - clk_core
-     - read-data and input registers at the macro pins
+     - read-data and input registers at the macro pins, BIST compare
      - 2,000
    * - ``clock_reset`` and wrappers
      - all
@@ -206,7 +206,7 @@ i + 6  point h and difference d selected
 i + 7  d x weight as a carry-save pair               history read requested
 i + 8  c = h + (d x weight) >>> 8, resolved          bank input register
 i + 9  c x G as a carry-save pair                    macro access
-i + 10 c' resolved and broadcast                     bank read-data register
+i + 10 c' resolved and broadcast                     bank read-data register, lane controls
 i + 11                                               operand: sample selected, c' in Booth digits
 i + 12                                               product as a carry-save pair
 i + 13                                               accumulate, kept in carry-save form
@@ -214,6 +214,14 @@ i + 14                                               resolve, 16-bit parts
 i + 15                                               carry select, round
 i + 16                                               saturate, frame buffer write
 ====== ============================================= ==============================================
+
+The scheduler sends the tap controls of a lane (valid, first, last, the
+entry, the slot and the half of the word) one cycle before the samples, with
+the on flags of the lane's own eight entries. The lane registers them beside
+itself in cycle i + 10 and selects the on flag of the entry by the slot after
+that register. The controls therefore cross the die from register to register
+with no logic between. The bank select of the samples and the common enable
+(MUTE_OFF, COEF_VALID and MBIST) stay in the cycle of the samples.
 
 The generator keeps the position in two 14-bit halves. The carry out of the
 lower half reaches the upper half one tap later, and the carry still pending
@@ -272,6 +280,10 @@ history bank takes 32-bit sample words (``DATA_BITS`` = 32), which are placed
 in both halves of the word and written to one of them by the bit mask. A
 coefficient bank takes 37-bit words (``DATA_BITS`` = 37), written from bit 0
 with the upper bits at 0.
+
+The half select is registered in eight copies, and each copy drives eight of
+the 64 mask pins. One register on 32 pins gave a slew of 3.4 ns at the slow
+corner. Synthesis keeps the equal copies apart.
 
 3.2 History Ring
 ----------------
@@ -1617,11 +1629,45 @@ differ in about half their bits::
     P(a) = {x, ~x, {x[7:0], x[15:8]}, x ^ 16'h5A5A}
 
 The concatenation puts x in bits [63:48]. For example, P(1) is
-0x9E37_61C8_379E_C46D. The "1" word is the complement of the "0" word. Read
-data of address a is compared with the expected word in the cycle after the
-read-data register. The March repeats while ``mbist_en`` stays high.
-BIST_DONE sets after the last compare of the first complete pass. BIST_FAIL
-is sticky on any miscompare. Both clear at the next rising ``mbist_en`` and at ``rst_n``.
+0x9E37_61C8_379E_C46D. The "1" word is the complement of the "0" word. The
+March repeats while ``mbist_en`` stays high. BIST_DONE sets after the last
+compare of the first complete pass. BIST_FAIL is sticky on any miscompare.
+Both clear at the next rising ``mbist_en`` and at ``rst_n``.
+
+Each ``sram_bank`` wrapper compares its own read data. The controller sends
+the seed, pattern and invert bits of a read with it, and the wrapper forms the
+expected word from them beside the macro and registers one miscompare flag.
+The twelve flags are joined in two registered levels, four banks to a group
+and then the three groups, so no path runs from one register to all twelve
+banks. The stages of one read are listed below, counted from the cycle in
+which the controller's port registers hold it.
+
+====== ===================================================
+Cycle  Stage
+====== ===================================================
+r      controller port registers
+r + 1  bank input registers
+r + 2  macro access
+r + 3  bank read-data register, compare
+r + 4  miscompare flag of the bank
+r + 5  miscompare flag of its group of four banks
+r + 6  miscompare flag of all twelve banks
+r + 7  BIST_FAIL, or BIST_DONE after the last read of a pass
+====== ===================================================
+
+A miscompare therefore sets BIST_FAIL 7 cycles after its read leaves the
+controller, and BIST_DONE follows the last read of the first pass by 7 cycles.
+A read still in flight when ``mbist_en`` falls can set BIST_FAIL up to 7
+cycles after the last March operation. The MBIST check on the synthesized
+netlist gives the figures below, with ``mbist_en`` raised 31.95 us into the
+run.
+
+============================================== ===============================
+Case                                           Status after ``mbist_en`` rose
+============================================== ===============================
+All banks good                                 ``sts_bist_done`` at 44.63 us
+History bank 3, bit 17 of word 300 stuck at 1  ``sts_bist_fail`` at 9.79 us
+============================================== ===============================
 
 15.2 Switching the Banks
 ------------------------

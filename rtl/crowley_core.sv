@@ -351,7 +351,9 @@ module crowley_core #(
     logic                        lane_first;
     logic                        lane_last;
     logic [LANES-1:0][4:0]       lane_entry;
-    logic [LANES-1:0]            lane_enable;
+    logic [2:0]                  lane_slot;
+    logic [31:0]                 entry_on;
+    logic                        lane_enable;
     logic [LANES-1:0]            zero_wr;
     logic [LANES-1:0][4:0]       zero_entry;
     logic                        frame_complete;
@@ -400,6 +402,8 @@ module crowley_core #(
         .lane_first       (lane_first),
         .lane_last        (lane_last),
         .lane_entry       (lane_entry),
+        .lane_slot        (lane_slot),
+        .entry_on         (entry_on),
         .lane_enable      (lane_enable),
         .zero_wr          (zero_wr),
         .zero_entry       (zero_entry),
@@ -417,6 +421,7 @@ module crowley_core #(
     // ------------------------------------------------------------------------
 
     logic [11:0][63:0] bank_rd_data;
+    logic [11:0]       bank_mismatch;
     logic              bist_hold;
     logic              bist_en;
     logic              bist_men;
@@ -435,7 +440,7 @@ module crowley_core #(
         .test_mode      (test_mode),
         .mbist_en       (mbist_en),
         .pattern_select (ctrl_bist_pattern),
-        .rd_data        (bank_rd_data),
+        .bank_mismatch  (bank_mismatch),
         .hold           (bist_hold),
         .bist_en        (bist_en),
         .bist_men       (bist_men),
@@ -458,23 +463,24 @@ module crowley_core #(
         sram_bank #(
             .DATA_BITS (32)
         ) u_bank (
-            .clk          (clk_core),
-            .rst_n        (rst_core_n),
-            .rd_en        (history_rd[b]),
-            .wr_en        (history_wr[b]),
-            .addr         (history_addr[b]),
-            .wr_data      (wq_data_list[b]),
-            .wr_half      (history_half[b]),
-            .bist_hold    (bist_hold),
-            .bist_en      (bist_en),
-            .bist_men     (bist_men),
-            .bist_wen     (bist_wen),
-            .bist_ren     (bist_ren),
-            .bist_addr    (bist_addr),
-            .bist_seed    (bist_seed),
-            .bist_pattern (bist_pattern),
-            .bist_invert  (bist_invert),
-            .rd_data      (bank_rd_data[b])
+            .clk           (clk_core),
+            .rst_n         (rst_core_n),
+            .rd_en         (history_rd[b]),
+            .wr_en         (history_wr[b]),
+            .addr          (history_addr[b]),
+            .wr_data       (wq_data_list[b]),
+            .wr_half       (history_half[b]),
+            .bist_hold     (bist_hold),
+            .bist_en       (bist_en),
+            .bist_men      (bist_men),
+            .bist_wen      (bist_wen),
+            .bist_ren      (bist_ren),
+            .bist_addr     (bist_addr),
+            .bist_seed     (bist_seed),
+            .bist_pattern  (bist_pattern),
+            .bist_invert   (bist_invert),
+            .rd_data       (bank_rd_data[b]),
+            .bist_mismatch (bank_mismatch[b])
         );
     end
 
@@ -516,23 +522,24 @@ module crowley_core #(
         sram_bank #(
             .DATA_BITS (37)
         ) u_bank (
-            .clk          (clk_core),
-            .rst_n        (rst_core_n),
-            .rd_en        (bank_read),
-            .wr_en        (bank_write),
-            .addr         (bank_read ? coef_addr : load_addr),
-            .wr_data      (load_data),
-            .wr_half      (2'b11),
-            .bist_hold    (bist_hold),
-            .bist_en      (bist_en),
-            .bist_men     (bist_men),
-            .bist_wen     (bist_wen),
-            .bist_ren     (bist_ren),
-            .bist_addr    (bist_addr),
-            .bist_seed    (bist_seed),
-            .bist_pattern (bist_pattern),
-            .bist_invert  (bist_invert),
-            .rd_data      (bank_rd_data[8 + b])
+            .clk           (clk_core),
+            .rst_n         (rst_core_n),
+            .rd_en         (bank_read),
+            .wr_en         (bank_write),
+            .addr          (bank_read ? coef_addr : load_addr),
+            .wr_data       (load_data),
+            .wr_half       (2'b11),
+            .bist_hold     (bist_hold),
+            .bist_en       (bist_en),
+            .bist_men      (bist_men),
+            .bist_wen      (bist_wen),
+            .bist_ren      (bist_ren),
+            .bist_addr     (bist_addr),
+            .bist_seed     (bist_seed),
+            .bist_pattern  (bist_pattern),
+            .bist_invert   (bist_invert),
+            .rd_data       (bank_rd_data[8 + b]),
+            .bist_mismatch (bank_mismatch[8 + b])
         );
 
         assign coef_words[37*b +: 37] = bank_rd_data[8 + b][36:0];
@@ -568,23 +575,39 @@ module crowley_core #(
     logic [LANES-1:0][4:0]  fb_entry;
     logic [LANES-1:0][23:0] fb_data;
 
+    localparam int SLOTS = (32 + LANES - 1) / LANES;
+
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-        logic [47:0] lane_samples;
+        logic [47:0]      lane_samples;
+        logic [SLOTS-1:0] lane_entry_on;
 
         assign lane_samples = {bank_rd_data[lane_bank[l]][55:32], bank_rd_data[lane_bank[l]][23:0]};
 
-        mac_lane u_lane (
+        // Entry LANES x s + l runs in slot s of this lane
+        for (genvar s = 0; s < SLOTS; s++) begin : g_entry
+            if (LANES * s + l < 32) begin : g_used
+                assign lane_entry_on[s] = entry_on[LANES * s + l];
+            end else begin : g_unused
+                assign lane_entry_on[s] = 1'b0;
+            end
+        end
+
+        mac_lane #(
+            .SLOTS (SLOTS)
+        ) u_lane (
             .clk        (clk_core),
             .rst_n      (rst_core_n),
             .test_mode  (test_mode),
-            .samples    (lane_samples),
             .upper      (lane_upper),
-            .coef       (coef),
             .tap_valid  (lane_valid[l]),
             .tap_first  (lane_first),
             .tap_last   (lane_last),
             .entry      (lane_entry[l]),
-            .enable     (lane_enable[l]),
+            .slot       (lane_slot),
+            .entry_on   (lane_entry_on),
+            .samples    (lane_samples),
+            .coef       (coef),
+            .enable     (lane_enable),
             .zero_wr    (zero_wr[l]),
             .zero_entry (zero_entry[l]),
             .fb_wr      (fb_wr[l]),

@@ -58,14 +58,22 @@ module frame_scheduler #(
     output logic [7:0][8:0]       history_addr,
     output logic [7:0][1:0]       history_half,
 
-    // Lanes, in the cycle after the bank read register
+    // Sample select, in the cycle after the bank read register
     output logic [LANES-1:0][2:0] lane_bank,
+
+    // Lane controls, one cycle ahead of the samples
     output logic                  lane_upper,
     output logic [LANES-1:0]      lane_valid,
     output logic                  lane_first,
     output logic                  lane_last,
     output logic [LANES-1:0][4:0] lane_entry,
-    output logic [LANES-1:0]      lane_enable,
+    output logic [2:0]            lane_slot,
+    output logic [31:0]           entry_on,
+
+    // Lane enable, with the samples
+    output logic                  lane_enable,
+
+    // Entries of slots that do not run
     output logic [LANES-1:0]      zero_wr,
     output logic [LANES-1:0][4:0] zero_entry,
 
@@ -260,6 +268,18 @@ module frame_scheduler #(
         end
     end
 
+    // Channel terms of the mute decision, taken a cycle early so that the slot
+    // flags do not fan out to all 32 channels in the check cycle
+    logic [31:0] channel_counted;
+    logic [31:0] channel_ready;
+
+    always_comb begin
+        for (int c = 0; c < 32; c++) begin
+            channel_counted[c] = 6'(c) < count_q;
+            channel_ready[c]   = present_q[c] && slot_fits[c / LANES] && slot_needed[c / LANES];
+        end
+    end
+
     logic [9:0]         ring_mask;
     logic [1:0]         ring_shift;
     logic [9:0]         start_ring;
@@ -269,6 +289,8 @@ module frame_scheduler #(
     logic signed [11:0] fill_need;
     logic [SLOTS-1:0]   fits_q;
     logic [SLOTS-1:0]   needed_q;
+    logic [31:0]        counted_q;
+    logic [31:0]        ready_q;
 
     logic size_clk;
 
@@ -290,6 +312,8 @@ module frame_scheduler #(
             fill_need   <= '0;
             fits_q      <= '0;
             needed_q    <= '0;
+            counted_q   <= '0;
+            ready_q     <= '0;
         end else begin
             ring_mask   <= 10'(ring_size - 11'd1);
             ring_shift  <= ring_size[10] ? 2'd2 : (ring_size[9] ? 2'd1 : 2'd0);
@@ -300,6 +324,8 @@ module frame_scheduler #(
             fill_need   <= $signed({2'b00, taps_q}) + (ring_gap >>> 1);
             fits_q      <= slot_fits;
             needed_q    <= slot_needed;
+            counted_q   <= channel_counted;
+            ready_q     <= channel_ready;
         end
     end
 
@@ -323,9 +349,7 @@ module frame_scheduler #(
 
     always_comb begin
         for (int c = 0; c < 32; c++) begin
-            channel_on[c] = (6'(c) < count_q)
-                         && (mute_off_q
-                             || (present_q[c] && filled && window_ok && slot_run[c / LANES]));
+            channel_on[c] = counted_q[c] && (mute_off_q || (ready_q[c] && filled && window_ok));
         end
     end
 
@@ -663,17 +687,31 @@ module frame_scheduler #(
         end
     end
 
-    assign data_info  = data_pipe[DATA_DELAY-1];
-    assign lane_upper = data_info.upper;
-    assign lane_first = data_info.first;
-    assign lane_last  = data_info.last;
+    assign data_info = data_pipe[DATA_DELAY-1];
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            lane_bank[l]   = 3'((LANES * 32'(data_info.slot) + l) % 8);
-            lane_entry[l]  = 5'(LANES * 32'(data_info.slot) + l);
-            lane_valid[l]  = data_info.valid && (LANES * 32'(data_info.slot) + l < 32);
-            lane_enable[l] = channel_on_q[lane_entry[l]] && (mute_off_q || (coef_ok && !bist_active));
+            lane_bank[l] = 3'((LANES * 32'(data_info.slot) + l) % 8);
+        end
+    end
+
+    // The lanes register their controls beside them, so the controls leave
+    // one stage earlier. Each lane selects the on flag of its entry by the
+    // slot after that register, which keeps the decode off the long wires.
+    data_info_t control_info;
+
+    assign control_info = data_pipe[DATA_DELAY-2];
+    assign lane_upper   = control_info.upper;
+    assign lane_first   = control_info.first;
+    assign lane_last    = control_info.last;
+    assign lane_slot    = control_info.slot;
+    assign lane_enable  = mute_off_q || (coef_ok && !bist_active);
+    assign entry_on     = channel_on_q;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            lane_entry[l] = 5'(LANES * 32'(control_info.slot) + l);
+            lane_valid[l] = control_info.valid && (LANES * 32'(control_info.slot) + l < 32);
         end
     end
 

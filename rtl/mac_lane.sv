@@ -3,31 +3,71 @@
 // Multiply-accumulate lane with round and saturate
 // ============================================================================
 
-module mac_lane (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
+module mac_lane #(
+    parameter int SLOTS = 8
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_mode,
 
-    // Both samples of a history word and the coefficient, in the cycle after
-    // the bank read register
-    input  logic [47:0] samples,
-    input  logic        upper,
-    input  logic [17:0] coef,
-    input  logic        tap_valid,
-    input  logic        tap_first,
-    input  logic        tap_last,
-    input  logic [4:0]  entry,
-    input  logic        enable,
+    // Tap controls, one cycle ahead of the samples
+    input  logic             upper,
+    input  logic             tap_valid,
+    input  logic             tap_first,
+    input  logic             tap_last,
+    input  logic [4:0]       entry,
+    input  logic [2:0]       slot,
+    input  logic [SLOTS-1:0] entry_on,
+
+    // Both samples of a history word, the coefficient and the enable, in the
+    // cycle after the bank read register
+    input  logic [47:0]      samples,
+    input  logic [17:0]      coef,
+    input  logic             enable,
 
     // Zero write of an entry that is not computed
-    input  logic        zero_wr,
-    input  logic [4:0]  zero_entry,
+    input  logic             zero_wr,
+    input  logic [4:0]       zero_entry,
 
     // Frame buffer write port
-    output logic        fb_wr,
-    output logic [4:0]  fb_entry,
-    output logic [23:0] fb_data
+    output logic             fb_wr,
+    output logic [4:0]       fb_entry,
+    output logic [23:0]      fb_data
 );
+
+    // ------------------------------------------------------------------------
+    // Control registers
+    // ------------------------------------------------------------------------
+
+    // The controls arrive from the scheduler one cycle early and are held
+    // here, beside the lane, so the enable decode is local.
+    logic             in_upper;
+    logic             in_valid;
+    logic             in_first;
+    logic             in_last;
+    logic [4:0]       in_entry;
+    logic [2:0]       in_slot;
+    logic [SLOTS-1:0] in_entry_on;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_upper    <= 1'b0;
+            in_valid    <= 1'b0;
+            in_first    <= 1'b0;
+            in_last     <= 1'b0;
+            in_entry    <= '0;
+            in_slot     <= '0;
+            in_entry_on <= '0;
+        end else begin
+            in_upper    <= upper;
+            in_valid    <= tap_valid;
+            in_first    <= tap_first;
+            in_last     <= tap_last;
+            in_entry    <= entry;
+            in_slot     <= slot;
+            in_entry_on <= entry_on;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Operand registers
@@ -76,15 +116,15 @@ module mac_lane (
             op_entry    <= '0;
             op_enable   <= 1'b0;
         end else begin
-            op_sample   <= upper ? samples[47:24] : samples[23:0];
+            op_sample   <= in_upper ? samples[47:24] : samples[23:0];
             op_one      <= digit_one;
             op_two      <= digit_two;
             op_negative <= digit_negative;
-            op_valid    <= tap_valid;
-            op_first    <= tap_first;
-            op_last     <= tap_last;
-            op_entry    <= entry;
-            op_enable   <= enable;
+            op_valid    <= in_valid;
+            op_first    <= in_first;
+            op_last     <= in_last;
+            op_entry    <= in_entry;
+            op_enable   <= in_entry_on[in_slot] && enable;
         end
     end
 

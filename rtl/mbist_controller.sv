@@ -11,7 +11,7 @@ module mbist_controller #(
     input  logic                   test_mode,
     input  logic                   mbist_en,
     input  logic                   pattern_select,
-    input  logic [BANKS-1:0][63:0] rd_data,
+    input  logic [BANKS-1:0]       bank_mismatch,
 
     // Bank BIST ports
     output logic                   hold,
@@ -220,54 +220,41 @@ module mbist_controller #(
     end
 
     // ------------------------------------------------------------------------
-    // Compare, three cycles after the port registers
+    // Miscompare tree
     // ------------------------------------------------------------------------
 
-    logic [2:0]       expect_valid;
-    logic [2:0][15:0] expect_seed;
-    logic [2:0]       expect_pattern;
-    logic [2:0]       expect_invert;
-    logic [2:0]       expect_last;
+    // Each bank wrapper registers its own miscompare flag four cycles after
+    // the port registers. The flags are joined in two registered levels, so
+    // the last read of a pass reaches the status six cycles after them.
+    localparam int GROUPS     = 3;
+    localparam int GROUP_SIZE = BANKS / GROUPS;
+    localparam int LAST_DELAY = 6;
+
+    logic [LAST_DELAY-1:0] last_pipe;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            expect_valid   <= '0;
-            expect_seed    <= '0;
-            expect_pattern <= '0;
-            expect_invert  <= '0;
-            expect_last    <= '0;
+            last_pipe <= '0;
         end else begin
-            expect_valid   <= {expect_valid[1:0], bist_ren};
-            expect_seed    <= {expect_seed[1:0], bist_seed};
-            expect_pattern <= {expect_pattern[1:0], bist_pattern};
-            expect_invert  <= {expect_invert[1:0], bist_invert};
-            expect_last    <= {expect_last[1:0], bist_last};
+            last_pipe <= {last_pipe[LAST_DELAY-2:0], bist_last};
         end
     end
 
-    logic [63:0] expected;
+    logic [GROUPS-1:0] group_mismatch;
+    logic              mismatch;
+    logic              compare_last;
 
-    assign expected = (expect_pattern[2]
-                       ? {expect_seed[2],
-                          ~expect_seed[2],
-                          expect_seed[2][7:0],
-                          expect_seed[2][15:8],
-                          expect_seed[2] ^ 16'h5A5A}
-                       : 64'd0)
-                    ^ {64{expect_invert[2]}};
-
-    logic [BANKS-1:0] mismatch;
-    logic             compare_last;
+    assign compare_last = last_pipe[LAST_DELAY-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mismatch     <= '0;
-            compare_last <= 1'b0;
+            group_mismatch <= '0;
+            mismatch       <= 1'b0;
         end else begin
-            compare_last <= expect_last[2];
-            for (int b = 0; b < BANKS; b++) begin
-                mismatch[b] <= expect_valid[2] && (rd_data[b] != expected);
+            for (int g = 0; g < GROUPS; g++) begin
+                group_mismatch[g] <= bank_mismatch[GROUP_SIZE * g +: GROUP_SIZE] != '0;
             end
+            mismatch <= group_mismatch != '0;
         end
     end
 
@@ -288,7 +275,7 @@ module mbist_controller #(
                 done <= 1'b0;
                 fail <= 1'b0;
             end else begin
-                if (mismatch != '0) begin
+                if (mismatch) begin
                     fail <= 1'b1;
                 end
                 if (compare_last) begin

@@ -27,7 +27,8 @@ module sram_bank #(
     input  logic                 bist_pattern,
     input  logic                 bist_invert,
 
-    output logic [63:0]          rd_data
+    output logic [63:0]          rd_data,
+    output logic                 bist_mismatch
 );
 
     // ------------------------------------------------------------------------
@@ -39,7 +40,6 @@ module sram_bank #(
     logic                 ren_q;
     logic [8:0]           addr_q;
     logic [DATA_BITS-1:0] data_q;
-    logic [1:0]           half_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -48,14 +48,25 @@ module sram_bank #(
             ren_q  <= 1'b0;
             addr_q <= '0;
             data_q <= '0;
-            half_q <= '0;
         end else begin
             men_q  <= (rd_en || wr_en) && !bist_hold;
             wen_q  <= wr_en && !bist_hold;
             ren_q  <= rd_en && !bist_hold;
             addr_q <= addr;
             data_q <= wr_data;
-            half_q <= wr_half;
+        end
+    end
+
+    // Every group of eight mask pins has its own copy of the half select, so
+    // that no register drives more than eight macro pins. Synthesis must not
+    // join the equal copies.
+    (* keep *) logic [7:0] half_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_q <= '0;
+        end else begin
+            half_q <= {{4{wr_half[1]}}, {4{wr_half[0]}}};
         end
     end
 
@@ -107,7 +118,11 @@ module sram_bank #(
         assign din = 64'(data_q);
     end
 
-    assign mask = {{32{half_q[1]}}, {32{half_q[0]}}};
+    always_comb begin
+        for (int g = 0; g < 8; g++) begin
+            mask[8*g +: 8] = {8{half_q[g]}};
+        end
+    end
 
     // March data word, expanded after the registers from its 16-bit seed
     assign bist_word = {bist_seed_q,
@@ -154,6 +169,49 @@ module sram_bank #(
             rd_data <= '0;
         end else begin
             rd_data <= dout;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // BIST compare beside the macro
+    // ------------------------------------------------------------------------
+
+    // The expected word follows the read through the macro access and the
+    // read-data register, and is formed here from its seed.
+    logic [1:0]       check_valid;
+    logic [1:0][15:0] check_seed;
+    logic [1:0]       check_pattern;
+    logic [1:0]       check_invert;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_valid   <= '0;
+            check_seed    <= '0;
+            check_pattern <= '0;
+            check_invert  <= '0;
+        end else begin
+            check_valid   <= {check_valid[0], bist_ren_q};
+            check_seed    <= {check_seed[0], bist_seed_q};
+            check_pattern <= {check_pattern[0], bist_pattern_q};
+            check_invert  <= {check_invert[0], bist_invert_q};
+        end
+    end
+
+    logic [63:0] check_word;
+    logic [63:0] expected;
+
+    assign check_word = {check_seed[1],
+                         ~check_seed[1],
+                         check_seed[1][7:0],
+                         check_seed[1][15:8],
+                         check_seed[1] ^ 16'h5A5A};
+    assign expected   = (check_pattern[1] ? check_word : 64'd0) ^ {64{check_invert[1]}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mismatch <= 1'b0;
+        end else begin
+            bist_mismatch <= check_valid[1] && (rd_data != expected);
         end
     end
 
