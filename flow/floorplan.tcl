@@ -16,7 +16,7 @@ scan_swap
 # Sizes
 # ----------------------------------------------------------------------------
 
-set utilization   0.47
+set utilization   0.53
 set bank_width    784.48
 set bank_height   191.34
 set halo          10.0
@@ -46,6 +46,11 @@ set hold_master   [[ord::get_db] findMaster $hold_cell]
 set hold_area     [expr {$hold_cells_per_bank * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
 set total_area    [cell_area]
 
+# Scan muxes, buffer trees and repair add about 11% to the synthesized cell
+# area by the end of placement (1,098,412 to 1,220,307 um2 with the
+# estimates of flow/setup.tcl), and the target holds for the placed design.
+set placement_growth 1.11
+
 # Lane strip: the lane and the pin registers of its two history banks.
 set lane_area 0.0
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -57,8 +62,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Flat synthesis names only the registers, so the figure above leaves out
 # the multipliers and adders of the lane. The strip is sized from the lane's
-# content estimate instead: the lane, 408 pin registers and their hold cells.
-set lane_content 75000.0
+# content estimate instead: the lane, 408 pin registers and their hold cells,
+# with 7,000 um2 for the lane's control registers and the BIST compares of
+# its two banks (the named registers of a strip grew by 5,390 um2 with them).
+set lane_content 82000.0
 set lane_area [expr {max($lane_area, $lane_content)}]
 
 # Coefficient strip: generator and the coefficient bank registers, shared by
@@ -85,7 +92,8 @@ proc snap {value pitch} { expr {ceil($value / $pitch - 1e-9) * $pitch} }
 set bank_step     [expr {[snap $halo $row_height] + [snap [expr {$bank_height + $halo}] $row_height]}]
 set column_height [expr {6 * $bank_step + 2 * $lane_strip + $coef_strip}]
 set column_width  [expr {$bank_width + 2 * $halo}]
-set blocked       [expr {12 * $column_width * $bank_step}]
+# The target counts the banks with their halos, without the rounding to rows.
+set halo_area     [expr {12 * $column_width * ($bank_height + 2 * $halo)}]
 
 # The bands around the columns (packet path west, frame buffer east, SPI
 # north, BIST and clocks south) share one depth, chosen so that the core left
@@ -99,9 +107,11 @@ set high 1000.0
 for {set step 0} {$step < 60} {incr step} {
     set band [expr {($low + $high) / 2}]
     lassign [core_size $band] width height
-    if {($width * $height - $blocked) * $utilization > $total_area} { set high $band } else { set low $band }
+    if {($width * $height - $halo_area) * $utilization > $total_area * $placement_growth} { set high $band } else { set low $band }
 }
-set band [snap [expr {max($band_minimum, $high)}] $row_height]
+# The band is rounded to the nearest row, not up, which keeps the die within
+# the outline goal.
+set band [expr {max($band_minimum, round($high / $row_height) * $row_height)}]
 lassign [core_size $band] core_width core_height
 
 set core_width  [snap $core_width $site_width]

@@ -74,8 +74,26 @@ proc unit_regexp {unit {index ""}} {
 set signal_layers Metal2-TopMetal2
 set clock_layers  Metal2-TopMetal2
 
+# Estimates with the platform's values read less signal wire capacitance
+# than extraction of the same routed nets of route4: 1.54 times less from
+# the placement (586 nets, 1.48 on nets over 150 fF) and 1.32 times less
+# from the global routes (657 nets). Repair then chose buffers too weak for
+# the routed wires, so the capacitance is raised by these factors. Wire
+# resistance was not compared and stays.
+set placement_capacitance_scale 1.5
+set routing_capacitance_scale   1.3
+
 proc load_parasitics {} {
-    global platform
+    global platform placement_capacitance_scale routing_capacitance_scale
     source $platform/setRC.tcl
+    foreach {layer resistance capacitance} {
+        Metal2 2.53519E-03 1.69121E-04
+        Metal3 1.54329E-03 1.82832E-04
+        Metal4 6.31424E-04 1.66454E-04
+        Metal5 6.84051E-04 8.57431E-05
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $routing_capacitance_scale}]
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $placement_capacitance_scale}]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

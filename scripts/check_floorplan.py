@@ -39,7 +39,7 @@ CHAINS = 6
 STRAP_DIRECTION = {"Metal1": "h", "Metal5": "h", "TopMetal1": "v", "TopMetal2": "h"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 UTILIZATION_TARGET = 0.53
-UTILIZATION_BAND = 0.05
+UTILIZATION_BAND = 0.01
 STRIP_DENSITY_MAX = 0.70
 HALO_MIN_UM = 5.0
 RING_DEPTH_UM = 40.0
@@ -214,8 +214,6 @@ def main():
     die = layout.die
     core = layout.core()
     floorplan = os.path.join(arguments.root, "flow", "floorplan.tcl")
-    # The placed figure is held to the specification's target, not to the
-    # floorplan's own setting, which is lower to leave the bands routable.
     target = UTILIZATION_TARGET
     setting = float(flow_setting(floorplan, "utilization"))
     halo = float(flow_setting(floorplan, "halo"))
