@@ -347,3 +347,114 @@ E7 and a normal line-bunched run.
        reset.
      - ``test_output_rate_change_under_output_reset``. ``+test=resets``
        with a change of OUT_CFG.DIV under the output-path reset, planned.
+
+1.2 MBIST Compare and Lane Control Change
+-----------------------------------------
+
+The MBIST compare was later moved into the bank wrappers, which form the
+expected word and register one miscompare flag each, joined 12-3-1 in
+registers, so BIST_DONE and BIST_FAIL set two cycles later. The scheduler now
+sends the lane controls one cycle ahead of the samples, each lane registers
+them and decodes its own enable, the channel terms of the frame setup are
+registered a cycle earlier, and the half select of each bank is registered in
+eight copies. The change was reviewed under the same rules, with cases run in
+RTL simulation, some of them as testbench cases added for the review, and the
+MBIST check on the synthesized netlist. The read stages of section 15.1 match
+the RTL. A bit flipped in word 511 of bank 11 before the last read of a pass
+sets BIST_DONE and BIST_FAIL in the same cycle, 7 cycles after the read is
+issued, and a fault in word 0 of bank 0 sets BIST_FAIL 7 cycles after the
+first read. The netlist check gives the figures of section 15.1 (44.63 us and
+9.79 us). MBIST started in mid-frame, the eight half-select registers on
+eight ``A_BM`` pins each in the synthesized netlist, one-half history writes
+in bit-exact runs, ``+test=resets`` and the budget (1,040 frame cycles at 32
+channels against 1,173) were checked in these runs. MBIST under ``rst_n``, the equality of the
+channel terms registered a cycle earlier with the old ones, and the channel
+on flags across a frame boundary were worked through the RTL. The flags
+change only in the check cycle of the frame setup, at least 9 cycles after
+the lanes register the last control of the previous frame. None of these
+gave a fault beyond those listed below. The fixes below are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The synchronized ``mbist_en`` falls in the cycle that issues the last
+       read of a March pass and rises again 1 to 5 cycles later. The rising
+       edge clears BIST_DONE and BIST_FAIL, and the read still in the compare
+       stages then sets BIST_DONE 7 cycles after it was issued. With a bit
+       flipped in that word of history bank 5 it also sets BIST_FAIL. 100
+       cycles into the new run, whose first pass takes 5,120, both read 1.
+       The two added stages widen this window by two cycles. Section 15.1
+       names only BIST_FAIL as set after ``mbist_en`` falls, although
+       BIST_DONE can be set too.
+     - low
+     - Open. A new run leaves OFF only after the compare stages have
+       drained, 7 cycles after the last operation, and BIST_DONE and
+       BIST_FAIL clear when the run enters STOP, not at the rising
+       ``mbist_en``.
+       Section 15.1 then says that a read in flight can also set BIST_DONE.
+     - ``+test=mbist`` with ``mbist_en`` low for 3 ``clk_core`` cycles at
+       the end of a pass, planned.
+   * - M2
+     - 2 channels at 768 kHz with R = 2 in override, COEF_VALID = 1,
+       MUTE_OFF = 0, BIST_PATTERN = 1, channels unmuted and MBIST running in
+       mid-stream. The synchronized ``mbist_en`` falls 6 cycles after the last
+       tap of slot 0 issues. In the cycle in which the controller's hold
+       falls, COEF_VALID already reads 0 after the end pulse, but the frame's
+       copy of it (``coef_ok``) falls one cycle later, so the common enable
+       is 1 in the sample cycle of that tap. Lane 0 writes entry 0 as
+       0xDCC735, a sum of BIST words, against sections 6.1 and 15.3. The RTL
+       before the change writes the same word, and keeping the common enable
+       in the sample cycle keeps the fault. At 32 channels about 8 of the
+       1,198 cycles of a frame hold a last tap.
+     - medium
+     - Open. The end pulse that clears COEF_VALID also clears ``coef_ok`` in
+       the same cycle, so the common enable is 0 from the cycle in which the
+       hold falls.
+     - ``+test=mbist`` with BIST_PATTERN = 1, ending MBIST at a last tap
+       and checking every frame buffer write after the fall of ``mbist_en``
+       for 0, planned.
+   * - M3
+     - Sections 6.1 and 15.3 and the rows of Interface section 8 for a
+       COEF_VALID clear in mid-frame and for a rising ``mbist_en`` mute
+       every entry written after the change. The common enable is taken in
+       the sample cycle of the channel's last tap, 6 cycles before the write
+       (section 2.3). With COEF_VALID reading 0 from the cycle after lane 0
+       holds the controls of a last tap, entry 0 is written as 0xF4A8AC 5
+       cycles later. With the synchronized ``mbist_en`` rising
+       in the sample cycle of that tap, the same word is written 6 cycles
+       after the rise. The values are correct output samples.
+     - low
+     - Open, in the documents only. Sections 6.1 and 15.3 and the Interface
+       rows state that the conditions are taken with the samples of the
+       last tap, so an entry written up to 6 cycles after the change keeps
+       its value.
+     - A bench check of the muted entries with that allowance, planned.
+   * - M4
+     - CONTROL.BIST_PATTERN is written during a run. The pattern goes to the
+       banks with every operation, so reads after the write compare the new
+       pattern with words written under the old one. With good memories and
+       the pattern changed at the start of element 2, BIST_FAIL sets on the
+       first read of that element. Interface section 8 gives no outcome for
+       this case.
+     - low
+     - Open. The controller takes BIST_PATTERN once, when a run starts, and
+       Interface section 8 lists a write during MBIST as taking effect at the
+       next run.
+     - ``+test=mbist`` with BIST_PATTERN written in mid-pass, planned.
+   * - M5
+     - Section 15.1 says that no path runs from one register to all twelve
+       banks. Each controller port register (``bist_seed``,
+       ``bist_invert`` and the others) still drives the BIST input registers
+       of all twelve wrappers. The change removed the expected word and its
+       compare from that fan-out, not the fan-out itself.
+     - low
+     - Open, wording only. The sentence says that no compare logic lies on
+       a path from the controller to the twelve banks.
+     - None needed.
