@@ -372,7 +372,7 @@ channel terms registered a cycle earlier with the old ones, and the channel
 on flags across a frame boundary were worked through the RTL. The flags
 change only in the check cycle of the frame setup, at least 9 cycles after
 the lanes register the last control of the previous frame. None of these
-gave a fault beyond those listed below. The fixes below are open.
+gave a fault beyond those listed below. Each fix is described in its row.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +394,14 @@ gave a fault beyond those listed below. The fixes below are open.
        names only BIST_FAIL as set after ``mbist_en`` falls, although
        BIST_DONE can be set too.
      - low
-     - Open. A new run leaves OFF only after the compare stages have
-       drained, 7 cycles after the last operation, and BIST_DONE and
-       BIST_FAIL clear when the run enters STOP, not at the rising
-       ``mbist_en``.
-       Section 15.1 then says that a read in flight can also set BIST_DONE.
+     - Fixed. A count loaded with 7 in every March cycle must have run out
+       before the controller leaves OFF, so a new run starts in cycle r + 7
+       of the last operation at the earliest. BIST_DONE and BIST_FAIL clear
+       as the run enters STOP, not at the rising ``mbist_en``. The bank hold
+       rises with the start of the run, so that a request that ends within
+       the wait drops no history writes. Section 15.1 says that a read in
+       flight can also set BIST_DONE, and Interface section 8 gives the
+       case.
      - ``+test=mbist`` with ``mbist_en`` low for 3 ``clk_core`` cycles at
        the end of a pass, planned.
    * - M2
@@ -414,9 +417,9 @@ gave a fault beyond those listed below. The fixes below are open.
        in the sample cycle keeps the fault. At 32 channels about 8 of the
        1,198 cycles of a frame hold a last tap.
      - medium
-     - Open. The end pulse that clears COEF_VALID also clears ``coef_ok`` in
-       the same cycle, so the common enable is 0 from the cycle in which the
-       hold falls.
+     - Fixed. The end pulse that clears COEF_VALID also clears ``coef_ok`` in
+       the same cycle, ahead of a frame start, so the common enable is 0 from
+       the cycle in which the hold falls. Section 15.3 states it.
      - ``+test=mbist`` with BIST_PATTERN = 1, ending MBIST at a last tap
        and checking every frame buffer write after the fall of ``mbist_en``
        for 0, planned.
@@ -431,7 +434,7 @@ gave a fault beyond those listed below. The fixes below are open.
        in the sample cycle of that tap, the same word is written 6 cycles
        after the rise. The values are correct output samples.
      - low
-     - Open, in the documents only. Sections 6.1 and 15.3 and the Interface
+     - Fixed in the documents. Sections 6.1 and 15.3 and the Interface
        rows state that the conditions are taken with the samples of the
        last tap, so an entry written up to 6 cycles after the change keeps
        its value.
@@ -444,9 +447,10 @@ gave a fault beyond those listed below. The fixes below are open.
        first read of that element. Interface section 8 gives no outcome for
        this case.
      - low
-     - Open. The controller takes BIST_PATTERN once, when a run starts, and
-       Interface section 8 lists a write during MBIST as taking effect at the
-       next run.
+     - Fixed. The controller's pattern register loads only as a run enters
+       STOP and holds for the run. Section 15.1 states it, and Interface
+       section 8 lists a write during MBIST as taking effect at the next
+       run.
      - ``+test=mbist`` with BIST_PATTERN written in mid-pass, planned.
    * - M5
      - Section 15.1 says that no path runs from one register to all twelve
@@ -455,6 +459,7 @@ gave a fault beyond those listed below. The fixes below are open.
        of all twelve wrappers. The change removed the expected word and its
        compare from that fan-out, not the fan-out itself.
      - low
-     - Open, wording only. The sentence says that no compare logic lies on
-       a path from the controller to the twelve banks.
+     - Fixed in the wording. Section 15.1 says that each port register
+       still drives all twelve wrappers and that no compare logic lies on a
+       path from the controller to the banks.
      - None needed.

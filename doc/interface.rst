@@ -605,8 +605,11 @@ below with their outcome.
      - Cannot happen. The bank writes complete within 2 cycles of the
        COEF_DATA write, and a transaction lasts at least 40 SCK periods.
    * - CONTROL write clearing COEF_VALID while a frame is running
-     - The generator stops reading the coefficient banks at once, and every
-       entry of the frame written after that is muted.
+     - The generator stops reading the coefficient banks at once. An entry
+       written up to 6 cycles after COEF_VALID reads 0 keeps its computed
+       value, because the condition is taken with the samples of the last
+       tap (Specification, section 6.1). Every later entry of the frame is
+       muted.
    * - SPI transaction when ``rst_n`` asserts
      - The transaction is lost, and its remaining bits after the release have
        no effect (section 9).
@@ -636,12 +639,22 @@ below with their outcome.
    * - ``mbist_en`` rising while a frame is running
      - The frame goes on. From the cycle in which functional bank accesses
        stop, the lanes and the generator take BIST read data and history
-       writes are dropped. Every frame buffer entry is written as 0 until
-       MBIST ends, unless MUTE_OFF is 1.
+       writes are dropped. An entry written up to 6 cycles after the run
+       starts keeps its computed value (Specification, section 6.1). Every
+       later entry is written as 0 until MBIST ends, unless MUTE_OFF is 1.
    * - ``mbist_en`` falling during a March operation
      - The operation completes, and the banks return to functional use as in
-       the Specification, section 15.2. The history is flushed, COEF_VALID is cleared and
-       STATUS.COEF_LOST is set.
+       the Specification, section 15.2. The history is flushed, COEF_VALID is
+       cleared and STATUS.COEF_LOST is set. No entry is computed from BIST
+       data after the banks are released, unless MUTE_OFF is 1.
+   * - ``mbist_en`` rising again within 7 cycles of the last March operation
+     - The new run waits until the last read of the previous run has reached
+       STATUS, 7 cycles after the operation (Specification, section 15.1).
+       That read can set BIST_DONE or BIST_FAIL. Both clear when the new run
+       starts.
+   * - CONTROL write changing BIST_PATTERN during MBIST
+     - Stored, and taken at the next run. The running March keeps the pattern
+       that it started with.
    * - COEF_DATA write during MBIST
      - The bank write is lost. The load must be repeated after MBIST.
    * - Output-path reset while a frame is running in the core

@@ -1088,8 +1088,8 @@ A channel's frame buffer entry is its computed y only if all of the
 conditions below hold. Otherwise the entry is written as 0.
 
 - The channel is below N.
-- CONTROL.COEF_VALID was 1 at the start of the frame and is still 1 when the
-  entry is written.
+- CONTROL.COEF_VALID was 1 at the start of the frame and is still 1 in the
+  sample cycle of the channel's last tap.
 - MBIST is not running (section 15.3).
 - chan_present[ch] is 1 (Interface, section 2.7).
 - At least T + D input frames have been written since the last flush.
@@ -1097,9 +1097,13 @@ conditions below hold. Otherwise the entry is written as 0.
 - The channel's slot fitted the budget (section 5.2).
 
 CONTROL.MUTE_OFF = 1, as latched at the start of the frame, is for test and
-overrides all conditions except the first. If COEF_VALID falls in mid-frame,
-every entry written after that is muted, while the generator's reads and its
-coefficient source follow the bit at once (section 15.3).
+overrides all conditions except the first. The COEF_VALID and MBIST conditions
+are taken with the samples of the channel's last tap, 6 cycles before the
+entry is written (section 2.3). If COEF_VALID falls or MBIST starts in
+mid-frame, an entry written up to 6 cycles after the change therefore keeps
+its computed value, which is a correct output sample, and every later entry
+is muted. The generator's reads and its coefficient source follow COEF_VALID
+at once (section 15.3).
 
 6.2 Window Check and Re-centring
 --------------------------------
@@ -1630,16 +1634,18 @@ differ in about half their bits::
 
 The concatenation puts x in bits [63:48]. For example, P(1) is
 0x9E37_61C8_379E_C46D. The "1" word is the complement of the "0" word. The
-March repeats while ``mbist_en`` stays high. BIST_DONE sets after the last
-compare of the first complete pass. BIST_FAIL is sticky on any miscompare.
-Both clear at the next rising ``mbist_en`` and at ``rst_n``.
+March repeats while ``mbist_en`` stays high. CONTROL.BIST_PATTERN is taken
+once, when a run starts, and holds for the whole run. BIST_DONE sets after the
+last compare of the first complete pass. BIST_FAIL is sticky on any
+miscompare. Both clear when a run starts and at ``rst_n``.
 
 Each ``sram_bank`` wrapper compares its own read data. The controller sends
 the seed, pattern and invert bits of a read with it, and the wrapper forms the
 expected word from them beside the macro and registers one miscompare flag.
 The twelve flags are joined in two registered levels, four banks to a group
-and then the three groups, so no path runs from one register to all twelve
-banks. The stages of one read are listed below, counted from the cycle in
+and then the three groups. Each controller port register still drives the
+BIST input registers of all twelve wrappers, but no compare logic lies on a
+path from the controller to the banks. The stages of one read are listed below, counted from the cycle in
 which the controller's port registers hold it.
 
 ====== ===================================================
@@ -1658,9 +1664,14 @@ r + 7  BIST_FAIL, or BIST_DONE after the last read of a pass
 A miscompare therefore sets BIST_FAIL 7 cycles after its read leaves the
 controller, and BIST_DONE follows the last read of the first pass by 7 cycles.
 A read still in flight when ``mbist_en`` falls can set BIST_FAIL up to 7
-cycles after the last March operation. The MBIST check on the synthesized
-netlist gives the figures below, with ``mbist_en`` raised 31.95 us into the
-run.
+cycles after the last March operation, and BIST_DONE as well if it is the
+last read of a pass. A new run starts no earlier than cycle r + 7 of the last
+operation of the previous run, in which that read has reached the status, so
+BIST_DONE and BIST_FAIL read 0 from the next cycle. If the synchronized
+``mbist_en`` rises again before then, the run waits.
+
+The MBIST check on the synthesized netlist gives the figures below, with
+``mbist_en`` raised 31.95 us into the run.
 
 ============================================== ===============================
 Case                                           Status after ``mbist_en`` rose
@@ -1673,12 +1684,12 @@ History bank 3, bit 17 of word 300 stuck at 1  ``sts_bist_fail`` at 9.79 us
 ------------------------
 
 The macro allows no functional access in the cycle before or after a change
-of ``A_BIST_EN``. When the synchronized ``mbist_en`` rises, the controller
-stops functional bank accesses (the wrappers hold the functional ``A_MEN``
-low). At the macro pins the functional ``A_MEN`` is low for at least one full
-cycle before ``A_BIST_EN`` rises on all twelve banks. When ``mbist_en`` falls,
-the controller finishes the current operation. After a cycle in which the
-BIST ``A_MEN`` is low, ``A_BIST_EN`` falls, and functional access resumes one
+of ``A_BIST_EN``. When a run starts, the controller stops functional bank
+accesses (the wrappers hold the functional ``A_MEN`` low). At the macro pins
+the functional ``A_MEN`` is low for at least one full cycle before
+``A_BIST_EN`` rises on all twelve banks. When ``mbist_en`` falls, the
+controller finishes the current operation. After a cycle in which the BIST
+``A_MEN`` is low, ``A_BIST_EN`` falls, and functional access resumes one
 cycle later.
 
 15.3 The Core during MBIST
@@ -1696,14 +1707,17 @@ generator reads the coefficient banks. With COEF_VALID = 0 and MUTE_OFF = 1 it
 issues no read and uses the read-data registers as they are, which hold BIST
 data during MBIST. With both at 0 all coefficients are 0.
 
-Frames computed during MBIST carry test data. From the rise of the
-synchronized ``mbist_en`` until the banks are released, every frame buffer
-entry is written as 0 unless MUTE_OFF is 1, so that BIST data reach the pins
-only in test.
+Frames computed during MBIST carry test data. From the start of a run until
+the banks are released, every frame buffer entry is written as 0 unless
+MUTE_OFF is 1, so that BIST data reach the pins only in test. The condition
+is taken with the samples of the last tap, so an entry written up to 6 cycles
+after the start keeps its computed value (section 6.1).
 
 At the end of MBIST the coefficient banks hold test data. One pulse at the
-end clears CONTROL.COEF_VALID, sets STATUS.COEF_LOST and flushes the history
-as a format change. A host write that sets COEF_VALID in the same cycle
+end clears CONTROL.COEF_VALID and the frame's copy of it in the same cycle,
+sets STATUS.COEF_LOST and flushes the history as a format change. The common
+enable of the lanes is therefore 0 from the cycle in which the banks are
+released, and no entry is computed from BIST data. A host write that sets COEF_VALID in the same cycle
 loses. The output stays muted until the host has reloaded the coefficients
 and set COEF_VALID again.
 

@@ -371,6 +371,7 @@ module crowley_core #(
         .frame_done       (frame_done),
         .flush            (flush),
         .coef_valid       (ctrl_coef_valid),
+        .coef_clear       (mbist_finished),
         .mute_off         (ctrl_mute_off),
         .bist_active      (bist_hold),
         .param_pos        (param_pos),

@@ -22,6 +22,7 @@ module frame_scheduler #(
 
     // Control
     input  logic                  coef_valid,
+    input  logic                  coef_clear,
     input  logic                  mute_off,
     input  logic                  bist_active,
 
@@ -400,14 +401,19 @@ module frame_scheduler #(
         end
     end
 
-    // Coefficients lost in mid-frame mute every entry written after the loss
+    // Coefficients lost in mid-frame mute every entry written after the loss.
+    // The end-of-MBIST pulse that clears COEF_VALID clears this copy in the
+    // same cycle, because the hold falls one cycle later and the lanes would
+    // otherwise take BIST data with the common enable still set.
     logic coef_ok;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_ok <= 1'b0;
         end else begin
-            if (start) begin
+            if (coef_clear) begin
+                coef_ok <= 1'b0;
+            end else if (start) begin
                 coef_ok <= coef_valid;
             end else if (!coef_valid) begin
                 coef_ok <= 1'b0;

@@ -30,15 +30,15 @@ module mbist_controller #(
     output logic                   finished
 );
 
-    localparam logic [15:0] SEED_STEP = 16'h9E37;
-    localparam logic [15:0] SEED_TOP  = 16'(511 * 32'h9E37);
+    localparam logic [15:0] SEED_STEP    = 16'h9E37;
+    localparam logic [15:0] SEED_TOP     = 16'(511 * 32'h9E37);
+    localparam logic [2:0]  DRAIN_CYCLES = 3'd7;
 
     // ------------------------------------------------------------------------
     // Request
     // ------------------------------------------------------------------------
 
     logic requested;
-    logic requested_q;
 
     sync_cell #(
         .WIDTH (1)
@@ -48,14 +48,6 @@ module mbist_controller #(
         .d     (mbist_en),
         .q     (requested)
     );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            requested_q <= 1'b0;
-        end else begin
-            requested_q <= requested;
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -92,6 +84,24 @@ module mbist_controller #(
     assign last_address    = element_down ? (address == 9'd0) : (address == 9'd511);
     assign pass_end        = (element == 3'd5) && last_address;
 
+    // A new run waits until the last read of the previous one has set the
+    // status, 7 cycles after it left the port registers, so that no old read
+    // sets BIST_DONE or BIST_FAIL after the new run has cleared them.
+    logic [2:0] drain;
+    logic       run_start;
+
+    assign run_start = (state == OFF) && requested && (drain == '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain <= '0;
+        end else if (state == MARCH) begin
+            drain <= DRAIN_CYCLES;
+        end else if (drain != '0) begin
+            drain <= drain - 3'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state    <= OFF;
@@ -100,7 +110,7 @@ module mbist_controller #(
         end else begin
             case (state)
                 OFF: begin
-                    if (requested) begin
+                    if (run_start) begin
                         state <= STOP;
                     end
                 end
@@ -205,17 +215,22 @@ module mbist_controller #(
             bist_last    <= 1'b0;
             finished     <= 1'b0;
         end else begin
-            hold         <= (state != OFF) || requested;
+            hold         <= (state != OFF) || run_start;
             bist_en      <= (state == ENABLE) || marching || (state == QUIET);
             bist_men     <= marching;
             bist_wen     <= marching && !op_read;
             bist_ren     <= marching && op_read;
             bist_addr    <= address;
             bist_seed    <= seed;
-            bist_pattern <= pattern_select;
             bist_invert  <= op_invert;
             bist_last    <= marching && pass_end;
             finished     <= (state == DISABLE);
+
+            // The pattern is taken once per run, because the words already
+            // written must be read back under the same pattern.
+            if (run_start) begin
+                bist_pattern <= pattern_select;
+            end
         end
     end
 
@@ -262,16 +277,12 @@ module mbist_controller #(
     // Status
     // ------------------------------------------------------------------------
 
-    logic restart;
-
-    assign restart = requested && !requested_q;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done <= 1'b0;
             fail <= 1'b0;
         end else begin
-            if (restart) begin
+            if (run_start) begin
                 done <= 1'b0;
                 fail <= 1'b0;
             end else begin
