@@ -95,11 +95,12 @@ proc join_bank_leaves {scene} {
 
 # Clock pins whose edge at the slow corner is slower than the limit get a
 # stronger driver, one size a pass. Sign-off allows 150 ps at the typical
-# corner, where edges are about four fifths of the slow ones.
-proc sharpen_clock_edges {limit} {
+# corner, where edges are about four fifths of the slow ones. On a routed
+# design the extracted parasitics are kept (estimate 0).
+proc sharpen_clock_edges {limit {estimate 1}} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     foreach pass {1 2 3} {
-        estimate_parasitics -placement
+        if {$estimate} { estimate_parasitics -placement }
         set cells [get_cells -filter "is_memory || is_sequential"]
         set drivers {}
         foreach pin [get_pins -of_objects $cells -filter "is_clock"] {
@@ -203,6 +204,10 @@ proc place_read_registers {} {
                 $inst setPlacementStatus PLACED
                 incr moved
             }
+            # Later repairs put buffers on these nets and the legalizer took
+            # them up to 470 um away from the full rows at the bank edge
+            # (route4: 18 of 770 read-data nets, up to 198 fF on the pin).
+            [$iterm getNet] setDoNotTouch 1
         }
     }
     utl::report "clocks: [llength [lsort -unique $names]] buffers removed from bank outputs, $moved read-data registers moved onto their pins"

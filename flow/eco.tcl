@@ -28,21 +28,44 @@ check_packet_leaves
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Slew repair is left out: inside this repair it stopped the router with an
-# internal error on an earlier database, and the routed slews are judged
-# apart. The clock edges were sharpened at the tree stage; a routed clock
-# repair is left out for time. One round of timing repair, with the router
-# bounded to 10 minutes, since its calls on this database stalled at about
-# ten violations for over 10 minutes.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $out/before.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rpt
 
-repair_routed_timing -rounds 1 -skip_design -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit 600]
+# The layout tool's extraction gives each net from a port to its pad about
+# 1.6 pF (the bond pad's metal stack), where sign-off's reads 0.23 pF, and it
+# adds 1.8 ns of clock latency to the rst_n input delay, which sign-off's
+# -ignore_clock_latency leaves out. The ECO's own timing then has the reset
+# and packet bus inputs 1.4 to 2.8 ns late, and setup repair took all of its
+# changes back behind them on route4. Setup from the inputs is left out of
+# this session only; sign-off times those paths, and they met it on route4.
+foreach mode {func mbist shift} {
+    set_mode $mode
+    set_false_path -setup -from [all_inputs -no_clocks]
+}
+set_mode func
 
+# Cells are resized and buffered in place, new and resized cells are
+# legalized among the others held fixed, and only the nets on changed cells
+# are routed again. Clock leaves whose routed edges pass 0.17 ns at the slow
+# corner (about 0.14 ns at the typical one) get stronger drivers first. Hold
+# keeps 0.03 ns in hand.
+set snapshot [cell_snapshot]
+global_route -start_incremental
+sharpen_clock_edges 0.17 0
+repair_design
+repair_timing -setup -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin 0.03
+place_changed_cells $snapshot
+unroute_changed_nets $snapshot
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc_repair.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 2400
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $report
+report_check_types -max_slew -max_capacitance -violators > $out/limits_after.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

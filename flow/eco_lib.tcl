@@ -64,3 +64,55 @@ proc violation_nets {file} {
     }
     return $nets
 }
+
+# ----------------------------------------------------------------------------
+# Changed cells
+# ----------------------------------------------------------------------------
+
+# Master and location of every cell, to compare with after a repair.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Legalizes the cells that a repair added or resized, with every other cell
+# held where it stands, so that the routes of untouched nets stay valid.
+proc place_changed_cells {snapshot} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]} continue
+        if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# Removes the detailed wires of every signal net on a new, resized or moved
+# cell, so that the incremental routes connect their new pins.
+proc unroute_changed_nets {snapshot} {
+    set nets [dict create]
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    set unrouted 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+    }
+    utl::report "eco: $changed cells changed, [dict size $nets] nets on them, $unrouted wires removed"
+}

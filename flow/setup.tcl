@@ -95,5 +95,12 @@ proc load_parasitics {} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $routing_capacitance_scale}]
     }
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $placement_capacitance_scale}]
+
+    # The platform's file gives the vias a tenth of the technology LEF's
+    # resistance, which extraction then takes as well. Sign-off extracts
+    # with the LEF's values, so they are set back.
+    foreach {via resistance} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
+        set_layer_rc -via $via -resistance $resistance
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
