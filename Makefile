@@ -48,7 +48,7 @@ MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds signoff check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff check check-broken FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -130,6 +130,8 @@ $(BUILD)/final/crowley.gds: $(BUILD)/gds.key
 	$(call run_stream,$(BUILD)/final/crowley.odb,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/stream.gds,$(BUILD)/final/gds.log)
 	THREADS=$(THREADS) python3 flow/fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
 
+include flow/views.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -137,7 +139,7 @@ $(BUILD)/final/crowley.gds: $(BUILD)/gds.key
 SIGNOFF_RUN := build/signoff/crowley
 
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: $(BUILD)/final/crowley.gds
+signoff: $(BUILD)/final/crowley.gds views
 	@status=0; \
 	signoff run signoff/crowley.toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff.log; \

@@ -2,12 +2,134 @@
 Crowley-ASRC Integration
 ========================
 
-1 Supplies and Pads
-===================
+Crowley-ASRC is a complete die of 2,730 x 2,900 um with its own pad ring,
+seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
+bus with a forwarded clock, converts up to 32 audio channels to the rate of
+the audio clock and sends them on four TDM8 or I2S lines. A host configures
+it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
+corners) and the pads from 3.3 V.
 
-Crowley-ASRC is a complete die with its own pad ring of 64 positions, 16 on
-each side. The core runs from a 1.2 V supply (1.08 to 1.32 V over the timed
-corners) and the pads from 3.3 V. The supply pads are listed below.
+Every figure below names the run it comes from. route4 is the current
+layout (``runs/route4.rst``). The design is not signed off, and the open
+items are listed in section 11.
+
+
+1 Pinout
+========
+
+The die has 16 pad positions on each side, 64 in all: 31 signal pads, 12
+core supply pads and 21 I/O supply pads. Positions are numbered from south
+to north on the west and east sides, and from west to east on the north and
+south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
+coordinates are those of the bond pad centre, from the lower left corner of
+the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
+The positions are from the route4 database, and ``make views`` writes them
+to ``crowley_pads.txt``.
+
+The west side carries the packet bus, listed below.
+
+=====  =================  ====================  ==========  ==========
+Pad    Net                Cell                  x (um)      y (um)
+=====  =================  ====================  ==========  ==========
+W1     IOVDD              sg13g2_IOPadIOVdd          105.0       391.0
+W2     ``pkt_data[0]``    sg13g2_IOPadIn             105.0       532.0
+W3     ``pkt_data[1]``    sg13g2_IOPadIn             105.0       673.0
+W4     ``pkt_data[2]``    sg13g2_IOPadIn             105.0       814.0
+W5     ``pkt_data[3]``    sg13g2_IOPadIn             105.0       956.0
+W6     VDD                sg13g2_IOPadVdd            105.0     1,097.0
+W7     ``pkt_data[4]``    sg13g2_IOPadIn             105.0     1,238.0
+W8     ``pkt_clk``        sg13g2_IOPadIn             105.0     1,379.0
+W9     ``pkt_island``     sg13g2_IOPadIn             105.0     1,521.0
+W10    VSS                sg13g2_IOPadVss            105.0     1,662.0
+W11    ``pkt_data[5]``    sg13g2_IOPadIn             105.0     1,803.0
+W12    ``pkt_data[6]``    sg13g2_IOPadIn             105.0     1,944.0
+W13    ``pkt_data[7]``    sg13g2_IOPadIn             105.0     2,086.0
+W14    ``pkt_data[8]``    sg13g2_IOPadIn             105.0     2,227.0
+W15    IOVSS              sg13g2_IOPadIOVss          105.0     2,368.0
+W16    IOVDD              sg13g2_IOPadIOVdd          105.0     2,509.0
+=====  =================  ====================  ==========  ==========
+
+The north side carries SPI and the status outputs, listed below.
+
+=====  =================  ====================  ==========  ==========
+Pad    Net                Cell                  x (um)      y (um)
+=====  =================  ====================  ==========  ==========
+N1     IOVDD              sg13g2_IOPadIOVdd          385.0     2,795.0
+N2     ``spi_sck``        sg13g2_IOPadIn             516.0     2,795.0
+N3     ``spi_cs_n``       sg13g2_IOPadIn             647.0     2,795.0
+N4     VDD                sg13g2_IOPadVdd            777.0     2,795.0
+N5     ``spi_mosi``       sg13g2_IOPadIn             908.0     2,795.0
+N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,038.0     2,795.0
+N7     VSS                sg13g2_IOPadVss          1,169.0     2,795.0
+N8     IOVSS              sg13g2_IOPadIOVss        1,300.0     2,795.0
+N9     IOVDD              sg13g2_IOPadIOVdd        1,430.0     2,795.0
+N10    VDD                sg13g2_IOPadVdd          1,561.0     2,795.0
+N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,692.0     2,795.0
+N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,822.0     2,795.0
+N13    VSS                sg13g2_IOPadVss          1,953.0     2,795.0
+N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,083.0     2,795.0
+N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,214.0     2,795.0
+N16    IOVSS              sg13g2_IOPadIOVss        2,345.0     2,795.0
+=====  =================  ====================  ==========  ==========
+
+The east side carries the audio clock and the TDM outputs, listed below.
+
+=====  =================  ====================  ==========  ==========
+Pad    Net                Cell                  x (um)      y (um)
+=====  =================  ====================  ==========  ==========
+E1     IOVSS              sg13g2_IOPadIOVss        2,625.0       391.0
+E2     IOVDD              sg13g2_IOPadIOVdd        2,625.0       532.0
+E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,625.0       673.0
+E4     IOVSS              sg13g2_IOPadIOVss        2,625.0       814.0
+E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,625.0       956.0
+E6     VDD                sg13g2_IOPadVdd          2,625.0     1,097.0
+E7     ``aud_clk``        sg13g2_IOPadIn           2,625.0     1,238.0
+E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,625.0     1,379.0
+E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,625.0     1,521.0
+E10    VSS                sg13g2_IOPadVss          2,625.0     1,662.0
+E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,625.0     1,803.0
+E12    IOVDD              sg13g2_IOPadIOVdd        2,625.0     1,944.0
+E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,625.0     2,086.0
+E14    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,227.0
+E15    IOVDD              sg13g2_IOPadIOVdd        2,625.0     2,368.0
+E16    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,509.0
+=====  =================  ====================  ==========  ==========
+
+The south side carries the core clock, reset and test pins, listed below.
+
+=====  =================  ====================  ==========  ==========
+Pad    Net                Cell                  x (um)      y (um)
+=====  =================  ====================  ==========  ==========
+S1     IOVSS              sg13g2_IOPadIOVss          385.0       105.0
+S2     IOVDD              sg13g2_IOPadIOVdd          516.0       105.0
+S3     ``mbist_en``       sg13g2_IOPadIn             647.0       105.0
+S4     VDD                sg13g2_IOPadVdd            777.0       105.0
+S5     VSS                sg13g2_IOPadVss            908.0       105.0
+S6     IOVSS              sg13g2_IOPadIOVss        1,038.0       105.0
+S7     ``test_mode``      sg13g2_IOPadIn           1,169.0       105.0
+S8     ``clk_core``       sg13g2_IOPadIn           1,300.0       105.0
+S9     ``rst_n``          sg13g2_IOPadIn           1,430.0       105.0
+S10    ``scan_en``        sg13g2_IOPadIn           1,561.0       105.0
+S11    IOVDD              sg13g2_IOPadIOVdd        1,692.0       105.0
+S12    VDD                sg13g2_IOPadVdd          1,822.0       105.0
+S13    VSS                sg13g2_IOPadVss          1,953.0       105.0
+S14    IOVSS              sg13g2_IOPadIOVss        2,083.0       105.0
+S15    IOVDD              sg13g2_IOPadIOVdd        2,214.0       105.0
+S16    IOVSS              sg13g2_IOPadIOVss        2,345.0       105.0
+=====  =================  ====================  ==========  ==========
+
+The function of each signal pin is given in the Interface, section 1. The
+pad instance of a signal is ``u_pad_<port>`` (``u_pad_<port>_<bit>`` for a
+bus bit), and a supply pad is ``u_pad_<supply>_<side><n>``.
+
+
+2 Supplies
+==========
+
+2.1 Supply Pads
+---------------
+
+The supply pads are counted below.
 
 =========== ====================== ======= ===============================================
 Supply      Pad cell               Count   Placement
@@ -18,15 +140,51 @@ IOVDD       sg13g2_IOPadIOVdd      10      2 west, 3 east, 2 north, 3 south
 IOVSS       sg13g2_IOPadIOVss      11      1 west, 4 east, 2 north, 4 south
 =========== ====================== ======= ===============================================
 
-The core supply enters only at the twelve core pads, which are placed as on
-the previous board. All twelve core supply pads must be bonded, because the IR drop
-budget (Specification, section 13) assumes current in all of them. The east
-side, whose six TDM outputs switch 10 pF each, has seven I/O supply pads, and
-so has the south side. The signal pins by side are in the Specification,
-section 11, and the bond pads are 70 x 70 um.
+The core supply enters only at the twelve core pads, placed as on the
+previous board. All twelve must be bonded, because the IR drop budget
+(Specification, section 13) assumes current in all of them. The east side,
+whose six TDM outputs switch 10 pF each, has seven I/O supply pads, and so
+has the south side.
+
+2.2 Core Current
+----------------
+
+The core power of route4 comes from the sign-off power analysis on the
+testbench's activity (``runs/route4-virus-power.txt``). The virus run draws
+116.994 mW, of which 3.5 mW is in the pad cells. The workload and MBIST
+figures are totals with the pads' share included, so the currents derived
+from them are upper bounds. Each rail carries the core power divided by
+1.2 V. Sign-off reports no current per pad, so the per-pad figure assumes
+an equal share over the six pads of a rail. The real share follows the grid
+and has not been measured.
+
+The core currents are listed below.
+
+============================== =========== ================ ================ =======
+Activity                       Core power  Current per rail Per core pad     Run
+============================== =========== ================ ================ =======
+power virus (``+test=virus``)  113.5 mW    94.6 mA          15.8 mA          route4
+1.25 x virus, IR design point  141.9 mW    118.2 mA         19.7 mA          route4
+workload (``+test=workload``)  56.7 mW     47.3 mA          7.9 mA           route4
+MBIST alone (``+test=mbist``)  62.8 mW     52.4 mA          8.7 mA           route4
+============================== =========== ================ ================ =======
+
+The static drop at virus power was 0.90% on VDD (10.78 mV) and 0.67% on VSS
+(8.01 mV) on route4, against 1.6% at virus power. Drop scales with current,
+so at 1.25 times the virus it is 1.13% and 0.84%, against the 2% limit. The
+analysis leaves the pads' own 3.5 mW out.
+
+2.3 I/O Current
+---------------
+
+The pad cells' own power in the virus run is the 3.5 mW above (route4). The
+board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
+draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at 24.576 MHz and at
+most 0.41 mA for each data line, which changes at most once a bit. The six
+TDM lines therefore draw at most about 2.9 mA (estimate).
 
 
-2 Clocks
+3 Clocks
 ========
 
 The three clocks come from outside and are asynchronous to each other. Their
@@ -46,9 +204,95 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``aud_clk`` sets the output rate, and the DSP must take ``tdm_bclk`` and
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
+The insertion delay of each clock from its pin to the registers, pad
+included, is listed below. The figures are the route4 timing models' clock
+tree paths (section 9), over rising and falling edges.
 
-3 Reset Sequencing
-==================
+=========== ===================== ===================== =====================
+Clock       Slow (ns)             Typical (ns)          Fast (ns)
+=========== ===================== ===================== =====================
+clk_core    3.06 to 4.78          1.93 to 2.96          1.27 to 2.00
+pkt_clk     0.85 to 1.69          0.55 to 1.11          0.37 to 0.74
+aud_clk     1.91 to 2.75          1.20 to 1.71          0.79 to 1.09
+=========== ===================== ===================== =====================
+
+
+4 Timing at the Pins
+====================
+
+4.1 Constraints by Mode
+-----------------------
+
+The die is timed against the board conditions below, which are those of
+``constraints/`` and of the SDC views. Every input is driven by an
+sg13g2_buf_4 in the constraints, and the derates are 5% early and late on
+cells and nets.
+
+=================== ========================== ============================== ==============================
+Interface           Pins                       func and mbist                 shift
+=================== ========================== ============================== ==============================
+core clock          ``clk_core``               8.695 ns, uncertainty 0.261    50 ns, uncertainty 1.5 ns
+                                               ns setup, 0.05 ns hold         setup, 0.05 ns hold
+packet bus          ``pkt_data[8:0]``,         1.0 to 6.5 ns after            scan in on ``pkt_data[5:0]``,
+                    ``pkt_island``             ``pkt_clk`` rises (10.0 ns)    the others from the tester,
+                                                                              1.0 to 10.0 ns after
+                                                                              ``clk_core`` rises
+TDM                 ``tdm_sd[3:0]``,           valid from 4.07 ns before      scan out on ``tdm_sd[3:0]``
+                    ``tdm_fs``                 the rising ``tdm_bclk`` until  and ``tdm_fs``, valid from
+                                               it (10% of 40.69 ns), 10 pF    10.0 ns before the rising
+                                                                              ``clk_core`` until it
+SPI inputs          ``spi_sck``, ``spi_cs_n``, at most 5.0 ns from the pin    as func
+                    ``spi_mosi``               to the synchronizer, no hold
+SPI output, status  ``spi_miso``, ``sts_*``    at most 10.0 ns from the       ``sts_irq`` is scan out 5 (as
+                                               register, 5 pF, no hold        TDM), the others as func
+reset               ``rst_n``                  assertion reaches every flop   1.0 to 10.0 ns after
+                                               within 8.0 ns, release         ``clk_core`` rises, timed as
+                                               synchronized                   recovery and removal
+=================== ========================== ============================== ==============================
+
+``tdm_bclk`` is timed as the inverted ``aud_clk`` (OUT_CFG.DIV = 0), the
+tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
+``tdm_bclk`` stays low.
+
+4.2 Figures of the Die
+----------------------
+
+The figures below are read from the route4 timing models (section 9) at
+0.12 ns input transition, 10 pF on the TDM lines and 5 pF on SPI and status.
+Each is the worst over the pins of the group and over rising and falling
+data. A negative hold time means that the data may change before the clock
+edge.
+
+============================================= ============ ============ ============
+Figure                                        Slow         Typical      Fast
+============================================= ============ ============ ============
+packet bus setup before ``pkt_clk`` rises     2.25 ns      1.40 ns      0.93 ns
+packet bus hold after ``pkt_clk`` rises       -0.88 ns     -0.51 ns     -0.33 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    7.22 to      4.25 to      2.82 to
+                                              8.81 ns      5.41 ns      3.65 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         8.09 to      4.73 to      2.88 to
+                                              8.16 ns      4.78 ns      2.92 ns
+``clk_core`` rise to ``spi_miso``             10.32 to     5.26 to      3.55 to
+                                              10.65 ns     6.32 ns      4.29 ns
+``clk_core`` rise to ``sts_*``                10.97 to     5.80 to      3.85 to
+                                              12.21 ns     7.36 ns      4.98 ns
+scan in setup before ``clk_core`` rises       0.66 ns      0.38 ns      0.24 ns
+scan in hold after ``clk_core`` rises         0.89 ns      0.63 ns      0.44 ns
+``clk_core`` rise to scan out                 8.75 to      5.21 to      3.44 to
+                                              11.03 ns     6.58 ns      4.44 ns
+============================================= ============ ============ ============
+
+The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves 10.0 - 6.5
+- 2.25 = 1.25 ns of setup margin at the slow corner, before the 0.3 ns
+uncertainty, and 1.0 + 0.33 = 1.33 ns of hold margin at the fast corner. The
+TDM data change between 0.94 ns before and 0.77 ns after the falling
+``tdm_bclk`` at the pins, at every corner, against the 16.3 ns (40% of the
+bit period) that the DSP allows. The SPI and status pins are asynchronous to
+the host, whose timing is in the Interface, section 4.3.
+
+
+5 Reset
+=======
 
 ``rst_n`` resets all domains asynchronously and may be asserted at any time.
 Each domain leaves reset two edges of its own clock after ``rst_n`` rises, so
@@ -60,10 +304,27 @@ has been refilled. STATUS reads 0 after the reset.
 The packet-path and output-path resets are register bits, set and cleared by
 the host over SPI (Interface, section 5.3). They let the host restart the
 receiver after a source change, and change the output format, without a full
-reset.
+reset. What each reset does alone, with audio running, is summarized below.
+The full rules are in the Specification, section 9.2, and the behaviour of
+each port and its first access after the release in the Interface, section 9.
+
+==================== ================================= =================================== =====================================
+Reset                Domain                            While held                          At release
+==================== ================================= =================================== =====================================
+``rst_n``            every domain and register         all outputs 0, characters and SPI   registers at reset values, all
+                                                       ignored                             channels muted until refilled
+CONTROL.PKT_RESET    ``pkt_clk`` domain, FIFO read     no samples written, N reads 0,      a format change: history flushed,
+                     side, assembler, depacketizer     frames go on with zero entries      STATUS.FORMAT set, loop re-acquires
+CONTROL.OUT_RESET    ``aud_clk`` domain, serializers,  ``tdm_bclk``, ``tdm_fs`` and        first frame sends the last completed
+                     bit clock, frame buffer read side ``tdm_sd`` are 0, OUT_CFG loaded    half, first 17 ticks muted outside
+                                                                                           ratio override
+==================== ================================= =================================== =====================================
+
+The registers, the coefficient banks and the SPI port are not affected by the
+two register resets, so the host can always clear them.
 
 
-4 Bring-up Sequence
+6 Bring-up Sequence
 ===================
 
 After power-up the host brings the part into operation with the steps below.
@@ -92,8 +353,25 @@ section 4.5.7). A change of source format needs no host action, because the
 part flushes its history and re-acquires by itself.
 
 
-5 Test Modes and Pins
-=====================
+7 SPI
+=====
+
+The SPI port works in mode 0 (CPOL 0, CPHA 0), MSB first, with SCK up to
+20 MHz. A transaction is ``spi_cs_n`` low, 8 header bits {RW, A[6:0]}, 32
+data bits and ``spi_cs_n`` high, 40 SCK cycles in all. RW = 1 is a read, and
+``spi_miso`` carries D31 to D0 on rising edges 9 to 40. All three inputs are
+oversampled on ``clk_core``, which must run. A transaction cut short by
+``spi_cs_n`` has no effect. The bit timing and the host timing (SCK high and
+low at least 20 ns, ``spi_miso`` changing 15 to 40 ns after the rising SCK) are
+given in the Interface, section 4, and the register map in the Interface,
+section 5.2.
+
+
+8 Test
+======
+
+8.1 Mode Pins
+-------------
 
 The test modes are set by static pins, as listed below. The pins must be
 held for the whole of a mode, and ``test_mode``, ``scan_en`` and ``mbist_en``
@@ -107,44 +385,117 @@ mbist    0           0         1          memory test at speed
 shift    1           1         0          scan shift at 20 MHz on ``clk_core``
 ======== =========== ========= ========== ==============================================
 
-For scan, six chains shift in on ``pkt_data[5:0]`` and out on ``tdm_sd[3:0]``,
-``tdm_fs`` and ``sts_irq`` (Specification, section 10). In test mode each
-domain is clocked from ``clk_core`` and reset by ``rst_n`` alone. The capture
-cycle is applied with ``test_mode`` = 1 and ``scan_en`` = 0 at the shift
-period.
+8.2 Scan
+--------
 
-For MBIST, raise ``mbist_en``, wait for ``sts_bist_done`` (one pass of 5,120
-cycles, 44.5 us at 115 MHz) and read ``sts_bist_fail``. Lowering
-``mbist_en`` ends the test. MBIST destroys the coefficients and the history,
-so COEF_VALID is cleared and STATUS.COEF_LOST is set, and the host must
-reload the coefficients before audio returns. While MBIST runs, every frame
+The six scan chains shift on ``clk_core`` at 20 MHz (50 ns period). During
+shift ``test_mode`` = 1, ``scan_en`` = 1, ``mbist_en`` = 0, ``rst_n`` = 1, and
+``pkt_clk`` and ``aud_clk`` are held low, because the test clock muxes feed
+every domain from ``clk_core``. The tester drives the scan inputs 1.0 to
+10.0 ns after the rising ``clk_core`` and samples the scan outputs at least
+10.0 ns before the next one. A capture cycle is one ``clk_core`` period at
+the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
+asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
+
+The chains are listed below. The lengths are from the placement stage's
+chain report of route4, and the route4 final database holds the same 11,054
+scan flip-flops.
+
+====== ================== ================= ========
+Chain  Scan in            Scan out          Flops
+====== ================== ================= ========
+0      ``pkt_data[0]``    ``tdm_sd[0]``     1,843
+1      ``pkt_data[1]``    ``tdm_sd[1]``     1,843
+2      ``pkt_data[2]``    ``tdm_sd[2]``     1,842
+3      ``pkt_data[3]``    ``tdm_sd[3]``     1,842
+4      ``pkt_data[4]``    ``tdm_fs``        1,842
+5      ``pkt_data[5]``    ``sts_irq``       1,842
+====== ================== ================= ========
+
+A full load takes 1,843 shift cycles, 92.2 us at 20 MHz. The scan shift
+simulation of the route4 final netlist passed through all six chains
+(``make scan-shift``, 3,686 cycles of a 1100 pattern). No test patterns are
+delivered, and the capture cycle has not been simulated.
+
+8.3 Memory BIST
+---------------
+
+MBIST runs March C- on all twelve banks in parallel on ``clk_core``, while
+the rest of the core keeps running. The protocol is as follows.
+
+1. With ``test_mode`` = 0 and ``scan_en`` = 0, raise ``mbist_en``. It is
+   synchronized, so it may rise at any time, also in mid-frame.
+2. Wait for ``sts_bist_done``. One pass is 5,120 cycles, 44.5 us at 115 MHz.
+3. Read ``sts_bist_fail``, or STATUS over SPI.
+4. Lower ``mbist_en``, and reload the coefficients before audio is needed.
+
+The outcome bits are listed below. Both clear at the next rising
+``mbist_en`` and at ``rst_n``.
+
+=================== ============== ===================================================
+Pin                 STATUS bit     Meaning
+=================== ============== ===================================================
+``sts_bist_done``   14 BIST_DONE   the first complete March pass has ended
+``sts_bist_fail``   15 BIST_FAIL   a miscompare in any bank, sticky
+none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
+=================== ============== ===================================================
+
+On the route4 final netlist ``sts_bist_done`` rose 44.61 us after
+``mbist_en`` with good banks, and a stuck bit in history bank 3 raised
+``sts_bist_fail`` 9.77 us after ``mbist_en`` (``runs/handoff-mbist.rst``).
+MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
 carry test data only when a test sets MUTE_OFF.
 
+8.4 Power Virus
+---------------
 
-6 Hand-off Views
+The power virus is the testbench run ``+test=virus``. It keeps every lane,
+bank and output at full rate and gives the activity for IR sign-off. The
+same state can be set up on a tester or a board as follows: a 32-channel 3D
+Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
+96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
+that all twelve banks are accessed in every cycle. On route4 it drew
+116.994 mW, against 56.722 mW for the workload (section 2.2).
+
+
+9 Hand-off Views
 ================
 
-The Makefile builds the views below from a clean checkout. None of them is
-kept in the repository.
+``make views`` builds the views below from the final database into
+``build/flow/views/``, after the GDS step. Each corner's timing models are
+written in a layout session of their own, with only that corner's
+libraries loaded. The views are not kept in the repository.
 
-=================== =================================================================
-View                Content
-=================== =================================================================
-GDS                 the routed die with seal ring and fill, DRC and LVS clean
-LEF                 the die outline and its pads, for the package and board tools
-Liberty             timing models at the slow, typical and fast corners
-Netlist             the final Verilog netlist with scan chains and pad cells
-SPEF                parasitics extracted from the final layout
-SDC                 one file for each mode, func, mbist and shift
-=================== =================================================================
+======================== ==========================================================================
+File                     Content
+======================== ==========================================================================
+crowley.gds              the routed die with seal ring and fill, a copy of the GDS step's stream
+crowley.lef              abstract of the die: outline, the 31 signal and 4 supply pins on the
+                         TopMetal2 bond pads, and every layer obstructed over the die
+crowley_pads.txt         pad list: net, cell, instance and bond pad centre
+crowley.v                final netlist with scan chains and pad cells
+crowley_pg.v             the same netlist with supply pins
+crowley_<corner>.spef    parasitics of the final layout, corner slow, typ or fast
+crowley_<corner>.sdf     delays at each corner, written with the func constraints
+crowley_<mode>_<c>.lib   timing model of the die, mode func, mbist or shift, at each corner
+crowley_<mode>.sdc       constraints of each mode as the layout tool reads them, clocks propagated
+views.sha256             checksums of all the files above
+======================== ==========================================================================
 
-The timing and power figures that the views give are listed in ``runs/``.
-The tool that makes each view is listed in ``tools/README.rst``.
+The parasitics are extracted again by the views step with the kit's rules
+and the via resistances of the technology LEF, as sign-off does. The kit's
+rules hold one model, so the typical file is that extraction, and the slow
+and fast files are the same extraction with capacitance scaled by 1.12 and
+0.88 in their header, as sign-off scales them. The timing models leave out
+path exceptions that have ``-through`` or ``-to`` (the layout tool warns of
+this), so they can be tighter than the die. Their voltage map states 1.2 V
+for IOVDD as well as for VDD, and the pads in fact run from 3.3 V. The
+tools that build each view are listed in ``tools/README.rst``.
 
 
-7 What the Part Does Not Check
-==============================
+10 What the Part Does Not Check
+===============================
 
 The part trusts its environment in the points below. A system that cannot
 keep to them must check them itself.
@@ -165,3 +516,24 @@ keep to them must check them itself.
   reset, and a write at other times waits without notice.
 - Static test pins. A glitch on ``test_mode`` or ``scan_en`` in operation
   changes clocks and resets.
+
+
+11 Open Items
+=============
+
+route4 is not signed off. The items below stand in ``signoff/pending`` and
+bear on integration.
+
+- Setup misses by up to 2.181 ns at the slow corner in func and mbist (81
+  ends: MBIST comparator, frame scheduler to lane operand enable, bank read
+  paths). The slow-corner views describe a die that does not run at
+  115 MHz on every path at 1.08 V and 125 C, and the MBIST simulation with
+  slow-corner delays raises ``sts_bist_fail`` on good banks
+  (``runs/handoff-mbist.rst``).
+- Hold misses by up to 0.091 ns at the slow corner (28 ends) and 0.028 ns
+  at the fast corner (13 ends), at register file and scan data inputs.
+- Slew over the limit at 829 pins and capacitance at 92 at the slow corner,
+  worst at bank mask inputs and bank read outputs.
+- Clock-pin slew up to 235.6 ps at the typical corner against 150 ps (91
+  pins), and ``clk_core`` skew 1.350 ns and insertion up to 4.396 ns at the
+  slow corner against 0.6 ns and 3.5 ns. The fast corner meets both.

@@ -1,0 +1,105 @@
+====================================================
+Run handoff-mbist: MBIST on route4's final netlist
+====================================================
+
+The netlist MBIST check ran on the final netlist of route4 at the 115 MHz
+core period, first on functional models as in CI and then with the delays
+of the route4 views annotated. The testbench (``tests/mbist_gate``) runs the
+packet stream until lane 0 reads history bank 0, raises ``mbist_en`` in mid
+read, waits for ``sts_bist_done`` and watches ``sts_bist_fail``. The failing
+variant reads bit 17 of word 300 of history bank 3 as stuck at 1.
+
+1 Commands
+==========
+
+The functional runs are the CI targets on the final netlist::
+
+    make mbist-netlist mbist-netlist-fails NETLIST=build/flow/final/crowley.v
+
+The simulator takes SDF (``-sdf``). With ``SIM_SDF`` set, the simulation
+script passes it and turns the specify blocks on, with every timing check
+reported and none turned into unknowns. The annotated runs used the views'
+netlist, which is the same file as the final one, and the views' SDF,
+written with the func constraints from each corner's extraction::
+
+    make views
+    SIM_SDF=max:mbist_tb.dut=$PWD/build/flow/views/crowley_typ.sdf \
+        make mbist-netlist mbist-netlist-fails NETLIST=build/flow/views/crowley.v
+
+The slow corner ran with its ``max`` delays and the fast corner with its
+``min`` delays. The tests' targets were not changed, since ``NETLIST``
+already points them at any netlist.
+
+2 Results
+=========
+
+Every SDF cell of the 63,974 matched, all 224,672 IOPATH and 202,822 timing
+check entries were applied, and 31 INTERCONNECT entries to the bond pads,
+which have no timing model, were not. The times are from the rise of
+``mbist_en``. The results are listed below.
+
+=====================  ===========  ==============  ==============  ============  =====================
+Delays                 Banks        ``mbist_en``    Done after      Fail after    Verdict
+=====================  ===========  ==============  ==============  ============  =====================
+none (functional)      good         31,949.5 ns     44.61 us        none          pass
+none (functional)      bit stuck    31,949.5 ns     44.61 us        9.77 us       fails, as it must
+typical, max           good         31,954.4 ns     44.61 us        none          pass
+typical, max           bit stuck    31,954.4 ns     44.61 us        9.76 us       fails, as it must
+fast, min              good         31,952.5 ns     44.61 us        none          pass
+slow, max              good         31,957.7 ns     44.62 us        4.56 us       false fail
+=====================  ===========  ==============  ==============  ============  =====================
+
+Done comes 5,131 core cycles after ``mbist_en``: the 5,120 of one March
+pass and the synchronizer and bank switch. The injected fault is found at
+the first read of word 300 in the second March element, 1,112 cycles into
+the pass.
+
+At the slow corner the good banks raise ``sts_bist_fail`` 4.56 us after
+``mbist_en``::
+
+    MBIST FAIL: sts_bist_fail rose at 36518.9 ns, 4.56 us after mbist_en
+
+This is the open setup miss of route4 (``signoff/pending``, slack): the
+slow corner misses by up to 2.181 ns in func and mbist, worst from the
+MBIST comparator's expect pattern to its mismatch register. A late arrival
+of that size lands after the capturing edge, so no timing check flags it,
+and the mismatch register takes a wrong compare one cycle later. The
+typical and fast corners meet setup in sign-off, and their runs pass.
+
+3 Timing Checks
+===============
+
+The timing checks, each reported with its time, instance and shortfall
+beside the simulation log, are counted below. Those before the reset
+release at 400 ns come from the settling of the unknown start state and
+are left out.
+
+=============  ===================  ===================================================
+Delays         After release        Where
+=============  ===================  ===================================================
+typical, max   8 setup              3 at first synchronizer stages of the character
+                                    FIFO pointers, 5 at ``u_assembler.sub_shift[0][19]``
+fast, min      10 setup             4 at a FIFO pointer synchronizer, 5 at
+                                    ``u_assembler.char_data[2]``, 1 at a serializer
+                                    shift bit
+slow, max      1,230 setup          1,160 at the lanes' ``op_sample`` registers, which
+                                    take bank read data, 48 at history bank 0's inputs,
+                                    4 at a bank read register, 18 at crossings
+=============  ===================  ===================================================
+
+No check was flagged on the MBIST controller at any corner. The
+synchronizer stages are expected, since they sample asynchronous data. The
+assembler and serializer registers sit behind the qualified crossings of the
+character FIFO and the frame buffer, but their violations (short by 7 to
+63 ps, in a pattern that beats with ``pkt_clk``) have not been traced to the
+value that the registers take, and stay unchecked.
+
+4 Not Covered
+=============
+
+The slow-corner run with the stuck bit ran as well, but its verdict tells
+nothing, since the good banks already fail there. Hold was simulated at the
+fast corner's early delays only, and no run was made with notifiers turning
+a violation into an unknown. The kit's flip-flop models carry an extra
+0.1 ns on every output in the checks' model copy, which the annotated runs
+keep.
