@@ -402,8 +402,9 @@ gave a fault beyond those listed below. Each fix is described in its row.
        the wait drops no history writes. Section 15.1 says that a read in
        flight can also set BIST_DONE, and Interface section 8 gives the
        case.
-     - ``+test=mbist`` with ``mbist_en`` low for 3 ``clk_core`` cycles at
-       the end of a pass, planned.
+     - ``+test=mbist`` (part ``mbist_restart``): ``mbist_en`` low for 3
+       ``clk_core`` cycles from 12 to 5 cycles before BIST_DONE, eight
+       tries. Failed on the RTL before the fix, passes after it.
    * - M2
      - 2 channels at 768 kHz with R = 2 in override, COEF_VALID = 1,
        MUTE_OFF = 0, BIST_PATTERN = 1, channels unmuted and MBIST running in
@@ -422,7 +423,8 @@ gave a fault beyond those listed below. Each fix is described in its row.
        the cycle in which the hold falls. Section 15.3 states it.
      - ``+test=mbist`` with BIST_PATTERN = 1, ending MBIST at a last tap
        and checking every frame buffer write after the fall of ``mbist_en``
-       for 0, planned.
+       for 0. Part ``mbist_mute`` of ``+test=mbist``; failed on the RTL
+       before the fix (0x26169e in frame 428), passes after it.
    * - M3
      - Sections 6.1 and 15.3 and the rows of Interface section 8 for a
        COEF_VALID clear in mid-frame and for a rising ``mbist_en`` mute
@@ -438,7 +440,8 @@ gave a fault beyond those listed below. Each fix is described in its row.
        rows state that the conditions are taken with the samples of the
        last tap, so an entry written up to 6 cycles after the change keeps
        its value.
-     - A bench check of the muted entries with that allowance, planned.
+     - Part ``mbist_mute`` of ``+test=mbist`` checks the muted entries with
+       that allowance, bit-exact. It fails with the allowance set to 0.
    * - M4
      - CONTROL.BIST_PATTERN is written during a run. The pattern goes to the
        banks with every operation, so reads after the write compare the new
@@ -451,7 +454,9 @@ gave a fault beyond those listed below. Each fix is described in its row.
        STOP and holds for the run. Section 15.1 states it, and Interface
        section 8 lists a write during MBIST as taking effect at the next
        run.
-     - ``+test=mbist`` with BIST_PATTERN written in mid-pass, planned.
+     - ``+test=mbist`` (part ``mbist_pattern``): BIST_PATTERN written 1,600
+       cycles into a pass. Failed on the RTL before the fix, passes after
+       it.
    * - M5
      - Section 15.1 says that no path runs from one register to all twelve
        banks. Each controller port register (``bist_seed``,

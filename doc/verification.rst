@@ -155,7 +155,29 @@ any assertion in the RTL (section 3).
      - MBIST passes on all banks with ``mbist_en`` raised in mid-frame, the
        BIST status pins follow, and after MBIST without a reset COEF_VALID
        reads 0, COEF_LOST is set and the output stays muted until the host
-       reloads the coefficients.
+       reloads the coefficients. The run goes on with the parts below, which
+       ``+test=mbist_mute``, ``+test=mbist_restart`` and
+       ``+test=mbist_pattern`` also run alone.
+
+       Mute changes in mid-frame (``mbist_mute``). COEF_VALID is cleared 8
+       cycles after and 3, 6, 10 and 16 cycles before slot 0 is written, and
+       ``mbist_en`` rises 3 cycles before. An entry written up to 6 cycles
+       after the change keeps its value, a later one is 0, and cycles taken
+       from the pins are allowed 2 cycles either way. With BIST_PATTERN = 1,
+       COEF_VALID = 1 and the channels on, MBIST is then ended three times
+       with the synchronized ``mbist_en`` falling 5, 6 and 7 cycles after the
+       last tap of slot 0 issues. Every entry of every frame from the first
+       one computed in MBIST until COEF_VALID is set again must be 0.
+
+       Restart (``mbist_restart``). ``mbist_en`` is low for 3 ``clk_core``
+       cycles, starting 12 to 5 cycles before BIST_DONE would set at the end
+       of the first pass. From 24 cycles after the rise, ``sts_bist_done``,
+       ``sts_bist_fail`` and the STATUS bits must read 0, and the last new
+       run must end with BIST_DONE and no BIST_FAIL.
+
+       Pattern write (``mbist_pattern``). BIST_PATTERN is written from 0 to
+       1 in element 2 of the first pass. BIST_FAIL must stay 0 through that
+       pass and the next, and the next run must pass.
    * - ``+test=nocoef``
      - No coefficient load at all. ``tdm_sd`` is 0 from reset on. The
        four-state reset check of section 4 covers the same case on the RTL

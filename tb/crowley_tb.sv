@@ -30,6 +30,15 @@ module crowley_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // Rising clk_core edges, for stimulus placed on a core cycle
+  longint  core_cycles = 0;
+  realtime core_edge_last = 0.0;
+
+  always @(posedge clk_core) begin
+    core_cycles = core_cycles + 1;
+    core_edge_last = $realtime;
+  end
+
   // A stopped packet clock is held low
   initial begin
     pkt_clk = 1'b0;
@@ -572,7 +581,9 @@ module crowley_tb;
   logic [23:0] rx_work [0:31];
   logic [23:0] rx_data [0:4095][0:31];
   realtime     rx_start [0:4095];
+  longint      rx_start_cycle [0:4095];
   realtime     bclk_fall;
+  longint      bclk_fall_cycle;
   realtime     out_change;
   event        rx_started;
   event        rx_done;
@@ -582,8 +593,10 @@ module crowley_tb;
   bit          format_check_on;
   logic        word_select_last;
 
-  always @(negedge tdm_bclk)
+  always @(negedge tdm_bclk) begin
     bclk_fall = $realtime;
+    bclk_fall_cycle = core_cycles;
+  end
 
   always @(tdm_fs or tdm_sd)
     out_change = $realtime;
@@ -619,6 +632,7 @@ module crowley_tb;
       if (rx_bit == 0) begin
         rx_count++;
         rx_start[rx_count % 4096] = bclk_fall;
+        rx_start_cycle[rx_count % 4096] = bclk_fall_cycle;
         -> rx_started;
       end
       for (int j = 0; j < 4; j++) begin
@@ -709,6 +723,7 @@ module crowley_tb;
   int          anchor_high [0:4095];
   int          anchor_budget [0:4095];
   int          anchor_stopped [0:4095];
+  longint      anchor_change [0:4095];
   logic [31:0] ratio_override;
   bit          check_on;
   bit          ring_model_on;
@@ -763,6 +778,7 @@ module crowley_tb;
     anchor_low[k % 4096] = newest_before(tick - latency_max);
     anchor_high[k % 4096] = newest_before(tick);
     anchor_stopped[k % 4096] = source_stopped(tick);
+    anchor_change[k % 4096] = -1;
     period = tick - rx_start[(k - 1) % 4096];
     cycles = int'(period / core_period);
     anchor_budget[k % 4096] = (k > 2 && cycles > 100) ? cycles - 24 : 1197 - 24;
@@ -880,6 +896,20 @@ module crowley_tb;
     return 16'(newest - back);
   endfunction
 
+  // A mute condition that changes in mid-frame is taken with the samples of
+  // each channel's last tap, so an entry written up to KEEP_CYCLES after the
+  // change keeps its value. Cycles seen from the pins are known to within
+  // CYCLE_MARGIN. A cycle is named by the rising edge that starts it, and
+  // the tick is detected TICK_DETECT cycles after the one in which bit 0 of
+  // slot 0 starts.
+  localparam int KEEP_CYCLES  = 6;
+  localparam int CYCLE_MARGIN = 2;
+  localparam int TICK_DETECT  = 2;
+
+  function automatic longint entry_write_cycle(input int a, input int slot, input int taps);
+    return rx_start_cycle[a] + TICK_DETECT + longint'(taps * (slot + 1) + 16);
+  endfunction
+
   // Listing of every checked frame with +debug_frames
   bit debug_frames;
 
@@ -933,6 +963,14 @@ module crowley_tb;
         if (ring_model_on && anchor_mute_off[a])
           mode = 1;
       end
+      if (anchor_change[a] >= 0 && (mode == 1 || mode == 2)) begin
+        longint late;
+        late = entry_write_cycle(a, ch / 4, taps) - anchor_change[a];
+        if (late >= KEEP_CYCLES + 1 + CYCLE_MARGIN)
+          mode = 0;
+        else if (late > KEEP_CYCLES - CYCLE_MARGIN)
+          mode = 2;
+      end
       if (mode == 3)
         continue;
       computed = '0;
@@ -950,9 +988,12 @@ module crowley_tb;
       if ((mode == 0 && seen !== 24'h0) || (mode == 1 && seen !== computed)
           || (mode == 2 && seen !== 24'h0 && seen !== computed)) begin
         mismatch_count++;
-        fail($sformatf("frame %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)",
+        fail($sformatf("frame %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)%s",
                        k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
-                       anchor_pos[a], phase, anchor_ratio[a], anchor_low[a], anchor_high[a]));
+                       anchor_pos[a], phase, anchor_ratio[a], anchor_low[a], anchor_high[a],
+                       anchor_change[a] < 0 ? "" :
+                       $sformatf(", written %0d cycles after the mute change",
+                                 entry_write_cycle(a, ch / 4, taps) - anchor_change[a])));
       end
       if (seen !== 24'h0)
         any_audible = 1'b1;
@@ -2494,6 +2535,288 @@ module crowley_tb;
   endtask
 
   // ==========================================================================
+  // Test: MBIST against running audio
+  // ==========================================================================
+
+  // Every visible entry must read 0 from receiver frame zero_from on
+  int    zero_from = -1;
+  string zero_what;
+
+  always @(rx_done) begin
+    if (zero_from >= 0 && rx_done_index >= zero_from)
+      for (int ch = 0; ch < ((rx_mode == 0) ? 32 : 8); ch++)
+        if (rx_data[rx_done_index % 4096][ch] !== 24'h0)
+          fail($sformatf("%s: frame %0d channel %0d is 0x%06x, expected 0", zero_what,
+                         rx_done_index, ch, rx_data[rx_done_index % 4096][ch]));
+  end
+
+  // SPI write whose 40th SCK rise falls in the core cycle before edge_cycle.
+  // The write takes effect SPI_EFFECT cycles after that edge.
+  localparam int SPI_EFFECT = 3;
+
+  task automatic reg_write_at(input int address, input logic [31:0] data,
+                              input longint edge_cycle);
+    logic [31:0] unused;
+    realtime     lead;
+    while (core_cycles < edge_cycle - 232)
+      @(negedge clk_core);
+    lead = real'(edge_cycle - core_cycles - 1) * core_period - 1975.0;
+    if (spi_busy || lead < 0.0) begin
+      fail($sformatf("SPI write to 0x%02x missed core cycle %0d", address, edge_cycle));
+      return;
+    end
+    #(lead);
+    spi_transfer(1'b0, address, data, unused);
+  endtask
+
+  task automatic wait_received(input int k);
+    while (rx_done_index < k)
+      @(rx_done);
+  endtask
+
+  // COEF_VALID cleared so that slot 0 is written late cycles after the
+  // change. Frame k is checked in receiver frame k + 1, and the next frame
+  // must be silent.
+  task automatic coef_clear_in_frame(input int late);
+    int     k;
+    int     checked_before;
+    longint change;
+    control_set(CTL_COEF_VALID, 1'b1);
+    coef_valid_shadow = 1'b1;
+    @(rx_started);
+    @(rx_started);
+    k = rx_count;
+    change = entry_write_cycle(k % 4096, 0, frame_taps(ratio_override)) - late;
+    control_shadow[CTL_COEF_VALID] = 1'b0;
+    reg_write_at(REG_CONTROL, control_shadow, change - SPI_EFFECT);
+    coef_valid_shadow = 1'b0;
+    anchor_change[k % 4096] = change;
+    anchor_coef[(k + 1) % 4096] = 1'b0;
+    checked_before = frames_checked;
+    wait_received(k + 1);
+    check_frame(k + 1);
+    wait_received(k + 2);
+    check_frame(k + 2);
+    if (frames_checked - checked_before != 2)
+      fail($sformatf("COEF_VALID cleared %0d cycles before the write: frames not checked", late));
+  endtask
+
+  // mbist_en changes on the pin one cycle after edge_cycle - 2, so that the
+  // synchronized level changes in cycle edge_cycle.
+  task automatic mbist_en_at(input bit level, input longint edge_cycle);
+    while (core_cycles < edge_cycle - 3)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    #1;
+    mbist_en = level;
+  endtask
+
+  // MBIST ends while slot 0's last tap is in the lanes. Hold falls 4 cycles
+  // after the synchronized mbist_en, which the sweep places around the
+  // sample cycle of that tap (issue + 10).
+  task automatic mbist_end_at_last_tap(input int offset);
+    int     k;
+    longint issue;
+    @(rx_started);
+    k = rx_count;
+    issue = entry_write_cycle(k % 4096, 0, frame_taps(ratio_override)) - 16;
+    mbist_en_at(1'b0, issue + 6 + offset);
+    zero_what = $sformatf("MBIST ended %0d cycles after a last tap", 6 + offset);
+    #3000;
+    banks_cleared();
+    wait_received(k + 6);
+    zero_from = -1;
+    note($sformatf("MBIST ended %0d cycles after the last tap of slot 0, frame %0d", 6 + offset, k));
+  endtask
+
+  // Cycles from the change of COEF_VALID to the write of slot 0, and offsets
+  // of the later MBIST ends from the sample cycle of the last tap
+  localparam int CLEAR_LATE [5] = '{-8, 3, 6, 10, 16};
+  localparam int END_OFFSET [2] = '{-1, 1};
+
+  // Runs after test_mbist, with the short prototype loaded and audio checked
+  task automatic test_mbist_mute();
+    int     k;
+    int     errors_before;
+    int     taps;
+    longint change;
+    watchdog_limit = $realtime + 2.5e6;
+    taps = frame_taps(ratio_override);
+    anchor_split();
+
+    // COEF_VALID cleared around the write of slot 0
+    errors_before = error_count;
+    for (int j = 0; j < 5; j++)
+      coef_clear_in_frame(CLEAR_LATE[j]);
+    note($sformatf("COEF_VALID cleared in mid-frame: 5 cases, %0d errors",
+                   error_count - errors_before));
+
+    // mbist_en rising 3 cycles before slot 0 is written keeps its value
+    control_set(CTL_COEF_VALID, 1'b1);
+    coef_valid_shadow = 1'b1;
+    control_set(CTL_BIST_PATTERN, 1'b1);
+    @(rx_started);
+    @(rx_started);
+    k = rx_count;
+    change = entry_write_cycle(k % 4096, 0, taps) - 3;
+    mbist_en_at(1'b1, change);
+    anchor_change[k % 4096] = change;
+    zero_what = "during MBIST";
+    zero_from = k + 2;
+    wait_received(k + 1);
+    check_frame(k + 1);
+    predict_on = 1'b0;
+
+    // End of MBIST at a last tap, with the channels on
+    repeat (3)
+      @(rx_started);
+    mbist_end_at_last_tap(0);
+    for (int j = 0; j < 2; j++) begin
+      control_set(CTL_COEF_VALID, 1'b1);
+      coef_valid_shadow = 1'b1;
+      wait_filled(taps);
+      repeat (4)
+        @(rx_started);
+      mbist_en = 1'b1;
+      @(rx_started);
+      zero_what = "during MBIST";
+      zero_from = rx_count + 2;
+      repeat (3)
+        @(rx_started);
+      mbist_end_at_last_tap(END_OFFSET[j]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: MBIST restarted and pattern changed in a run
+  // ==========================================================================
+
+  // mbist_en is low for 3 cycles around the last read of a pass, at each
+  // cycle from RESTART_FIRST to RESTART_LAST after the first BIST_DONE of an
+  // unbroken run. Reads still in flight belong to the old run, so from
+  // RESTART_SETTLE cycles after the rise both status pins must read 0 until
+  // the new run completes its first pass.
+  localparam int RESTART_FIRST  = -12;
+  localparam int RESTART_LAST   = -5;
+  localparam int RESTART_SETTLE = 24;
+  localparam int PASS_CYCLES    = 5120;
+
+  task automatic mbist_start_from_idle(output longint rise);
+    mbist_en = 1'b0;
+    repeat (40)
+      @(negedge clk_core);
+    mbist_en = 1'b1;
+    rise = core_cycles;
+  endtask
+
+  task automatic test_mbist_restart();
+    logic [31:0] value;
+    longint      rise;
+    longint      restart;
+    int          done_after;
+    int          bad_cycles;
+    string       what;
+    watchdog_limit = $realtime + 1.0e6;
+    mbist_start_from_idle(rise);
+    while (sts_bist_done !== 1'b1 && core_cycles < rise + 2 * PASS_CYCLES)
+      @(negedge clk_core);
+    done_after = int'(core_cycles - rise);
+    if (sts_bist_done !== 1'b1)
+      fail("MBIST restart: BIST_DONE not set by an unbroken run");
+    note($sformatf("MBIST restart: BIST_DONE %0d cycles after mbist_en", done_after));
+
+    for (int offset = RESTART_FIRST; offset <= RESTART_LAST; offset++) begin
+      what = $sformatf("mbist_en low for 3 cycles from %0d cycles before BIST_DONE", -offset);
+      mbist_start_from_idle(rise);
+      while (core_cycles < rise + done_after + offset)
+        @(negedge clk_core);
+      mbist_en = 1'b0;
+      repeat (3)
+        @(negedge clk_core);
+      mbist_en = 1'b1;
+      restart = core_cycles;
+      repeat (RESTART_SETTLE)
+        @(negedge clk_core);
+      bad_cycles = 0;
+      fork
+        reg_read(REG_STATUS, value);
+        repeat (400) begin
+          @(negedge clk_core);
+          if (sts_bist_done !== 1'b0 || sts_bist_fail !== 1'b0)
+            bad_cycles++;
+        end
+      join
+      if (bad_cycles > 0)
+        fail($sformatf("%s: sts_bist_done %b sts_bist_fail %b %0d cycles into the new run",
+                       what, sts_bist_done, sts_bist_fail, core_cycles - restart));
+      if (value[ST_BIST_DONE] || value[ST_BIST_FAIL])
+        fail($sformatf("%s: STATUS 0x%08x early in the new run", what, value));
+    end
+
+    // The last new run completes on its own
+    while (sts_bist_done !== 1'b1 && core_cycles < restart + 2 * PASS_CYCLES) begin
+      @(negedge clk_core);
+      if (sts_bist_fail !== 1'b0)
+        break;
+    end
+    if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0)
+      fail($sformatf("MBIST restart: new run ends with BIST_DONE %b BIST_FAIL %b",
+                     sts_bist_done, sts_bist_fail));
+    mbist_en = 1'b0;
+    banks_cleared();
+    note($sformatf("MBIST restart: %0d restarts around the end of a pass",
+                   RESTART_LAST - RESTART_FIRST + 1));
+  endtask
+
+  // BIST_PATTERN written in element 2 of the first pass. The run keeps the
+  // pattern it started with, through two passes, and the next run takes the
+  // new one.
+  task automatic test_mbist_pattern();
+    logic [31:0] value;
+    longint      rise;
+    bit          fail_seen;
+    watchdog_limit = $realtime + 0.5e6;
+    control_set(CTL_BIST_PATTERN, 1'b0);
+    mbist_start_from_idle(rise);
+    while (core_cycles < rise + 1600)
+      @(negedge clk_core);
+    control_set(CTL_BIST_PATTERN, 1'b1);
+    fail_seen = 1'b0;
+    while (core_cycles < rise + 2 * PASS_CYCLES + 100) begin
+      @(negedge clk_core);
+      if (sts_bist_fail !== 1'b0 && !fail_seen) begin
+        fail_seen = 1'b1;
+        fail($sformatf("BIST_PATTERN written in mid-pass: sts_bist_fail set %0d cycles into the run on good memories",
+                       core_cycles - rise));
+      end
+    end
+    if (sts_bist_done !== 1'b1)
+      fail("BIST_PATTERN written in mid-pass: BIST_DONE not set");
+    reg_read(REG_STATUS, value);
+    if (value[ST_BIST_FAIL])
+      fail($sformatf("BIST_PATTERN written in mid-pass: STATUS 0x%08x", value));
+    reg_read(REG_CONTROL, value);
+    if (!value[CTL_BIST_PATTERN])
+      fail("CONTROL.BIST_PATTERN does not read back 1 after the write during MBIST");
+
+    // Next run with the new pattern
+    mbist_start_from_idle(rise);
+    repeat (RESTART_SETTLE)
+      @(negedge clk_core);
+    while (sts_bist_done !== 1'b1 && core_cycles < rise + 2 * PASS_CYCLES) begin
+      @(negedge clk_core);
+      if (sts_bist_fail !== 1'b0)
+        break;
+    end
+    if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0)
+      fail($sformatf("run after the BIST_PATTERN write: BIST_DONE %b BIST_FAIL %b",
+                     sts_bist_done, sts_bist_fail));
+    mbist_en = 1'b0;
+    banks_cleared();
+    note("BIST_PATTERN written in mid-pass: run and next run checked");
+  endtask
+
+  // ==========================================================================
   // Test: no coefficients
   // ==========================================================================
 
@@ -2672,7 +2995,24 @@ module crowley_tb;
         test_resets();
         test_testclock();
       end
-      "mbist":    test_mbist();
+      "mbist": begin
+        test_mbist();
+        test_mbist_mute();
+        test_mbist_restart();
+        test_mbist_pattern();
+      end
+      "mbist_mute": begin
+        test_mbist();
+        test_mbist_mute();
+      end
+      "mbist_restart": begin
+        power_on(1'b1);
+        test_mbist_restart();
+      end
+      "mbist_pattern": begin
+        power_on(1'b1);
+        test_mbist_pattern();
+      end
       "nocoef":   test_nocoef();
       "testclock": test_testclock();
       default:    fail({"unknown test ", test_name});
