@@ -1463,19 +1463,31 @@ forced by a failed global route (records route0 to route1 in ``runs/``).
 The rate estimator, measured at about 10,900 cells, sits in the west band
 beside the depacketizer and scheduler, outside the coefficient strip,
 because its buses overflowed the strip's ends. The lane strips are sized
-from the lane content of 75,000 um2 and take the logic that feeds only their
-registers, since flat synthesis names only registers. The floorplan aims at
-47% utilization of the core left by banks and halos, because at 53% the
-bands around the bank columns overflowed. The measured outcome is listed
-below.
+from a lane content of 82,000 um2 (the lane, 408 pin registers, their hold
+cells, the lane's control registers and the BIST compares of its two banks)
+and take the logic that feeds only their registers, since flat synthesis
+names only registers. The bands around the bank columns share one depth,
+chosen so that the placed cells fill 53% of the core left by banks and
+halos. Scan muxes, buffer trees and repair add about 11% to the synthesized
+cell area by the end of placement, and the floorplan allows for it. The
+measured outcome is listed below.
 
 =============================================  ==============================  ===============
 Figure                                         Value                           Run
 =============================================  ==============================  ===============
-Die                                            2,730 x 2,900 um (7.92 mm2)     place-640b422
-Core                                           1,993.9 x 2,169.7 um            place-640b422
-Utilization of the core left by banks, halos   49.2%, against 53%              place-640b422
+Synthesized cell area                          1,098,412 um2                   route5
+Lane and coefficient strips                    200.34 um (53 rows)             route5
+Band depth                                     136.08 um                       route5
+Core                                           2,001.1 x 2,165.9 um            route5
+Die                                            2,740 x 2,900 um (7.95 mm2)     route5
+Utilization of the core left by banks, halos   52.7%, against 53%              route5
 =============================================  ==============================  ===============
+
+The die is larger than the 7.70 mm2 outline that the limits carry as a goal.
+That goal was derived from an earlier placement of 1,123,620 um2, before the
+per-bank BIST compares and the lane control registers were added and before
+the estimates were calibrated, which together raised the placed cell area to
+1,208,806 um2.
 
 13 Power Grid
 =============
@@ -1511,32 +1523,42 @@ The grid as built is listed below. Each crossing of a TopMetal1 strap with a
 Metal1 rail drops a via stack through Metal2 to Metal5, so denser TopMetal1
 straps cost the lower layers' tracks: 12 um straps on a 60 um pitch left
 global routing 27,000 gcell edges short, and 4 um on 45 um nearly doubled
-the overflow of 8 um on 90 um. The VDD feeds start from the pads' TopMetal1
-pins, and the channel between the bank columns, where the estimated drop
-map had both rails' worst spot, gets an extra TopMetal1 pair.
+the overflow of 8 um on 90 um. The extra straps lie in the middle of a gap
+of the base pattern, so that none comes within the layer's spacing of a
+strap of the other net, where the grid generator drops it without a
+message.
 
-=====================  ==========================================
+=====================  ==================================================
 Item                   As built
-=====================  ==========================================
+=====================  ==================================================
 Core ring              TopMetal2 and TopMetal1, 12 um, 4 um apart
-TopMetal1 straps       8 um at a 90 um pitch, north to south, and
-                       one extra pair over the channel between
+TopMetal1 straps       8 um at a 90 um pitch, north to south, and one
+                       extra strap of each net over the channel between
                        the bank columns
-TopMetal2 straps       6 um at a 90 um pitch, east to west, and
-                       one extra pair over each lane strip
+TopMetal2 straps       6 um at a 90 um pitch, east to west, and one extra
+                       strap of each net either side of the middle of each
+                       row of lane strips
 Bank grids             Metal5, 3 um at a 24 um pitch, to TopMetal1
-Pad feeds              two 25 um feeds a supply pad, TopMetal1 on
-                       the north and south edges, TopMetal2 on the
-                       east and west edges
-=====================  ==========================================
+Pad feeds              two 25 um feeds a supply pad. VSS feeds and the
+                       east and west VDD feeds run on TopMetal1 (north and
+                       south) or TopMetal2 (east and west) across both
+                       rings. The north and south VDD feeds run on
+                       TopMetal2 from the pad pin into the outer ring.
+=====================  ==================================================
 
-An estimate of the static drop on the placed design at the slow corner, with
-every cell at 30% activity (179 mW), gave 1.99% on VDD and 1.64% on VSS with
-VDD fed from the pads' TopMetal2 pin, and 1.77% and 0.97% for the grid as
-built, whose VDD figure is one spot of tree buffers that all switch in that
-estimate. These are estimates; sign-off's figure on the virus activity of
-the routed design is recorded in ``runs/``.
-
+The maps of route4 showed two faults of the earlier grid. Its north and
+south VDD feeds started from a TopMetal2 patch over the pad pin that ended
+6 um outside the pad. On the north edge the core lies 3 um closer to the
+pads, so the patch came 1.6 um from the VDD ring, under the 2 um spacing of
+TopMetal2, and the grid generator cut the ring around both north VDD pads.
+Those pads then fed nothing, and 45 mA of VDD crossed the coefficient strip
+northward. The extra VDD straps of the channel and of lanes 1 and 3 had
+also been dropped, because they came within the spacing of a VSS strap.
+The feeds are now drawn after the grid, and the extra straps sit in the
+gaps. Replacing the power wires of route4's routed database with this grid
+and solving with route4's powers gave a worst VDD drop of 5.30 mV against
+10.78 mV (an estimate). The measured maps before and after are recorded in
+``runs/``.
 
 14 Timing Budgets
 =================
@@ -1588,7 +1610,29 @@ edge. The delay figures are estimates.
 ---------------
 
 The ``clk_core`` tree has a skew target of 0.6 ns and an insertion delay
-target of 3.5 ns from the pad. The tightest core paths are the bank reads. At
+target of 3.5 ns from the pad. The budget below is taken at the slow corner
+from stage delays read on route4's routed tree, for a tree that reaches the
+farthest register, 2.3 mm from the south pad, through repeaters about 400 um
+apart and then fans out eight ways a level to 11,700 sinks. It is an
+estimate.
+
+=====================================  =============  ============
+Stage                                  Count          Delay, ns
+=====================================  =============  ============
+pad input, from the port               1              0.44
+root buffer (sg13g2_buf_16)            1              0.16
+trunk repeaters, 400 um apart          6              1.20
+fanout levels, eight sinks a buffer    5              1.00
+clock gate (sg13g2_slgcp_1)            1              0.25
+total                                                 3.05
+=====================================  =============  ============
+
+The skew budget of 0.6 ns is shared by the leaf levels (0.2 ns), the
+difference between gated and free branches (0.2 ns) and routing (0.2 ns).
+The tree builder's own trees on this floorplan have 15 to 19 levels, with
+repeaters at every branch of its H-tree and gates reached up to 1.1 ns
+before their last register, and they miss both figures at the slow corner
+(``runs/``). A trunk of the size above is not built by the flow yet. The tightest core paths are the bank reads. At
 the slow corner the macro's clock-to-output is at most 6.6 ns, or 6.93 ns with
 the 5% late derate. With the 0.261 ns setup uncertainty and about 0.15 ns of
 register setup, 1.35 ns of the 8.695 ns period remain for the wire to the
