@@ -28,6 +28,7 @@ check_packet_leaves
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
+foreach file {before.rpt limits_before.rpt limits_after.rpt} { file delete -force $out/$file }
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $out/before.rpt
@@ -46,24 +47,17 @@ foreach mode {func mbist shift} {
 }
 set_mode func
 
-# Cells are resized and buffered in place, new and resized cells are
-# legalized among the others held fixed, and only the nets on changed cells
-# are routed again. Clock leaves whose routed edges pass 0.17 ns at the slow
-# corner (about 0.14 ns at the typical one) get stronger drivers first. Hold
-# keeps 0.03 ns in hand.
-set snapshot [cell_snapshot]
-global_route -start_incremental
-sharpen_clock_edges 0.17 0
-repair_design
-repair_timing -setup -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin 0.03
-place_changed_cells $snapshot
-unroute_changed_nets $snapshot
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc_repair.rpt -droute_end_iter 64 -verbose 1 \
-    -droute_time_limit 2400
+# Up to three rounds of setup and hold repair, each routed and extracted
+# again and taken back if it ends worse, with the router bounded. One round
+# mended only hold on route5's database and left setup at -3.379 ns. Slew and capacitance are
+# not repaired here: with them this repair stopped with an internal error
+# of the layout tool on route5's database (tools/README.rst), and a repair of
+# them in place, with every changed net routed again, left the router 2,354
+# violations short. Hold keeps 0.05 ns in hand.
+repair_routed_timing -rounds 3 -skip_design -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit 1500]
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $report
 report_check_types -max_slew -max_capacitance -violators > $out/limits_after.rpt
 

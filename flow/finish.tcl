@@ -19,6 +19,101 @@ set report $out/final.rpt
 file delete -force $report
 
 # ----------------------------------------------------------------------------
+# Setup in place
+# ----------------------------------------------------------------------------
+
+# The ECO stage's routed repair mends hold but left setup untouched on
+# route5. Setup is repaired here by resizing and buffering in place: cells
+# that the repair adds or resizes are legalized among the others held fixed,
+# and only the nets on changed cells lose their wires, so that the router
+# reroutes those alone. If the router cannot close that to a few violations,
+# the repair is taken back with its wiring. Slew and capacitance repair the
+# same way changed 2,469 cells on 3,768 nets and left the router over 4,000
+# violations, so it is not made.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+proc place_changed_cells {snapshot} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]} continue
+        if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+proc unroute_changed_nets {snapshot} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::report "finish: wires of [dict size $nets] nets on changed cells removed"
+}
+
+proc count_violations {file} {
+    set handle [open $file r]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rpt
+
+# As in the ECO stage, setup from the input ports is left to sign-off.
+foreach mode {func mbist shift} {
+    set_mode $mode
+    set_false_path -setup -from [all_inputs -no_clocks]
+}
+set_mode func
+
+begin_trial
+set snapshot [cell_snapshot]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_cell_moves
+place_changed_cells $snapshot
+unroute_changed_nets $snapshot
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $out/drc_limits.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 1200
+set violations [count_violations $out/drc_limits.rpt]
+if {$violations > 50} {
+    detailed_route -output_drc $out/drc_limits.rpt -droute_end_iter 64 -verbose 1 \
+        -droute_time_limit 900
+    set violations [count_violations $out/drc_limits.rpt]
+}
+set violation_file $build/eco/drc.rpt
+if {$violations > 50} {
+    end_trial -undo
+    utl::report "finish: limit repair taken back, router left $violations violations"
+} else {
+    end_trial -keep
+    set violation_file $out/drc_limits.rpt
+    utl::report "finish: limit repair kept, router left $violations violations"
+}
+
+# ----------------------------------------------------------------------------
 # Last router violations
 # ----------------------------------------------------------------------------
 
@@ -29,7 +124,7 @@ file delete -force $report
 # Clock nets keep every layer: on route4's first finish, five clock nets
 # held to Metal2-Metal5 left 115 clock pins over the 150 ps edge limit at
 # the typical corner (52 on route3) and hold misses at the fast corner.
-set nets [violation_nets $build/eco/drc.rpt]
+set nets [violation_nets $violation_file]
 utl::report "finish: [llength $nets] nets in the ECO stage's router violations"
 if {[llength $nets]} {
     # The held reset and scan-enable trees are routed too, so their nets

@@ -77,17 +77,28 @@ found in the drawn feeds.
 1.5 ECO stage
 -------------
 
-The ECO stage resizes and buffers in place on extracted parasitics, with
-slow clock leaves sharpened first, legalizes only new and resized cells, and
-removes the wires of the nets on changed cells before an incremental route.
-On route4's routed database it took setup from -1.397 to -0.775 ns, cut the
-limit report from 914 to 148 lines and met hold, but the router stopped at
-1,160 violations (420 of them TopMetal1 spacing over coefficient bank 1,
-where route4's own route had ended with seven). Setup from input ports is
-left out of the stage's own timing: the layout tool's extraction gives each
-port-to-pad net about 1.6 pF (sign-off: 0.23 pF) and adds 1.8 ns of clock
-latency to the rst_n input delay, and setup repair on route4 took back all
-its changes behind these paths.
+route4's ECO stage made one bounded round of the router's own timing
+repair with slew repair left out. A stage that repaired in place instead,
+legalized only new and resized cells and routed again only the nets on
+changed cells, took route4's routed setup from -1.397 to -0.775 ns and its
+limit report from 914 to 148 lines, but left the router at 1,160
+violations. On route5's routed database (one violation after the route
+stage) it resized 1,027 cells and added 1,408 buffers for 944 slew, 106
+fanout and 46 capacitance misses, took setup from -0.812 to -0.383 ns,
+added 1,075 hold buffers for 282 ends, and changed 3,681 cells on 5,780
+nets. The router stopped at 2,354 violations (892 TopMetal1 spacing, 773 on
+Metal5), most in the channel between the bank columns at the north lane
+strips and over history bank 3, and the finish stage's reroute of those nets
+below TopMetal1 stood at 7,418 after five iterations. That stage was
+dropped. The ECO stage now makes up to three rounds of the router's own
+repair of limits, setup and hold (``repair_routed_timing``), each routed and
+taken back if it ends worse.
+
+In both forms, setup from input ports is left out of the stage's own
+timing: the layout tool's extraction gives each port-to-pad net about 1.6 pF
+(sign-off: 0.23 pF) and adds 1.8 ns of clock latency to the rst_n input
+delay, and setup repair on route4 took back all its changes behind these
+paths.
 
 2 Trials Not Kept
 =================
@@ -102,6 +113,17 @@ A, first 53% floorplan       placed 54.7% (1,220,307 um2): growth from          
 B, 53% with new RTL          tree: setup -2.312 ns at read-data registers;      read-data nets do-not-touch;
                              global route overflow 17,337 after hold repair,    stopped for the review fixes
                              router 27,584 to 1,710 in four iterations
+D, diodes at the tree stage  bank input diodes placed before the tree          not kept; the route stage keeps
+                             stage's repairs (cells moved up to 490 um,         its diodes
+                             then repaired): tree setup -0.245 ns, but the
+                             router stopped at 1,889 violations and the ECO
+                             stage's rounds left setup -2.616 ns, hold
+                             -0.165 ns and 1,364 violations
+ECO with limit repair        router's routed repair with slew and               internal error of the layout
+                             capacitance repair                                 tool; limits left out
+slew repair in the finish    repair_design in place in a trial: 2,469 cells     taken back
+                             changed on 3,768 nets, router 2,398 then 2,031
+                             violations
 tree built at slow corner    tree builder: 3.05 to 3.95 ns, skew 0.90 ns        not kept
 tree with inverters          skew 1.56 ns                                       not kept
 tree, full NDR, 300 um       3.79 to 4.79 ns                                    not kept
