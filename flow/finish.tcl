@@ -106,11 +106,11 @@ if {$violations > 50} {
 set violation_file $build/eco/drc.rpt
 if {$violations > 50} {
     end_trial -undo
-    utl::report "finish: limit repair taken back, router left $violations violations"
+    utl::report "finish: setup repair taken back, router left $violations violations"
 } else {
     end_trial -keep
     set violation_file $out/drc_limits.rpt
-    utl::report "finish: limit repair kept, router left $violations violations"
+    utl::report "finish: setup repair kept, router left $violations violations"
 }
 
 # ----------------------------------------------------------------------------
@@ -125,7 +125,7 @@ if {$violations > 50} {
 # held to Metal2-Metal5 left 115 clock pins over the 150 ps edge limit at
 # the typical corner (52 on route3) and hold misses at the fast corner.
 set nets [violation_nets $violation_file]
-utl::report "finish: [llength $nets] nets in the ECO stage's router violations"
+utl::report "finish: [llength $nets] nets in the last router violations"
 if {[llength $nets]} {
     # The held reset and scan-enable trees are routed too, so their nets
     # are released first.
