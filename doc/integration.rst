@@ -2,16 +2,19 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,730 x 2,900 um with its own pad ring,
+Crowley-ASRC is a complete die of 2,740 x 2,900 um (route5) with its own pad ring,
 seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
 bus with a forwarded clock, converts up to 32 audio channels to the rate of
 the audio clock and sends them on four TDM8 or I2S lines. A host configures
 it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
 corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. route4 is the current
-layout (``runs/route4.rst``). The design is not signed off, and the open
-items are listed in section 11.
+Every figure below names the run it comes from. route5 is the current
+layout (``runs/route5.rst``), 10 um wider than route4 with the same pad
+order. The pad coordinates, currents, pin timing and test figures below were
+taken on route4 and have not yet been taken again on route5, whose views
+``make views`` builds. The design is not signed off, and the open items are
+listed in section 11.
 
 
 1 Pinout
@@ -521,19 +524,20 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-route4 is not signed off. The items below stand in ``signoff/pending`` and
+route5 is not signed off. The items below stand in ``signoff/pending`` and
 bear on integration.
 
-- Setup misses by up to 2.181 ns at the slow corner in func and mbist (81
-  ends: MBIST comparator, frame scheduler to lane operand enable, bank read
-  paths). The slow-corner views describe a die that does not run at
-  115 MHz on every path at 1.08 V and 125 C, and the MBIST simulation with
-  slow-corner delays raises ``sts_bist_fail`` on good banks
-  (``runs/handoff-mbist.rst``).
-- Hold misses by up to 0.091 ns at the slow corner (28 ends) and 0.028 ns
-  at the fast corner (13 ends), at register file and scan data inputs.
-- Slew over the limit at 829 pins and capacitance at 92 at the slow corner,
-  worst at bank mask inputs and bank read outputs.
-- Clock-pin slew up to 235.6 ps at the typical corner against 150 ps (91
-  pins), and ``clk_core`` skew 1.350 ns and insertion up to 4.396 ns at the
-  slow corner against 0.6 ns and 3.5 ns. The fast corner meets both.
+- Setup misses by 0.407 ns at the slow corner in func and mbist on four
+  ends from ``rst_n`` to the audio reset synchronizer; every register path
+  meets setup, and hold is met in every mode and corner.
+- Slew over the limit at 348 pins and capacitance at 56 at the slow
+  corner, worst at history bank data and address inputs.
+- 135 nets over the antenna ratio.
+- Clock-pin slew up to 225.2 ps at the typical corner against 150 ps (110
+  pins), and ``clk_core`` skew 2.117 ns and insertion up to 5.139 ns at the
+  slow corner against 0.6 ns and 3.5 ns (fast corner 1.055 ns and
+  2.403 ns).
+- The die is 7.95 mm2 against the outline goal of 7.70 mm2.
+- The MBIST run with slow-corner delays in ``runs/handoff-mbist.rst`` was
+  made on route4, whose MBIST comparator missed setup by 2.18 ns; it has
+  not been made again on route5.

@@ -1557,8 +1557,19 @@ also been dropped, because they came within the spacing of a VSS strap.
 The feeds are now drawn after the grid, and the extra straps sit in the
 gaps. Replacing the power wires of route4's routed database with this grid
 and solving with route4's powers gave a worst VDD drop of 5.30 mV against
-10.78 mV (an estimate). The measured maps before and after are recorded in
-``runs/``.
+10.78 mV (an estimate). Sign-off measured the drops listed below at virus
+power; the maps are in ``runs/`` (route4 before, route5 after).
+
+======  ==============================  ==============================
+Rail    route4 (before)                 route5 (after)
+======  ==============================  ==============================
+VDD     10.78 mV (0.90%), north half,   6.44 mV (0.54%), south edge,
+        step at y = 1,455 um            no step
+VSS     8.01 mV (0.67%), south half     7.75 mV (0.65%), south edge
+======  ==============================  ==============================
+
+The south VSS pads still deliver about half the current of the north ones
+in the solver, and the cause was not found in the drawn feeds.
 
 14 Timing Budgets
 =================

@@ -139,3 +139,38 @@ trunk and H-tree, 16 tiles   2 repeaters and 15 H-tree buffers from the pad,    
 None of the six tree trials brought ``clk_core`` at the slow corner within
 0.6 ns of skew and 3.5 ns of insertion; the budget of specification section
 14.4 asks for a trunk that the flow does not build yet.
+
+3 Layout
+========
+
+route5 was built stage by stage with ``THREADS=8``; the ECO stage and the
+finish stage were run again on the saved routed database as they changed
+(section 1.5), and the finish stage that built the final database is the
+committed one. The figures below come from the stage logs.
+
+=====================================  ===================================
+Figure                                 route5
+=====================================  ===================================
+Synthesized cells (buffers, ties aside)  45,795
+Placed utilization of the core left      52.7% (1,208,806 um2)
+by banks and halos
+Die, core                              2,740 x 2,900 um, 2,001 x 2,166 um
+Tree (flow's estimate, slow)           clk_core setup +0.154 ns
+Route stage                            3,384 bank input diodes, 3,019
+                                       hold buffers on global routes,
+                                       router 39,196 to 1 violation
+ECO stage                              hold -0.281 to +0.048 ns, setup
+                                       -3.379 ns left
+Finish stage                           setup repair in place kept (35
+                                       ends, 65 resized, 129 buffers,
+                                       router 49 violations), then 0
+                                       violations; 136 antenna nets left
+Flow's own timing at the end           setup +0.371 ns (slow, input ports
+                                       left out), hold -0.008 ns (fast)
+=====================================  ===================================
+
+The layout picture is ``runs/route5-layout.png``.
+
+4 Sign-off
+==========
+

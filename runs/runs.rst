@@ -28,6 +28,8 @@ route3                 sign-off    -2.126    -41.2      -0.061  0 short   0     
                                                                                                 IR 0.90% / 0.66%; see route3.rst
 route4                 sign-off    -2.181    -46.9      -0.091  0 short   0      1,341,889      seal ring and fill: LVS clean, density met;
                                                                                                 strap clearance; see route4.rst
+route5                 sign-off    -0.407    -0.57      met     8,841     0      1,208,806      53% floorplan, RTL timing changes, VDD
+                                                                                                feeds; setup repaired in place; see route5.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
