@@ -12,17 +12,18 @@ import klayout.db as db
 ACTIV_FILLER = (1, 22)
 GATPOLY_FILLER = (5, 22)
 
-# Activ squares of 3.6 um and GatPoly bars of 5.0 x 2.2 um, packed closer
+# Activ squares of 3.6 um and GatPoly bars of 5.0 x 3.0 um, packed closer
 # than the kit's own grids: on those the layouts reached 34.8% Activ and
-# 14.0% GatPoly against global minima of 35% and 15%, and with 3.4 um
-# squares and 5.0 x 1.4 um bars route3 reached 35.3% and 14.85% inside the
-# seal ring. The squares stand 1.0 um apart (AFil.b), the bars at the least
-# filler spacing of 0.8 um (GFil.c), and neither is wider than 5 um (AFil.a,
-# GFil.a).
+# 14.0% GatPoly against global minima of 35% and 15%, with 3.4 um squares
+# and 5.0 x 1.4 um bars route3 reached 35.3% and 14.85% inside the seal
+# ring, and with 5.0 x 2.2 um bars route4 reached 15.16% and route5 stayed
+# just under 15% GatPoly (GFil.g). The squares stand
+# 1.0 um apart (AFil.b), the bars at the least filler spacing of 0.8 um
+# (GFil.c), and neither is wider than 5 um (AFil.a, GFil.a).
 ACTIV_BOX = (3.6, 3.6)
 ACTIV_PITCH = (4.6, 4.8)
-GATPOLY_BOX = (5.0, 2.2)
-GATPOLY_PITCH = (5.8, 3.0)
+GATPOLY_BOX = (5.0, 3.0)
+GATPOLY_PITCH = (5.8, 3.8)
 
 # Cells are kept clear by their outlines grown by the widest of the spacing
 # rules to Activ, GatPoly, Cont and NWell inside them (AFil.c, GFil.d/e).
