@@ -103,3 +103,29 @@ fast corner's early delays only, and no run was made with notifiers turning
 a violation into an unknown. The kit's flip-flop models carry an extra
 0.1 ns on every output in the checks' model copy, which the annotated runs
 keep.
+
+5 route5
+========
+
+The runs were made again on route5's final netlist with the SDF of ``make
+views`` on route5, after the MBIST compare moved beside the banks. The
+results are listed below.
+
+=====================  ===========  ==============  ==============  ============  ==========================
+Delays                 Banks        ``mbist_en``    Done after      Fail after    Verdict
+=====================  ===========  ==============  ==============  ============  ==========================
+typical, max           bit stuck    31,954.2 ns     44.63 us        9.78 us       fails, as it must
+slow, max              good         31,957.1 ns     44.64 us        none          no false fail; see below
+slow, max              bit stuck    31,957.1 ns     44.64 us        9.80 us       fails, as it must
+=====================  ===========  ==============  ==============  ============  ==========================
+
+The false fail of route4 at the slow corner is gone. With slow-corner
+delays both runs still end in ``MBIST FAIL`` on another of the bench's
+checks: ``A_BIST_EN`` of history bank 0 changes four times instead of
+twice, and one change comes next to a functional access at 17.9 ns, before
+the reset release at 400 ns, while the unknown start state settles. The
+bench stops at that check before it looks at ``sts_bist_fail``, so the two
+slow rows were read from a copy of the bench, outside the repository, that
+looks at ``sts_bist_fail`` first. The bench's count of ``A_BIST_EN``
+changes from time zero is a miss of the bench with delays, and it is not
+mended yet.
