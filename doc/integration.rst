@@ -538,8 +538,7 @@ bear on integration.
   slow corner against 0.6 ns and 3.5 ns (fast corner 1.055 ns and
   2.403 ns).
 - The die is 7.95 mm2 against the outline goal of 7.70 mm2.
-- The MBIST runs with delays on route5 (``runs/handoff-mbist.rst``,
-  section 5) find the stuck bit at 9.78 us (typical) and 9.80 us (slow)
-  and raise no false fail on good banks at the slow corner, but the
-  bench's check of ``A_BIST_EN`` counts two extra changes while the start
-  state settles before the reset release, and stops the slow runs there.
+- The MBIST runs on route5 with slow-corner delays pass on good banks
+  (done after 44.64 us) and find the stuck bit at 9.80 us
+  (``runs/handoff-mbist.rst``, section 5); the pad, current and pin timing
+  figures above are still route4's.

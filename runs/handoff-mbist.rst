@@ -120,12 +120,24 @@ slow, max              bit stuck    31,957.1 ns     44.64 us        9.80 us     
 =====================  ===========  ==============  ==============  ============  ==========================
 
 The false fail of route4 at the slow corner is gone. With slow-corner
-delays both runs still end in ``MBIST FAIL`` on another of the bench's
-checks: ``A_BIST_EN`` of history bank 0 changes four times instead of
-twice, and one change comes next to a functional access at 17.9 ns, before
-the reset release at 400 ns, while the unknown start state settles. The
-bench stops at that check before it looks at ``sts_bist_fail``, so the two
-slow rows were read from a copy of the bench, outside the repository, that
-looks at ``sts_bist_fail`` first. The bench's count of ``A_BIST_EN``
-changes from time zero is a miss of the bench with delays, and it is not
-mended yet.
+delays the bench first stopped both runs at another of its checks:
+``A_BIST_EN`` of history bank 0 changed four times instead of twice, one
+change next to a functional access at 17.9 ns, before the reset release at
+400 ns, while the unknown start state settled. The two slow rows above were
+first read from a copy of the bench, outside the repository, that looks at
+``sts_bist_fail`` first. The bench now counts changes of ``A_BIST_EN`` from
+the reset release on. With it, the runs below were made.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+route5 placed, none        good         44.63 us        none          MBIST PASS
+route5 placed, none        bit stuck    44.63 us        9.79 us       fails, as it must
+route5 final, slow, max    good         44.64 us        none          MBIST PASS
+route5 final, slow, max    bit stuck    44.64 us        9.80 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The commands were ``make mbist-netlist mbist-netlist-fails`` and, for the
+annotated runs, the same with ``SIM_SDF=max:mbist_tb.dut=$PWD/build/flow/views/crowley_slow.sdf``
+and ``NETLIST=build/flow/views/crowley.v`` after ``make views`` on route5.
+The fast corner was not run again on route5.

@@ -134,7 +134,9 @@ module mbist_tb;
   end
 
   // The macro takes no functional access in the cycle before or after a
-  // change of A_BIST_EN. The check is made one edge after the change.
+  // change of A_BIST_EN. The check is made one edge after the change, and
+  // only after the reset release: with annotated delays the unknown start
+  // state settles after the first edges.
   always @(posedge bank_clock) begin
     enable_seen = {enable_seen[1:0], bank_enable};
     bist_seen   = {bist_seen[1:0], bank_bist};
@@ -144,7 +146,7 @@ module mbist_tb;
       else if (bank_bist !== 1'b1)
         accesses_after++;
     end
-    if (bist_seen[2] !== bist_seen[1]) begin
+    if (rst_n && bist_seen[2] !== bist_seen[1]) begin
       bist_changes++;
       if (enable_seen !== 3'b000 && close_ns < 0.0)
         close_ns = $realtime;
