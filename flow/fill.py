@@ -153,9 +153,9 @@ def main():
     for name, layer, box, pitch in (("activ_fill", ACTIV_FILLER, ACTIV_BOX, ACTIV_PITCH),
                                     ("gatpoly_fill", GATPOLY_FILLER, GATPOLY_BOX, GATPOLY_PITCH)):
         cell = fill_cell(layout, name, layer, box)
-        step_x = db.Vector(int(pitch[0] / dbu), 0)
-        step_y = db.Vector(0, int(pitch[1] / dbu))
-        cell_box = db.Box(0, 0, int(pitch[0] / dbu), int(pitch[1] / dbu))
+        step_x = db.Vector(int(round(pitch[0] / dbu)), 0)
+        step_y = db.Vector(0, int(round(pitch[1] / dbu)))
+        cell_box = db.Box(0, 0, step_x.x, step_y.y)
         top.fill_region(free, cell.cell_index(), cell_box, step_x, step_y, die.p1, None, db.Vector(), None)
 
     layout.write(output)
