@@ -124,6 +124,9 @@ ECO with limit repair        router's routed repair with slew and               
 slew repair in the finish    repair_design in place in a trial: 2,469 cells     taken back
                              changed on 3,768 nets, router 2,398 then 2,031
                              violations
+finish, changed nets below  the finish stage's setup repair with its nets     stopped for time before the
+TopMetal1                    kept on Metal2 to Metal5, for the antenna faults   antenna check; not kept
+                             of section 4: router 117, then 83 violations
 tree built at slow corner    tree builder: 3.05 to 3.95 ns, skew 0.90 ns        not kept
 tree with inverters          skew 1.56 ns                                       not kept
 tree, full NDR, 300 um       3.79 to 4.79 ns                                    not kept
@@ -174,3 +177,72 @@ The layout picture is ``runs/route5-layout.png``.
 4 Sign-off
 ==========
 
+The whole sign-off run (``signoff run signoff/crowley.toml --record``,
+excerpt in ``runs/route5-signoff.txt``, figures in ``runs/signoff.csv``)
+ended SIGNOFF FAIL with 23 checks passed. Its open and failed checks are
+listed below with route4's figures beside them.
+
+=====================  =========================================  ===========================================
+Check                  route4                                     route5
+=====================  =========================================  ===========================================
+slack, setup           -2.181 ns, 81 ends (slow, func and mbist)  -0.407 ns, 4 ends (slow, func and mbist),
+                                                                  all from ``rst_n`` to the audio reset
+                                                                  synchronizer; every register path met
+slack, hold            -0.091 ns slow, -0.028 ns fast             met, worst +0.048 ns (fast)
+electrical             829 slew, 92 capacitance pins (slow)       348 slew, 56 capacitance pins (slow)
+clocks, pin slew       235.6 ps, 91 pins (typical)                225.2 ps, 110 pins (typical)
+antenna                0 nets                                     135 nets
+drc                    no violation                               GFil.g: GatPoly 14.94% against 15%
+lvs                    clean                                      clean
+goals                  not a goal then                            die 7.946 mm2 against 7.70 mm2
+=====================  =========================================  ===========================================
+
+The other checks passed: lock, design, size, structure, placement, bench
+(twelve runs), grid, crossings, macros, equiv, coverage (lines 98.2%,
+branches 96.9%), parasitics, corners, exceptions, constrained, sdc, power
+(122.7 mW at virus activity), IR (0.54% VDD, 0.65% VSS), rtl, gate
+simulation (24 runs), routing (no router violation) and mutants (86.7%
+general, 90% control). The mutants that survive are listed in the run's
+log: a synchronizer stage and four registers that no test resets in
+mid-run (``u_ready_sync``, ``bist_last``, ``bist_ren_q``,
+``frame_complete``), an inverted reset term in the coefficient point gate
+of the register file, and a stuck bit in the divider's remainder. They have
+no better test yet.
+
+The own scripts on route5 gave the results below.
+
+==============================  =============================================================
+Script                          Result
+==============================  =============================================================
+clock report                    FAIL: slow 3.021 to 5.139 ns, skew 2.117 ns; fast 1.348 to
+                                2.403 ns, skew 1.055 ns (``runs/route5-clock.txt``)
+IR maps                         VDD 6.44 mV (0.54%), VSS 7.75 mV (0.65%)
+                                (``runs/route5-ir-vdd.png``, ``runs/route5-ir-vss.png``)
+virus power                     PASS: virus 122.7 mW, workload 63.8 mW, MBIST alone 80.2 mW,
+                                each lane 1.37 to 1.40 times its workload power
+                                (``runs/route5-virus-power.txt``)
+scan shift, final netlist       PASS: six chains, 3,892 shift cycles
+four-state reset                PASS: 11 control outputs known from reset on
+netlist MBIST                   PASS: twelve banks, done 44.63 us after ``mbist_en``
+virus bank activity             PASS: all twelve banks enabled in 100% of 2,900 cycles
+==============================  =============================================================
+
+The GatPoly fill was then made denser (bars of 5.0 x 3.0 um at 5.8 x 3.8 um
+in ``flow/fill.py``), which raised the global GatPoly density from 14.94% to
+15.11% as measured on the two GDS files. drc and lvs were run again on the
+new GDS (``signoff run signoff/crowley.toml --only drc,lvs``): LVS passed
+and GFil.g passed, but 58,772 GatPoly fill shapes lay off the 5 nm grid,
+because the fill script truncated the 3.8 um pitch to 3,799 nm. The pitch is
+now rounded, and drc alone was run on the stream filled again
+(``--only drc``): DRC passed, with the global GatPoly density at 15.10%
+as measured on that stream. LVS was not run again on it, since the fill
+layers are not part of LVS; it passed on both earlier streams.
+
+5 Not Checked
+=============
+
+The netlist checks' deliberately broken inputs were not run on route5's
+netlist (they run in CI on the placed netlist). The MBIST simulation with
+slow-corner delays was not made again on route5. The input-port paths are
+timed only by sign-off, since the layout tool's own view of them is off by
+1.4 to 2.8 ns.
