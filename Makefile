@@ -136,16 +136,28 @@ include flow/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_RUN := build/signoff/crowley
+SIGNOFF_RUN   := build/signoff/crowley
+FINAL_CHECKS  := scan-shift reset-x mbist-netlist virus-activity
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed:
+# the whole sign-off (its figures recorded in runs/signoff.csv), the clock
+# report, the IR maps, the virus power comparison and the scan, reset, MBIST
+# and virus activity checks on the final netlist. Each leaves a log in
+# $(BUILD), and the last lines of each are printed.
 signoff: $(BUILD)/final/crowley.gds views
 	@status=0; \
-	signoff run signoff/crowley.toml > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/crowley.toml --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff.log; \
 	python3 scripts/clock_report.py $(BUILD)/final/clock_arrivals.txt \
 	    --out $(BUILD)/final/clock_report.txt || status=1; \
 	python3 scripts/ir_maps.py $(SIGNOFF_RUN)/ir $(BUILD)/final/ir || status=1; \
+	$(MAKE) --no-print-directory virus-power-runs virus-power \
+	    POWER_DEF=$(BUILD)/final/crowley.def > $(BUILD)/virus_power.log 2>&1 || status=1; \
+	tail -4 $(BUILD)/virus_power.log; \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) NETLIST=$(BUILD)/final/crowley.v \
+	    CHAINS=$(BUILD)/place/scan_chains.txt > $(BUILD)/netlist_checks.log 2>&1 || status=1; \
+	grep -E '^(SCAN|RESET|MBIST|VIRUS)|FAIL|Error' $(BUILD)/netlist_checks.log; \
+	echo "make signoff: exit $$status"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

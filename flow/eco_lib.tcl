@@ -64,3 +64,49 @@ proc violation_nets {file} {
     }
     return $nets
 }
+
+# ----------------------------------------------------------------------------
+# Antenna faults
+# ----------------------------------------------------------------------------
+
+# Signal nets named in a report of check_antennas, which lists only the nets
+# that break a rule.
+proc antenna_nets {file} {
+    set block [ord::get_db_block]
+    set handle [open $file r]
+    set nets {}
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^Net: (\S+)} $line -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: antenna report names $name, which is not in the design" }
+        if {[$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    close $handle
+    return $nets
+}
+
+# The nets of an antenna report lose their wires and are routed again on
+# the given layers, then diodes are added where a fault is left. Most of
+# route5's faults were wires on TopMetal1, whose thick metal gathers charge
+# over its sides: at one gate, a 0.2 um2 bank input or a size-1 register,
+# a few hundred microns of it break the ratio of 200.
+proc reroute_antenna_nets {report layers out tag time_limit} {
+    set nets [antenna_nets $report]
+    utl::report "eco: [llength $nets] nets in $report routed again on $layers"
+    if {![llength $nets]} { return 0 }
+    foreach net $nets {
+        unset_dont_touch [get_nets [$net getName]]
+        if {[$net getSigType] ne "CLOCK"} {
+            set_net_routing -layers $layers [get_nets [$net getName]]
+        }
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $out/drc_$tag.rpt -droute_end_iter 64 -verbose 1 \
+        -droute_time_limit $time_limit
+    return [llength $nets]
+}

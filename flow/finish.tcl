@@ -150,6 +150,45 @@ repair_antennas $antenna_diode -ratio_margin 15
 detailed_route -output_drc $out/drc_antenna.rpt -droute_end_iter 64 -verbose 1 \
     -droute_time_limit 600
 
+# Diodes left 136 nets over the ratio on route5, 124 of them on TopMetal1
+# and 70 into bank inputs. Those nets are routed again below TopMetal1
+# (reroute_antenna_nets in flow/eco_lib.tcl) and get diodes once more, in a
+# trial that is taken back unless the router closes and fewer faults stay.
+# On route5's ECO database this took 344 faulty nets to 79, with 89 router
+# violations left after one call.
+check_antennas -report_file $out/antenna_repaired.rpt
+if {[catch { llength [antenna_nets $out/antenna_repaired.rpt] } faults]} {
+    utl::report "finish: antenna report not read ($faults); no reroute"
+    set faults 0
+}
+if {$faults} {
+    begin_trial
+    set left $faults
+    set violations -1
+    set failed [catch {
+        reroute_antenna_nets $out/antenna_repaired.rpt Metal2-Metal5 $out antenna_reroute 600
+        repair_antennas $antenna_diode -ratio_margin 15
+        foreach call {1 2} {
+            detailed_route -output_drc $out/drc_antenna_reroute.rpt -droute_end_iter 64 -verbose 1 \
+                -droute_time_limit 600
+            set violations [count_violations $out/drc_antenna_reroute.rpt]
+            if {$violations == 0} break
+        }
+        check_antennas -report_file $out/antenna_rerouted.rpt
+        set left [llength [antenna_nets $out/antenna_rerouted.rpt]]
+    } message]
+    if {$failed} {
+        end_trial -undo
+        utl::report "finish: antenna reroute taken back after an error: $message"
+    } elseif {$violations != 0 || $left >= $faults} {
+        end_trial -undo
+        utl::report "finish: antenna reroute taken back ($faults nets before, $left after, $violations router violations)"
+    } else {
+        end_trial -keep
+        utl::report "finish: antenna reroute kept ($faults nets before, $left after)"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
