@@ -34,18 +34,12 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $out/before.rpt
 report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rpt
 
-# The layout tool's extraction gives each net from a port to its pad about
-# 1.6 pF (the bond pad's metal stack), where sign-off's reads 0.23 pF, and it
-# adds 1.8 ns of clock latency to the rst_n input delay, which sign-off's
-# -ignore_clock_latency leaves out. The ECO's own timing then has the reset
-# and packet bus inputs 1.4 to 2.8 ns late, and setup repair took all of its
-# changes back behind them on route4. Setup from the inputs is left out of
-# this session only; sign-off times those paths, and they met it on route4.
-foreach mode {func mbist shift} {
-    set_mode $mode
-    set_false_path -setup -from [all_inputs -no_clocks]
-}
-set_mode func
+# The input ports are timed as sign-off times them (time_input_ports_as_signoff
+# in flow/eco_lib.tcl). Up to release 1.0 this stage left setup from the
+# inputs out of its timing, because the layout tool read those paths 1.4 to
+# 2.8 ns late; its hold repair then padded four input paths that sign-off
+# found 0.016 to 0.407 ns short of setup on route5 and release 1.0.
+time_input_ports_as_signoff
 
 # Up to three rounds of setup and hold repair, each routed and extracted
 # again and taken back if it ends worse, with the router bounded. One round

@@ -43,6 +43,31 @@ proc keep_clear_of_wide_straps {layer_name min_width margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Input ports
+# ----------------------------------------------------------------------------
+
+# The layout tool's extraction gives each net from an input port to its pad
+# the bond pad's metal, 1.62 pF, where sign-off's extraction has only the
+# pad pin's 0.23 pF. On route5's final database that made the pkt_island
+# path 1.4 ns worse than sign-off (port and pad 3.1 ns slower, pkt_clk
+# latency 1.7 ns later); with no wire load on these nets the same path read
+# within 20 ps of sign-off (runs/route5-trials.rst, section 3). Set in every
+# mode after extraction, so that the stage's repairs see the input paths as
+# sign-off does.
+proc time_input_ports_as_signoff {} {
+    set nets 0
+    foreach mode {func mbist shift} {
+        set_mode $mode
+        foreach port [all_inputs] {
+            set net [get_nets -quiet -of_objects $port]
+            if {[llength $net]} { set_load 0.0 $net; incr nets }
+        }
+    }
+    set_mode func
+    utl::report "eco: input port nets without wire load in [llength {func mbist shift}] modes ($nets settings)"
+}
+
+# ----------------------------------------------------------------------------
 # Router violations
 # ----------------------------------------------------------------------------
 

@@ -81,12 +81,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rpt
 
-# As in the ECO stage, setup from the input ports is left to sign-off.
-foreach mode {func mbist shift} {
-    set_mode $mode
-    set_false_path -setup -from [all_inputs -no_clocks]
-}
-set_mode func
+# As in the ECO stage, the input ports are timed as sign-off times them.
+time_input_ports_as_signoff
 
 begin_trial
 set snapshot [cell_snapshot]
@@ -140,6 +136,14 @@ if {[llength $nets]} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $out/drc_reroute.rpt -droute_end_iter 64 -verbose 1 \
         -droute_time_limit 600
+    # With the input paths repaired too, one call left 45 violations on
+    # release 1.0's ECO database; two more calls closed it (trial Y).
+    foreach call {1 2} {
+        if {[count_violations $out/drc_reroute.rpt] == 0} break
+        detailed_route -output_drc $out/drc_reroute.rpt -droute_end_iter 64 -verbose 1 \
+            -droute_time_limit 600
+    }
+    utl::report "finish: reroute left [count_violations $out/drc_reroute.rpt] violations"
 }
 
 # Antenna faults left after the reroute (3 reset-tree nets on TopMetal1 on
