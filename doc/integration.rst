@@ -2,19 +2,20 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,740 x 2,900 um (route5) with its own pad ring,
+Crowley-ASRC is a complete die of 2,740 x 2,900 um (release-1.0) with its own pad ring,
 seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
 bus with a forwarded clock, converts up to 32 audio channels to the rate of
 the audio clock and sends them on four TDM8 or I2S lines. A host configures
 it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
 corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. route5 is the current
-layout (``runs/route5.rst``), 10 um wider than route4 with the same pad
-order. The pad coordinates, currents, pin timing and test figures below were
-taken on route4 and have not yet been taken again on route5, whose views
-``make views`` builds. The design is not signed off, and the open items are
-listed in section 11.
+Every figure below names the run it comes from. release-1.0 is the
+``make signoff`` run from a clean checkout of the release commit
+(``runs/release-1.0.rst``); its layout is route5's floorplan, trees and
+routing with the finish stage of commit a86008a. Figures taken from its
+views were read with ``scripts/pin_timing.py`` and
+``scripts/pinout_tables.py``. The design is not signed off, and the open
+items are listed in section 11.
 
 
 1 Pinout
@@ -26,8 +27,8 @@ to north on the west and east sides, and from west to east on the north and
 south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
-The positions are from the route4 database, and ``make views`` writes them
-to ``crowley_pads.txt``.
+The tables are written by ``scripts/pinout_tables.py`` from the
+``crowley_pads.txt`` that ``make views`` wrote for release-1.0.
 
 The west side carries the packet bus, listed below.
 
@@ -57,22 +58,22 @@ The north side carries SPI and the status outputs, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-N1     IOVDD              sg13g2_IOPadIOVdd          385.0     2,795.0
-N2     ``spi_sck``        sg13g2_IOPadIn             516.0     2,795.0
-N3     ``spi_cs_n``       sg13g2_IOPadIn             647.0     2,795.0
-N4     VDD                sg13g2_IOPadVdd            777.0     2,795.0
-N5     ``spi_mosi``       sg13g2_IOPadIn             908.0     2,795.0
-N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,038.0     2,795.0
-N7     VSS                sg13g2_IOPadVss          1,169.0     2,795.0
-N8     IOVSS              sg13g2_IOPadIOVss        1,300.0     2,795.0
-N9     IOVDD              sg13g2_IOPadIOVdd        1,430.0     2,795.0
-N10    VDD                sg13g2_IOPadVdd          1,561.0     2,795.0
-N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,692.0     2,795.0
-N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,822.0     2,795.0
-N13    VSS                sg13g2_IOPadVss          1,953.0     2,795.0
-N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,083.0     2,795.0
-N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,214.0     2,795.0
-N16    IOVSS              sg13g2_IOPadIOVss        2,345.0     2,795.0
+N1     IOVDD              sg13g2_IOPadIOVdd          386.0     2,795.0
+N2     ``spi_sck``        sg13g2_IOPadIn             517.0     2,795.0
+N3     ``spi_cs_n``       sg13g2_IOPadIn             648.0     2,795.0
+N4     VDD                sg13g2_IOPadVdd            779.0     2,795.0
+N5     ``spi_mosi``       sg13g2_IOPadIn             911.0     2,795.0
+N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,042.0     2,795.0
+N7     VSS                sg13g2_IOPadVss          1,173.0     2,795.0
+N8     IOVSS              sg13g2_IOPadIOVss        1,304.0     2,795.0
+N9     IOVDD              sg13g2_IOPadIOVdd        1,436.0     2,795.0
+N10    VDD                sg13g2_IOPadVdd          1,567.0     2,795.0
+N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,698.0     2,795.0
+N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,829.0     2,795.0
+N13    VSS                sg13g2_IOPadVss          1,961.0     2,795.0
+N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,092.0     2,795.0
+N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,223.0     2,795.0
+N16    IOVSS              sg13g2_IOPadIOVss        2,354.0     2,795.0
 =====  =================  ====================  ==========  ==========
 
 The east side carries the audio clock and the TDM outputs, listed below.
@@ -80,22 +81,22 @@ The east side carries the audio clock and the TDM outputs, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-E1     IOVSS              sg13g2_IOPadIOVss        2,625.0       391.0
-E2     IOVDD              sg13g2_IOPadIOVdd        2,625.0       532.0
-E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,625.0       673.0
-E4     IOVSS              sg13g2_IOPadIOVss        2,625.0       814.0
-E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,625.0       956.0
-E6     VDD                sg13g2_IOPadVdd          2,625.0     1,097.0
-E7     ``aud_clk``        sg13g2_IOPadIn           2,625.0     1,238.0
-E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,625.0     1,379.0
-E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,625.0     1,521.0
-E10    VSS                sg13g2_IOPadVss          2,625.0     1,662.0
-E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,625.0     1,803.0
-E12    IOVDD              sg13g2_IOPadIOVdd        2,625.0     1,944.0
-E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,625.0     2,086.0
-E14    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,227.0
-E15    IOVDD              sg13g2_IOPadIOVdd        2,625.0     2,368.0
-E16    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,509.0
+E1     IOVSS              sg13g2_IOPadIOVss        2,635.0       391.0
+E2     IOVDD              sg13g2_IOPadIOVdd        2,635.0       532.0
+E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,635.0       673.0
+E4     IOVSS              sg13g2_IOPadIOVss        2,635.0       814.0
+E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,635.0       956.0
+E6     VDD                sg13g2_IOPadVdd          2,635.0     1,097.0
+E7     ``aud_clk``        sg13g2_IOPadIn           2,635.0     1,238.0
+E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,635.0     1,379.0
+E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,635.0     1,521.0
+E10    VSS                sg13g2_IOPadVss          2,635.0     1,662.0
+E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,635.0     1,803.0
+E12    IOVDD              sg13g2_IOPadIOVdd        2,635.0     1,944.0
+E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,635.0     2,086.0
+E14    IOVSS              sg13g2_IOPadIOVss        2,635.0     2,227.0
+E15    IOVDD              sg13g2_IOPadIOVdd        2,635.0     2,368.0
+E16    IOVSS              sg13g2_IOPadIOVss        2,635.0     2,509.0
 =====  =================  ====================  ==========  ==========
 
 The south side carries the core clock, reset and test pins, listed below.
@@ -103,22 +104,22 @@ The south side carries the core clock, reset and test pins, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-S1     IOVSS              sg13g2_IOPadIOVss          385.0       105.0
-S2     IOVDD              sg13g2_IOPadIOVdd          516.0       105.0
-S3     ``mbist_en``       sg13g2_IOPadIn             647.0       105.0
-S4     VDD                sg13g2_IOPadVdd            777.0       105.0
-S5     VSS                sg13g2_IOPadVss            908.0       105.0
-S6     IOVSS              sg13g2_IOPadIOVss        1,038.0       105.0
-S7     ``test_mode``      sg13g2_IOPadIn           1,169.0       105.0
-S8     ``clk_core``       sg13g2_IOPadIn           1,300.0       105.0
-S9     ``rst_n``          sg13g2_IOPadIn           1,430.0       105.0
-S10    ``scan_en``        sg13g2_IOPadIn           1,561.0       105.0
-S11    IOVDD              sg13g2_IOPadIOVdd        1,692.0       105.0
-S12    VDD                sg13g2_IOPadVdd          1,822.0       105.0
-S13    VSS                sg13g2_IOPadVss          1,953.0       105.0
-S14    IOVSS              sg13g2_IOPadIOVss        2,083.0       105.0
-S15    IOVDD              sg13g2_IOPadIOVdd        2,214.0       105.0
-S16    IOVSS              sg13g2_IOPadIOVss        2,345.0       105.0
+S1     IOVSS              sg13g2_IOPadIOVss          386.0       105.0
+S2     IOVDD              sg13g2_IOPadIOVdd          517.0       105.0
+S3     ``mbist_en``       sg13g2_IOPadIn             648.0       105.0
+S4     VDD                sg13g2_IOPadVdd            779.0       105.0
+S5     VSS                sg13g2_IOPadVss            911.0       105.0
+S6     IOVSS              sg13g2_IOPadIOVss        1,042.0       105.0
+S7     ``test_mode``      sg13g2_IOPadIn           1,173.0       105.0
+S8     ``clk_core``       sg13g2_IOPadIn           1,304.0       105.0
+S9     ``rst_n``          sg13g2_IOPadIn           1,436.0       105.0
+S10    ``scan_en``        sg13g2_IOPadIn           1,567.0       105.0
+S11    IOVDD              sg13g2_IOPadIOVdd        1,698.0       105.0
+S12    VDD                sg13g2_IOPadVdd          1,829.0       105.0
+S13    VSS                sg13g2_IOPadVss          1,961.0       105.0
+S14    IOVSS              sg13g2_IOPadIOVss        2,092.0       105.0
+S15    IOVDD              sg13g2_IOPadIOVdd        2,223.0       105.0
+S16    IOVSS              sg13g2_IOPadIOVss        2,354.0       105.0
 =====  =================  ====================  ==========  ==========
 
 The function of each signal pin is given in the Interface, section 1. The
@@ -152,35 +153,37 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of route4 comes from the sign-off power analysis on the
-testbench's activity (``runs/route4-virus-power.txt``). The virus run draws
-116.994 mW, of which 3.5 mW is in the pad cells. The workload and MBIST
-figures are totals with the pads' share included, so the currents derived
-from them are upper bounds. Each rail carries the core power divided by
-1.2 V. Sign-off reports no current per pad, so the per-pad figure assumes
-an equal share over the six pads of a rail. The real share follows the grid
-and has not been measured.
+The core power of release-1.0 comes from the sign-off power analysis on the
+testbench's activity at the typical corner (``runs/release-1.0.rst``; the
+workload and MBIST runs are the virus power comparison of ``make signoff``).
+The virus run draws 122.733 mW, of which 3.482 mW is in the pad cells. The
+workload and MBIST figures are totals with the pads' share included, so the
+currents derived from them are upper bounds. Each rail carries the core
+power divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
+figure assumes an equal share over the six pads of a rail. The real share
+follows the grid and has not been measured.
 
 The core currents are listed below.
 
-============================== =========== ================ ================ =======
+============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
-============================== =========== ================ ================ =======
-power virus (``+test=virus``)  113.5 mW    94.6 mA          15.8 mA          route4
-1.25 x virus, IR design point  141.9 mW    118.2 mA         19.7 mA          route4
-workload (``+test=workload``)  56.7 mW     47.3 mA          7.9 mA           route4
-MBIST alone (``+test=mbist``)  62.8 mW     52.4 mA          8.7 mA           route4
-============================== =========== ================ ================ =======
+============================== =========== ================ ================ ===========
+power virus (``+test=virus``)  119.3 mW    99.4 mA          16.6 mA          release-1.0
+1.25 x virus, IR design point  149.1 mW    124.2 mA         20.7 mA          release-1.0
+workload (``+test=workload``)  63.8 mW     53.2 mA          8.9 mA           release-1.0
+MBIST alone (``+test=mbist``)  80.2 mW     66.8 mA          11.1 mA          release-1.0
+============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.90% on VDD (10.78 mV) and 0.67% on VSS
-(8.01 mV) on route4, against 1.6% at virus power. Drop scales with current,
-so at 1.25 times the virus it is 1.13% and 0.84%, against the 2% limit. The
-analysis leaves the pads' own 3.5 mW out.
+The static drop at virus power was 0.54% on VDD (6.44 mV) and 0.65% on VSS
+(7.75 mV) on release-1.0, against 1.6% at virus power. Drop scales with
+current, so at 1.25 times the virus it is 0.67% and 0.81%, against the 2%
+limit. The analysis leaves the pads' own 3.5 mW out.
 
 2.3 I/O Current
 ---------------
 
-The pad cells' own power in the virus run is the 3.5 mW above (route4). The
+The pad cells' own power in the virus run is the 3.5 mW above
+(release-1.0). The
 board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
 draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at 24.576 MHz and at
 most 0.41 mA for each data line, which changes at most once a bit. The six
@@ -208,15 +211,16 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the route4 timing models' clock
-tree paths (section 9), over rising and falling edges.
+included, is listed below. The figures are the release-1.0 timing models'
+clock tree paths (section 9) at 0.12 ns input transition, over rising and
+falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    3.06 to 4.78          1.93 to 2.96          1.27 to 2.00
-pkt_clk     0.85 to 1.69          0.55 to 1.11          0.37 to 0.74
-aud_clk     1.91 to 2.75          1.20 to 1.71          0.79 to 1.09
+clk_core    2.94 to 5.38          1.82 to 3.43          1.19 to 2.33
+pkt_clk     0.87 to 1.63          0.55 to 1.07          0.36 to 0.72
+aud_clk     1.81 to 2.70          1.11 to 1.69          0.72 to 1.11
 =========== ===================== ===================== =====================
 
 
@@ -260,37 +264,40 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the route4 timing models (section 9) at
-0.12 ns input transition, 10 pF on the TDM lines and 5 pF on SPI and status.
-Each is the worst over the pins of the group and over rising and falling
-data. A negative hold time means that the data may change before the clock
-edge.
+The figures below are read from the release-1.0 timing models (section 9)
+by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
+on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
+of the group and over rising and falling data, or the range over them. A
+negative hold time means that the data may change before the clock edge.
 
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     2.25 ns      1.40 ns      0.93 ns
-packet bus hold after ``pkt_clk`` rises       -0.88 ns     -0.51 ns     -0.33 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    7.22 to      4.25 to      2.82 to
-                                              8.81 ns      5.41 ns      3.65 ns
-``aud_clk`` rise to ``tdm_bclk`` fall         8.09 to      4.73 to      2.88 to
-                                              8.16 ns      4.78 ns      2.92 ns
-``clk_core`` rise to ``spi_miso``             10.32 to     5.26 to      3.55 to
-                                              10.65 ns     6.32 ns      4.29 ns
-``clk_core`` rise to ``sts_*``                10.97 to     5.80 to      3.85 to
-                                              12.21 ns     7.36 ns      4.98 ns
-scan in setup before ``clk_core`` rises       0.66 ns      0.38 ns      0.24 ns
-scan in hold after ``clk_core`` rises         0.89 ns      0.63 ns      0.44 ns
-``clk_core`` rise to scan out                 8.75 to      5.21 to      3.44 to
-                                              11.03 ns     6.58 ns      4.44 ns
+packet bus setup before ``pkt_clk`` rises     3.19 ns      2.01 ns      1.34 ns
+packet bus hold after ``pkt_clk`` rises       -1.63 ns     -1.02 ns     -0.71 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.97 to      4.05 to      2.64 to
+                                              8.12 ns      4.92 ns      3.28 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         6.97 to      4.05 to      2.63 to
+                                              7.04 ns      4.09 ns      2.67 ns
+``clk_core`` rise to ``spi_miso``             9.62 to      5.76 to      3.85 to
+                                              10.02 ns     6.18 ns      4.16 ns
+``clk_core`` rise to ``sts_*``                9.51 to      5.68 to      3.78 to
+                                              11.73 ns     7.17 ns      4.78 ns
+scan in setup before ``clk_core`` rises       1.52 ns      0.99 ns      0.67 ns
+scan in hold after ``clk_core`` rises         0.22 ns      0.12 ns      0.04 ns
+``clk_core`` rise to scan out                 8.27 to      4.86 to      3.18 to
+                                              10.36 ns     6.35 ns      4.24 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves 10.0 - 6.5
-- 2.25 = 1.25 ns of setup margin at the slow corner, before the 0.3 ns
-uncertainty, and 1.0 + 0.33 = 1.33 ns of hold margin at the fast corner. The
-TDM data change between 0.94 ns before and 0.77 ns after the falling
-``tdm_bclk`` at the pins, at every corner, against the 16.3 ns (40% of the
-bit period) that the DSP allows. The SPI and status pins are asynchronous to
+- 3.19 = 0.31 ns of setup margin at the slow corner, which the 0.3 ns
+uncertainty of the constraints takes almost whole: sign-off finds one
+packet path (``pkt_island``) 0.050 ns short (section 11). Hold has 1.0 +
+0.71 = 1.71 ns of margin at the fast corner. The TDM data change
+between 0.07 ns before and 1.15 ns after the falling ``tdm_bclk`` at the
+pins at the slow corner, and between 0.03 ns before and 0.65 ns after at
+the fast corner (from the two clock to output ranges above), against the
+16.3 ns (40% of the bit period) that the DSP allows. The SPI and status pins are asynchronous to
 the host, whose timing is in the Interface, section 4.3.
 
 
@@ -400,24 +407,23 @@ every domain from ``clk_core``. The tester drives the scan inputs 1.0 to
 the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
-The chains are listed below. The lengths are from the placement stage's
-chain report of route4, and the route4 final database holds the same 11,054
-scan flip-flops.
+The chains are listed below, from the placement stage's chain report of
+release-1.0 (11,671 scan flip-flops).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
-0      ``pkt_data[0]``    ``tdm_sd[0]``     1,843
-1      ``pkt_data[1]``    ``tdm_sd[1]``     1,843
-2      ``pkt_data[2]``    ``tdm_sd[2]``     1,842
-3      ``pkt_data[3]``    ``tdm_sd[3]``     1,842
-4      ``pkt_data[4]``    ``tdm_fs``        1,842
-5      ``pkt_data[5]``    ``sts_irq``       1,842
+0      ``pkt_data[0]``    ``tdm_sd[0]``     1,946
+1      ``pkt_data[1]``    ``tdm_sd[1]``     1,945
+2      ``pkt_data[2]``    ``tdm_sd[2]``     1,945
+3      ``pkt_data[3]``    ``tdm_sd[3]``     1,945
+4      ``pkt_data[4]``    ``tdm_fs``        1,945
+5      ``pkt_data[5]``    ``sts_irq``       1,945
 ====== ================== ================= ========
 
-A full load takes 1,843 shift cycles, 92.2 us at 20 MHz. The scan shift
-simulation of the route4 final netlist passed through all six chains
-(``make scan-shift``, 3,686 cycles of a 1100 pattern). No test patterns are
+A full load takes 1,946 shift cycles, 97.3 us at 20 MHz. The scan shift
+simulation of the release-1.0 final netlist passed through all six chains
+(``make scan-shift``, 3,892 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
 8.3 Memory BIST
@@ -443,9 +449,11 @@ Pin                 STATUS bit     Meaning
 none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
 =================== ============== ===================================================
 
-On the route4 final netlist ``sts_bist_done`` rose 44.61 us after
-``mbist_en`` with good banks, and a stuck bit in history bank 3 raised
-``sts_bist_fail`` 9.77 us after ``mbist_en`` (``runs/handoff-mbist.rst``).
+On the release-1.0 final netlist with the slow corner's delays (SDF of
+``make views``), ``sts_bist_done`` rose 44.64 us after ``mbist_en`` with good
+banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.80 us
+after ``mbist_en`` (``runs/release-1.0.rst``, section 5; the earlier layouts
+in ``runs/handoff-mbist.rst``).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
 carry test data only when a test sets MUTE_OFF.
@@ -458,8 +466,10 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On route4 it drew
-116.994 mW, against 56.722 mW for the workload (section 2.2).
+that all twelve banks are accessed in every cycle. On release-1.0 it drew
+122.733 mW, against 63.839 mW for the workload (section 2.2). The netlist
+simulation of that state on release-1.0 found all twelve banks enabled in
+100% of 2,900 cycles (``make virus-activity``).
 
 
 9 Hand-off Views
@@ -524,21 +534,23 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-route5 is not signed off. The items below stand in ``signoff/pending`` and
-bear on integration.
+Release 1.0 is not signed off. The items below stand in ``signoff/pending``
+and bear on integration; ``runs/release-1.0.rst`` gives the run.
 
 - Setup misses by 0.407 ns at the slow corner in func and mbist on four
-  ends from ``rst_n`` to the audio reset synchronizer; every register path
-  meets setup, and hold is met in every mode and corner.
-- Slew over the limit at 348 pins and capacitance at 56 at the slow
-  corner, worst at history bank data and address inputs.
-- 135 nets over the antenna ratio.
-- Clock-pin slew up to 225.2 ps at the typical corner against 150 ps (110
-  pins), and ``clk_core`` skew 2.117 ns and insertion up to 5.139 ns at the
-  slow corner against 0.6 ns and 3.5 ns (fast corner 1.055 ns and
-  2.403 ns).
+  ends, all from input ports: ``rst_n`` to the audio reset synchronizer
+  (-0.407 ns), ``pkt_data[1]`` (-0.102 and -0.016 ns) and ``pkt_island``
+  (-0.050 ns). The packet bus window of section 4.1 is therefore not met
+  at the slow corner on ``pkt_data[1]`` and ``pkt_island`` by up to
+  0.102 ns, and reset assertion reaches the audio domain 0.407 ns after the
+  8 ns budget. Every register path meets setup, and hold is met in every
+  mode and corner.
+- Slew over the limit at 349 pins and capacitance at 55 at the slow
+  corner, worst at history bank data and address inputs; clock-pin slew up
+  to 225.2 ps at the typical corner against 150 ps (110 pins).
+- 103 nets over the antenna ratio.
+- ``clk_core`` skew 2.110 ns and insertion up to 5.131 ns at the slow corner
+  against 0.6 ns and 3.5 ns (fast corner 1.052 ns and 2.400 ns); section 3
+  gives the insertion that the timing models carry.
 - The die is 7.95 mm2 against the outline goal of 7.70 mm2.
-- The MBIST runs on route5 with slow-corner delays pass on good banks
-  (done after 44.64 us) and find the stuck bit at 9.80 us
-  (``runs/handoff-mbist.rst``, section 5); the pad, current and pin timing
-  figures above are still route4's.
+- DRC ran without the kit's extra rules.

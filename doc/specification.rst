@@ -1475,12 +1475,12 @@ measured outcome is listed below.
 =============================================  ==============================  ===============
 Figure                                         Value                           Run
 =============================================  ==============================  ===============
-Synthesized cell area                          1,098,412 um2                   route5
-Lane and coefficient strips                    200.34 um (53 rows)             route5
-Band depth                                     136.08 um                       route5
-Core                                           2,001.1 x 2,165.9 um            route5
-Die                                            2,740 x 2,900 um (7.95 mm2)     route5
-Utilization of the core left by banks, halos   52.7%, against 53%              route5
+Synthesized cell area                          1,098,412 um2                   route5, release-1.0
+Lane and coefficient strips                    200.34 um (53 rows)             route5, release-1.0
+Band depth                                     136.08 um                       route5, release-1.0
+Core                                           2,001.1 x 2,165.9 um            route5, release-1.0
+Die                                            2,740 x 2,900 um (7.95 mm2)     route5, release-1.0
+Utilization of the core left by banks, halos   52.7%, against 53%              route5, release-1.0
 =============================================  ==============================  ===============
 
 The die is larger than the 7.70 mm2 outline that the limits carry as a goal.
@@ -1558,10 +1558,11 @@ The feeds are now drawn after the grid, and the extra straps sit in the
 gaps. Replacing the power wires of route4's routed database with this grid
 and solving with route4's powers gave a worst VDD drop of 5.30 mV against
 10.78 mV (an estimate). Sign-off measured the drops listed below at virus
-power; the maps are in ``runs/`` (route4 before, route5 after).
+power; the maps are in ``runs/`` (route4 before; route5 and release-1.0
+after, with the same figures).
 
 ======  ==============================  ==============================
-Rail    route4 (before)                 route5 (after)
+Rail    route4 (before)                 route5 and release-1.0 (after)
 ======  ==============================  ==============================
 VDD     10.78 mV (0.90%), north half,   6.44 mV (0.54%), south edge,
         step at y = 1,455 um            no step

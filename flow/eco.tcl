@@ -37,8 +37,9 @@ report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rp
 # The input ports are timed as sign-off times them (time_input_ports_as_signoff
 # in flow/eco_lib.tcl). Up to release 1.0 this stage left setup from the
 # inputs out of its timing, because the layout tool read those paths 1.4 to
-# 2.8 ns late; its hold repair then padded four input paths that sign-off
-# found 0.016 to 0.407 ns short of setup on route5 and release 1.0.
+# 2.8 ns late, and the shift-mode hold padding on four input paths went
+# unweighed against setup: sign-off found them 0.016 to 0.407 ns short on
+# route5 and release 1.0.
 time_input_ports_as_signoff
 
 # Up to three rounds of setup and hold repair, each routed and extracted

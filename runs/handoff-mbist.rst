@@ -141,3 +141,22 @@ The commands were ``make mbist-netlist mbist-netlist-fails`` and, for the
 annotated runs, the same with ``SIM_SDF=max:mbist_tb.dut=$PWD/build/flow/views/crowley_slow.sdf``
 and ``NETLIST=build/flow/views/crowley.v`` after ``make views`` on route5.
 The fast corner was not run again on route5.
+
+6 release-1.0
+=============
+
+The same runs on release 1.0's views (``make signoff`` on a clean checkout
+of a86008a) gave the figures below. The run without delays is the netlist
+MBIST check that ``make signoff`` makes on the final netlist; the annotated
+runs used ``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf`` and
+``NETLIST=.../views/crowley.v``.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.0 final, none    good         44.63 us        none          MBIST PASS
+release-1.0 final, slow    good         44.64 us        none          MBIST PASS
+release-1.0 final, slow    bit stuck    44.64 us        9.80 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The typical and fast corners were not run on release 1.0.

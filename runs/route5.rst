@@ -113,7 +113,7 @@ A, first 53% floorplan       placed 54.7% (1,220,307 um2): growth from          
 B, 53% with new RTL          tree: setup -2.312 ns at read-data registers;      read-data nets do-not-touch;
                              global route overflow 17,337 after hold repair,    stopped for the review fixes
                              router 27,584 to 1,710 in four iterations
-D, diodes at the tree stage  bank input diodes placed before the tree          not kept; the route stage keeps
+D, diodes at the tree stage  bank input diodes placed before the tree           not kept; the route stage keeps
                              stage's repairs (cells moved up to 490 um,         its diodes
                              then repaired): tree setup -0.245 ns, but the
                              router stopped at 1,889 violations and the ECO
@@ -124,7 +124,7 @@ ECO with limit repair        router's routed repair with slew and               
 slew repair in the finish    repair_design in place in a trial: 2,469 cells     taken back
                              changed on 3,768 nets, router 2,398 then 2,031
                              violations
-finish, changed nets below  the finish stage's setup repair with its nets     stopped for time before the
+finish, changed nets below   the finish stage's setup repair with its nets      stopped for time before the
 TopMetal1                    kept on Metal2 to Metal5, for the antenna faults   antenna check; not kept
                              of section 4: router 117, then 83 violations
 tree built at slow corner    tree builder: 3.05 to 3.95 ns, skew 0.90 ns        not kept
@@ -154,8 +154,9 @@ committed one. The figures below come from the stage logs.
 =====================================  ===================================
 Figure                                 route5
 =====================================  ===================================
-Synthesized cells (buffers, ties aside)  45,795
-Placed utilization of the core left      52.7% (1,208,806 um2)
+Synthesized cells, buffers and ties    45,795
+aside
+Placed utilization of the core left    52.7% (1,208,806 um2)
 by banks and halos
 Die, core                              2,740 x 2,900 um, 2,001 x 2,166 um
 Tree (flow's estimate, slow)           clk_core setup +0.154 ns
@@ -186,8 +187,8 @@ listed below with route4's figures beside them.
 Check                  route4                                     route5
 =====================  =========================================  ===========================================
 slack, setup           -2.181 ns, 81 ends (slow, func and mbist)  -0.407 ns, 4 ends (slow, func and mbist),
-                                                                  all from ``rst_n`` to the audio reset
-                                                                  synchronizer; every register path met
+                                                                  all from input ports (see the correction
+                                                                  below); every register path met
 slack, hold            -0.091 ns slow, -0.028 ns fast             met, worst +0.048 ns (fast)
 electrical             829 slew, 92 capacitance pins (slow)       348 slew, 56 capacitance pins (slow)
 clocks, pin slew       235.6 ps, 91 pins (typical)                225.2 ps, 110 pins (typical)
@@ -196,6 +197,13 @@ drc                    no violation                               GFil.g: GatPol
 lvs                    clean                                      clean
 goals                  not a goal then                            die 7.946 mm2 against 7.70 mm2
 =====================  =========================================  ===========================================
+
+Correction: the four setup ends were first read as all from ``rst_n``. A
+later sign-off timing run on the same final database (same slack figures,
+worst and total) gives one from ``rst_n`` to the audio reset
+synchronizer (-0.407 ns), two from ``pkt_data[1]`` (-0.102 ns and
+-0.016 ns) and one from ``pkt_island`` (-0.050 ns); see
+``runs/route5-trials.rst``, section 3.
 
 The other checks passed: lock, design, size, structure, placement, bench
 (twelve runs), grid, crossings, macros, equiv, coverage (lines 98.2%,

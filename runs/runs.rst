@@ -30,6 +30,15 @@ route4                 sign-off    -2.181    -46.9      -0.091  0 short   0     
                                                                                                 strap clearance; see route4.rst
 route5                 sign-off    -0.407    -0.57      met     8,841     0      1,208,806      53% floorplan, RTL timing changes, VDD
                                                                                                 feeds; setup repaired in place; see route5.rst
+route5 trials          route       n/a       n/a        n/a     8,894 to  1,369  n/a            cause of the moved cells: diodes outside
+                                                                23,096    to                    their strip group; input ports misread by
+                                                                          2,585                 the layout tool; see route5-trials.rst
+release-1.0            sign-off    -0.407    -0.57      met     8,841     0      1,208,806      make signoff from a clean checkout of
+                                                                                                a86008a: SIGNOFF OPEN (24 passed), clock
+                                                                                                report FAIL; see release-1.0.rst
+trial X                sign-off    +0.047    0.0        +0.044  n/a       44     n/a            input port nets at sign-off's load in the
+                       slack                                                                    ECO and finish: slack passes, router does
+                                                                                                not close; see route5-trials.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was

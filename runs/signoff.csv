@@ -11,11 +11,11 @@ crowley,core_area_um2,4.33431e+06
 crowley,die_area_um2,7.946e+06
 crowley,excepted_endpoints,660
 crowley,exceptions,29
-crowley,hold_slack_ns,0.047881
+crowley,hold_slack_ns,0.047937
 crowley,max_delays_ns,23
 crowley,period_ns,8.695
 crowley,power_mw,122.733
-crowley,setup_slack_ns,-0.407451
+crowley,setup_slack_ns,-0.407473
 crowley,synth_cells,48282
 crowley,timed_endpoints,106782
-crowley,wire_length_um,9.13557e+06
+crowley,wire_length_um,9.13569e+06
