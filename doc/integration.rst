@@ -289,10 +289,11 @@ scan in hold after ``clk_core`` rises         0.22 ns      0.12 ns      0.04 ns
                                               10.36 ns     6.35 ns      4.24 ns
 ============================================= ============ ============ ============
 
-The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves 10.0 - 6.5
-- 3.19 = 0.31 ns of setup margin at the slow corner, which the 0.3 ns
-uncertainty of the constraints takes almost whole: sign-off finds one
-packet path (``pkt_island``) 0.050 ns short (section 11). Hold has 1.0 +
+The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
+10.0 - 6.5 - 3.19 = 0.31 ns of setup margin at the slow corner, which the
+0.3 ns uncertainty of the constraints takes almost whole: sign-off finds paths
+from ``pkt_data[1]`` and ``pkt_island`` up to 0.102 ns short, where the
+shift mode's hold padding sits on them (section 11). Hold has 1.0 +
 0.71 = 1.71 ns of margin at the fast corner. The TDM data change
 between 0.07 ns before and 1.15 ns after the falling ``tdm_bclk`` at the
 pins at the slow corner, and between 0.03 ns before and 0.65 ns after at
