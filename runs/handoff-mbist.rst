@@ -160,3 +160,22 @@ release-1.0 final, slow    bit stuck    44.64 us        9.80 us       fails, as 
 =========================  ===========  ==============  ============  =========================
 
 The typical and fast corners were not run on release 1.0.
+
+7 release-1.1
+=============
+
+The same runs on release 1.1's views (``runs/release-1.1.rst``, section 5).
+The run without delays is the netlist MBIST check of its ``make signoff``;
+the annotated runs used ``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf``
+and ``NETLIST=.../views/crowley.v``. The done time of the stuck-bit run was
+not taken from its log before the build folder was removed.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.1 final, none    good         44.63 us        none          MBIST PASS
+release-1.1 final, slow    good         44.63 us        none          MBIST PASS
+release-1.1 final, slow    bit stuck    not recorded    9.79 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The typical and fast corners were not run on release 1.1.

@@ -141,5 +141,5 @@ The flow after release 1.0 (commit 12dd00a) times the input ports in the
 ECO and finish stages as sign-off does and gives the router two more calls
 after the finish stage's reroute. Run on this release's routed database
 (trials X and Y, ``runs/route5-trials.rst``, section 5), sign-off's slack
-and routing checks passed and 22 antenna nets were left; no whole sign-off
-of it was run.
+and routing checks passed and 22 antenna nets were left. Release 1.1 is
+the whole sign-off of that flow (``runs/release-1.1.rst``).

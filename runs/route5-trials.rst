@@ -203,5 +203,6 @@ routing                            PASS, 0 router violations                   P
 
 The flow after release 1.0 takes both changes (``time_input_ports_as_signoff``
 in ``flow/eco_lib.tcl``, called by the ECO and finish stages, and the further
-router calls in ``flow/finish.tcl``). No whole sign-off or ``make signoff``
-has been run with them.
+router calls in ``flow/finish.tcl``). Release 1.1 is the whole sign-off of
+that flow (``runs/release-1.1.rst``): slack passed, and one antenna net was
+left.

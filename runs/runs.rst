@@ -39,6 +39,16 @@ release-1.0            sign-off    -0.407    -0.57      met     8,841     0     
 trial X                sign-off    +0.047    0.0        +0.044  n/a       44     n/a            input port nets at sign-off's load in the
                        slack                                                                    ECO and finish: slack passes, router does
                                                                                                 not close; see route5-trials.rst
+finish trials          detailed    n/a       n/a        n/a     3 to      64 to  n/a            limit repair, leaf moves and clock gate
+                                                                4,016     1,244                 buffers on the routed design: all taken
+                                                                                                back at the router; see finish-trials.rst
+floorplan 58%          placement   n/a       n/a        n/a     n/a       n/a    1,187,238      die within the outline goal needs 58%:
+                                                                                                56.9% placed, strips 75.7%; see
+                                                                                                finish-trials.rst
+release-1.1            sign-off    +0.046    0.0        +0.030  8,841     0      1,208,806      make signoff on 48528b0 (build of a clean
+                                                                                                checkout of 527f940): SIGNOFF OPEN (25
+                                                                                                passed), clock report FAIL; see
+                                                                                                release-1.1.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
