@@ -75,6 +75,9 @@ I      gate buffers alone                           35 gate buffers; 70 nets    
 (4)                                                                                     taken back
 J      G's leaves alone                             35 leaves; 41 nets                  overflow 3; 500, 490: taken back
 (3)
+I2     as I, with a fourth router call and kept     35 gate buffers; 70 nets            463, 119, 64, 95: kept; the
+(6)    at up to 100 violations                                                          finish stage's reroute of the 90
+                                                                                        nets in them left 39: stopped
 =====  ===========================================  ==================================  ================================
 
 The router's own reading of each stalled call was "the count falls too
@@ -86,3 +89,35 @@ bank pins displaces the wires above it. A repair of these misses on the
 routed design does not close; it has to come before routing, from a
 placement that leaves the bank mouths room for the diodes and keeps the
 cells in their strips (``runs/route5-trials.rst``, section 2).
+
+3 Outline at the Goal
+=====================
+
+The outline goal of the limits (7.70 mm2) was derived from an earlier
+placement's cell area. The floorplan stage was run again on release 1.1's
+synthesis netlist with only its utilization setting changed (THREADS=1 and
+2), and the 58% floorplan was placed and checked
+(``scripts/check_floorplan.py``):
+
+=======  ====================  ==============  ================================================
+Setting  Die (um)              Die area mm2    Outcome
+=======  ====================  ==============  ================================================
+53%      2,740 x 2,900         7.946           the release's floorplan: 52.7% placed
+57%      2,720 x 2,840         7.725           over the goal still
+58%      2,710 x 2,820         7.642           within the goal; placed at 56.9% (the check holds
+                                               53% within one point) with the lane strips at
+                                               75.6 to 75.9% (the check's bar is 70%): 5 checks
+                                               failed
+=======  ====================  ==============  ================================================
+
+The core's width is set by the bank columns and the channel, and its
+height by the banks and strips, so only the bands and strips shrink with
+the setting. The final cell area of release 1.1's layout (fill cells
+aside, 1,461,956 um2, summed by master from its final database) is half
+flip-flops (50.7%, every one a
+scan flip-flop with reset), then logic (28.7%), hold cells (7.1%),
+repair buffers (6.3%), the clock tree (4.7%), antenna diodes (1.4%) and
+ties (1.0%). The goal needs about 8% less placed area at 53%, which the
+flip-flops' share leaves no room for without taking scan or reset from
+registers; the strips, where the router already stalls beside the bank
+pins, would be denser still at 58%.
