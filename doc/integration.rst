@@ -2,20 +2,19 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,740 x 2,900 um (release-1.0) with its own pad ring,
+Crowley-ASRC is a complete die of 2,740 x 2,900 um (release-1.1) with its own pad ring,
 seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
 bus with a forwarded clock, converts up to 32 audio channels to the rate of
 the audio clock and sends them on four TDM8 or I2S lines. A host configures
 it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
 corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. release-1.0 is the
-``make signoff`` run from a clean checkout of the release commit
-(``runs/release-1.0.rst``); its layout is route5's floorplan, trees and
-routing with the finish stage of commit a86008a. Figures taken from its
-views were read with ``scripts/pin_timing.py`` and
-``scripts/pinout_tables.py``. The design is not signed off, and the open
-items are listed in section 11.
+Every figure below names the run it comes from. release-1.1 is the
+``make signoff`` run of the release commit (``runs/release-1.1.rst``); its
+layout is route5's floorplan, trees and routing with the ECO and finish
+stages of the flow after release 1.0. Figures taken from its views were
+read with ``scripts/pin_timing.py`` and ``scripts/pinout_tables.py``. The
+design is not signed off, and the open items are listed in section 11.
 
 
 1 Pinout
@@ -28,7 +27,8 @@ south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
 The tables are written by ``scripts/pinout_tables.py`` from the
-``crowley_pads.txt`` that ``make views`` wrote for release-1.0.
+``crowley_pads.txt`` that ``make views`` wrote for release-1.1 (the same
+as release 1.0's).
 
 The west side carries the packet bus, listed below.
 
@@ -153,10 +153,10 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of release-1.0 comes from the sign-off power analysis on the
-testbench's activity at the typical corner (``runs/release-1.0.rst``; the
+The core power of release-1.1 comes from the sign-off power analysis on the
+testbench's activity at the typical corner (``runs/release-1.1.rst``; the
 workload and MBIST runs are the virus power comparison of ``make signoff``).
-The virus run draws 122.733 mW, of which 3.482 mW is in the pad cells. The
+The virus run draws 122.821 mW, of which 3.482 mW is in the pad cells. The
 workload and MBIST figures are totals with the pads' share included, so the
 currents derived from them are upper bounds. Each rail carries the core
 power divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
@@ -168,14 +168,14 @@ The core currents are listed below.
 ============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
 ============================== =========== ================ ================ ===========
-power virus (``+test=virus``)  119.3 mW    99.4 mA          16.6 mA          release-1.0
-1.25 x virus, IR design point  149.1 mW    124.2 mA         20.7 mA          release-1.0
-workload (``+test=workload``)  63.8 mW     53.2 mA          8.9 mA           release-1.0
-MBIST alone (``+test=mbist``)  80.2 mW     66.8 mA          11.1 mA          release-1.0
+power virus (``+test=virus``)  119.3 mW    99.4 mA          16.6 mA          release-1.1
+1.25 x virus, IR design point  149.2 mW    124.3 mA         20.7 mA          release-1.1
+workload (``+test=workload``)  63.9 mW     53.3 mA          8.9 mA           release-1.1
+MBIST alone (``+test=mbist``)  80.3 mW     66.9 mA          11.1 mA          release-1.1
 ============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.54% on VDD (6.44 mV) and 0.65% on VSS
-(7.75 mV) on release-1.0, against 1.6% at virus power. Drop scales with
+The static drop at virus power was 0.54% on VDD (6.48 mV) and 0.65% on VSS
+(7.74 mV) on release-1.1, against 1.6% at virus power. Drop scales with
 current, so at 1.25 times the virus it is 0.67% and 0.81%, against the 2%
 limit. The analysis leaves the pads' own 3.5 mW out.
 
@@ -183,7 +183,7 @@ limit. The analysis leaves the pads' own 3.5 mW out.
 ---------------
 
 The pad cells' own power in the virus run is the 3.5 mW above
-(release-1.0). The
+(release-1.1). The
 board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
 draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at 24.576 MHz and at
 most 0.41 mA for each data line, which changes at most once a bit. The six
@@ -211,16 +211,16 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the release-1.0 timing models'
+included, is listed below. The figures are the release-1.1 timing models'
 clock tree paths (section 9) at 0.12 ns input transition, over rising and
 falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    2.94 to 5.38          1.82 to 3.43          1.19 to 2.33
+clk_core    2.94 to 5.44          1.82 to 3.46          1.19 to 2.35
 pkt_clk     0.87 to 1.63          0.55 to 1.07          0.36 to 0.72
-aud_clk     1.81 to 2.70          1.11 to 1.69          0.72 to 1.11
+aud_clk     1.82 to 2.70          1.12 to 1.70          0.72 to 1.11
 =========== ===================== ===================== =====================
 
 
@@ -264,7 +264,7 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the release-1.0 timing models (section 9)
+The figures below are read from the release-1.1 timing models (section 9)
 by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
 on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
 of the group and over rising and falling data, or the range over them. A
@@ -273,28 +273,27 @@ negative hold time means that the data may change before the clock edge.
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     3.19 ns      2.01 ns      1.34 ns
-packet bus hold after ``pkt_clk`` rises       -1.63 ns     -1.02 ns     -0.71 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.97 to      4.05 to      2.64 to
+packet bus setup before ``pkt_clk`` rises     3.03 ns      1.92 ns      1.28 ns
+packet bus hold after ``pkt_clk`` rises       -1.36 ns     -0.84 ns     -0.58 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.97 to      4.06 to      2.64 to
                                               8.12 ns      4.92 ns      3.28 ns
 ``aud_clk`` rise to ``tdm_bclk`` fall         6.97 to      4.05 to      2.63 to
-                                              7.04 ns      4.09 ns      2.67 ns
-``clk_core`` rise to ``spi_miso``             9.62 to      5.76 to      3.85 to
-                                              10.02 ns     6.18 ns      4.16 ns
-``clk_core`` rise to ``sts_*``                9.51 to      5.68 to      3.78 to
-                                              11.73 ns     7.17 ns      4.78 ns
-scan in setup before ``clk_core`` rises       1.52 ns      0.99 ns      0.67 ns
-scan in hold after ``clk_core`` rises         0.22 ns      0.12 ns      0.04 ns
-``clk_core`` rise to scan out                 8.27 to      4.86 to      3.18 to
-                                              10.36 ns     6.35 ns      4.24 ns
+                                              7.04 ns      4.10 ns      2.67 ns
+``clk_core`` rise to ``spi_miso``             9.62 to      5.77 to      3.85 to
+                                              10.02 ns     6.18 ns      4.17 ns
+``clk_core`` rise to ``sts_*``                9.49 to      5.67 to      3.77 to
+                                              11.74 ns     7.17 ns      4.78 ns
+scan in setup before ``clk_core`` rises       1.36 ns      0.89 ns      0.61 ns
+scan in hold after ``clk_core`` rises         0.51 ns      0.31 ns      0.18 ns
+``clk_core`` rise to scan out                 8.28 to      4.87 to      3.18 to
+                                              10.36 ns     6.36 ns      4.24 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
-10.0 - 6.5 - 3.19 = 0.31 ns of setup margin at the slow corner, which the
-0.3 ns uncertainty of the constraints takes almost whole: sign-off finds paths
-from ``pkt_data[1]`` and ``pkt_island`` up to 0.102 ns short, where the
-shift mode's hold padding sits on them (section 11). Hold has 1.0 +
-0.71 = 1.71 ns of margin at the fast corner. The TDM data change
+10.0 - 6.5 - 3.03 = 0.47 ns of setup margin at the slow corner, of which the
+0.3 ns uncertainty of the constraints takes 0.3 ns; sign-off's flat timing
+finds every packet path met, the worst (``pkt_data[4]``) by 0.046 ns
+(release-1.1). Hold has 1.0 + 0.58 = 1.58 ns of margin at the fast corner. The TDM data change
 between 0.07 ns before and 1.15 ns after the falling ``tdm_bclk`` at the
 pins at the slow corner, and between 0.03 ns before and 0.65 ns after at
 the fast corner (from the two clock to output ranges above), against the
@@ -409,7 +408,7 @@ the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
 The chains are listed below, from the placement stage's chain report of
-release-1.0 (11,671 scan flip-flops).
+release-1.1 (11,671 scan flip-flops; the same as release 1.0's).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
@@ -423,7 +422,7 @@ Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
 
 A full load takes 1,946 shift cycles, 97.3 us at 20 MHz. The scan shift
-simulation of the release-1.0 final netlist passed through all six chains
+simulation of the release-1.1 final netlist passed through all six chains
 (``make scan-shift``, 3,892 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
@@ -450,10 +449,10 @@ Pin                 STATUS bit     Meaning
 none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
 =================== ============== ===================================================
 
-On the release-1.0 final netlist with the slow corner's delays (SDF of
-``make views``), ``sts_bist_done`` rose 44.64 us after ``mbist_en`` with good
-banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.80 us
-after ``mbist_en`` (``runs/release-1.0.rst``, section 5; the earlier layouts
+On the release-1.1 view netlist with the slow corner's delays (SDF of
+``make views``), ``sts_bist_done`` rose 44.63 us after ``mbist_en`` with good
+banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.79 us
+after ``mbist_en`` (``runs/release-1.1.rst``, section 5; the earlier layouts
 in ``runs/handoff-mbist.rst``).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
@@ -467,9 +466,9 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On release-1.0 it drew
-122.733 mW, against 63.839 mW for the workload (section 2.2). The netlist
-simulation of that state on release-1.0 found all twelve banks enabled in
+that all twelve banks are accessed in every cycle. On release-1.1 it drew
+122.821 mW, against 63.946 mW for the workload (section 2.2). The netlist
+simulation of that state on release-1.1 found all twelve banks enabled in
 100% of 2,900 cycles (``make virus-activity``).
 
 
@@ -535,23 +534,18 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-Release 1.0 is not signed off. The items below stand in ``signoff/pending``
-and bear on integration; ``runs/release-1.0.rst`` gives the run.
+Release 1.1 is not signed off. The items below stand in ``signoff/pending``
+and bear on integration; ``runs/release-1.1.rst`` gives the run. Timing is
+met in every mode and corner at sign-off (worst setup +0.046 ns, worst
+hold +0.030 ns).
 
-- Setup misses by 0.407 ns at the slow corner in func and mbist on four
-  ends, all from input ports: ``rst_n`` to the audio reset synchronizer
-  (-0.407 ns), ``pkt_data[1]`` (-0.102 and -0.016 ns) and ``pkt_island``
-  (-0.050 ns). The packet bus window of section 4.1 is therefore not met
-  at the slow corner on ``pkt_data[1]`` and ``pkt_island`` by up to
-  0.102 ns, and reset assertion reaches the audio domain 0.407 ns after the
-  8 ns budget. Every register path meets setup, and hold is met in every
-  mode and corner.
-- Slew over the limit at 349 pins and capacitance at 55 at the slow
+- Slew over the limit at 337 pins and capacitance at 57 at the slow
   corner, worst at history bank data and address inputs; clock-pin slew up
-  to 225.2 ps at the typical corner against 150 ps (110 pins).
-- 103 nets over the antenna ratio.
-- ``clk_core`` skew 2.110 ns and insertion up to 5.131 ns at the slow corner
-  against 0.6 ns and 3.5 ns (fast corner 1.052 ns and 2.400 ns); section 3
+  to 239.5 ps at the typical corner against 150 ps (109 pins).
+- One net over the antenna ratio (a history bank register's output net on
+  Metal5, ratio 370 against 200).
+- ``clk_core`` skew 2.033 ns and insertion up to 5.034 ns at the slow corner
+  against 0.6 ns and 3.5 ns (fast corner 1.064 ns and 2.404 ns); section 3
   gives the insertion that the timing models carry.
 - The die is 7.95 mm2 against the outline goal of 7.70 mm2.
 - DRC ran without the kit's extra rules.

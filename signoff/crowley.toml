@@ -33,8 +33,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 
 # The kit's extra rules run on one core and took longer than the rest of
-# sign-off on this 8 mm2 die; they are not run, and release 1.0 did not run
-# them either.
+# sign-off on this 8 mm2 die; they are not run, and releases 1.0 and 1.1 did
+# not run them either.
 [decks]
 extra_rules = false
 
