@@ -17,39 +17,7 @@ file mkdir $out
 set report $out/route.rpt
 file delete -force $report
 
-# ----------------------------------------------------------------------------
-# Bank input diodes
-# ----------------------------------------------------------------------------
-
-# A bank input has 0.2 um2 of gate, and long wires to it broke the antenna
-# rule on 162 nets that repair on global or detailed routes could not mend,
-# since the halo keeps diodes away from the pins. Each driven bank input gets
-# a diode in the row nearest to its pin before routing.
-proc protect_bank_inputs {} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set count 0
-    foreach bank [bank_instances] {
-        foreach iterm [$bank getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            if {[$net getSigType] ne "SIGNAL"} continue
-            if {[string match {A_CLK} [[$iterm getMTerm] getName]] || [string match {A_BIST_CLK} [[$iterm getMTerm] getName]]} continue
-            lassign [$iterm getAvgXY] ok x y
-            set diode [odb::dbInst_create $block $master bank_diode_$count]
-            [$diode findITerm A] connect $net
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-            incr count
-        }
-    }
-    utl::report "route: $count diodes at bank inputs"
-}
-
-protect_bank_inputs
-global_connect
-detailed_placement
-check_placement
+# The bank input diodes are placed with the first placement (flow/place.tcl).
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -81,6 +49,7 @@ report_scenes $out/global_route_before.rpt
 # of tracks. Both are left to the repair on extracted parasitics.
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
+join_strip_groups
 detailed_placement
 check_placement
 
@@ -97,6 +66,7 @@ report_scenes $out/global_route_after.rpt
 set antenna_diode sg13g2_antennanp
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin 20
+join_strip_groups
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion
