@@ -44,6 +44,30 @@ proc cell_area {{pattern ""}} {
 set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
 set hold_master   [[ord::get_db] findMaster $hold_cell]
 set hold_area     [expr {$hold_cells_per_bank * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
+
+# Each driven bank input but the clocks gets an antenna diode in the first
+# row of the strip beside the bank's pins (place_bank_diodes in
+# flow/place.tcl). The diodes are strip content: without this area the lane
+# strips held 70.7 to 71.0% once placed, over the floorplan check's 70%.
+proc bank_diode_area {} {
+    global bank_cell dbu
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set pins 0
+    set banks 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_cell} continue
+        incr banks
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
+            incr pins
+        }
+    }
+    if {!$banks} { error "floorplan: no banks in the netlist" }
+    expr {double($pins) / $banks * [$diode getWidth] * [$diode getHeight] / double($dbu * $dbu)}
+}
+set diode_area    [bank_diode_area]
 set total_area    [cell_area]
 
 # Scan muxes, buffer trees and repair add about 11% to the synthesized cell
@@ -66,14 +90,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # with 7,000 um2 for the lane's control registers and the BIST compares of
 # its two banks (the named registers of a strip grew by 5,390 um2 with them).
 set lane_content 82000.0
-set lane_area [expr {max($lane_area, $lane_content)}]
+set lane_area [expr {max($lane_area, $lane_content) + 2 * $diode_area}]
 
 # Coefficient strip: generator and the coefficient bank registers, shared by
 # the strips of both columns. The rate estimator stays out of it, because its
 # buses run to the depacketizer and scheduler in the west band, and through
 # the strip's ends they overflowed the global route.
 set coef_area [expr {([cell_area [unit_regexp generator]] \
-                      + [cell_area [unit_regexp coefficient]] + 4 * $hold_area) / 2.0}]
+                      + [cell_area [unit_regexp coefficient]] + 4 * $hold_area + 4 * $diode_area) / 2.0}]
 
 proc rows_for {area} {
     global utilization bank_width row_height
@@ -125,6 +149,7 @@ set die_height  [snap [expr {max($core_height + 2 * $margin, $pad_minimum)}] 10.
 set core_x      [snap [expr {($die_width - $core_width) / 2}] $site_width]
 set core_y      [snap [expr {($die_height - $core_height) / 2}] $row_height]
 
+utl::report [format "floorplan: bank input diodes %.0f um2 a bank" $diode_area]
 utl::report [format "floorplan: cells %.0f um2, lane strip %.2f um, coefficient strip %.2f um, band %.1f um" \
     $total_area $lane_strip $coef_strip $band]
 utl::report [format "floorplan: core %.2f x %.2f um, die %.0f x %.0f um, target utilization %.0f%%" \
