@@ -568,3 +568,44 @@ proc check_packet_leaves {} {
     if {[llength $strays]} { error "clocks: [llength $strays] registers outside the packet domain on packet leaves: [lrange $strays 0 4]" }
     utl::report "clocks: $count packet leaf loads, all in the packet domain"
 }
+
+# ----------------------------------------------------------------------------
+# Strip groups
+# ----------------------------------------------------------------------------
+
+# Cells that the trees and repairs add join no strip group, and the strips
+# are fences, so the legalizer takes every added cell that lands in a strip
+# out of it: on trial K's tree stage, legalization after the fanout trees
+# moved cells up to 488 um, and a lane leaf buffer ended 250 um from its
+# eight registers, whose clock pins then had 242 ps of slew at the typical
+# corner. Before each legalization, each added cell joins the group of the
+# strip in which it lies.
+proc join_strip_groups {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2 group
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    utl::report "clocks: $joined added cells joined the strip groups in which they lie"
+    return $joined
+}

@@ -36,6 +36,7 @@ foreach domain {core rx pkt aud} {
     move_reset_sync $domain reset_${domain}_tree
 }
 global_connect
+join_strip_groups
 detailed_placement
 hold_tree $held
 
@@ -60,6 +61,7 @@ read_modes
 estimate_parasitics -placement
 join_bank_leaves func_slow
 global_connect
+join_strip_groups
 detailed_placement
 
 # The tree is not evened out again after the trades: on one placement that
@@ -73,8 +75,10 @@ write_clock_arrivals $out/clock_arrivals_built.txt {func_slow func_fast}
 sharpen_clock_edges 0.14
 split_far_leaves 0.14
 global_connect
+join_strip_groups
 detailed_placement
 sharpen_clock_edges 0.14
+join_strip_groups
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -99,6 +103,7 @@ repair_timing -hold -hold_margin 0.1
 # limit, so slew is repaired last.
 repair_timing -setup
 repair_design
+join_strip_groups
 detailed_placement
 check_placement
 
