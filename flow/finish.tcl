@@ -48,6 +48,7 @@ proc place_changed_cells {snapshot} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
+    join_strip_groups
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
@@ -110,6 +111,109 @@ if {$violations > 50} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance in place
+# ----------------------------------------------------------------------------
+
+# Signal nets with a pin over its slew or capacitance limit, read from a
+# report of report_check_types. Pad nets face the board and clock nets keep
+# their tree; both are left out.
+proc limit_violator_nets {file} {
+    set block [ord::get_db_block]
+    set handle [open $file r]
+    set nets [dict create]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+        set cut [string last / $pin]
+        if {$cut < 0} continue
+        set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "finish: limit report names $pin, whose cell is not in the design" }
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+    }
+    close $handle
+    return [dict values $nets]
+}
+
+# route5's layout crowded the pin fields of the banks, and a repair of the
+# nets over a limit there, every other net held, left the router over 1,100
+# violations (runs/finish-trials.rst, trials E to G). With the bank diodes
+# in rows of their own and the strip groups kept (runs/route6.rst) the
+# routed design has about 100 such pins at the slow corner. They are
+# repaired here as setup is above, every other signal net held, in a trial
+# that is kept if the router closes it to a few violations.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -violators > $out/limits_repair.rpt
+set held_nets {}
+begin_trial
+set failed [catch {
+    set repair_nets [limit_violator_nets $out/limits_repair.rpt]
+    set repair_set [dict create]
+    foreach net $repair_nets { dict set repair_set [$net getName] 1 }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[dict exists $repair_set [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+    utl::report "finish: [llength $repair_nets] nets over a limit repaired, [llength $held_nets] nets held"
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    repair_design
+    place_changed_cells $snapshot
+    unroute_changed_nets $snapshot
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $out/drc_repair.rpt -droute_end_iter 64 -verbose 1 \
+        -droute_time_limit 1200
+    set violations [count_violations $out/drc_repair.rpt]
+} message]
+foreach net $held_nets { $net setDoNotTouch 0 }
+if {$failed} {
+    end_trial -undo
+    utl::report "finish: limit repair taken back after an error: $message"
+} elseif {$violations > 50} {
+    end_trial -undo
+    utl::report "finish: limit repair taken back, router left $violations violations"
+} else {
+    end_trial -keep
+    set violation_file $out/drc_repair.rpt
+    utl::report "finish: limit repair kept, router left $violations violations"
+}
+
+# ----------------------------------------------------------------------------
+# Hold in place
+# ----------------------------------------------------------------------------
+
+# With the bank input diodes placed with the first placement (trial K of
+# runs/route6.rst), the ECO stage's three rounds left one bank input short of
+# hold at the fast corner (-0.034 ns in the layout tool, -0.012 ns at
+# sign-off: a coefficient bank's A_BIST_DIN[40]). Hold is repaired here in
+# place as setup is above, with 0.03 ns in hand, in a trial that is kept if
+# the router closes it to a few violations.
+begin_trial
+set snapshot [cell_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+place_changed_cells $snapshot
+unroute_changed_nets $snapshot
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $out/drc_hold.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit 900
+set violations [count_violations $out/drc_hold.rpt]
+if {$violations > 50} {
+    end_trial -undo
+    utl::report "finish: hold repair taken back, router left $violations violations"
+} else {
+    end_trial -keep
+    set violation_file $out/drc_hold.rpt
+    utl::report "finish: hold repair kept, router left $violations violations"
+}
+
+# ----------------------------------------------------------------------------
 # Last router violations
 # ----------------------------------------------------------------------------
 
@@ -159,39 +263,51 @@ detailed_route -output_drc $out/drc_antenna.rpt -droute_end_iter 64 -verbose 1 \
 # (reroute_antenna_nets in flow/eco_lib.tcl) and get diodes once more, in a
 # trial that is taken back unless the router closes and fewer faults stay.
 # On route5's ECO database this took 344 faulty nets to 79, with 89 router
-# violations left after one call.
-check_antennas -report_file $out/antenna_repaired.rpt
-if {[catch { llength [antenna_nets $out/antenna_repaired.rpt] } faults]} {
-    utl::report "finish: antenna report not read ($faults); no reroute"
-    set faults 0
-}
-if {$faults} {
+# violations left after one call. The procedure below returns the report
+# of the faults that are left.
+proc antenna_reroute_trial {report layers tag} {
+    global out antenna_diode
+    if {[catch { llength [antenna_nets $report] } faults]} {
+        utl::report "finish: antenna report $report not read ($faults); no reroute"
+        return $report
+    }
+    if {!$faults} { return $report }
     begin_trial
     set left $faults
     set violations -1
     set failed [catch {
-        reroute_antenna_nets $out/antenna_repaired.rpt Metal2-Metal5 $out antenna_reroute 600
+        reroute_antenna_nets $report $layers $out $tag 600
         repair_antennas $antenna_diode -ratio_margin 15
         foreach call {1 2} {
-            detailed_route -output_drc $out/drc_antenna_reroute.rpt -droute_end_iter 64 -verbose 1 \
+            detailed_route -output_drc $out/drc_$tag.rpt -droute_end_iter 64 -verbose 1 \
                 -droute_time_limit 600
-            set violations [count_violations $out/drc_antenna_reroute.rpt]
+            set violations [count_violations $out/drc_$tag.rpt]
             if {$violations == 0} break
         }
-        check_antennas -report_file $out/antenna_rerouted.rpt
-        set left [llength [antenna_nets $out/antenna_rerouted.rpt]]
+        check_antennas -report_file $out/antenna_$tag.rpt
+        set left [llength [antenna_nets $out/antenna_$tag.rpt]]
     } message]
     if {$failed} {
         end_trial -undo
-        utl::report "finish: antenna reroute taken back after an error: $message"
+        utl::report "finish: antenna reroute on $layers taken back after an error: $message"
+        return $report
     } elseif {$violations != 0 || $left >= $faults} {
         end_trial -undo
-        utl::report "finish: antenna reroute taken back ($faults nets before, $left after, $violations router violations)"
-    } else {
-        end_trial -keep
-        utl::report "finish: antenna reroute kept ($faults nets before, $left after)"
+        utl::report "finish: antenna reroute on $layers taken back ($faults nets before, $left after, $violations router violations)"
+        return $report
     }
+    end_trial -keep
+    utl::report "finish: antenna reroute on $layers kept ($faults nets before, $left after)"
+    return $out/antenna_$tag.rpt
 }
+
+check_antennas -report_file $out/antenna_repaired.rpt
+set antenna_report [antenna_reroute_trial $out/antenna_repaired.rpt Metal2-Metal5 rerouted]
+
+# Release 1.1's reroute left one net, a history bank input with its fault
+# on Metal5 (ratio 370). Nets still over the ratio are routed once more
+# below Metal5, in a trial of the same kind.
+antenna_reroute_trial $antenna_report Metal2-Metal4 rerouted_low
 
 # ----------------------------------------------------------------------------
 # Fill
