@@ -38,7 +38,7 @@ PLACE_INPUTS   = $(BUILD)/floorplan/crowley.def $(FLOW_COMMON) flow/place.tcl fl
                  constraints/crowley_shift.sdc
 CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl \
                  flow/modes.tcl $(MODE_SDC)
-ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl $(MODE_SDC)
+ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl $(MODE_SDC)
 ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/modes.tcl flow/eco_lib.tcl \
                  flow/clocks.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl flow/eco_lib.tcl \
