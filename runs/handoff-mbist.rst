@@ -179,3 +179,21 @@ release-1.1 final, slow    bit stuck    not recorded    9.79 us       fails, as 
 =========================  ===========  ==============  ============  =========================
 
 The typical and fast corners were not run on release 1.1.
+
+8 release-1.2
+=============
+
+The same runs on release 1.2's views (``runs/release-1.2.rst``, section 5).
+The run without delays is the netlist MBIST check of its ``make signoff``;
+the annotated runs used ``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf``
+and ``NETLIST=.../views/crowley.v``.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.2 final, none    good         44.63 us        none          MBIST PASS
+release-1.2 final, slow    good         44.64 us        none          MBIST PASS
+release-1.2 final, slow    bit stuck    44.64 us        9.80 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The typical and fast corners were not run on release 1.2.

@@ -178,5 +178,7 @@ above. No test patterns exist beyond the scan shift and MBIST runs.
 ===================
 
 The trials of ``runs/finish-trials.rst`` tried the slew, capacitance and
-clock misses on the routed design and were all taken back at the router;
-the flow is release 1.1's.
+clock misses on the routed design and were all taken back at the router.
+The flow that followed, route6 (``runs/route6.rst``), moved the bank diodes
+into the placement and kept added cells in the strip groups; its build is
+release 1.2 (``runs/release-1.2.rst``).

@@ -49,6 +49,18 @@ release-1.1            sign-off    +0.046    0.0        +0.030  8,841     0     
                                                                                                 checkout of 527f940): SIGNOFF OPEN (25
                                                                                                 passed), clock report FAIL; see
                                                                                                 release-1.1.rst
+trial K                sign-off    -0.192    -0.192     -0.012  n/a       0      n/a            bank diodes in rows of their own from the
+                       --only                                                                   placement: slew/cap 96/19, clock pins 54,
+                                                                                                antenna passed; lane strips 70.7 to 71.0%
+                                                                                                fail the floorplan check; see route6.rst
+trial K3               tree        -3.176    n/a        -0.000  n/a       56     1,236,240      strips two rows higher for the diodes:
+                                                                                                floorplan check passes; stopped in ECO
+trial K4 (route6)      sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      added cells join the strip groups; finish
+                       --only                                                                   repairs limits and hold in place: slew/cap
+                                                                                                27/3, clock pins 14; see route6.rst
+release-1.2            sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
+                                                                                                build): SIGNOFF OPEN (26 passed), clock
+                                                                                                report FAIL; see release-1.2.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
