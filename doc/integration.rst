@@ -2,17 +2,16 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,740 x 2,900 um (release-1.1) with its own pad ring,
+Crowley-ASRC is a complete die of 2,730 x 2,920 um (release-1.2) with its own pad ring,
 seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
 bus with a forwarded clock, converts up to 32 audio channels to the rate of
 the audio clock and sends them on four TDM8 or I2S lines. A host configures
 it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
 corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. release-1.1 is the
-``make signoff`` run of the release commit (``runs/release-1.1.rst``); its
-layout is route5's floorplan, trees and routing with the ECO and finish
-stages of the flow after release 1.0. Figures taken from its views were
+Every figure below names the run it comes from. release-1.2 is the
+``make signoff`` run of the release commit (``runs/release-1.2.rst``); its
+layout is route6 (``runs/route6.rst``). Figures taken from its views were
 read with ``scripts/pin_timing.py`` and ``scripts/pinout_tables.py``. The
 design is not signed off, and the open items are listed in section 11.
 
@@ -27,8 +26,9 @@ south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
 The tables are written by ``scripts/pinout_tables.py`` from the
-``crowley_pads.txt`` that ``make views`` wrote for release-1.1 (the same
-as release 1.0's).
+``crowley_pads.txt`` that ``make views`` wrote for release-1.2. The pads
+keep their order and names of release 1.1; their positions follow the die
+of 2,730 x 2,920 um.
 
 The west side carries the packet bus, listed below.
 
@@ -36,21 +36,21 @@ The west side carries the packet bus, listed below.
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
 W1     IOVDD              sg13g2_IOPadIOVdd          105.0       391.0
-W2     ``pkt_data[0]``    sg13g2_IOPadIn             105.0       532.0
-W3     ``pkt_data[1]``    sg13g2_IOPadIn             105.0       673.0
-W4     ``pkt_data[2]``    sg13g2_IOPadIn             105.0       814.0
-W5     ``pkt_data[3]``    sg13g2_IOPadIn             105.0       956.0
-W6     VDD                sg13g2_IOPadVdd            105.0     1,097.0
-W7     ``pkt_data[4]``    sg13g2_IOPadIn             105.0     1,238.0
-W8     ``pkt_clk``        sg13g2_IOPadIn             105.0     1,379.0
-W9     ``pkt_island``     sg13g2_IOPadIn             105.0     1,521.0
-W10    VSS                sg13g2_IOPadVss            105.0     1,662.0
-W11    ``pkt_data[5]``    sg13g2_IOPadIn             105.0     1,803.0
-W12    ``pkt_data[6]``    sg13g2_IOPadIn             105.0     1,944.0
-W13    ``pkt_data[7]``    sg13g2_IOPadIn             105.0     2,086.0
-W14    ``pkt_data[8]``    sg13g2_IOPadIn             105.0     2,227.0
-W15    IOVSS              sg13g2_IOPadIOVss          105.0     2,368.0
-W16    IOVDD              sg13g2_IOPadIOVdd          105.0     2,509.0
+W2     ``pkt_data[0]``    sg13g2_IOPadIn             105.0       534.0
+W3     ``pkt_data[1]``    sg13g2_IOPadIn             105.0       676.0
+W4     ``pkt_data[2]``    sg13g2_IOPadIn             105.0       819.0
+W5     ``pkt_data[3]``    sg13g2_IOPadIn             105.0       961.0
+W6     VDD                sg13g2_IOPadVdd            105.0     1,104.0
+W7     ``pkt_data[4]``    sg13g2_IOPadIn             105.0     1,246.0
+W8     ``pkt_clk``        sg13g2_IOPadIn             105.0     1,389.0
+W9     ``pkt_island``     sg13g2_IOPadIn             105.0     1,531.0
+W10    VSS                sg13g2_IOPadVss            105.0     1,674.0
+W11    ``pkt_data[5]``    sg13g2_IOPadIn             105.0     1,816.0
+W12    ``pkt_data[6]``    sg13g2_IOPadIn             105.0     1,959.0
+W13    ``pkt_data[7]``    sg13g2_IOPadIn             105.0     2,101.0
+W14    ``pkt_data[8]``    sg13g2_IOPadIn             105.0     2,244.0
+W15    IOVSS              sg13g2_IOPadIOVss          105.0     2,386.0
+W16    IOVDD              sg13g2_IOPadIOVdd          105.0     2,529.0
 =====  =================  ====================  ==========  ==========
 
 The north side carries SPI and the status outputs, listed below.
@@ -58,22 +58,22 @@ The north side carries SPI and the status outputs, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-N1     IOVDD              sg13g2_IOPadIOVdd          386.0     2,795.0
-N2     ``spi_sck``        sg13g2_IOPadIn             517.0     2,795.0
-N3     ``spi_cs_n``       sg13g2_IOPadIn             648.0     2,795.0
-N4     VDD                sg13g2_IOPadVdd            779.0     2,795.0
-N5     ``spi_mosi``       sg13g2_IOPadIn             911.0     2,795.0
-N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,042.0     2,795.0
-N7     VSS                sg13g2_IOPadVss          1,173.0     2,795.0
-N8     IOVSS              sg13g2_IOPadIOVss        1,304.0     2,795.0
-N9     IOVDD              sg13g2_IOPadIOVdd        1,436.0     2,795.0
-N10    VDD                sg13g2_IOPadVdd          1,567.0     2,795.0
-N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,698.0     2,795.0
-N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,829.0     2,795.0
-N13    VSS                sg13g2_IOPadVss          1,961.0     2,795.0
-N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,092.0     2,795.0
-N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,223.0     2,795.0
-N16    IOVSS              sg13g2_IOPadIOVss        2,354.0     2,795.0
+N1     IOVDD              sg13g2_IOPadIOVdd          385.0     2,815.0
+N2     ``spi_sck``        sg13g2_IOPadIn             516.0     2,815.0
+N3     ``spi_cs_n``       sg13g2_IOPadIn             647.0     2,815.0
+N4     VDD                sg13g2_IOPadVdd            777.0     2,815.0
+N5     ``spi_mosi``       sg13g2_IOPadIn             908.0     2,815.0
+N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,038.0     2,815.0
+N7     VSS                sg13g2_IOPadVss          1,169.0     2,815.0
+N8     IOVSS              sg13g2_IOPadIOVss        1,300.0     2,815.0
+N9     IOVDD              sg13g2_IOPadIOVdd        1,430.0     2,815.0
+N10    VDD                sg13g2_IOPadVdd          1,561.0     2,815.0
+N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,692.0     2,815.0
+N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,822.0     2,815.0
+N13    VSS                sg13g2_IOPadVss          1,953.0     2,815.0
+N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,083.0     2,815.0
+N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,214.0     2,815.0
+N16    IOVSS              sg13g2_IOPadIOVss        2,345.0     2,815.0
 =====  =================  ====================  ==========  ==========
 
 The east side carries the audio clock and the TDM outputs, listed below.
@@ -81,22 +81,22 @@ The east side carries the audio clock and the TDM outputs, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-E1     IOVSS              sg13g2_IOPadIOVss        2,635.0       391.0
-E2     IOVDD              sg13g2_IOPadIOVdd        2,635.0       532.0
-E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,635.0       673.0
-E4     IOVSS              sg13g2_IOPadIOVss        2,635.0       814.0
-E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,635.0       956.0
-E6     VDD                sg13g2_IOPadVdd          2,635.0     1,097.0
-E7     ``aud_clk``        sg13g2_IOPadIn           2,635.0     1,238.0
-E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,635.0     1,379.0
-E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,635.0     1,521.0
-E10    VSS                sg13g2_IOPadVss          2,635.0     1,662.0
-E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,635.0     1,803.0
-E12    IOVDD              sg13g2_IOPadIOVdd        2,635.0     1,944.0
-E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,635.0     2,086.0
-E14    IOVSS              sg13g2_IOPadIOVss        2,635.0     2,227.0
-E15    IOVDD              sg13g2_IOPadIOVdd        2,635.0     2,368.0
-E16    IOVSS              sg13g2_IOPadIOVss        2,635.0     2,509.0
+E1     IOVSS              sg13g2_IOPadIOVss        2,625.0       391.0
+E2     IOVDD              sg13g2_IOPadIOVdd        2,625.0       534.0
+E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,625.0       676.0
+E4     IOVSS              sg13g2_IOPadIOVss        2,625.0       819.0
+E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,625.0       961.0
+E6     VDD                sg13g2_IOPadVdd          2,625.0     1,104.0
+E7     ``aud_clk``        sg13g2_IOPadIn           2,625.0     1,246.0
+E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,625.0     1,389.0
+E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,625.0     1,531.0
+E10    VSS                sg13g2_IOPadVss          2,625.0     1,674.0
+E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,625.0     1,816.0
+E12    IOVDD              sg13g2_IOPadIOVdd        2,625.0     1,959.0
+E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,625.0     2,101.0
+E14    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,244.0
+E15    IOVDD              sg13g2_IOPadIOVdd        2,625.0     2,386.0
+E16    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,529.0
 =====  =================  ====================  ==========  ==========
 
 The south side carries the core clock, reset and test pins, listed below.
@@ -104,22 +104,22 @@ The south side carries the core clock, reset and test pins, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-S1     IOVSS              sg13g2_IOPadIOVss          386.0       105.0
-S2     IOVDD              sg13g2_IOPadIOVdd          517.0       105.0
-S3     ``mbist_en``       sg13g2_IOPadIn             648.0       105.0
-S4     VDD                sg13g2_IOPadVdd            779.0       105.0
-S5     VSS                sg13g2_IOPadVss            911.0       105.0
-S6     IOVSS              sg13g2_IOPadIOVss        1,042.0       105.0
-S7     ``test_mode``      sg13g2_IOPadIn           1,173.0       105.0
-S8     ``clk_core``       sg13g2_IOPadIn           1,304.0       105.0
-S9     ``rst_n``          sg13g2_IOPadIn           1,436.0       105.0
-S10    ``scan_en``        sg13g2_IOPadIn           1,567.0       105.0
-S11    IOVDD              sg13g2_IOPadIOVdd        1,698.0       105.0
-S12    VDD                sg13g2_IOPadVdd          1,829.0       105.0
-S13    VSS                sg13g2_IOPadVss          1,961.0       105.0
-S14    IOVSS              sg13g2_IOPadIOVss        2,092.0       105.0
-S15    IOVDD              sg13g2_IOPadIOVdd        2,223.0       105.0
-S16    IOVSS              sg13g2_IOPadIOVss        2,354.0       105.0
+S1     IOVSS              sg13g2_IOPadIOVss          385.0       105.0
+S2     IOVDD              sg13g2_IOPadIOVdd          516.0       105.0
+S3     ``mbist_en``       sg13g2_IOPadIn             647.0       105.0
+S4     VDD                sg13g2_IOPadVdd            777.0       105.0
+S5     VSS                sg13g2_IOPadVss            908.0       105.0
+S6     IOVSS              sg13g2_IOPadIOVss        1,038.0       105.0
+S7     ``test_mode``      sg13g2_IOPadIn           1,169.0       105.0
+S8     ``clk_core``       sg13g2_IOPadIn           1,300.0       105.0
+S9     ``rst_n``          sg13g2_IOPadIn           1,430.0       105.0
+S10    ``scan_en``        sg13g2_IOPadIn           1,561.0       105.0
+S11    IOVDD              sg13g2_IOPadIOVdd        1,692.0       105.0
+S12    VDD                sg13g2_IOPadVdd          1,822.0       105.0
+S13    VSS                sg13g2_IOPadVss          1,953.0       105.0
+S14    IOVSS              sg13g2_IOPadIOVss        2,083.0       105.0
+S15    IOVDD              sg13g2_IOPadIOVdd        2,214.0       105.0
+S16    IOVSS              sg13g2_IOPadIOVss        2,345.0       105.0
 =====  =================  ====================  ==========  ==========
 
 The function of each signal pin is given in the Interface, section 1. The
@@ -153,10 +153,11 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of release-1.1 comes from the sign-off power analysis on the
-testbench's activity at the typical corner (``runs/release-1.1.rst``; the
+The core power of release-1.2 comes from the sign-off power analysis on the
+testbench's activity at the typical corner (``runs/release-1.2.rst``; the
 workload and MBIST runs are the virus power comparison of ``make signoff``).
-The virus run draws 122.821 mW, of which 3.482 mW is in the pad cells. The
+The virus run draws 123.021 mW, of which 3.477 mW is in the 64 pad cells
+(sum over the pad cells in the analysis's per-instance table). The
 workload and MBIST figures are totals with the pads' share included, so the
 currents derived from them are upper bounds. Each rail carries the core
 power divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
@@ -168,23 +169,22 @@ The core currents are listed below.
 ============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
 ============================== =========== ================ ================ ===========
-power virus (``+test=virus``)  119.3 mW    99.4 mA          16.6 mA          release-1.1
-1.25 x virus, IR design point  149.2 mW    124.3 mA         20.7 mA          release-1.1
-workload (``+test=workload``)  63.9 mW     53.3 mA          8.9 mA           release-1.1
-MBIST alone (``+test=mbist``)  80.3 mW     66.9 mA          11.1 mA          release-1.1
+power virus (``+test=virus``)  119.5 mW    99.6 mA          16.6 mA          release-1.2
+1.25 x virus, IR design point  149.4 mW    124.5 mA         20.8 mA          release-1.2
+workload (``+test=workload``)  64.5 mW     53.7 mA          9.0 mA           release-1.2
+MBIST alone (``+test=mbist``)  80.6 mW     67.2 mA          11.2 mA          release-1.2
 ============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.54% on VDD (6.48 mV) and 0.65% on VSS
-(7.74 mV) on release-1.1, against 1.6% at virus power. Drop scales with
-current, so at 1.25 times the virus it is 0.67% and 0.81%, against the 2%
+The static drop at virus power was 0.61% on VDD (7.35 mV) and 0.68% on VSS
+(8.13 mV) on release-1.2, against 1.6% at virus power. Drop scales with
+current, so at 1.25 times the virus it is 0.77% and 0.85%, against the 2%
 limit. The analysis leaves the pads' own 3.5 mW out.
 
 2.3 I/O Current
 ---------------
 
 The pad cells' own power in the virus run is the 3.5 mW above
-(release-1.1). The
-board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
+(release-1.2). The board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
 draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at 24.576 MHz and at
 most 0.41 mA for each data line, which changes at most once a bit. The six
 TDM lines therefore draw at most about 2.9 mA (estimate).
@@ -211,16 +211,16 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the release-1.1 timing models'
+included, is listed below. The figures are the release-1.2 timing models'
 clock tree paths (section 9) at 0.12 ns input transition, over rising and
 falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    2.94 to 5.44          1.82 to 3.46          1.19 to 2.35
-pkt_clk     0.87 to 1.63          0.55 to 1.07          0.36 to 0.72
-aud_clk     1.82 to 2.70          1.12 to 1.70          0.72 to 1.11
+clk_core    2.85 to 4.53          1.79 to 2.95          1.18 to 2.02
+pkt_clk     0.84 to 1.68          0.55 to 1.13          0.38 to 0.79
+aud_clk     2.10 to 2.91          1.31 to 1.84          0.85 to 1.21
 =========== ===================== ===================== =====================
 
 
@@ -264,7 +264,7 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the release-1.1 timing models (section 9)
+The figures below are read from the release-1.2 timing models (section 9)
 by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
 on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
 of the group and over rising and falling data, or the range over them. A
@@ -273,31 +273,32 @@ negative hold time means that the data may change before the clock edge.
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     3.03 ns      1.92 ns      1.28 ns
-packet bus hold after ``pkt_clk`` rises       -1.36 ns     -0.84 ns     -0.58 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.97 to      4.06 to      2.64 to
-                                              8.12 ns      4.92 ns      3.28 ns
-``aud_clk`` rise to ``tdm_bclk`` fall         6.97 to      4.05 to      2.63 to
-                                              7.04 ns      4.10 ns      2.67 ns
-``clk_core`` rise to ``spi_miso``             9.62 to      5.77 to      3.85 to
-                                              10.02 ns     6.18 ns      4.17 ns
-``clk_core`` rise to ``sts_*``                9.49 to      5.67 to      3.77 to
-                                              11.74 ns     7.17 ns      4.78 ns
-scan in setup before ``clk_core`` rises       1.36 ns      0.89 ns      0.61 ns
-scan in hold after ``clk_core`` rises         0.51 ns      0.31 ns      0.18 ns
-``clk_core`` rise to scan out                 8.28 to      4.87 to      3.18 to
-                                              10.36 ns     6.36 ns      4.24 ns
+packet bus setup before ``pkt_clk`` rises     2.80 ns      1.76 ns      1.16 ns
+packet bus hold after ``pkt_clk`` rises       -1.12 ns     -0.67 ns     -0.42 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    7.34 to      4.28 to      2.79 to
+                                              8.21 ns      5.00 ns      3.34 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         6.81 to      3.97 to      2.60 to
+                                              6.88 ns      4.02 ns      2.64 ns
+``clk_core`` rise to ``spi_miso``             9.09 to      5.43 to      3.62 to
+                                              9.41 ns      5.80 ns      3.91 ns
+``clk_core`` rise to ``sts_*``                9.61 to      5.80 to      3.90 to
+                                              11.13 ns     6.81 ns      4.54 ns
+scan in setup before ``clk_core`` rises       1.39 ns      0.86 ns      0.55 ns
+scan in hold after ``clk_core`` rises         0.47 ns      0.34 ns      0.27 ns
+``clk_core`` rise to scan out                 7.93 to      4.68 to      3.08 to
+                                              9.65 ns      5.95 ns      4.01 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
-10.0 - 6.5 - 3.03 = 0.47 ns of setup margin at the slow corner, of which the
+10.0 - 6.5 - 2.80 = 0.70 ns of setup margin at the slow corner, of which the
 0.3 ns uncertainty of the constraints takes 0.3 ns; sign-off's flat timing
-finds every packet path met, the worst (``pkt_data[4]``) by 0.046 ns
-(release-1.1). Hold has 1.0 + 0.58 = 1.58 ns of margin at the fast corner. The TDM data change
-between 0.07 ns before and 1.15 ns after the falling ``tdm_bclk`` at the
-pins at the slow corner, and between 0.03 ns before and 0.65 ns after at
-the fast corner (from the two clock to output ranges above), against the
-16.3 ns (40% of the bit period) that the DSP allows. The SPI and status pins are asynchronous to
+finds every packet path met, the worst in its slow-corner report
+(``pkt_data[0]``) by 0.297 ns (release-1.2). Hold has 1.0 + 0.42 = 1.42 ns
+of margin at the fast corner. The TDM data change between 0.46 ns and
+1.40 ns after the falling ``tdm_bclk`` at the pins at the slow corner, and
+between 0.15 ns and 0.74 ns after at the fast corner (from the two clock to
+output ranges above), against the 16.3 ns (40% of the bit period) that the
+DSP allows. The SPI and status pins are asynchronous to
 the host, whose timing is in the Interface, section 4.3.
 
 
@@ -408,7 +409,7 @@ the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
 The chains are listed below, from the placement stage's chain report of
-release-1.1 (11,671 scan flip-flops; the same as release 1.0's).
+release-1.2 (11,671 scan flip-flops; the same lengths as release 1.1's).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
@@ -422,7 +423,7 @@ Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
 
 A full load takes 1,946 shift cycles, 97.3 us at 20 MHz. The scan shift
-simulation of the release-1.1 final netlist passed through all six chains
+simulation of the release-1.2 final netlist passed through all six chains
 (``make scan-shift``, 3,892 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
@@ -449,10 +450,10 @@ Pin                 STATUS bit     Meaning
 none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
 =================== ============== ===================================================
 
-On the release-1.1 view netlist with the slow corner's delays (SDF of
-``make views``), ``sts_bist_done`` rose 44.63 us after ``mbist_en`` with good
-banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.79 us
-after ``mbist_en`` (``runs/release-1.1.rst``, section 5; the earlier layouts
+On the release-1.2 view netlist with the slow corner's delays (SDF of
+``make views``), ``sts_bist_done`` rose 44.64 us after ``mbist_en`` with good
+banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.80 us
+after ``mbist_en`` (``runs/release-1.2.rst``, section 5; the earlier layouts
 in ``runs/handoff-mbist.rst``).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
@@ -466,9 +467,9 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On release-1.1 it drew
-122.821 mW, against 63.946 mW for the workload (section 2.2). The netlist
-simulation of that state on release-1.1 found all twelve banks enabled in
+that all twelve banks are accessed in every cycle. On release-1.2 it drew
+123.021 mW, against 64.476 mW for the workload (section 2.2). The netlist
+simulation of that state on release-1.2 found all twelve banks enabled in
 100% of 2,900 cycles (``make virus-activity``).
 
 
@@ -534,18 +535,16 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-Release 1.1 is not signed off. The items below stand in ``signoff/pending``
-and bear on integration; ``runs/release-1.1.rst`` gives the run. Timing is
-met in every mode and corner at sign-off (worst setup +0.046 ns, worst
-hold +0.030 ns).
+Release 1.2 is not signed off. The items below stand in ``signoff/pending``
+and bear on integration; ``runs/release-1.2.rst`` gives the run. Timing is
+met in every mode and corner at sign-off (worst setup +0.210 ns, worst
+hold +0.035 ns), and the antenna check passes.
 
-- Slew over the limit at 337 pins and capacitance at 57 at the slow
-  corner, worst at history bank data and address inputs; clock-pin slew up
-  to 239.5 ps at the typical corner against 150 ps (109 pins).
-- One net over the antenna ratio (a history bank register's output net on
-  Metal5, ratio 370 against 200).
-- ``clk_core`` skew 2.033 ns and insertion up to 5.034 ns at the slow corner
-  against 0.6 ns and 3.5 ns (fast corner 1.064 ns and 2.404 ns); section 3
+- Slew over the limit at 27 pins and capacitance at 3 at the slow corner,
+  most of them bank inputs (worst 0.678 ns against 0.595 ns); clock-pin
+  slew up to 185.1 ps at the typical corner against 150 ps (14 pins).
+- ``clk_core`` skew 1.108 ns and insertion up to 4.067 ns at the slow corner
+  against 0.6 ns and 3.5 ns (fast corner 0.628 ns and 1.950 ns); section 3
   gives the insertion that the timing models carry.
-- The die is 7.95 mm2 against the outline goal of 7.70 mm2.
+- The die is 7.97 mm2 against the outline goal of 7.70 mm2.
 - DRC ran without the kit's extra rules.

@@ -1469,25 +1469,36 @@ and take the logic that feeds only their registers, since flat synthesis
 names only registers. The bands around the bank columns share one depth,
 chosen so that the placed cells fill 53% of the core left by banks and
 halos. Scan muxes, buffer trees and repair add about 11% to the synthesized
-cell area by the end of placement, and the floorplan allows for it. The
-measured outcome is listed below.
+cell area by the end of placement, and the floorplan allows for it.
 
-=============================================  ==============================  ===============
-Figure                                         Value                           Run
-=============================================  ==============================  ===============
-Synthesized cell area                          1,098,412 um2                   route5, release-1.0
-Lane and coefficient strips                    200.34 um (53 rows)             route5, release-1.0
-Band depth                                     136.08 um                       route5, release-1.0
-Core                                           2,001.1 x 2,165.9 um            route5, release-1.0
-Die                                            2,740 x 2,900 um (7.95 mm2)     route5, release-1.0
-Utilization of the core left by banks, halos   52.7%, against 53%              route5, release-1.0
-=============================================  ==============================  ===============
+From route6 on, each driven bank input except the two clocks has an
+antenna diode (sg13g2_antennanp, 5.44 um2) in the first row of the strip
+beside the bank's pins, 282 a bank, placed and fixed before the first
+placement, with the rest of that row kept free of logic during placement.
+The diodes are strip content: a lane strip carries those of its two
+history banks (3,070 um2) and the coefficient strip those of its four banks,
+which gives each strip two more rows. The cells that the trees and repairs
+add belong to the group of the strip in which they lie, so that
+legalization keeps them in the strip (``runs/route6.rst``). The measured
+outcome is listed below.
+
+=============================================  ==============================  ==============================  ===============
+Figure                                         route5, release 1.0 and 1.1     route6                          Run
+=============================================  ==============================  ==============================  ===============
+Synthesized cell area                          1,098,412 um2                   1,098,478 um2 (floorplan log)   route6
+Lane and coefficient strips                    200.34 um (53 rows)             207.90 um (55 rows)             route6
+Band depth                                     136.08 um                       132.3 um                        route6
+Core                                           2,001.1 x 2,165.9 um            1,993.9 x 2,181.1 um            route6
+Die                                            2,740 x 2,900 um (7.95 mm2)     2,730 x 2,920 um (7.97 mm2)     route6
+Utilization of the core left by banks, halos   52.7%, against 53%              53.5%, against 53%              route6
+Lane strips, placed                            under 70%                       68.0 to 68.3%                   route6
+=============================================  ==============================  ==============================  ===============
 
 The die is larger than the 7.70 mm2 outline that the limits carry as a goal.
 That goal was derived from an earlier placement of 1,123,620 um2, before the
 per-bank BIST compares and the lane control registers were added and before
 the estimates were calibrated, which together raised the placed cell area to
-1,208,806 um2.
+1,208,806 um2 (route5), and 1,236,240 um2 with route6's bank diodes.
 
 13 Power Grid
 =============
