@@ -72,8 +72,9 @@ floorplan check                             passed                            fa
                                                                               71.0% against 70%
 ==========================================  ================================  ================================
 
-The release 1.1 flow's routed figures are from its route stage rebuilt in
-the same session (the same route database as release 1.1's), judged by
+The release 1.1 flow's routed figures are from its route stage rebuilt on
+the same day from the same flow and inputs at the same thread count as
+release 1.1's (its router counts, 39,196 to 1, match route5's), judged by
 ``signoff run --only electrical,clocks``. Trial K's setup miss is the 8 ns
 ``rst_n`` path to the audio reset synchronizer's test bypass, which crosses
 the die through a chain of about fifty buffers; its hold miss is a
