@@ -36,19 +36,19 @@ FLOOR_INPUTS   = $(BUILD)/synth/crowley.v $(FLOW_COMMON) flow/floorplan.tcl flow
                  flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS   = $(BUILD)/floorplan/crowley.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl \
                  constraints/crowley_shift.sdc
-CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl \
+CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl scripts/clock_tree.tcl \
                  flow/modes.tcl $(MODE_SDC)
 ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl $(MODE_SDC)
 ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/modes.tcl flow/eco_lib.tcl \
-                 flow/clocks.tcl $(MODE_SDC)
+                 flow/clocks.tcl scripts/clock_tree.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl flow/eco_lib.tcl \
-                 flow/clocks.tcl $(MODE_SDC)
+                 flow/clocks.tcl scripts/clock_tree.tcl $(MODE_SDC)
 GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py
 MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table check check-broken FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -150,6 +150,7 @@ signoff: $(BUILD)/final/crowley.gds views
 	tail -3 $(BUILD)/signoff.log; \
 	python3 scripts/clock_report.py $(BUILD)/final/clock_arrivals.txt \
 	    --out $(BUILD)/final/clock_report.txt || status=1; \
+	$(MAKE) --no-print-directory clock-table || status=1; \
 	python3 scripts/ir_maps.py $(SIGNOFF_RUN)/ir $(BUILD)/final/ir || status=1; \
 	$(MAKE) --no-print-directory virus-power-runs virus-power \
 	    POWER_DEF=$(BUILD)/final/crowley.def > $(BUILD)/virus_power.log 2>&1 || status=1; \
@@ -159,6 +160,16 @@ signoff: $(BUILD)/final/crowley.gds views
 	grep -E '^(SCAN|RESET|MBIST|VIRUS)|FAIL|Error' $(BUILD)/netlist_checks.log; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
+
+# clk_core arrivals by flow step, unit, strip and branch, with the paths to
+# the earliest and latest sinks, from the dumps that the stages write.
+CLOCK_STEPS = built=cts/clock_tree_built.txt sharpened=cts/clock_tree_sharpened.txt \
+              balanced=cts/clock_tree_balanced.txt repaired=cts/clock_tree.txt \
+              routed=eco/clock_tree_routed.txt final=final/clock_tree.txt
+
+clock-table:
+	python3 scripts/clock_table.py $(foreach step,$(CLOCK_STEPS),$(subst =,=$(BUILD)/,$(step))) \
+	    --out $(BUILD)/final/clock_table.txt > /dev/null
 
 # ----------------------------------------------------------------------------
 # Checks

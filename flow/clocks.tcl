@@ -21,15 +21,6 @@ proc leaf_loads {net} {
     lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
 
-# The tree builder clusters the bank clock pins with the registers nearest
-# to them. Each bank's two clock pins then trade places with registers of one
-# of the leaves that drive its read-data registers, so that launch and
-# capture of the read path share the whole tree there. Of those leaves the
-# one with the earliest slow-corner arrival is taken: the read path binds,
-# and a bank clock 0.73 ns later than one of its read-data registers cost
-# that much setup, while the address and data paths into the bank have
-# several nanoseconds in hand. A trade keeps every leaf's load count, so the
-# tree stays as balanced as it was built. Timing must be loaded.
 proc clock_pin_arrival {scene pin_name} {
     sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
     if {![regexp {\(clk_core \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
@@ -38,6 +29,14 @@ proc clock_pin_arrival {scene pin_name} {
     return $late
 }
 
+# Each bank's two clock pins move onto one of the leaves that drive its
+# read-data registers, so that launch and capture of the read path share
+# the whole tree there. Of those leaves with room for the pins the one with
+# the earliest slow-corner arrival is taken: the read path binds, and a bank
+# clock 0.73 ns later than one of its read-data registers cost that much
+# setup, while the address and data paths into the bank have several
+# nanoseconds in hand. Leaves are short, so a bank whose read-data leaves
+# are full keeps its pins where the tree put them. Timing must be loaded.
 proc join_bank_leaves {scene} {
     set block [ord::get_db_block]
     set touched {}
@@ -48,47 +47,33 @@ proc join_bank_leaves {scene} {
             if {[string first "$prefix.rd_data" [$inst getName]] != 0} continue
             set iterm [$inst findITerm CLK]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            dict incr leaves [[$iterm getNet] getName]
+            dict set leaves [[$iterm getNet] getName] [$inst getName]
         }
         if {![dict size $leaves]} { error "clocks: no read-data register of $prefix has a clock" }
-        set best_net ""
+        set best ""
         set best_arrival 1e9
-        dict for {net_name count} $leaves {
-            set register [lindex [lmap iterm [leaf_loads [$block findNet $net_name]] {
-                expr {[string first "$prefix.rd_data" [[$iterm getInst] getName]] == 0 ? [$iterm getInst] : [continue]}
-            }] 0]
-            set arrival [clock_pin_arrival $scene [$register getName]/CLK]
-            if {$arrival < $best_arrival} { set best_net $net_name; set best_arrival $arrival }
+        dict for {net_name register} $leaves {
+            set net [$block findNet $net_name]
+            set moving 0
+            foreach pin {A_CLK A_BIST_CLK} {
+                if {[[$bank findITerm $pin] getNet] ne $net} { incr moving }
+            }
+            if {[llength [leaf_loads $net]] + $moving > 8} continue
+            set arrival [clock_pin_arrival $scene [string map {\\[ [ \\] ]} $register]/CLK]
+            if {$arrival < $best_arrival} { set best $net; set best_arrival $arrival }
         }
-        set leaf_net [$block findNet $best_net]
+        if {$best eq ""} {
+            utl::report "clocks: [$bank getName] stays, its read-data leaves are full"
+            continue
+        }
         foreach pin {A_CLK A_BIST_CLK} {
             set bank_pin [$bank findITerm $pin]
-            set old_net [$bank_pin getNet]
-            if {$old_net eq $leaf_net} continue
-            # The register to trade is the one on the leaf nearest to the
-            # bank's old leaf driver that is not a read-data register of
-            # this bank, or else the last read-data register.
-            set driver [$old_net getFirstOutput]
-            if {$driver eq "NULL"} { error "clocks: the clock of [$bank getName]/$pin has no driver" }
-            lassign [[$driver getInst] getLocation] dx dy
-            set best ""
-            set best_distance 1e12
-            foreach iterm [leaf_loads $leaf_net] {
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] getName] eq $::bank_cell} continue
-                lassign [$inst getLocation] x y
-                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-                if {[string first "$prefix.rd_data" [$inst getName]] == 0} { set distance [expr {$distance + 1e9}] }
-                if {$distance < $best_distance} { set best $iterm; set best_distance $distance }
-            }
-            if {$best eq ""} { error "clocks: leaf [$leaf_net getName] has no register to trade" }
-            $best disconnect
-            $best connect $old_net
+            if {[$bank_pin getNet] eq $best} continue
+            lappend touched [$bank_pin getNet] $best
             $bank_pin disconnect
-            $bank_pin connect $leaf_net
-            lappend touched $old_net $leaf_net
+            $bank_pin connect $best
         }
-        utl::report "clocks: [$bank getName] on [$leaf_net getName], [dict get $leaves [$leaf_net getName]] read-data registers there, [format %.3f $best_arrival] ns"
+        utl::report "clocks: [$bank getName] on [$best getName], [format %.3f $best_arrival] ns"
     }
     return [lsort -unique $touched]
 }
@@ -126,51 +111,6 @@ proc sharpen_clock_edges {limit {estimate 1}} {
         utl::report "clocks: pass $pass, [dict size $drivers] clock drivers with edges over $limit ns, $resized resized"
         if {!$resized} break
     }
-}
-
-# Register clock pins still over the limit behind the strongest buffer sit
-# at the far end of a long leaf wire. Each such leaf gets a second buffer at
-# the middle of its far pins, which takes them over. Bank pins are left out:
-# a split put them 0.5 ns behind their read-data registers.
-proc split_far_leaves {limit} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
-    estimate_parasitics -placement
-    set cells [get_cells -filter "is_memory || is_sequential"]
-    set far {}
-    foreach pin [get_pins -of_objects $cells -filter "is_clock"] {
-        if {[get_property $pin slew_max] <= $limit} continue
-        # Bank pins stay on the leaf of their read-data registers
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::bank_cell} continue
-        set net [get_nets -of_objects $pin]
-        dict lappend far [get_full_name $net] [get_full_name $pin]
-    }
-    set index 0
-    dict for {net_name pins} $far {
-        set items {}
-        foreach pin_name $pins {
-            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
-            set iterm [$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]]
-            lassign [$iterm getAvgXY] ok x y
-            lappend items [list $iterm $x $y]
-        }
-        lassign [centroid $items] x y
-        set old_net [[lindex $items 0 0] getNet]
-        while {[$block findInst clkbuf_far_$index] ne "NULL"} { incr index }
-        set buffer [odb::dbInst_create $block $master clkbuf_far_$index]
-        set net [odb::dbNet_create $block clknet_far_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $old_net
-        [$buffer findITerm X] connect $net
-        foreach item $items {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $net
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr index
-    }
-    utl::report "clocks: [dict size $far] leaves with far clock pins split"
 }
 
 # The read-data register of each bank output moves onto its pin, and the
@@ -211,6 +151,359 @@ proc place_read_registers {} {
         }
     }
     utl::report "clocks: [llength [lsort -unique $names]] buffers removed from bank outputs, $moved read-data registers moved onto their pins"
+}
+
+# ----------------------------------------------------------------------------
+# Core clock tree
+# ----------------------------------------------------------------------------
+
+# A point inside a bank or its halo moves to the nearest edge of the halo,
+# where rows are. Left inside, the legalizer moved buffers up to 400 um.
+proc point_off_banks {x y} {
+    set halo [expr {12 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach bank [bank_instances] {
+        set box [$bank getBBox]
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $halo}]
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+        set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+# One buffer a group of items {iterm x y}, placed at the group's centroid and
+# driving the group's pins. Returns the buffers' inputs as items.
+proc drive_groups {groups master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set half_width [expr {[$master getWidth] / 2}]
+    set inputs {}
+    foreach group $groups {
+        set index [incr ::clock_buffer_count($prefix)]
+        lassign [point_off_banks {*}[centroid $group]] x y
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $net
+        }
+        $buffer setLocation [expr {$x - $half_width}] [expr {$y - 1890}]
+        $buffer setPlacementStatus PLACED
+        lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+    return $inputs
+}
+
+proc pin_items {iterms} {
+    lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "clocks: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+        list $iterm $x $y
+    }
+}
+
+# Groups of at most size items {object x y} whose box spans at most span
+# database units (width plus height), cut on the wider side.
+proc split_compact {items size span} {
+    set count [llength $items]
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $size && $span_x + $span_y <= $span)} { return [list $items] }
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
+    set half [expr {$count <= $size ? $count / 2 : $size * int(ceil($count / (2.0 * $size)))}]
+    concat [split_compact [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+           [split_compact [lrange $sorted $half end] $size $span]
+}
+
+# A copy of a clock gate with the same enables and a clock output net of its
+# own.
+set clock_buffer_count(gate_clone) 0
+proc clone_gate {gate} {
+    set block [ord::get_db_block]
+    set index [incr ::clock_buffer_count(gate_clone)]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+    foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} continue
+        [$clone findITerm $pin] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block clknet_gate_clone_$index]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    return $clone
+}
+
+# One node of an H-tree over a box: the box is halved on its longer side
+# until depth is spent, and each tile's items {iterm x y} hang on taps at its
+# centre, eight to a tap. A node buffer at the centre of each box drives the
+# nodes of its halves. Returns the inputs of the box's top buffers as items.
+proc h_tree_node {items x1 y1 x2 y2 depth} {
+    if {![llength $items]} { return {} }
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    if {$depth == 0} {
+        set loads $items
+        set prefix clkbuf_core_tap
+    } else {
+        set first {}
+        set second {}
+        foreach item $items {
+            if {$x2 - $x1 >= $y2 - $y1} {
+                if {[lindex $item 1] < $x} { lappend first $item } else { lappend second $item }
+            } elseif {[lindex $item 2] < $y} { lappend first $item } else { lappend second $item }
+        }
+        if {$x2 - $x1 >= $y2 - $y1} {
+            set loads [concat [h_tree_node $first $x1 $y1 $x $y2 [expr {$depth - 1}]] \
+                              [h_tree_node $second $x $y1 $x2 $y2 [expr {$depth - 1}]]]
+        } else {
+            set loads [concat [h_tree_node $first $x1 $y1 $x2 $y [expr {$depth - 1}]] \
+                              [h_tree_node $second $x1 $y $x2 $y2 [expr {$depth - 1}]]]
+        }
+        set prefix clkbuf_core_h$depth
+    }
+    set inputs {}
+    lassign [point_off_banks $x $y] x y
+    foreach group [split_groups $loads 8] {
+        set input [lindex [drive_groups [list $group] sg13g2_buf_16 $prefix] 0]
+        [[lindex $input 0] getInst] setLocation [expr {$x - 1440}] [expr {$y - 1890}]
+        lappend inputs [list [lindex $input 0] $x $y]
+    }
+    return $inputs
+}
+
+proc build_h_tree {items depth} {
+    set core [[ord::get_db_block] getCoreArea]
+    set roots [h_tree_node $items [$core xMin] [$core yMin] [$core xMax] [$core yMax] $depth]
+    if {[llength $roots] != 1} { error "clocks: H-tree with [llength $roots] roots" }
+    return [lindex $roots 0]
+}
+
+# Each gate's registers hang on leaves that it drives, and a gate whose
+# leaves lie apart is cloned, one copy at the centre of each group of up to
+# three close leaves, since the gate's own drive is weak. The frame buffer's
+# entry gates had registers 1.4 mm apart. Returns the clock pins of the
+# gates and their copies as items.
+proc hang_gated_leaves {gates} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set leaf_span [expr {150 * $dbu}]
+    set gate_span [expr {120 * $dbu}]
+    set items {}
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks [leaf_loads $gated_net]
+        set gate_leaves [drive_groups [split_compact [pin_items $sinks] 8 $leaf_span] sg13g2_buf_4 clkbuf_gate_leaf]
+        set copy $gate
+        foreach group [split_compact $gate_leaves 3 $gate_span] {
+            if {$copy eq ""} { set copy [clone_gate $gate] }
+            set net [[$copy findITerm GCLK] getNet]
+            foreach item $group { [lindex $item 0] connect $net }
+            lassign [point_off_banks {*}[centroid $group]] x y
+            $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - 1890}]
+            $copy setPlacementStatus PLACED
+            lappend items [list [$copy findITerm CLK] $x $y]
+            set copy ""
+        }
+    }
+    return $items
+}
+
+# The clk_core tree is built level by level, so that every register sees the
+# same count of stages from the pad. Free registers hang on a leaf and a
+# middle buffer. A clock gate, or each of its copies, takes the place of the
+# middle buffer. Above that, groups of eight buffers hang on
+# the taps of an H-tree over the core, and a trunk of repeaters runs to its
+# root from the pad.
+proc build_core_clock {trunk_step} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+    set free {}
+    set gates {}
+    foreach iterm [$pad_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend free $iterm
+        }
+    }
+
+    set leaf_span [expr {150 * $dbu}]
+    set middle_span [expr {400 * $dbu}]
+    set leaves [drive_groups [split_compact [pin_items $free] 8 $leaf_span] sg13g2_buf_8 clkbuf_core_leaf]
+    set upper [drive_groups [split_compact $leaves 8 $middle_span] sg13g2_buf_8 clkbuf_core_mid]
+    lappend upper {*}[hang_gated_leaves $gates]
+    set items [drive_groups [split_compact $upper 8 $middle_span] sg13g2_buf_16 clkbuf_core_c]
+    lassign [build_h_tree $items 4] root_pin root_x root_y
+
+    # Trunk from the pad pin to the root, one repeater every trunk_step
+    lassign [[[$block findInst u_pad_clk_core] findITerm p2c] getAvgXY] found pad_x pad_y
+    set length [expr {abs($root_x - $pad_x) + abs($root_y - $pad_y)}]
+    set count [expr {max(1, int(ceil(double($length) / ($trunk_step * $dbu))))}]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set next $root_pin
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set fraction [expr {double($index) / $count}]
+        set x [expr {int($pad_x + ($root_x - $pad_x) * $fraction)}]
+        set y [expr {int($pad_y + ($root_y - $pad_y) * $fraction)}]
+        set y [expr {max($y, [[$block getCoreArea] yMin] + 2000)}]
+        lassign [point_off_banks $x $y] x y
+        set repeater [odb::dbInst_create $block $master clkbuf_core_trunk_$index]
+        set net [odb::dbNet_create $block clkbuf_core_trunk_net_$index]
+        $net setSigType CLOCK
+        [$repeater findITerm X] connect $net
+        $next connect $net
+        $repeater setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $repeater setPlacementStatus PLACED
+        set next [$repeater findITerm A]
+    }
+    $next connect $pad_net
+    utl::report "clocks: clk_core tree of [llength $free] free pins and [llength $gates] gates with $::clock_buffer_count(gate_clone) clones, [llength $leaves] free leaves, [llength $items] tap loads, $count trunk repeaters"
+}
+
+# Clock output of a tree element: a buffer, a delay cell or a clock gate
+# reached at its clock pin. Empty for a sink.
+proc tree_output {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} $master]} {
+        return [[[$iterm getInst] findITerm X] getNet]
+    }
+    if {[string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        return [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+    return ""
+}
+
+# Latest clk_core arrival at the registers and bank pins below a net, kept
+# for each net in ::clock_subtree_latest.
+proc subtree_latest {net scene} {
+    set latest -1e9
+    foreach iterm [leaf_loads $net] {
+        set out [tree_output $iterm]
+        if {$out eq "NULL"} continue
+        if {$out ne ""} {
+            set arrival [subtree_latest $out $scene]
+        } elseif {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+            # A test clock mux is timed through feed_test_clock_mux
+            continue
+        } else {
+            set inst [$iterm getInst]
+            set name [string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]
+            set arrival [clock_pin_arrival $scene $name]
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    dict set ::clock_subtree_latest [$net getName] $latest
+    return $latest
+}
+
+# Delay ahead of the early branches of the clk_core tree. From the root down,
+# a buffer whose registers all arrive more than a threshold before the
+# latest register gets a delay cell at its input, chosen to stay under the
+# gap, and the branches below it are judged again with that delay counted.
+# A few passes close the gaps that one cell cannot.
+proc balance_core_clock {scene threshold passes} {
+    set block [ord::get_db_block]
+    # Gaps for each cell, about a third above its delay at the slow corner
+    # with one buffer as load, since its slow edge also slows the next stage.
+    set delays {
+        0.80 sg13g2_dlygate4sd3_1
+        0.45 sg13g2_dlygate4sd2_1
+        0.32 sg13g2_dlygate4sd1_1
+        0.16 sg13g2_buf_1
+    }
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set ::clock_subtree_latest {}
+        set root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+        set latest [subtree_latest $root_net $scene]
+        # The target stays that of the first pass, so that a cell that
+        # overshoots its gap does not raise the bar for the others.
+        if {$pass == 1} { set target $latest }
+        set queue [list $root_net]
+        set inserted 0
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach iterm [leaf_loads $net] {
+                set inst [$iterm getInst]
+                set out [tree_output $iterm]
+                if {$out eq "" || $out eq "NULL"} continue
+                set gap [expr {$target - [dict get $::clock_subtree_latest [$out getName]]}]
+                set cell ""
+                if {$gap > $threshold} {
+                    foreach {delay master} $delays {
+                        if {$gap >= $delay} { set cell $master; break }
+                    }
+                }
+                if {$cell eq ""} {
+                    lappend queue $out
+                    continue
+                }
+                set index [incr ::clock_buffer_count(clkbuf_core_delay)]
+                set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_core_delay_$index]
+                set delay_net [odb::dbNet_create $block clkbuf_core_delay_net_$index]
+                $delay_net setSigType CLOCK
+                $iterm disconnect
+                $iterm connect $delay_net
+                [$delay_inst findITerm A] connect $net
+                [$delay_inst findITerm X] connect $delay_net
+                $delay_inst setLocation {*}[$inst getLocation]
+                $delay_inst setPlacementStatus PLACED
+                incr inserted
+            }
+        }
+        utl::report "clocks: balance pass $pass, latest register [format %.3f $latest] ns against [format %.3f $target] ns, $inserted delay cells"
+        global_connect
+        join_strip_groups
+        detailed_placement
+        if {!$inserted} break
+    }
+}
+
+# In the test modes the packet and audio registers take clk_core through
+# their clock muxes, behind the mux and its own tree. The mux input moves to
+# the clk_core tree net whose arrival leads the registers by that much, so
+# that scan shift across the domains needs no hold delay. On a leaf the
+# packet registers came 1.8 ns after the core's, and the hold buffers that
+# mended it broke packet setup in func.
+proc feed_test_clock_mux {mux_name scene} {
+    set block [ord::get_db_block]
+    set mux [$block findInst $mux_name]
+    set input [$mux findITerm A1]
+    set ::clock_subtree_latest {}
+    set core_latest [subtree_latest [[[$block findInst u_pad_clk_core] findITerm p2c] getNet] $scene]
+    set mux_latest [subtree_latest [[$mux findITerm X] getNet] $scene]
+    set input_arrival [clock_pin_arrival $scene $mux_name/A1]
+    set wanted [expr {$core_latest - ($mux_latest - $input_arrival)}]
+    lassign [$input getAvgXY] found mux_x mux_y
+    set best ""
+    set best_cost 1e9
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_core_(trunk|h\d|tap|c|mid)_} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[llength [leaf_loads $net]] >= 8} continue
+        set load [lindex [leaf_loads $net] 0]
+        set arrival [clock_pin_arrival $scene [string map {\\[ [ \\] ]} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1e6}]
+        # A longer branch would load the H-tree net and delay its registers.
+        if {$distance > 0.6} continue
+        # A millimetre of leaf wire costs about 0.3 ns at the slow corner.
+        set cost [expr {abs($wanted - $arrival - 0.3 * $distance)}]
+        if {$cost < $best_cost} { set best $net; set best_cost $cost }
+    }
+    if {$best eq ""} { error "clocks: no clk_core net for $mux_name" }
+    $input disconnect
+    $input connect $best
+    utl::report "clocks: $mux_name/A1 on [$best getName], wanted [format %.3f $wanted] ns"
 }
 
 # ----------------------------------------------------------------------------

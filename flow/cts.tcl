@@ -44,42 +44,54 @@ hold_tree $held
 # Trees
 # ----------------------------------------------------------------------------
 
-# The fanout limit of 8 binds the leaves. The skew bound is the tree
-# builder's limit on skew spent on purpose; at 0.05 ns it balances hardest
-# (0.4 to 0.6 ns built, against 0.6 to 0.74 ns at 0.3). The sink slew bound
-# keeps the register clock edges inside the 150 ps that sign-off allows at
-# the typical corner: the tree is timed at the slow corner, whose edges are
-# about a quarter slower. The banks stay in the tree builder's view, which
-# gave 0.9 ns of skew at the slow corner where hanging them on chosen leaves
-# afterwards gave 1.75 ns.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -max_skew 0.05 -max_sink_slew 0.2
+# The clk_core tree is built by the flow's own procedures (flow/clocks.tcl),
+# with a repeater every 450 um of trunk. The tree builder's own tree had 17
+# to 21 levels, zigzagged between the bank columns and reached gates up to
+# 1.3 ns before their registers (release 1.2: 3.17 to 4.11 ns at the slow
+# corner after this stage).
+build_core_clock 450
+global_connect
+join_strip_groups
+detailed_placement
+
+# The audio clock's test mux drives a tree of its own, built like the fanout
+# trees, with the serializers' gates on leaves of their own. The tree
+# builder's tree there had edges of 1.3 ns at its registers.
+set audio_net [[[$block findInst u_core.u_clock_reset.u_aud_clock_mux.u_cell] findITerm X] getNet]
+set audio_gates [lmap iterm [leaf_loads $audio_net] {
+    expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+}]
+hang_gated_leaves $audio_gates
+grow_tree $audio_net clkbuf_aud
 build_packet_tree u_core.u_clock_reset.u_pkt_clock_mux.u_cell/X
 
 # Port delays that follow the tree are read here, in every mode.
 read_modes
+source scripts/clock_tree.tcl
+set clock_tree_scene func_slow
 estimate_parasitics -placement
+write_clock_tree $out/clock_tree_built.txt
 join_bank_leaves func_slow
 global_connect
 join_strip_groups
 detailed_placement
-
-# The tree is not evened out again after the trades: on one placement that
-# repair made the whole tree 0.55 ns later for 0.03 ns less skew.
 estimate_parasitics -placement
 write_clock_arrivals $out/clock_arrivals_built.txt {func_slow func_fast}
 
-# The tree left 1,180 clock pins over 150 ps at the slow corner, worst 373 ps
-# behind leaf buffers of size 4, so the slow leaves get stronger drivers, and
-# those whose far pins stay slow behind the strongest buffer are split.
-sharpen_clock_edges 0.14
-split_far_leaves 0.14
-global_connect
-join_strip_groups
-detailed_placement
+# Clock pins whose edges at the slow corner are slower than 140 ps get a
+# stronger driver. The test clock muxes then move up the tree, and early
+# branches get delay cells at their roots.
 sharpen_clock_edges 0.14
 join_strip_groups
 detailed_placement
+estimate_parasitics -placement
+write_clock_tree $out/clock_tree_sharpened.txt
+foreach mux {u_pkt_clock_mux u_aud_clock_mux} {
+    feed_test_clock_mux u_core.u_clock_reset.$mux.u_cell shift_slow
+}
+balance_core_clock func_slow 0.12 4
+estimate_parasitics -placement
+write_clock_tree $out/clock_tree_balanced.txt
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -123,6 +135,7 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_clock_arrivals $out/clock_arrivals.txt {func_slow func_fast}
+write_clock_tree $out/clock_tree.txt
 report_design_area >> $report
 
 write_db  $out/crowley.odb

@@ -32,6 +32,9 @@ foreach file {before.rpt limits_before.rpt limits_after.rpt} { file delete -forc
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes $out/before.rpt
+source scripts/clock_tree.tcl
+set clock_tree_scene func_slow
+write_clock_tree $out/clock_tree_routed.txt
 report_check_types -max_slew -max_capacitance -violators > $out/limits_before.rpt
 
 # The input ports are timed as sign-off times them (time_input_ports_as_signoff

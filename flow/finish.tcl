@@ -355,4 +355,7 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_clock_arrivals $out/clock_arrivals.txt {func_slow func_fast}
+source scripts/clock_tree.tcl
+set clock_tree_scene func_slow
+write_clock_tree $out/clock_tree.txt
 report_design_area >> $report

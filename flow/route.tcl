@@ -20,6 +20,27 @@ file delete -force $report
 # The bank input diodes are placed with the first placement (flow/place.tcl).
 
 # ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+# The trunk, H-tree, tap and cluster nets of clk_core run up to a millimetre
+# and take twice the width and spacing, which halves their resistance and
+# coupling. Every clock net is routed ahead of the signal nets.
+set block [ord::get_db_block]
+create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+set clock_nets {}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend clock_nets [$net getName]
+    if {[regexp {^clkbuf_core_(trunk|h\d|tap|c)_net_} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+utl::report "route: [llength $clock_nets] clock nets, $trunk_nets with the trunk rule"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -79,7 +100,7 @@ write_db $out/global.odb
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1 \
-    -droute_time_limit 3600
+    -droute_time_limit 3600 -first_nets $clock_nets
 check_antennas -report_file $out/antenna.rpt
 
 write_db  $out/crowley.odb
