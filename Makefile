@@ -48,7 +48,7 @@ MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff check check-broken bank-inputs FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -166,6 +166,25 @@ signoff: $(BUILD)/final/crowley.gds views
 
 check: $(BUILD)/place/crowley.def
 	python3 scripts/check_floorplan.py $<
+
+# Drivers of the pins that a sign-off run finds over a slew or capacitance
+# limit, one table for each corner.
+# Sign-off extracts each corner on its own, and the flow's one extraction
+# gives these nets slews up to 0.07 ns apart from it, so the tables take
+# sign-off's parasitics where they are given.
+TRACE_DB        ?= $(BUILD)/final/crowley.odb
+TRACE_SIGNOFF   ?= $(SIGNOFF_RUN)
+TRACE_SPEF_slow ?= $(BUILD)/final/crowley.spef
+TRACE_SPEF_fast ?= $(BUILD)/final/crowley.spef
+
+bank-inputs:
+	@mkdir -p $(BUILD)/trace
+	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_slow) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=slow \
+	    TRACE_OUT=$(BUILD)/trace/bank_inputs_slow.txt \
+	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_slow.log)
+	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_fast) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=fast \
+	    TRACE_OUT=$(BUILD)/trace/bank_inputs_fast.txt \
+	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_fast.log)
 
 # A copy with history bank 0 turned to face away from its lane strip must
 # fail the check, which shows that the check can fail.
