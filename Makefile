@@ -35,14 +35,15 @@ SYNTH_INPUTS   = $(rtl_sources) tools/synth.tcl constraints/crowley_func.sdc \
 FLOOR_INPUTS   = $(BUILD)/synth/crowley.v $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl \
                  flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS   = $(BUILD)/floorplan/crowley.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl \
-                 constraints/crowley_shift.sdc
+                 flow/pin_fields.tcl constraints/crowley_shift.sdc
 CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl \
                  flow/modes.tcl $(MODE_SDC)
-ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl $(MODE_SDC)
+ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl \
+                 flow/pin_fields.tcl $(MODE_SDC)
 ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/modes.tcl flow/eco_lib.tcl \
                  flow/clocks.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl flow/eco_lib.tcl \
-                 flow/clocks.tcl $(MODE_SDC)
+                 flow/clocks.tcl flow/pin_fields.tcl $(MODE_SDC)
 GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py
 MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \

@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/modes.tcl
 source flow/clocks.tcl
 source flow/eco_lib.tcl
+source flow/pin_fields.tcl
 set_dont_use $dont_use_cells
 
 read_db $build/eco/crowley.odb
@@ -48,6 +49,7 @@ proc place_changed_cells {snapshot} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
+    return_pin_drivers
     join_strip_groups
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/pin_fields.tcl
 
 read_db $build/floorplan/crowley.odb
 read_sdc constraints/crowley_func.sdc
@@ -118,6 +119,12 @@ place_bank_diodes
 global_connect
 
 # ----------------------------------------------------------------------------
+# Bank input logic
+# ----------------------------------------------------------------------------
+
+claim_bank_cones
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 
@@ -153,10 +160,12 @@ global_connect
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
+return_pin_drivers
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+return_pin_drivers
 detailed_placement
 check_placement
 

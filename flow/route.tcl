@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/clocks.tcl
+source flow/pin_fields.tcl
 
 read_db $build/cts/crowley.odb
 read_modes
@@ -18,6 +19,17 @@ set report $out/route.rpt
 file delete -force $report
 
 # The bank input diodes are placed with the first placement (flow/place.tcl).
+
+# ----------------------------------------------------------------------------
+# Bank input drivers
+# ----------------------------------------------------------------------------
+
+# The tree stage's repairs leave buffers and delay cells of the bank inputs
+# beyond their banks (return_pin_drivers in flow/pin_fields.tcl).
+return_pin_drivers
+join_strip_groups
+detailed_placement
+check_placement
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -49,6 +61,7 @@ report_scenes $out/global_route_before.rpt
 # of tracks. Both are left to the repair on extracted parasitics.
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
+return_pin_drivers
 join_strip_groups
 detailed_placement
 check_placement
