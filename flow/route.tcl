@@ -71,6 +71,7 @@ check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_scenes $out/global_route_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/limits_global.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
