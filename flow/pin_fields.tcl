@@ -96,10 +96,13 @@ proc loads_stay {inst bank group moving} {
 # on release 1.2 every bank input over the slew limit had its driver 217 to
 # 641 um from the pin that way. Each buffer, inverter and delay cell between
 # a bank input and a source in the facing strip that lies outside that strip
-# is moved halfway between the source and the pin, and joins the strip's
-# group. The caller legalizes.
+# joins the strip's group and is moved toward the pin: the cell that drives
+# the pin to within 50 um of it, the others halfway. Drivers set halfway on
+# a first trial left seven pins over the limit, weak delay cells with up to
+# 230 um of wire to the pin. The caller legalizes.
 proc return_pin_drivers {} {
     set block [ord::get_db_block]
+    set reach [expr {50.0 * [$block getDbUnitsPerMicron]}]
     set moved 0
     foreach field [bank_pin_fields] {
         lassign $field bank group strip
@@ -111,10 +114,14 @@ proc return_pin_drivers {} {
             if {$source eq "NULL" || ![inside $source $strip]} continue
             lassign [$iterm getAvgXY] ok pin_x pin_y
             lassign [$source getLocation] source_x source_y
+            set span [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
+            set first [expr {$span > 0 ? min(0.5, $reach / $span) : 0}]
             foreach inst $cells {
+                set share [expr {$inst eq [lindex $cells 0] ? $first : 0.5}]
                 if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
                 if {[inside $inst $strip]} continue
-                dict lappend moving [$inst getName] [list [expr {($pin_x + $source_x) / 2}] [expr {($pin_y + $source_y) / 2}]]
+                dict lappend moving [$inst getName] [list [expr {$pin_x + ($source_x - $pin_x) * $share}] \
+                    [expr {$pin_y + ($source_y - $pin_y) * $share}]]
             }
         }
         set changed 1
