@@ -140,8 +140,8 @@ proc return_pin_drivers {} {
             set width  [[$inst getMaster] getWidth]
             set height [[$inst getMaster] getHeight]
             lassign [lindex $targets 0] x y
-            set x [expr {max($x1, min($x - $width / 2, $x2 - $width))}]
-            set y [expr {max($y1, min($y - $height / 2, $y2 - $height))}]
+            set x [expr {max($x1, min(round($x) - $width / 2, $x2 - $width))}]
+            set y [expr {max($y1, min(round($y) - $height / 2, $y2 - $height))}]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             $group addInst $inst
