@@ -180,9 +180,11 @@ TRACE_SPEF_fast ?= $(BUILD)/final/crowley.spef
 
 bank-inputs:
 	@mkdir -p $(BUILD)/trace
+	$(if $(TRACE_PINS),export TRACE_PINS=$(TRACE_PINS);) \
 	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_slow) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=slow \
 	    TRACE_OUT=$(BUILD)/trace/bank_inputs_slow.txt \
 	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_slow.log)
+	$(if $(TRACE_PINS),export TRACE_PINS=$(TRACE_PINS);) \
 	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_fast) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=fast \
 	    TRACE_OUT=$(BUILD)/trace/bank_inputs_fast.txt \
 	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_fast.log)

@@ -5,7 +5,8 @@
 
 # Run by the layout tool from the project root, with TRACE_DB, TRACE_SPEF,
 # TRACE_SIGNOFF (a sign-off run folder), TRACE_CORNER (slow or fast) and
-# TRACE_OUT in the environment.
+# TRACE_OUT in the environment. TRACE_PINS may name a file of pins to trace
+# in place of those over a limit, such as an earlier run's, one a line.
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(TRACE_CORNER)
 set bank_cell RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -47,6 +48,23 @@ proc violations {file} {
 set report_folder $::env(TRACE_SIGNOFF)/timing/func/$signoff_corner
 set checks [list slew [violations $report_folder/max_slew.rpt]]
 if {$corner eq "slow"} { lappend checks capacitance [violations $report_folder/max_capacitance.rpt] }
+
+# Listed pins keep the limit and sign-off figure of their report line, if it
+# has one, and pins no longer in the design are left out.
+if {[info exists ::env(TRACE_PINS)]} {
+    set listed {}
+    set handle [open $::env(TRACE_PINS) r]
+    while {[gets $handle line] >= 0} {
+        set name [lindex [split [string trim $line]] 0]
+        if {$name eq "" || ![llength [get_pins -quiet $name]]} continue
+        set check [expr {[get_property [get_pins $name] direction] eq "output" ? "capacitance" : "slew"}]
+        set figures {0 0}
+        if {[dict exists $checks $check $name]} { set figures [dict get $checks $check $name] }
+        dict set listed $check $name $figures
+    }
+    close $handle
+    set checks $listed
+}
 
 # ----------------------------------------------------------------------------
 # Net figures
