@@ -61,6 +61,10 @@ trial K4 (route6)      sign-off    +0.210    0.0        +0.035  n/a       0     
 release-1.2            sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
                                                                                                 build): SIGNOFF OPEN (26 passed), clock
                                                                                                 report FAIL; see release-1.2.rst
+bank-inputs trial B    sign-off    +0.056    0.0        +0.026  n/a       0      1,210,037      bank input drivers kept in the strips that
+                       --only                                                                   face the pins: slew/cap 0/0 at every
+                                                                                                corner; lane strips 69.7 to 70.1% fail
+                                                                                                the floorplan check; see bank-inputs.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
