@@ -145,7 +145,8 @@ stage 5 min 40 s, route 1 min 28 s, ECO 1 min 22 s, finish 36 s. Its
 placement equals trial A's; its tree stage does not, since that stage does
 not repeat exactly from run to run. Sign-off judged trial B's final design
 with ``signoff run signoff/crowley.toml --only electrical,slack`` (1 min 25
-s) and ``--only clocks,antenna,routing`` (6 min 2 s, 4.3 GB).
+s), ``--only clocks,antenna,routing`` (6 min 2 s, 4.3 GB) and ``--only
+placement,structure`` (20 s).
 
 The figures of each stage follow. Those marked "layout tool" come from the
 stage reports, with the flow's own parasitics; the pin counts leave out pads
@@ -181,7 +182,8 @@ sign-off: slew pins over, fast corner          6                       not run  
 sign-off: worst setup, worst hold              +0.210 ns, +0.035 ns    not run                 +0.056 ns, +0.026 ns
 sign-off: clock pins over 150 ps, typical      14, 185.13 ps           not run                 11, 188.42 ps
 corner
-sign-off: antenna, routing                     pass, pass              not run                 pass, pass
+sign-off: antenna, routing, placement,         pass                    not run                 pass
+structure
 design area with banks                         3,261,834 um2           not measured            3,245,918 um2
 delay cells in the final netlist               4,009                   not measured            4,410
 =============================================  ======================  ======================  ======================
@@ -259,7 +261,7 @@ The six fast-corner pins went from 0.383 to 0.482 ns to 0.018 to 0.139 ns.
   trial B it left no bank input over a limit.
 - The scan path of ``data_q[25]`` and the loads of ``bist_seed_q[13]`` were
   not traced; both are under their limit on trial B.
-- Trial B went through sign-off's electrical, slack, clocks, antenna and
-  routing checks only. No stream, views or whole sign-off run was made, and
+- Trial B went through sign-off's electrical, slack, clocks, antenna,
+  routing, placement and structure checks only. No stream, views or whole sign-off run was made, and
   the pending row ``crowley:electrical`` stays until a release build shows
   the same.
