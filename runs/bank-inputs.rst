@@ -98,7 +98,62 @@ Standard-cell input ``_046615_/B1``         1 / 0         placement repair   953
                                                           buffer
 ==========================================  ============  =================  ==========  ========  ============  ========
 
-Each pin, release 1.2 against the trial below, is listed in section 4.
+Each pin at the slow corner is listed below. Sign-off gives the pin's slew
+in ns, or its load for the three outputs, whose driver is their own cell
+and whose distance is that of the farthest load. "Delay" tells whether a
+delay cell drives the net or lies just upstream, "In slew" is the driver's
+own input slew in ns, and "Source um" is the distance from the register or
+gate that feeds the chain to the pin.
+
+===============================  ========  ===============  =========  ===  ======  =======  ======  ========  =======  =========  ========
+Pin                              Sign-off  Driver           Master     um   Pin fF  Wire fF  Diodes  Delay     In slew  Source um  In strip
+===============================  ========  ===============  =========  ===  ======  =======  ======  ========  =======  =========  ========
+history 5 A_DIN[34]              0.678     rebuffer139580   buf_4      220  3.6     261.6    0       upstream  0.083    119        no
+history 3 A_BIST_REN             0.669     load_slew170814  buf_16     641  3.8     298.6    0       upstream  0.186    126        no
+history 2 A_BIST_ADDR[6]         0.659     rebuffer139857   buf_4      252  12.0    232.2    0       upstream  0.035    73         no
+history 7 A_ADDR[3]              0.655     rebuffer139721   buf_4      229  8.3     245.4    0       upstream  0.042    225        no
+history 5 A_BIST_ADDR[6]         0.653     hold130286       buf_4      258  12.0    241.4    0       upstream  0.091    41         no
+history 7 A_BIST_DIN[22]         0.651     load_slew170912  buf_16     275  2.5     306.0    1       -         0.031    363        no
+history 5 A_BIST_ADDR[4]         0.649     rebuffer139702   buf_4      222  5.1     251.2    0       upstream  0.051    50         no
+history 0 A_BIST_ADDR[2]         0.649     rebuffer139457   buf_4      236  6.6     248.1    0       upstream  0.049    67         no
+history 2 A_BIST_DIN[19]         0.645     load_slew142337  buf_4      225  2.5     244.1    1       -         0.600    556        no
+history 5 A_BIST_MEN             0.638     load_slew142205  buf_4      249  3.0     238.9    0       -         0.087    52         no
+history 7 A_DIN[33]              0.637     rebuffer140073   buf_4      232  3.6     232.5    0       upstream  0.067    418        no
+history 2 A_BIST_MEN             0.635     rebuffer139584   buf_4      244  3.0     263.5    0       upstream  0.081    53         no
+history 5 A_MEN                  0.632     load_slew142206  buf_4      220  3.0     239.1    0       -         0.100    52         no
+history 2 A_ADDR[8]              0.630     rebuffer139654   buf_4      274  7.7     244.0    0       upstream  0.054    237        no
+history 2 A_BIST_WEN             0.629     rebuffer139599   buf_4      231  3.1     232.9    0       upstream  0.077    179        no
+history 2 A_BIST_DIN[32]         0.627     rebuffer115239   buf_4      241  2.5     242.6    1       -         0.273    237        no
+history 5 A_DIN[28]              0.622     rebuffer139827   buf_4      222  3.6     236.6    0       -         0.078    441        no
+history 0 A_BIST_DIN[34]         0.620     load_slew142306  buf_4      232  2.3     246.4    0       -         0.069    240        no
+history 0 A_DIN[38]              0.619     rebuffer139646   buf_4      227  3.6     229.9    0       upstream  0.065    89         no
+history 0 A_MEN                  0.619     rebuffer139417   buf_4      222  3.0     241.0    0       upstream  0.064    95         no
+history 2 A_ADDR[5]              0.617     load_slew142227  buf_4      217  9.6     237.6    0       upstream  0.078    229        no
+history 0 A_BIST_REN             0.609     rebuffer139589   buf_4      226  3.8     212.9    0       upstream  0.066    191        no
+history 2 A_BIST_ADDR[1]         0.608     rebuffer139669   buf_4      235  5.1     237.0    0       upstream  0.079    40         no
+history 0 A_BIST_MEN             0.601     rebuffer139416   buf_4      223  3.0     233.8    0       upstream  0.057    67         no
+_046615_/B1                      2.512     load_slew109314  buf_2      953  2.5     540.4    0       -         0.464    1214       no
+history 0 A_BIST_DIN[35]         0.597     rebuffer123332   buf_4      239  2.5     232.7    1       -         0.091    422        no
+bank_diode_1253/A                2.509     _038281_         xnor2_1    267  4.1     191.5    1       -         0.286    -          no
+load_slew107712/X                319.5 fF  itself           buf_1      310  1.6     317.0    1       -         0.376    196        yes
+history 7 data_q[25]/Q           317.2 fF  itself           sdfrbpq_1  281  2.7     314.3    0       -         0.080    -          yes
+coefficient 1 bist_seed_q[13]/Q  315.8 fF  itself           sdfrbpq_1  413  9.6     304.7    0       -         0.767    -          yes
+===============================  ========  ===============  =========  ===  ======  =======  ======  ========  =======  =========  ========
+
+The six pins over the limit at the fast corner (0.380 ns) are these.
+
+========================  ========  ===============  ======  ===  ======  =======  ======  ========  =======  =========  ========
+Pin                       Sign-off  Driver           Master  um   Pin fF  Wire fF  Diodes  Delay     In slew  Source um  In strip
+========================  ========  ===============  ======  ===  ======  =======  ======  ========  =======  =========  ========
+history 3 A_BIST_REN      0.482     load_slew170814  buf_16  641  3.9     234.6    0       upstream  0.079    126        no
+history 7 A_BIST_DIN[22]  0.468     load_slew170912  buf_16  275  2.8     240.4    1       -         0.014    363        no
+history 2 A_BIST_REN      0.403     load_slew170818  buf_16  314  3.9     251.1    0       upstream  0.022    204        no
+history 2 A_DIN[29]       0.394     load_slew170863  buf_16  295  3.9     247.3    0       -         0.018    474        no
+history 7 A_REN           0.383     load_slew170813  buf_16  302  3.9     253.1    0       upstream  0.018    31         no
+history 7 A_BIST_DIN[28]  0.383     load_slew170903  buf_16  315  2.8     223.7    1       -         0.015    318        no
+========================  ========  ===============  ======  ===  ======  =======  ======  ========  =======  =========  ========
+
+Section 4 gives each pin again, against the trial.
 
 3 Fix
 =====
