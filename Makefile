@@ -35,20 +35,22 @@ SYNTH_INPUTS   = $(rtl_sources) tools/synth.tcl constraints/crowley_func.sdc \
 FLOOR_INPUTS   = $(BUILD)/synth/crowley.v $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl \
                  flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS   = $(BUILD)/floorplan/crowley.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl \
-                 constraints/crowley_shift.sdc
+                 flow/pin_fields.tcl constraints/crowley_shift.sdc
 CTS_INPUTS     = $(BUILD)/place/crowley.def $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl scripts/clock_tree.tcl \
-                 flow/modes.tcl $(MODE_SDC)
-ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl $(MODE_SDC)
+                 flow/pin_fields.tcl flow/modes.tcl $(MODE_SDC)
+ROUTE_INPUTS   = $(BUILD)/cts/crowley.def $(FLOW_COMMON) flow/route.tcl flow/modes.tcl flow/clocks.tcl \
+                 flow/pin_fields.tcl $(MODE_SDC)
 ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/modes.tcl flow/eco_lib.tcl \
                  flow/clocks.tcl scripts/clock_tree.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl flow/eco_lib.tcl \
-                 flow/clocks.tcl scripts/clock_tree.tcl $(MODE_SDC)
+                 flow/clocks.tcl scripts/clock_tree.tcl flow/pin_fields.tcl $(MODE_SDC)
 GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py
 MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table check check-broken \
+        bank-inputs FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -177,6 +179,27 @@ clock-table:
 
 check: $(BUILD)/place/crowley.def
 	python3 scripts/check_floorplan.py $<
+
+# Drivers of the pins that a sign-off run finds over a slew or capacitance
+# limit, one table for each corner.
+# Sign-off extracts each corner on its own, and the flow's one extraction
+# gives these nets slews up to 0.07 ns apart from it, so the tables take
+# sign-off's parasitics where they are given.
+TRACE_DB        ?= $(BUILD)/final/crowley.odb
+TRACE_SIGNOFF   ?= $(SIGNOFF_RUN)
+TRACE_SPEF_slow ?= $(BUILD)/final/crowley.spef
+TRACE_SPEF_fast ?= $(BUILD)/final/crowley.spef
+
+bank-inputs:
+	@mkdir -p $(BUILD)/trace
+	$(if $(TRACE_PINS),export TRACE_PINS=$(TRACE_PINS);) \
+	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_slow) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=slow \
+	    TRACE_OUT=$(BUILD)/trace/bank_inputs_slow.txt \
+	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_slow.log)
+	$(if $(TRACE_PINS),export TRACE_PINS=$(TRACE_PINS);) \
+	TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF_fast) TRACE_SIGNOFF=$(TRACE_SIGNOFF) TRACE_CORNER=fast \
+	    TRACE_OUT=$(BUILD)/trace/bank_inputs_fast.txt \
+	    $(call run_layout,scripts/bank_input_trace.tcl,$(BUILD)/trace/bank_inputs_fast.log)
 
 # A copy with history bank 0 turned to face away from its lane strip must
 # fail the check, which shows that the check can fail.

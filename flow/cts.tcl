@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/clocks.tcl
+source flow/pin_fields.tcl
 
 read_db $build/place/crowley.odb
 read_sdc constraints/crowley_func.sdc
@@ -115,6 +116,7 @@ repair_timing -hold -hold_margin 0.1
 # limit, so slew is repaired last.
 repair_timing -setup
 repair_design
+return_pin_drivers
 join_strip_groups
 detailed_placement
 check_placement

@@ -88,8 +88,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # the multipliers and adders of the lane. The strip is sized from the lane's
 # content estimate instead: the lane, 408 pin registers and their hold cells,
 # with 7,000 um2 for the lane's control registers and the BIST compares of
-# its two banks (the named registers of a strip grew by 5,390 um2 with them).
-set lane_content 82000.0
+# its two banks (the named registers of a strip grew by 5,390 um2 with them),
+# and 3,000 um2 for the bank input logic and repair cells that the strip
+# keeps at its bank pins (flow/pin_fields.tcl), which placed the lane strips
+# at up to 70.1% without it.
+set lane_content 85000.0
 set lane_area [expr {max($lane_area, $lane_content) + 2 * $diode_area}]
 
 # Coefficient strip: generator and the coefficient bank registers, shared by
