@@ -21,13 +21,20 @@ module crowley_tb;
   logic aud_clk;
   bit   pkt_clock_on = 1'b1;
 
+  // A stopped core clock is held low
+  bit core_clock_on = 1'b1;
+
   initial begin
     core_period = 8.695;
     pkt_period  = 10.0;
     aud_period  = 40.69;
     void'($value$plusargs("period_ns=%f", core_period));
     clk_core = 1'b0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_on || clk_core)
+        clk_core = ~clk_core;
+    end
   end
 
   // Rising clk_core edges, for stimulus placed on a core cycle
@@ -2817,6 +2824,107 @@ module crowley_tb;
   endtask
 
   // ==========================================================================
+  // Test: rst_n in test mode with a read in flight
+  // ==========================================================================
+
+  // In test mode rst_n reaches every register directly, so a pulse with all
+  // clocks stopped must reset them without a clock edge. The clocks stop
+  // from 8 to 1 cycles before BIST_DONE would set, while the last read of
+  // the pass is between the controller port registers and the status.
+  // BIST_PATTERN = 1 makes every word read nonzero.
+  localparam int RESET_FIRST = -8;
+  localparam int RESET_LAST  = -1;
+  localparam int RESET_WATCH = 40;
+
+  task automatic mbist_reset_in_flight(input int offset, input int done_after);
+    longint rise;
+    string  what;
+    what = $sformatf("rst_n in test mode %0d cycles before BIST_DONE", -offset);
+    control_set(CTL_BIST_PATTERN, 1'b1);
+    mbist_start_from_idle(rise);
+
+    // Clocks stopped low, the core clock last
+    while (core_cycles < rise + done_after + offset - 40)
+      @(negedge clk_core);
+    aud_clock_on = 1'b0;
+    pkt_clock_on = 1'b0;
+    while (core_cycles < rise + done_after + offset)
+      @(negedge clk_core);
+    core_clock_on = 1'b0;
+    wait (aud_clk === 1'b0 && pkt_clk === 1'b0);
+
+    // Reset pulse in test mode
+    #20;
+    test_mode = 1'b1;
+    mbist_en = 1'b0;
+    #20;
+    rst_n = 1'b0;
+    #50;
+    if (sts_bist_done !== 1'b0 || sts_bist_fail !== 1'b0)
+      fail($sformatf("%s: sts_bist_done %b sts_bist_fail %b while rst_n is low", what,
+                     sts_bist_done, sts_bist_fail));
+    rst_n = 1'b1;
+    #20;
+    core_clock_on = 1'b1;
+    for (int cycle = 1; cycle <= RESET_WATCH; cycle++) begin
+      @(negedge clk_core);
+      if (sts_bist_done !== 1'b0 || sts_bist_fail !== 1'b0) begin
+        fail($sformatf("%s: sts_bist_done %b sts_bist_fail %b after clk_core edge %0d of the release",
+                       what, sts_bist_done, sts_bist_fail, cycle));
+        break;
+      end
+    end
+
+    // Back to functional mode through a full reset
+    rst_n = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    aud_clock_on = 1'b1;
+    pkt_clock_on = 1'b1;
+    control_shadow = '0;
+    coef_valid_shadow = 1'b0;
+    #200;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    #100;
+  endtask
+
+  task automatic test_mbist_reset();
+    longint rise;
+    int     done_after;
+    int     errors_before;
+    watchdog_limit = $realtime + 1.0e6;
+
+    // Traffic of an earlier test stopped
+    stream_kind = KIND_NONE;
+    drop_pending_characters();
+    check_on = 1'b0;
+    anchor_on = 1'b0;
+    predict_on = 1'b0;
+    rx_stop();
+    format_check_on = 1'b0;
+
+    // An unbroken run gives the cycle of BIST_DONE. The status of an earlier
+    // run reads until the new one starts.
+    control_set(CTL_BIST_PATTERN, 1'b1);
+    mbist_start_from_idle(rise);
+    repeat (RESTART_SETTLE)
+      @(negedge clk_core);
+    while (sts_bist_done !== 1'b1 && core_cycles < rise + 2 * PASS_CYCLES)
+      @(negedge clk_core);
+    done_after = int'(core_cycles - rise);
+    if (sts_bist_done !== 1'b1 || sts_bist_fail !== 1'b0 || done_after < PASS_CYCLES)
+      fail($sformatf("rst_n in test mode: an unbroken run ends %0d cycles after mbist_en with BIST_DONE %b BIST_FAIL %b",
+                     done_after, sts_bist_done, sts_bist_fail));
+    errors_before = error_count;
+    for (int offset = RESET_FIRST; offset <= RESET_LAST; offset++)
+      mbist_reset_in_flight(offset, done_after);
+    banks_cleared();
+    note($sformatf("rst_n in test mode: %0d pulses with clocks stopped at the end of a pass, %0d errors",
+                   RESET_LAST - RESET_FIRST + 1, error_count - errors_before));
+  endtask
+
+  // ==========================================================================
   // Test: no coefficients
   // ==========================================================================
 
@@ -3000,6 +3108,7 @@ module crowley_tb;
         test_mbist_mute();
         test_mbist_restart();
         test_mbist_pattern();
+        test_mbist_reset();
       end
       "mbist_mute": begin
         test_mbist();
@@ -3012,6 +3121,10 @@ module crowley_tb;
       "mbist_pattern": begin
         power_on(1'b1);
         test_mbist_pattern();
+      end
+      "mbist_reset": begin
+        power_on(1'b1);
+        test_mbist_reset();
       end
       "nocoef":   test_nocoef();
       "testclock": test_testclock();
