@@ -61,6 +61,9 @@ trial K4 (route6)      sign-off    +0.210    0.0        +0.035  n/a       0     
 release-1.2            sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
                                                                                                 build): SIGNOFF OPEN (26 passed), clock
                                                                                                 report FAIL; see release-1.2.rst
+mutants-ed98344        bench       n/a       n/a        n/a     n/a       n/a    n/a            mutants 27/30 general, 19/20 control:
+                                                                                                rst_n in test mode with clocks stopped;
+                                                                                                see mutants-ed98344.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
