@@ -156,8 +156,8 @@ any assertion in the RTL (section 3).
        BIST status pins follow, and after MBIST without a reset COEF_VALID
        reads 0, COEF_LOST is set and the output stays muted until the host
        reloads the coefficients. The run goes on with the parts below, which
-       ``+test=mbist_mute``, ``+test=mbist_restart`` and
-       ``+test=mbist_pattern`` also run alone.
+       ``+test=mbist_mute``, ``+test=mbist_restart``, ``+test=mbist_pattern``
+       and ``+test=mbist_reset`` also run alone.
 
        Mute changes in mid-frame (``mbist_mute``). COEF_VALID is cleared 8
        cycles after and 3, 6, 10 and 16 cycles before slot 0 is written, and
@@ -178,6 +178,15 @@ any assertion in the RTL (section 3).
        Pattern write (``mbist_pattern``). BIST_PATTERN is written from 0 to
        1 in element 2 of the first pass. BIST_FAIL must stay 0 through that
        pass and the next, and the next run must pass.
+
+       Reset in test mode (``mbist_reset``). With BIST_PATTERN = 1, every
+       clock is stopped low in one of the 8 cycles before BIST_DONE would set
+       at the end of the first pass, each cycle in a run of its own, so that
+       the last read is between the controller port registers and the
+       status. ``test_mode`` is then raised, ``mbist_en`` lowered and
+       ``rst_n`` pulsed with no clock edge. ``sts_bist_done`` and
+       ``sts_bist_fail`` must read 0 while ``rst_n`` is low and for 40
+       ``clk_core`` cycles after the release.
    * - ``+test=nocoef``
      - No coefficient load at all. ``tdm_sd`` is 0 from reset on. The
        four-state reset check of section 4 covers the same case on the RTL
@@ -346,7 +355,82 @@ runs outside CI. The design is signed off when one such run gives
 ``signoff/pending`` with its figure.
 
 
-6 What Is Not Verified
+6 Mutants
+=========
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic, and the runs of section 2.2 must catch 26 and 14 of them.
+The draw is the same while the RTL is unchanged. Six mutants survived in run
+release-1.2 and up to commit d6cc19f. Each is listed below with the check
+that now catches it or the reason why no short run can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Check or reason
+   * - ``bist_last`` of the MBIST controller never reset
+     - Caught by ``mbist_reset``. With the clocks stopped 7 cycles before
+       BIST_DONE, the flag of the last read survives the ``rst_n`` pulse and
+       ``sts_bist_done`` rises 7 cycles after the release.
+   * - ``bist_ren_q`` of history bank 2 never reset
+     - Caught by ``mbist_reset``. With the clocks stopped 8, 7 or 6 cycles
+       before BIST_DONE, the bank compares its held read data with the reset
+       expected word, and ``sts_bist_fail`` rises 6 cycles after the release.
+   * - frame-ready synchronizer output of the frame buffer never reset
+     - Not reached, see below.
+   * - ``frame_complete`` of the scheduler never reset
+     - Not reached, see below.
+   * - reset term of the coefficient point gate inverted
+     - Equivalent, see below.
+   * - bit 22 of the remainder of the rate estimator's divider stuck at 0
+     - Not reached by a short run, see below.
+
+Each of the four registers above that lost its reset still takes its reset
+value in functional mode. The ``reset_sync`` of its domain holds the reset
+for at least one clock edge after the release, and the register then loads
+a value formed from registers in reset. It can differ only after a pulse of
+``rst_n`` in test mode with no clock edge, which ``mbist_reset`` applies.
+After such a pulse the frame-ready synchronizer output can hold 1 into the
+first cycle, in which an audio frame start with a divided bit clock takes it
+into the read half select. A ``frame_complete`` held at 1 toggles the write
+half once more, after which the writer and the reader each use the half
+that the unchanged design does not, and the reader can show the half being
+written. In both cases the difference lasts until the next audio frame
+start, about 256 ``clk_core`` cycles after the release in test mode. Both
+halves are zero after ``rst_n``, and the only frame that can be written
+before then is the one of the first tick, which takes MUTE_OFF = 0 and N = 0
+at its start, so every entry it writes is 0. No output can show either
+mutant.
+
+The coefficient point gate clocks ``coef_index`` and ``coef_point``. With
+its reset term inverted, they load in every cycle out of reset instead of
+only with an accepted COEF_DATA write, and their gate stays closed in
+reset, where the asynchronous reset clears them in both designs. The
+coefficient loader reads them only in a cycle with ``coef_wr`` set, which
+follows an accepted write, and both designs load the same values on the
+edge of that write. The check's own proof of this does not finish within
+its time limit on the whole design.
+
+The divider's remainder stays below the divisor whenever its quotient is
+used, so bit 22 can be set only with a divisor P8 above 2^22, that is an
+input frame period above 16,384 core cycles, or an input frame rate below
+7.0 kHz. The timeline accepts such a source, but no HDMI audio rate is that
+low, and it takes 64 input frames, more than 1.05 million core cycles or
+about 20 s of simulation, before the divider sees such a divisor.
+
+Run mutants-ed98344 (``runs/mutants-ed98344.rst``) is ``signoff run
+signoff/crowley.toml --only mutants`` on commit ed98344, the first with
+``mbist_reset``. It caught 27 of 30 in the general draw and 19 of 20 in the
+control draw, against 26 and 18 in release 1.2, and the four survivors left
+are the last four rows of the table. The check took 545 s on 15 cores,
+against 627 s on commit d6cc19f, because fewer survivors wait for a proof.
+The added part takes 0.43 ms of simulated time and 1.1 s of CPU in the
+mbist run, which grows from 6.0 s to 7.1 s.
+
+
+7 What Is Not Verified
 ======================
 
 The points below are not covered by the runs above.
