@@ -65,8 +65,19 @@ fewer survive.
 The four survivors left change no output in a short run. The reasons are
 given in the Verification document, section 6.
 
-3 Not checked
+3 Test command
+==============
+
+``make test THREADS=8`` then ran on the same bench, in a ``build`` folder
+that started empty, and passed 18 of 18 checks in 673 s. Its function
+checks took 476 s, of which the mutant check took 475 s with the same four
+survivors. Coverage stayed at 98.2% of lines and 96.9% of branches, and the
+twelve bench runs took 42 s in all, over the command's 40 s guide as in
+release 1.2 (56 s there).
+
+4 Not checked
 =============
 
-Coverage and the gate-level runs were not repeated in this run. The new part
-was not run on a netlist.
+The gate-level runs were not repeated, so the new part has not run on a
+netlist. The test command ran on this machine and not through ``.ci/run``
+on a clean clone.
