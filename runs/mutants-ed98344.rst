@@ -78,6 +78,9 @@ release 1.2 (56 s there).
 4 Not checked
 =============
 
-The gate-level runs were not repeated, so the new part has not run on a
-netlist. The test command ran on this machine and not through ``.ci/run``
-on a clean clone.
+The sign-off command's gate-level runs were not repeated. The new part
+alone (``+test=mbist_reset``) was run by hand on the placed netlist that the
+test command built, in the four-state simulator with the kit's cell models,
+and passed with the same 8 pulses and no error in 10 s. It has not run on a
+routed netlist. The test command ran on this machine and not through
+``.ci/run`` on a clean clone.
