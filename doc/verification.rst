@@ -402,7 +402,8 @@ start, about 256 ``clk_core`` cycles after the release in test mode. Both
 halves are zero after ``rst_n``, and the only frame that can be written
 before then is the one of the first tick, which takes MUTE_OFF = 0 and N = 0
 at its start, so every entry it writes is 0. No output can show either
-mutant.
+mutant. A copy of the bench that read inside the design confirmed this for
+one such pulse each (``runs/mutants-ed98344.rst``).
 
 The coefficient point gate clocks ``coef_index`` and ``coef_point``. With
 its reset term inverted, they load in every cycle out of reset instead of

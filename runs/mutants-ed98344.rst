@@ -63,7 +63,15 @@ survivor waits about a minute for a proof that does not finish, and two
 fewer survive.
 
 The four survivors left change no output in a short run. The reasons are
-given in the Verification document, section 6.
+given in the Verification document, section 6. For the two registers without
+reset that stay, a copy of the bench was run by hand on the RTL with and
+without each mutant. It set a bit clock divided by 2, stopped every clock
+where the register held 1, pulsed ``rst_n`` in test mode and listed all
+output pins for 3,000 ``clk_core`` cycles. Inside the design the read half
+select (frame-ready synchronizer) and the write half (``frame_complete``)
+differed from the first cycle, and the listings were the same, with
+``tdm_sd`` at 0 throughout. That copy reads inside the design, which the
+bench may not, and was not kept.
 
 3 Test command
 ==============
