@@ -22,8 +22,8 @@ register at its old value. The bench had no such pulse.
 2 Result
 ========
 
-The check passed in 545 s, against 26 of 30 and 14 of 20. The report ends
-with the lines below.
+The check passed in 545 s, against its bars of 26 of 30 and 14 of 20. The
+report ends with the lines below.
 
 .. code-block:: text
 
