@@ -65,6 +65,9 @@ bank-inputs trial B    sign-off    +0.056    0.0        +0.026  n/a       0     
                        --only                                                                   face the pins: slew/cap 0/0 at every
                                                                                                 corner; lane strips 69.7 to 70.1% fail
                                                                                                 the floorplan check; see bank-inputs.rst
+mutants-ed98344        bench       n/a       n/a        n/a     n/a       n/a    n/a            mutants 27/30 general, 19/20 control:
+                                                                                                rst_n in test mode with clocks stopped;
+                                                                                                see mutants-ed98344.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
