@@ -62,7 +62,9 @@ set audio_net [[[$block findInst u_core.u_clock_reset.u_aud_clock_mux.u_cell] fi
 set audio_gates [lmap iterm [leaf_loads $audio_net] {
     expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
 }]
-hang_gated_leaves $audio_gates
+foreach item [hang_gated_leaves $audio_gates] {
+    if {[[lindex $item 0] getNet] eq "NULL"} { [lindex $item 0] connect $audio_net }
+}
 grow_tree $audio_net clkbuf_aud
 build_packet_tree u_core.u_clock_reset.u_pkt_clock_mux.u_cell/X
 
