@@ -1633,29 +1633,45 @@ edge. The delay figures are estimates.
 ---------------
 
 The ``clk_core`` tree has a skew target of 0.6 ns and an insertion delay
-target of 3.5 ns from the pad. The budget below is taken at the slow corner
-from stage delays read on route4's routed tree, for a tree that reaches the
-farthest register, 2.3 mm from the south pad, through repeaters about 400 um
-apart and then fans out eight ways a level to 11,700 sinks. It is an
-estimate.
+target of 3.5 ns from the pad. The flow builds it level by level, so that
+every register sees the same count of stages. A trunk of three repeaters runs
+from the south pad to the core centre, and an H-tree of four levels feeds 183
+taps at the centres of sixteen tiles. Below a tap, cluster buffers drive middle
+buffers, which drive leaves of up to eight registers. A clock gate takes the
+place of a middle buffer and drives leaves of its own, and a gate whose
+registers lie apart is copied, one copy for each group of up to three close
+leaves. Delay cells at the roots of early branches then bring every branch
+to the latest one. The trunk, H-tree, tap and cluster nets carry a rule of
+twice the width and spacing, and the detailed router takes every clock net
+ahead of the signal nets.
+
+The budget below is read on release 1.3's routed tree at the slow corner,
+from extracted parasitics. Each delay is the median of its stage.
 
 =====================================  =============  ============
 Stage                                  Count          Delay, ns
 =====================================  =============  ============
-pad input, from the port               1              0.44
-root buffer (sg13g2_buf_16)            1              0.16
-trunk repeaters, 400 um apart          6              1.20
-fanout levels, eight sinks a buffer    5              1.00
-clock gate (sg13g2_slgcp_1)            1              0.25
-total                                                 3.05
+pad input, to the first repeater       1              0.14
+trunk repeaters (sg13g2_buf_16)        3              0.44
+H-tree root and branches (buf_16)      4              0.81
+tap (sg13g2_buf_16)                    1              0.20
+cluster buffer (sg13g2_buf_16)         1              0.17
+middle buffer or clock gate            1              0.18
+leaf (sg13g2_buf_8, or buf_4 gated)    1              0.16 to 0.22
+delay cells on early branches          1 to 4         0.12 each
+total, earliest and latest register                   2.40 to 2.78
 =====================================  =============  ============
 
-The skew budget of 0.6 ns is shared by the leaf levels (0.2 ns), the
-difference between gated and free branches (0.2 ns) and routing (0.2 ns).
-The tree builder's own trees on this floorplan have 15 to 19 levels, with
-repeaters at every branch of its H-tree and gates reached up to 1.1 ns
-before their last register, and they miss both figures at the slow corner
-(``runs/``). A trunk of the size above is not built by the flow yet. The tightest core paths are the bank reads. At
+The skew of 0.39 ns at the slow corner (0.16 ns at the fast corner) leaves
+0.21 ns of the target. The skew left after the delay cells was 0.23 ns at
+the tree stage. Repairs and routing add the rest, since the estimates of
+the tree stage read each clock stage up to 0.05 ns slower than extraction,
+and not alike on every branch. The tree builder's own trees on this
+floorplan had 17 to 21 levels and reached clock gates up to 1.3 ns before
+their last register, and they missed both figures at the slow corner
+(``runs/clock-tree.rst``).
+
+The tightest core paths are the bank reads. At
 the slow corner the macro's clock-to-output is at most 6.6 ns, or 6.93 ns with
 the 5% late derate. With the 0.261 ns setup uncertainty and about 0.15 ns of
 register setup, 1.35 ns of the 8.695 ns period remain for the wire to the

@@ -37,7 +37,8 @@ check_placement
 
 # The trunk, H-tree, tap and cluster nets of clk_core run up to a millimetre
 # and take twice the width and spacing, which halves their resistance and
-# coupling. Every clock net is routed ahead of the signal nets.
+# coupling. The detailed router takes every clock net ahead of the signal
+# nets.
 set block [ord::get_db_block]
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set clock_nets {}
