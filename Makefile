@@ -139,6 +139,20 @@ include flow/views.mk
 SIGNOFF_RUN   := build/signoff/crowley
 FINAL_CHECKS  := scan-shift reset-x mbist-netlist virus-activity
 
+# Python packages by goal
+PYTHON_PACKAGES_gds     ?= klayout
+PYTHON_PACKAGES_views   ?= klayout
+PYTHON_PACKAGES_signoff ?= klayout numpy matplotlib
+python_packages := $(sort $(foreach goal,$(MAKECMDGOALS),$(PYTHON_PACKAGES_$(goal))))
+
+# The packages are checked while the Makefile is read, because the IR maps
+# come only after hours of build and sign-off and would fail there.
+ifneq ($(python_packages),)
+ifneq ($(shell python3 scripts/check_packages.py $(python_packages) >&2; echo $$?),0)
+$(error Python packages missing for make $(MAKECMDGOALS), nothing was built)
+endif
+endif
+
 # Every check runs, and the target fails at the end if any of them failed:
 # the whole sign-off (its figures recorded in runs/signoff.csv), the clock
 # report, the IR maps, the virus power comparison and the scan, reset, MBIST
