@@ -36,7 +36,7 @@ route5 trials          route       n/a       n/a        n/a     8,894 to  1,369 
 release-1.0            sign-off    -0.407    -0.57      met     8,841     0      1,208,806      make signoff from a clean checkout of
                                                                                                 a86008a: SIGNOFF OPEN (24 passed), clock
                                                                                                 report FAIL; see release-1.0.rst
-trial X                sign-off    +0.047    0.0        +0.044  n/a       44     n/a            input port nets at sign-off's load in the
+trial X                sign-off    +0.047    0.0        +0.044  8,841     44     n/a            input port nets at sign-off's load in the
                        slack                                                                    ECO and finish: slack passes, router does
                                                                                                 not close; see route5-trials.rst
 finish trials          detailed    n/a       n/a        n/a     3 to      64 to  n/a            limit repair, leaf moves and clock gate
@@ -49,19 +49,34 @@ release-1.1            sign-off    +0.046    0.0        +0.030  8,841     0     
                                                                                                 checkout of 527f940): SIGNOFF OPEN (25
                                                                                                 passed), clock report FAIL; see
                                                                                                 release-1.1.rst
-trial K                sign-off    -0.192    -0.192     -0.012  n/a       0      n/a            bank diodes in rows of their own from the
+trial K                sign-off    -0.192    -0.192     -0.012  22,055    0      n/a            bank diodes in rows of their own from the
                        --only                                                                   placement: slew/cap 96/19, clock pins 54,
                                                                                                 antenna passed; lane strips 70.7 to 71.0%
                                                                                                 fail the floorplan check; see route6.rst
-trial K3               tree        -3.176    n/a        -0.000  n/a       56     1,236,240      strips two rows higher for the diodes:
+trial K3               tree        -3.176    n/a        -0.000  21,299    56     1,236,240      strips two rows higher for the diodes:
                                                                                                 floorplan check passes; stopped in ECO
-trial K4 (route6)      sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      added cells join the strip groups; finish
+trial K4 (route6)      sign-off    +0.210    0.0        +0.035  8,398     0      1,236,240      added cells join the strip groups; finish
                        --only                                                                   repairs limits and hold in place: slew/cap
                                                                                                 27/3, clock pins 14; see route6.rst
-release-1.2            sign-off    +0.210    0.0        +0.035  n/a       0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
+release-1.2            sign-off    +0.210    0.0        +0.035  8,398     0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
                                                                                                 build): SIGNOFF OPEN (26 passed), clock
                                                                                                 report FAIL; see release-1.2.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
+
+Overflow is the global router's total, in tracks over capacity. Through
+release 1.1 it is the figure that the router printed at its incremental
+reroute after the hold repair. The route stage logs of trials K and K4 print
+no such figure, so from trial K on the column gives the total of the
+stage's first global route. That is the sum of the congestion figures in
+the stage's congestion report (``build/flow/route/congestion.rpt``), and a
+verbose rerun of the same global route on each tree-stage database printed
+the same totals. The two measures do not compare: trial K3 printed 8,752 at
+the incremental reroute against 21,299 for its first global route, and the
+release 1.1 flow, rebuilt for route6, had a first global route of 25,844
+where it printed 8,841 at the incremental reroute. Route6's last global
+route, after hold repair and antenna diodes, ends at 9,837 by its
+congestion report. Trial X kept release 1.0's routed database, which is
+route5's.
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
 committed, moved placed WNS from -2.508 ns (reset and scan_en built by the
