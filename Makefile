@@ -48,7 +48,7 @@ MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff check check-broken FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff drc-extra check check-broken FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -173,6 +173,11 @@ signoff: $(BUILD)/final/crowley.gds views
 	grep -E '^(SCAN|RESET|MBIST|VIRUS)|FAIL|Error' $(BUILD)/netlist_checks.log; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
+
+# Sign-off leaves the kit's extra DRC rules out on a die of this size, so
+# they run here on their own, on the final GDS.
+drc-extra: $(BUILD)/final/crowley.gds
+	THREADS=$(THREADS) bash scripts/drc_extra.sh $< $(BUILD)/drc_extra
 
 # ----------------------------------------------------------------------------
 # Checks
