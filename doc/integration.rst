@@ -547,4 +547,5 @@ hold +0.035 ns), and the antenna check passes.
   against 0.6 ns and 3.5 ns (fast corner 0.628 ns and 1.950 ns); section 3
   gives the insertion that the timing models carry.
 - The die is 7.97 mm2 against the outline goal of 7.70 mm2.
-- DRC ran without the kit's extra rules.
+- DRC ran without the kit's extra rules, which have no result yet on
+  release 1.2 (``runs/drc-extra.rst``).

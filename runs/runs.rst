@@ -61,6 +61,9 @@ trial K4 (route6)      sign-off    +0.210    0.0        +0.035  8,398     0     
 release-1.2            sign-off    +0.210    0.0        +0.035  8,398     0      1,236,240      make signoff THREADS=6 on 04309b5 (route6's
                                                                                                 build): SIGNOFF OPEN (26 passed), clock
                                                                                                 report FAIL; see release-1.2.rst
+drc-extra              DRC         n/a       n/a        n/a     n/a       n/a    n/a            kit's extra rules on release 1.2's GDS:
+                       (extra)                                                                  whole die over its memory budget, tiles
+                                                                                                not ended; see drc-extra.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
