@@ -49,8 +49,8 @@ MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table check check-broken \
-        bank-inputs FORCE
+.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table drc-extra check \
+        check-broken bank-inputs FORCE
 FORCE:
 
 $(BUILD)/synth.key: FORCE
@@ -141,6 +141,20 @@ include flow/views.mk
 SIGNOFF_RUN   := build/signoff/crowley
 FINAL_CHECKS  := scan-shift reset-x mbist-netlist virus-activity
 
+# Python packages by goal
+PYTHON_PACKAGES_gds     ?= klayout
+PYTHON_PACKAGES_views   ?= klayout
+PYTHON_PACKAGES_signoff ?= klayout numpy matplotlib
+python_packages := $(sort $(foreach goal,$(MAKECMDGOALS),$(PYTHON_PACKAGES_$(goal))))
+
+# The packages are checked while the Makefile is read, because the IR maps
+# come only after hours of build and sign-off and would fail there.
+ifneq ($(python_packages),)
+ifneq ($(shell python3 scripts/check_packages.py $(python_packages) >&2; echo $$?),0)
+$(error Python packages missing for make $(MAKECMDGOALS), nothing was built)
+endif
+endif
+
 # Every check runs, and the target fails at the end if any of them failed:
 # the whole sign-off (its figures recorded in runs/signoff.csv), the clock
 # report, the IR maps, the virus power comparison and the scan, reset, MBIST
@@ -172,6 +186,11 @@ CLOCK_STEPS = built=cts/clock_tree_built.txt sharpened=cts/clock_tree_sharpened.
 clock-table:
 	python3 scripts/clock_table.py $(foreach step,$(CLOCK_STEPS),$(subst =,=$(BUILD)/,$(step))) \
 	    --out $(BUILD)/final/clock_table.txt > /dev/null
+
+# Sign-off leaves the kit's extra DRC rules out on a die of this size, so
+# they run here on their own, on the final GDS.
+drc-extra: $(BUILD)/final/crowley.gds
+	THREADS=$(THREADS) bash scripts/drc_extra.sh $< $(BUILD)/drc_extra
 
 # ----------------------------------------------------------------------------
 # Checks
