@@ -2,18 +2,18 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,730 x 2,920 um (release-1.2) with its own pad ring,
-seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
+Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.3) with its own
+pad ring, seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
 bus with a forwarded clock, converts up to 32 audio channels to the rate of
 the audio clock and sends them on four TDM8 or I2S lines. A host configures
 it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
 corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. release-1.2 is the
-``make signoff`` run of the release commit (``runs/release-1.2.rst``); its
-layout is route6 (``runs/route6.rst``). Figures taken from its views were
-read with ``scripts/pin_timing.py`` and ``scripts/pinout_tables.py``. The
-design is not signed off, and the open items are listed in section 11.
+Every figure below names the run it comes from. release-1.3 is the
+``make signoff`` run of release 1.3 (``runs/release-1.3.rst``). Figures
+taken from its views were read with ``scripts/pin_timing.py`` and
+``scripts/pinout_tables.py``. Its sign-off ended SIGNOFF PASS, and what is
+left open is listed in section 11.
 
 
 1 Pinout
@@ -26,9 +26,9 @@ south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
 The tables are written by ``scripts/pinout_tables.py`` from the
-``crowley_pads.txt`` that ``make views`` wrote for release-1.2. The pads
-keep their order and names of release 1.1; their positions follow the die
-of 2,730 x 2,920 um.
+``crowley_pads.txt`` that ``make views`` wrote for release-1.3. The pads
+keep the order and names of release 1.1, and their positions follow the die
+of 2,710 x 2,920 um.
 
 The west side carries the packet bus, listed below.
 
@@ -59,21 +59,21 @@ The north side carries SPI and the status outputs, listed below.
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
 N1     IOVDD              sg13g2_IOPadIOVdd          385.0     2,815.0
-N2     ``spi_sck``        sg13g2_IOPadIn             516.0     2,815.0
-N3     ``spi_cs_n``       sg13g2_IOPadIn             647.0     2,815.0
-N4     VDD                sg13g2_IOPadVdd            777.0     2,815.0
-N5     ``spi_mosi``       sg13g2_IOPadIn             908.0     2,815.0
-N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,038.0     2,815.0
-N7     VSS                sg13g2_IOPadVss          1,169.0     2,815.0
-N8     IOVSS              sg13g2_IOPadIOVss        1,300.0     2,815.0
-N9     IOVDD              sg13g2_IOPadIOVdd        1,430.0     2,815.0
-N10    VDD                sg13g2_IOPadVdd          1,561.0     2,815.0
-N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,692.0     2,815.0
-N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,822.0     2,815.0
-N13    VSS                sg13g2_IOPadVss          1,953.0     2,815.0
-N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,083.0     2,815.0
-N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,214.0     2,815.0
-N16    IOVSS              sg13g2_IOPadIOVss        2,345.0     2,815.0
+N2     ``spi_sck``        sg13g2_IOPadIn             514.0     2,815.0
+N3     ``spi_cs_n``       sg13g2_IOPadIn             643.0     2,815.0
+N4     VDD                sg13g2_IOPadVdd            773.0     2,815.0
+N5     ``spi_mosi``       sg13g2_IOPadIn             902.0     2,815.0
+N6     ``spi_miso``       sg13g2_IOPadOut4mA       1,032.0     2,815.0
+N7     VSS                sg13g2_IOPadVss          1,161.0     2,815.0
+N8     IOVSS              sg13g2_IOPadIOVss        1,290.0     2,815.0
+N9     IOVDD              sg13g2_IOPadIOVdd        1,420.0     2,815.0
+N10    VDD                sg13g2_IOPadVdd          1,549.0     2,815.0
+N11    ``sts_irq``        sg13g2_IOPadOut4mA       1,678.0     2,815.0
+N12    ``sts_lock``       sg13g2_IOPadOut4mA       1,808.0     2,815.0
+N13    VSS                sg13g2_IOPadVss          1,937.0     2,815.0
+N14    ``sts_bist_done``  sg13g2_IOPadOut4mA       2,067.0     2,815.0
+N15    ``sts_bist_fail``  sg13g2_IOPadOut4mA       2,196.0     2,815.0
+N16    IOVSS              sg13g2_IOPadIOVss        2,325.0     2,815.0
 =====  =================  ====================  ==========  ==========
 
 The east side carries the audio clock and the TDM outputs, listed below.
@@ -81,22 +81,22 @@ The east side carries the audio clock and the TDM outputs, listed below.
 =====  =================  ====================  ==========  ==========
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
-E1     IOVSS              sg13g2_IOPadIOVss        2,625.0       391.0
-E2     IOVDD              sg13g2_IOPadIOVdd        2,625.0       534.0
-E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,625.0       676.0
-E4     IOVSS              sg13g2_IOPadIOVss        2,625.0       819.0
-E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,625.0       961.0
-E6     VDD                sg13g2_IOPadVdd          2,625.0     1,104.0
-E7     ``aud_clk``        sg13g2_IOPadIn           2,625.0     1,246.0
-E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,625.0     1,389.0
-E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,625.0     1,531.0
-E10    VSS                sg13g2_IOPadVss          2,625.0     1,674.0
-E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,625.0     1,816.0
-E12    IOVDD              sg13g2_IOPadIOVdd        2,625.0     1,959.0
-E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,625.0     2,101.0
-E14    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,244.0
-E15    IOVDD              sg13g2_IOPadIOVdd        2,625.0     2,386.0
-E16    IOVSS              sg13g2_IOPadIOVss        2,625.0     2,529.0
+E1     IOVSS              sg13g2_IOPadIOVss        2,605.0       391.0
+E2     IOVDD              sg13g2_IOPadIOVdd        2,605.0       534.0
+E3     ``tdm_sd[0]``      sg13g2_IOPadOut16mA      2,605.0       676.0
+E4     IOVSS              sg13g2_IOPadIOVss        2,605.0       819.0
+E5     ``tdm_sd[1]``      sg13g2_IOPadOut16mA      2,605.0       961.0
+E6     VDD                sg13g2_IOPadVdd          2,605.0     1,104.0
+E7     ``aud_clk``        sg13g2_IOPadIn           2,605.0     1,246.0
+E8     ``tdm_bclk``       sg13g2_IOPadOut16mA      2,605.0     1,389.0
+E9     ``tdm_fs``         sg13g2_IOPadOut16mA      2,605.0     1,531.0
+E10    VSS                sg13g2_IOPadVss          2,605.0     1,674.0
+E11    ``tdm_sd[2]``      sg13g2_IOPadOut16mA      2,605.0     1,816.0
+E12    IOVDD              sg13g2_IOPadIOVdd        2,605.0     1,959.0
+E13    ``tdm_sd[3]``      sg13g2_IOPadOut16mA      2,605.0     2,101.0
+E14    IOVSS              sg13g2_IOPadIOVss        2,605.0     2,244.0
+E15    IOVDD              sg13g2_IOPadIOVdd        2,605.0     2,386.0
+E16    IOVSS              sg13g2_IOPadIOVss        2,605.0     2,529.0
 =====  =================  ====================  ==========  ==========
 
 The south side carries the core clock, reset and test pins, listed below.
@@ -105,21 +105,21 @@ The south side carries the core clock, reset and test pins, listed below.
 Pad    Net                Cell                  x (um)      y (um)
 =====  =================  ====================  ==========  ==========
 S1     IOVSS              sg13g2_IOPadIOVss          385.0       105.0
-S2     IOVDD              sg13g2_IOPadIOVdd          516.0       105.0
-S3     ``mbist_en``       sg13g2_IOPadIn             647.0       105.0
-S4     VDD                sg13g2_IOPadVdd            777.0       105.0
-S5     VSS                sg13g2_IOPadVss            908.0       105.0
-S6     IOVSS              sg13g2_IOPadIOVss        1,038.0       105.0
-S7     ``test_mode``      sg13g2_IOPadIn           1,169.0       105.0
-S8     ``clk_core``       sg13g2_IOPadIn           1,300.0       105.0
-S9     ``rst_n``          sg13g2_IOPadIn           1,430.0       105.0
-S10    ``scan_en``        sg13g2_IOPadIn           1,561.0       105.0
-S11    IOVDD              sg13g2_IOPadIOVdd        1,692.0       105.0
-S12    VDD                sg13g2_IOPadVdd          1,822.0       105.0
-S13    VSS                sg13g2_IOPadVss          1,953.0       105.0
-S14    IOVSS              sg13g2_IOPadIOVss        2,083.0       105.0
-S15    IOVDD              sg13g2_IOPadIOVdd        2,214.0       105.0
-S16    IOVSS              sg13g2_IOPadIOVss        2,345.0       105.0
+S2     IOVDD              sg13g2_IOPadIOVdd          514.0       105.0
+S3     ``mbist_en``       sg13g2_IOPadIn             643.0       105.0
+S4     VDD                sg13g2_IOPadVdd            773.0       105.0
+S5     VSS                sg13g2_IOPadVss            902.0       105.0
+S6     IOVSS              sg13g2_IOPadIOVss        1,032.0       105.0
+S7     ``test_mode``      sg13g2_IOPadIn           1,161.0       105.0
+S8     ``clk_core``       sg13g2_IOPadIn           1,290.0       105.0
+S9     ``rst_n``          sg13g2_IOPadIn           1,420.0       105.0
+S10    ``scan_en``        sg13g2_IOPadIn           1,549.0       105.0
+S11    IOVDD              sg13g2_IOPadIOVdd        1,678.0       105.0
+S12    VDD                sg13g2_IOPadVdd          1,808.0       105.0
+S13    VSS                sg13g2_IOPadVss          1,937.0       105.0
+S14    IOVSS              sg13g2_IOPadIOVss        2,067.0       105.0
+S15    IOVDD              sg13g2_IOPadIOVdd        2,196.0       105.0
+S16    IOVSS              sg13g2_IOPadIOVss        2,325.0       105.0
 =====  =================  ====================  ==========  ==========
 
 The function of each signal pin is given in the Interface, section 1. The
