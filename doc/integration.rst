@@ -211,17 +211,23 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the release-1.2 timing models'
+included, is listed below. The figures are the release-1.3 timing models'
 clock tree paths (section 9) at 0.12 ns input transition, over rising and
 falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    2.85 to 4.53          1.79 to 2.95          1.18 to 2.02
-pkt_clk     0.84 to 1.68          0.55 to 1.13          0.38 to 0.79
-aud_clk     2.10 to 2.91          1.31 to 1.84          0.85 to 1.21
+clk_core    2.31 to 3.24          1.44 to 2.07          0.94 to 1.40
+pkt_clk     0.81 to 1.53          0.51 to 1.00          0.33 to 0.67
+aud_clk     0.90 to 2.04          0.56 to 1.32          0.36 to 0.88
 =========== ===================== ===================== =====================
+
+The clock report of ``make signoff``, which takes the late arrival of the
+rising edge at every register and bank clock pin, finds ``clk_core`` at
+2.40 to 2.78 ns at the slow corner (skew 0.385 ns) and at 1.056 to 1.213 ns
+at the fast corner (skew 0.157 ns) on release-1.3, within the targets of
+3.5 ns and 0.6 ns.
 
 
 4 Timing at the Pins
@@ -264,7 +270,7 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the release-1.2 timing models (section 9)
+The figures below are read from the release-1.3 timing models (section 9)
 by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
 on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
 of the group and over rising and falling data, or the range over them. A
@@ -273,32 +279,32 @@ negative hold time means that the data may change before the clock edge.
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     2.80 ns      1.76 ns      1.16 ns
-packet bus hold after ``pkt_clk`` rises       -1.12 ns     -0.67 ns     -0.42 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    7.34 to      4.28 to      2.79 to
-                                              8.21 ns      5.00 ns      3.34 ns
-``aud_clk`` rise to ``tdm_bclk`` fall         6.81 to      3.97 to      2.60 to
-                                              6.88 ns      4.02 ns      2.64 ns
-``clk_core`` rise to ``spi_miso``             9.09 to      5.43 to      3.62 to
-                                              9.41 ns      5.80 ns      3.91 ns
-``clk_core`` rise to ``sts_*``                9.61 to      5.80 to      3.90 to
-                                              11.13 ns     6.81 ns      4.54 ns
-scan in setup before ``clk_core`` rises       1.39 ns      0.86 ns      0.55 ns
-scan in hold after ``clk_core`` rises         0.47 ns      0.34 ns      0.27 ns
-``clk_core`` rise to scan out                 7.93 to      4.68 to      3.08 to
-                                              9.65 ns      5.95 ns      4.01 ns
+packet bus setup before ``pkt_clk`` rises     2.88 ns      1.82 ns      1.22 ns
+packet bus hold after ``pkt_clk`` rises       -1.57 ns     -0.98 ns     -0.68 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    5.76 to      3.33 to      2.20 to
+                                              7.21 ns      4.37 ns      2.94 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         5.69 to      3.29 to      2.16 to
+                                              5.75 ns      3.33 ns      2.19 ns
+``clk_core`` rise to ``spi_miso``             9.28 to      5.48 to      3.61 to
+                                              9.58 ns      5.85 ns      3.90 ns
+``clk_core`` rise to ``sts_*``                8.47 to      5.05 to      3.37 to
+                                              9.76 ns      6.00 ns      4.04 ns
+scan in setup before ``clk_core`` rises       1.15 ns      0.75 ns      0.52 ns
+scan in hold after ``clk_core`` rises         0.33 ns      0.21 ns      0.10 ns
+``clk_core`` rise to scan out                 7.63 to      4.47 to      2.93 to
+                                              9.57 ns      5.88 ns      3.94 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
-10.0 - 6.5 - 2.80 = 0.70 ns of setup margin at the slow corner, of which the
-0.3 ns uncertainty of the constraints takes 0.3 ns; sign-off's flat timing
-finds every packet path met, the worst in its slow-corner report
-(``pkt_data[0]``) by 0.297 ns (release-1.2). Hold has 1.0 + 0.42 = 1.42 ns
-of margin at the fast corner. The TDM data change between 0.46 ns and
-1.40 ns after the falling ``tdm_bclk`` at the pins at the slow corner, and
-between 0.15 ns and 0.74 ns after at the fast corner (from the two clock to
-output ranges above), against the 16.3 ns (40% of the bit period) that the
-DSP allows. The SPI and status pins are asynchronous to
+10.0 - 6.5 - 2.88 = 0.62 ns of setup margin at the slow corner, of which the
+constraints' uncertainty takes 0.3 ns. Sign-off times every packet path as
+met, and the worst setup path of the die at the slow corner is a packet
+input (``pkt_data[7]``), met by 0.200 ns (release-1.3). Hold has
+1.0 + 0.68 = 1.68 ns of margin at the fast corner. The TDM data change
+between 0.01 ns and 1.52 ns after the falling ``tdm_bclk`` at the pins at
+the slow corner, and between 0.01 ns and 0.78 ns after at the fast corner
+(from the two clock to output ranges above), against the 16.3 ns (40% of
+the bit period) that the DSP allows. The SPI and status pins are asynchronous to
 the host, whose timing is in the Interface, section 4.3.
 
 
