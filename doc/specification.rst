@@ -45,8 +45,9 @@ Host interface           SPI mode 0, up to 20 MHz
 Process                  IHP SG13G2, Metal1 to TopMetal2
 Cells                    43,939 after synthesis, buffers and ties aside,
                          before hold repair (measured, section 2.1)
-Die                      2.60 x 2.66 mm, 64 pad positions (estimate,
-                         section 12)
+Die                      2.71 x 2.92 mm as built (release-1.3, section
+                         12.4), estimated at 2.60 x 2.66 mm (section
+                         12.3), 64 pad positions
 ======================== ==================================================
 
 The ports, formats and registers are specified in the Crowley-ASRC Interface
@@ -1479,20 +1480,22 @@ The diodes are strip content: a lane strip carries those of its two
 history banks (3,070 um2) and the coefficient strip those of its four banks,
 which gives each strip two more rows. The cells that the trees and repairs
 add belong to the group of the strip in which they lie, so that
-legalization keeps them in the strip (``runs/route6.rst``). The measured
-outcome is listed below.
+legalization keeps them in the strip (``runs/route6.rst``). In release 1.3
+the lane strips also count 3,000 um2 for the bank input logic and repair
+cells that they keep at the bank pins (``runs/bank-inputs.rst``). The measured outcome of each layout is listed below,
+from its floorplan log and the floorplan check of its placement.
 
-=============================================  ==============================  ==============================  ===============
-Figure                                         route5, release 1.0 and 1.1     route6                          Run
-=============================================  ==============================  ==============================  ===============
-Synthesized cell area                          1,098,412 um2                   1,098,478 um2 (floorplan log)   route6
-Lane and coefficient strips                    200.34 um (53 rows)             207.90 um (55 rows)             route6
-Band depth                                     136.08 um                       132.3 um                        route6
-Core                                           2,001.1 x 2,165.9 um            1,993.9 x 2,181.1 um            route6
-Die                                            2,740 x 2,900 um (7.95 mm2)     2,730 x 2,920 um (7.97 mm2)     route6
-Utilization of the core left by banks, halos   52.7%, against 53%              53.5%, against 53%              route6
-Lane strips, placed                            under 70%                       68.0 to 68.3%                   route6
-=============================================  ==============================  ==============================  ===============
+=============================================  ==============================  ==============================  ==============================
+Figure                                         route5, release 1.0 and 1.1     route6, release 1.2             release-1.3
+=============================================  ==============================  ==============================  ==============================
+Synthesized cell area                          1,098,412 um2                   1,098,478 um2                   1,098,478 um2
+Lane and coefficient strips                    200.34 um (53 rows)             207.90 um (55 rows)             215.46 um (57 rows)
+Band depth                                     136.08 um                       132.3 um                        124.7 um
+Core                                           2,001.1 x 2,165.9 um            1,993.9 x 2,181.1 um            1,978.6 x 2,188.6 um
+Die                                            2,740 x 2,900 um (7.95 mm2)     2,730 x 2,920 um (7.97 mm2)     2,710 x 2,920 um (7.91 mm2)
+Utilization of the core left by banks, halos   52.7%, against 53%              53.5%, against 53%              53.1%, against 53%
+Lane strips, placed                            under 70%                       68.0 to 68.3%                   67.4 to 67.7%
+=============================================  ==============================  ==============================  ==============================
 
 The die is larger than the 7.70 mm2 outline that the limits carry as a goal.
 That goal was derived from an earlier placement of 1,123,620 um2, before the
