@@ -197,3 +197,30 @@ release-1.2 final, slow    bit stuck    44.64 us        9.80 us       fails, as 
 =========================  ===========  ==============  ============  =========================
 
 The typical and fast corners were not run on release 1.2.
+
+9 release-1.3
+=============
+
+The same runs were made on release 1.3's views (``runs/release-1.3.rst``),
+with ``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf`` and
+``NETLIST=.../views/crowley.v`` for the slow corner, and once with good banks
+at the fast corner's early delays
+(``SIM_SDF=min:mbist_tb.dut=.../views/crowley_fast.sdf``). All 66,514 SDF
+cells matched, and all 231,205 IOPATH and 222,961 timing check entries were
+applied. As before, the 31 INTERCONNECT entries to the bond pads were not.
+The results are listed below.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.3 final, slow    good         44.64 us        none          MBIST PASS
+release-1.3 final, slow    bit stuck    44.64 us        9.79 us       fails, as it must
+release-1.3 final, fast    good         44.63 us        none          MBIST PASS
+=========================  ===========  ==============  ============  =========================
+
+The timing checks after the reset release at 400 ns were all setup checks
+at first synchronizer stages, 21 at the slow corner and 9 at the fast
+corner. They lie on the character FIFO's read and write pointer
+synchronizers and on the SCK synchronizer of the SPI port, and none is on
+the MBIST controller or a bank. No hold check was flagged after the release
+at either corner. The typical corner was not run on release 1.3.
