@@ -153,14 +153,15 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of release-1.2 comes from the sign-off power analysis on the
-testbench's activity at the typical corner (``runs/release-1.2.rst``; the
-workload and MBIST runs are the virus power comparison of ``make signoff``).
-The virus run draws 123.021 mW, of which 3.477 mW is in the 64 pad cells
-(sum over the pad cells in the analysis's per-instance table). The
-workload and MBIST figures are totals with the pads' share included, so the
-currents derived from them are upper bounds. Each rail carries the core
-power divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
+The core power of release-1.3 comes from the sign-off power analysis at
+the typical corner (``runs/release-1.3.rst``). The virus run is sign-off's
+own power check, and the workload and MBIST runs are the virus power
+comparison of ``make signoff``, which repeats the same analysis on the
+activity of the other two testbench runs. Each analysis also gives the
+share of the 64 pad cells, which is 3.476 mW in the virus run, 3.413 mW in
+the workload run and 3.106 mW in the MBIST run. The core power below is
+each run's total without that share. Each rail carries the core power
+divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
 figure assumes an equal share over the six pads of a rail. The real share
 follows the grid and has not been measured.
 
@@ -169,25 +170,26 @@ The core currents are listed below.
 ============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
 ============================== =========== ================ ================ ===========
-power virus (``+test=virus``)  119.5 mW    99.6 mA          16.6 mA          release-1.2
-1.25 x virus, IR design point  149.4 mW    124.5 mA         20.8 mA          release-1.2
-workload (``+test=workload``)  64.5 mW     53.7 mA          9.0 mA           release-1.2
-MBIST alone (``+test=mbist``)  80.6 mW     67.2 mA          11.2 mA          release-1.2
+power virus (``+test=virus``)  115.7 mW    96.4 mA          16.1 mA          release-1.3
+1.25 x virus, IR design point  144.6 mW    120.5 mA         20.1 mA          release-1.3
+workload (``+test=workload``)  61.9 mW     51.6 mA          8.6 mA           release-1.3
+MBIST alone (``+test=mbist``)  80.4 mW     67.0 mA          11.2 mA          release-1.3
 ============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.61% on VDD (7.35 mV) and 0.68% on VSS
-(8.13 mV) on release-1.2, against 1.6% at virus power. Drop scales with
-current, so at 1.25 times the virus it is 0.77% and 0.85%, against the 2%
+The static drop at virus power was 0.41% on VDD (4.87 mV) and 0.57% on VSS
+(6.87 mV) on release-1.3, against 1.6% at virus power. Drop scales with
+current, so at 1.25 times the virus it is 0.51% and 0.72%, against the 2%
 limit. The analysis leaves the pads' own 3.5 mW out.
 
 2.3 I/O Current
 ---------------
 
 The pad cells' own power in the virus run is the 3.5 mW above
-(release-1.2). The board loads come on top and are not in any run. A 10 pF TDM line at 3.3 V
-draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at 24.576 MHz and at
-most 0.41 mA for each data line, which changes at most once a bit. The six
-TDM lines therefore draw at most about 2.9 mA (estimate).
+(release-1.3). The board loads come on top and are not in any run. A 10 pF
+TDM line at 3.3 V draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at
+24.576 MHz and at most 0.41 mA for each data line, which changes at most
+once a bit. The six TDM lines therefore draw at most about 2.9 mA
+(estimate).
 
 
 3 Clocks
