@@ -417,7 +417,7 @@ the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
 The chains are listed below, from the placement stage's chain report of
-release-1.2 (11,671 scan flip-flops; the same lengths as release 1.1's).
+release-1.3 (11,671 scan flip-flops, the same lengths as release 1.2's).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
@@ -431,7 +431,7 @@ Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
 
 A full load takes 1,946 shift cycles, 97.3 us at 20 MHz. The scan shift
-simulation of the release-1.2 final netlist passed through all six chains
+simulation of the release-1.3 final netlist passed through all six chains
 (``make scan-shift``, 3,892 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
@@ -477,10 +477,11 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On release-1.2 it drew
-123.021 mW, against 64.476 mW for the workload (section 2.2). The netlist
-simulation of that state on release-1.2 found all twelve banks enabled in
-100% of 2,900 cycles (``make virus-activity``).
+that all twelve banks are accessed in every cycle. On release-1.3 it drew
+119.141 mW with the pads, against 65.284 mW for the workload and 83.499 mW
+for MBIST alone (section 2.2). The netlist simulation of that state on
+release-1.3 found all twelve banks enabled in 100% of 2,900 cycles
+(``make virus-activity``).
 
 
 9 Hand-off Views
