@@ -546,17 +546,17 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-Release 1.2 is not signed off. The items below stand in ``signoff/pending``
-and bear on integration; ``runs/release-1.2.rst`` gives the run. Timing is
-met in every mode and corner at sign-off (worst setup +0.210 ns, worst
-hold +0.035 ns), and the antenna check passes.
+The sign-off run of release 1.3 ended SIGNOFF PASS with 29 checks passed,
+and ``signoff/pending`` holds no item (``runs/release-1.3.rst``). Timing is
+met in every mode and corner (worst setup +0.200 ns at the slow corner,
+worst hold +0.051 ns at the fast corner), no pin is over its slew,
+capacitance or clock-pin slew limit at any corner, and the antenna check
+passes. The die of 7.91 mm2 meets the outline goal of at most 8.00 mm2,
+which was derived again from the placed cell area with the bank input
+diodes. The clock report, the virus power comparison and the scan, reset,
+MBIST and virus activity checks of ``make signoff`` passed as well. The
+item below is still open.
 
-- Slew over the limit at 27 pins and capacitance at 3 at the slow corner,
-  most of them bank inputs (worst 0.678 ns against 0.595 ns); clock-pin
-  slew up to 185.1 ps at the typical corner against 150 ps (14 pins).
-- ``clk_core`` skew 1.108 ns and insertion up to 4.067 ns at the slow corner
-  against 0.6 ns and 3.5 ns (fast corner 0.628 ns and 1.950 ns); section 3
-  gives the insertion that the timing models carry.
-- The die is 7.97 mm2 against the outline goal of 7.70 mm2.
-- DRC ran without the kit's extra rules, which have no result yet on
-  release 1.2 (``runs/drc-extra.rst``).
+- Sign-off's DRC ran the kit's main and density rules without its extra
+  rules. Their run on release 1.2's GDS has no result yet
+  (``runs/drc-extra.rst``), and no run of them on release 1.3 is recorded.
