@@ -2,12 +2,12 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.3) with its own
-pad ring, seal ring and fill. It takes decoded HDMI data-island characters on a 9-bit
-bus with a forwarded clock, converts up to 32 audio channels to the rate of
-the audio clock and sends them on four TDM8 or I2S lines. A host configures
-it over SPI. The core runs from 1.2 V (1.08 to 1.32 V over the timed
-corners) and the pads from 3.3 V.
+Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.3) with its
+own pad ring, seal ring and fill. It takes decoded HDMI data-island
+characters on a 9-bit bus with a forwarded clock, converts up to 32 audio
+channels to the rate of the audio clock and sends them on four TDM8 or I2S
+lines. A host configures it over SPI. The core runs from 1.2 V (1.08 to
+1.32 V over the timed corners) and the pads from 3.3 V.
 
 Every figure below names the run it comes from. release-1.3 is the
 ``make signoff`` run of release 1.3 (``runs/release-1.3.rst``). Figures
@@ -225,11 +225,11 @@ pkt_clk     0.81 to 1.53          0.51 to 1.00          0.33 to 0.67
 aud_clk     0.90 to 2.04          0.56 to 1.32          0.36 to 0.88
 =========== ===================== ===================== =====================
 
-The clock report of ``make signoff``, which takes the late arrival of the
-rising edge at every register and bank clock pin, finds ``clk_core`` at
-2.40 to 2.78 ns at the slow corner (skew 0.385 ns) and at 1.056 to 1.213 ns
-at the fast corner (skew 0.157 ns) on release-1.3, within the targets of
-3.5 ns and 0.6 ns.
+The clock report of ``make signoff``, which takes the late arrival at
+every register and bank clock pin from the ``clk_core`` port, finds the
+tree at 2.40 to 2.78 ns at the slow corner (skew 0.385 ns) and at 1.056 to
+1.213 ns at the fast corner (skew 0.157 ns) on release-1.3, within the
+targets of 3.5 ns and 0.6 ns.
 
 
 4 Timing at the Pins
