@@ -514,9 +514,10 @@ rules hold one model, so the typical file is that extraction, and the slow
 and fast files are the same extraction with capacitance scaled by 1.12 and
 0.88 in their header, as sign-off scales them. The timing models leave out
 path exceptions that have ``-through`` or ``-to`` (the layout tool warns of
-this), so they can be tighter than the die. Their voltage map states 1.2 V
-for IOVDD as well as for VDD, and the pads in fact run from 3.3 V. The
-tools that build each view are listed in ``tools/README.rst``.
+this), so they can be tighter than the die. Their voltage map gives IOVDD
+the corner's core voltage (1.08, 1.20 or 1.32 V in release-1.3's models),
+and the pads in fact run from 3.3 V. The tools that build each view are
+listed in ``tools/README.rst``.
 
 
 10 What the Part Does Not Check
