@@ -299,15 +299,15 @@ scan in hold after ``clk_core`` rises         0.33 ns      0.21 ns      0.10 ns
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
 10.0 - 6.5 - 2.88 = 0.62 ns of setup margin at the slow corner, of which the
-constraints' uncertainty takes 0.3 ns. Sign-off times every packet path as
+constraints' uncertainty takes 0.3 ns. Sign-off finds every packet path
 met, and the worst setup path of the die at the slow corner is a packet
 input (``pkt_data[7]``), met by 0.200 ns (release-1.3). Hold has
 1.0 + 0.68 = 1.68 ns of margin at the fast corner. The TDM data change
 between 0.01 ns and 1.52 ns after the falling ``tdm_bclk`` at the pins at
 the slow corner, and between 0.01 ns and 0.78 ns after at the fast corner
 (from the two clock to output ranges above), against the 16.3 ns (40% of
-the bit period) that the DSP allows. The SPI and status pins are asynchronous to
-the host, whose timing is in the Interface, section 4.3.
+the bit period) that the DSP allows. The SPI and status pins are
+asynchronous to the host, whose timing is in the Interface, section 4.3.
 
 
 5 Reset
