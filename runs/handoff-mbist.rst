@@ -201,18 +201,21 @@ The typical and fast corners were not run on release 1.2.
 9 release-1.3
 =============
 
-The same runs were made on release 1.3's views (``runs/release-1.3.rst``),
-with ``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf`` and
-``NETLIST=.../views/crowley.v`` for the slow corner, and once with good banks
-at the fast corner's early delays
-(``SIM_SDF=min:mbist_tb.dut=.../views/crowley_fast.sdf``). All 66,514 SDF
-cells matched, and all 231,205 IOPATH and 222,961 timing check entries were
-applied. As before, the 31 INTERCONNECT entries to the bond pads were not.
-The results are listed below.
+The same runs were made on release 1.3's views (``runs/release-1.3.rst``).
+The run without delays is the netlist MBIST check of its ``make signoff``.
+The annotated runs were ``make mbist-netlist mbist-netlist-fails`` with
+``SIM_SDF=max:mbist_tb.dut=.../views/crowley_slow.sdf`` and
+``NETLIST=.../views/crowley.v``, and ``make mbist-netlist`` with
+``SIM_SDF=min:mbist_tb.dut=.../views/crowley_fast.sdf`` for the fast
+corner's early delays. The views' netlist is the same file as the final
+one. All 66,514 SDF cells matched, and all 231,205 IOPATH and 222,961
+timing check entries were applied. As before, the 31 INTERCONNECT entries to
+the bond pads were not. The results are listed below.
 
 =========================  ===========  ==============  ============  =========================
 Netlist, delays            Banks        Done after      Fail after    Verdict
 =========================  ===========  ==============  ============  =========================
+release-1.3 final, none    good         44.63 us        none          MBIST PASS
 release-1.3 final, slow    good         44.64 us        none          MBIST PASS
 release-1.3 final, slow    bit stuck    44.64 us        9.79 us       fails, as it must
 release-1.3 final, fast    good         44.63 us        none          MBIST PASS
