@@ -226,4 +226,5 @@ at first synchronizer stages, 21 at the slow corner and 9 at the fast
 corner. They lie on the character FIFO's read and write pointer
 synchronizers and on the SCK synchronizer of the SPI port, and none is on
 the MBIST controller or a bank. No hold check was flagged after the release
-at either corner. The typical corner was not run on release 1.3.
+at either corner. The typical corner, and the stuck bit at the fast
+corner, were not run on release 1.3.
