@@ -552,9 +552,9 @@ and ``signoff/pending`` holds no item (``runs/release-1.3.rst``). Timing is
 met in every mode and corner (worst setup +0.200 ns at the slow corner,
 worst hold +0.051 ns at the fast corner). No pin is over its slew or
 capacitance limit at any corner, clock-pin slew reaches 73.5 ps against
-150 ps at the typical corner, and the antenna check passes. The die of 7.91 mm2 meets the outline goal of at most 8.00 mm2,
-which was derived again from the placed cell area with the bank input
-diodes. The clock report, the virus power comparison and the scan, reset,
+150 ps at the typical corner, and the antenna check passes. The die of
+7.91 mm2 meets the outline goal of at most 8.00 mm2, which was derived
+again from the placed cell area with the bank input diodes. The clock report, the virus power comparison and the scan, reset,
 MBIST and virus activity checks of ``make signoff`` passed as well. The
 item below is still open.
 
