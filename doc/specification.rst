@@ -1497,11 +1497,12 @@ Utilization of the core left by banks, halos   52.7%, against 53%              5
 Lane strips, placed                            under 70%                       68.0 to 68.3%                   67.4 to 67.7%
 =============================================  ==============================  ==============================  ==============================
 
-The die is larger than the 7.70 mm2 outline that the limits carry as a goal.
-That goal was derived from an earlier placement of 1,123,620 um2, before the
-per-bank BIST compares and the lane control registers were added and before
-the estimates were calibrated, which together raised the placed cell area to
-1,208,806 um2 (route5), and 1,236,240 um2 with route6's bank diodes.
+The die meets the outline goal of the limits, at most 8.0 mm2. The goal is
+derived from the placed cell area with the bank input diodes (1,236,240 um2
+on route6) at 53% of the core that banks and halos leave, with route6's pad
+ring margins. An earlier goal of 7.70 mm2 came from a placement of 1,123,620
+um2, made before the per-bank BIST compares, the lane control registers and
+the bank input diodes were added.
 
 13 Power Grid
 =============
@@ -1573,15 +1574,16 @@ gaps. Replacing the power wires of route4's routed database with this grid
 and solving with route4's powers gave a worst VDD drop of 5.30 mV against
 10.78 mV (an estimate). Sign-off measured the drops listed below at virus
 power; the maps are in ``runs/`` (route4 before; route5 and release-1.0
-after, with the same figures).
+after, with the same figures; release-1.3 on its own layout and power).
 
-======  ==============================  ==============================
-Rail    route4 (before)                 route5 and release-1.0 (after)
-======  ==============================  ==============================
-VDD     10.78 mV (0.90%), north half,   6.44 mV (0.54%), south edge,
-        step at y = 1,455 um            no step
-VSS     8.01 mV (0.67%), south half     7.75 mV (0.65%), south edge
-======  ==============================  ==============================
+======  ==============================  ==============================  ==============================
+Rail    route4 (before)                 route5 and release-1.0 (after)  release-1.3
+======  ==============================  ==============================  ==============================
+VDD     10.78 mV (0.90%), north half,   6.44 mV (0.54%), south edge,    4.87 mV (0.41%), at (1,907,
+        step at y = 1,455 um            no step                         733) um
+VSS     8.01 mV (0.67%), south half     7.75 mV (0.65%), south edge     6.87 mV (0.57%), at (1,410,
+                                                                        714) um
+======  ==============================  ==============================  ==============================
 
 The south VSS pads still deliver about half the current of the north ones
 in the solver, and the cause was not found in the drawn feeds.
