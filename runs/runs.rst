@@ -71,6 +71,14 @@ mutants-ed98344        bench       n/a       n/a        n/a     n/a       n/a   
 drc-extra              DRC         n/a       n/a        n/a     n/a       n/a    n/a            kit's extra rules on release 1.2's GDS:
                        (extra)                                                                  whole die over its memory budget, tiles
                                                                                                 not ended; see drc-extra.rst
+clock trials C to H    tree        +0.230    n/a        +0.006  n/a       n/a    n/a            own clk_core tree on release 1.2's
+                                                                                                placement: slow 2.607 to 2.866 ns at
+                                                                                                the tree stage (trial H); see
+                                                                                                clock-tree.rst
+release-1.3            sign-off    +0.200    0.0        +0.051  70        0      1,215,708      make signoff THREADS=8 on a clean
+                                                                                                checkout of c8f7971: SIGNOFF PASS
+                                                                                                (29 passed); clock skew 0.385 ns; see
+                                                                                                release-1.3.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
