@@ -320,3 +320,14 @@ The six fast-corner pins went from 0.383 to 0.482 ns to 0.018 to 0.139 ns.
   routing, placement and structure checks only. No stream, views or whole sign-off run was made, and
   the pending row ``crowley:electrical`` stays until a release build shows
   the same.
+
+6 In Release 1.3
+================
+
+Release 1.3 carries the fix with the tree stage's call of
+``return_pin_drivers`` after its last repair, and with 3,000 um2 a lane
+strip counted for the logic that the strips now keep
+(``flow/floorplan.tcl``). The lane strips grew by a row, the floorplan check
+passed with the lane strips at 67.4 to 67.7%, and the whole sign-off found
+no slew or capacitance pin over its limit in any mode or corner. Hold ended
+at +0.051 ns and setup at +0.200 ns (``runs/release-1.3.rst``).
