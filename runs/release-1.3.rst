@@ -30,7 +30,10 @@ netlist and the floorplan, placement and tree-stage DEFs were identical, by
 checksum, to those of the stage-by-stage build of commit 521b5ad made an
 hour before (the flow files differ from it only in a comment of
 ``flow/route.tcl``), whose sign-off had ended SIGNOFF PASS with the same
-checks.
+checks. The commits after c8f7971 change documents, run records and one
+comment line of ``scripts/clock_tree.tcl``, which is an input of the tree,
+ECO and finish stages, so a build of a later commit reruns those stages
+from an unchanged script.
 
 2 Verdict
 =========

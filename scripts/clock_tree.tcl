@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Sourced by a flow stage, or run alone on a stage's database:
-#   TREE_DB=build/flow/route/crowley.odb [TREE_SPEF=...] TREE_OUT=file laypnr -exit scripts/clock_tree.tcl
+#   TREE_DB=build/flow/route/crowley.odb [TREE_SPEF=...] TREE_OUT=file, run with -exit by the layout tool
 # Writes one line a node of the clk_core tree, from the pad to the sinks:
 #   node instance master level parent x y wire_um arrival_ns slew_ns gated group
 # with the late arrival and slew at the node's clock input at the slow corner
