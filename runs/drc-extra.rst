@@ -87,3 +87,20 @@ On the tiles, rules that take the seal ring or another whole ring as a
 closed shape (the Seal rules, and rules that use holes of a ring) see only
 pieces of it, and may miss a fault or mark one on a piece. A real marker
 that reaches within 1 um of a cut edge is left out with the cut's markers.
+
+5 Release 1.3
+=============
+
+The tile runs stopped with their output folders empty (no report, log
+count or time), so release 1.2 has no result of the extra rules. The deck
+was then run once on the whole die of release 1.3's final GDS (the build
+of the stage-by-stage checkout of 521b5ad, whose final DEF is the same as
+the clean build of c8f7971), with ``THREADS=4 scripts/drc_extra.sh`` into an
+output folder of its own, from 00:11 UTC on 2026-12-22, beside the sign-off
+runs. It used one core for most of its time, its
+memory grew from 0.6 GB to 14.8 GB, and it had not ended after 2 h 30 min
+(02:41 UTC), when it was left running with no report and no count of any
+rule. The deck prints its counts only when it ends. The extra rules
+therefore have no result on any release. A run that ends needs a machine
+kept for it for some hours with about 20 GB to spare, or a tiling that
+keeps the rings whole.

@@ -148,8 +148,8 @@ mutants, general / control      86.7% / 90%                         90% / 95%
 
 The kit's extra DRC rules are not part of the sign-off run
 (``[decks] extra_rules = false``). A run of them on the whole die of release
-1.3's GDS by ``scripts/drc_extra.sh`` had not ended when this record was
-written (``runs/drc-extra.rst``). The netlist checks'
+1.3's GDS by ``scripts/drc_extra.sh`` had not ended after 2 h 30 min, with
+no report (``runs/drc-extra.rst``, section 5). The netlist checks'
 deliberately broken inputs ran in CI on the placed netlist, not on the
 release's final netlist. No test patterns exist beyond the scan shift and
 MBIST runs. The typical and fast corners' SDF were not simulated.

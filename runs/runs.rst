@@ -79,6 +79,9 @@ release-1.3            sign-off    +0.200    0.0        +0.051  70        0     
                                                                                                 checkout of c8f7971: SIGNOFF PASS
                                                                                                 (29 passed); clock skew 0.385 ns; see
                                                                                                 release-1.3.rst
+drc-extra 1.3          DRC         n/a       n/a        n/a     n/a       n/a    n/a            kit's extra rules on release 1.3's GDS,
+                       (extra)                                                                  whole die: not ended after 2 h 30 min
+                                                                                                (14.8 GB), no report; see drc-extra.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
