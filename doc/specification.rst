@@ -1201,13 +1201,17 @@ frame tick                   aud_clk to clk_core  toggle as bit 0 of slot 0 is l
 frame ready                  clk_core to aud_clk  the core's write half, which toggles at each
                                                   completed frame, 2-flop synchronizer
 frame buffer half            clk_core to aud_clk  the complement of the synchronized write
-                                                  half, taken at each audio frame start
+                                                  half, taken at each audio frame start and
+                                                  on every ``aud_clk`` edge while the output
+                                                  path is in reset
 OUT_CFG                      clk_core to aud_clk  static, loaded on every ``aud_clk`` edge
                                                   while the output path is in reset and on
                                                   the first edge after the release
 SPI inputs, ``mbist_en``     pin to clk_core      2-flop synchronizer, oversampled
 resets                       all                  asynchronous assert, release through a
-                                                  2-flop ``reset_sync`` in each domain
+                                                  2-flop ``reset_sync`` in each domain, and
+                                                  ``rst_n`` alone through a second one in
+                                                  the audio domain
 ============================ ==================== ===============================================
 
 The core reads one character a cycle at 115 MHz, which is faster than the
@@ -1238,11 +1242,14 @@ gate. Read port j serves entries 8j to 8j + 7 in TDM8 and entries 2j and
 
 The reset pin ``rst_n`` asserts asynchronously everywhere and is released
 through a ``reset_sync`` in each domain. Two register bits reset one path
-each, and are held while they are 1. MBIST is not a reset. In test mode each
+each, and are held while they are 1. The frame-ready synchronizer and the read
+half of the frame buffer take ``rst_n`` alone, through a second ``reset_sync``
+in the audio domain, so that they keep the half completed most recently
+through an output-path reset. MBIST is not a reset. In test mode each
 asynchronous reset is the ``rst_n`` pin, through a bypass in ``reset_sync``
 made of one ``sg13g2_mux2_1`` cell. CONTROL.PKT_RESET and CONTROL.OUT_RESET
-are gated off by ``test_mode`` before their ``reset_sync``, so no shifted value
-can reset a domain. The core's registered copy of the output-path reset
+are gated off by ``test_mode`` before their ``reset_sync``, so no shifted
+value can reset a domain. The core's registered copy of the output-path reset
 resets to 1, which holds the tick edge detector through the release of
 ``rst_n``.
 
@@ -1283,10 +1290,10 @@ listed below.
        packet after the release. An island already running at the release is
        ignored until ``pkt_island`` rises again.
    * - CONTROL.OUT_RESET
-     - ``aud_clk`` domain, serializers, bit clock, frame buffer read side
+     - ``aud_clk`` domain, serializers, bit clock, frame buffer read ports
      - ``tdm_bclk``, ``tdm_fs`` and ``tdm_sd`` are 0, no frame tick is made,
        a frame running in the core completes, OUT_CFG is copied into the
-       audio domain
+       audio domain, the read half follows the half completed most recently
      - no tick is made by the release, the first audio frame sends the half
        completed most recently, the first tick starts the next frame. The
        rate loop measures the output period again, and outside ratio

@@ -17,6 +17,7 @@ module clock_reset (
     output logic rst_rx_n,
     output logic rst_pkt_n,
     output logic rst_aud_n,
+    output logic rst_aud_chip_n,
     output logic out_reset_core
 );
 
@@ -80,6 +81,15 @@ module clock_reset (
         .arst_n    (out_reset_request_n),
         .test_mode (test_mode),
         .rst_out_n (rst_aud_n)
+    );
+
+    // The frame-ready crossing must keep its level through an output-path
+    // reset, so it takes rst_n alone.
+    reset_sync u_aud_chip_reset_sync (
+        .clk       (clk_aud),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_aud_chip_n)
     );
 
     // ------------------------------------------------------------------------

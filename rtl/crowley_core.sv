@@ -45,6 +45,7 @@ module crowley_core #(
     logic rst_rx_n;
     logic rst_pkt_n;
     logic rst_aud_n;
+    logic rst_aud_chip_n;
     logic out_reset_core;
 
     logic ctrl_pkt_reset;
@@ -64,6 +65,7 @@ module crowley_core #(
         .rst_rx_n       (rst_rx_n),
         .rst_pkt_n      (rst_pkt_n),
         .rst_aud_n      (rst_aud_n),
+        .rst_aud_chip_n (rst_aud_chip_n),
         .out_reset_core (out_reset_core)
     );
 
@@ -642,6 +644,7 @@ module crowley_core #(
         .frame_complete (frame_complete),
         .aud_clk        (clk_aud),
         .aud_rst_n      (rst_aud_n),
+        .aud_chip_rst_n (rst_aud_chip_n),
         .frame_next     (frame_next),
         .rd_addr        (rd_addr),
         .rd_data        (rd_data)

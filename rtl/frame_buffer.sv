@@ -18,6 +18,7 @@ module frame_buffer #(
     // Audio side
     input  logic                   aud_clk,
     input  logic                   aud_rst_n,
+    input  logic                   aud_chip_rst_n,
     input  logic                   frame_next,
     input  logic [3:0][4:0]        rd_addr,
     output logic [3:0][23:0]       rd_data
@@ -81,24 +82,37 @@ module frame_buffer #(
     // ------------------------------------------------------------------------
 
     // write_half toggles once per completed frame, so after the synchronizer
-    // the last completed half is its complement.
+    // the last completed half is its complement. The synchronizer and the
+    // read half take rst_n alone, and the read half follows the synchronizer
+    // on every clock while the output path is held. Frame 0 after an
+    // output-path reset then reads the half completed most recently, while
+    // the core writes the other one.
     logic ready_level;
     logic read_half;
+    logic held;
 
     sync_cell #(
         .WIDTH (1)
     ) u_ready_sync (
         .clk   (aud_clk),
-        .rst_n (aud_rst_n),
+        .rst_n (aud_chip_rst_n),
         .d     (write_half),
         .q     (ready_level)
     );
 
     always_ff @(posedge aud_clk or negedge aud_rst_n) begin
         if (!aud_rst_n) begin
+            held <= 1'b1;
+        end else begin
+            held <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge aud_clk or negedge aud_chip_rst_n) begin
+        if (!aud_chip_rst_n) begin
             read_half <= 1'b1;
         end else begin
-            if (frame_next) begin
+            if (held || frame_next) begin
                 read_half <= !ready_level;
             end
         end
