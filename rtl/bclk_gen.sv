@@ -62,7 +62,7 @@ module bclk_gen (
         endcase
     end
 
-    assign half_point        = (divide_last + 3'd1) >> 1;
+    assign half_point        = (divide_last >> 1) + 3'd1;
     assign bit_en            = divide_count == divide_last;
     assign divide_count_next = bit_en ? 3'd0 : divide_count + 3'd1;
 
