@@ -62,8 +62,11 @@ set_output_delay -clock clk_core 0.0 $async_outputs
 set_max_delay -ignore_clock_latency 5.0 -from $spi_inputs
 # No clock at the host samples the SPI pins, so hold has no meaning
 set_false_path -hold -from $spi_inputs
-# MISO must stay inside its 40 ns from SCK rise to valid at the pin
-set_max_delay -ignore_clock_latency 10.0 -to $async_outputs
+# SCK rise to MISO at the pin is at most 40 ns: 5.0 ns to the synchronizer,
+# three core periods to the MISO register, 0.6 ns of clock skew and this 8.0 ns
+set_max_delay -ignore_clock_latency 8.0 -to [get_ports spi_miso]
+# Status pins have no timing at the host, and their bound keeps the pad path short
+set_max_delay -ignore_clock_latency 10.0 -to [get_ports sts_*]
 # The host samples MISO and status on no clock of this chip
 set_false_path -hold -to $async_outputs
 

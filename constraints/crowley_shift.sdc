@@ -62,6 +62,8 @@ set_max_delay -ignore_clock_latency 5.0 -from $spi_inputs
 # No clock at the host samples the SPI pins, so hold has no meaning
 set_false_path -hold -from $spi_inputs
 # Outputs that carry no scan data stay asynchronous, bounded as in func
-set_max_delay -ignore_clock_latency 10.0 -to $async_outputs
+set_max_delay -ignore_clock_latency 8.0 -to [get_ports spi_miso]
+# Status pins have no timing at the host, and their bound keeps the pad path short
+set_max_delay -ignore_clock_latency 10.0 -to [get_ports {sts_lock sts_bist_done sts_bist_fail}]
 # The host samples them on no clock of this chip
 set_false_path -hold -to $async_outputs

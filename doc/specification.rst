@@ -1627,19 +1627,21 @@ With DIV above 0 the data and the bit clock are launched by the same
 --------
 
 SPI inputs are synchronized and oversampled on ``clk_core``. The rising edge
-of SCK passes the input pad (about 1 ns), waits up to one core period to be
-sampled and passes the second synchronizer stage. The edge detector and the
-MISO register may take up to two more core periods. ``spi_miso`` therefore
-changes at most 1.0 + 4 x 8.695 + 0.5 + 3 = 39.3 ns after the SCK edge at the
-pin, counting 0.5 ns of clock-to-output and wire and about 3 ns for the output
-pad into 5 pF. That is about 40 ns against the 50 ns SCK period at 20 MHz,
-after which the host samples on the next rising edge. The earliest change is
-after two core periods and the pad delays, about 20 ns, which is the host's
-hold margin. A level on SCK must last two core periods (17.4 ns) to be seen
-for sure, which sets the minimum high and low time of SCK at 20 ns. A read
-is issued in the cycle in which the 8th header bit is detected, so D31 follows
-the same timing and appears about 35 ns plus the pad delays after the 8th SCK
-edge. The delay figures are estimates.
+of SCK passes the input pad and reaches the first synchronizer stage within
+the 5.0 ns that the constraints allow. It waits up to one core period for its
+sampling edge and passes the second stage at the next edge, and the MISO
+register shifts, or loads D31 from the read value, at the edge after that.
+Every bit therefore leaves the MISO register at most three core periods after
+SCK reaches the first stage. The constraints bound the MISO register's clock
+pin to the pin at 8.0 ns, which holds the pad into 5 pF. The two registers lie
+on the same clock tree, so the clock skew target of 0.6 ns covers the
+difference of their clock arrivals. ``spi_miso`` therefore changes at most
+5.0 + 3 x 8.695 + 0.6 + 8.0 = 39.7 ns after the SCK edge at the pin, against
+the 50 ns SCK period at 20 MHz, after which the host samples on the next rising
+edge. The earliest change is after two core periods and the pad delays, about
+20 ns, which is the host's hold margin. A level on SCK must last two core
+periods (17.4 ns) to be seen for sure, which sets the minimum high and low
+time of SCK at 20 ns.
 
 14.4 Core Clock
 ---------------

@@ -383,62 +383,43 @@ module reg_file (
     // Read port
     // ------------------------------------------------------------------------
 
-    logic [31:0] read_value;
-
-
+    // The SPI port registers the value itself, in the cycle of the read.
     always_comb begin
-        read_value = 32'd0;
+        rd_data = 32'd0;
         case (reg_addr)
-            ADDR_ID:                read_value = DEVICE_ID;
-            ADDR_CONTROL:           read_value = {26'd0, ctrl_bist_pattern, ctrl_mute_off, ctrl_ratio_ovr,
-                                                  ctrl_coef_valid, ctrl_out_reset, ctrl_pkt_reset};
-            ADDR_OUT_CFG:           read_value = {29'd0, out_cfg};
-            ADDR_STATUS:            read_value = status_word;
-            ADDR_IRQ_EN:            read_value = {24'd0, irq_enable, 1'b0};
-            ADDR_RATIO_OVR:         read_value = ratio_ovr;
-            ADDR_PHASE_OVR:         read_value = {4'd0, phase_ovr};
-            ADDR_RATIO:             read_value = ratio;
-            ADDR_BCH_CORRECTED:     read_value = {16'd0, bch_corrected};
-            ADDR_BCH_UNCORRECTABLE: read_value = {16'd0, bch_uncorrectable};
-            ADDR_ERR_COUNT:         read_value = {filled_count, partial_count};
-            ADDR_OVERRUN_COUNT:     read_value = {16'd0, overrun_count};
-            ADDR_MUTE_COUNT:        read_value = {16'd0, mute_count};
-            ADDR_COEF_ADDR:         read_value = {21'd0, coef_addr};
-            ADDR_FRAME_CYCLES:      read_value = {16'd0, cycles_max};
-            7'h10:                  read_value = cs0_block[31:0];
-            7'h11:                  read_value = cs0_block[63:32];
-            7'h12:                  read_value = cs0_block[95:64];
-            7'h13:                  read_value = cs0_block[127:96];
-            7'h14:                  read_value = cs0_block[159:128];
-            7'h15:                  read_value = cs0_block[191:160];
-            7'h16:                  read_value = cs1_block[31:0];
-            7'h17:                  read_value = cs1_block[63:32];
-            7'h18:                  read_value = cs1_block[95:64];
-            7'h19:                  read_value = cs1_block[127:96];
-            7'h1A:                  read_value = cs1_block[159:128];
-            7'h1B:                  read_value = cs1_block[191:160];
-            ADDR_PRESENT:           read_value = chan_present;
-            ADDR_FRAME_POS:         read_value = {16'd0, frame_pos};
-            ADDR_FRAME_FRAC:        read_value = {4'd0, frame_frac};
-            default:                read_value = 32'd0;
+            ADDR_ID:                rd_data = DEVICE_ID;
+            ADDR_CONTROL:           rd_data = {26'd0, ctrl_bist_pattern, ctrl_mute_off, ctrl_ratio_ovr,
+                                               ctrl_coef_valid, ctrl_out_reset, ctrl_pkt_reset};
+            ADDR_OUT_CFG:           rd_data = {29'd0, out_cfg};
+            ADDR_STATUS:            rd_data = status_word;
+            ADDR_IRQ_EN:            rd_data = {24'd0, irq_enable, 1'b0};
+            ADDR_RATIO_OVR:         rd_data = ratio_ovr;
+            ADDR_PHASE_OVR:         rd_data = {4'd0, phase_ovr};
+            ADDR_RATIO:             rd_data = ratio;
+            ADDR_BCH_CORRECTED:     rd_data = {16'd0, bch_corrected};
+            ADDR_BCH_UNCORRECTABLE: rd_data = {16'd0, bch_uncorrectable};
+            ADDR_ERR_COUNT:         rd_data = {filled_count, partial_count};
+            ADDR_OVERRUN_COUNT:     rd_data = {16'd0, overrun_count};
+            ADDR_MUTE_COUNT:        rd_data = {16'd0, mute_count};
+            ADDR_COEF_ADDR:         rd_data = {21'd0, coef_addr};
+            ADDR_FRAME_CYCLES:      rd_data = {16'd0, cycles_max};
+            7'h10:                  rd_data = cs0_block[31:0];
+            7'h11:                  rd_data = cs0_block[63:32];
+            7'h12:                  rd_data = cs0_block[95:64];
+            7'h13:                  rd_data = cs0_block[127:96];
+            7'h14:                  rd_data = cs0_block[159:128];
+            7'h15:                  rd_data = cs0_block[191:160];
+            7'h16:                  rd_data = cs1_block[31:0];
+            7'h17:                  rd_data = cs1_block[63:32];
+            7'h18:                  rd_data = cs1_block[95:64];
+            7'h19:                  rd_data = cs1_block[127:96];
+            7'h1A:                  rd_data = cs1_block[159:128];
+            7'h1B:                  rd_data = cs1_block[191:160];
+            ADDR_PRESENT:           rd_data = chan_present;
+            ADDR_FRAME_POS:         rd_data = {16'd0, frame_pos};
+            ADDR_FRAME_FRAC:        rd_data = {4'd0, frame_frac};
+            default:                rd_data = 32'd0;
         endcase
-    end
-
-    logic read_clk;
-
-    clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (reg_rd || !rst_n),
-        .test_enable (test_mode),
-        .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_data <= 32'd0;
-        end else begin
-            rd_data <= read_value;
-        end
     end
 
 endmodule

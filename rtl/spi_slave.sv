@@ -119,22 +119,15 @@ module spi_slave (
     // MISO
     // ------------------------------------------------------------------------
 
-    logic        load_pending;
+    // D31 is loaded from the register file's read value in the cycle of the
+    // read, so that it reaches the pin as soon after its SCK edge as every
+    // later bit does after its own.
     logic [31:0] miso_shift;
-
-    logic miso_clk;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_pending <= 1'b0;
-        end else begin
-            load_pending <= reg_rd;
-        end
-    end
+    logic        miso_clk;
 
     clock_gate u_miso_gate (
         .clk         (clk),
-        .enable      ((!selected || load_pending || (take && is_read)) || !rst_n),
+        .enable      ((!selected || reg_rd || (take && is_read)) || !rst_n),
         .test_enable (test_mode),
         .gated_clk   (miso_clk)
     );
@@ -144,7 +137,7 @@ module spi_slave (
             miso_shift <= 32'd0;
         end else if (!selected) begin
             miso_shift <= 32'd0;
-        end else if (load_pending) begin
+        end else if (reg_rd) begin
             miso_shift <= rd_data;
         end else begin
             miso_shift <= {miso_shift[30:0], 1'b0};
