@@ -730,11 +730,13 @@ release, are listed below.
      - 0
      - running
      - 0
-     - the first bit clock after the ``aud_clk`` domain leaves reset, 2
+     - the first bit period after the ``aud_clk`` domain leaves reset, 2
        ``aud_clk`` edges after the release, is bit clock 0 of a frame. That
        frame has no frame sync before it, and a receiver aligns on the frame
-       sync at its end. After OUT_RESET the first frames computed are muted
-       outside ratio override, as given in section 5.4.
+       sync at its end. With DIV above 0, ``tdm_bclk`` first rises half a bit
+       period before the falling edge that opens bit clock 0, with ``tdm_fs``
+       and ``tdm_sd`` at 0. After OUT_RESET the first frames computed are
+       muted outside ratio override, as given in section 5.4.
    * - status outputs
      - 0
      - running
