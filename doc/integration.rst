@@ -318,7 +318,8 @@ Each domain leaves reset two edges of its own clock after ``rst_n`` rises, so
 ``clk_core`` must run at the release, and the packet and audio domains leave
 reset when their clocks run. Hold ``rst_n`` low for at least 100 ns. The
 history memory is not cleared by a reset, but no channel is output until it
-has been refilled. STATUS reads 0 after the reset.
+has been refilled. STATUS reads 0 until the first ticks set RECENTRE
+(Specification, section 4.5.4, step 0).
 
 The packet-path and output-path resets are register bits, set and cleared by
 the host over SPI (Interface, section 5.3). They let the host restart the

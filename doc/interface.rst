@@ -247,7 +247,7 @@ after a reset, the release of ``rst_n`` or of the packet-path reset, and the
 end of MBIST. A flush sets the count of written frames to zero, which mutes
 all channels until they are refilled (Specification, section 6.1). It also
 makes the rate loop re-acquire and sets STATUS.FORMAT. The flush at the
-release of ``rst_n`` is the exception and leaves STATUS at 0. Two causes in
+release of ``rst_n`` is the exception and sets no STATUS bit. Two causes in
 the same cycle make one flush.
 
 STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until

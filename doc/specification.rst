@@ -1268,8 +1268,9 @@ listed below.
      - all domains and registers, both frame buffer halves (to zero)
      - all outputs are 0, characters and SPI transactions are ignored, a
        frame in progress is abandoned
-     - registers hold their reset values and STATUS reads 0, the receiver
-       flushes without setting STATUS.FORMAT, N reads 0 until the first audio
+     - registers hold their reset values, STATUS reads 0 until the first
+       ticks set RECENTRE (section 4.5.4, step 0), the receiver flushes
+       without setting STATUS.FORMAT, N reads 0 until the first audio
        packet, all channels are muted until T + D input frames are written,
        the history contents are kept but unused
    * - CONTROL.PKT_RESET
