@@ -1118,6 +1118,10 @@ the distance taken as (w_new - n0) mod 2^16, the window is valid if::
 
     L <= (w_new - n0) mod 2^16 <= S - T - L
 
+w_new is the index of the newest completed frame. It is 0xFFFF from a reset
+of the packet path, ``rst_n`` included, until the first frame after it,
+which is written at w = 0.
+
 The window is also invalid when the estimator reports a stopped source,
 that is when its timeline has taken a frame since the last flush and the tick
 comes 8 or more input periods after the last frame taken, or outside ratio
