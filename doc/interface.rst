@@ -454,7 +454,9 @@ Address   Name                Access Reset         Content
 0x0F      FRAME_CYCLES        RC     0x0000_0000   [15:0] longest frame since the last read
 0x10-0x15 CS0_0 to CS0_5      RO     0x0000_0000   channel status block of channel 0
 0x16-0x1B CS1_0 to CS1_5      RO     0x0000_0000   channel status block of channel 1
-0x1C      PRESENT             RO     0x0000_0000   [31:0] chan_present of the last frame
+0x1C      PRESENT             RO     0x0000_0000   [31:0] chan_present of the newest input frame,
+                                                   0 from a packet-path reset until the first
+                                                   frame after it
 0x1D      FRAME_POS           RO     0x0000_0000   [15:0] n0 of the last frame started
 0x1E      FRAME_FRAC          RO     0x0000_0000   [27:0] fraction of t of the last frame started
 ========= =================== ====== ============= ==================================================

@@ -1282,7 +1282,8 @@ listed below.
        ``depacketizer`` and its write queues
      - no character enters the FIFO, a partial packet and a partial input
        frame are discarded without a count, no new samples are written, N
-       reads 0, so frames continue and every entry is written as 0
+       and PRESENT read 0, so frames continue and every entry is written
+       as 0
      - counts as a format change, so the history is flushed, STATUS.FORMAT is
        set and the rate loop re-acquires. N reads 0 until the first audio
        packet after the release. An island already running at the release is
