@@ -1010,8 +1010,9 @@ T, s, G and p_0 that the estimator published after the previous tick (section
 4.5.4). The frame then runs ceil(N/4) slots of T taps, and the taps of slot 0
 issue from the first cycle after the tick. A tick that finds a frame running
 is an overrun. OVERRUN_COUNT is incremented and
-STATUS.OVERRUN is set, the running frame completes, and nothing else starts.
-The serializers then repeat the last complete half (Interface, section 3.1).
+STATUS.OVERRUN is set, the running frame completes and no frame starts. The
+rate loop takes the tick as any other (section 4.5.4). The serializers then
+repeat the last complete half (Interface, section 3.1).
 
 The frame ends with its last frame buffer write, and the core then toggles
 ``frame_ready`` to the audio domain. All 32 entries are written in each frame.
