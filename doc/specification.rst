@@ -305,8 +305,8 @@ Bits     Content
 ======== ===================================================
 
 The eight banks hold 8,192 samples. With N channels in the stream, N' is N
-rounded up to a power of two (1, 2, 4, 8, 16 or 32), and each channel has a
-ring of S samples::
+rounded up to a power of two (1, 2, 4, 8, 16 or 32), and 1 when N is 0. Each
+channel has a ring of S samples::
 
     S = min(1024, 8192 / N')
     bank of channel c        = c mod 8
