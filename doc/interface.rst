@@ -152,9 +152,11 @@ HB2[7:4]  B0..B3                B0..B3
 ========= ===================== =========================================
 
 Subpacket n of both types carries two channels, the first and second of a
-pair, as below. A flat subpacket (its sample_flat bit set) writes samples of 0
-with V, U, C and P at 0 and B from HB2, and its channels count as present. Bn
-is the block-start flag of both channels of subpacket n.
+pair, as below. A present, correctable subpacket with its sample_flat bit set
+writes samples of 0 with V, U, C and P at 0 and B from HB2, and its channels
+count as present. An absent or uncorrectable subpacket is not carried,
+whatever its sample_flat bit. Bn is the block-start flag of both channels of
+subpacket n.
 
 ======== ==========================================================
 Byte     Content
@@ -226,8 +228,8 @@ absent subpacket, an uncorrectable subpacket and a lost packet. In layout 0
 an uncorrectable subpacket that is present still makes a frame, of zeros,
 while an absent one makes no frame. ERR_COUNT.FILLED counts one for each
 sample written as zero because it was not carried, absent subpackets of
-layout 1 and 3D frames included. Samples of a flat subpacket are carried and
-are not counted.
+layout 1 and 3D frames included. Samples of a present, correctable flat
+subpacket are carried and are not counted.
 
 chan_present[c] is 1 for a channel c below N if its sample was carried in
 this frame in a correctable subpacket. It is latched for each frame and can
