@@ -554,7 +554,9 @@ ascending order from 0, and any other order leaves the words undefined.
 
 COEF_DATA writes while COEF_VALID = 1 are ignored, leave COEF_ADDR unchanged
 and set STATUS.COEF_IGNORED. While COEF_VALID = 0 the coefficient generator
-does not read the coefficient banks, and all coefficients are 0.
+does not read the coefficient banks, and all coefficients are 0 unless
+MUTE_OFF is 1, when the generator uses its coefficient read data as it stands
+(Specification, section 15.3).
 
 A load takes 2,048 transactions of 40 SCK periods and 100 ns of
 ``spi_cs_n`` high, 2.1 us each at 20 MHz, or 4.3 ms. Coefficients written
@@ -562,7 +564,7 @@ during MBIST are lost, and the load must be repeated after it.
 
 CONTROL.COEF_VALID is taken by each frame at its start. If it is cleared in
 mid-frame, the generator stops reading at once, and every entry written after
-that is muted (Specification, section 6.1).
+that is muted unless MUTE_OFF is 1 (Specification, section 6.1).
 
 
 7 Status and Interrupt
@@ -613,7 +615,7 @@ below with their outcome.
        written up to 6 cycles after COEF_VALID reads 0 keeps its computed
        value, because the condition is taken with the samples of the last
        tap (Specification, section 6.1). Every later entry of the frame is
-       muted.
+       muted, unless MUTE_OFF is 1.
    * - SPI transaction when ``rst_n`` asserts
      - The transaction is lost, and its remaining bits after the release have
        no effect (section 9).

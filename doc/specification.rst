@@ -467,8 +467,10 @@ It is then scaled::
     c' = (c * G) >>> 16                    c' = c when G = 65536
 
 c' is signed and 18 bits wide. While CONTROL.COEF_VALID is 0 the generator
-does not read the coefficient banks and all coefficients are 0. Section 15.3
-gives the source of the coefficients during MBIST.
+does not read the coefficient banks, and all coefficients are 0 unless
+MUTE_OFF is 1, when the generator uses its coefficient read data as it stands
+(section 15.3). That section also gives the source of the coefficients during
+MBIST.
 
 4.4 MAC Lanes
 -------------
