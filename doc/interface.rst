@@ -673,7 +673,9 @@ below with their outcome.
        frame start after the release.
    * - Packet-path reset while a packet is arriving
      - The partial packet and the partial input frame are discarded without a
-       count. The release is a format change.
+       count. A packet not yet offered to the depacketizer is discarded too,
+       and whether its blocks are counted is free. The release is a format
+       change.
    * - ``pkt_island`` falling before the 32nd character
      - The partial packet is dropped and counted in ERR_COUNT.PARTIAL.
    * - A packet completing while the previous one is still held
