@@ -152,9 +152,11 @@ HB2[7:4]  B0..B3                B0..B3
 ========= ===================== =========================================
 
 Subpacket n of both types carries two channels, the first and second of a
-pair, as below. A flat subpacket (its sample_flat bit set) writes samples of 0
-with V, U, C and P at 0 and B from HB2, and its channels count as present. Bn
-is the block-start flag of both channels of subpacket n.
+pair, as below. A present, correctable subpacket with its sample_flat bit set
+writes samples of 0 with V, U, C and P at 0 and B from HB2, and its channels
+count as present. An absent or uncorrectable subpacket is not carried,
+whatever its sample_flat bit. Bn is the block-start flag of both channels of
+subpacket n.
 
 ======== ==========================================================
 Byte     Content
@@ -226,8 +228,8 @@ absent subpacket, an uncorrectable subpacket and a lost packet. In layout 0
 an uncorrectable subpacket that is present still makes a frame, of zeros,
 while an absent one makes no frame. ERR_COUNT.FILLED counts one for each
 sample written as zero because it was not carried, absent subpackets of
-layout 1 and 3D frames included. Samples of a flat subpacket are carried and
-are not counted.
+layout 1 and 3D frames included. Samples of a present, correctable flat
+subpacket are carried and are not counted.
 
 chan_present[c] is 1 for a channel c below N if its sample was carried in
 this frame in a correctable subpacket. It is latched for each frame and can
@@ -247,7 +249,7 @@ after a reset, the release of ``rst_n`` or of the packet-path reset, and the
 end of MBIST. A flush sets the count of written frames to zero, which mutes
 all channels until they are refilled (Specification, section 6.1). It also
 makes the rate loop re-acquire and sets STATUS.FORMAT. The flush at the
-release of ``rst_n`` is the exception and leaves STATUS at 0. Two causes in
+release of ``rst_n`` is the exception and sets no STATUS bit. Two causes in
 the same cycle make one flush.
 
 STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until
@@ -454,7 +456,9 @@ Address   Name                Access Reset         Content
 0x0F      FRAME_CYCLES        RC     0x0000_0000   [15:0] longest frame since the last read
 0x10-0x15 CS0_0 to CS0_5      RO     0x0000_0000   channel status block of channel 0
 0x16-0x1B CS1_0 to CS1_5      RO     0x0000_0000   channel status block of channel 1
-0x1C      PRESENT             RO     0x0000_0000   [31:0] chan_present of the last frame
+0x1C      PRESENT             RO     0x0000_0000   [31:0] chan_present of the newest input frame,
+                                                   0 from a packet-path reset until the first
+                                                   frame after it
 0x1D      FRAME_POS           RO     0x0000_0000   [15:0] n0 of the last frame started
 0x1E      FRAME_FRAC          RO     0x0000_0000   [27:0] fraction of t of the last frame started
 ========= =================== ====== ============= ==================================================
@@ -550,7 +554,9 @@ ascending order from 0, and any other order leaves the words undefined.
 
 COEF_DATA writes while COEF_VALID = 1 are ignored, leave COEF_ADDR unchanged
 and set STATUS.COEF_IGNORED. While COEF_VALID = 0 the coefficient generator
-does not read the coefficient banks, and all coefficients are 0.
+does not read the coefficient banks, and all coefficients are 0 unless
+MUTE_OFF is 1, when the generator uses its coefficient read data as it stands
+(Specification, section 15.3).
 
 A load takes 2,048 transactions of 40 SCK periods and 100 ns of
 ``spi_cs_n`` high, 2.1 us each at 20 MHz, or 4.3 ms. Coefficients written
@@ -558,7 +564,7 @@ during MBIST are lost, and the load must be repeated after it.
 
 CONTROL.COEF_VALID is taken by each frame at its start. If it is cleared in
 mid-frame, the generator stops reading at once, and every entry written after
-that is muted (Specification, section 6.1).
+that is muted unless MUTE_OFF is 1 (Specification, section 6.1).
 
 
 7 Status and Interrupt
@@ -609,7 +615,7 @@ below with their outcome.
        written up to 6 cycles after COEF_VALID reads 0 keeps its computed
        value, because the condition is taken with the samples of the last
        tap (Specification, section 6.1). Every later entry of the frame is
-       muted.
+       muted, unless MUTE_OFF is 1.
    * - SPI transaction when ``rst_n`` asserts
      - The transaction is lost, and its remaining bits after the release have
        no effect (section 9).
@@ -667,7 +673,9 @@ below with their outcome.
        frame start after the release.
    * - Packet-path reset while a packet is arriving
      - The partial packet and the partial input frame are discarded without a
-       count. The release is a format change.
+       count. A packet not yet offered to the depacketizer is discarded too,
+       and whether its blocks are counted is free. The release is a format
+       change.
    * - ``pkt_island`` falling before the 32nd character
      - The partial packet is dropped and counted in ERR_COUNT.PARTIAL.
    * - A packet completing while the previous one is still held
@@ -730,11 +738,13 @@ release, are listed below.
      - 0
      - running
      - 0
-     - the first bit clock after the ``aud_clk`` domain leaves reset, 2
+     - the first bit period after the ``aud_clk`` domain leaves reset, 2
        ``aud_clk`` edges after the release, is bit clock 0 of a frame. That
        frame has no frame sync before it, and a receiver aligns on the frame
-       sync at its end. After OUT_RESET the first frames computed are muted
-       outside ratio override, as given in section 5.4.
+       sync at its end. With DIV above 0, ``tdm_bclk`` first rises half a bit
+       period before the falling edge that opens bit clock 0, with ``tdm_fs``
+       and ``tdm_sd`` at 0. After OUT_RESET the first frames computed are
+       muted outside ratio override, as given in section 5.4.
    * - status outputs
      - 0
      - running

@@ -305,8 +305,8 @@ Bits     Content
 ======== ===================================================
 
 The eight banks hold 8,192 samples. With N channels in the stream, N' is N
-rounded up to a power of two (1, 2, 4, 8, 16 or 32), and each channel has a
-ring of S samples::
+rounded up to a power of two (1, 2, 4, 8, 16 or 32), and 1 when N is 0. Each
+channel has a ring of S samples::
 
     S = min(1024, 8192 / N')
     bank of channel c        = c mod 8
@@ -467,8 +467,10 @@ It is then scaled::
     c' = (c * G) >>> 16                    c' = c when G = 65536
 
 c' is signed and 18 bits wide. While CONTROL.COEF_VALID is 0 the generator
-does not read the coefficient banks and all coefficients are 0. Section 15.3
-gives the source of the coefficients during MBIST.
+does not read the coefficient banks, and all coefficients are 0 unless
+MUTE_OFF is 1, when the generator uses its coefficient read data as it stands
+(section 15.3). That section also gives the source of the coefficients during
+MBIST.
 
 4.4 MAC Lanes
 -------------
@@ -1010,8 +1012,9 @@ T, s, G and p_0 that the estimator published after the previous tick (section
 4.5.4). The frame then runs ceil(N/4) slots of T taps, and the taps of slot 0
 issue from the first cycle after the tick. A tick that finds a frame running
 is an overrun. OVERRUN_COUNT is incremented and
-STATUS.OVERRUN is set, the running frame completes, and nothing else starts.
-The serializers then repeat the last complete half (Interface, section 3.1).
+STATUS.OVERRUN is set, the running frame completes and no frame starts. The
+rate loop takes the tick as any other (section 4.5.4). The serializers then
+repeat the last complete half (Interface, section 3.1).
 
 The frame ends with its last frame buffer write, and the core then toggles
 ``frame_ready`` to the audio domain. All 32 entries are written in each frame.
@@ -1117,6 +1120,10 @@ the ring, so that samples written during the frame do not overwrite it. With
 the distance taken as (w_new - n0) mod 2^16, the window is valid if::
 
     L <= (w_new - n0) mod 2^16 <= S - T - L
+
+w_new is the index of the newest completed frame. It is 0xFFFF from a reset
+of the packet path, ``rst_n`` included, until the first frame after it,
+which is written at w = 0.
 
 The window is also invalid when the estimator reports a stopped source,
 that is when its timeline has taken a frame since the last flush and the tick
@@ -1275,8 +1282,9 @@ listed below.
      - all domains and registers, both frame buffer halves (to zero)
      - all outputs are 0, characters and SPI transactions are ignored, a
        frame in progress is abandoned
-     - registers hold their reset values and STATUS reads 0, the receiver
-       flushes without setting STATUS.FORMAT, N reads 0 until the first audio
+     - registers hold their reset values, STATUS reads 0 until the first
+       ticks set RECENTRE (section 4.5.4, step 0), the receiver flushes
+       without setting STATUS.FORMAT, N reads 0 until the first audio
        packet, all channels are muted until T + D input frames are written,
        the history contents are kept but unused
    * - CONTROL.PKT_RESET
@@ -1284,7 +1292,8 @@ listed below.
        ``depacketizer`` and its write queues
      - no character enters the FIFO, a partial packet and a partial input
        frame are discarded without a count, no new samples are written, N
-       reads 0, so frames continue and every entry is written as 0
+       and PRESENT read 0, so frames continue and every entry is written
+       as 0
      - counts as a format change, so the history is flushed, STATUS.FORMAT is
        set and the rate loop re-acquires. N reads 0 until the first audio
        packet after the release. An island already running at the release is
