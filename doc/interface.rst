@@ -250,6 +250,21 @@ makes the rate loop re-acquire and sets STATUS.FORMAT. The flush at the
 release of ``rst_n`` is the exception and leaves STATUS at 0. Two causes in
 the same cycle make one flush.
 
+A format change, other than the first audio packet after a reset, moves the
+history writes to another ring layout, and the release of the packet-path
+reset starts the write index again at 0. If an output frame that started
+before the flush is still running, Audio Sample and 3D Audio Sample packets
+are discarded until that frame has ended, because their samples could land
+in its window. The packet that changes the format is discarded too, and a
+sample_start that changes P first closes the frame before it. A discarded
+packet writes no sample, is not counted in ERR_COUNT, adds no channel status
+bit and does not advance the write index. The BCH corrections of its blocks
+are counted as usual, and format changes are still detected. A 3D frame left
+open is abandoned, and the stream waits for the next sample_start, which is
+not used to measure P. The new stream is muted for T + D frames after the
+flush in any case, so the discard costs no audio. The flush at the end of
+MBIST keeps the ring layout and the write index, and discards nothing.
+
 STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until
 the first audio packet after it, and every channel is muted meanwhile.
 
@@ -593,9 +608,12 @@ below with their outcome.
      - Cannot happen. A write is made only in a cycle with no scheduled read
        of that bank, and waits in its queue until then.
    * - History write of a sample inside a window being read
-     - Cannot happen at the operating points. The ring is at least twice the
-       window, and the window check keeps the window L samples inside the
-       ring.
+     - Cannot happen at the operating points. Within one ring layout the ring
+       is at least twice the window, and the window check keeps the window L
+       samples inside the ring. After a format change or the release of the
+       packet-path reset, audio packets are discarded until the frame that
+       was running has ended (section 2.8). A frame that starts in the cycle
+       of a flush counts no written frames and is muted.
    * - Coefficient loader write and generator read, same bank
      - Cannot happen. The loader writes only while COEF_VALID = 0, and the
        generator does not read then.

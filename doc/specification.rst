@@ -337,7 +337,9 @@ the same word.
 The history is flushed when the stream format changes (Interface, section
 2.8). A flush does not clear the memory. It sets the count of frames written
 since the flush to zero, which mutes all channels until the ring is refilled
-(section 6.1).
+(section 6.1). After a format change or the release of the packet-path
+reset, no sample is written until the frame that was running at the flush
+has ended (section 6.1).
 
 3.3 Lane Access and Write Slots
 -------------------------------
@@ -1005,13 +1007,15 @@ Wander of t, samples rms  0.024   0.015   0.008   0.004
 
 A frame tick starts a frame if none is running. In the cycle in which the tick
 is detected the scheduler latches N, chan_present, w_new, the count of frames
-written since the last flush and CONTROL.MUTE_OFF. It also latches the R, t,
-T, s, G and p_0 that the estimator published after the previous tick (section
-4.5.4). The frame then runs ceil(N/4) slots of T taps, and the taps of slot 0
-issue from the first cycle after the tick. A tick that finds a frame running
-is an overrun. OVERRUN_COUNT is incremented and
-STATUS.OVERRUN is set, the running frame completes, and nothing else starts.
-The serializers then repeat the last complete half (Interface, section 3.1).
+written since the last flush and CONTROL.MUTE_OFF. A tick in the cycle of a
+flush latches a count of 0, since the N of a format change is already in
+force then. It also latches the R, t, T, s, G and p_0 that the estimator
+published after the previous tick (section 4.5.4). The frame then runs
+ceil(N/4) slots of T taps, and the taps of slot 0 issue from the first cycle
+after the tick. A tick that finds a frame running is an overrun.
+OVERRUN_COUNT is incremented and STATUS.OVERRUN is set, the running frame
+completes, and nothing else starts. The serializers then repeat the last
+complete half (Interface, section 3.1).
 
 The frame ends with its last frame buffer write, and the core then toggles
 ``frame_ready`` to the audio domain. All 32 entries are written in each frame.
@@ -1105,6 +1109,14 @@ mid-frame, an entry written up to 6 cycles after the change therefore keeps
 its computed value, which is a correct output sample, and every later entry
 is muted. The generator's reads and its coefficient source follow COEF_VALID
 at once (section 15.3).
+
+A frame that started before a flush is computed from the window of the old
+stream, as latched at its start (section 5.1). After a format change the
+new stream is written in another ring layout, and after the release of the
+packet-path reset from index 0, so its samples could land in that window.
+The depacketizer therefore discards audio packets from such a flush until
+the frame has ended (Interface, section 2.8). The new stream is muted until
+T + D of its frames have been written, so the discard costs no audio.
 
 6.2 Window Check and Re-centring
 --------------------------------

@@ -77,6 +77,12 @@ class Depacketizer:
     open_words: list = field(default_factory=list)
     open_present: int = 0
 
+    # An output frame running, as the caller sets it, and a discard of audio
+    # packets from a format change until that frame ends. The caller sets
+    # discarding too for a frame that runs across a packet-path reset.
+    frame_running: bool = False
+    discarding: bool = False
+
     # ------------------------------------------------------------------------
     # Flush and frame writes
     # ------------------------------------------------------------------------
@@ -84,6 +90,12 @@ class Depacketizer:
     def flush(self):
         self.frames_since_flush = 0
         self.flushes += 1
+
+    def _change_format(self):
+        # A frame that started with no format reads no history
+        self.flush()
+        if self.format is not None and self.frame_running:
+            self.discarding = True
 
     def _write_frame(self, words, present):
         frame = InputFrame(self.write_index, self.channels, words, present)
@@ -116,6 +128,8 @@ class Depacketizer:
     # ------------------------------------------------------------------------
 
     def packet(self, packet):
+        if not self.frame_running:
+            self.discarding = False
         if packet.header_status == bch.STATUS_UNCORRECTABLE:
             if self.format == FORMAT_3D:
                 self._lose_3d()
@@ -129,10 +143,12 @@ class Depacketizer:
         layout = packet.hb1 >> 4 & 1
         audio_format = FORMAT_LAYOUT1 if layout else FORMAT_LAYOUT0
         if self.format != audio_format:
+            self._change_format()
             self.format = audio_format
             self.channels = 8 if layout else 2
-            self.flush()
             self.frame_open = False
+        if self.discarding:
+            return
 
         if layout == 0:
             for n in range(4):
@@ -161,9 +177,9 @@ class Depacketizer:
     def _audio_3d(self, packet):
         if self.format != FORMAT_3D:
             # Enter with the last packet count as a provisional P
+            self._change_format()
             self.format = FORMAT_3D
             self.channels = CHANNELS_PER_PACKET * self.packets_3d
-            self.flush()
             self.settling = True
             self.count_valid = False
             self.frame_open = False
@@ -171,6 +187,8 @@ class Depacketizer:
 
         if packet.hb1 >> 4 & 1:
             self._sample_start(packet)
+        elif self.discarding:
+            self._drop_3d()
         elif self.waiting_start:
             return
         elif self.packet_count == MAX_3D_PACKETS:
@@ -184,7 +202,7 @@ class Depacketizer:
                     self._close_3d()
 
     def _sample_start(self, packet):
-        if self.frame_open:
+        if self.frame_open and not self.discarding:
             self._close_3d()
 
         # The count of the sample before this one is measured here
@@ -194,7 +212,10 @@ class Depacketizer:
         if changed:
             self.packets_3d = self.packet_count
             self.channels = CHANNELS_PER_PACKET * self.packets_3d
-            self.flush()
+            self._change_format()
+        if self.discarding:
+            self._drop_3d()
+            return
 
         self.frame_open = True
         self.waiting_start = False
@@ -209,8 +230,16 @@ class Depacketizer:
     def _lose_3d(self):
         self.waiting_start = True
         self.count_valid = False
-        if self.frame_open:
+        if self.discarding:
+            self.frame_open = False
+        elif self.frame_open:
             self._close_3d()
+
+    def _drop_3d(self):
+        # A frame left open is abandoned, and the next start is not measured
+        self.frame_open = False
+        self.waiting_start = True
+        self.count_valid = False
 
     def _write_group(self, packet, group):
         for n in range(4):

@@ -120,6 +120,7 @@ module crowley_core #(
     logic [5:0]   chan_count;
     logic [31:0]  chan_present;
     logic         flush;
+    logic         frame_running;
     logic         mbist_finished;
     logic [191:0] cs0_block;
     logic [191:0] cs1_block;
@@ -147,6 +148,7 @@ module crowley_core #(
         .chan_present          (chan_present),
         .flush                 (flush),
         .flush_req             (mbist_finished),
+        .frame_running         (frame_running),
         .cs0_block             (cs0_block),
         .cs1_block             (cs1_block),
         .bch_corrected_inc     (bch_corrected_inc),
@@ -370,6 +372,7 @@ module crowley_core #(
         .w_new            (w_new),
         .frame_done       (frame_done),
         .flush            (flush),
+        .frame_running    (frame_running),
         .coef_valid       (ctrl_coef_valid),
         .coef_clear       (mbist_finished),
         .mute_off         (ctrl_mute_off),

@@ -22,6 +22,7 @@ module depacketizer (
     output logic [31:0]    chan_present,
     output logic           flush,
     input  logic           flush_req,
+    input  logic           frame_running,
     output logic [191:0]   cs0_block,
     output logic [191:0]   cs1_block,
     output logic           bch_corrected_inc,
@@ -226,18 +227,63 @@ module depacketizer (
     logic [1:0]  fill_group;
     logic        fill_release;
     logic [31:0] present_work;
-    logic        flush_now;
     logic        extra_packet;
     logic [3:0]  fill_add;
     logic        fill_ready;
     logic        beat_ready;
     logic [7:0]  beat_banks;
     logic        start_settling;
+    logic        frame_short;
 
     // A start packet measures the packet count of the sample before it. A
     // new count is a format change, and the frame it opens then closes only
     // at the next start.
     assign start_settling = count_valid ? packet_count != frame_packets : settling;
+    assign frame_short    = frame_open && packet_count < frame_packets;
+
+    // ------------------------------------------------------------------------
+    // Format change and discard
+    // ------------------------------------------------------------------------
+
+    // A frame that started before a format change reads its window in the
+    // old ring layout, where the new stream's first samples can land, and
+    // after a packet-path reset the index starts again at 0. Audio packets
+    // are therefore dropped from such a flush until that frame ends, the
+    // packet that changes the format included once it has closed the frame
+    // that it ends. The new stream is muted for T + D frames after the flush
+    // in any case. A frame that started with no format reads no history.
+    logic started;
+    logic discarding;
+    logic discard_held;
+    logic format_change;
+    logic discard;
+
+    assign discard_held = frame_running && (discarding || !started);
+
+    // A start that ends a short frame is decided again after the fill, and
+    // the count is measured then, unless the frame is dropped
+    always_comb begin
+        format_change = 1'b0;
+        if (state == STATE_IDLE && packet_valid && !packet_release && header_ok) begin
+            if (header_type == TYPE_AUDIO) begin
+                format_change = format != audio_format;
+            end else if (header_type == TYPE_AUDIO_3D) begin
+                format_change = format != FORMAT_3D
+                             || (header_layout && count_valid && packet_count != frame_packets
+                                 && !(frame_short && !discard_held));
+            end
+        end
+    end
+
+    assign discard = discard_held || (frame_running && format_change && format != FORMAT_NONE);
+
+    always_ff @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            discarding <= 1'b0;
+        end else begin
+            discarding <= discard;
+        end
+    end
 
     // The two channels of subpacket n fall in banks 2n and 2n+1, or in
     // banks 0 and 1 for layout 0
@@ -301,11 +347,9 @@ module depacketizer (
             fill_release   <= 1'b0;
             present_work   <= 32'd0;
             packet_release <= 1'b0;
-            flush_now      <= 1'b0;
             extra_packet   <= 1'b0;
         end else begin
             packet_release <= 1'b0;
-            flush_now      <= 1'b0;
             extra_packet   <= 1'b0;
 
             case (state)
@@ -321,11 +365,12 @@ module depacketizer (
                         if (!header_ok) begin
                             // Lost packet: a running 3D frame is closed
                             // with zeros and the stream waits for a start.
+                            // During a discard the frame is dropped instead.
                             if (format == FORMAT_3D) begin
                                 waiting_start <= 1'b1;
                                 count_valid   <= 1'b0;
                             end
-                            if (format == FORMAT_3D && frame_open && packet_count < frame_packets) begin
+                            if (format == FORMAT_3D && frame_short && !discard_held) begin
                                 frame_open   <= 1'b0;
                                 fill_group   <= packet_count[1:0];
                                 fill_release <= 1'b1;
@@ -342,14 +387,17 @@ module depacketizer (
                             if (format != audio_format) begin
                                 format       <= audio_format;
                                 chan_count   <= header_layout ? 6'd8 : 6'd2;
-                                flush_now    <= 1'b1;
                                 frame_open   <= 1'b0;
                                 present_work <= 32'd0;
                             end
                             beat_layout0   <= !header_layout;
                             complete_after <= header_layout;
                             write_group    <= 2'd0;
-                            state          <= STATE_SUB;
+                            if (discard) begin
+                                packet_release <= 1'b1;
+                            end else begin
+                                state <= STATE_SUB;
+                            end
 
                         end else if (header_type == TYPE_AUDIO_3D) begin
                             beat_layout0 <= 1'b0;
@@ -358,15 +406,31 @@ module depacketizer (
                                 // decide this packet again next cycle
                                 format        <= FORMAT_3D;
                                 chan_count    <= {frame_packets, 3'b000};
-                                flush_now     <= 1'b1;
                                 settling      <= 1'b1;
                                 count_valid   <= 1'b0;
                                 frame_open    <= 1'b0;
                                 waiting_start <= 1'b1;
                                 present_work  <= 32'd0;
 
+                            end else if (discard) begin
+                                // Dropped: a start still measures the count,
+                                // a frame left open is abandoned and the
+                                // stream waits for a start after the discard
+                                if (header_layout) begin
+                                    settling <= start_settling;
+                                    if (count_valid && packet_count != frame_packets) begin
+                                        frame_packets <= packet_count;
+                                        chan_count    <= {packet_count, 3'b000};
+                                    end
+                                end
+                                frame_open     <= 1'b0;
+                                present_work   <= 32'd0;
+                                waiting_start  <= 1'b1;
+                                count_valid    <= 1'b0;
+                                packet_release <= 1'b1;
+
                             end else if (header_layout) begin
-                                if (frame_open && packet_count < frame_packets) begin
+                                if (frame_short) begin
                                     // Close the running frame first, then
                                     // decide this packet again
                                     frame_open   <= 1'b0;
@@ -379,7 +443,6 @@ module depacketizer (
                                     if (count_valid && packet_count != frame_packets) begin
                                         frame_packets <= packet_count;
                                         chan_count    <= {packet_count, 3'b000};
-                                        flush_now     <= 1'b1;
                                     end
                                     frame_open     <= 1'b1;
                                     waiting_start  <= 1'b0;
@@ -468,8 +531,8 @@ module depacketizer (
     always_comb begin
         case (state)
             STATE_IDLE: begin
-                index_advance = packet_valid && !packet_release
-                             && format == FORMAT_3D && frame_open && !(packet_count < frame_packets)
+                index_advance = packet_valid && !packet_release && !discard_held
+                             && format == FORMAT_3D && frame_open && !frame_short
                              && (!header_ok || (header_type == TYPE_AUDIO_3D && header_layout));
             end
             STATE_SUB: begin
@@ -547,16 +610,15 @@ module depacketizer (
     // ------------------------------------------------------------------------
 
     // The first cycle after reset flushes too, which covers the release of
-    // the packet-path reset.
-    logic started;
-
+    // the packet-path reset. A format change flushes in the cycle in which
+    // the new channel count appears.
     always_ff @(posedge clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             started <= 1'b0;
             flush   <= 1'b0;
         end else begin
             started <= 1'b1;
-            flush   <= flush_now || flush_req || !started;
+            flush   <= format_change || flush_req || !started;
         end
     end
 

@@ -19,6 +19,7 @@ module frame_scheduler #(
     input  logic [15:0]           w_new,
     input  logic                  frame_done,
     input  logic                  flush,
+    output logic                  frame_running,
 
     // Control
     input  logic                  coef_valid,
@@ -174,9 +175,10 @@ module frame_scheduler #(
     logic               start;
     logic               overrun;
 
-    assign busy    = (state != IDLE);
-    assign start   = tick && !busy;
-    assign overrun = tick && busy;
+    assign busy          = (state != IDLE);
+    assign start         = tick && !busy;
+    assign overrun       = tick && busy;
+    assign frame_running = busy || tick;
 
     logic [5:0]         count_q;
     logic [31:0]        present_q;
@@ -186,6 +188,8 @@ module frame_scheduler #(
     logic [9:0]         taps_q;
     logic signed [17:0] budget_q;
 
+    // A frame that starts with a flush sees the new N, so it takes a count
+    // of zero and is muted
     logic start_clk;
 
     clock_gate u_start_gate (
@@ -213,7 +217,7 @@ module frame_scheduler #(
             count_q     <= chan_count;
             present_q   <= chan_present;
             newest_q    <= w_new;
-            written_q   <= written;
+            written_q   <= flush ? '0 : written;
             mute_off_q  <= mute_off;
             taps_q      <= param_taps;
             budget_q    <= budget;
@@ -726,22 +730,9 @@ module frame_scheduler #(
     // ------------------------------------------------------------------------
 
     // A history write never lands inside the window of a frame being read.
-    // A flush during the frame changes the ring layout under it, and its
-    // writes are not checked against the old window.
+    // A frame that counted no written frames is muted, and the queues can
+    // still hold samples of the previous ring layout at its start.
     logic [7:0] write_in_window;
-    logic       flushed_in_frame;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flushed_in_frame <= 1'b0;
-        end else begin
-            if (start) begin
-                flushed_in_frame <= 1'b0;
-            end else if (flush) begin
-                flushed_in_frame <= 1'b1;
-            end
-        end
-    end
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
@@ -755,7 +746,7 @@ module frame_scheduler #(
 
     /* verilator lint_off SYNCASYNCNET */
     window_untouched: assert property (@(posedge clk) disable iff (!rst_n)
-        !((state == RUN || state == DRAIN) && window_checked && window_ok_q && !flushed_in_frame && !flush)
+        !((state == RUN || state == DRAIN) && window_checked && window_ok_q && written_q != '0)
         || (write_in_window == '0));
 
     // A frame ends before the next tick, or that tick is counted as an overrun

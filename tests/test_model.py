@@ -316,6 +316,29 @@ def test_lost_3d_packet_fills_frame_and_waits_for_start():
     assert depacketizer.frames[3].words == [expected_word(s) for s in frames[3]]
 
 
+def test_format_change_discards_until_the_frame_ends():
+    rng = random.Random(27)
+    stereo = [(random_subframe(rng), random_subframe(rng)) for _ in range(8)]
+    frames = [[random_subframe(rng) for _ in range(16)] for _ in range(5)]
+    sent = packets.layout0_packets(stereo) + [p for f in frames for p in packets.packets_3d(f)]
+    assembler = PacketAssembler()
+    depacketizer = Depacketizer()
+    stream = packets.island_stream([sent[i:i + 2] for i in range(0, len(sent), 2)])
+    for number, packet in enumerate(assembler.run(stream)):
+        # An output frame runs from before the first packet to the third sample
+        depacketizer.frame_running = number < 6
+        depacketizer.packet(packet)
+    # The first format starts no discard. The change to 3D drops the first two
+    # samples and writes nothing. The third waits for a start, opens at the
+    # provisional P = 4 and closes at the change of P.
+    assert depacketizer.flushes == 3 and not depacketizer.discarding
+    received = depacketizer.frames
+    assert [f.index for f in received] == list(range(11))
+    assert [f.channels for f in received[8:]] == [32, 16, 16]
+    assert received[8].words[:16] == [expected_word(s) for s in frames[2]]
+    assert depacketizer.filled == 16
+
+
 def test_format_change_flushes():
     rng = random.Random(16)
     two = [(random_subframe(rng), random_subframe(rng)) for _ in range(4)]
