@@ -206,7 +206,10 @@ change, and P and N then take the measured count.
 The first frame after the stream enters 3D, and the first after a change of
 P, closes only at the next sample_start. Any other frame closes after its
 P-th packet, or at the next sample_start if fewer packets came. The groups of
-a closing frame whose packets did not arrive are written as zero. Packets
+a closing frame whose packets did not arrive are written as zero. A frame
+that closes at a later packet than its own last one, or with zero groups, is
+late, and the rate estimator starts no period measurement on it
+(Specification, section 4.5.2). Packets
 after the P-th of a frame, up to the fourth since the sample_start, are
 ignored without a count. A 3D packet after the fourth without sample_start is
 dropped and counted in ERR_COUNT.PARTIAL, and so are the following ones until

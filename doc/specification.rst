@@ -537,7 +537,7 @@ state changes only at the events of sections 4.5.2 to 4.5.5.
      - 3
      - count
      - 0
-     - frames reported and not yet taken
+     - frames reported and not yet taken, each with its late flag
    * - d
      - 48
      - signed Q32.16 cycles
@@ -593,6 +593,11 @@ state changes only at the events of sections 4.5.2 to 4.5.5.
      - Q.16 cycles
      - 0
      - filtered magnitude of the timeline error
+   * - ``taken``
+     - 1
+     -
+     - 0
+     - a frame was taken since the last flush
    * - t
      - 44
      - Q16.28 samples
@@ -683,15 +688,27 @@ characters, so ``pending`` stays below 4.
 The stamp S of a frame is the value of ``stamp`` in its take cycle. The update
 of section 4.5.3 is computed in cycles p to p + 2. A frame taken in cycle p is
 seen by a tick detected in cycle k if and only if k - p >= 3. Frames are
-applied to the timeline in order. ``idle`` is 1 in the cycle after a take
-cycle and counts up by one in every other cycle until it saturates, so in
-cycle k it holds k - p for the last take cycle p before k. A flush does not
-change it.
+applied to the timeline in order, and each update sets ``taken``. ``idle`` is
+1 in the cycle after a take cycle and counts up by one in every other cycle
+until it saturates, so in cycle k it holds k - p for the last take cycle p
+before k. A flush does not change it.
 
-At a flush, ``pending`` becomes 0, updates in flight are dropped and ``stage``
-becomes EMPTY, all in the flush cycle. A ``frame_done`` in the flush cycle is
-ignored. The part of a flush that acts on the output loop is given in section
-4.5.5.
+With each ``frame_done`` the depacketizer reports whether the frame is late.
+A late 3D frame closed at a later packet than its own last one, that is at
+the sample_start of the next sample or at a lost packet, or was completed
+with zero groups (Interface, section 2.7). When the packets of a sample come
+in one island, its stamp is then up to one frame period late. A late frame is
+taken like any other, but it never starts or ends a measurement
+(section 4.5.3). The first frame after the stream enters 3D and the first
+after a change of P are late. The frame that a change of P closes is late as
+well, so it never reaches the timeline as a start. It is dropped by the
+flush if it is reported by the flush cycle, and is otherwise taken in EMPTY
+without effect.
+
+At a flush, ``pending`` becomes 0, updates in flight are dropped, ``stage``
+becomes EMPTY and ``taken`` becomes 0, all in the flush cycle. A
+``frame_done`` in the flush cycle is ignored. The part of a flush that acts
+on the output loop is given in section 4.5.5.
 
 4.5.3 Timeline Update
 ~~~~~~~~~~~~~~~~~~~~~
@@ -699,7 +716,8 @@ ignored. The part of a flush that acts on the output loop is given in section
 Each taken frame updates the timeline according to ``stage``. Below, w is the
 value of ``w_new`` in the take cycle.
 
-In EMPTY the frame starts the measurement::
+In EMPTY a late frame changes nothing. Any other frame starts the
+measurement::
 
     line  = S << 16
     n     = w
@@ -707,8 +725,10 @@ In EMPTY the frame starts the measurement::
     g     = 0
     stage = MEASURE
 
-In MEASURE, n = n + 1 and count = (count + 1) mod 64. When count returns to 0,
-which happens at the 64th frame, the length of 64 frame periods is::
+In MEASURE, n = n + 1 and count = (count + 1) mod 64. A late frame then
+returns the timeline to EMPTY, and the next frame that is not late starts the
+measurement again. When count returns to 0 on a frame that is not late, which
+happens at the 64th frame, the length of 64 frame periods is::
 
     span64 = (S - line[47:16]) mod 2^32
 
@@ -733,7 +753,8 @@ formed in the take cycle::
     d    = ((S << 16) - pred) mod 2^48                  signed 48 bits
 
 pred is in Q32.16. If \|d\| >= P >> 4 (16 frame periods), the timeline
-restarts with line = S << 16, count = 0, g = 0 and stage = MEASURE. Otherwise,
+restarts with line = S << 16, count = 0, g = 0 and stage = MEASURE, or
+stage = EMPTY if the frame is late. Otherwise, a late frame included,
 with A = g + 3, the timeline is updated as below. The flags slip and noisy use
 df, jitter and P as they were before this frame. The restart limit leaves
 room for a 192 kHz source on 1080p24 lines, whose 37 us lines carry about
@@ -814,16 +835,16 @@ DL takes its new value (acquisition)             k + 75
 t takes its new value (acquisition)              k + 76
 ================================================ ==========================
 
-0. Stopped source. ``stopped`` = 1 if ``stage`` is not EMPTY and
+0. Stopped source. ``stopped`` = 1 if ``taken`` is 1 and
    32 ``idle`` >= P8 (8 input periods, with P8 as in step 4), or if
    ``span_valid`` was 0 before this tick and RATIO_OVR is 0, else 0. The
    window check of the frame started by this tick treats ``stopped`` = 1 as
    an invalid window. ``idle`` saturates above the largest limit, so
    ``stopped`` stays 1 until a frame is taken. It is used in place of E,
    which turns negative 2^31 cycles (18.7 s) after the last frame. The rule
-   also holds in MEASURE, with the P of the last run, which a restart of the
-   timeline keeps, so that a source that pauses, sends a few frames and
-   stops is muted as well.
+   also holds in MEASURE, and in EMPTY after a late frame, with the P of the
+   last run, which a restart of the timeline keeps, so that a source that
+   pauses, sends a few frames and stops is muted as well.
 
 1. Override. If CONTROL.RATIO_OVR is set, then
    R = clamp(RATIO_OVR, 0x0555_5555, 0x4000_0000), R_ext = R << 16, LOCK = 0
@@ -927,8 +948,9 @@ are used, because EMPTY sets ``line`` and n, and the start of RUN sets P, g,
 ``dwell``, df and ``jitter``.
 
 After ``rst_n`` every register holds the reset value of section 4.5.1. The
-timeline needs one frame plus 64 frame periods before its first measurement,
-1.3 ms at 48 kHz. Until then every tick takes step 3 of section 4.5.4.
+timeline needs one frame that is not late plus 64 frame periods before its
+first measurement, 1.3 ms at 48 kHz. Until then every tick takes step 3 of
+section 4.5.4.
 
 After the release of the output-path reset the output period is measured
 again (section 4.5.4). Outside ratio override the frames of the first 17
@@ -957,10 +979,11 @@ simulated.
 4.5.7 Figures
 ~~~~~~~~~~~~~
 
-The figures below are printed by ``python3 -m model.quality``. Each sample of
-a source bunched by video lines is reported at the end of its line. Jitter is
-the standard deviation of t from the ideal position over the second half of a
-1.5 s run, in input samples, and R error is the largest deviation of R from
+The figures below are printed by ``python3 -m model.quality``. They hold for
+the part, timed from the first audio packet. Each sample of a source bunched
+by video lines is reported at the end of its line. Jitter is the standard
+deviation of t from the ideal position over the second half of a 1.5 s run,
+in input samples, and R error is the largest deviation of R from
 fin/fout over the same half. The step run changes the input rate by 1% at
 0.5 s and runs to 2.0 s. The step is upward except from 192 kHz, where it is
 downward because R would otherwise leave the range. The last two columns

@@ -28,6 +28,7 @@ class InputFrame:
     channels: int
     words: list
     present: int
+    late: bool = False
 
 
 @dataclass
@@ -97,8 +98,8 @@ class Depacketizer:
         if self.format is not None and self.frame_running:
             self.discarding = True
 
-    def _write_frame(self, words, present):
-        frame = InputFrame(self.write_index, self.channels, words, present)
+    def _write_frame(self, words, present, late=False):
+        frame = InputFrame(self.write_index, self.channels, words, present, late)
         self.frames.append(frame)
         self.present = present
         self.write_index = (self.write_index + 1) & 0xFFFF
@@ -203,7 +204,7 @@ class Depacketizer:
 
     def _sample_start(self, packet):
         if self.frame_open and not self.discarding:
-            self._close_3d()
+            self._close_3d(late=True)
 
         # The count of the sample before this one is measured here
         changed = self.count_valid and self.packet_count != self.packets_3d
@@ -233,7 +234,7 @@ class Depacketizer:
         if self.discarding:
             self.frame_open = False
         elif self.frame_open:
-            self._close_3d()
+            self._close_3d(late=True)
 
     def _drop_3d(self):
         # A frame left open is abandoned, and the next start is not measured
@@ -252,10 +253,11 @@ class Depacketizer:
             if carried:
                 self.open_present |= 0x3 << channel
 
-    def _close_3d(self):
-        # Groups whose packets never came are written as zeros
+    def _close_3d(self, late=False):
+        # Groups whose packets never came are written as zeros. A frame
+        # closed by a later packet is late.
         missing = max(self.packets_3d - self.packet_count, 0)
         self.filled += CHANNELS_PER_PACKET * missing
         self.frame_open = False
         count = CHANNELS_PER_PACKET * self.packets_3d
-        self._write_frame(self.open_words[:count], self.open_present)
+        self._write_frame(self.open_words[:count], self.open_present, late)

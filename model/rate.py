@@ -96,6 +96,7 @@ class RateEstimator:
     input_error: int = 0
     input_filtered: int = 0
     jitter: int = 0
+    frame_taken: bool = False
     last_index: int = INDEX_MASK
     last_take: int = None
     last_taken: int = None
@@ -107,14 +108,18 @@ class RateEstimator:
 
     def flush(self):
         self.stage = EMPTY
+        self.frame_taken = False
         self.pending.clear()
         self.last_take = None
         self.acquired = False
         self.lock = False
         self.quiet_ticks = 0
 
-    def input_frame(self, stamp, index=None):
-        """Report a completed input frame at clk_core count stamp."""
+    def input_frame(self, stamp, index=None, late=False):
+        """Report a completed input frame at clk_core count stamp.
+
+        A late frame closed at a later packet than its own last one.
+        """
         # The hardware takes a frame every third cycle at most and a tick sees
         # it three cycles after it is taken, so frames wait here for the first
         # tick that sees them.
@@ -127,35 +132,41 @@ class RateEstimator:
             if gap < TAKE_SPACING:
                 take = (self.last_take + TAKE_SPACING) & STAMP_MASK
         self.last_take = take
-        self.pending.append((take, index))
+        self.pending.append((take, index, late))
 
     def _take_seen(self, stamp):
         while self.pending and signed(stamp - self.pending[0][0], 32) >= SEEN_AFTER:
-            take, index = self.pending.pop(0)
+            take, index, late = self.pending.pop(0)
             self.last_taken = take
-            self._timeline(take, index)
+            self._timeline(take, index, late)
 
     def idle(self, stamp):
         """Cycles since the last frame taken before stamp, saturating."""
         last = self.last_taken
-        for take, _ in self.pending:
+        for take, _, _ in self.pending:
             if signed(stamp - take, 32) > 0:
                 last = take
         if last is None:
             return min(stamp, IDLE_MAX)
         return min((stamp - last) & STAMP_MASK, IDLE_MAX)
 
-    def _timeline(self, stamp, index):
+    def _timeline(self, stamp, index, late=False):
+        # A late frame's stamp can lie up to one period after its packets,
+        # so it never starts or ends a measurement
         stamp16 = stamp << 16
+        self.frame_taken = True
         if self.stage == EMPTY:
-            self.line_index = index
-            self._measure_from(stamp16)
+            if not late:
+                self.line_index = index
+                self._measure_from(stamp16)
             return
 
         self.line_index = (self.line_index + 1) & INDEX_MASK
         if self.stage == MEASURE:
             self.frame_count = (self.frame_count + 1) & MEASURE_MASK
-            if self.frame_count:
+            if late:
+                self.stage = EMPTY
+            if late or self.frame_count:
                 return
             span = (stamp - (self.line >> 16)) & STAMP_MASK
             if span >= SPAN_LIMIT:
@@ -175,6 +186,8 @@ class RateEstimator:
         self.input_error = error
         if abs(error) >= self.period >> RESTART_SHIFT:
             self._measure_from(stamp16)
+            if late:
+                self.stage = EMPTY
             return
 
         # Slip and noise checks on the filters before this frame's update
@@ -243,7 +256,7 @@ class RateEstimator:
         # A saturating count cannot wrap back below the limit as a stamp
         # difference does after 2^31 cycles. Outside override the frame of
         # the tick that completes the first block is still muted.
-        self.stopped = ((self.stage != EMPTY
+        self.stopped = ((self.frame_taken
                          and self.idle(stamp) << STOPPED_SHIFT >= self.period >> 16)
                         or not (self.span_valid or self.override))
 

@@ -116,6 +116,7 @@ module crowley_core #(
     logic [31:0]  wq_data_list [8];
     logic [7:0]   wq_ack;
     logic         frame_done;
+    logic         frame_late;
     logic [15:0]  w_new;
     logic [5:0]   chan_count;
     logic [31:0]  chan_present;
@@ -143,6 +144,7 @@ module crowley_core #(
         .wq_data               (wq_data_list),
         .wq_ack                (wq_ack),
         .frame_done            (frame_done),
+        .frame_late            (frame_late),
         .w_new                 (w_new),
         .chan_count            (chan_count),
         .chan_present          (chan_present),
@@ -313,6 +315,7 @@ module crowley_core #(
         .clk            (clk_core),
         .rst_n          (rst_core_n),
         .frame_done     (frame_done),
+        .frame_late     (frame_late),
         .w_new          (w_new),
         .flush          (flush),
         .chan_count     (chan_count),

@@ -17,6 +17,7 @@ module depacketizer (
     output logic [31:0]    wq_data [8],
     input  logic [7:0]     wq_ack,
     output logic           frame_done,
+    output logic           frame_late,
     output logic [15:0]    w_new,
     output logic [5:0]     chan_count,
     output logic [31:0]    chan_present,
@@ -554,13 +555,22 @@ module depacketizer (
         .gated_clk   (index_clk)
     );
 
+    // A frame closed by a later packet, or zero-filled, is late. Its close
+    // can lag its own packets by up to one frame period.
+    logic       close_late;
+    logic [3:0] late_frames;
+
+    assign close_late = state == STATE_IDLE || state == STATE_FILL;
+
     // chan_present is latched as each frame closes, with the index
     always_ff @(posedge index_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             write_index  <= 16'd0;
             chan_present <= 32'd0;
+            late_frames  <= 4'd0;
         end else begin
-            write_index <= write_index + 16'd1;
+            write_index                   <= write_index + 16'd1;
+            late_frames[write_index[1:0]] <= close_late;
             if (state == STATE_SUB) begin
                 chan_present <= {30'd0, beat_carried, beat_carried};
             end else begin
@@ -576,17 +586,21 @@ module depacketizer (
     // A frame is reported once every queue has drained behind it. Queues
     // empty within a few cycles of each packet, so frames that complete
     // together are reported on consecutive cycles.
-    logic frame_pending;
+    logic        frame_pending;
+    logic [15:0] report_index;
 
-    assign frame_pending = w_new + 16'd1 != write_index;
+    assign report_index  = w_new + 16'd1;
+    assign frame_pending = report_index != write_index;
 
     logic newest_clk;
 
+    // The late flags cover four frames closed and not yet reported
     always_ff @(posedge clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             frame_done <= 1'b0;
         end else begin
             frame_done <= queues_empty && frame_pending;
+            assert (!(index_advance && 16'(write_index - w_new) > 16'd4));
         end
     end
 
@@ -599,9 +613,11 @@ module depacketizer (
 
     always_ff @(posedge newest_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            w_new <= 16'hFFFF;
+            w_new      <= 16'hFFFF;
+            frame_late <= 1'b0;
         end else begin
-            w_new <= w_new + 16'd1;
+            w_new      <= report_index;
+            frame_late <= late_frames[report_index[1:0]];
         end
     end
 

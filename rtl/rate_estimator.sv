@@ -9,6 +9,7 @@ module rate_estimator (
 
     // Input frames
     input  logic               frame_done,
+    input  logic               frame_late,
     input  logic [15:0]        w_new,
     input  logic               flush,
     input  logic [5:0]         chan_count,
@@ -126,6 +127,7 @@ module rate_estimator (
     logic [13:0]        dwell;
     logic signed [35:0] input_filtered;
     logic [35:0]        jitter;
+    logic               frame_taken;
 
     // ------------------------------------------------------------------------
     // Frame intake
@@ -134,27 +136,51 @@ module rate_estimator (
     // A frame is taken at most every third cycle, because the timeline
     // update takes three cycles and reads its own result.
     logic [2:0]  pending;
+    logic [2:0]  pending_next;
     logic [2:1]  step_valid;
     logic        take;
     logic [15:0] take_index;
 
-    assign take = (frame_done || pending != 3'd0) && step_valid == 2'd0 && !flush;
+    assign take         = (frame_done || pending != 3'd0) && step_valid == 2'd0 && !flush;
+    assign pending_next = pending + {2'd0, frame_done} - {2'd0, take};
+
+    // Late flags of the waiting frames, oldest in bit 0
+    logic [2:0] waiting_late;
+    logic [2:0] waiting_next;
+    logic       take_late;
+    logic       taken_late;
+
+    assign take_late = (pending != 3'd0) ? waiting_late[0] : frame_late;
+
+    always_comb begin
+        waiting_next = waiting_late;
+        if (take && pending != 3'd0) begin
+            waiting_next = {1'b0, waiting_late[2:1]};
+        end
+        if (frame_done && pending_next != 3'd0) begin
+            waiting_next[2'(pending_next - 3'd1)] = frame_late;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending    <= '0;
-            step_valid <= '0;
-            take_index <= '0;
+            pending      <= '0;
+            waiting_late <= '0;
+            step_valid   <= '0;
+            take_index   <= '0;
+            taken_late   <= 1'b0;
         end else begin
             if (flush) begin
                 pending    <= '0;
                 step_valid <= '0;
             end else begin
-                pending    <= pending + {2'd0, frame_done} - {2'd0, take};
-                step_valid <= {step_valid[1], take};
+                pending      <= pending_next;
+                waiting_late <= waiting_next;
+                step_valid   <= {step_valid[1], take};
             end
             if (take) begin
                 take_index <= w_new;
+                taken_late <= take_late;
             end
         end
     end
@@ -264,6 +290,8 @@ module rate_estimator (
         end
     end
 
+    // A late frame's stamp can lie up to one period after its packets, so
+    // it never starts or ends a measurement
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage          <= EMPTY;
@@ -275,21 +303,28 @@ module rate_estimator (
             dwell          <= '0;
             input_filtered <= '0;
             jitter         <= '0;
+            frame_taken    <= 1'b0;
         end else if (flush) begin
-            stage <= EMPTY;
+            stage       <= EMPTY;
+            frame_taken <= 1'b0;
         end else if (step_valid[2]) begin
+            frame_taken <= 1'b1;
             case (stage)
                 EMPTY: begin
-                    line        <= line_next;
-                    index       <= take_index;
-                    frame_count <= '0;
-                    gear        <= '0;
-                    stage       <= MEASURE;
+                    if (!taken_late) begin
+                        line        <= line_next;
+                        index       <= take_index;
+                        frame_count <= '0;
+                        gear        <= '0;
+                        stage       <= MEASURE;
+                    end
                 end
                 MEASURE: begin
                     index       <= index + 16'd1;
                     frame_count <= frame_count + 6'd1;
-                    if (frame_count == 6'd63) begin
+                    if (taken_late) begin
+                        stage <= EMPTY;
+                    end else if (frame_count == 6'd63) begin
                         line <= line_next;
                         if (!span_wide_q) begin
                             period         <= {difference[37:16], 18'd0};
@@ -307,7 +342,7 @@ module rate_estimator (
                     if (restart_q) begin
                         frame_count <= '0;
                         gear        <= '0;
-                        stage       <= MEASURE;
+                        stage       <= taken_late ? EMPTY : MEASURE;
                     end else begin
                         period         <= period_next;
                         input_filtered <= input_filtered + filter_step;
@@ -555,7 +590,7 @@ module rate_estimator (
                         snap_running    <= stage == RUN;
                         snap_span       <= span_valid || block_last;
                         snap_unmeasured <= !span_valid;
-                        snap_idle       <= stage != EMPTY && {idle, 5'd0} >= {1'b0, period[39:16]};
+                        snap_idle       <= frame_taken && {idle, 5'd0} >= {1'b0, period[39:16]};
                         snap_geared     <= gear >= GEAR_LOCK || clean;
                         snap_override   <= ratio_ovr_en;
                         sequence_state  <= MAGNITUDE;

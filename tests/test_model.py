@@ -316,6 +316,18 @@ def test_lost_3d_packet_fills_frame_and_waits_for_start():
     assert depacketizer.frames[3].words == [expected_word(s) for s in frames[3]]
 
 
+def test_late_3d_frames():
+    rng = random.Random(26)
+    frames = [[random_subframe(rng) for _ in range(32)] for _ in range(5)]
+    sent = [p for frame in frames for p in packets.packets_3d(frame)]
+    stream = packets.island_stream([sent])
+    stream = corrupt(stream, 9, 0, [2, 20])
+    _, depacketizer = receive(None, stream)
+    # The first frame closes at the next sample_start and frame 2 at its lost
+    # second packet, both later than their own last packet
+    assert [f.late for f in depacketizer.frames] == [True, False, True, False, False]
+
+
 def test_format_change_discards_until_the_frame_ends():
     rng = random.Random(27)
     stereo = [(random_subframe(rng), random_subframe(rng)) for _ in range(8)]
@@ -330,12 +342,13 @@ def test_format_change_discards_until_the_frame_ends():
         depacketizer.packet(packet)
     # The first format starts no discard. The change to 3D drops the first two
     # samples and writes nothing. The third waits for a start, opens at the
-    # provisional P = 4 and closes at the change of P.
+    # provisional P = 4 and closes late at the change of P.
     assert depacketizer.flushes == 3 and not depacketizer.discarding
     received = depacketizer.frames
     assert [f.index for f in received] == list(range(11))
     assert [f.channels for f in received[8:]] == [32, 16, 16]
     assert received[8].words[:16] == [expected_word(s) for s in frames[2]]
+    assert [f.late for f in received[8:]] == [True, True, False]
     assert depacketizer.filled == 16
 
 
@@ -647,9 +660,9 @@ def test_close_frames_are_taken_three_cycles_apart():
     estimator = RateEstimator()
     for stamp in (100, 101, 102):
         estimator.input_frame(stamp)
-    assert [take for take, _ in estimator.pending] == [100, 103, 106]
+    assert [take for take, *_ in estimator.pending] == [100, 103, 106]
     estimator.tick(106, 0, 64, 32)
-    assert [take for take, _ in estimator.pending] == [106]
+    assert [take for take, *_ in estimator.pending] == [106]
     assert estimator.line_index == 1
 
 
@@ -681,6 +694,48 @@ def test_timeline_restarts_on_large_input_error():
     estimator.tick(last + 17 * 2396 + rate.SEEN_AFTER, 0, 64, 32)
     assert estimator.stage == rate.MEASURE
     assert not estimator.lock
+
+
+def test_late_frame_never_starts_the_measurement():
+    # The first 3D frame closes at the start of the next sample, one period
+    # after its own packets
+    estimator = RateEstimator()
+    estimator.flush()
+    estimator.input_frame(1000 + 2396 - 50, 0, late=True)
+    last = even_frames(estimator, 65, first=1000 + 2396)
+    estimator.tick(last + rate.SEEN_AFTER, 0, 64, 32)
+    assert estimator.stage == rate.RUN
+    assert estimator.period == 2396 << 24
+    assert estimator.line_index == 64
+
+
+def test_late_frame_ends_the_measurement():
+    estimator = RateEstimator()
+    estimator.flush()
+    for k in range(80):
+        estimator.input_frame(1000 + k * 2396 + (2000 if k == 10 else 0), k, late=k == 10)
+        estimator.tick(1000 + k * 2396 + 2100, k, 64, 32)
+        if k == 10:
+            assert estimator.stage == rate.EMPTY
+    # The measurement starts again at frame 11 and runs after frame 75
+    assert estimator.stage == rate.RUN
+    assert estimator.period == 2396 << 24
+
+
+def test_late_restart_waits_for_a_frame_on_time():
+    estimator = RateEstimator()
+    last = even_frames(estimator, 70)
+    estimator.input_frame(last + 20 * 2396, 70, late=True)
+    estimator.tick(last + 20 * 2396 + rate.SEEN_AFTER, 70, 64, 32)
+    assert estimator.stage == rate.EMPTY
+    for k in range(rate.TICK_BLOCK):
+        estimator.tick(last + 20 * 2396 + 100 + k, 70, 64, 32)
+    # A source that stops after the late frame is still flagged
+    estimator.tick(last + 28 * 2396 + 10, 70, 64, 32)
+    assert estimator.stopped
+    estimator.input_frame(last + 29 * 2396, 71)
+    estimator.tick(last + 29 * 2396 + rate.SEEN_AFTER, 71, 64, 32)
+    assert estimator.stage == rate.MEASURE and estimator.line_index == 71
 
 
 class CountingEstimator(RateEstimator):
