@@ -208,7 +208,10 @@ change, and P and N then take the measured count.
 The first frame after the stream enters 3D, and the first after a change of
 P, closes only at the next sample_start. Any other frame closes after its
 P-th packet, or at the next sample_start if fewer packets came. The groups of
-a closing frame whose packets did not arrive are written as zero. Packets
+a closing frame whose packets did not arrive are written as zero. A frame
+that closes at a later packet than its own last one, or with zero groups, is
+late, and the rate estimator starts no period measurement on it
+(Specification, section 4.5.2). Packets
 after the P-th of a frame, up to the fourth since the sample_start, are
 ignored without a count. A 3D packet after the fourth without sample_start is
 dropped and counted in ERR_COUNT.PARTIAL, and so are the following ones until
@@ -251,6 +254,21 @@ all channels until they are refilled (Specification, section 6.1). It also
 makes the rate loop re-acquire and sets STATUS.FORMAT. The flush at the
 release of ``rst_n`` is the exception and sets no STATUS bit. Two causes in
 the same cycle make one flush.
+
+A format change, other than the first audio packet after a reset, moves the
+history writes to another ring layout, and the release of the packet-path
+reset starts the write index again at 0. If an output frame that started
+before the flush is still running, Audio Sample and 3D Audio Sample packets
+are discarded until that frame has ended, because their samples could land
+in its window. The packet that changes the format is discarded too, and a
+sample_start that changes P first closes the frame before it. A discarded
+packet writes no sample, is not counted in ERR_COUNT, adds no channel status
+bit and does not advance the write index. The BCH corrections of its blocks
+are counted as usual, and format changes are still detected. A 3D frame left
+open is abandoned, and the stream waits for the next sample_start, which is
+not used to measure P. The new stream is muted for T + D frames after the
+flush in any case, so the discard costs no audio. The flush at the end of
+MBIST keeps the ring layout and the write index, and discards nothing.
 
 STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until
 the first audio packet after it, and every channel is muted meanwhile.
@@ -599,9 +617,12 @@ below with their outcome.
      - Cannot happen. A write is made only in a cycle with no scheduled read
        of that bank, and waits in its queue until then.
    * - History write of a sample inside a window being read
-     - Cannot happen at the operating points. The ring is at least twice the
-       window, and the window check keeps the window L samples inside the
-       ring.
+     - Cannot happen at the operating points. Within one ring layout the ring
+       is at least twice the window, and the window check keeps the window L
+       samples inside the ring. After a format change or the release of the
+       packet-path reset, audio packets are discarded until the frame that
+       was running has ended (section 2.8). A frame that starts in the cycle
+       of a flush counts no written frames and is muted.
    * - Coefficient loader write and generator read, same bank
      - Cannot happen. The loader writes only while COEF_VALID = 0, and the
        generator does not read then.

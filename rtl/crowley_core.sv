@@ -118,10 +118,12 @@ module crowley_core #(
     logic [31:0]  wq_data_list [8];
     logic [7:0]   wq_ack;
     logic         frame_done;
+    logic         frame_late;
     logic [15:0]  w_new;
     logic [5:0]   chan_count;
     logic [31:0]  chan_present;
     logic         flush;
+    logic         frame_running;
     logic         mbist_finished;
     logic [191:0] cs0_block;
     logic [191:0] cs1_block;
@@ -144,11 +146,13 @@ module crowley_core #(
         .wq_data               (wq_data_list),
         .wq_ack                (wq_ack),
         .frame_done            (frame_done),
+        .frame_late            (frame_late),
         .w_new                 (w_new),
         .chan_count            (chan_count),
         .chan_present          (chan_present),
         .flush                 (flush),
         .flush_req             (mbist_finished),
+        .frame_running         (frame_running),
         .cs0_block             (cs0_block),
         .cs1_block             (cs1_block),
         .bch_corrected_inc     (bch_corrected_inc),
@@ -313,6 +317,7 @@ module crowley_core #(
         .clk            (clk_core),
         .rst_n          (rst_core_n),
         .frame_done     (frame_done),
+        .frame_late     (frame_late),
         .w_new          (w_new),
         .flush          (flush),
         .chan_count     (chan_count),
@@ -372,6 +377,7 @@ module crowley_core #(
         .w_new            (w_new),
         .frame_done       (frame_done),
         .flush            (flush),
+        .frame_running    (frame_running),
         .coef_valid       (ctrl_coef_valid),
         .coef_clear       (mbist_finished),
         .mute_off         (ctrl_mute_off),
