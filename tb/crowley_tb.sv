@@ -1293,8 +1293,32 @@ module crowley_tb;
     reg_write(REG_OUT_CFG, 32'(mode) | (32'(divide) << 1));
     control_set(CTL_OUT_RESET, 1'b0);
     rx_restart(mode);
-    wait_frames(2);
+    fork
+      bit_clock_check(divide);
+      wait_frames(2);
+    join
     format_check_on = 1'b1;
+  endtask
+
+  // Every bit period is low for its first half and high for its second
+  task automatic bit_clock_check(input int divide);
+    realtime fall;
+    realtime rise;
+    real     half;
+    half = aud_period * real'(1 << divide) / 2.0;
+    @(negedge tdm_bclk);
+    for (int period = 0; period < 4; period++) begin
+      fall = $realtime;
+      @(posedge tdm_bclk);
+      rise = $realtime;
+      @(negedge tdm_bclk);
+      if (rise - fall < half - 0.01 || rise - fall > half + 0.01
+          || $realtime - rise < half - 0.01 || $realtime - rise > half + 0.01) begin
+        fail($sformatf("tdm_bclk at DIV %0d is low for %0.1f ns and high for %0.1f ns, expected %0.1f ns each",
+                       divide, rise - fall, $realtime - rise, half));
+        break;
+      end
+    end
   endtask
 
   task automatic ratio_override_set(input logic [31:0] ratio, input logic [27:0] phase);
