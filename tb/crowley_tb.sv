@@ -185,6 +185,35 @@ module crowley_tb;
   realtime     spi_sample_time;
   logic [1:0]  spi_sample_lock;
   logic [31:0] control_shadow;
+  realtime     spi_last_edge;
+  int          spi_edges;
+
+  always @(posedge spi_sck)
+    spi_last_edge = $realtime;
+
+  // A change of spi_miso in a transaction must come within MISO_CYCLES core
+  // periods of the SCK rise that causes it: up to one period until SCK is
+  // sampled, then two to the MISO register. The pads have no delay here.
+  localparam int MISO_CYCLES = 3;
+
+  bit      miso_check_on;
+  realtime miso_delay_max;
+  int      miso_delay_edge;
+
+  always @(spi_miso) begin
+    if (miso_check_on && spi_cs_n === 1'b0 && spi_edges > 0) begin
+      realtime delay;
+      delay = $realtime - spi_last_edge;
+      if (delay > miso_delay_max) begin
+        miso_delay_max = delay;
+        miso_delay_edge = spi_edges;
+      end
+      if (delay > real'(MISO_CYCLES) * core_period + 0.01)
+        fail($sformatf("spi_miso changed %0.2f ns after SCK rise %0d (%s), more than %0d clk_core periods (%0.2f ns)",
+                       delay, spi_edges, spi_edges < 40 ? $sformatf("D%0d", 39 - spi_edges) : "return to 0",
+                       MISO_CYCLES, real'(MISO_CYCLES) * core_period));
+    end
+  end
 
   // Mode 0 at 20 MHz. A cut transaction raises spi_cs_n after the given bit count.
   task automatic spi_transfer(input bit read, input int address, input logic [31:0] write_data,
@@ -200,6 +229,7 @@ module crowley_tb;
       spi_mosi = word[39 - i];
       #25;
       spi_sck = 1'b1;
+      spi_edges = i + 1;
       if (i == 7)
         spi_sample_time = $realtime;
       if (i == 7 || i == 8)
@@ -215,6 +245,7 @@ module crowley_tb;
     #25;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    spi_edges = 0;
     #100;
     if (spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b after the transaction", spi_miso));
@@ -2095,6 +2126,8 @@ module crowley_tb;
   // Test: register port
   // ==========================================================================
 
+  localparam logic [31:0] MISO_PATTERN [2] = '{32'hAAAA_AAAA, 32'h5555_5555};
+
   task automatic test_spi();
     logic [31:0] value;
     logic [31:0] unused;
@@ -2103,6 +2136,7 @@ module crowley_tb;
     // Reset values, with the audio clock held so that no frame runs
     aud_clock_on = 1'b0;
     power_on(1'b0);
+    miso_check_on = 1'b1;
     reg_expect(REG_STATUS, 32'h0, "STATUS");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONTROL, 32'h0, "CONTROL");
@@ -2142,6 +2176,17 @@ module crowley_tb;
     control_write(32'hFFFF_FFC0);
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after writing unused bits");
     control_write(32'h0);
+
+    // MISO delay with SCK at eight phases of clk_core, every data bit changing
+    for (int phase = 0; phase < 8; phase++)
+      foreach (MISO_PATTERN[j]) begin
+        reg_write(REG_RATIO_OVR, MISO_PATTERN[j]);
+        @(posedge clk_core);
+        #((real'(phase) + 0.5) * core_period / 8.0);
+        reg_expect(REG_RATIO_OVR, MISO_PATTERN[j], $sformatf("RATIO_OVR at SCK phase %0d/8", phase));
+      end
+    note($sformatf("spi: spi_miso changed at most %0.2f ns after its SCK rise (rise %0d)",
+                   miso_delay_max, miso_delay_edge));
 
     // Read-only registers ignore writes
     reg_write(REG_ID, 32'h0);
@@ -2285,11 +2330,6 @@ module crowley_tb;
   // ==========================================================================
   // Test: resets
   // ==========================================================================
-
-  realtime spi_last_edge;
-
-  always @(posedge spi_sck)
-    spi_last_edge = $realtime;
 
   // Characters resume on the first packet clock edge after the reset ends,
   // two edges after its source falls
@@ -3095,6 +3135,10 @@ module crowley_tb;
     lock_fell = 1'b0;
     lock_regained = 1'b0;
     spi_last_edge = 0.0;
+    spi_edges = 0;
+    miso_check_on = 1'b0;
+    miso_delay_max = 0.0;
+    miso_delay_edge = 0;
     rx_synced = 1'b0;
     rx_bit = 0;
     word_select_last = 1'b0;
