@@ -279,6 +279,25 @@ module crowley_tb;
     control_write(next);
   endtask
 
+  // SPI write whose 40th SCK rise falls in the core cycle before edge_cycle.
+  // The write takes effect SPI_EFFECT cycles after that edge.
+  localparam int SPI_EFFECT = 3;
+
+  task automatic reg_write_at(input int address, input logic [31:0] data,
+                              input longint edge_cycle);
+    logic [31:0] unused;
+    realtime     lead;
+    while (core_cycles < edge_cycle - 232)
+      @(negedge clk_core);
+    lead = real'(edge_cycle - core_cycles - 1) * core_period - 1975.0;
+    if (spi_busy || lead < 0.0) begin
+      fail($sformatf("SPI write to 0x%02x missed core cycle %0d", address, edge_cycle));
+      return;
+    end
+    #(lead);
+    spi_transfer(1'b0, address, data, unused);
+  endtask
+
   // Coefficient load as the host does it
   bit coef_valid_shadow;
 
@@ -739,6 +758,11 @@ module crowley_tb;
       @(rx_done);
   endtask
 
+  task automatic wait_received(input int k);
+    while (rx_done_index < k)
+      @(rx_done);
+  endtask
+
   // ==========================================================================
   // Frame anchors and checker
   // ==========================================================================
@@ -951,6 +975,9 @@ module crowley_tb;
   // Listing of every checked frame with +debug_frames
   bit debug_frames;
 
+  // Prefix of the mismatch messages of one frame checked on its own
+  string frame_label = "";
+
   function automatic void check_frame(input int k);
     int          a;
     int          taps;
@@ -1026,8 +1053,8 @@ module crowley_tb;
       if ((mode == 0 && seen !== 24'h0) || (mode == 1 && seen !== computed)
           || (mode == 2 && seen !== 24'h0 && seen !== computed)) begin
         mismatch_count++;
-        fail($sformatf("frame %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)%s",
-                       k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
+        fail($sformatf("%sframe %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)%s",
+                       frame_label, k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
                        anchor_pos[a], phase, anchor_ratio[a], anchor_low[a], anchor_high[a],
                        anchor_change[a] < 0 ? "" :
                        $sformatf(", written %0d cycles after the mute change",
@@ -2342,7 +2369,10 @@ module crowley_tb;
   endtask
 
   // Rising bit clocks from the end of an output-path reset to the last bit of
-  // the first frame, which the frame sync marks
+  // the first frame, which the frame sync marks. The receiver aligns only on
+  // that frame sync, so the entries of the first frame are taken here.
+  logic [23:0] first_frame [0:31];
+
   task automatic first_frame_after_output_reset(input string what);
     realtime release_time;
     int      edges;
@@ -2350,12 +2380,18 @@ module crowley_tb;
     release_time = spi_last_edge;
     edges = 0;
     last = 1'b0;
+    for (int ch = 0; ch < 32; ch++)
+      first_frame[ch] = '0;
     forever begin
       @(posedge tdm_bclk);
       edges++;
       if (edges == 1 && $realtime - release_time > 8 * core_period + 4 * aud_period)
         fail($sformatf("%s: the bit clock restarts %0.1f ns after the reset ends", what,
                        $realtime - release_time));
+      if (edges <= ((rx_mode == 0) ? 256 : 64) && (edges - 1) % 32 < 24)
+        for (int j = 0; j < 4; j++)
+          first_frame[(rx_mode == 0) ? 8 * j + (edges - 1) / 32 : 2 * j + (edges - 1) / 32]
+                     [23 - (edges - 1) % 32] = tdm_sd[j];
       if (edges > 600 || (rx_mode == 0 && tdm_fs === 1'b1) || (rx_mode == 1 && last === 1'b1 && tdm_fs === 1'b0))
         break;
       last = tdm_fs;
@@ -2364,12 +2400,27 @@ module crowley_tb;
       fail($sformatf("%s: the first frame has %0d bit clocks", what, edges));
   endtask
 
+  // The first frame after the release must carry the frame started by the
+  // last tick before the reset, the frame completed most recently
+  task automatic first_frame_check(input int last, input string what);
+    int checked_before;
+    for (int ch = 0; ch < 32; ch++)
+      rx_data[(last + 1) % 4096][ch] = (rx_mode == 0 || ch < 8) ? first_frame[ch] : 24'h0;
+    checked_before = frames_checked;
+    frame_label = {what, ", first frame after the release: "};
+    check_frame(last + 1);
+    frame_label = "";
+    if (frames_checked == checked_before)
+      fail($sformatf("%s: the first frame after the release could not be checked", what));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     realtime     release_time;
     realtime     stop_time;
     real         output_period;
     int          silent_before;
+    int          first_last;
     watchdog_limit = 3.0e6;
     power_on(1'b1);
     mbist_clear();
@@ -2423,22 +2474,42 @@ module crowley_tb;
     wait_filled(256);
     anchor_split();
     check_frames(8, 6, "audio before the resets");
-    predict_on = 1'b0;
 
-    // Output-path reset twice, so that one release meets the tick toggle at 1
+    // Output-path reset twice, each set a third into a frame while the frame
+    // of its tick runs. Frame m after the first release has receiver index
+    // first_last + m, and the second reset is set in a frame with m even.
+    // The m + 1 ticks between the releases each complete a frame, so one
+    // release finds an odd count of frames completed since rst_n, and the
+    // second one meets the tick toggle at 1.
+    first_last = -1;
     for (int round = 0; round < 2; round++) begin
+      string what;
+      int    last;
+      int    frame_cycles;
+      what = $sformatf("output-path reset %0d", round);
       reg_write(REG_OVERRUN_COUNT, 32'h0);
-      wait_frames(1 + round);
+      do
+        @(rx_started);
+      while (first_last >= 0 && (rx_count + 1 - first_last) % 2 != 0);
+      last = rx_count + 1;
+      frame_cycles = int'(rx_start_cycle[rx_count % 4096] - rx_start_cycle[(rx_count - 1) % 4096]);
       format_check_on = 1'b0;
-      rx_stop();
-      control_set(CTL_OUT_RESET, 1'b1);
+      control_shadow[CTL_OUT_RESET] = 1'b1;
+      reg_write_at(REG_CONTROL, control_shadow,
+                   rx_start_cycle[rx_count % 4096] + frame_cycles + frame_cycles / 3 - SPI_EFFECT);
       #300;
+      if (rx_count != last)
+        fail($sformatf("%s: set in receiver frame %0d, planned in frame %0d", what, rx_count, last));
+      rx_stop();
+      predict_on = 1'b0;
       if (tdm_bclk !== 1'b0 || tdm_fs !== 1'b0 || tdm_sd !== 4'h0)
         fail("serializer pins are not 0 during the output-path reset");
       control_set(CTL_OUT_RESET, 1'b0);
-      note($sformatf("output-path reset %0d released at %0.1f ns", round, spi_last_edge));
+      note($sformatf("%s released at %0.1f ns, set in frame %0d", what, spi_last_edge, last));
       rx_on = 1'b1;
-      first_frame_after_output_reset($sformatf("output-path reset %0d", round));
+      first_frame_after_output_reset(what);
+      first_frame_check(last, what);
+      first_last = last;
       format_check_on = 1'b1;
       wait_frames(2);
       reg_expect(REG_OVERRUN_COUNT, 32'h0, $sformatf("OVERRUN_COUNT after output-path reset %0d", round));
@@ -2447,8 +2518,8 @@ module crowley_tb;
         fail("STATUS.OVERRUN after the output-path reset: a false tick");
       anchor_split();
       check_frames(4, 3, "audio after the output-path reset");
-      predict_on = 1'b0;
     end
+    predict_on = 1'b0;
 
     // Packet clock stopped in mid-island. Frames stay bit-exact until a tick
     // comes 8 input periods after the newest frame, and are muted from there.
@@ -2620,30 +2691,6 @@ module crowley_tb;
           fail($sformatf("%s: frame %0d channel %0d is 0x%06x, expected 0", zero_what,
                          rx_done_index, ch, rx_data[rx_done_index % 4096][ch]));
   end
-
-  // SPI write whose 40th SCK rise falls in the core cycle before edge_cycle.
-  // The write takes effect SPI_EFFECT cycles after that edge.
-  localparam int SPI_EFFECT = 3;
-
-  task automatic reg_write_at(input int address, input logic [31:0] data,
-                              input longint edge_cycle);
-    logic [31:0] unused;
-    realtime     lead;
-    while (core_cycles < edge_cycle - 232)
-      @(negedge clk_core);
-    lead = real'(edge_cycle - core_cycles - 1) * core_period - 1975.0;
-    if (spi_busy || lead < 0.0) begin
-      fail($sformatf("SPI write to 0x%02x missed core cycle %0d", address, edge_cycle));
-      return;
-    end
-    #(lead);
-    spi_transfer(1'b0, address, data, unused);
-  endtask
-
-  task automatic wait_received(input int k);
-    while (rx_done_index < k)
-      @(rx_done);
-  endtask
 
   // COEF_VALID cleared so that slot 0 is written late cycles after the
   // change. Frame k is checked in receiver frame k + 1, and the next frame
