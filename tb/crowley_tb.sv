@@ -316,11 +316,10 @@ module crowley_tb;
   // MBIST pass has left every coefficient word at zero (see mbist_clear).
   localparam int SHORT_POINTS = 256;
 
-  task automatic load_short_prototype();
+  task automatic load_short_prototype(input int points = SHORT_POINTS);
     for (int j = 0; j < 2048; j++)
-      proto[j] = (j < SHORT_POINTS - 1) ? 18'($signed(stimulus_sample(seed + 5, 0, j)) >>> 9)
-                                        : 18'sd0;
-    load_coefficients(SHORT_POINTS);
+      proto[j] = (j < points - 1) ? 18'($signed(stimulus_sample(seed + 5, 0, j)) >>> 9) : 18'sd0;
+    load_coefficients(points);
   endtask
 
   // ==========================================================================
@@ -2147,6 +2146,53 @@ module crowley_tb;
     if (!value[ST_FORMAT] || !value[ST_MUTE_CUT])
       fail($sformatf("STATUS 0x%08x: FORMAT and MUTE_CUT expected after the change", value));
     expect_equal("STATUS.N after the change", 32'(value[13:8]), 32'd32);
+    change_in_window();
+  endtask
+
+  // 2 channels at 192 kHz into TDM8 at 48 kHz (R = 4, T = 512, S = 1,024,
+  // D = 256), changed to 32 channels just after a tick. The first 3D packets
+  // are written at once in the 256-sample rings, where the slots of two
+  // channels of each bank fall on taps 255 and 511 of the frame still
+  // running. A prototype of nine points gives coefficients to taps 0 and 511
+  // only, and MUTE_OFF spares the fill of T + D frames. The frame of that
+  // tick must be computed from the 2-channel window alone.
+  task automatic change_in_window();
+    int k;
+    int checked_before;
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    mbist_clear();
+    output_config(0, 1);
+    control_set(CTL_MUTE_OFF, 1'b1);
+    ratio_override_set(32'h4000_0000, 28'h0);
+    load_short_prototype(9);
+
+    // Newest taps filled at 768 kHz, then the window anchored at 192 kHz
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
+    stream_hold = 1'b0;
+    wait_filled(512);
+    stream_start(KIND_LAYOUT0, 2, 192000.0, 1);
+    phase_restart(28'h0);
+    anchor_split();
+    check_frames(4, 3, "2 channels at R = 4");
+
+    // Source held for less than a frame, then changed 0.3 us after a tick
+    @(rx_started);
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    @(rx_started);
+    k = rx_count;
+    #300;
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    stream_hold = 1'b0;
+    wait_received(k + 1);
+    checked_before = frames_checked;
+    frame_label = "frame started before the change to 32 channels: ";
+    check_frame(k + 1);
+    frame_label = "";
+    predict_on = 1'b0;
+    if (frames_checked == checked_before)
+      fail("the frame started before the change to 32 channels could not be checked");
   endtask
 
   // ==========================================================================
