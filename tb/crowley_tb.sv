@@ -2020,6 +2020,49 @@ module crowley_tb;
                    real'(ratio) / 268435456.0, wanted, locked_reads));
   endtask
 
+  // 32 channels at 48 kHz into TDM8 at 96 kHz from rst_n, the four packets of
+  // each sample in one island. The first acquisition takes R from 64 input
+  // periods and 16 output periods, which leaves it within about 2e-4 of
+  // fin/fout. LOCK must then set within the first-LOCK figure of an even
+  // source, 4 ms from the first audio packet.
+  localparam real ACQUIRE_TOLERANCE = 2.0e-4;
+  localparam real FIRST_LOCK_LIMIT  = 4.0e6;
+
+  task automatic first_acquisition();
+    logic [31:0] ratio;
+    real         wanted;
+    realtime     start;
+    power_on(1'b0);
+    output_config(0, 0);
+    wanted = 48000.0 / output_rate(0, 0);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    wait (pkt_island === 1'b1);
+    start = $realtime;
+    do begin
+      #20000;
+      reg_read(REG_RATIO, ratio);
+    end while (ratio == RATIO_ONE && $realtime < start + 2.0e6);
+    note($sformatf("first acquisition: RATIO 0x%08x (%0.6f) %0.3f ms after the first packet, fin/fout %0.6f",
+                   ratio, real'(ratio) / 268435456.0, ($realtime - start) / 1.0e6, wanted));
+    if (!ratio_near(ratio, wanted, ACQUIRE_TOLERANCE))
+      fail($sformatf("RATIO 0x%08x (%0.6f) after the first acquisition of 32 channels at 48 kHz, fin/fout %0.6f",
+                     ratio, real'(ratio) / 268435456.0, wanted));
+    while (sts_lock !== 1'b1 && $realtime < start + FIRST_LOCK_LIMIT)
+      #1000;
+    if (sts_lock !== 1'b1)
+      fail($sformatf("LOCK not set within %0.1f ms of the first packet of 32 channels at 48 kHz",
+                     FIRST_LOCK_LIMIT / 1.0e6));
+    else
+      note($sformatf("first acquisition: LOCK set %0.3f ms after the first packet",
+                     (lock_first_time - start) / 1.0e6));
+
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    stream_kind = KIND_NONE;
+    stream_hold = 1'b0;
+    lock_first_time = 0.0;
+  endtask
+
   // 2 channels at fin = fout = 384 kHz. The timeline needs 65 input frames
   // before its first measurement and LOCK 64 quiet ticks after it, so LOCK
   // cannot set within 0.3 ms. It is expected at about 0.8 ms, and again about
@@ -2030,7 +2073,8 @@ module crowley_tb;
     real     rate_in;
     realtime start;
     int      locked;
-    watchdog_limit = 6.0e6;
+    watchdog_limit = 10.0e6;
+    first_acquisition();
     power_on(1'b0);
     output_config(1, 0);
     rate_out = output_rate(1, 0);
