@@ -185,6 +185,35 @@ module crowley_tb;
   realtime     spi_sample_time;
   logic [1:0]  spi_sample_lock;
   logic [31:0] control_shadow;
+  realtime     spi_last_edge;
+  int          spi_edges;
+
+  always @(posedge spi_sck)
+    spi_last_edge = $realtime;
+
+  // A change of spi_miso in a transaction must come within MISO_CYCLES core
+  // periods of the SCK rise that causes it: up to one period until SCK is
+  // sampled, then two to the MISO register. The pads have no delay here.
+  localparam int MISO_CYCLES = 3;
+
+  bit      miso_check_on;
+  realtime miso_delay_max;
+  int      miso_delay_edge;
+
+  always @(spi_miso) begin
+    if (miso_check_on && spi_cs_n === 1'b0 && spi_edges > 0) begin
+      realtime delay;
+      delay = $realtime - spi_last_edge;
+      if (delay > miso_delay_max) begin
+        miso_delay_max = delay;
+        miso_delay_edge = spi_edges;
+      end
+      if (delay > real'(MISO_CYCLES) * core_period + 0.01)
+        fail($sformatf("spi_miso changed %0.2f ns after SCK rise %0d (%s), more than %0d clk_core periods (%0.2f ns)",
+                       delay, spi_edges, spi_edges < 40 ? $sformatf("D%0d", 39 - spi_edges) : "return to 0",
+                       MISO_CYCLES, real'(MISO_CYCLES) * core_period));
+    end
+  end
 
   // Mode 0 at 20 MHz. A cut transaction raises spi_cs_n after the given bit count.
   task automatic spi_transfer(input bit read, input int address, input logic [31:0] write_data,
@@ -200,6 +229,7 @@ module crowley_tb;
       spi_mosi = word[39 - i];
       #25;
       spi_sck = 1'b1;
+      spi_edges = i + 1;
       if (i == 7)
         spi_sample_time = $realtime;
       if (i == 7 || i == 8)
@@ -215,6 +245,7 @@ module crowley_tb;
     #25;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    spi_edges = 0;
     #100;
     if (spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b after the transaction", spi_miso));
@@ -248,6 +279,25 @@ module crowley_tb;
     control_write(next);
   endtask
 
+  // SPI write whose 40th SCK rise falls in the core cycle before edge_cycle.
+  // The write takes effect SPI_EFFECT cycles after that edge.
+  localparam int SPI_EFFECT = 3;
+
+  task automatic reg_write_at(input int address, input logic [31:0] data,
+                              input longint edge_cycle);
+    logic [31:0] unused;
+    realtime     lead;
+    while (core_cycles < edge_cycle - 232)
+      @(negedge clk_core);
+    lead = real'(edge_cycle - core_cycles - 1) * core_period - 1975.0;
+    if (spi_busy || lead < 0.0) begin
+      fail($sformatf("SPI write to 0x%02x missed core cycle %0d", address, edge_cycle));
+      return;
+    end
+    #(lead);
+    spi_transfer(1'b0, address, data, unused);
+  endtask
+
   // Coefficient load as the host does it
   bit coef_valid_shadow;
 
@@ -266,11 +316,10 @@ module crowley_tb;
   // MBIST pass has left every coefficient word at zero (see mbist_clear).
   localparam int SHORT_POINTS = 256;
 
-  task automatic load_short_prototype();
+  task automatic load_short_prototype(input int points = SHORT_POINTS);
     for (int j = 0; j < 2048; j++)
-      proto[j] = (j < SHORT_POINTS - 1) ? 18'($signed(stimulus_sample(seed + 5, 0, j)) >>> 9)
-                                        : 18'sd0;
-    load_coefficients(SHORT_POINTS);
+      proto[j] = (j < points - 1) ? 18'($signed(stimulus_sample(seed + 5, 0, j)) >>> 9) : 18'sd0;
+    load_coefficients(points);
   endtask
 
   // ==========================================================================
@@ -708,6 +757,11 @@ module crowley_tb;
       @(rx_done);
   endtask
 
+  task automatic wait_received(input int k);
+    while (rx_done_index < k)
+      @(rx_done);
+  endtask
+
   // ==========================================================================
   // Frame anchors and checker
   // ==========================================================================
@@ -920,6 +974,9 @@ module crowley_tb;
   // Listing of every checked frame with +debug_frames
   bit debug_frames;
 
+  // Prefix of the mismatch messages of one frame checked on its own
+  string frame_label = "";
+
   function automatic void check_frame(input int k);
     int          a;
     int          taps;
@@ -995,8 +1052,8 @@ module crowley_tb;
       if ((mode == 0 && seen !== 24'h0) || (mode == 1 && seen !== computed)
           || (mode == 2 && seen !== 24'h0 && seen !== computed)) begin
         mismatch_count++;
-        fail($sformatf("frame %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)%s",
-                       k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
+        fail($sformatf("%sframe %0d channel %0d: 0x%06x, expected 0x%06x%s (n0 %0d, phase %0d, R 0x%08x, newest %0d..%0d)%s",
+                       frame_label, k, ch, seen, mode == 0 ? 24'h0 : computed, mode == 2 ? " or 0" : "",
                        anchor_pos[a], phase, anchor_ratio[a], anchor_low[a], anchor_high[a],
                        anchor_change[a] < 0 ? "" :
                        $sformatf(", written %0d cycles after the mute change",
@@ -1293,8 +1350,32 @@ module crowley_tb;
     reg_write(REG_OUT_CFG, 32'(mode) | (32'(divide) << 1));
     control_set(CTL_OUT_RESET, 1'b0);
     rx_restart(mode);
-    wait_frames(2);
+    fork
+      bit_clock_check(divide);
+      wait_frames(2);
+    join
     format_check_on = 1'b1;
+  endtask
+
+  // Every bit period is low for its first half and high for its second
+  task automatic bit_clock_check(input int divide);
+    realtime fall;
+    realtime rise;
+    real     half;
+    half = aud_period * real'(1 << divide) / 2.0;
+    @(negedge tdm_bclk);
+    for (int period = 0; period < 4; period++) begin
+      fall = $realtime;
+      @(posedge tdm_bclk);
+      rise = $realtime;
+      @(negedge tdm_bclk);
+      if (rise - fall < half - 0.01 || rise - fall > half + 0.01
+          || $realtime - rise < half - 0.01 || $realtime - rise > half + 0.01) begin
+        fail($sformatf("tdm_bclk at DIV %0d is low for %0.1f ns and high for %0.1f ns, expected %0.1f ns each",
+                       divide, rise - fall, $realtime - rise, half));
+        break;
+      end
+    end
   endtask
 
   task automatic ratio_override_set(input logic [31:0] ratio, input logic [27:0] phase);
@@ -1939,6 +2020,49 @@ module crowley_tb;
                    real'(ratio) / 268435456.0, wanted, locked_reads));
   endtask
 
+  // 32 channels at 48 kHz into TDM8 at 96 kHz from rst_n, the four packets of
+  // each sample in one island. The first acquisition takes R from 64 input
+  // periods and 16 output periods, which leaves it within about 2e-4 of
+  // fin/fout. LOCK must then set within the first-LOCK figure of an even
+  // source, 4 ms from the first audio packet.
+  localparam real ACQUIRE_TOLERANCE = 2.0e-4;
+  localparam real FIRST_LOCK_LIMIT  = 4.0e6;
+
+  task automatic first_acquisition();
+    logic [31:0] ratio;
+    real         wanted;
+    realtime     start;
+    power_on(1'b0);
+    output_config(0, 0);
+    wanted = 48000.0 / output_rate(0, 0);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    wait (pkt_island === 1'b1);
+    start = $realtime;
+    do begin
+      #20000;
+      reg_read(REG_RATIO, ratio);
+    end while (ratio == RATIO_ONE && $realtime < start + 2.0e6);
+    note($sformatf("first acquisition: RATIO 0x%08x (%0.6f) %0.3f ms after the first packet, fin/fout %0.6f",
+                   ratio, real'(ratio) / 268435456.0, ($realtime - start) / 1.0e6, wanted));
+    if (!ratio_near(ratio, wanted, ACQUIRE_TOLERANCE))
+      fail($sformatf("RATIO 0x%08x (%0.6f) after the first acquisition of 32 channels at 48 kHz, fin/fout %0.6f",
+                     ratio, real'(ratio) / 268435456.0, wanted));
+    while (sts_lock !== 1'b1 && $realtime < start + FIRST_LOCK_LIMIT)
+      #1000;
+    if (sts_lock !== 1'b1)
+      fail($sformatf("LOCK not set within %0.1f ms of the first packet of 32 channels at 48 kHz",
+                     FIRST_LOCK_LIMIT / 1.0e6));
+    else
+      note($sformatf("first acquisition: LOCK set %0.3f ms after the first packet",
+                     (lock_first_time - start) / 1.0e6));
+
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    stream_kind = KIND_NONE;
+    stream_hold = 1'b0;
+    lock_first_time = 0.0;
+  endtask
+
   // 2 channels at fin = fout = 384 kHz. The timeline needs 65 input frames
   // before its first measurement and LOCK 64 quiet ticks after it, so LOCK
   // cannot set within 0.3 ms. It is expected at about 0.8 ms, and again about
@@ -1949,7 +2073,8 @@ module crowley_tb;
     real     rate_in;
     realtime start;
     int      locked;
-    watchdog_limit = 6.0e6;
+    watchdog_limit = 10.0e6;
+    first_acquisition();
     power_on(1'b0);
     output_config(1, 0);
     rate_out = output_rate(1, 0);
@@ -2065,11 +2190,60 @@ module crowley_tb;
     if (!value[ST_FORMAT] || !value[ST_MUTE_CUT])
       fail($sformatf("STATUS 0x%08x: FORMAT and MUTE_CUT expected after the change", value));
     expect_equal("STATUS.N after the change", 32'(value[13:8]), 32'd32);
+    change_in_window();
+  endtask
+
+  // 2 channels at 192 kHz into TDM8 at 48 kHz (R = 4, T = 512, S = 1,024,
+  // D = 256), changed to 32 channels just after a tick. The first 3D packets
+  // are written at once in the 256-sample rings, where the slots of two
+  // channels of each bank fall on taps 255 and 511 of the frame still
+  // running. A prototype of nine points gives coefficients to taps 0 and 511
+  // only, and MUTE_OFF spares the fill of T + D frames. The frame of that
+  // tick must be computed from the 2-channel window alone.
+  task automatic change_in_window();
+    int k;
+    int checked_before;
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    mbist_clear();
+    output_config(0, 1);
+    control_set(CTL_MUTE_OFF, 1'b1);
+    ratio_override_set(32'h4000_0000, 28'h0);
+    load_short_prototype(9);
+
+    // Newest taps filled at 768 kHz, then the window anchored at 192 kHz
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
+    stream_hold = 1'b0;
+    wait_filled(512);
+    stream_start(KIND_LAYOUT0, 2, 192000.0, 1);
+    phase_restart(28'h0);
+    anchor_split();
+    check_frames(4, 3, "2 channels at R = 4");
+
+    // Source held for less than a frame, then changed 0.3 us after a tick
+    @(rx_started);
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    @(rx_started);
+    k = rx_count;
+    #300;
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    stream_hold = 1'b0;
+    wait_received(k + 1);
+    checked_before = frames_checked;
+    frame_label = "frame started before the change to 32 channels: ";
+    check_frame(k + 1);
+    frame_label = "";
+    predict_on = 1'b0;
+    if (frames_checked == checked_before)
+      fail("the frame started before the change to 32 channels could not be checked");
   endtask
 
   // ==========================================================================
   // Test: register port
   // ==========================================================================
+
+  localparam logic [31:0] MISO_PATTERN [2] = '{32'hAAAA_AAAA, 32'h5555_5555};
 
   task automatic test_spi();
     logic [31:0] value;
@@ -2079,6 +2253,7 @@ module crowley_tb;
     // Reset values, with the audio clock held so that no frame runs
     aud_clock_on = 1'b0;
     power_on(1'b0);
+    miso_check_on = 1'b1;
     reg_expect(REG_STATUS, 32'h0, "STATUS");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONTROL, 32'h0, "CONTROL");
@@ -2118,6 +2293,17 @@ module crowley_tb;
     control_write(32'hFFFF_FFC0);
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after writing unused bits");
     control_write(32'h0);
+
+    // MISO delay with SCK at eight phases of clk_core, every data bit changing
+    for (int phase = 0; phase < 8; phase++)
+      foreach (MISO_PATTERN[j]) begin
+        reg_write(REG_RATIO_OVR, MISO_PATTERN[j]);
+        @(posedge clk_core);
+        #((real'(phase) + 0.5) * core_period / 8.0);
+        reg_expect(REG_RATIO_OVR, MISO_PATTERN[j], $sformatf("RATIO_OVR at SCK phase %0d/8", phase));
+      end
+    note($sformatf("spi: spi_miso changed at most %0.2f ns after its SCK rise (rise %0d)",
+                   miso_delay_max, miso_delay_edge));
 
     // Read-only registers ignore writes
     reg_write(REG_ID, 32'h0);
@@ -2262,11 +2448,6 @@ module crowley_tb;
   // Test: resets
   // ==========================================================================
 
-  realtime spi_last_edge;
-
-  always @(posedge spi_sck)
-    spi_last_edge = $realtime;
-
   // Characters resume on the first packet clock edge after the reset ends,
   // two edges after its source falls
   task automatic packets_at_release(input realtime source_low);
@@ -2278,7 +2459,10 @@ module crowley_tb;
   endtask
 
   // Rising bit clocks from the end of an output-path reset to the last bit of
-  // the first frame, which the frame sync marks
+  // the first frame, which the frame sync marks. The receiver aligns only on
+  // that frame sync, so the entries of the first frame are taken here.
+  logic [23:0] first_frame [0:31];
+
   task automatic first_frame_after_output_reset(input string what);
     realtime release_time;
     int      edges;
@@ -2286,12 +2470,18 @@ module crowley_tb;
     release_time = spi_last_edge;
     edges = 0;
     last = 1'b0;
+    for (int ch = 0; ch < 32; ch++)
+      first_frame[ch] = '0;
     forever begin
       @(posedge tdm_bclk);
       edges++;
       if (edges == 1 && $realtime - release_time > 8 * core_period + 4 * aud_period)
         fail($sformatf("%s: the bit clock restarts %0.1f ns after the reset ends", what,
                        $realtime - release_time));
+      if (edges <= ((rx_mode == 0) ? 256 : 64) && (edges - 1) % 32 < 24)
+        for (int j = 0; j < 4; j++)
+          first_frame[(rx_mode == 0) ? 8 * j + (edges - 1) / 32 : 2 * j + (edges - 1) / 32]
+                     [23 - (edges - 1) % 32] = tdm_sd[j];
       if (edges > 600 || (rx_mode == 0 && tdm_fs === 1'b1) || (rx_mode == 1 && last === 1'b1 && tdm_fs === 1'b0))
         break;
       last = tdm_fs;
@@ -2300,12 +2490,27 @@ module crowley_tb;
       fail($sformatf("%s: the first frame has %0d bit clocks", what, edges));
   endtask
 
+  // The first frame after the release must carry the frame started by the
+  // last tick before the reset, the frame completed most recently
+  task automatic first_frame_check(input int last, input string what);
+    int checked_before;
+    for (int ch = 0; ch < 32; ch++)
+      rx_data[(last + 1) % 4096][ch] = (rx_mode == 0 || ch < 8) ? first_frame[ch] : 24'h0;
+    checked_before = frames_checked;
+    frame_label = {what, ", first frame after the release: "};
+    check_frame(last + 1);
+    frame_label = "";
+    if (frames_checked == checked_before)
+      fail($sformatf("%s: the first frame after the release could not be checked", what));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     realtime     release_time;
     realtime     stop_time;
     real         output_period;
     int          silent_before;
+    int          first_last;
     watchdog_limit = 3.0e6;
     power_on(1'b1);
     mbist_clear();
@@ -2359,22 +2564,42 @@ module crowley_tb;
     wait_filled(256);
     anchor_split();
     check_frames(8, 6, "audio before the resets");
-    predict_on = 1'b0;
 
-    // Output-path reset twice, so that one release meets the tick toggle at 1
+    // Output-path reset twice, each set a third into a frame while the frame
+    // of its tick runs. Frame m after the first release has receiver index
+    // first_last + m, and the second reset is set in a frame with m even.
+    // The m + 1 ticks between the releases each complete a frame, so one
+    // release finds an odd count of frames completed since rst_n, and the
+    // second one meets the tick toggle at 1.
+    first_last = -1;
     for (int round = 0; round < 2; round++) begin
+      string what;
+      int    last;
+      int    frame_cycles;
+      what = $sformatf("output-path reset %0d", round);
       reg_write(REG_OVERRUN_COUNT, 32'h0);
-      wait_frames(1 + round);
+      do
+        @(rx_started);
+      while (first_last >= 0 && (rx_count + 1 - first_last) % 2 != 0);
+      last = rx_count + 1;
+      frame_cycles = int'(rx_start_cycle[rx_count % 4096] - rx_start_cycle[(rx_count - 1) % 4096]);
       format_check_on = 1'b0;
-      rx_stop();
-      control_set(CTL_OUT_RESET, 1'b1);
+      control_shadow[CTL_OUT_RESET] = 1'b1;
+      reg_write_at(REG_CONTROL, control_shadow,
+                   rx_start_cycle[rx_count % 4096] + frame_cycles + frame_cycles / 3 - SPI_EFFECT);
       #300;
+      if (rx_count != last)
+        fail($sformatf("%s: set in receiver frame %0d, planned in frame %0d", what, rx_count, last));
+      rx_stop();
+      predict_on = 1'b0;
       if (tdm_bclk !== 1'b0 || tdm_fs !== 1'b0 || tdm_sd !== 4'h0)
         fail("serializer pins are not 0 during the output-path reset");
       control_set(CTL_OUT_RESET, 1'b0);
-      note($sformatf("output-path reset %0d released at %0.1f ns", round, spi_last_edge));
+      note($sformatf("%s released at %0.1f ns, set in frame %0d", what, spi_last_edge, last));
       rx_on = 1'b1;
-      first_frame_after_output_reset($sformatf("output-path reset %0d", round));
+      first_frame_after_output_reset(what);
+      first_frame_check(last, what);
+      first_last = last;
       format_check_on = 1'b1;
       wait_frames(2);
       reg_expect(REG_OVERRUN_COUNT, 32'h0, $sformatf("OVERRUN_COUNT after output-path reset %0d", round));
@@ -2383,8 +2608,8 @@ module crowley_tb;
         fail("STATUS.OVERRUN after the output-path reset: a false tick");
       anchor_split();
       check_frames(4, 3, "audio after the output-path reset");
-      predict_on = 1'b0;
     end
+    predict_on = 1'b0;
 
     // Packet clock stopped in mid-island. Frames stay bit-exact until a tick
     // comes 8 input periods after the newest frame, and are muted from there.
@@ -2556,30 +2781,6 @@ module crowley_tb;
           fail($sformatf("%s: frame %0d channel %0d is 0x%06x, expected 0", zero_what,
                          rx_done_index, ch, rx_data[rx_done_index % 4096][ch]));
   end
-
-  // SPI write whose 40th SCK rise falls in the core cycle before edge_cycle.
-  // The write takes effect SPI_EFFECT cycles after that edge.
-  localparam int SPI_EFFECT = 3;
-
-  task automatic reg_write_at(input int address, input logic [31:0] data,
-                              input longint edge_cycle);
-    logic [31:0] unused;
-    realtime     lead;
-    while (core_cycles < edge_cycle - 232)
-      @(negedge clk_core);
-    lead = real'(edge_cycle - core_cycles - 1) * core_period - 1975.0;
-    if (spi_busy || lead < 0.0) begin
-      fail($sformatf("SPI write to 0x%02x missed core cycle %0d", address, edge_cycle));
-      return;
-    end
-    #(lead);
-    spi_transfer(1'b0, address, data, unused);
-  endtask
-
-  task automatic wait_received(input int k);
-    while (rx_done_index < k)
-      @(rx_done);
-  endtask
 
   // COEF_VALID cleared so that slot 0 is written late cycles after the
   // change. Frame k is checked in receiver frame k + 1, and the next frame
@@ -3071,6 +3272,10 @@ module crowley_tb;
     lock_fell = 1'b0;
     lock_regained = 1'b0;
     spi_last_edge = 0.0;
+    spi_edges = 0;
+    miso_check_on = 1'b0;
+    miso_delay_max = 0.0;
+    miso_delay_edge = 0;
     rx_synced = 1'b0;
     rx_bit = 0;
     word_select_last = 1'b0;
