@@ -2211,9 +2211,30 @@ module crowley_tb;
     ratio_override_set(32'h4000_0000, 28'h0);
     load_short_prototype(9);
 
+    // The change to 2 channels is made with the output path held and its
+    // last frame ended, so that no packet is discarded at the flush
+    // (Interface, section 2.8). The change to 32 channels above discarded
+    // the first 3D frame, so a packet-path reset starts the write index of
+    // the part and of the bench again at 0.
+    format_check_on = 1'b0;
+    rx_stop();
+    control_set(CTL_OUT_RESET, 1'b1);
+    #40000;
+    control_set(CTL_PKT_RESET, 1'b1);
+    for (int i = 0; i < 65536; i++)
+      frame_sent[i] = 1.0e18;
+    write_index = 0;
+    flush_history();
+    control_set(CTL_PKT_RESET, 1'b0);
+
     // Newest taps filled at 768 kHz, then the window anchored at 192 kHz
     stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
     stream_hold = 1'b0;
+    #5000;
+    control_set(CTL_OUT_RESET, 1'b0);
+    rx_restart(0);
+    wait_frames(2);
+    format_check_on = 1'b1;
     wait_filled(512);
     stream_start(KIND_LAYOUT0, 2, 192000.0, 1);
     phase_restart(28'h0);
