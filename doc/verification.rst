@@ -114,7 +114,11 @@ any assertion in the RTL (section 3).
        48 kHz (R = 4), with packets bunched as at HDMI blanking, bit-exact
        under ratio override. Prints each frame length under its own figure
        name (``stretch_cycles_r2``, ``stretch_cycles_r4``), and each frame
-       ends before the next tick.
+       ends before the next tick. Its I2S output at DIV = 3 also holds the
+       bit clock check that every run makes after each output-path release:
+       four bit periods of ``tdm_bclk`` are each low for half the period and
+       high for half, within 0.01 ns (DIV = 2 in ``format``, DIV = 1 in
+       ``stretch16``, DIV = 0 elsewhere).
    * - ``+test=stretch16``
      - 16 channels of 3D Audio Sample from 96 to 48 kHz (R = 2), bunched and
        bit-exact under ratio override. Prints ``stretch_cycles_r2_16ch``, and
@@ -129,21 +133,40 @@ any assertion in the RTL (section 3).
        must lie within 1% of fin/fout, and within 0.5% at the last locked
        read after the step. The windows must cover the expected times. LOCK
        sets about 0.79 ms after the start, and again about 1.5 ms (model) to
-       1.8 ms (unit run of the RTL estimator) after the 1% step.
+       1.8 ms (unit run of the RTL estimator) after the 1% step. The run
+       starts with 32 channels of 3D Audio Sample at 48 kHz, the four packets
+       of each sample in one island, into TDM8 at 96 kHz. RATIO after the
+       first acquisition must lie within 2e-4 of fin/fout, taken from the
+       bench's own periods, and LOCK must first set within 4.0 ms of the
+       first audio packet (Specification, section 4.5.7).
    * - ``+test=format``
      - I2S output with a divided bit clock, a change from 8 channels at
        192 kHz to 32 channels at 48 kHz (muted and counted, never overrun),
        and a switch from 8 to 2 channels in which slots 2 to 7 read zero from
-       the second frame.
+       the second frame. Then 2 channels at 192 kHz into TDM8 at 48 kHz
+       under ratio override (R = 4, T = 512), with a prototype of nine points
+       that weights taps 0 and 511 only, change to 32 channels of 3D Audio
+       Sample 0.3 us after a tick. The frame of that tick must equal the
+       testbench arithmetic on the 2-channel window exactly.
    * - ``+test=spi``
      - Reset value and access type of each register, read-write fields,
        cut transactions, COEF_ADDR stepping, COEF_IGNORED, W1C bits and the
-       interrupt, counters from packets, and slots cut by the budget.
+       interrupt, counters from packets, and slots cut by the budget. Every
+       change of ``spi_miso`` in a read, D31 included, must come at most
+       three ``clk_core`` periods after the SCK rise before it, with SCK at
+       eight phases of the core clock and read data of alternating bits.
+       This is the part of the 40 ns of the Interface, section 4.3, that
+       the RTL sets (Specification, section 14.3).
    * - ``+test=resets``
      - Each reset alone in mid-traffic with an access in the first cycle
        after it (an SPI transaction, a character on the first ``pkt_clk``
        edge, an output frame). The output-path reset released with the tick
-       toggle at 1 makes no false tick. With ``pkt_clk`` stopped in
+       toggle at 1 makes no false tick. Each output-path reset is asserted a
+       third into a running frame, and the two are spaced so that one
+       release meets an odd count of frames completed since ``rst_n``.
+       Every entry of audio frame 0 after each release, read from the
+       ``tdm_sd`` pins, must equal the frame of the last tick before the
+       reset. With ``pkt_clk`` stopped in
        mid-traffic the outputs reach zero and STATUS.RECENTRE sets. The run
        ends with the test clocks, which ``+test=testclock`` runs alone. With
        ``aud_clk`` stopped in functional mode the TDM pins hold still. In scan
@@ -207,8 +230,8 @@ Module                 Assertion                  Property
 ``frame_scheduler``    ``window_untouched``       no history write lands inside a window being
                                                   read, that is within n0 - T + 1 to n0 of a
                                                   channel of a running frame whose window
-                                                  passed the check, unless the history was
-                                                  flushed during the frame
+                                                  passed the check, unless the frame counted
+                                                  no written frames at its start
 ``frame_scheduler``    ``frame_ends_before_tick`` every frame ends before the next tick is
                                                   detected, unless that tick is counted as an
                                                   overrun
