@@ -258,8 +258,9 @@ TDM                 ``tdm_sd[3:0]``,           valid from 4.07 ns before      sc
                                                                               ``clk_core`` until it
 SPI inputs          ``spi_sck``, ``spi_cs_n``, at most 5.0 ns from the pin    as func
                     ``spi_mosi``               to the synchronizer, no hold
-SPI output, status  ``spi_miso``, ``sts_*``    at most 10.0 ns from the       ``sts_irq`` is scan out 5 (as
-                                               register, 5 pF, no hold        TDM), the others as func
+SPI output, status  ``spi_miso``, ``sts_*``    at most 8.0 ns (``spi_miso``)  ``sts_irq`` is scan out 5 (as
+                                               and 10.0 ns (``sts_*``) from   TDM), the others as func
+                                               the register, 5 pF, no hold
 reset               ``rst_n``                  assertion reaches every flop   1.0 to 10.0 ns after
                                                within 8.0 ns, release         ``clk_core`` rises, timed as
                                                synchronized                   recovery and removal
