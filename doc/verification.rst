@@ -383,9 +383,13 @@ runs outside CI. The design is signed off when one such run gives
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic, and the runs of section 2.2 must catch 26 and 14 of them.
-The draw is the same while the RTL is unchanged. Six mutants survived in run
-release-1.2 and up to commit d6cc19f. Each is listed below with the check
-that now catches it or the reason why no short run can.
+The draw is the same while the RTL is unchanged. Run mutants-cf930c8 is
+``signoff run signoff/crowley.toml --only coverage,mutants`` on commit
+cf930c8, whose RTL is that of release 1.4. It caught 26 of 30 in the general
+draw and 19 of 20 in the control draw, after four mutants had been replaced
+as proved equivalent, and took 615 s on 8 threads. The five survivors are
+listed below with the reason why no short run can catch them. The two above
+them in the table were survivors up to commit d6cc19f and are now caught.
 
 .. list-table::
    :header-rows: 1
@@ -407,26 +411,32 @@ that now catches it or the reason why no short run can.
      - Not reached, see below.
    * - reset term of the coefficient point gate inverted
      - Equivalent, see below.
+   * - ``settling`` of the depacketizer forced to 0 when a sample_start
+       closes a short 3D frame
+     - Equivalent, see below.
    * - bit 22 of the remainder of the rate estimator's divider stuck at 0
      - Not reached by a short run, see below.
 
-Each of the four registers above that lost its reset still takes its reset
-value in functional mode. The ``reset_sync`` of its domain holds the reset
-for at least one clock edge after the release, and the register then loads
-a value formed from registers in reset. It can differ only after a pulse of
-``rst_n`` in test mode with no clock edge, which ``mbist_reset`` applies.
-After such a pulse the frame-ready synchronizer output can hold 1 into the
-first cycle, in which an audio frame start with a divided bit clock takes it
-into the read half select. A ``frame_complete`` held at 1 toggles the write
-half once more, after which the writer and the reader each use the half
-that the unchanged design does not, and the reader can show the half being
-written. In both cases the difference lasts until the next audio frame
-start, about 256 ``clk_core`` cycles after the release in test mode. Both
-halves are zero after ``rst_n``, and the only frame that can be written
-before then is the one of the first tick, which takes MUTE_OFF = 0 and N = 0
-at its start, so every entry it writes is 0. No output can show either
-mutant. A copy of the bench that read inside the design confirmed this for
-one such pulse each (``runs/mutants-ed98344.rst``).
+The frame-ready synchronizer output and ``frame_complete``, each without its
+reset, still take their reset values in functional mode. The ``reset_sync``
+of each domain holds the reset for at least one clock edge after the
+release, and the register then loads a value formed from registers in reset.
+It can differ only after a pulse of ``rst_n`` in test mode with no clock
+edge, which ``mbist_reset`` applies. After such a pulse the frame-ready
+synchronizer output can hold 1 into the first cycle, in which the read half,
+which follows it while the output path is held, takes it. A
+``frame_complete`` held at 1 toggles the write half once more, after which
+the writer and the reader each use the half that the unchanged design does
+not, and the reader can show the half being written. In both cases the
+difference lasts until the next audio frame start, about 256 ``clk_core``
+cycles after the release in test mode. Both halves are zero after ``rst_n``,
+and the only frame that can be written before then is the one of the first
+tick, which takes MUTE_OFF = 0 and N = 0 at its start, so every entry it
+writes is 0. No output can show either mutant. A copy of the bench that read
+inside the design confirmed this for one such pulse each on commit ed98344
+(``runs/mutants-ed98344.rst``), before the read half followed the
+synchronizer during the output-path reset. It was not repeated on the
+present RTL.
 
 The coefficient point gate clocks ``coef_index`` and ``coef_point``. With
 its reset term inverted, they load in every cycle out of reset instead of
@@ -437,21 +447,20 @@ follows an accepted write, and both designs load the same values on the
 edge of that write. The check's own proof of this does not finish within
 its time limit on the whole design.
 
+A sample_start that finds a 3D frame short of packets closes it through the
+zero fill and is then decided again, in the cycle after the fill, as a
+packet of its own. That decision writes ``settling`` from the packet count
+in both branches that it can take (the discard and the start of a frame),
+and no logic reads ``settling`` during the fill. The packet count is valid
+whenever a frame is open, so the value that the mutant writes is never
+read. The check's proof does not finish within its time limit.
+
 The divider's remainder stays below the divisor whenever its quotient is
 used, so bit 22 can be set only with a divisor P8 above 2^22, that is an
 input frame period above 16,384 core cycles, or an input frame rate below
 7.0 kHz. The timeline accepts such a source, but no HDMI audio rate is that
 low, and it takes 64 input frames, more than 1.05 million core cycles or
 about 20 s of simulation, before the divider sees such a divisor.
-
-Run mutants-ed98344 (``runs/mutants-ed98344.rst``) is ``signoff run
-signoff/crowley.toml --only mutants`` on commit ed98344, the first with
-``mbist_reset``. It caught 27 of 30 in the general draw and 19 of 20 in the
-control draw, against 26 and 18 in release 1.2, and the four survivors left
-are the last four rows of the table. The check took 545 s on 15 cores,
-against 627 s on commit d6cc19f, because fewer survivors wait for a proof.
-The added part takes 0.43 ms of simulated time and 1.1 s of CPU in the
-mbist run, which grows from 6.0 s to 7.1 s.
 
 
 7 What Is Not Verified
