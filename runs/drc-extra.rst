@@ -104,3 +104,13 @@ rule. The deck prints its counts only when it ends. The extra rules
 therefore have no result on any release. A run that ends needs a machine
 kept for it for some hours with about 20 GB to spare, or a tiling that
 keeps the rings whole.
+
+6 Release 1.4
+=============
+
+The deck ran on the whole die of release 1.4's final GDS (the clean build of
+57bf197, copied to an output folder of its own), with
+``THREADS=4 scripts/drc_extra.sh``, from 23:55:40 UTC on 2026-12-22, beside
+the release's sign-off run. It again used one core for most of its time,
+held 16.5 GB after 1 h 50 min, and had printed nothing beyond its start
+lines (deep mode, 4 threads).

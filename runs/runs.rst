@@ -82,6 +82,13 @@ release-1.3            sign-off    +0.200    0.0        +0.051  70        0     
 drc-extra 1.3          DRC         n/a       n/a        n/a     n/a       n/a    n/a            kit's extra rules on release 1.3's GDS,
                        (extra)                                                                  whole die: not ended after 2 h 30 min
                                                                                                 (14.8 GB), no report; see drc-extra.rst
+mutants-cf930c8        bench       n/a       n/a        n/a     n/a       n/a    n/a            RTL of release 1.4: coverage 97.9%/96.2%,
+                                                                                                mutants 26/30 general, 19/20 control;
+                                                                                                see verification document, section 6
+release-1.4            sign-off    +0.100    0.0        +0.060  191       0      1,189,212      make signoff THREADS=8 on a clean
+                                                                                                checkout of 57bf197: SIGNOFF PASS
+                                                                                                (29 passed); five faults mended; see
+                                                                                                release-1.4.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
@@ -97,7 +104,8 @@ release 1.1 flow, rebuilt for route6, had a first global route of 25,844
 where it printed 8,841 at the incremental reroute. Route6's last global
 route, after hold repair and antenna diodes, ends at 9,837 by its
 congestion report. Trial X kept release 1.0's routed database, which is
-route5's.
+route5's. The area of release 1.4 is the movable instance area that detailed
+placement reports at the placement stage.
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
 committed, moved placed WNS from -2.508 ns (reset and scan_en built by the
