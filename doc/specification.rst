@@ -1719,9 +1719,11 @@ delay cells on early branches          1 to 4         0.12 each
 total, earliest and latest register                   2.40 to 2.78
 =====================================  =============  ============
 
-The skew of 0.39 ns at the slow corner (0.16 ns at the fast corner) leaves
-0.21 ns of the target. The skew left after the delay cells was 0.23 ns at
-the tree stage. Repairs and routing add the rest, since the estimates of
+On release 1.3's tree the skew was 0.39 ns at the slow corner (0.16 ns at
+the fast corner). On release 1.4's, laid out by the same flow from the RTL
+of this document, it is 0.46 ns at the slow corner (0.18 ns at the fast
+corner), which leaves 0.14 ns of the target, and 0.27 ns was left after the
+delay cells at the tree stage. Repairs and routing add the rest, since the estimates of
 the tree stage read each clock stage up to 0.05 ns slower than extraction,
 and not alike on every branch. The tree builder's own trees on this
 floorplan had 17 to 21 levels and reached clock gates up to 1.3 ns before
