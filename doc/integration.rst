@@ -471,9 +471,9 @@ banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.79 us
 after ``mbist_en``. With the fast corner's early delays and good banks,
 ``sts_bist_done`` rose after 44.63 us and ``sts_bist_fail`` stayed low
 (``runs/handoff-mbist.rst``, section 9, which also holds the earlier
-layouts). That simulation was not repeated on release-1.4, whose
-zero-delay netlist check in ``make signoff`` (``make mbist-netlist``) gave
-``sts_bist_done`` after 44.63 us with ``sts_bist_fail`` held at 0.
+layouts). On release-1.4's views the same runs gave 44.64 us and 9.79 us
+at the slow corner and 44.63 us at the fast corner (section 10 of that
+record).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
 carry test data only when a test sets MUTE_OFF.

@@ -228,3 +228,30 @@ synchronizers and on the SCK synchronizer of the SPI port, and none is on
 the MBIST controller or a bank. No hold check was flagged after the release
 at either corner. The typical corner, and the stuck bit at the fast
 corner, were not run on release 1.3.
+
+10 release-1.4
+==============
+
+The same runs were made on release 1.4's views (``runs/release-1.4.rst``),
+in the build of its clean checkout, after its ``make signoff``. The run
+without delays is the netlist MBIST check of that ``make signoff``. All
+66,522 SDF cells matched, and all 231,048 IOPATH and 221,791 timing check
+entries were applied. The 31 INTERCONNECT entries to the bond pads were
+not. The results are listed below.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.4 final, none    good         44.63 us        none          MBIST PASS
+release-1.4 final, slow    good         44.64 us        none          MBIST PASS
+release-1.4 final, slow    bit stuck    44.64 us        9.79 us       fails, as it must
+release-1.4 final, fast    good         44.63 us        none          MBIST PASS
+=========================  ===========  ==============  ============  =========================
+
+In the stuck-bit run at the slow corner, the timing checks after the reset
+release at 400 ns were 12 setup checks, all at the character FIFO's read
+and write pointer synchronizers, and none is on the MBIST controller or a
+bank. The fast corner's run flagged no timing check. The slow good-bank
+run shares its output folder with the fast run, which replaced its list of
+timing checks, so that list was not read. The typical corner, and the stuck
+bit at the fast corner, were not run.

@@ -213,8 +213,9 @@ The kit's extra DRC rules are not part of the sign-off run
 described in ``runs/drc-extra.rst``, section 6. The netlist checks'
 deliberately broken inputs ran in CI on the placed netlist, not on the
 release's final netlist. No test patterns exist beyond the scan shift and
-MBIST runs. The typical and fast corners' SDF were not simulated, and the
-MBIST runs with SDF were not repeated on this layout. The first-LOCK times
+MBIST runs. The typical corner's SDF was not simulated, and the slow and
+fast SDF only in the MBIST runs made after this one
+(``runs/handoff-mbist.rst``, section 10). The first-LOCK times
 of the Specification, section 4.5.7, were checked on the RTL only for
 48 kHz with 32 channels into 96 kHz (bench, 3.875 ms) and 96 kHz with 16
 channels into 48 kHz (throwaway bench, 2.936 ms).
