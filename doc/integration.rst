@@ -465,15 +465,13 @@ Pin                 STATUS bit     Meaning
 none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
 =================== ============== ===================================================
 
-On the release-1.3 view netlist with the slow corner's delays (SDF of
+On the release-1.4 view netlist with the slow corner's delays (SDF of
 ``make views``), ``sts_bist_done`` rose 44.64 us after ``mbist_en`` with good
 banks, and a stuck bit in history bank 3 raised ``sts_bist_fail`` 9.79 us
 after ``mbist_en``. With the fast corner's early delays and good banks,
 ``sts_bist_done`` rose after 44.63 us and ``sts_bist_fail`` stayed low
-(``runs/handoff-mbist.rst``, section 9, which also holds the earlier
-layouts). On release-1.4's views the same runs gave 44.64 us and 9.79 us
-at the slow corner and 44.63 us at the fast corner (section 10 of that
-record).
+(``runs/handoff-mbist.rst``, section 10, which also holds the earlier
+layouts).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
 carry test data only when a test sets MUTE_OFF.
