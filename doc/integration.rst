@@ -563,9 +563,10 @@ capacitance limit at any corner, clock-pin slew reaches 71.7 ps against
 7.91 mm2 meets the outline goal of at most 8.00 mm2, which was derived
 again from the placed cell area with the bank input diodes. The clock report, the virus power comparison and the scan, reset,
 MBIST and virus activity checks of ``make signoff`` passed as well. The
-item below is still open.
+item below is still open, and stands in ``signoff/pending``.
 
 - Sign-off's DRC ran the kit's main and density rules without its extra
-  rules. Their run on release 1.2's GDS has no result yet
-  (``runs/drc-extra.rst``). A run on release 1.3's GDS did not end, and
-  the run on release 1.4's is described there.
+  rules. Their run on release 1.4's GDS found 4,529 markers of GFil.j, a
+  fill rule (GatPoly fill bars end within 0.18 um of Activ fill edges), and
+  7,775 of three recommended pad rules (``runs/drc-extra.rst``, section 6).
+  The fill must be mended before the GDS is taken out.

@@ -111,6 +111,45 @@ keeps the rings whole.
 The deck ran on the whole die of release 1.4's final GDS (the clean build of
 57bf197, copied to an output folder of its own), with
 ``THREADS=4 scripts/drc_extra.sh``, from 23:55:40 UTC on 2026-12-22, beside
-the release's sign-off run. It again used one core for most of its time,
-held 16.5 GB after 1 h 50 min, and had printed nothing beyond its start
-lines (deep mode, 4 threads).
+the release's sign-off run. It used one core for most of its time and
+**ended after 2 h 51 min** (10,271 s by the deck's log), with a peak of
+19.6 GB. It is the first run of the extra rules with a result. The script
+exited 2, because the report holds 12,304 markers in 4 rules, listed below.
+Every other rule of the deck has none.
+
+===========  =======  =========================================================
+Rule         Markers  Text of the deck
+===========  =======  =========================================================
+GFil.j       4,529    Min. GatPoly:filler extension over Activ:filler (end
+                      cap) = 0.18
+Pad.d1R      70       Min. recommended Pad to Activ (inside chip area) space
+                      = 11.20
+Pad.gR       140      Min. recommended TopMetal1 (within dfpad) enclosure of
+                      TopVia2 = 1.40
+Pad.kR       7,565    TopVia2 under Pad not allowed (recommended)
+===========  =======  =========================================================
+
+GFil.j is a rule of the main fill set, not a recommendation, and the
+release breaks it. Its markers are edge pairs of zero width along a 3.6 um
+edge of an Activ fill square, for example (1,352.4, 128.4) to (1,356.0,
+128.4) um, where a GatPoly fill bar ends exactly on the square's edge.
+``flow/fill.py`` places the Activ squares (3.6 um at a 4.6 x 4.8 um pitch)
+and the GatPoly bars (5.0 x 3.0 um at 5.8 x 3.8 um) on two grids that take
+no account of each other, so wherever a bar overlaps a square it must run at
+least 0.18 um past the square's edge, and on these grids many end on it or
+short of it. The fill is the same in every release since route4, so
+release 1.3 and earlier have the same fault, unseen because no run of the
+deck ended on them. The mend is in the fill: keep each GatPoly bar clear
+of the Activ squares or make it cross them with the 0.18 um end cap, and
+hold the GatPoly density of 15% (GFil.g) that the bars were sized for. It
+needs a new GDS and a new sign-off run, and was not made here.
+
+The three recommended rules concern the pads. The Pad.gR markers lie in
+the coordinates of the bond pad cell (``bondpad_70x70``, for example at
+x = 33.77 to 35 um from its centre), whose TopMetal1 encloses its TopVia2
+by 1.23 um where 1.4 um is recommended. The Pad.kR markers are TopVia2
+squares under the pad openings, as the bond pad cell draws them. The
+Pad.d1R markers are Activ edges 8.1 um from pad openings on the east side
+(for example at x = 2,564 and 2,572 um), and which cell's Activ they belong
+to was not traced. None of the three is a rule of the main set, and the
+bond pad and pad cells are the kit's and the platform's, used as they are.

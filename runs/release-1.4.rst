@@ -92,7 +92,9 @@ The sign-off run ended **SIGNOFF PASS**: 29 checks passed, none is open or
 failed, ``signoff/pending`` is empty, and frozen, rebuilt, levels, faults
 and record had nothing to judge (the record check wrote its 20 figures to
 ``runs/signoff.csv``). Every project script passed, and ``make signoff``
-ended with status 0. Release 1.4 is signed off.
+ended with status 0. The run of the kit's extra DRC rules beside it then
+failed on the fill rule GFil.j (section 7), and that miss was listed in
+``signoff/pending`` as ``drc_extra`` after the run.
 
 Each check's line is listed below (``runs/release-1.4-signoff.txt`` holds
 the log).
@@ -209,8 +211,10 @@ advises for its runs together.
 =============
 
 The kit's extra DRC rules are not part of the sign-off run
-(``[decks] extra_rules = false``). A run of them on release 1.4's GDS is
-described in ``runs/drc-extra.rst``, section 6. The netlist checks'
+(``[decks] extra_rules = false``). A run of them on release 1.4's GDS beside
+the sign-off ended after 2 h 51 min with 4,529 markers of GFil.j, a fill
+rule that the release breaks, and 7,775 of three recommended pad rules
+(``runs/drc-extra.rst``, section 6). The netlist checks'
 deliberately broken inputs ran in CI on the placed netlist, not on the
 release's final netlist. No test patterns exist beyond the scan shift and
 MBIST runs. The typical corner's SDF was not simulated, and the slow and

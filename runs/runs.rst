@@ -89,6 +89,10 @@ release-1.4            sign-off    +0.100    0.0        +0.060  191       0     
                                                                                                 checkout of 57bf197: SIGNOFF PASS
                                                                                                 (29 passed); five faults mended; see
                                                                                                 release-1.4.rst
+drc-extra 1.4          DRC         n/a       n/a        n/a     n/a       n/a    n/a            kit's extra rules on release 1.4's GDS,
+                       (extra)                                                                  whole die: ended in 2 h 51 min, 4,529
+                                                                                                GFil.j fill markers and 7,775 on
+                                                                                                recommended pad rules; see drc-extra.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
