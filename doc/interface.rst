@@ -299,6 +299,12 @@ frame completes. At each audio frame start the audio side selects the half
 completed most recently. If no frame completed since the previous audio frame
 start, it repeats the last half. After ``rst_n`` both halves are zero.
 
+After CONTROL.OUT_RESET is cleared, the output path stays in reset until no
+frame runs in the core and ``frame_ready`` has settled, at most one frame
+(Specification, sections 5.2 and 9.2). The first audio frame after the
+release then sends the half completed most recently whole, and the first
+tick starts the next frame in the other half.
+
 3.2 Bit Clock and Rates
 -----------------------
 
@@ -760,7 +766,9 @@ release, are listed below.
      - running
      - 0
      - the first bit period after the ``aud_clk`` domain leaves reset, 2
-       ``aud_clk`` edges after the release, is bit clock 0 of a frame. That
+       ``aud_clk`` edges after the release, is bit clock 0 of a frame. The
+       core releases OUT_RESET to that domain once no frame runs and 16
+       core cycles after the last frame completed (section 3.1). That
        frame has no frame sync before it, and a receiver aligns on the frame
        sync at its end. With DIV above 0, ``tdm_bclk`` first rises half a bit
        period before the falling edge that opens bit clock 0, with ``tdm_fs``

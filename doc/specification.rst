@@ -1071,6 +1071,14 @@ before the serializers select the next half, one audio clock period (4.7 core
 cycles) before the next frame starts. That adds up to 22.7 cycles, rounded up
 to 24.
 
+After an output-path reset the serializers select a half at the release, and
+the first tick follows within one audio frame, so nothing in the budget keeps
+the completion of a frame that ran at the assertion away from either. The core
+therefore holds the release until no frame runs and ``frame_ready`` has not
+toggled for 16 core cycles, more than its 14.0-cycle crossing. The half that
+the serializers select is then the one completed last, and the first tick
+starts its frame in the other half (section 9.2).
+
 FRAME_CYCLES and the testbench figure ``frame_cycles`` count the tick
 detection cycle as 0 and end at the cycle in which the last frame buffer write
 is presented. A frame of m running slots gives exactly::
@@ -1337,10 +1345,14 @@ listed below.
      - ``tdm_bclk``, ``tdm_fs`` and ``tdm_sd`` are 0, no frame tick is made,
        a frame running in the core completes, OUT_CFG is copied into the
        audio domain, the read half follows the half completed most recently
-     - no tick is made by the release, the first audio frame sends the half
-       completed most recently, the first tick starts the next frame. The
-       rate loop measures the output period again, and outside ratio
-       override the frames of the first 17 ticks are muted (section 4.5.5).
+     - the core releases the ``aud_clk`` domain once CONTROL.OUT_RESET is
+       0, no frame runs and 16 core cycles have passed since the last
+       ``frame_ready`` toggle (section 5.2), so a frame that ran at the
+       assertion completes first. No tick is made by the release, the first
+       audio frame sends the half completed most recently, and the first
+       tick starts the next frame in the other half. The rate loop measures
+       the output period again, and outside ratio override the frames of the
+       first 17 ticks are muted (section 4.5.5).
 
 The registers, the coefficient banks and the SPI port are not affected by the
 two register-driven resets, and the host can always clear them. The packet

@@ -11,6 +11,8 @@ module clock_reset (
     input  logic test_mode,
     input  logic ctrl_pkt_reset,
     input  logic ctrl_out_reset,
+    input  logic frame_running,
+    input  logic frame_complete,
     output logic clk_pkt,
     output logic clk_aud,
     output logic rst_core_n,
@@ -49,7 +51,7 @@ module clock_reset (
     logic out_reset_request_n;
 
     assign pkt_reset_request_n = rst_n & ~(ctrl_pkt_reset & ~test_mode);
-    assign out_reset_request_n = rst_n & ~(ctrl_out_reset & ~test_mode);
+    assign out_reset_request_n = rst_n & ~(out_reset_core & ~test_mode);
 
     // ------------------------------------------------------------------------
     // Synchronizers
@@ -96,13 +98,36 @@ module clock_reset (
     // Output-path reset level in the core
     // ------------------------------------------------------------------------
 
+    // The output path is held from the cycle after CONTROL.OUT_RESET is set
+    // until it is cleared, no frame runs and SETTLE_CYCLES have passed since
+    // the last frame completed. The frame-ready level then reaches the audio
+    // domain (3 audio clock periods, 14.0 core cycles) before the audio
+    // domain is released, so the serializers start on the half completed
+    // last, and the first tick after the release starts a frame in the other
+    // half. While the level is 1 no tick is taken, so no frame starts.
+    localparam logic [4:0] SETTLE_CYCLES = 5'd16;
+
+    logic [4:0] settle;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            settle <= SETTLE_CYCLES;
+        end else if (frame_complete) begin
+            settle <= '0;
+        end else if (settle != SETTLE_CYCLES) begin
+            settle <= settle + 5'd1;
+        end
+    end
+
     // Reads 1 during rst_n and in the first core cycle after it, while the
     // audio domain is still held.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             out_reset_core <= 1'b1;
-        end else begin
-            out_reset_core <= ctrl_out_reset & ~test_mode;
+        end else if (ctrl_out_reset && !test_mode) begin
+            out_reset_core <= 1'b1;
+        end else if (!frame_running && settle == SETTLE_CYCLES) begin
+            out_reset_core <= 1'b0;
         end
     end
 

@@ -50,6 +50,8 @@ module crowley_core #(
 
     logic ctrl_pkt_reset;
     logic ctrl_out_reset;
+    logic frame_running;
+    logic frame_complete;
 
     clock_reset u_clock_reset (
         .clk_core       (clk_core),
@@ -59,6 +61,8 @@ module crowley_core #(
         .test_mode      (test_mode),
         .ctrl_pkt_reset (ctrl_pkt_reset),
         .ctrl_out_reset (ctrl_out_reset),
+        .frame_running  (frame_running),
+        .frame_complete (frame_complete),
         .clk_pkt        (clk_pkt),
         .clk_aud        (clk_aud),
         .rst_core_n     (rst_core_n),
@@ -123,7 +127,6 @@ module crowley_core #(
     logic [5:0]   chan_count;
     logic [31:0]  chan_present;
     logic         flush;
-    logic         frame_running;
     logic         mbist_finished;
     logic [191:0] cs0_block;
     logic [191:0] cs1_block;
@@ -363,7 +366,6 @@ module crowley_core #(
     logic                        lane_enable;
     logic [LANES-1:0]            zero_wr;
     logic [LANES-1:0][4:0]       zero_entry;
-    logic                        frame_complete;
 
     frame_scheduler #(
         .LANES (LANES)
