@@ -184,8 +184,8 @@ A covering check marked planned does not exist yet.
        source with normal packet jitter kept muting frames.
      - high
      - The phase is re-centred to D = (S - T)/2, the middle of the valid
-       range, and audio returns after T + D written frames (sections 6.1
-       and 6.2).
+       range, and audio returns once the frames written cover the window,
+       about T + D + R of them (sections 6.1 and 6.2).
      - ``+test=stretch`` and ``+test=stretch16`` with bunched packets, and
        ``+test=workload``, each frame bit-exact.
    * - S3

@@ -341,9 +341,10 @@ Reset                Domain                            While held               
                                                        ignored                             channels muted until refilled
 CONTROL.PKT_RESET    ``pkt_clk`` domain, FIFO read     no samples written, N reads 0,      a format change: history flushed,
                      side, assembler, depacketizer     frames go on with zero entries      STATUS.FORMAT set, loop re-acquires
-CONTROL.OUT_RESET    ``aud_clk`` domain, serializers,  ``tdm_bclk``, ``tdm_fs`` and        first frame sends the last completed
-                     bit clock, frame buffer read side ``tdm_sd`` are 0, OUT_CFG loaded    half, first 17 ticks muted outside
-                                                                                           ratio override
+CONTROL.OUT_RESET    ``aud_clk`` domain, serializers,  ``tdm_bclk``, ``tdm_fs`` and        held until no frame runs (at most
+                     bit clock, frame buffer read side ``tdm_sd`` are 0, OUT_CFG loaded    one frame), first frame sends the
+                                                                                           last completed half, first 17
+                                                                                           ticks muted outside ratio override
 ==================== ================================= =================================== =====================================
 
 The registers, the coefficient banks and the SPI port are not affected by the
@@ -367,10 +368,11 @@ After power-up the host brings the part into operation with the steps below.
 7. Write CONTROL = 0x0000_0004 (COEF_VALID), which releases the output path.
 8. Write IRQ_EN with the events the host wants to see, for example 0x0000_00FE.
 
-Audio reaches the pins once T + D input frames have been written
-(Specification, section 6.1) and the rate loop has acquired. The loop's input
-timeline needs one frame plus 64 frame periods before its first measurement.
-For 32 channels at 48 kHz that is 192 input frames (4 ms) and 1.3 ms. LOCK and
+Audio reaches the pins once the input frames written since the flush cover
+the window, about T + D + R of them (Specification, section 6.1), and the rate
+loop has acquired. The loop's input timeline needs one frame plus 64 frame
+periods before its first measurement. For 32 channels at 48 kHz that is about
+193 input frames (4 ms) and 1.3 ms. LOCK and
 ``sts_lock`` follow when the filtered error is small and the timeline is clean
 or, with packets bunched by video lines, has narrowed to gear 8. In the
 reference model LOCK sets 0.004 s after the start for an evenly timed 48 kHz

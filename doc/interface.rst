@@ -266,8 +266,9 @@ packet writes no sample, is not counted in ERR_COUNT, adds no channel status
 bit and does not advance the write index. The BCH corrections of its blocks
 are counted as usual, and format changes are still detected. A 3D frame left
 open is abandoned, and the stream waits for the next sample_start, which is
-not used to measure P. The new stream is muted for T + D frames after the
-flush in any case, so the discard costs no audio. The flush at the end of
+not used to measure P. The new stream is muted after the flush in any case
+until its frames cover the whole window (Specification, section 6.1), so the
+discard costs no audio. The flush at the end of
 MBIST keeps the ring layout and the write index, and discards nothing.
 
 STATUS.N reads 0 from a reset of the packet path (``rst_n`` included) until

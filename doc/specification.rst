@@ -1130,7 +1130,9 @@ conditions below hold. Otherwise the entry is written as 0.
   sample cycle of the channel's last tap.
 - MBIST is not running (section 15.3).
 - chan_present[ch] is 1 (Interface, section 2.7).
-- At least T + D input frames have been written since the last flush.
+- The input frames written since the last flush reach back over the whole
+  window: at least (w_new - n0) + T of them, with the distance taken as in
+  section 6.2.
 - The frame's window is valid (section 6.2).
 - The channel's slot fitted the budget (section 5.2).
 
@@ -1149,7 +1151,15 @@ new stream is written in another ring layout, and after the release of the
 packet-path reset from index 0, so its samples could land in that window.
 The depacketizer therefore discards audio packets from such a flush until
 the frame has ended (Interface, section 2.8). The new stream is muted until
-T + D of its frames have been written, so the discard costs no audio.
+its frames cover the whole window, so the discard costs no audio.
+
+The count covers the window, not T + D frames, because a window need not lie
+D samples behind w_new. The re-centre of section 4.5.5 sets the position D
+behind the w_new of its frame, and about R more frames are written by the
+next tick. Under ratio override the distance then drifts with the difference
+between R and the true ratio, and in tracking it is DL plus the loop's error.
+With T + D frames the oldest taps of such a window would read samples written
+before the flush.
 
 6.2 Window Check and Re-centring
 --------------------------------
@@ -1187,9 +1197,8 @@ The re-centre distance is the middle of the valid range::
     D = floor((L + (S - T - L)) / 2) = floor((S - T) / 2)
 
 The scheduler forms D from the N and T latched at the frame start, and it is
-negative when T exceeds S. The check and the count of written frames use the
-same D. The rate loop aims at its own DL, the D of the ratio set at its last
-acquisition (section 4.5.4, step 6).
+negative when T exceeds S. The rate loop aims at its own DL, the D of the
+ratio set at its last acquisition (section 4.5.4, step 6).
 
 so that the position can move D - L samples either way before the check fails
 again. As a worked example, 48 kHz to 96 kHz with 32 channels has S = 256 and
@@ -1327,7 +1336,8 @@ listed below.
      - registers hold their reset values, STATUS reads 0 until the first
        ticks set RECENTRE (section 4.5.4, step 0), the receiver flushes
        without setting STATUS.FORMAT, N reads 0 until the first audio
-       packet, all channels are muted until T + D input frames are written,
+       packet, all channels are muted until the input frames written
+       cover the window (section 6.1),
        the history contents are kept but unused
    * - CONTROL.PKT_RESET
      - ``pkt_clk`` domain, FIFO read side, ``pkt_assembler``,

@@ -22,6 +22,13 @@ def recentre_distance(ring, taps):
     return (ring - taps) // 2
 
 
+def window_filled(frames_since_flush, newest, n0, taps):
+    # The frames written since the flush reach back from newest to the
+    # window's oldest tap, n0 - taps + 1, so that no tap holds a sample
+    # written before the flush.
+    return frames_since_flush >= ((newest - n0) & 0xFFFF) + taps
+
+
 def window_valid(newest, n0, ring, taps):
     distance = (newest - n0) & 0xFFFF
     return GUARD <= distance <= ring - taps - GUARD
@@ -64,7 +71,7 @@ def run_frame(memory, generator, channels, ratio, position, newest, control):
     n0 = newest_of(position)
     valid = window_valid(newest, n0, ring, plan.taps) and not control.source_stopped
     fitted, needed = slots_run(channels, plan.taps, control.period)
-    filled = control.frames_since_flush >= plan.taps + recentre_distance(ring, plan.taps)
+    filled = window_filled(control.frames_since_flush, newest, n0, plan.taps)
 
     if control.coef_valid and generator is not None:
         coefficients = generator.taps(phase_of(position), plan)

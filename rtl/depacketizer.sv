@@ -251,8 +251,8 @@ module depacketizer (
     // after a packet-path reset the index starts again at 0. Audio packets
     // are therefore dropped from such a flush until that frame ends, the
     // packet that changes the format included once it has closed the frame
-    // that it ends. The new stream is muted for T + D frames after the flush
-    // in any case. A frame that started with no format reads no history.
+    // that it ends. The new stream is muted after the flush in any case until
+    // its frames cover the whole window. A frame that started with no format reads no history.
     logic started;
     logic discarding;
     logic discard_held;

@@ -291,7 +291,7 @@ module frame_scheduler #(
     logic [15:0]        distance;
     logic signed [11:0] window_span;
     logic signed [10:0] centre_gap;
-    logic signed [11:0] fill_need;
+    logic [16:0]        fill_need;
     logic [SLOTS-1:0]   fits_q;
     logic [SLOTS-1:0]   needed_q;
     logic [31:0]        counted_q;
@@ -326,7 +326,9 @@ module frame_scheduler #(
             distance    <= newest_q - newest_tap;
             window_span <= ring_gap - 12'sd8;
             centre_gap  <= 11'(ring_gap >>> 1);
-            fill_need   <= $signed({2'b00, taps_q}) + (ring_gap >>> 1);
+            // Frames written since the flush must reach back over the whole
+            // window, from w_new to its oldest tap at distance + T - 1
+            fill_need   <= {1'b0, newest_q - newest_tap} + 17'(taps_q);
             fits_q      <= slot_fits;
             needed_q    <= slot_needed;
             counted_q   <= channel_counted;
@@ -349,7 +351,7 @@ module frame_scheduler #(
                     && !window_span[11]
                     && (distance <= 16'(window_span))
                     && !source_stopped;
-    assign filled   = $signed({1'b0, written_q}) >= fill_need;
+    assign filled   = {6'd0, written_q} >= fill_need;
     assign slot_run = fits_q & needed_q;
 
     always_comb begin

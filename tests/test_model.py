@@ -23,7 +23,7 @@ from model.depacketizer import Depacketizer
 from model.lanes import accumulate, output as lane_output, round_output
 from model.packets import PacketAssembler, Subframe
 from model.rate import RateEstimator
-from model.scheduler import (FrameControl, recentre_distance, run_frame,
+from model.scheduler import (FrameControl, recentre_distance, run_frame, window_filled,
                              slots_run, window_valid)
 
 HALF = prototype.design()
@@ -526,6 +526,39 @@ def test_window_limits():
     assert window_valid(100, 100 - (ring - taps - 8), ring, taps)
     assert not window_valid(100, 100 - (ring - taps - 7), ring, taps)
     assert window_valid(3, (3 - 8) & 0xFFFF, ring, taps)
+
+
+def test_fill_covers_window():
+    # R = 4 into 2 channels: T = 512, S = 1,024, D = 256. Right after a
+    # re-centre the distance is D + R, so T + D frames leave the oldest four
+    # taps before the flush.
+    taps = 512
+    newest = 1000
+    n0 = newest - 260
+    assert not window_filled(768, newest, n0, taps)
+    assert not window_filled(771, newest, n0, taps)
+    assert window_filled(772, newest, n0, taps)
+    assert window_filled(520, 0x0003, (0x0003 - 8) & 0xFFFF, taps)
+    assert not window_filled(519, 0x0003, (0x0003 - 8) & 0xFFFF, taps)
+
+
+def test_fill_mutes_frame_reaching_before_flush():
+    rng = random.Random(31)
+    memory = history.HistoryMemory()
+    channels = 2
+    for index in range(1100):
+        for channel in range(channels):
+            memory.write(channel, index, channels, rng.getrandbits(24))
+    ratio = 0x4000_0000
+    plan = tap_plan(ratio)
+    newest = 1099
+    position = (newest - 260) << 28
+    short = run_frame(memory, GENERATOR, channels, ratio, position, newest,
+                      FrameControl(frames_since_flush=768, present=0x3))
+    assert short.window_ok and short.entries == [0] * 32
+    whole = run_frame(memory, GENERATOR, channels, ratio, position, newest,
+                      FrameControl(frames_since_flush=260 + plan.taps, present=0x3))
+    assert whole.entries[:2] == whole.computed[:2]
 
 
 def test_slot_budget():
