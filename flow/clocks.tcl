@@ -772,12 +772,18 @@ proc strip_reset_pin_buffers {} {
     set loads {}
     fanout_network [[[$block findInst u_pad_rst_n] findITerm p2c] getNet] 0 instances loads
     # The request gates of the packet and output paths pass the pin on to
-    # their synchronizers, so their output nets are cleared too.
+    # their synchronizers, so their output nets are cleared too. Synthesis
+    # maps them to and or a21oi cells, so they are taken as every load
+    # outside the synchronizers.
     foreach load $loads {
         set inst [[lindex $load 0] getInst]
-        if {![string match sg13g2_and* [[$inst getMaster] getName]]} continue
+        if {[string match u_core.u_clock_reset.u_*_reset_sync.* [$inst getName]]} continue
         set gate_loads {}
-        fanout_network [[$inst findITerm X] getNet] 0 instances gate_loads
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                fanout_network [$out getNet] 0 instances gate_loads
+            }
+        }
     }
     set names [lmap inst [lsort -unique $instances] {
         expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
