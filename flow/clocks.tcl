@@ -734,21 +734,39 @@ proc grow_tree {root_net prefix} {
     return $built
 }
 
-# The cells of a reset synchronizer (its two flops, the test bypass mux and
-# the inverter of an inverted tree) move beside the root of the tree that it
-# drives, so that the synchronizer's output wire is short. The reset pin's
-# wire to the synchronizer is then the long one, and it is bounded by the
-# reset's max_delay and buffered by repair.
+# The cells of a reset synchronizer (its two flops, the test bypass mux, the
+# inverter of an inverted tree and its request gate) move beside the root of
+# the tree that it drives, so that the synchronizer's output wire is short.
+# The reset pin's wire to the synchronizer is then the long one, and it is
+# bounded by the reset's max_delay and buffered by repair.
 proc move_reset_sync {domain prefix} {
     set block [ord::get_db_block]
     set root [$block findInst ${prefix}_[expr {[tree_size $prefix] - 1}]]
     lassign [$root getLocation] x y
     set moved 0
+    set request ""
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string first "u_core.u_clock_reset.u_${domain}_reset_sync." $name] == 0 || $name eq "${prefix}_invert"} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            incr moved
+            set reset [$inst findITerm RESET_B]
+            if {$reset ne "NULL" && [$reset getNet] ne "NULL"} { set request [network_driver [$reset getNet]] }
+        }
+    }
+
+    # A request gate between the pin and the synchronizer moves with it. Left
+    # where placement put it, beside the reset pad, the packet path's request
+    # ran 1.5 mm south and back (recovery +0.03 ns at the slow corner). The
+    # packet path's gate also drives the pkt_clk synchronizer, and it stays
+    # with the first one moved, in the core.
+    if {$request ne "" && ![string match sg13g2_IOPad* [[[$request getInst] getMaster] getName]]} {
+        set gate [$request getInst]
+        if {![info exists ::request_gate_moved([$gate getName])]} {
+            set ::request_gate_moved([$gate getName]) $domain
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
             incr moved
         }
     }
@@ -772,16 +790,24 @@ proc strip_reset_pin_buffers {} {
     set loads {}
     fanout_network [[[$block findInst u_pad_rst_n] findITerm p2c] getNet] 0 instances loads
     # The request gates of the packet and output paths pass the pin on to
-    # their synchronizers, so their output nets are cleared too. Synthesis
-    # maps them to and or a21oi cells, so they are taken as every load
-    # outside the synchronizers.
+    # their synchronizers, so their output nets are cleared too, and so are
+    # the nets from the registers that drive them. Synthesis maps the gates
+    # to and or a21oi cells, so they are taken as every load outside the
+    # synchronizers.
     foreach load $loads {
         set inst [[lindex $load 0] getInst]
         if {[string match u_core.u_clock_reset.u_*_reset_sync.* [$inst getName]]} continue
         set gate_loads {}
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                fanout_network [$out getNet] 0 instances gate_loads
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                fanout_network [$iterm getNet] 0 instances gate_loads
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            set driver [network_driver [$iterm getNet]]
+            if {$driver ne "" && [string match sg13g2_*dfrbp* [[[$driver getInst] getMaster] getName]]} {
+                fanout_network [$driver getNet] 0 instances gate_loads
             }
         }
     }
@@ -789,7 +815,21 @@ proc strip_reset_pin_buffers {} {
         expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
     }]
     if {[llength $names]} { remove_buffers {*}$names }
-    utl::report "clocks: [llength $names] buffers removed from the reset pin's net"
+    utl::report "clocks: [llength $names] buffers removed from the reset pin's net and the request gates"
+}
+
+# The driver of a net, seen back through buffers and inverters.
+proc network_driver {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} { return $driver }
+        set net [[$inst findITerm A] getNet]
+    }
 }
 
 # Keeps the named tree buffers and their nets as built.

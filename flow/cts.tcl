@@ -96,6 +96,15 @@ balance_core_clock func_slow 0.12 4
 estimate_parasitics -placement
 write_clock_tree $out/clock_tree_balanced.txt
 
+# test_mode is a constant in every mode, so repair never sees the slew of its
+# net. Left to placement repair it reached the clock gates' SCE pins through
+# 6 mm nets on single buffers (6.9 ns at the slow corner, against 2.5 ns), so
+# it gets a tree held as built, once the clock gates have been cloned.
+hold_tree [build_fanout_tree [[$block findInst u_pad_test_mode] findITerm p2c] test_mode_tree]
+global_connect
+join_strip_groups
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
