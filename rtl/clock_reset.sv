@@ -126,7 +126,7 @@ module clock_reset (
             out_reset_core <= 1'b1;
         end else if (ctrl_out_reset && !test_mode) begin
             out_reset_core <= 1'b1;
-        end else if (!frame_running && settle == SETTLE_CYCLES) begin
+        end else if (!frame_running && !frame_complete && settle == SETTLE_CYCLES) begin
             out_reset_core <= 1'b0;
         end
     end
