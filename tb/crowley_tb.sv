@@ -908,20 +908,26 @@ module crowley_tb;
     int ring;
     int distance;
     int count;
+    int need;
     int fits;
     int audible;
     int muted;
+    bit near;
     ring = ring_length(anchor_channels[a]);
     audible = 0;
     muted = 0;
+    near = 1'b0;
     if (anchor_low[a] < 0 || anchor_high[a] < 0)
       return 2;
     for (int w = anchor_low[a]; ; w = (w + 1) & 16'hFFFF) begin
       bit ok;
       distance = (w - int'(anchor_pos[a])) & 16'hFFFF;
       count = ((w - anchor_flush[a]) & 16'hFFFF) + 1;
+      need = distance + taps;
+      if (count >= need - 2 && count <= need + 2)
+        near = 1'b1;
       ok = (distance >= GUARD) && (distance <= ring - taps - GUARD)
-           && (anchor_mute_off[a] || (count >= taps + (ring - taps) / 2 && present_mask[w][ch]));
+           && (anchor_mute_off[a] || (count >= need && present_mask[w][ch]));
       if (ok)
         audible++;
       else
@@ -931,9 +937,7 @@ module crowley_tb;
     end
 
     // Counts next to the threshold and slots next to the budget are not exact
-    count = ((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1;
-    if (!anchor_mute_off[a] && count >= taps + (ring - taps) / 2 - 2
-        && count <= taps + (ring - taps) / 2 + 2)
+    if (!anchor_mute_off[a] && near)
       return 2;
     fits = (ch / 4 + 1) * taps + 16;
     if (fits > anchor_budget[a] + 2)
@@ -990,9 +994,11 @@ module crowley_tb;
     logic signed [17:0] coefs [0:511];
     a = (k - 1) % 4096;
     silent = !anchor_coef[a] && !anchor_mute_off[a];
+
+    // Without an anchor a frame is known to be muted only while the frames
+    // written fall short of the shortest window at the guard distance
     if (!anchor_ok[a] && !anchor_mute_off[a] && anchor_high[a] >= 0
-        && (((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1
-            < (ring_length(anchor_channels[a]) + 128) / 2 - 2))
+        && ((anchor_high[a] - anchor_flush[a]) & 16'hFFFF) + 1 < 128 + GUARD - 2)
       silent = 1'b1;
     if (!anchor_ok[a] && !silent) begin
       frames_skipped++;
@@ -1455,8 +1461,9 @@ module crowley_tb;
         history[ch][i] = '0;
   endfunction
 
-  // Frames written since the last flush lift the mute. With MUTE_OFF the
-  // newest taps, one re-centre distance back, must have been written.
+  // Frames written since the last flush lift the mute once they reach back
+  // over the window, which a re-centre leaves about D + R behind the newest
+  // frame. With MUTE_OFF only the newest taps must have been written.
   task automatic wait_filled(input int taps);
     int ring;
     int needed;
@@ -2198,7 +2205,7 @@ module crowley_tb;
   // are written at once in the 256-sample rings, where the slots of two
   // channels of each bank fall on taps 255 and 511 of the frame still
   // running. A prototype of nine points gives coefficients to taps 0 and 511
-  // only, and MUTE_OFF spares the fill of T + D frames. The frame of that
+  // only, and MUTE_OFF spares the fill of the whole window. The frame of that
   // tick must be computed from the 2-channel window alone.
   task automatic change_in_window();
     int k;
