@@ -439,6 +439,8 @@ module crowley_tb;
   int          bch_expect_uncorrectable;
   int          filled_expected;
   int          frames_committed;
+  bit          stream_constant;
+  logic [23:0] stream_value;
 
   // Error plan of the next stream frame: 0 none, 1 header single, 2 header
   // double, 3 subpacket single, 4 subpacket double
@@ -506,7 +508,7 @@ module crowley_tb;
       error_subpacket = (stream_kind == KIND_LAYOUT0) ? 0 : random_range(0, 3);
     end
     for (int ch = 0; ch < 32; ch++)
-      samples[ch] = stimulus_sample(seed, ch, frame);
+      samples[ch] = stream_constant ? stream_value : stimulus_sample(seed, ch, frame);
     block_start = (frame % 192) == 0;
     packets = (stream_kind == KIND_3D) ? stream_channels / 8 : 1;
     carried = '0;
@@ -2198,6 +2200,7 @@ module crowley_tb;
       fail($sformatf("STATUS 0x%08x: FORMAT and MUTE_CUT expected after the change", value));
     expect_equal("STATUS.N after the change", 32'(value[13:8]), 32'd32);
     change_in_window();
+    fill_after_return();
   endtask
 
   // 2 channels at 192 kHz into TDM8 at 48 kHz (R = 4, T = 512, S = 1,024,
@@ -2265,6 +2268,69 @@ module crowley_tb;
     predict_on = 1'b0;
     if (frames_checked == checked_before)
       fail("the frame started before the change to 32 channels could not be checked");
+  endtask
+
+  // The 32-channel stream left by change_in_window is changed to 2 channels
+  // of layout 0 at 768 kHz into I2S at 192 kHz under override R = 4
+  // (T = 512, S = 1,024, D = 256). The 3D samples are -0x0C_0000 for the last 8
+  // frames before the change and the layout 0 samples are 0x0C_0000. The
+  // first tick after the change re-centres the window D behind its w_new,
+  // and R more frames are written by the next tick, so the window needs 772
+  // frames where T + D is 768. A prototype of 64 points at 1,024 gives taps
+  // 0 to 7 and 504 to 511 a coefficient of 256, so a frame that reads one of
+  // its oldest taps from before the flush is neither the full value nor 0.
+  task automatic fill_after_return();
+    logic signed [23:0] whole;
+    logic [47:0]        acc;
+    int                 index;
+    int                 fraction;
+    int                 frames;
+    int                 audible;
+    int                 first;
+    watchdog_limit = $realtime + 2.0e6;
+    output_config(1, 1);
+    control_set(CTL_MUTE_OFF, 1'b0);
+    for (int j = 0; j < 2048; j++)
+      proto[j] = (j < 64) ? 18'sd1024 : 18'sd0;
+    load_coefficients(65);
+    acc = '0;
+    for (int t = 0; t < 512; t++)
+      acc = acc + 48'(longint'(24'sh0C_0000) * longint'(coef_tap(32'h4000_0000, 0, t, index, fraction)));
+    whole = lane_round(acc);
+
+    stream_constant = 1'b1;
+    stream_value = 24'hF4_0000;
+    stream_start(KIND_3D, 32, 192000.0, 1);
+    wait_frames(8);
+    stream_value = 24'h0C_0000;
+    stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
+
+    // Channels 0 and 1 read the full value or 0 in every frame
+    frames = 0;
+    audible = 0;
+    first = -1;
+    while (audible < 4 && frames < 240) begin
+      int k;
+      @(rx_done);
+      k = rx_done_index;
+      frames++;
+      for (int ch = 0; ch < 2; ch++)
+        if (rx_data[k % 4096][ch] !== 24'h0 && rx_data[k % 4096][ch] !== whole)
+          fail($sformatf("frame %0d after the return to layout 0: channel %0d reads %0d, expected %0d or 0",
+                         frames, ch, $signed(rx_data[k % 4096][ch]), whole));
+      if (rx_data[k % 4096][0] !== 24'h0 || rx_data[k % 4096][1] !== 24'h0) begin
+        if (first < 0) begin
+          first = frames;
+          note($sformatf("return to layout 0: first audible frame %0d after it, %0d frames sent by its tick, channels 0 and 1 read %0d and %0d",
+                         first, ((anchor_high[(k - 1) % 4096] - anchor_flush[(k - 1) % 4096]) & 16'hFFFF) + 1,
+                         $signed(rx_data[k % 4096][0]), $signed(rx_data[k % 4096][1])));
+        end
+        audible++;
+      end
+    end
+    stream_constant = 1'b0;
+    if (first < 0)
+      fail($sformatf("no audible frame in %0d frames after the return to layout 0", frames));
   endtask
 
   // ==========================================================================
@@ -3285,6 +3351,7 @@ module crowley_tb;
     mismatch_count = 0;
     stream_hold = 1'b0;
     stream_bunch = 1;
+    stream_constant = 1'b0;
     stream_channels = 0;
     checker_reset();
     virus_watch = 1'b0;
