@@ -795,6 +795,7 @@ module crowley_tb;
   int          frames_audible;
   int          frames_silent;
   int          mismatch_count;
+  int          entries_exact;
   real         latency_max;
 
   // Newest write index whose frame had fully arrived by a time
@@ -1045,6 +1046,8 @@ module crowley_tb;
       end
       if (mode == 3)
         continue;
+      if (mode == 1)
+        entries_exact++;
       computed = '0;
       if (mode != 0) begin
         acc = '0;
@@ -2554,14 +2557,18 @@ module crowley_tb;
 
   // Rising bit clocks from the end of an output-path reset to the last bit of
   // the first frame, which the frame sync marks. The receiver aligns only on
-  // that frame sync, so the entries of the first frame are taken here.
+  // that frame sync, so the entries of the first frame are taken here. The
+  // reset ends at the last SPI write, or at core cycle hold_cycle when the
+  // core holds it until then for a frame that ran at the write.
   logic [23:0] first_frame [0:31];
+  realtime     first_frame_restart;
+  longint      first_frame_restart_cycle;
 
-  task automatic first_frame_after_output_reset(input string what);
+  task automatic first_frame_after_output_reset(input string what, input longint hold_cycle = -1);
     realtime release_time;
+    realtime hold_time;
     int      edges;
     logic    last;
-    release_time = spi_last_edge;
     edges = 0;
     last = 1'b0;
     for (int ch = 0; ch < 32; ch++)
@@ -2569,9 +2576,22 @@ module crowley_tb;
     forever begin
       @(posedge tdm_bclk);
       edges++;
-      if (edges == 1 && $realtime - release_time > 8 * core_period + 4 * aud_period)
-        fail($sformatf("%s: the bit clock restarts %0.1f ns after the reset ends", what,
-                       $realtime - release_time));
+      if (edges == 1) begin
+        first_frame_restart = $realtime;
+        first_frame_restart_cycle = core_cycles;
+        release_time = spi_last_edge;
+        if (hold_cycle >= 0) begin
+          hold_time = core_edge_last - real'(core_cycles - hold_cycle) * core_period;
+          if ($realtime < hold_time - CYCLE_MARGIN * core_period)
+            fail($sformatf("%s: the bit clock restarts %0.1f ns before the end of the hold", what,
+                           hold_time - $realtime));
+          if (hold_time > release_time)
+            release_time = hold_time;
+        end
+        if ($realtime - release_time > 8 * core_period + 4 * aud_period)
+          fail($sformatf("%s: the bit clock restarts %0.1f ns after the reset ends", what,
+                         $realtime - release_time));
+      end
       if (edges <= ((rx_mode == 0) ? 256 : 64) && (edges - 1) % 32 < 24)
         for (int j = 0; j < 4; j++)
           first_frame[(rx_mode == 0) ? 8 * j + (edges - 1) / 32 : 2 * j + (edges - 1) / 32]
@@ -2598,6 +2618,101 @@ module crowley_tb;
       fail($sformatf("%s: the first frame after the release could not be checked", what));
   endtask
 
+  // Offsets in core cycles of the clearing write from the last frame buffer
+  // write of the frame that runs at the reset
+  localparam int RELEASE_OFFSET [12] = '{-13, -12, -11, -10, -9, -7, -5, -3, -2, -1, 0, 2};
+
+  // 32 channels at 48 kHz into TDM8 at 96 kHz under override R = 0.5, with
+  // the banks cleared by MBIST. The newest taps are filled at 384 kHz first,
+  // and MUTE_OFF spares the fill of the whole window. With h[0] alone in the
+  // prototype the frames of phase 0 carry each sample halved and those of
+  // phase 1/2 are zero, so every frame differs from the one before and the
+  // one after. Each release comes near the end of the frame running at the
+  // reset. The position is predicted through the reset, because ticks alone
+  // move it under override.
+  task automatic release_at_frame_end();
+    int     whole;
+    int     exact_before;
+    int     wrong_before;
+    int     first_wrong;
+    int     next_wrong;
+    longint finish;
+    rx_restart(0);
+    format_check_on = 1'b1;
+    stream_start(KIND_3D, 32, 384000.0, 1);
+
+    // The write of h[1] stores word 0
+    for (int j = 0; j < 2048; j++)
+      proto[j] = (j == 0) ? 18'sd65536 : 18'sd0;
+    load_coefficients(2);
+    control_set(CTL_MUTE_OFF, 1'b1);
+
+    // Newest taps filled at 384 kHz, then the window anchored at 48 kHz
+    while (write_index < 72)
+      @(rx_started);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    ratio_override_set(32'h0800_0000, 28'h0);
+    reg_write(REG_OVERRUN_COUNT, 32'h0);
+    wait_frames(2);
+    anchor_split();
+
+    whole = 0;
+    foreach (RELEASE_OFFSET[i]) begin
+      string what;
+      int    last;
+      what = $sformatf("release %0d cycles from the last write", RELEASE_OFFSET[i]);
+      @(rx_started);
+      last = rx_count;
+      finish = entry_write_cycle(last % 4096, 7, 128);
+
+      // Set and cleared 250 cycles apart, the bit clock watched from the set
+      format_check_on = 1'b0;
+      control_shadow[CTL_OUT_RESET] = 1'b1;
+      reg_write_at(REG_CONTROL, control_shadow, finish + RELEASE_OFFSET[i] - 250 - SPI_EFFECT);
+      rx_stop();
+      if (tdm_bclk !== 1'b0 || tdm_fs !== 1'b0 || tdm_sd !== 4'h0)
+        fail($sformatf("%s: serializer pins are not 0 during the output-path reset", what));
+      control_shadow[CTL_OUT_RESET] = 1'b0;
+      rx_on = 1'b1;
+
+      // frame_ready toggles in the cycle after the last write, and the core
+      // holds the release for 16 cycles more
+      fork
+        reg_write_at(REG_CONTROL, control_shadow, finish + RELEASE_OFFSET[i] - SPI_EFFECT);
+        first_frame_after_output_reset(what, finish + 17);
+      join
+
+      // The first frame takes receiver index last + 1, and its tick starts the next frame
+      rx_count = last + 1;
+      rx_start[(last + 1) % 4096] = first_frame_restart - aud_period / 2.0;
+      rx_start_cycle[(last + 1) % 4096] = first_frame_restart_cycle;
+      anchor_context(last + 1);
+      predict_anchor(last + 1);
+      exact_before = entries_exact;
+      wrong_before = mismatch_count;
+      first_frame_check(last, what);
+      first_wrong = mismatch_count - wrong_before;
+      if (entries_exact - exact_before != 32)
+        fail($sformatf("%s: %0d of 32 entries of the first frame checked exactly", what,
+                       entries_exact - exact_before));
+      format_check_on = 1'b1;
+      check_on = 1'b1;
+      wait_received(last + 2);
+      #1;
+      check_on = 1'b0;
+      next_wrong = mismatch_count - wrong_before - first_wrong;
+      if (first_wrong == 0)
+        whole++;
+      note($sformatf("%s of frame %0d: bit clock %0d cycles after that write, %0d entries of the first frame and %0d of the next wrong",
+                     what, last, first_frame_restart_cycle - finish, first_wrong, next_wrong));
+    end
+    predict_on = 1'b0;
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after the releases at the end of a frame");
+    note($sformatf("releases from %0d to %0d cycles around the last write of a frame: %0d of %0d first frames whole",
+                   RELEASE_OFFSET[0], RELEASE_OFFSET[$size(RELEASE_OFFSET) - 1], whole,
+                   $size(RELEASE_OFFSET)));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     realtime     release_time;
@@ -2608,6 +2723,7 @@ module crowley_tb;
     watchdog_limit = 3.0e6;
     power_on(1'b1);
     mbist_clear();
+    release_at_frame_end();
     rx_restart(0);
     format_check_on = 1'b1;
     stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
@@ -3349,6 +3465,7 @@ module crowley_tb;
     rx_count = 0;
     rx_frames_done = 0;
     mismatch_count = 0;
+    entries_exact = 0;
     stream_hold = 1'b0;
     stream_bunch = 1;
     stream_constant = 1'b0;
