@@ -147,7 +147,12 @@ any assertion in the RTL (section 3).
        under ratio override (R = 4, T = 512), with a prototype of nine points
        that weights taps 0 and 511 only, change to 32 channels of 3D Audio
        Sample 0.3 us after a tick. The frame of that tick must equal the
-       testbench arithmetic on the 2-channel window exactly.
+       testbench arithmetic on the 2-channel window exactly. Last, 3D frames
+       of -0x0C_0000 are followed by 2 channels of layout 0 at 768 kHz, all
+       0x0C_0000, into I2S at 192 kHz (R = 4) with a flat 64-point
+       prototype. Channels 0 and 1 must read the whole window's 24,576 or 0
+       in every frame until four frames are audible, so no entry may take a
+       sample written before the flush (Specification, section 6.1).
    * - ``+test=spi``
      - Reset value and access type of each register, read-write fields,
        cut transactions, COEF_ADDR stepping, COEF_IGNORED, W1C bits and the
@@ -166,7 +171,14 @@ any assertion in the RTL (section 3).
        release meets an odd count of frames completed since ``rst_n``.
        Every entry of audio frame 0 after each release, read from the
        ``tdm_sd`` pins, must equal the frame of the last tick before the
-       reset. With ``pkt_clk`` stopped in
+       reset. The run starts with 32 channels at 48 kHz into TDM8 at 96 kHz
+       (R = 0.5, MUTE_OFF, a prototype of h[0] alone, so that every frame
+       differs), and clears OUT_RESET twelve times at 13 core cycles before
+       to 2 after the last frame buffer write of the frame that ran at the
+       assertion. Audio frame 0 must be that frame whole, the next one the
+       frame of the first tick after the release, and the bit clock must
+       not restart before 16 cycles after the ``frame_ready`` toggle. With
+       ``pkt_clk`` stopped in
        mid-traffic the outputs reach zero and STATUS.RECENTRE sets. The run
        ends with the test clocks, which ``+test=testclock`` runs alone. With
        ``aud_clk`` stopped in functional mode the TDM pins hold still. In scan
