@@ -125,8 +125,8 @@ reason  = "frame tick, frame-ready and partial-packet toggles"
 [[crossing]]
 scheme  = "reset"
 modes   = ["func", "mbist"]
-from    = ["rst_n", "u_core.u_reg_file.ctrl_out_reset", "u_core.u_reg_file.ctrl_pkt_reset"]
-reason  = "pin and register resets, asserted at once and released through a synchronizer in each domain"
+from    = ["rst_n", "u_core.u_clock_reset.out_reset_core", "u_core.u_reg_file.ctrl_pkt_reset"]
+reason  = "pin and register resets, asserted at once and released through a synchronizer in each domain; the output path's comes from the core's copy of CONTROL.OUT_RESET, which holds its release until no frame runs"
 
 [[crossing]]
 scheme  = "static"
