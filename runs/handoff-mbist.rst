@@ -255,3 +255,40 @@ bank. The fast corner's run flagged no timing check. The slow good-bank
 run shares its output folder with the fast run, which replaced its list of
 timing checks, so that list was not read. The typical corner, and the stuck
 bit at the fast corner, were not run.
+
+11 release-1.5
+==============
+
+The same runs were made on release 1.5's views, taken from the clean
+checkout of 16881ee (``runs/release-1.5.rst``, section 3), whose view
+netlist and three SDF files are those of the release run by checksum, and
+for the first time at the typical corner and with
+the stuck bit at every corner. Each run had an output folder of its own. All
+66,804 SDF cells matched, and all 231,286 IOPATH and 221,341 timing check
+entries were applied. The 31 INTERCONNECT entries to the bond pads were
+not. The results are listed below.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.5 views, slow    good         44.64 us        none          MBIST PASS
+release-1.5 views, slow    bit stuck    44.64 us        9.79 us       fails, as it must
+release-1.5 views, typ     good         44.63 us        none          MBIST PASS
+release-1.5 views, typ     bit stuck    44.63 us        9.78 us       fails, as it must
+release-1.5 views, fast    good         44.63 us        none          MBIST PASS
+release-1.5 views, fast    bit stuck    44.63 us        9.79 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The timing checks, which are reported and never turn values unknown,
+flagged setup checks after the reset release at 400 ns in each corner, all
+before ``mbist_en`` rose at 31.95 us, while the packet stream ran. At the
+slow corner 24 were at the character FIFO's pointer synchronizers, which
+sample an asynchronous clock domain, and 4 at ``snap_period[8]`` of the rate
+estimator. At the typical corner 8 were at the packet assembler's
+``sub_shift[3][0]``, 7 at the FIFO and 2 in the rate estimator
+(``u_reciprocal.remainder[20]``, ``jitter[22]``), and at the fast corner 2
+at ``jitter[22]``. Each flagged the data changing 0.14 to 0.33 ns before the
+clock edge, while static timing of the same layout gives those pins 2.2 to
+8.2 ns of setup slack at the slow and fast corners. These flags were not
+explained. They were not seen on release 1.4, where only the slow corner's
+list was read.

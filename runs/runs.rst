@@ -93,6 +93,14 @@ drc-extra 1.4          DRC         n/a       n/a        n/a     n/a       n/a   
                        (extra)                                                                  whole die: ended in 2 h 51 min, 4,529
                                                                                                 GFil.j fill markers and 7,775 on
                                                                                                 recommended pad rules; see drc-extra.rst
+mutants-0a4f392        bench       n/a       n/a        n/a     n/a       n/a    n/a            RTL of release 1.5: mutants 26/30
+                                                                                                general, 19/20 control, same five
+                                                                                                survivors; see verification document,
+                                                                                                section 6
+release-1.5            sign-off    +0.184    0.0        +0.047  38        0      1,191,703      make signoff THREADS=8 on a clean
+                                                                                                checkout of 0a4f392: SIGNOFF PASS
+                                                                                                (29 passed); two faults mended, test_mode
+                                                                                                tree; see release-1.5.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
@@ -108,8 +116,8 @@ release 1.1 flow, rebuilt for route6, had a first global route of 25,844
 where it printed 8,841 at the incremental reroute. Route6's last global
 route, after hold repair and antenna diodes, ends at 9,837 by its
 congestion report. Trial X kept release 1.0's routed database, which is
-route5's. The area of release 1.4 is the movable instance area that detailed
-placement reports at the placement stage.
+route5's. The areas of releases 1.4 and 1.5 are the movable instance area
+that detailed placement reports at the placement stage.
 
 Earlier bring-up runs of the flow on intermediate RTL, before it was
 committed, moved placed WNS from -2.508 ns (reset and scan_en built by the
