@@ -474,7 +474,7 @@ Address   Name                Access Reset         Content
 0x08      BCH_CORRECTED       CW     0x0000_0000   [15:0] corrected blocks
 0x09      BCH_UNCORRECTABLE   CW     0x0000_0000   [15:0] uncorrectable blocks
 0x0A      ERR_COUNT           CW     0x0000_0000   [15:0] PARTIAL, [31:16] FILLED
-0x0B      OVERRUN_COUNT       CW     0x0000_0000   [15:0] ticks during a running frame
+0x0B      OVERRUN_COUNT       CW     0x0000_0000   [15:0] overrun ticks (section 8)
 0x0C      MUTE_COUNT          CW     0x0000_0000   [15:0] frames with cut slots
 0x0D      COEF_ADDR           RW     0x0000_0000   [10:0] index of the next point
 0x0E      COEF_DATA           WO     none          [17:0] point h[COEF_ADDR]
@@ -545,7 +545,7 @@ Bit    Field          Access Set by
 ====== ============== ====== ================================================================
 0      LOCK           RO     rate loop locked
 1      RECENTRE       W1C    a frame with an invalid window
-2      OVERRUN        W1C    a tick during a running frame
+2      OVERRUN        W1C    an overrun tick (section 8)
 3      MUTE_CUT       W1C    a frame with slots cut by the budget
 4      BCH_ERR        W1C    an uncorrectable header or subpacket
 5      COEF_LOST      W1C    the end of MBIST
@@ -666,10 +666,11 @@ below with their outcome.
      - Kept. When the read reaches its last data bit, the register holds the
        largest update since the read sampled it. A read cut short clears
        nothing.
-   * - Frame tick while a frame is running
-     - Overrun. OVERRUN_COUNT is incremented and STATUS.OVERRUN set, the
+   * - Frame tick while a frame is running, or fewer than 23 core cycles
+       after the last frame buffer write of the frame before
+     - Overrun. OVERRUN_COUNT is incremented and STATUS.OVERRUN set, a
        running frame completes, no new frame starts, and the serializers
-       repeat the last complete half.
+       repeat the last complete half (Specification, sections 5.1 and 5.2).
    * - ``mbist_en`` rising while a frame is running
      - The frame goes on. From the cycle in which functional bank accesses
        stop, the lanes and the generator take BIST read data and history

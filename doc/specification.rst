@@ -1037,10 +1037,12 @@ flush latches a count of 0, since the N of a format change is already in force
 then. It also latches the R, t, T, s, G and p_0 that the estimator published
 after the previous tick (section 4.5.4). The frame then runs ceil(N/4) slots
 of T taps, and the taps of slot 0 issue from the first cycle after the tick. A
-tick that finds a frame running is an overrun. OVERRUN_COUNT is incremented
-and STATUS.OVERRUN is set, the running frame completes and no frame starts.
-The rate loop takes the tick as any other (section 4.5.4). The serializers
-then repeat the last complete half (Interface, section 3.1).
+tick that finds a frame running, or that comes fewer than 23 cycles after the
+cycle of the last frame buffer write of the frame before (section 5.2), is an
+overrun. OVERRUN_COUNT is incremented and STATUS.OVERRUN is set, a running
+frame completes and no frame starts. The rate loop takes the tick as any
+other (section 4.5.4). The serializers then repeat the last complete half
+(Interface, section 3.1).
 
 The frame ends with its last frame buffer write, and the core then toggles
 ``frame_ready`` to the audio domain. All 32 entries are written in each frame.
@@ -1069,7 +1071,18 @@ the last write, ``frame_ready`` toggles in 1 cycle and reaches the audio domain
 within 3 audio clock periods (122.1 ns, 14.0 core cycles). It must arrive
 before the serializers select the next half, one audio clock period (4.7 core
 cycles) before the next frame starts. That adds up to 22.7 cycles, rounded up
-to 24.
+to 24. The period is measured in whole cycles, so the next tick can come 1
+cycle early, and a frame within its budget ends at least 23 cycles before it.
+
+A frame can run past its budget: the first frame after an output-path reset
+takes the gap across the reset as its period, and an override ratio beyond
+the input limit or I2S at DIV 0 or 1 gives a frame longer than the period
+less 24 cycles (section 5.3). If its last write comes fewer than 23 cycles
+before a tick, the serializers may have selected the other half, the last
+complete one, for that tick's audio frame, and that half is the one the core
+writes next. Such a tick is therefore an overrun (section 5.1). The
+serializers repeat the last complete half, and the next tick starts its
+frame in the half that they are not sending.
 
 After an output-path reset the serializers select a half at the release, and
 the first tick follows within one audio frame, so nothing in the budget keeps

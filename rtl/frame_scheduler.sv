@@ -172,12 +172,35 @@ module frame_scheduler #(
     // ------------------------------------------------------------------------
 
     logic               busy;
+    logic               ready_recent;
     logic               start;
     logic               overrun;
 
+    // Cycles since the last frame buffer write, 0 in the cycle after
+    // frame_complete, held at READY_CYCLES. The serializers may select a half
+    // before the frame-ready level of that write reaches them, and then send
+    // write_half again in the audio frame of a tick detected up to 22.7 cycles
+    // after the write (Specification 5.2). A tick before since_ready reaches
+    // READY_CYCLES is therefore an overrun. A frame within its budget ends at
+    // least 23 cycles before the next tick.
+    localparam logic [4:0] READY_CYCLES = 5'd22;
+
+    logic [4:0] since_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            since_ready <= READY_CYCLES;
+        end else if (frame_complete) begin
+            since_ready <= '0;
+        end else if (since_ready != READY_CYCLES) begin
+            since_ready <= since_ready + 5'd1;
+        end
+    end
+
     assign busy          = (state != IDLE);
-    assign start         = tick && !busy;
-    assign overrun       = tick && busy;
+    assign ready_recent  = frame_complete || (since_ready != READY_CYCLES);
+    assign start         = tick && !busy && !ready_recent;
+    assign overrun       = tick && (busy || ready_recent);
     assign frame_running = busy || tick;
 
     logic [5:0]         count_q;
@@ -754,6 +777,10 @@ module frame_scheduler #(
     // A frame ends before the next tick, or that tick is counted as an overrun
     frame_ends_before_tick: assert property (@(posedge clk) disable iff (!rst_n)
         !(tick && busy) || overrun);
+
+    // No frame starts within READY_CYCLES of the frame-ready toggle
+    start_after_ready: assert property (@(posedge clk) disable iff (!rst_n)
+        !start || (!frame_complete && since_ready == READY_CYCLES));
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule
