@@ -726,7 +726,9 @@ below with their outcome.
        every frame that starts 40 or more cycles after the write. RATIO shows
        the R of each frame. A new phase is used at the next re-centre.
    * - OUT_CFG written while OUT_RESET = 0
-     - Stored, and taken at the next output-path reset.
+     - Stored, and taken at the next output-path reset. OUT_CFG must not be
+       written from the write that clears OUT_RESET until the output path
+       has left reset, at most one frame later (section 3.1).
 
 
 9 Ports in Reset
