@@ -177,7 +177,25 @@ any assertion in the RTL (section 3).
        to 2 after the last frame buffer write of the frame that ran at the
        assertion. Audio frame 0 must be that frame whole, the next one the
        frame of the first tick after the release, and the bit clock must
-       not restart before 16 cycles after the ``frame_ready`` toggle. With
+       not restart before 16 cycles after the ``frame_ready`` toggle.
+       Releases into a shorter output period follow, under ratio override
+       with MUTE_OFF and 64 prototype points of 1,024. The output path is
+       released into the longer period first, and into the shorter one 800
+       to 1,261 cycles after the tick of that release, so that the first
+       tick after it takes the gap as its period and runs every slot. With
+       32 channels of 3D Audio Sample at 48 kHz, TDM8 at 48 kHz is released
+       into 96 kHz ten times at T = 144 to 148. With 8 channels of layout 1
+       at 192 kHz, on banks cleared by MBIST, TDM8 at 96 kHz is released
+       into I2S at DIV 0 ten times at T = 129 to 136. Audio frames 0 to 3
+       after each release must each equal exactly the frame computed by one
+       tick. That is the frame of the newest tick that started one or, when
+       that frame ended less than 23 cycles before the next tick, the half
+       sent before. A tick less than 23 cycles after the last frame buffer
+       write of the newest frame starts no frame, and OVERRUN_COUNT and
+       STATUS.OVERRUN must count exactly those ticks. Gaps of 22 and 23
+       cycles are not judged, because the tick cycles are taken from the
+       pins, and each of the two sweeps must judge releases with and without
+       an overrun. With
        ``pkt_clk`` stopped in
        mid-traffic the outputs reach zero and STATUS.RECENTRE sets. The run
        ends with the test clocks, which ``+test=testclock`` runs alone. With

@@ -656,6 +656,16 @@ module crowley_tb;
     bclk_fall_cycle = core_cycles;
   end
 
+  // At DIV 0 the bit clock is aud_clk inverted, and each bit period opens at
+  // a rising aud_clk edge
+  realtime aud_rise;
+  longint  aud_rise_cycle;
+
+  always @(posedge aud_clk) begin
+    aud_rise = $realtime;
+    aud_rise_cycle = core_cycles;
+  end
+
   always @(tdm_fs or tdm_sd)
     out_change = $realtime;
 
@@ -2713,6 +2723,388 @@ module crowley_tb;
                    $size(RELEASE_OFFSET)));
   endtask
 
+  // Frames judged after each release into a shorter output period. Tick 0 is
+  // the last tick before the release and tick 1 the first one after it, so
+  // audio frame m normally carries the frame of tick m.
+  localparam int WHOLE_FRAMES = 4;
+
+  logic [23:0] tick_frame [0:WHOLE_FRAMES - 1][0:31];
+  int          tick_slots [0:WHOLE_FRAMES - 1];
+  int          releases_torn;
+  int          releases_judged;
+  int          releases_overrun;
+
+  // Slots of frame a that fit its budget, with the period taken from the pins
+  function automatic int frame_slots(input int a);
+    int taps;
+    int budget;
+    int slots;
+    taps = frame_taps(anchor_ratio[a % 4096]);
+    budget = int'(rx_start_cycle[a % 4096] - rx_start_cycle[(a - 1) % 4096]) - 24;
+    slots = 0;
+    while (slots < (anchor_channels[a % 4096] + 3) / 4 && (slots + 1) * taps + 16 <= budget)
+      slots++;
+    return slots;
+  endfunction
+
+  // Every entry of frame a under override with MUTE_OFF: the computed value
+  // in the slots that run, else 0. Returns 0 unless the window is valid for
+  // every newest frame that the tick can see.
+  function automatic bit tick_frame_predict(input int a, input int j);
+    int                 b;
+    int                 taps;
+    int                 ring;
+    int                 phase;
+    int                 index;
+    int                 fraction;
+    logic signed [17:0] coefs [0:511];
+    b = a % 4096;
+    tick_slots[j] = frame_slots(a);
+    if (!anchor_ok[b] || !anchor_coef[b] || !anchor_mute_off[b] || anchor_stopped[b] != 0
+        || anchor_low[b] < 0 || anchor_high[b] < 0)
+      return 1'b0;
+    taps = frame_taps(anchor_ratio[b]);
+    ring = ring_length(anchor_channels[b]);
+    for (int w = anchor_low[b]; ; w = (w + 1) & 16'hFFFF) begin
+      int distance;
+      distance = (w - int'(anchor_pos[b])) & 16'hFFFF;
+      if (distance < GUARD || distance > ring - taps - GUARD)
+        return 1'b0;
+      if (w == anchor_high[b])
+        break;
+    end
+
+    phase = int'(anchor_frac[b][27:15]);
+    for (int t = 0; t < taps; t++)
+      coefs[t] = coef_tap(anchor_ratio[b], phase, t, index, fraction);
+    for (int ch = 0; ch < 32; ch++) begin
+      logic [47:0] acc;
+      acc = '0;
+      if (ch < anchor_channels[b] && ch / 4 < tick_slots[j]) begin
+        for (int t = 0; t < taps; t++) begin
+          logic [15:0] address;
+          address = anchor_pos[b] - 16'(t);
+          acc = acc + 48'(longint'($signed(history[ch][address][23:0])) * longint'(coefs[t]));
+        end
+        tick_frame[j][ch] = lane_round(acc);
+      end else begin
+        tick_frame[j][ch] = 24'h0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Start of bit clock 0 after an output-path release, where the tick is
+  // made. At DIV 0 the bit clock leaves reset low in the middle of bit 0, so
+  // bit 0 opened at the aud_clk edge before its first rise. Above DIV 0 its
+  // first fall opens bit 0.
+  task automatic first_bit_start(input int divide, output realtime start, output longint cycle);
+    if (divide == 0) begin
+      @(posedge tdm_bclk);
+      start = aud_rise;
+      cycle = aud_rise_cycle;
+    end else begin
+      @(negedge tdm_bclk);
+      start = $realtime;
+      cycle = core_cycles;
+    end
+  endtask
+
+  // One release from OUT_CFG config_before into the shorter period of
+  // config_after, with the override ratio changed in the first reset. That
+  // reset is set a third into a frame and cleared 1,300 cycles after its
+  // tick, so tick 0 takes the gap as its period and runs every slot. The
+  // release into config_after comes offset cycles after tick 0, and tick 1
+  // runs every slot against the shorter period in the same way.
+  task automatic release_into_short_period(input int config_before, input int config_after,
+                                           input logic [31:0] ratio, input int offset,
+                                           input string what);
+    int          k;
+    int          last;
+    int          first;
+    int          period;
+    int          lead;
+    int          visible;
+    int          newest;
+    int          expected;
+    bit          unsure;
+    bit          whole;
+    longint      tick_cycle;
+    realtime     tick_time;
+    longint      cycle_of [0:WHOLE_FRAMES];
+    int          gap_of [0:WHOLE_FRAMES];
+    bit          started [0:WHOLE_FRAMES];
+    int          shown [0:WHOLE_FRAMES - 1];
+    logic [31:0] ratio_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    string       shown_list;
+    string       judged_text;
+
+    // Reset a third into a frame, with the longer period and the new ratio
+    @(rx_started);
+    k = rx_count;
+    period = int'(rx_start_cycle[k % 4096] - rx_start_cycle[(k - 1) % 4096]);
+    lead = (period / 3 > 250) ? period / 3 : period + period / 3;
+    last = (period / 3 > 250) ? k : k + 1;
+    format_check_on = 1'b0;
+    control_shadow[CTL_OUT_RESET] = 1'b1;
+    reg_write_at(REG_CONTROL, control_shadow, rx_start_cycle[k % 4096] + lead - SPI_EFFECT);
+    rx_stop();
+    if (rx_count != last)
+      fail($sformatf("%s: reset set in receiver frame %0d, planned in frame %0d", what, rx_count,
+                     last));
+    reg_write(REG_OUT_CFG, 32'(config_before));
+    ratio_before = ratio_override;
+    if (ratio != ratio_before)
+      reg_write(REG_RATIO_OVR, ratio);
+
+    // Tick 0
+    control_shadow[CTL_OUT_RESET] = 1'b0;
+    fork
+      reg_write_at(REG_CONTROL, control_shadow, rx_start_cycle[last % 4096] + 1300 - SPI_EFFECT);
+      first_bit_start(config_before >> 1, tick_time, tick_cycle);
+    join
+    rx_count = last + 1;
+    rx_start[(last + 1) % 4096] = tick_time;
+    rx_start_cycle[(last + 1) % 4096] = tick_cycle;
+    anchor_context(last + 1);
+
+    // The position of frame 0 still moves by the old ratio
+    ratio_override = ratio_before;
+    predict_anchor(last + 1);
+    ratio_override = ratio;
+    anchor_ratio[(last + 1) % 4096] = ratio;
+
+    // Release into the shorter period, with tick 1 at audio frame 0
+    control_shadow[CTL_OUT_RESET] = 1'b1;
+    reg_write(REG_CONTROL, control_shadow);
+    reg_write(REG_OUT_CFG, 32'(config_after));
+    rx_mode = config_after & 1;
+    rx_on = 1'b1;
+    control_shadow[CTL_OUT_RESET] = 1'b0;
+    first = last + 2;
+    fork
+      reg_write_at(REG_CONTROL, control_shadow, tick_cycle + TICK_DETECT + offset - SPI_EFFECT);
+      first_frame_after_output_reset(what, tick_cycle + TICK_DETECT + 17
+                                     + frame_slots(last + 1) * frame_taps(ratio) + 16);
+      first_bit_start(config_after >> 1, rx_start[first % 4096], rx_start_cycle[first % 4096]);
+    join
+    rx_count = first;
+    anchor_context(first);
+    predict_anchor(first);
+    for (int ch = 0; ch < 32; ch++)
+      rx_data[first % 4096][ch] = (rx_mode == 0 || ch < 8) ? first_frame[ch] : 24'h0;
+    format_check_on = 1'b1;
+    wait_received(first + WHOLE_FRAMES - 1);
+    #1;
+    reg_read(REG_OVERRUN_COUNT, count);
+    reg_read(REG_STATUS, status);
+    if (count != 0)
+      reg_write(REG_OVERRUN_COUNT, 32'h0);
+    if (status[ST_OVERRUN])
+      reg_write(REG_STATUS, 32'd1 << ST_OVERRUN);
+
+    // Frame of each tick, told apart from the one before
+    visible = (rx_mode == 0) ? 32 : 8;
+    for (int j = 0; j < WHOLE_FRAMES; j++) begin
+      if (!tick_frame_predict(last + 1 + j, j))
+        fail($sformatf("%s: the frame of tick %0d cannot be predicted, its window is not valid",
+                       what, j));
+      if (j > 0) begin
+        int differ;
+        differ = 0;
+        for (int ch = 0; ch < visible; ch++)
+          if (tick_frame[j][ch] !== tick_frame[j - 1][ch])
+            differ++;
+        if (differ == 0)
+          fail($sformatf("%s: the frames of ticks %0d and %0d are equal", what, j - 1, j));
+      end
+    end
+
+    // A tick less than 23 cycles after the last write of the newest frame
+    // started is an overrun. Gaps of 22 and 23 cycles are not judged, because
+    // the tick cycles are taken from the pins.
+    for (int j = 0; j <= WHOLE_FRAMES; j++)
+      cycle_of[j] = rx_start_cycle[(last + 1 + j) % 4096];
+    unsure = 1'b0;
+    newest = 0;
+    expected = 0;
+    started[0] = 1'b1;
+    gap_of[0] = 0;
+    for (int j = 1; j <= WHOLE_FRAMES; j++) begin
+      gap_of[j] = int'(cycle_of[j] - cycle_of[newest])
+                  - (tick_slots[newest] * frame_taps(anchor_ratio[(last + 1 + newest) % 4096]) + 16);
+      if (gap_of[j] == 22 || gap_of[j] == 23)
+        unsure = 1'b1;
+      started[j] = gap_of[j] >= 23;
+      if (!started[j])
+        expected++;
+      if (started[j] && j < WHOLE_FRAMES)
+        newest = j;
+    end
+
+    // Audio frame m carries the whole frame of the newest tick up to m that
+    // started one. If that frame ended less than 23 cycles before the tick
+    // of audio frame m + 1, the half shown before may be sent again instead.
+    shown_list = "";
+    whole = 1'b1;
+    newest = 0;
+    for (int m = 0; m < WHOLE_FRAMES; m++) begin
+      bit    repeat_allowed;
+      string sources;
+      shown[m] = -1;
+      for (int j = m; j >= 0 && shown[m] < 0; j--) begin
+        bit same;
+        same = 1'b1;
+        for (int ch = 0; ch < visible; ch++)
+          if (rx_data[(first + m) % 4096][ch] !== tick_frame[j][ch])
+            same = 1'b0;
+        if (same)
+          shown[m] = j;
+      end
+      shown_list = {shown_list, (shown[m] < 0) ? " -" : $sformatf(" %0d", shown[m])};
+      if (started[m])
+        newest = m;
+      repeat_allowed = m > 0 && gap_of[m + 1] < 23;
+      if (shown[m] < 0) begin
+        whole = 1'b0;
+        sources = "";
+        for (int ch = 0; ch < visible; ch++) begin
+          int from;
+          from = -1;
+          for (int j = WHOLE_FRAMES - 1; j >= 0; j--)
+            if (rx_data[(first + m) % 4096][ch] === tick_frame[j][ch])
+              from = j;
+          if (ch % 8 == 0 && ch > 0)
+            sources = {sources, " "};
+          sources = {sources, (from < 0) ? "-" : $sformatf("%0d", from)};
+        end
+        fail($sformatf("%s: audio frame %0d after the release is torn, channels 0 to %0d match the frames of ticks %s (- none)",
+                       what, m, visible - 1, sources));
+      end else if (!unsure && shown[m] != newest && !(repeat_allowed && shown[m] == shown[m - 1])) begin
+        fail($sformatf("%s: audio frame %0d after the release carries the frame of tick %0d, expected tick %0d%s",
+                       what, m, shown[m], newest,
+                       repeat_allowed ? $sformatf(" or %0d again", shown[m - 1]) : ""));
+      end
+    end
+    if (!whole)
+      releases_torn++;
+    judged_text = "";
+    if (unsure)
+      judged_text = " (not judged)";
+
+    // OVERRUN_COUNT and STATUS.OVERRUN
+    if (!unsure) begin
+      releases_judged++;
+      if (count[15:0] != 16'(expected))
+        fail($sformatf("%s: OVERRUN_COUNT is %0d, expected %0d, with tick 2 %0d cycles after the last write",
+                       what, count[15:0], expected, gap_of[2]));
+      if (status[ST_OVERRUN] != (expected > 0))
+        fail($sformatf("%s: STATUS.OVERRUN is %b after %0d overrun ticks", what, status[ST_OVERRUN],
+                       expected));
+      if (expected > 0)
+        releases_overrun++;
+    end
+    note($sformatf("%s: audio frames 0 to %0d carry ticks%s, tick 2 %0d cycles after the last write, OVERRUN_COUNT %0d%s",
+                   what, WHOLE_FRAMES - 1, shown_list, gap_of[2], count[15:0], judged_text));
+  endtask
+
+  function automatic logic [31:0] ratio_of_taps(input int taps);
+    return 32'(taps) << 21;
+  endfunction
+
+  task automatic release_summary(input string what, input int releases);
+    note($sformatf("%s: %0d releases, %0d judged, %0d of them with an overrun, %0d torn", what,
+                   releases, releases_judged, releases_overrun, releases_torn));
+    if (releases_overrun == 0)
+      fail($sformatf("%s: no judged release met an overrun", what));
+    if (releases_overrun == releases_judged)
+      fail($sformatf("%s: no judged release ran without an overrun", what));
+    releases_torn = 0;
+    releases_judged = 0;
+    releases_overrun = 0;
+  endtask
+
+  // Taps of each release, swept around the one where the tick after the
+  // release meets the end of the first frame
+  localparam int TDM8_TAPS [10] = '{146, 147, 146, 145, 148, 146, 144, 147, 145, 144};
+  localparam int I2S_TAPS [10]  = '{134, 135, 134, 133, 136, 135, 129, 134, 135, 129};
+
+  // Under override at 144 to 148 taps (32 channels) and 129 to 136 taps (8
+  // channels) the first frame after an output-path release runs every slot
+  // and ends close to the next tick. 64 prototype points of 1,024 give every
+  // frame distinct entries. The position is predicted from one reading
+  // through all the releases of each part.
+  task automatic overrun_after_release();
+    int after_flush;
+    releases_torn = 0;
+    releases_judged = 0;
+    releases_overrun = 0;
+
+    // 32 channels at 48 kHz, TDM8 at 48 kHz into 96 kHz. The window is moved
+    // away from the newest frame while the coefficients load, because every
+    // release takes 5 samples off its distance.
+    for (int j = 0; j < 2048; j++)
+      proto[j] = (j < 64) ? 18'sd1024 : 18'sd0;
+    stream_start(KIND_3D, 32, 192000.0, 1);
+    load_coefficients(65);
+    stream_start(KIND_3D, 32, 48000.0, 1);
+    ratio_override = ratio_of_taps(TDM8_TAPS[0]);
+    reg_write(REG_RATIO_OVR, ratio_override);
+    wait_frames(2);
+    anchor_split();
+    reg_write(REG_OVERRUN_COUNT, 32'h0);
+    reg_write(REG_STATUS, 32'd1 << ST_OVERRUN);
+    foreach (TDM8_TAPS[i])
+      release_into_short_period(32'h2, 32'h0, ratio_of_taps(TDM8_TAPS[i]), 1240 + 7 * (i % 4),
+                                $sformatf("TDM8 48 to 96 kHz, T %0d, released %0d cycles after tick 0",
+                                          TDM8_TAPS[i], 1240 + 7 * (i % 4)));
+    release_summary("TDM8 48 to 96 kHz", $size(TDM8_TAPS));
+
+    // 8 channels of layout 1 at 192 kHz. MBIST clears the 32-channel ring,
+    // so that a window reaching back past the flush reads zeros as modelled.
+    stream_hold = 1'b1;
+    wait_sender_idle();
+    predict_on = 1'b0;
+    format_check_on = 1'b0;
+    rx_stop();
+    control_set(CTL_OUT_RESET, 1'b1);
+    mbist_clear();
+    stream_start(KIND_LAYOUT1, 8, 384000.0, 1);
+    stream_hold = 1'b0;
+    load_coefficients(65);
+    ratio_override = ratio_of_taps(I2S_TAPS[0]);
+    reg_write(REG_RATIO_OVR, ratio_override);
+    reg_write(REG_OUT_CFG, 32'h1);
+    control_set(CTL_OUT_RESET, 1'b0);
+    rx_restart(1);
+    wait_frames(2);
+    format_check_on = 1'b1;
+    anchor_split();
+
+    // The position carries over from the 32-channel ring. Frames are told
+    // apart only once their newest taps were written after the flush, and
+    // the stream stays at 384 kHz until then to keep the window valid.
+    do begin
+      @(rx_started);
+      #1;
+      after_flush = (int'(anchor_pos[rx_count % 4096]) - flush_index) & 16'hFFFF;
+    end while (after_flush < 4 || after_flush >= 16'h8000);
+    stream_start(KIND_LAYOUT1, 8, 192000.0, 1);
+    reg_write(REG_OVERRUN_COUNT, 32'h0);
+    reg_write(REG_STATUS, 32'd1 << ST_OVERRUN);
+
+    // TDM8 at 96 kHz into I2S at DIV 0
+    foreach (I2S_TAPS[i])
+      release_into_short_period(32'h0, 32'h1, ratio_of_taps(I2S_TAPS[i]), 800 + 7 * (i % 4),
+                                $sformatf("TDM8 96 kHz to I2S at DIV 0, T %0d, released %0d cycles after tick 0",
+                                          I2S_TAPS[i], 800 + 7 * (i % 4)));
+    release_summary("TDM8 96 kHz to I2S at DIV 0", $size(I2S_TAPS));
+    predict_on = 1'b0;
+    output_config(0, 0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     realtime     release_time;
@@ -2720,10 +3112,11 @@ module crowley_tb;
     real         output_period;
     int          silent_before;
     int          first_last;
-    watchdog_limit = 3.0e6;
+    watchdog_limit = 5.0e6;
     power_on(1'b1);
     mbist_clear();
     release_at_frame_end();
+    overrun_after_release();
     rx_restart(0);
     format_check_on = 1'b1;
     stream_start(KIND_LAYOUT0, 2, 768000.0, 1);
