@@ -201,7 +201,7 @@ module frame_scheduler #(
     assign ready_recent  = frame_complete || (since_ready != READY_CYCLES);
     assign start         = tick && !busy && !ready_recent;
     assign overrun       = tick && (busy || ready_recent);
-    assign frame_running = busy || tick;
+    assign frame_running = busy || start;
 
     logic [5:0]         count_q;
     logic [31:0]        present_q;
