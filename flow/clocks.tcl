@@ -133,10 +133,35 @@ proc place_read_registers {} {
     }
     if {[llength $names]} { remove_buffers {*}[lsort -unique $names] }
     set moved 0
+    set removed 0
     foreach bank [bank_instances] {
         foreach iterm [$bank getITerms] {
             if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
             lassign [$iterm getAvgXY] ok x y
+            # Placement repair also puts inverter pairs on these nets, which
+            # remove_buffers leaves. They are taken out, since the register
+            # moves onto the pin. Moved with it, the legalizer had left one
+            # 355 um from its pin (65.2 fF on A_DOUT[29] of a coefficient
+            # bank at sign-off, against 64 fF).
+            set instances {}
+            set loads {}
+            fanout_network [$iterm getNet] 0 instances loads
+            if {[llength $instances] && [llength $loads] == 1 && [lindex $loads 0 1] == 0} {
+                set load [lindex $loads 0 0]
+                set inverters [lmap inst $instances {
+                    expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? $inst : [continue]}
+                }]
+                if {[llength $inverters] == [llength $instances]} {
+                    $load disconnect
+                    set nets [lmap inst $inverters { [$inst findITerm Y] getNet }]
+                    foreach inst $inverters { odb::dbInst_destroy $inst }
+                    foreach net $nets {
+                        if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+                    }
+                    $load connect [$iterm getNet]
+                    incr removed [llength $inverters]
+                }
+            }
             foreach load [leaf_loads [$iterm getNet]] {
                 set inst [$load getInst]
                 if {![string match {*rd_data*} [$inst getName]]} continue
@@ -150,7 +175,7 @@ proc place_read_registers {} {
             [$iterm getNet] setDoNotTouch 1
         }
     }
-    utl::report "clocks: [llength [lsort -unique $names]] buffers removed from bank outputs, $moved read-data registers moved onto their pins"
+    utl::report "clocks: [llength [lsort -unique $names]] buffers and $removed inverters removed from bank outputs, $moved read-data registers moved onto their pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -758,19 +783,139 @@ proc move_reset_sync {domain prefix} {
 
     # A request gate between the pin and the synchronizer moves with it. Left
     # where placement put it, beside the reset pad, the packet path's request
-    # ran 1.5 mm south and back (recovery +0.03 ns at the slow corner). The
-    # packet path's gate also drives the pkt_clk synchronizer, and it stays
-    # with the first one moved, in the core.
+    # ran 1.5 mm south and back (recovery +0.03 ns at the slow corner).
     if {$request ne "" && ![string match sg13g2_IOPad* [[[$request getInst] getMaster] getName]]} {
-        set gate [$request getInst]
-        if {![info exists ::request_gate_moved([$gate getName])]} {
-            set ::request_gate_moved([$gate getName]) $domain
-            $gate setLocation $x $y
-            $gate setPlacementStatus PLACED
-            incr moved
-        }
+        [$request getInst] setLocation $x $y
+        [$request getInst] setPlacementStatus PLACED
+        incr moved
     }
     utl::report "clocks: $moved cells of the $domain reset synchronizer beside [$root getName]"
+}
+
+# The packet path's request gate drives the core's rx synchronizer and the
+# pkt_clk one at the west pads, up to 3 mm apart. Each synchronizer gets a
+# gate of its own, which then moves with it. One gate beside the first
+# synchronizer sent the reset pin's request 2.7 mm north and 2.9 mm back
+# west (setup -1.111 ns to the pkt_clk synchronizer's bypass mux at
+# sign-off). Placed between the two, the gate left the register's request a
+# path of 50 repair buffers round the banks (recovery -1.480 ns).
+proc split_request_gates {} {
+    set block [ord::get_db_block]
+    set instances {}
+    set loads {}
+    fanout_network [[[$block findInst u_pad_rst_n] findITerm p2c] getNet] 0 instances loads
+    foreach load $loads {
+        set gate [[lindex $load 0] getInst]
+        if {[string match u_core.u_clock_reset.u_*_reset_sync.* [$gate getName]]} continue
+        set output ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output eq ""} { error "clocks: request gate [$gate getName] has no output net" }
+        set by_domain [dict create]
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]
+            if {![regexp {^u_core\.u_clock_reset\.u_(\w+)_reset_sync\.} $name -> domain]} {
+                error "clocks: request gate [$gate getName] drives $name, not a synchronizer"
+            }
+            dict lappend by_domain $domain $iterm
+        }
+        foreach domain [lrange [dict keys $by_domain] 1 end] {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$domain]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block [[$output getNet] getName]_$domain]
+            [$copy findITerm [[$output getMTerm] getName]] connect $net
+            foreach iterm [dict get $by_domain $domain] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation {*}[$gate getLocation]
+            $copy setPlacementStatus PLACED
+            utl::report "clocks: request gate [$gate getName] copied for the $domain synchronizer"
+        }
+    }
+}
+
+# Locations of the placed core cells, as places to which a cell can move.
+proc core_cell_locations {} {
+    set locations {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lappend locations [$inst getLocation]
+    }
+    return $locations
+}
+
+# The core cell location nearest a pin.
+proc nearest_location {iterm locations} {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach location $locations {
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $location
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Synthesis inverts the reset pin once for every request gate. Placement had
+# left that inverter 1.9 mm from the reset pad and 2.0 mm from the pkt_clk
+# synchronizer's gate (rst_n to the bypass mux 8.084 ns against 8.0 ns at
+# sign-off), so the inverters on the pin's net move beside the pad.
+proc move_reset_pin_inverters {} {
+    set block [ord::get_db_block]
+    set pin [[$block findInst u_pad_rst_n] findITerm p2c]
+    set location [nearest_location $pin [core_cell_locations]]
+    foreach iterm [[$pin getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        utl::report "clocks: reset pin inverter [$inst getName] beside the pad"
+    }
+}
+
+# The two stages of each input pin's synchronizer, and any buffer between
+# the pad and the first, move to the core cell location nearest the pad's
+# core pin. The unsynchronized wire stays short, and repair buffers the
+# synchronized side. Placement had put the mbist_en synchronizer 2.9 mm from
+# its pad on an unbuffered net (1.243 ns at the pad's output at sign-off,
+# against 1.2 ns).
+proc move_pin_synchronizers {} {
+    set block [ord::get_db_block]
+    set locations [core_cell_locations]
+    foreach pad [$block getInsts] {
+        if {[[$pad getMaster] getName] ne "sg13g2_IOPadIn"} continue
+        set pin [$pad findITerm p2c]
+        if {[$pin getNet] eq "NULL"} continue
+        set instances {}
+        set loads {}
+        fanout_network [$pin getNet] 0 instances loads
+        if {[llength $loads] != 1} continue
+        set first [[lindex $loads 0 0] getInst]
+        if {![string match *_sync.meta* [$first getName]]} continue
+        set stage_instances {}
+        set stage_loads {}
+        fanout_network [[$first findITerm Q] getNet] 0 stage_instances stage_loads
+        set cells [list $first {*}$instances]
+        foreach stage $stage_loads {
+            set inst [[lindex $stage 0] getInst]
+            if {[string match *_sync.q* [$inst getName]]} { lappend cells $inst }
+        }
+        set best [nearest_location $pin $locations]
+        foreach inst $cells {
+            $inst setLocation {*}$best
+            $inst setPlacementStatus PLACED
+        }
+        utl::report "clocks: [llength $cells] cells of the [$pad getName] synchronizer beside the pad"
+    }
 }
 
 # Count of buffers that grow_tree built under a prefix; the last is the root.

@@ -25,17 +25,21 @@ file delete -force $report
 # Scan enable and the resets reach every register, and repair builds them as
 # chains of up to 40 buffers that set recovery slack. They get balanced
 # buffer trees instead, held as built.
-# Each reset synchronizer then moves beside the root of its tree, and each
-# bank's read-data registers onto their pins.
+# Each reset synchronizer then moves beside the root of its tree with a
+# request gate of its own, each input pin's synchronizer beside its pad, and
+# each bank's read-data registers onto their pins.
 set block [ord::get_db_block]
 place_read_registers
 set held [build_fanout_tree [[$block findInst u_pad_scan_en] findITerm p2c] scan_enable_tree]
 strip_reset_pin_buffers
+split_request_gates
+move_reset_pin_inverters
 foreach domain {core rx pkt aud} {
     set bypass [$block findInst u_core.u_clock_reset.u_${domain}_reset_sync.u_test_bypass]
     lappend held {*}[build_fanout_tree [$bypass findITerm X] reset_${domain}_tree]
     move_reset_sync $domain reset_${domain}_tree
 }
+move_pin_synchronizers
 global_connect
 join_strip_groups
 detailed_placement
