@@ -2,15 +2,15 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.5) with its
+Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.6) with its
 own pad ring, seal ring and fill. It takes decoded HDMI data-island
 characters on a 9-bit bus with a forwarded clock, converts up to 32 audio
 channels to the rate of the audio clock and sends them on four TDM8 or I2S
 lines. A host configures it over SPI. The core runs from 1.2 V (1.08 to
 1.32 V over the timed corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. release-1.5 is the
-``make signoff`` run of release 1.5 (``runs/release-1.5.rst``). Figures
+Every figure below names the run it comes from. release-1.6 is the
+``make signoff`` run of release 1.6 (``runs/release-1.6.rst``). Figures
 taken from its views were read with ``scripts/pin_timing.py`` and
 ``scripts/pinout_tables.py``. Its sign-off ended SIGNOFF PASS, and what is
 left open is listed in section 11.
@@ -26,7 +26,7 @@ south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
 The tables are written by ``scripts/pinout_tables.py`` from the
-``crowley_pads.txt`` that ``make views`` wrote for release-1.5. The pads
+``crowley_pads.txt`` that ``make views`` wrote for release-1.6. The pads
 keep the order and names of release 1.1, and their positions follow the die
 of 2,710 x 2,920 um.
 
@@ -153,13 +153,13 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of release-1.5 comes from the sign-off power analysis at
-the typical corner (``runs/release-1.5.rst``). The virus run is sign-off's
+The core power of release-1.6 comes from the sign-off power analysis at
+the typical corner (``runs/release-1.6.rst``). The virus run is sign-off's
 own power check, and the workload and MBIST runs are the virus power
 comparison of ``make signoff``, which repeats the same analysis on the
 activity of the other two testbench runs. Each analysis also gives the
-share of the 64 pad cells, which is 3.476 mW in the virus run, 3.411 mW in
-the workload run and 3.106 mW in the MBIST run. The core power below is
+share of the 64 pad cells, which is 3.478 mW in the virus run, 3.411 mW in
+the workload run and 3.108 mW in the MBIST run. The core power below is
 each run's total without that share. Each rail carries the core power
 divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
 figure assumes an equal share over the six pads of a rail. The real share
@@ -170,14 +170,14 @@ The core currents are listed below.
 ============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
 ============================== =========== ================ ================ ===========
-power virus (``+test=virus``)  115.0 mW    95.9 mA          16.0 mA          release-1.5
-1.25 x virus, IR design point  143.8 mW    119.8 mA         20.0 mA          release-1.5
-workload (``+test=workload``)  61.1 mW     50.9 mA          8.5 mA           release-1.5
-MBIST alone (``+test=mbist``)  79.7 mW     66.4 mA          11.1 mA          release-1.5
+power virus (``+test=virus``)  114.8 mW    95.6 mA          15.9 mA          release-1.6
+1.25 x virus, IR design point  143.4 mW    119.5 mA         19.9 mA          release-1.6
+workload (``+test=workload``)  61.0 mW     50.9 mA          8.5 mA           release-1.6
+MBIST alone (``+test=mbist``)  79.6 mW     66.3 mA          11.1 mA          release-1.6
 ============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.41% on VDD (4.92 mV) and 0.59% on VSS
-(7.04 mV) on release-1.5, against 1.6% at virus power. Drop scales with
+The static drop at virus power was 0.41% on VDD (4.89 mV) and 0.58% on VSS
+(6.97 mV) on release-1.6, against 1.6% at virus power. Drop scales with
 current, so at 1.25 times the virus it is 0.51% and 0.73%, against the 2%
 limit. The analysis leaves the pads' own 3.5 mW out.
 
@@ -185,7 +185,7 @@ limit. The analysis leaves the pads' own 3.5 mW out.
 ---------------
 
 The pad cells' own power in the virus run is the 3.5 mW above
-(release-1.5). The board loads come on top and are not in any run. A 10 pF
+(release-1.6). The board loads come on top and are not in any run. A 10 pF
 TDM line at 3.3 V draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at
 24.576 MHz and at most 0.41 mA for each data line, which changes at most
 once a bit. The six TDM lines therefore draw at most about 2.9 mA
@@ -213,22 +213,22 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the release-1.5 timing models'
+included, is listed below. The figures are the release-1.6 timing models'
 clock tree paths (section 9) at 0.12 ns input transition, over rising and
 falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    2.25 to 3.19          1.41 to 2.03          0.92 to 1.36
-pkt_clk     0.85 to 1.54          0.53 to 1.01          0.35 to 0.68
-aud_clk     0.81 to 2.03          0.51 to 1.29          0.32 to 0.86
+clk_core    2.37 to 3.28          1.48 to 2.13          0.97 to 1.45
+pkt_clk     0.80 to 1.54          0.52 to 1.02          0.35 to 0.70
+aud_clk     1.39 to 2.49          0.84 to 1.55          0.53 to 1.03
 =========== ===================== ===================== =====================
 
 The clock report of ``make signoff``, which takes the late arrival at
 every register and bank clock pin from the ``clk_core`` port, finds the
-tree at 2.32 to 2.72 ns at the slow corner (skew 0.401 ns) and at 1.036 to
-1.190 ns at the fast corner (skew 0.153 ns) on release-1.5, within the
+tree at 2.47 to 2.84 ns at the slow corner (skew 0.376 ns) and at 1.087 to
+1.310 ns at the fast corner (skew 0.223 ns) on release-1.6, within the
 targets of 3.5 ns and 0.6 ns.
 
 
@@ -273,7 +273,7 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the release-1.5 timing models (section 9)
+The figures below are read from the release-1.6 timing models (section 9)
 by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
 on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
 of the group and over rising and falling data, or the range over them. A
@@ -282,31 +282,31 @@ negative hold time means that the data may change before the clock edge.
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     2.90 ns      1.83 ns      1.23 ns
-packet bus hold after ``pkt_clk`` rises       -1.38 ns     -0.85 ns     -0.58 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    5.76 to      3.33 to      2.19 to
-                                              6.80 ns      4.13 ns      2.78 ns
-``aud_clk`` rise to ``tdm_bclk`` fall         5.60 to      3.23 to      2.13 to
-                                              5.66 ns      3.28 ns      2.16 ns
-``clk_core`` rise to ``spi_miso``             8.40 to      4.99 to      3.32 to
-                                              8.75 ns      5.38 ns      3.62 ns
-``clk_core`` rise to ``sts_*``                8.51 to      5.06 to      3.37 to
-                                              10.13 ns     6.22 ns      4.16 ns
-scan in setup before ``clk_core`` rises       1.35 ns      0.87 ns      0.60 ns
-scan in hold after ``clk_core`` rises         0.36 ns      0.24 ns      0.14 ns
-``clk_core`` rise to scan out                 7.37 to      4.34 to      2.86 to
-                                              10.32 ns     6.32 ns      4.20 ns
+packet bus setup before ``pkt_clk`` rises     3.07 ns      1.95 ns      1.29 ns
+packet bus hold after ``pkt_clk`` rises       -1.65 ns     -1.01 ns     -0.68 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.31 to      3.66 to      2.38 to
+                                              7.80 ns      4.73 ns      3.15 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         6.32 to      3.64 to      2.37 to
+                                              6.38 ns      3.68 ns      2.40 ns
+``clk_core`` rise to ``spi_miso``             8.87 to      5.28 to      3.50 to
+                                              9.03 ns      5.55 ns      3.75 ns
+``clk_core`` rise to ``sts_*``                8.53 to      5.08 to      3.38 to
+                                              9.12 ns      5.62 ns      3.79 ns
+scan in setup before ``clk_core`` rises       1.07 ns      0.70 ns      0.46 ns
+scan in hold after ``clk_core`` rises         0.62 ns      0.42 ns      0.27 ns
+``clk_core`` rise to scan out                 7.88 to      4.63 to      3.03 to
+                                              11.53 ns     7.04 ns      4.66 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
-10.0 - 6.5 - 2.90 = 0.60 ns of setup margin at the slow corner, of which the
+10.0 - 6.5 - 3.07 = 0.43 ns of setup margin at the slow corner, of which the
 constraints' uncertainty takes 0.3 ns. Sign-off finds every packet path
 met, and the worst setup path of the die at the slow corner is a packet
-input (``pkt_island`` to its input register), met by 0.184 ns
-(release-1.5). Hold has 1.0 + 0.58 = 1.58 ns of margin at the fast corner.
-The TDM data change between 0.10 ns and 1.20 ns after the falling
-``tdm_bclk`` at the pins at the slow corner, and between 0.03 ns and 0.65 ns
-after at the fast corner
+input (``pkt_data[2]`` to its input register), met by 0.040 ns
+(release-1.6). Hold has 1.0 + 0.68 = 1.68 ns of margin at the fast corner.
+The TDM data change between 0.07 ns before and 1.48 ns after the falling
+``tdm_bclk`` at the pins at the slow corner, and between 0.02 ns before and
+0.78 ns after at the fast corner
 (from the two clock to output ranges above), against the 16.3 ns (40% of
 the bit period) that the DSP allows. The SPI and status pins are
 asynchronous to the host, whose timing is in the Interface, section 4.3.
@@ -426,22 +426,22 @@ the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
 The chains are listed below, from the placement stage's chain report of
-release-1.5 (11,661 scan flip-flops).
+release-1.6 (11,666 scan flip-flops).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
-0      ``pkt_data[0]``    ``tdm_sd[0]``     1,944
-1      ``pkt_data[1]``    ``tdm_sd[1]``     1,944
+0      ``pkt_data[0]``    ``tdm_sd[0]``     1,945
+1      ``pkt_data[1]``    ``tdm_sd[1]``     1,945
 2      ``pkt_data[2]``    ``tdm_sd[2]``     1,944
-3      ``pkt_data[3]``    ``tdm_sd[3]``     1,943
-4      ``pkt_data[4]``    ``tdm_fs``        1,943
-5      ``pkt_data[5]``    ``sts_irq``       1,943
+3      ``pkt_data[3]``    ``tdm_sd[3]``     1,944
+4      ``pkt_data[4]``    ``tdm_fs``        1,944
+5      ``pkt_data[5]``    ``sts_irq``       1,944
 ====== ================== ================= ========
 
-A full load takes 1,944 shift cycles, 97.2 us at 20 MHz. The scan shift
-simulation of the release-1.5 final netlist passed through all six chains
-(``make scan-shift``, 3,888 cycles of a 1100 pattern). No test patterns are
+A full load takes 1,945 shift cycles, 97.3 us at 20 MHz. The scan shift
+simulation of the release-1.6 final netlist passed through all six chains
+(``make scan-shift``, 3,890 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
 8.3 Memory BIST
@@ -467,12 +467,12 @@ Pin                 STATUS bit     Meaning
 none                5 COEF_LOST    set at the end of MBIST, with COEF_VALID cleared
 =================== ============== ===================================================
 
-On the release-1.5 view netlist with each corner's delays (SDF of ``make
+On the release-1.6 view netlist with each corner's delays (SDF of ``make
 views``, late delays at the slow and typical corners, early ones at the
 fast corner), ``sts_bist_done`` rose 44.63 to 44.64 us after ``mbist_en``
 with good banks, and ``sts_bist_fail`` stayed low. A stuck bit in history
 bank 3 raised ``sts_bist_fail`` 9.78 to 9.79 us after ``mbist_en`` at every
-corner (``runs/handoff-mbist.rst``, section 11, which also holds the earlier
+corner (``runs/handoff-mbist.rst``, section 12, which also holds the earlier
 layouts).
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
@@ -486,10 +486,10 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On release-1.5 it drew
-118.502 mW with the pads, against 64.518 mW for the workload and 82.835 mW
+that all twelve banks are accessed in every cycle. On release-1.6 it drew
+118.228 mW with the pads, against 64.452 mW for the workload and 82.689 mW
 for MBIST alone (section 2.2). The netlist simulation of that state on
-release-1.5 found all twelve banks enabled in 100% of 2,900 cycles
+release-1.6 found all twelve banks enabled in 100% of 2,900 cycles
 (``make virus-activity``).
 
 
@@ -524,7 +524,7 @@ and fast files are the same extraction with capacitance scaled by 1.12 and
 0.88 in their header, as sign-off scales them. The timing models leave out
 path exceptions that have ``-through`` or ``-to`` (the layout tool warns of
 this), so they can be tighter than the die. Their voltage map gives IOVDD
-the corner's core voltage (1.08, 1.20 or 1.32 V in release-1.5's models),
+the corner's core voltage (1.08, 1.20 or 1.32 V in release-1.6's models),
 and the pads in fact run from 3.3 V. The tools that build each view are
 listed in ``tools/README.rst``.
 
@@ -556,12 +556,12 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-The sign-off run of release 1.5 ended SIGNOFF PASS with 29 checks passed,
+The sign-off run of release 1.6 ended SIGNOFF PASS with 29 checks passed,
 and ``signoff/pending`` holds only the project's own ``drc_extra`` row
-(``runs/release-1.5.rst``). Timing is met in every mode and corner (worst
-setup +0.184 ns at the slow corner, worst hold +0.047 ns at the fast
+(``runs/release-1.6.rst``). Timing is met in every mode and corner (worst
+setup +0.040 ns at the slow corner, worst hold +0.032 ns at the fast
 corner). No pin is over its slew or capacitance limit at any corner,
-clock-pin slew reaches 74.3 ps against
+clock-pin slew reaches 74.1 ps against
 150 ps at the typical corner, and the antenna check passes. The die of
 7.91 mm2 meets the outline goal of at most 8.00 mm2, which was derived
 again from the placed cell area with the bank input diodes. The clock report, the virus power comparison and the scan, reset,
@@ -572,5 +572,5 @@ item below is still open, and stands in ``signoff/pending``.
   rules. Their run on release 1.4's GDS found 4,529 markers of GFil.j, a
   fill rule (GatPoly fill bars end within 0.18 um of Activ fill edges), and
   7,775 of three recommended pad rules (``runs/drc-extra.rst``, section 6).
-  Release 1.5 has the same fill and was not run with those rules. The fill
+  Releases 1.5 and 1.6 have the same fill and were not run with those rules. The fill
   must be mended before the GDS is taken out.

@@ -1754,11 +1754,11 @@ delay cells on early branches          1 to 4         0.12 each
 total, earliest and latest register                   2.40 to 2.78
 =====================================  =============  ============
 
-On release 1.4's tree the skew was 0.46 ns at the slow corner (0.18 ns at
-the fast corner). On release 1.5's, laid out by the same flow from the RTL
-of this document, it is 0.40 ns at the slow corner (0.15 ns at the fast
-corner), which leaves 0.20 ns of the target, and 0.24 ns was left after the
-delay cells at the tree stage. Repairs and routing add the rest, since the estimates of
+On release 1.5's tree the skew was 0.40 ns at the slow corner (0.15 ns at
+the fast corner). On release 1.6's, laid out by the same flow from the RTL
+of this document, it is 0.38 ns at the slow corner (0.22 ns at the fast
+corner), which leaves 0.22 ns of the target. Repairs and routing add to the
+skew left after the delay cells at the tree stage, since the estimates of
 the tree stage read each clock stage up to 0.05 ns slower than extraction,
 and not alike on every branch. The tree builder's own trees on this
 floorplan had 17 to 21 levels and reached clock gates up to 1.3 ns before

@@ -419,7 +419,9 @@ cf930c8, whose RTL is that of release 1.4. It caught 26 of 30 in the general
 draw and 19 of 20 in the control draw, after four mutants had been replaced
 as proved equivalent, and took 615 s on 8 threads. Run mutants-0a4f392,
 ``--only mutants -j 4`` on the RTL of release 1.5, caught the same 26 and
-19 in 1,067 s, and the same five mutants survived. The five survivors are
+19 in 1,067 s, and the same five mutants survived. The sign-off run of
+release 1.6 (``runs/release-1.6.rst``) caught 26 and 19 again, with the
+same five survivors. The five survivors are
 listed below with the reason why no short run can catch them. The two above
 them in the table were survivors up to commit d6cc19f and are now caught.
 

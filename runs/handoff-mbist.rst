@@ -292,3 +292,36 @@ clock edge, while static timing of the same layout gives those pins 2.2 to
 8.2 ns of setup slack at the slow and fast corners. These flags were not
 explained. They were not seen on release 1.4, where only the slow corner's
 list was read.
+
+12 release-1.6
+==============
+
+The same runs were made on release 1.6's views, taken from the build of its
+clean checkout (``runs/release-1.6.rst``) while its sign-off ran, each run
+in an output folder of its own. All 67,571 SDF cells matched, and all
+232,234 IOPATH and 221,296 timing check entries were applied. The 31
+INTERCONNECT entries to the bond pads were not. The results are listed
+below.
+
+=========================  ===========  ==============  ============  =========================
+Netlist, delays            Banks        Done after      Fail after    Verdict
+=========================  ===========  ==============  ============  =========================
+release-1.6 views, slow    good         44.64 us        none          MBIST PASS
+release-1.6 views, slow    bit stuck    44.64 us        9.79 us       fails, as it must
+release-1.6 views, typ     good         44.63 us        none          MBIST PASS
+release-1.6 views, typ     bit stuck    44.63 us        9.78 us       fails, as it must
+release-1.6 views, fast    good         44.63 us        none          MBIST PASS
+release-1.6 views, fast    bit stuck    44.63 us        9.79 us       fails, as it must
+=========================  ===========  ==============  ============  =========================
+
+The timing checks again flagged setup checks after the reset release at
+400 ns and before ``mbist_en`` rose, while the packet stream ran, the same
+in the good-bank and stuck-bit runs of each corner. At the slow corner 18
+were at the character FIFO's pointer synchronizers, one at the frame tick
+synchronizer, 6 at ``written[5]`` of the frame scheduler and one at
+``u_reciprocal.remainder[8]`` of the rate estimator. At the typical corner
+7 were at the FIFO, 8 at ``written[5]`` and 4 at ``remainder[8]``, and at
+the fast corner 5 at the FIFO and 4 at ``written[5]``. The flags at
+``written[5]`` at the slow corner come every 200 ns, 23 core periods or
+20 ``pkt_clk`` periods of the bench, each 8 ps less short than the one
+before (48 to 8 ps). These flags were not explained.

@@ -101,6 +101,11 @@ release-1.5            sign-off    +0.184    0.0        +0.047  38        0     
                                                                                                 checkout of 0a4f392: SIGNOFF PASS
                                                                                                 (29 passed); two faults mended, test_mode
                                                                                                 tree; see release-1.5.rst
+release-1.6            sign-off    +0.040    0.0        +0.032  220       0      1,212,750      make signoff THREADS=8 on a clean
+                                                                                                checkout of 4ef8f62: SIGNOFF PASS
+                                                                                                (29 passed); overrun rule after a late
+                                                                                                completion, request gate per
+                                                                                                synchronizer; see release-1.6.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
