@@ -44,14 +44,37 @@ ECO_INPUTS     = $(BUILD)/route/crowley.def $(FLOW_COMMON) flow/eco.tcl flow/mod
                  flow/clocks.tcl scripts/clock_tree.tcl $(MODE_SDC)
 FINISH_INPUTS  = $(BUILD)/eco/crowley.def $(FLOW_COMMON) flow/finish.tcl flow/modes.tcl flow/eco_lib.tcl \
                  flow/clocks.tcl scripts/clock_tree.tcl flow/pin_fields.tcl $(MODE_SDC)
-GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py
+GDS_INPUTS     = $(BUILD)/final/crowley.def tools/gds.tcl flow/seal_ring.py flow/fill.py \
+                 requirements.txt
 MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
 .PHONY: synth floorplan place cts route eco finish gds views signoff clock-table drc-extra check \
-        check-broken bank-inputs FORCE
+        check-broken bank-inputs python-env FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Python environment
+# ----------------------------------------------------------------------------
+
+# The scripts that import packages beyond the standard library (the fill of
+# make gds, the IR maps of make signoff and the model tests of make test) run
+# in a virtual environment under build/, which the first goal that needs it
+# makes from requirements.txt; a checkout needs only python3 with its venv
+# module and access to the package index. The environment is made again
+# when requirements.txt changes, and a goal that needs it stops before
+# anything else is built if it cannot be made.
+PYTHON_ENV := build/python
+PYTHON     := $(PYTHON_ENV)/bin/python
+
+python-env:
+	@cmp -s requirements.txt $(PYTHON_ENV)/requirements.txt || { \
+	    echo "Python environment $(PYTHON_ENV) from requirements.txt"; \
+	    rm -rf $(PYTHON_ENV) && python3 -m venv $(PYTHON_ENV) && \
+	    $(PYTHON) -m pip install --quiet --disable-pip-version-check -r requirements.txt && \
+	    cp requirements.txt $(PYTHON_ENV)/requirements.txt; } || { \
+	    echo "Python environment $(PYTHON_ENV): not made"; exit 1; }
 
 $(BUILD)/synth.key: FORCE
 	@test -f $(FILE_LIST) || { echo "no file list $(FILE_LIST)"; exit 1; }
@@ -125,12 +148,12 @@ $(BUILD)/final/crowley.def: $(BUILD)/finish.key
 # Stream
 # ----------------------------------------------------------------------------
 
-gds: $(BUILD)/final/crowley.gds
+gds: python-env $(BUILD)/final/crowley.gds
 
-$(BUILD)/final/crowley.gds: $(BUILD)/gds.key
+$(BUILD)/final/crowley.gds: $(BUILD)/gds.key | python-env
 	$(call run_seal_ring,$(BUILD)/final/crowley.def,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/seal_ring.log)
 	$(call run_stream,$(BUILD)/final/crowley.odb,$(BUILD)/final/seal_ring.gds,$(BUILD)/final/stream.gds,$(BUILD)/final/gds.log)
-	THREADS=$(THREADS) python3 flow/fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
+	THREADS=$(THREADS) $(PYTHON) flow/fill.py $(BUILD)/final/stream.gds $@ >> $(BUILD)/final/gds.log 2>&1
 
 include flow/views.mk
 
@@ -141,33 +164,19 @@ include flow/views.mk
 SIGNOFF_RUN   := build/signoff/crowley
 FINAL_CHECKS  := scan-shift reset-x mbist-netlist virus-activity
 
-# Python packages by goal
-PYTHON_PACKAGES_gds     ?= klayout
-PYTHON_PACKAGES_views   ?= klayout
-PYTHON_PACKAGES_signoff ?= klayout numpy matplotlib
-python_packages := $(sort $(foreach goal,$(MAKECMDGOALS),$(PYTHON_PACKAGES_$(goal))))
-
-# The packages are checked while the Makefile is read, because the IR maps
-# come only after hours of build and sign-off and would fail there.
-ifneq ($(python_packages),)
-ifneq ($(shell python3 scripts/check_packages.py $(python_packages) >&2; echo $$?),0)
-$(error Python packages missing for make $(MAKECMDGOALS), nothing was built)
-endif
-endif
-
 # Every check runs, and the target fails at the end if any of them failed:
 # the whole sign-off (its figures recorded in runs/signoff.csv), the clock
 # report, the IR maps, the virus power comparison and the scan, reset, MBIST
 # and virus activity checks on the final netlist. Each leaves a log in
 # $(BUILD), and the last lines of each are printed.
-signoff: $(BUILD)/final/crowley.gds views
+signoff: python-env $(BUILD)/final/crowley.gds views
 	@status=0; \
 	signoff run signoff/crowley.toml --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff.log; \
 	python3 scripts/clock_report.py $(BUILD)/final/clock_arrivals.txt \
 	    --out $(BUILD)/final/clock_report.txt || status=1; \
 	$(MAKE) --no-print-directory clock-table || status=1; \
-	python3 scripts/ir_maps.py $(SIGNOFF_RUN)/ir $(BUILD)/final/ir || status=1; \
+	$(PYTHON) scripts/ir_maps.py $(SIGNOFF_RUN)/ir $(BUILD)/final/ir || status=1; \
 	$(MAKE) --no-print-directory virus-power-runs virus-power \
 	    POWER_DEF=$(BUILD)/final/crowley.def > $(BUILD)/virus_power.log 2>&1 || status=1; \
 	tail -4 $(BUILD)/virus_power.log; \

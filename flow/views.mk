@@ -22,7 +22,7 @@ VIEW_FILES := $(VIEWS)/crowley.gds $(VIEWS)/crowley.lef $(VIEWS)/crowley_pads.tx
 
 .PHONY: views
 
-views: $(VIEWS)/views.sha256
+views: python-env $(VIEWS)/views.sha256
 
 $(BUILD)/views.key: $(BUILD)/final/crowley.gds FORCE
 	$(call content_key,$(VIEWS_INPUTS))

@@ -20,8 +20,8 @@ test:
 # Model and bench
 # ----------------------------------------------------------------------------
 
-test-model:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+test-model: python-env
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
