@@ -981,7 +981,8 @@ simulated.
 4.5.7 Figures
 ~~~~~~~~~~~~~
 
-The figures below are printed by ``python3 -m model.quality``. They hold for
+The figures below are printed by ``python -m model.quality`` in the build's
+Python environment (``model/README.rst``, section 2). They hold for
 the part, timed from the first audio packet. Each sample of a source bunched
 by video lines is reported at the end of its line. Jitter is the standard
 deviation of t from the ideal position over the second half of a 1.5 s run,

@@ -31,7 +31,8 @@ mbist              March C- sequence and the background P(a) (Specification 15.1
 The model also designs the 128-tap, 32-phase prototype and reports the
 converter's quality figures, which are given with their command in
 ``model/README.rst``. It writes the vectors below into ``tests/cases/`` with
-``python3 -m model.gen_cases``. The generation uses fixed seeds, and the files
+``python -m model.gen_cases`` in the build's Python environment
+(``model/README.rst``, section 2). The generation uses fixed seeds, and the files
 are reproducible.
 
 =================== ===================================================================
