@@ -106,6 +106,12 @@ release-1.6            sign-off    +0.040    0.0        +0.032  220       0     
                                                                                                 (29 passed); overrun rule after a late
                                                                                                 completion, request gate per
                                                                                                 synchronizer; see release-1.6.rst
+signoff-d52d70a        sign-off    +0.040    0.0        +0.032  220       0      1,212,750      make signoff THREADS=8 on a clean
+                                                                                                checkout of d52d70a, whose python3 had
+                                                                                                no matplotlib: Python environment made
+                                                                                                first, SIGNOFF PASS (29 passed), every
+                                                                                                figure as release 1.6; see
+                                                                                                signoff-d52d70a.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
