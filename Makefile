@@ -50,7 +50,8 @@ MODE_SDC       = constraints/crowley_func.sdc constraints/crowley_mbist.sdc \
                  constraints/crowley_shift.sdc constraints/crowley_at_speed.sdc \
                  constraints/crowley_board.sdc
 
-.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table drc-extra check \
+.PHONY: synth floorplan place cts route eco finish gds views signoff clock-table drc-extra \
+        drc-topmetal2 check \
         check-broken bank-inputs python-env FORCE
 FORCE:
 
@@ -166,8 +167,9 @@ FINAL_CHECKS  := scan-shift reset-x mbist-netlist virus-activity
 
 # Every check runs, and the target fails at the end if any of them failed:
 # the whole sign-off (its figures recorded in runs/signoff.csv), the clock
-# report, the IR maps, the virus power comparison and the scan, reset, MBIST
-# and virus activity checks on the final netlist. Each leaves a log in
+# report, the IR maps, the virus power comparison, the TopMetal2 rules on the
+# final GDS and the scan, reset, MBIST and virus activity checks on the final
+# netlist. Each leaves a log in
 # $(BUILD), and the last lines of each are printed.
 signoff: python-env $(BUILD)/final/crowley.gds views
 	@status=0; \
@@ -180,6 +182,8 @@ signoff: python-env $(BUILD)/final/crowley.gds views
 	$(MAKE) --no-print-directory virus-power-runs virus-power \
 	    POWER_DEF=$(BUILD)/final/crowley.def > $(BUILD)/virus_power.log 2>&1 || status=1; \
 	tail -4 $(BUILD)/virus_power.log; \
+	$(MAKE) --no-print-directory drc-topmetal2 > $(BUILD)/drc_topmetal2.log 2>&1 || status=1; \
+	tail -6 $(BUILD)/drc_topmetal2.log; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) NETLIST=$(BUILD)/final/crowley.v \
 	    CHAINS=$(BUILD)/place/scan_chains.txt > $(BUILD)/netlist_checks.log 2>&1 || status=1; \
 	grep -E '^(SCAN|RESET|MBIST|VIRUS)|FAIL|Error' $(BUILD)/netlist_checks.log; \
@@ -200,6 +204,12 @@ clock-table:
 # they run here on their own, on the final GDS.
 drc-extra: $(BUILD)/final/crowley.gds
 	THREADS=$(THREADS) bash scripts/drc_extra.sh $< $(BUILD)/drc_extra
+
+# Sign-off runs the kit's main rules without the recommended ones, so the
+# TopMetal2 rules, recommended rule TM2.bR included, run here on the final
+# GDS.
+drc-topmetal2: $(BUILD)/final/crowley.gds | python-env
+	$(PYTHON) scripts/drc_topmetal2.py $< $(BUILD)/drc_topmetal2
 
 # ----------------------------------------------------------------------------
 # Checks

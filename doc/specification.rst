@@ -1627,12 +1627,14 @@ global routing 27,000 gcell edges short, and 4 um on 45 um nearly doubled
 the overflow of 8 um on 90 um. The extra straps lie in the middle of a gap
 of the base pattern, so that none comes within the layer's spacing of a
 strap of the other net, where the grid generator drops it without a
-message.
+message. The two rings are 5 um apart, the kit's recommended space
+(rule TM2.bR) beside a TopMetal2 line wider than 5 um over a parallel run
+of more than 50 um, which the north and south sides of the rings are.
 
 =====================  ==================================================
 Item                   As built
 =====================  ==================================================
-Core ring              TopMetal2 and TopMetal1, 12 um, 4 um apart
+Core ring              TopMetal2 and TopMetal1, 12 um, 5 um apart
 TopMetal1 straps       8 um at a 90 um pitch, north to south, and one
                        extra strap of each net over the channel between
                        the bank columns

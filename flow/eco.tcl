@@ -73,7 +73,7 @@ repair_antennas $antenna_diode -ratio_margin 15
 
 # Signal wires beside the wide TopMetal2 straps move away before the
 # router's last call here (keep_clear_of_wide_straps in flow/eco_lib.tcl).
-keep_clear_of_wide_straps TopMetal2 2.5 3.5
+keep_clear_of_wide_straps TopMetal2 5.0 3.5
 detailed_route -output_drc $out/drc_antenna.rpt -droute_end_iter 64 -verbose 1 \
     -droute_time_limit 900
 check_antennas -report_file $out/antenna.rpt

@@ -7,7 +7,7 @@
 # Routing
 # ----------------------------------------------------------------------------
 
-# The kit asks 5 um between TopMetal2 lines where one is wider than 2.5 um
+# The kit asks 5 um between TopMetal2 lines where one is wider than 5 um
 # and they run side by side for more than 50 um (TM2.bR). The router knows
 # only the plain spacing, and route3 had 354 such faults, most of them
 # signal wires beside the 6 um straps. Each wide strap gets a routing

@@ -23,8 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 
 # Ring in the space between pads and core. TopMetal2 carries the north and
-# south sides, TopMetal1 the east and west sides.
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spacings {4.0 4.0} \
+# south sides, TopMetal1 the east and west sides. The two rings are 5 um
+# apart: the kit asks 5 um between TopMetal2 lines where one is wider than
+# 5 um and they run side by side for more than 50 um (TM2.bR, a recommended
+# rule), and the 12 um rings run beside each other along the whole core.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spacings {5.0 5.0} \
     -core_offsets {8.0}
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
