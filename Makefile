@@ -205,9 +205,10 @@ clock-table:
 drc-extra: $(BUILD)/final/crowley.gds
 	THREADS=$(THREADS) bash scripts/drc_extra.sh $< $(BUILD)/drc_extra
 
-# Sign-off runs the kit's main rules without the recommended ones, so the
-# TopMetal2 rules, recommended rule TM2.bR included, run here on the final
-# GDS.
+# The kit's TopMetal2 rules with its recommended rule TM2.bR, and a check of
+# the pairs of wide lines that the kit's form of TM2.bR does not mark, on the
+# final GDS (scripts/drc_topmetal2.py). Sign-off's DRC passed a GDS whose
+# core rings broke TM2.bR.
 drc-topmetal2: $(BUILD)/final/crowley.gds | python-env
 	$(PYTHON) scripts/drc_topmetal2.py $< $(BUILD)/drc_topmetal2
 

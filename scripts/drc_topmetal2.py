@@ -5,10 +5,10 @@
 # ============================================================================
 """Run the kit's TopMetal2 rules on a GDS, with the recommended rule TM2.bR.
 
-Sign-off runs the kit's main rules without the recommended ones, so it does
-not check TM2.bR: 5 um between TopMetal2 lines where at least one is wider
-than 5 um and they run side by side for more than 50 um. This script runs
-two decks and reads their reports:
+TM2.bR asks 5 um between TopMetal2 lines where at least one is wider than
+5 um and they run side by side for more than 50 um. Sign-off's DRC passed a
+GDS whose core rings broke it. This script runs two decks and reads their
+reports:
 
 - the kit's topmetal2 table (TM2.a, TM2.b and TM2.bR), through the kit's own
   runner (run_drc.py in its KLayout DRC folder) with the recommended rules
