@@ -112,6 +112,11 @@ signoff-d52d70a        sign-off    +0.040    0.0        +0.032  220       0     
                                                                                                 first, SIGNOFF PASS (29 passed), every
                                                                                                 figure as release 1.6; see
                                                                                                 signoff-d52d70a.rst
+release-1.7            sign-off    +0.035    0.0        +0.056  233       0      1,211,148      make signoff THREADS=8 on a clean
+                                                                                                checkout of dda91ad: SIGNOFF PASS
+                                                                                                (29 passed); core rings 5 um apart
+                                                                                                (TM2.bR), TopMetal2 rules clean; see
+                                                                                                release-1.7.rst
 =====================  ==========  ========  =========  ======  ========  =====  =============  ==========================================
 
 Overflow is the global router's total, in tracks over capacity. Through
