@@ -2,15 +2,16 @@
 Crowley-ASRC Integration
 ========================
 
-Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.6) with its
+Crowley-ASRC is a complete die of 2,710 x 2,920 um (release-1.7) with its
 own pad ring, seal ring and fill. It takes decoded HDMI data-island
 characters on a 9-bit bus with a forwarded clock, converts up to 32 audio
 channels to the rate of the audio clock and sends them on four TDM8 or I2S
 lines. A host configures it over SPI. The core runs from 1.2 V (1.08 to
 1.32 V over the timed corners) and the pads from 3.3 V.
 
-Every figure below names the run it comes from. release-1.6 is the
-``make signoff`` run of release 1.6 (``runs/release-1.6.rst``). Figures
+Every figure below names the run it comes from. release-1.7 is the
+``make signoff`` run of release 1.7 (``runs/release-1.7.rst``), and
+release-1.6 that of release 1.6 (``runs/release-1.6.rst``). Figures
 taken from its views were read with ``scripts/pin_timing.py`` and
 ``scripts/pinout_tables.py``. Its sign-off ended SIGNOFF PASS, and what is
 left open is listed in section 11.
@@ -26,7 +27,7 @@ south sides. Every pad cell has a 70 x 70 um bond pad outside it, and the
 coordinates are those of the bond pad centre, from the lower left corner of
 the die. The pins of the abstract view lie on TopMetal2 over the bond pads.
 The tables are written by ``scripts/pinout_tables.py`` from the
-``crowley_pads.txt`` that ``make views`` wrote for release-1.6. The pads
+``crowley_pads.txt`` that ``make views`` wrote for release-1.7. The pads
 keep the order and names of release 1.1, and their positions follow the die
 of 2,710 x 2,920 um.
 
@@ -153,13 +154,13 @@ has the south side.
 2.2 Core Current
 ----------------
 
-The core power of release-1.6 comes from the sign-off power analysis at
-the typical corner (``runs/release-1.6.rst``). The virus run is sign-off's
+The core power of release-1.7 comes from the sign-off power analysis at
+the typical corner (``runs/release-1.7.rst``). The virus run is sign-off's
 own power check, and the workload and MBIST runs are the virus power
 comparison of ``make signoff``, which repeats the same analysis on the
 activity of the other two testbench runs. Each analysis also gives the
-share of the 64 pad cells, which is 3.478 mW in the virus run, 3.411 mW in
-the workload run and 3.108 mW in the MBIST run. The core power below is
+share of the 64 pad cells, which is 3.477 mW in the virus run, 3.411 mW in
+the workload run and 3.107 mW in the MBIST run. The core power below is
 each run's total without that share. Each rail carries the core power
 divided by 1.2 V. Sign-off reports no current per pad, so the per-pad
 figure assumes an equal share over the six pads of a rail. The real share
@@ -170,22 +171,22 @@ The core currents are listed below.
 ============================== =========== ================ ================ ===========
 Activity                       Core power  Current per rail Per core pad     Run
 ============================== =========== ================ ================ ===========
-power virus (``+test=virus``)  114.8 mW    95.6 mA          15.9 mA          release-1.6
-1.25 x virus, IR design point  143.4 mW    119.5 mA         19.9 mA          release-1.6
-workload (``+test=workload``)  61.0 mW     50.9 mA          8.5 mA           release-1.6
-MBIST alone (``+test=mbist``)  79.6 mW     66.3 mA          11.1 mA          release-1.6
+power virus (``+test=virus``)  114.7 mW    95.6 mA          15.9 mA          release-1.7
+1.25 x virus, IR design point  143.4 mW    119.5 mA         19.9 mA          release-1.7
+workload (``+test=workload``)  60.9 mW     50.8 mA          8.5 mA           release-1.7
+MBIST alone (``+test=mbist``)  79.5 mW     66.2 mA          11.0 mA          release-1.7
 ============================== =========== ================ ================ ===========
 
-The static drop at virus power was 0.41% on VDD (4.89 mV) and 0.58% on VSS
-(6.97 mV) on release-1.6, against 1.6% at virus power. Drop scales with
-current, so at 1.25 times the virus it is 0.51% and 0.73%, against the 2%
+The static drop at virus power was 0.44% on VDD (5.27 mV) and 0.57% on VSS
+(6.83 mV) on release-1.7, against 1.6% at virus power. Drop scales with
+current, so at 1.25 times the virus it is 0.55% and 0.71%, against the 2%
 limit. The analysis leaves the pads' own 3.5 mW out.
 
 2.3 I/O Current
 ---------------
 
 The pad cells' own power in the virus run is the 3.5 mW above
-(release-1.6). The board loads come on top and are not in any run. A 10 pF
+(release-1.7). The board loads come on top and are not in any run. A 10 pF
 TDM line at 3.3 V draws C x V x f from IOVDD: 0.81 mA for ``tdm_bclk`` at
 24.576 MHz and at most 0.41 mA for each data line, which changes at most
 once a bit. The six TDM lines therefore draw at most about 2.9 mA
@@ -213,22 +214,22 @@ source is unplugged, and the mute rules then handle the missing samples.
 ``tdm_fs`` from the part. No clock frequency is checked by the part.
 
 The insertion delay of each clock from its pin to the registers, pad
-included, is listed below. The figures are the release-1.6 timing models'
+included, is listed below. The figures are the release-1.7 timing models'
 clock tree paths (section 9) at 0.12 ns input transition, over rising and
 falling edges (``scripts/pin_timing.py``).
 
 =========== ===================== ===================== =====================
 Clock       Slow (ns)             Typical (ns)          Fast (ns)
 =========== ===================== ===================== =====================
-clk_core    2.37 to 3.28          1.48 to 2.13          0.97 to 1.45
+clk_core    2.34 to 3.38          1.47 to 2.16          0.97 to 1.45
 pkt_clk     0.80 to 1.54          0.52 to 1.02          0.35 to 0.70
-aud_clk     1.39 to 2.49          0.84 to 1.55          0.53 to 1.03
+aud_clk     1.34 to 2.42          0.80 to 1.50          0.49 to 0.97
 =========== ===================== ===================== =====================
 
 The clock report of ``make signoff``, which takes the late arrival at
 every register and bank clock pin from the ``clk_core`` port, finds the
-tree at 2.47 to 2.84 ns at the slow corner (skew 0.376 ns) and at 1.087 to
-1.310 ns at the fast corner (skew 0.223 ns) on release-1.6, within the
+tree at 2.45 to 2.85 ns at the slow corner (skew 0.402 ns) and at 1.093 to
+1.247 ns at the fast corner (skew 0.155 ns) on release-1.7, within the
 targets of 3.5 ns and 0.6 ns.
 
 
@@ -273,7 +274,7 @@ tightest setting. In shift, ``pkt_clk`` and ``aud_clk`` are held low and
 4.2 Figures of the Die
 ----------------------
 
-The figures below are read from the release-1.6 timing models (section 9)
+The figures below are read from the release-1.7 timing models (section 9)
 by ``scripts/pin_timing.py``, at 0.12 ns input and clock transition, 10 pF
 on the TDM lines and 5 pF on SPI and status. Each is the worst over the pins
 of the group and over rising and falling data, or the range over them. A
@@ -282,31 +283,31 @@ negative hold time means that the data may change before the clock edge.
 ============================================= ============ ============ ============
 Figure                                        Slow         Typical      Fast
 ============================================= ============ ============ ============
-packet bus setup before ``pkt_clk`` rises     3.07 ns      1.95 ns      1.29 ns
-packet bus hold after ``pkt_clk`` rises       -1.65 ns     -1.01 ns     -0.68 ns
-``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.31 to      3.66 to      2.38 to
-                                              7.80 ns      4.73 ns      3.15 ns
-``aud_clk`` rise to ``tdm_bclk`` fall         6.32 to      3.64 to      2.37 to
-                                              6.38 ns      3.68 ns      2.40 ns
-``clk_core`` rise to ``spi_miso``             8.87 to      5.28 to      3.50 to
-                                              9.03 ns      5.55 ns      3.75 ns
-``clk_core`` rise to ``sts_*``                8.53 to      5.08 to      3.38 to
-                                              9.12 ns      5.62 ns      3.79 ns
-scan in setup before ``clk_core`` rises       1.07 ns      0.70 ns      0.46 ns
-scan in hold after ``clk_core`` rises         0.62 ns      0.42 ns      0.27 ns
-``clk_core`` rise to scan out                 7.88 to      4.63 to      3.03 to
-                                              11.53 ns     7.04 ns      4.66 ns
+packet bus setup before ``pkt_clk`` rises     3.08 ns      1.95 ns      1.30 ns
+packet bus hold after ``pkt_clk`` rises       -1.62 ns     -1.00 ns     -0.67 ns
+``aud_clk`` rise to ``tdm_sd``, ``tdm_fs``    6.23 to      3.60 to      2.34 to
+                                              7.40 ns      4.47 ns      2.98 ns
+``aud_clk`` rise to ``tdm_bclk`` fall         6.21 to      3.57 to      2.31 to
+                                              6.27 ns      3.61 ns      2.34 ns
+``clk_core`` rise to ``spi_miso``             8.82 to      5.25 to      3.48 to
+                                              9.01 ns      5.55 ns      3.74 ns
+``clk_core`` rise to ``sts_*``                8.57 to      5.10 to      3.39 to
+                                              9.89 ns      6.05 ns      4.03 ns
+scan in setup before ``clk_core`` rises       1.08 ns      0.69 ns      0.47 ns
+scan in hold after ``clk_core`` rises         0.65 ns      0.43 ns      0.28 ns
+``clk_core`` rise to scan out                 7.80 to      4.58 to      2.98 to
+                                              11.49 ns     7.01 ns      4.64 ns
 ============================================= ============ ============ ============
 
 The packet bus window of 1.0 to 6.5 ns after ``pkt_clk`` leaves
-10.0 - 6.5 - 3.07 = 0.43 ns of setup margin at the slow corner, of which the
+10.0 - 6.5 - 3.08 = 0.42 ns of setup margin at the slow corner, of which the
 constraints' uncertainty takes 0.3 ns. Sign-off finds every packet path
 met, and the worst setup path of the die at the slow corner is a packet
-input (``pkt_data[2]`` to its input register), met by 0.040 ns
-(release-1.6). Hold has 1.0 + 0.68 = 1.68 ns of margin at the fast corner.
-The TDM data change between 0.07 ns before and 1.48 ns after the falling
-``tdm_bclk`` at the pins at the slow corner, and between 0.02 ns before and
-0.78 ns after at the fast corner
+input (``pkt_data[0]`` to its input register), met by 0.035 ns
+(release-1.7). Hold has 1.0 + 0.67 = 1.67 ns of margin at the fast corner.
+The TDM data change between 0.04 ns before and 1.19 ns after the falling
+``tdm_bclk`` at the pins at the slow corner, and between 0.00 ns and
+0.67 ns after at the fast corner
 (from the two clock to output ranges above), against the 16.3 ns (40% of
 the bit period) that the DSP allows. The SPI and status pins are
 asynchronous to the host, whose timing is in the Interface, section 4.3.
@@ -426,7 +427,7 @@ the shift rate with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode each
 asynchronous reset is ``rst_n`` alone, and the register-driven resets are off.
 
 The chains are listed below, from the placement stage's chain report of
-release-1.6 (11,666 scan flip-flops).
+release-1.7 (11,666 scan flip-flops).
 
 ====== ================== ================= ========
 Chain  Scan in            Scan out          Flops
@@ -440,7 +441,7 @@ Chain  Scan in            Scan out          Flops
 ====== ================== ================= ========
 
 A full load takes 1,945 shift cycles, 97.3 us at 20 MHz. The scan shift
-simulation of the release-1.6 final netlist passed through all six chains
+simulation of the release-1.7 final netlist passed through all six chains
 (``make scan-shift``, 3,890 cycles of a 1100 pattern). No test patterns are
 delivered, and the capture cycle has not been simulated.
 
@@ -473,7 +474,9 @@ fast corner), ``sts_bist_done`` rose 44.63 to 44.64 us after ``mbist_en``
 with good banks, and ``sts_bist_fail`` stayed low. A stuck bit in history
 bank 3 raised ``sts_bist_fail`` 9.78 to 9.79 us after ``mbist_en`` at every
 corner (``runs/handoff-mbist.rst``, section 12, which also holds the earlier
-layouts).
+layouts). These SDF runs were not repeated on release-1.7's views; the
+MBIST simulation of release-1.7's final netlist without back-annotated
+delays raised ``sts_bist_done`` 44.63 us after ``mbist_en``.
 MBIST destroys the coefficients and the history. While it runs, every frame
 buffer entry is written as 0 unless CONTROL.MUTE_OFF is 1, so the outputs
 carry test data only when a test sets MUTE_OFF.
@@ -486,10 +489,10 @@ bank and output at full rate and gives the activity for IR sign-off. The
 same state can be set up on a tester or a board as follows: a 32-channel 3D
 Audio Sample stream at full rate on the packet bus, OUT_CFG = 0 (TDM8 at
 96 kHz), CONTROL.BIST_PATTERN = 1 and MUTE_OFF = 1, and ``mbist_en`` = 1, so
-that all twelve banks are accessed in every cycle. On release-1.6 it drew
-118.228 mW with the pads, against 64.452 mW for the workload and 82.689 mW
+that all twelve banks are accessed in every cycle. On release-1.7 it drew
+118.172 mW with the pads, against 64.338 mW for the workload and 82.581 mW
 for MBIST alone (section 2.2). The netlist simulation of that state on
-release-1.6 found all twelve banks enabled in 100% of 2,900 cycles
+release-1.7 found all twelve banks enabled in 100% of 2,900 cycles
 (``make virus-activity``).
 
 
@@ -524,7 +527,7 @@ and fast files are the same extraction with capacitance scaled by 1.12 and
 0.88 in their header, as sign-off scales them. The timing models leave out
 path exceptions that have ``-through`` or ``-to`` (the layout tool warns of
 this), so they can be tighter than the die. Their voltage map gives IOVDD
-the corner's core voltage (1.08, 1.20 or 1.32 V in release-1.6's models),
+the corner's core voltage (1.08, 1.20 or 1.32 V in release-1.7's models),
 and the pads in fact run from 3.3 V. The tools that build each view are
 listed in ``tools/README.rst``.
 
@@ -556,21 +559,26 @@ keep to them must check them itself.
 11 Open Items
 =============
 
-The sign-off run of release 1.6 ended SIGNOFF PASS with 29 checks passed,
+The sign-off run of release 1.7 ended SIGNOFF PASS with 29 checks passed,
 and ``signoff/pending`` holds only the project's own ``drc_extra`` row
-(``runs/release-1.6.rst``). Timing is met in every mode and corner (worst
-setup +0.040 ns at the slow corner, worst hold +0.032 ns at the fast
+(``runs/release-1.7.rst``). Timing is met in every mode and corner (worst
+setup +0.035 ns at the slow corner, worst hold +0.056 ns at the fast
 corner). No pin is over its slew or capacitance limit at any corner,
-clock-pin slew reaches 74.1 ps against
-150 ps at the typical corner, and the antenna check passes. The die of
-7.91 mm2 meets the outline goal of at most 8.00 mm2, which was derived
-again from the placed cell area with the bank input diodes. The clock report, the virus power comparison and the scan, reset,
-MBIST and virus activity checks of ``make signoff`` passed as well. The
-item below is still open, and stands in ``signoff/pending``.
+clock-pin slew reaches 70.9 ps against 150 ps at the typical corner, and
+the antenna check passes. The die of 7.91 mm2 meets the outline goal of at
+most 8.00 mm2, which was derived again from the placed cell area with the
+bank input diodes. The clock report, the virus power comparison, the kit's
+TopMetal2 rules with the recommended rule TM2.bR (the core rings are 5 um
+apart) and the scan, reset, MBIST and virus activity checks of ``make
+signoff`` passed as well. The first item below is still open, and stands in
+``signoff/pending``.
 
 - Sign-off's DRC ran the kit's main and density rules without its extra
   rules. Their run on release 1.4's GDS found 4,529 markers of GFil.j, a
   fill rule (GatPoly fill bars end within 0.18 um of Activ fill edges), and
   7,775 of three recommended pad rules (``runs/drc-extra.rst``, section 6).
-  Releases 1.5 and 1.6 have the same fill and were not run with those rules. The fill
-  must be mended before the GDS is taken out.
+  Releases 1.5 to 1.7 have the same fill and were not run with those rules.
+  The fill must be mended before the GDS is taken out.
+- Of the recommended rules of the kit's main deck, only TM2.bR was run on
+  release 1.7's GDS. Pad.fR, the recommended rule of the pad table, was
+  not run on any GDS of the project.

@@ -276,14 +276,15 @@ Module                 Assertion                  Property
 
 The targets that the sign-off command does not measure are checked by short
 scripts of the project's own, listed below with their make targets. The
-floorplan, scan, reset, MBIST and virus power checks each have a failing form
-as well, a target that runs the check on a deliberately broken input and
+floorplan, scan, reset, MBIST, virus power and TopMetal2 rule checks each
+have a failing form as well, a target that runs the check on a deliberately broken input and
 passes only when the check fails there. The simulations and the virus power
 script exit with a code of their own when they cannot run, so that a broken
 setup never passes as the expected failure. The checks marked in CI run in
 ``make test`` on every landing, on the placed database and netlist of the
-flow. The netlist checks take another netlist through ``NETLIST``, and none
-has run on a routed netlist yet.
+flow. The netlist checks take another netlist through ``NETLIST``, and
+``make signoff`` runs them on the final netlist (release 1.7:
+``runs/release-1.7.rst``, section 5).
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +340,19 @@ has run on a routed netlist yet.
        uses a bank model that reads bit 17 of word 300 of history bank 3 as
        1, and ``sts_bist_fail`` must rise.
      - in CI on the placed netlist (``mbist-netlist``,
-       ``mbist-netlist-fails``). On the final netlist, planned.
+       ``mbist-netlist-fails``); on the final netlist in ``make signoff``
    * - clock report
      - ``clk_core`` skew at most 0.6 ns and insertion at most 3.5 ns from the
        pad, from the routed timing.
-     - planned
+     - in ``make signoff`` (``scripts/clock_report.py``)
    * - virus power (``scripts/virus_power.py``)
      - From the power reports of the sign-off command: virus power above the
        workload power and above MBIST alone, and each lane's virus power
        above its workload power, with the lanes taken from the lane regions
        of the final DEF. It fails on made-up reports in which the virus draws
        less than the workload.
-     - written (``virus-power``, ``virus-power-fails``), not yet run on a
-       routed layout
+     - in ``make signoff`` on the final layout (``virus-power``);
+       ``virus-power-fails`` written
    * - coefficient generator unit (``tests/coef_unit``)
      - ``coef_generator`` alone, with behavioural coefficient banks loaded
        from the prototype and driven as the scheduler drives it. Every
@@ -370,7 +371,19 @@ has run on a routed netlist yet.
    * - IR maps
      - Maps of the static drop on both rails, before and after the hot-spot
        work, from the virus activity.
-     - planned
+     - in ``make signoff`` (``scripts/ir_maps.py``)
+   * - TopMetal2 rules (``scripts/drc_topmetal2.py``)
+     - On the final GDS: the kit's topmetal2 table (TM2.a, TM2.b and the
+       recommended TM2.bR) through the kit's runner, and
+       ``scripts/tm2_wide_pairs.drc`` for pairs of TopMetal2 lines wider
+       than 5 um closer than 5 um over more than 50 um, which the kit's form
+       of TM2.bR does not mark with this machine's KLayout. Exit 2 on
+       markers, 1 when a deck did not run or a rule is missing from its
+       report. Two 12 um lines 5 um apart pass; two 12 um lines 4 um apart,
+       and a 3 um line 4 um beside a 12 um one, must end with exit 2 and
+       their marker.
+     - in ``make signoff`` (``drc-topmetal2``); in CI on generated lines
+       (``drc-topmetal2-bars``, ``drc-topmetal2-fails``)
 
 
 5 Sign-off
