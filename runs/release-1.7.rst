@@ -20,7 +20,7 @@ the north and south sides and TopMetal1 on the east and west sides
 is two TopMetal2 lines wider than 5 um side by side along the whole core,
 about 2,000 um, where the kit asks 5 um (TM2.bR: the space beside a
 TopMetal2 line wider than 5 um, over a parallel run of more than 50 um).
-The kit's markers sat in the middle of the two gaps, at (1355.04, 344.66)
+The rule's markers sat in the middle of the two gaps, at (1355.04, 344.66)
 and (1355.04, 2577.28). The TopMetal1 sides have no such rule. The rings are
 now 5 um apart on both layers, and the outer ring lies 1 um further out.
 
@@ -55,10 +55,10 @@ markers::
 
 The same check on this release's GDS is clean (section 5).
 
-The signal wires kept away from the wide straps by the ECO stage
-(``keep_clear_of_wide_straps`` in ``flow/eco_lib.tcl``) are now chosen by
-the rule's own width, lines wider than 5 um, in place of 2.5 um. The same
-73 straps were chosen in both builds, by the stage logs.
+The ECO stage keeps signal wires away from the wide supply straps
+(``keep_clear_of_wide_straps`` in ``flow/eco_lib.tcl``). It now takes as
+wide the straps of the rule's own width, wider than 5 um, in place of
+2.5 um. It chose the same 73 straps in both builds, by the stage logs.
 
 2 Layout
 ========
