@@ -570,7 +570,7 @@ most 8.00 mm2, which was derived again from the placed cell area with the
 bank input diodes. The clock report, the virus power comparison, the kit's
 TopMetal2 rules with the recommended rule TM2.bR (the core rings are 5 um
 apart) and the scan, reset, MBIST and virus activity checks of ``make
-signoff`` passed as well. The first item below is still open, and stands in
+signoff`` passed as well. The two items below are open; the first stands in
 ``signoff/pending``.
 
 - Sign-off's DRC ran the kit's main and density rules without its extra
@@ -579,6 +579,9 @@ signoff`` passed as well. The first item below is still open, and stands in
   7,775 of three recommended pad rules (``runs/drc-extra.rst``, section 6).
   Releases 1.5 to 1.7 have the same fill and were not run with those rules.
   The fill must be mended before the GDS is taken out.
-- Of the recommended rules of the kit's main deck, only TM2.bR was run on
-  release 1.7's GDS. Pad.fR, the recommended rule of the pad table, was
-  not run on any GDS of the project.
+- Sign-off's DRC runs the kit's recommended rules. Pad.fR marks 931
+  places where a bond pad meets its I/O cell, around every pad (Pad.fR_M2
+  563, Pad.fR_M3 to Pad.fR_TM1 64 each, Pad.fR_TM2 112). Sign-off does not
+  count them, since they lie inside the kit's cells, and they are open.
+  The kit's form of TM2.bR does not mark two wide lines, so ``make
+  drc-topmetal2`` checks those as well.

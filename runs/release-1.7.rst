@@ -209,14 +209,18 @@ the CI tests shared the machine during the build.
 7 Not Checked
 =============
 
-The kit's extra DRC rules are not part of the sign-off run
-(``[decks] extra_rules = false``), and they were not run on this GDS. The
-fill (``flow/fill.py``) is unchanged since release 1.4, whose GDS broke the
-fill rule GFil.j with 4,529 markers (``runs/drc-extra.rst``, section 6), so
-this GDS is taken to break it too, and is not ready to be taken out. Of the
-main deck's other recommended rules, Pad.fR (the pad table) was not run on
-any GDS of the project, and MIM.gR and npn13G2.bR concern devices that the
-design does not hold. The netlist checks' deliberately broken inputs ran in
-CI on the placed netlist, not on the release's final netlist. The MBIST
-runs with the SDF of each corner (``runs/handoff-mbist.rst``, section 12)
-were made on release 1.6's views and were not repeated on this release's.
+The kit's extra DRC rules are not part of the sign-off run (``[decks]
+extra_rules = false``), and they were not run on this GDS. The fill
+(``flow/fill.py``) is unchanged since release 1.4, whose GDS broke the fill
+rule GFil.j with 4,529 markers (``runs/drc-extra.rst``, section 6), so this
+GDS is taken to break it too, and is not ready to be taken out. Sign-off's
+DRC ran the kit's decks with the recommended rules on (its back-end log
+prints "RECOMMENDED enabled: true" and runs TM2.bR and Pad.fR_M1 to
+Pad.fR_TM2). Pad.fR marked 931 places where a bond pad meets its I/O cell,
+around every pad (Pad.fR_M2 563, Pad.fR_M3 to Pad.fR_TM1 64 each,
+Pad.fR_TM2 112). Sign-off did not count them, since they lie inside the
+kit's cells (the note of its drc line in ``runs/release-1.7-signoff.txt``);
+they are open. The netlist checks' deliberately broken inputs ran in CI on
+the placed netlist, not on the release's final netlist. The MBIST runs with
+the SDF of each corner (``runs/handoff-mbist.rst``, section 12) were made
+on release 1.6's views and were not repeated on this release's.
